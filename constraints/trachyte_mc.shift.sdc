@@ -20,6 +20,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift: every scan flop takes SI and every regional gate is open
 set_case_analysis 1 [get_ports scan_en]
 
+# The DFI byte masks are always 0, and each partition ties them low, so its
+# timing view has no arc to them. The constant is stated on the partition
+# pins, which leaves the mask ports constant rather than unconstrained.
+set_case_analysis 0 [get_pins {u_ch*/dfi_wrdata_mask[*]}]
+
 # Variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -6,7 +6,8 @@ make through ``flow/flow.mk``. Each stage reads the previous checkpoint,
 does one job and writes ``build/LEVEL/N_STAGE.odb``, so a change reruns only
 the stages after it. The ASAP7 platform files are read where ORFS installs
 them and nothing of the kit is copied. Every OpenROAD run is pinned to four
-threads.
+threads. Figures below name their run in the runs table (``runs/README.rst``):
+p3 is the partition and t2 the top, both on the RTL of commit e11cedb.
 
 Stages
 ------
@@ -17,7 +18,7 @@ Stages
    * - Stage
      - Script
      - Checkpoint
-     - Partition runtime (run p1)
+     - Partition runtime (run p3)
    * - synthesis
      - ``flow/synth.tcl`` (Yosys)
      - ``1_synth.v``, ``synth_stat.txt``
@@ -52,15 +53,15 @@ Stages
      - 110 s
    * - partition views for the top
      - ``flow/abstract.tcl``
-     - ``mc_channel.lef``, ``mc_channel_ss.lib``
-     - 52 s
+     - ``mc_channel.lef``, ``mc_channel_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - 52 s a corner
 
 The make targets are ``synth-LEVEL``, ``floorplan-LEVEL`` (through the
 power grid), ``gplace-LEVEL``, ``place-LEVEL`` and ``flow-LEVEL`` (through
 placement), with ``mc_channel`` and ``trachyte_mc`` as levels.
 ``check-floorplan-LEVEL`` runs ``flow/check_floorplan.tcl`` on the placed
 database. The partition path that CI runs, through global placement, took
-about eight minutes in run p1 (475 s) on four threads of a shared machine.
+about eight minutes in run p3 (475 s) on four threads of a shared machine.
 
 A stage is rerun when the content of its inputs changes, not their dates.
 Each stage has a digest file under ``build/LEVEL/digest`` holding a hash of
@@ -100,7 +101,7 @@ downstream takes them. ``cfg_clk`` leaves its divider through one buffer,
 ``u_cfg_divider.cfg_clk_buffer0``, which is where the SDC defines the
 generated clock.
 
-.. list-table:: Partition cells by module (run p1)
+.. list-table:: Partition cells by module (run p3)
    :header-rows: 1
 
    * - Module
@@ -149,7 +150,7 @@ generated clock.
      - 15,694
      - 9,335
 
-.. list-table:: Cell counts against the limits (runs p1 and t1)
+.. list-table:: Cell counts against the limits (runs p3 and t2)
    :header-rows: 1
 
    * - Level
@@ -213,6 +214,12 @@ Exceptions, each with its reason in the SDC:
   since the load handshake holds them. ``cfg_timing[127:120]`` is left out at
   the top because TIMING3 has no field there.
 - Reset ports are asynchronous and are bounded the same way from the pin.
+- At the top, the partitions' ``dfi_wrdata_mask`` pins are 0 by case
+  analysis. The masks are always 0 and tied low inside, so the partition's
+  view has no arc that would time the mask ports.
+
+Both levels pass ``signoff run --early``: the partition on the database of
+run p3, the top on that of run t2 with the views of all three corners.
 
 ``scan_en`` is 0 in functional mode and 1 in shift mode by case analysis.
 The flow lifts that case in placement, so that the shift paths into SI are
@@ -230,7 +237,7 @@ The core is sized from the synthesized area. The scan swap, placement
 repair and the clock tree add cells after synthesis, and the core is sized so
 that the cells come to 62% after all of them:
 
-.. list-table:: Partition outline (run p1)
+.. list-table:: Partition outline (run p3)
    :header-rows: 1
 
    * - Item
@@ -307,19 +314,19 @@ takes over ``scan_out[k]`` from the tie cell of the RTL.
      - Chain
      - Clock
      - Flops
-   * - ``mc_channel`` (p1)
+   * - ``mc_channel`` (p3)
      - 0
      - ``core_clk``
      - 5,300
-   * - ``mc_channel`` (p1)
+   * - ``mc_channel`` (p3)
      - 1
      - ``ch_clk``
      - 10,214
-   * - ``trachyte_mc`` (t1)
+   * - ``trachyte_mc`` (t2)
      - 0
      - ``core_clk``
      - 10,568
-   * - ``trachyte_mc`` (t1)
+   * - ``trachyte_mc`` (t2)
      - 1
      - ``cfg_clk``
      - 612
@@ -346,7 +353,7 @@ an ICG whose SE is held at 1, so the shift report leaves ``scan_en`` free and
 times D and SI paths alike at the shift period. The top is timed with the
 partitions' slow-corner views from the placed partition.
 
-.. list-table:: After placement (runs p1 and t1)
+.. list-table:: After placement (runs p3 and t2)
    :header-rows: 1
 
    * - Level
@@ -392,7 +399,7 @@ Top floorplan
 The four partitions sit in a row on the south edge, 8 um apart, and fix the
 width of the core (4 x 144.23 + 3 x 8 = 601.0 um). The height is half the
 width, or more if the partitions, the two SRAM rows and a 40 um port band
-need it. In run t1 this gave a die of 605.3 x 304.8 um against the plan's
+need it. In run t2 this gave a die of 605.3 x 304.8 um against the plan's
 460 x 230 um, because the partition is larger than planned. Standard cells
 fill 12.9% of the core outside the macros.
 
@@ -427,7 +434,7 @@ grid at or below M5, every chain traced from ``scan_in[k]`` to
 every scannable flop on a chain. At the top, ``flow/check_floorplan_top.tcl``
 adds each channel's pins under its own partition, the partitions upright,
 every SRAM pair facing one channel, rows clear of the macro halos, and the
-keep-outs. Both placed levels of runs p1 and t1 pass. A copy of the partition
+keep-outs. Both placed levels of runs p3 and t2 pass. A copy of the partition
 with ``dfi_cmd[0]`` moved to the north edge and settings that route signals
 to M7 fails both items and exits with 1, and a copy of the top with remap way
 1 mirrored fails the pair item.
@@ -442,6 +449,9 @@ Open points
   port band. That needs a register stage or a shorter path from the read
   buffers to the far port sections.
 - Timing here is before the clock tree, with ideal clocks, and the partition
-  view used by the top comes from the placed partition without a tree.
+  views used by the top come from the placed partition without a tree.
+- The shift report leaves ``scan_en`` free because of the ICG limit above.
+  With the sign-off SDC alone, OpenSTA finds about 21,000 unclocked
+  endpoints in the partition's shift mode, all behind a gate.
   Figures that involve the SRAMs rest on their typical-only views and are
   estimates. Hold is reported but not repaired.

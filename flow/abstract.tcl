@@ -1,8 +1,12 @@
-# Views of the placed partition for the top: abstract LEF and a slow-corner
-# timing model
+# Views of the placed partition for the top: the abstract LEF, and a timing
+# model of the corner FLOW_CORNER. Each corner has a session of its own,
+# because a session with several corners gives every view the slow corner's
+# clock-to-output.
 source [file dirname [info script]]/kit.tcl
 read_db $out/7_place.odb
-write_abstract_lef -bloat_occupied_layers $out/$level.lef
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}
 
 # write_timing_model counts a port's driving cell into every arc, so the
 # constraints are read without one
@@ -10,4 +14,5 @@ set ::timing_model_view 1
 read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -library_name ${level}_ss -cell_name $level $out/${level}_ss.lib
+set view ${level}_[string tolower $corner]
+write_timing_model -library_name $view -cell_name $level $out/$view.lib

@@ -84,14 +84,16 @@ check-floorplan-$1: build/$1/7_place.odb
 
 endef
 
-# The top reads the placed partition as an abstract and a slow-corner view
-FLOW_VIEWS_trachyte_mc := build/mc_channel/mc_channel.lef build/mc_channel/mc_channel_ss.lib
+# The top reads the placed partition as an abstract and a view per corner
+FLOW_VIEWS_trachyte_mc := build/mc_channel/mc_channel.lef build/mc_channel/mc_channel_ss.lib \
+    build/mc_channel/mc_channel_tt.lib build/mc_channel/mc_channel_ff.lib
 
-build/mc_channel/mc_channel.lef build/mc_channel/mc_channel_ss.lib &: build/mc_channel/7_place.odb flow/abstract.tcl \
-    constraints/mc_channel.func.sdc
-	$(call flow_run,mc_channel,9_abstract,$(FLOW_OPENROAD) flow/abstract.tcl)
+$(FLOW_VIEWS_trachyte_mc) &: build/mc_channel/7_place.odb flow/abstract.tcl constraints/mc_channel.func.sdc
+	$(call flow_run,mc_channel,9_abstract_ss,FLOW_CORNER=SS $(FLOW_OPENROAD) flow/abstract.tcl)
+	$(call flow_run,mc_channel,9_abstract_tt,FLOW_CORNER=TT $(FLOW_OPENROAD) flow/abstract.tcl)
+	$(call flow_run,mc_channel,9_abstract_ff,FLOW_CORNER=FF $(FLOW_OPENROAD) flow/abstract.tcl)
 
 .PHONY: abstract-mc_channel
-abstract-mc_channel: build/mc_channel/mc_channel.lef
+abstract-mc_channel: $(FLOW_VIEWS_trachyte_mc)
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))

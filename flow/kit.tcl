@@ -1,4 +1,4 @@
-# ASAP7 views at the slow corner, read where the platform keeps them
+# ASAP7 views of one corner, read where the platform keeps them
 
 set level $::env(FLOW_LEVEL)
 set out build/$level
@@ -20,17 +20,20 @@ proc read_kit_lefs {} {
     }
 }
 
+# The slow corner, unless FLOW_CORNER names another (TT or FF)
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} { set corner $::env(FLOW_CORNER) }
 source $platform/liberty_suppressions.tcl
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
     foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SIMPLE_*_211120.lib.gz SEQ_*_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[string map [list * ${vt}_SS_nldm] $group]
+        read_liberty $lib_dir/asap7sc7p5t_[string map [list * ${vt}_${corner}_nldm] $group]
     }
 }
 if {$level eq "trachyte_mc"} {
     read_liberty $lib_dir/fakeram7_64x256.lib
     read_liberty $lib_dir/fakeram_256x64.lib
-    read_liberty build/mc_channel/mc_channel_ss.lib
+    read_liberty build/mc_channel/mc_channel_[string tolower $corner].lib
 }
 
 # Cells that repair never adds: the platform's narrow cells, which crowd

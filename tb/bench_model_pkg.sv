@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Reference model and scoreboard shared by the host driver, the AXI4-Lite master and the DFI responders.
+// Reference model and scoreboard used by the host driver, the AXI4-Lite master and the DFI responders.
 //
 // Local variables in the bench are declared and then assigned, handles held across cycles are
 // tracked with busy flags, and associative arrays are read through if statements. Verilator 5.046

@@ -473,7 +473,7 @@ module tb_tests (
     stimulus_c write_item;
     bit [20:0] k1;
     bit [20:0] k2;
-    bit [20:0] shared_spare;
+    bit [20:0] reused_spare;
     standard_map();
     drs_mode = SINK_RANDOM;
 
@@ -542,13 +542,13 @@ module tb_tests (
     // the same, but the new key takes the old key's spare
     k1 = {13'h0A1, 8'hD4};
     k2 = {13'h0B2, 8'hD4};
-    shared_spare = fresh_spare();
-    update_and_wait(2'd3, k1, 1, 3'd5, shared_spare);
+    reused_spare = fresh_spare();
+    update_and_wait(2'd3, k1, 1, 3'd5, reused_spare);
     beats_withheld = 1;
     write_item = issue(OP_WRITE, page_address(3, k1, 9), 0, 0);
     wait_accepted(write_item, 500, "MemWr to K1");
     cycles(30);
-    update_and_wait(2'd3, k2, 1, 3'd5, shared_spare);
+    update_and_wait(2'd3, k2, 1, 3'd5, reused_spare);
     beats_withheld = 0;
     cycles(4);
     void'(issue(OP_READ, page_address(3, k1, 9)));
