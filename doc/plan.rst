@@ -92,6 +92,13 @@ All requests enter one pipeline in the top. Each channel owns a tracker of
 buffer, and P1 hands out all three. Nothing that the top sends to a partition
 can therefore be refused for lack of room.
 
+The pools sit in the buffer columns, up to 300 um from P1, and the decode
+leaves no time to carry an allocation that far in its own cycle. P1 therefore
+registers the allocation in its outcome register, and the pools and the write
+buffer act on it a cycle later. Each pool offers P1 its next two free entries,
+and P1 takes the second one for a channel that it allocated from in the
+previous cycle. A channel can still take a request in every cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -192,6 +199,14 @@ SRAMs in one cycle, so a line costs one write cycle and one DRS read cycle.
 That matches the peak of one line every two channel cycles. SRAM writes have
 priority over DRS reads, and the read-data crossing is never written while
 full. DRS is round-robin over the channels at one 64-byte line per cycle.
+
+A line read for DRS is registered beside its buffer column before it goes to
+the channel multiplexer, and a poisoned line is zeroed there. The SRAM output
+then never has to cross the 300 um to the DRS pin register in the same cycle,
+and the multiplexer select comes from registers only. This costs one cycle of
+DRS latency. The column register loads only while it is empty, so that
+``s2m_drs_ready`` does not reach its 512 load enables, which limits a column to
+one line every two cycles. Four columns still cover one DRS per cycle.
 
 Early completion
 ~~~~~~~~~~~~~~~~
@@ -558,6 +573,19 @@ enable logic behind them is kept to a few gates.
 
 A closed gate must never lose a state change. An enable may be
 conservative and stay 1 under most traffic.
+
+The port band enables also wake while any buffer column is busy. Those terms
+come from all four columns, so we register their OR once before it joins the
+enable logic. The one cycle of delay is harmless because a column offers a
+DRS line to the band only many cycles after it became busy.
+
+The core-side gate of a partition closes between bursts of requests. A
+request that arrives while it is closed is taken into a holding register on
+the free-running clock and written into the request FIFO once the gate has
+opened. The port keeps ``req_ready`` high while it writes a held request and
+moves the next request into the holding register, so reopening the gate costs
+no cycle of ``req_ready``. A burst then reaches the FIFO one cycle later than
+it would through an open gate. The translation port works the same way.
 
 Floorplan
 ---------

@@ -229,6 +229,9 @@ module mc_cdc_fifo #(
   // read pointer and empty
   // While draining, the write pointer copy from the last open cycle is used, so
   // only words that were already visible are handed out.
+  // The output register loads the word after the head on a pop, and the head
+  // word while it is empty, so its address comes from registers and the pop
+  // only drives the load enable.
   wire                rd_pop = rd_valid_q && rd_ready;
   wire                rd_serving = rd_in_open || rd_in_drain;
   wire                rd_serving_next = rd_open_next || rd_draining_next;
@@ -239,7 +242,8 @@ module mc_cdc_fifo #(
   wire                rd_empty_after_pop = (wr_gray_view == rd_ptr_gray_inc);
   wire                rd_empty_next = rd_pop ? rd_empty_after_pop : rd_empty_now;
   wire                rd_valid_next = rd_serving && rd_serving_next && !rd_empty_next;
-  wire [ADDR_BITS-1:0] rd_addr_next = rd_pop ? rd_ptr_bin_inc[ADDR_BITS-1:0] : rd_ptr_bin[ADDR_BITS-1:0];
+  wire [ADDR_BITS-1:0] rd_fetch_addr = rd_valid_q ? rd_ptr_bin_inc[ADDR_BITS-1:0] : rd_ptr_bin[ADDR_BITS-1:0];
+  wire                 rd_load = rd_pop || !rd_valid_q;
 
   always @(posedge rd_clk) begin
     rd_open <= rd_open_next;
@@ -259,8 +263,8 @@ module mc_cdc_fifo #(
       rd_ptr_gray <= rd_ptr_gray_inc;
     end
 
-    if (rd_valid_next)
-      rd_data_q <= storage[rd_addr_next];
+    if (rd_load)
+      rd_data_q <= storage[rd_fetch_addr];
   end
 
   always @(posedge rd_clk) begin

@@ -55,13 +55,17 @@ module mc_core_port (
   // here on the free-running clock and written into its crossing once the
   // gate has opened. A closed gate leaves the room flags stale, but only ever
   // low, so a held word always fits.
+  // While a held word is written, the port still takes the next transfer
+  // into the holding register, so reopening the gate costs no ready cycle. A
+  // burst then passes through the register one cycle late until a cycle
+  // without a transfer lets it empty.
   reg                     req_held;
   reg [`REQ_MSG_BITS-1:0] req_held_data;
   reg                     xlt_held;
   reg [`XLT_MSG_BITS-1:0] xlt_held_data;
 
-  assign req_ready = ch_up & req_room & ~req_held;
-  assign xlt_ready = ch_up & xlt_room & ~xlt_held;
+  assign req_ready = ch_up & req_room & (~req_held | gate_enable);
+  assign xlt_ready = ch_up & xlt_room & (~xlt_held | gate_enable);
   assign req_push = accept & (req_held | req_valid);
   assign xlt_push = accept & (xlt_held | xlt_valid);
   assign req_fifo_data = req_held ? req_held_data : req_message;
@@ -69,17 +73,19 @@ module mc_core_port (
 
   wire req_taken = req_valid & req_ready;
   wire xlt_taken = xlt_valid & xlt_ready;
+  wire req_keep = req_taken & (~gate_enable | req_held);
+  wire xlt_keep = xlt_taken & (~gate_enable | xlt_held);
 
   always @(posedge clk) begin
     if (reset || !ch_up) begin
       req_held <= 1'b0;
       xlt_held <= 1'b0;
     end else begin
-      if (req_taken && !gate_enable)
+      if (req_keep)
         req_held <= 1'b1;
       else if (accept && req_room)
         req_held <= 1'b0;
-      if (xlt_taken && !gate_enable)
+      if (xlt_keep)
         xlt_held <= 1'b1;
       else if (accept && xlt_room)
         xlt_held <= 1'b0;
@@ -87,9 +93,9 @@ module mc_core_port (
   end
 
   always @(posedge clk) begin
-    if (req_taken && !gate_enable)
+    if (req_keep)
       req_held_data <= req_message;
-    if (xlt_taken && !gate_enable)
+    if (xlt_keep)
       xlt_held_data <= xlt_message;
   end
 

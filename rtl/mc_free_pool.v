@@ -1,4 +1,7 @@
-// Free list with the next two entries prefetched, so an allocation only pops a register
+// Free list with the next two entries prefetched, so an allocation only pops a
+// register. An allocation is seen here a cycle after P1 made it, so P1 is
+// offered both prefetched entries and takes the second while the first is
+// still being popped.
 module mc_free_pool #(
   parameter SIZE       = 64,
   parameter INDEX_BITS = 6
@@ -9,6 +12,8 @@ module mc_free_pool #(
   input  wire [SIZE-1:0]       free_mask,
   output wire                  available,
   output wire [INDEX_BITS-1:0] next_index,
+  output wire                  second_available,
+  output wire [INDEX_BITS-1:0] second_index,
   output wire [SIZE-1:0]       held
 );
 
@@ -29,7 +34,7 @@ module mc_free_pool #(
     .index (idle_index)
   );
 
-  wire push = idle_found & (count_q != 2'd2);
+  wire push = idle_found & ((count_q != 2'd2) | alloc);
 
   // decode
   reg [SIZE-1:0] push_mask;
@@ -39,7 +44,7 @@ module mc_free_pool #(
   always @* begin
     for (i = 0; i < SIZE; i = i + 1) begin
       push_mask[i] = push & (idle_index == i[INDEX_BITS-1:0]);
-      queued_mask[i] = ((count_q != 2'd0) & (first_q == i[INDEX_BITS-1:0])) | ((count_q == 2'd2) & (second_q == i[INDEX_BITS-1:0]));
+      queued_mask[i] = (~alloc & (count_q != 2'd0) & (first_q == i[INDEX_BITS-1:0])) | ((count_q == 2'd2) & (second_q == i[INDEX_BITS-1:0]));
     end
   end
 
@@ -67,6 +72,8 @@ module mc_free_pool #(
 
   assign available = count_q != 2'd0;
   assign next_index = first_q;
+  assign second_available = count_q == 2'd2;
+  assign second_index = second_q;
   assign held = taken_q & ~queued_mask;
 
 endmodule

@@ -1,8 +1,9 @@
 // Read-return buffer of one channel, 64 lines in two 64x256 SRAMs. We hold the
 // lower half in a register and write both halves when the upper one arrives,
 // so a line costs one write and one read cycle, and writes always win. A line
-// staged for DRS sits on the SRAM outputs until the DRS register takes it, and
-// is read again if a write clobbers those outputs first.
+// staged for DRS sits on the SRAM outputs until the output register beside the
+// SRAMs takes it, and is read again if a write clobbers those outputs first.
+// The output register offers the line to the DRS arbiter, zeroed if poisoned.
 module mc_read_buffer (
   input  wire         clk,
   input  wire         reset,
@@ -47,7 +48,12 @@ module mc_read_buffer (
   reg         stage_good_q;
   reg         stage_poison_q;
   reg [5:0]   stage_line_q;
-  reg [15:0]  stage_tag_q;
+
+  reg         out_valid_q;
+  reg         out_poison_q;
+  reg [5:0]   out_line_q;
+  reg [15:0]  out_tag_q;
+  reg [511:0] out_data_q;
 
   wire write = rd_valid & rd_half;
 
@@ -64,7 +70,7 @@ module mc_read_buffer (
     for (i = 0; i < 64; i = i + 1) begin : g_mask
       assign open_mask[i] = open_valid & (open_line == i);
       assign write_mask[i] = write & (rd_line == i);
-      assign take_mask[i] = stage_take & (stage_line_q == i);
+      assign take_mask[i] = stage_take & (out_line_q == i);
       assign pick_mask[i] = pick & (pick_line == i);
     end
   endgenerate
@@ -151,13 +157,17 @@ module mc_read_buffer (
     .rdata  (upper_rdata)
   );
 
-  // DRS stage
+  // SRAM stage
+  // The output register only loads when it is empty, so that the DRS take,
+  // which depends on s2m_drs_ready, never reaches its 512 enables.
+  wire move = stage_valid_q & (stage_good_q | stage_poison_q) & ~out_valid_q;
+
   always @(posedge clk) begin
     if (reset | flush) begin
       stage_valid_q <= 1'b0;
     end else if (pick) begin
       stage_valid_q <= 1'b1;
-    end else if (stage_take) begin
+    end else if (move) begin
       stage_valid_q <= 1'b0;
     end
   end
@@ -165,7 +175,6 @@ module mc_read_buffer (
   always @(posedge clk) begin
     if (pick) begin
       stage_line_q <= pick_line;
-      stage_tag_q <= line_tag[pick_line];
       stage_poison_q <= pick_poison;
       stage_good_q <= 1'b1;
     end else if (reread) begin
@@ -175,10 +184,30 @@ module mc_read_buffer (
     end
   end
 
-  assign stage_offer = stage_valid_q & (stage_good_q | stage_poison_q);
-  assign stage_tag = stage_tag_q;
-  assign stage_poison = stage_poison_q;
-  assign stage_data = {upper_rdata, lower_rdata};
+  // output register
+  always @(posedge clk) begin
+    if (reset | flush) begin
+      out_valid_q <= 1'b0;
+    end else if (move) begin
+      out_valid_q <= 1'b1;
+    end else if (stage_take) begin
+      out_valid_q <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (move) begin
+      out_line_q <= stage_line_q;
+      out_tag_q <= line_tag[stage_line_q];
+      out_poison_q <= stage_poison_q;
+      out_data_q <= stage_poison_q ? 512'd0 : {upper_rdata, lower_rdata};
+    end
+  end
+
+  assign stage_offer = out_valid_q;
+  assign stage_tag = out_tag_q;
+  assign stage_poison = out_poison_q;
+  assign stage_data = out_data_q;
 
   // returned line
   always @(posedge clk) begin
@@ -187,22 +216,22 @@ module mc_read_buffer (
       flush_sent <= 1'b0;
     end else begin
       free_valid <= stage_take;
-      flush_sent <= stage_take & stage_poison_q;
+      flush_sent <= stage_take & out_poison_q;
     end
   end
 
   always @(posedge clk) begin
     if (stage_take) begin
-      free_line <= stage_line_q;
+      free_line <= out_line_q;
     end
   end
 
-  assign busy = (|open_q) | lower_valid_q | stage_valid_q | free_valid;
+  assign busy = (|open_q) | lower_valid_q | stage_valid_q | out_valid_q | free_valid;
 
   // one DRS per read-return line
   always @(posedge clk) begin
     if (!reset) begin
-      assert (!stage_take || (stage_offer && open_q[stage_line_q]));
+      assert (!stage_take || (out_valid_q && open_q[out_line_q]));
       assert (!write || (lower_valid_q && lower_line_q == rd_line && open_q[rd_line] && !pending_q[rd_line]));
       assert (!(rd_valid && !rd_half) || !lower_valid_q);
     end

@@ -2,6 +2,8 @@
 // and either takes a slot and line from the registered pool heads or completes
 // it on the spot. The P1 register drives the remap SRAM address and writes the
 // request into its channel's request FIFO, and a full FIFO holds the pipeline.
+// The pools see an allocation from the P1 outcome register, a cycle late, so
+// for a channel allocated in the previous cycle P1 takes the second entry.
 `include "trachyte_defs.vh"
 
 module mc_request_pipe (
@@ -30,10 +32,16 @@ module mc_request_pipe (
   // pools of every channel
   input  wire [3:0]              slot_available,
   input  wire [4*`SLOT_BITS-1:0] slot_next,
+  input  wire [3:0]              slot_second_available,
+  input  wire [4*`SLOT_BITS-1:0] slot_second,
   input  wire [3:0]              line_available,
   input  wire [4*`LINE_BITS-1:0] line_next,
+  input  wire [3:0]              line_second_available,
+  input  wire [4*`LINE_BITS-1:0] line_second,
   input  wire [3:0]              write_available,
   input  wire [4*`LINE_BITS-1:0] write_next,
+  input  wire [3:0]              write_second_available,
+  input  wire [4*`LINE_BITS-1:0] write_second,
   output wire [3:0]              alloc_slot,
   output wire [3:0]              alloc_line,
   output wire [3:0]              alloc_write,
@@ -111,16 +119,35 @@ module mc_request_pipe (
   wire error_ok = is_read ? poison_ok : (is_write ? header_ok : 1'b1);
   wire pipe_open = advance & ~token_valid;
 
+  // pool heads after last cycle's allocation
+  wire [3:0]              slot_free;
+  wire [4*`SLOT_BITS-1:0] slot_head;
+  wire [3:0]              line_free;
+  wire [4*`LINE_BITS-1:0] line_head;
+  wire [3:0]              write_free;
+  wire [4*`LINE_BITS-1:0] write_head;
+
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_pool
+      assign slot_free[c] = alloc_slot[c] ? slot_second_available[c] : slot_available[c];
+      assign slot_head[`SLOT_BITS*c +: `SLOT_BITS] = alloc_slot[c] ? slot_second[`SLOT_BITS*c +: `SLOT_BITS] : slot_next[`SLOT_BITS*c +: `SLOT_BITS];
+      assign line_free[c] = alloc_line[c] ? line_second_available[c] : line_available[c];
+      assign line_head[`LINE_BITS*c +: `LINE_BITS] = alloc_line[c] ? line_second[`LINE_BITS*c +: `LINE_BITS] : line_next[`LINE_BITS*c +: `LINE_BITS];
+      assign write_free[c] = alloc_write[c] ? write_second_available[c] : write_available[c];
+      assign write_head[`LINE_BITS*c +: `LINE_BITS] = alloc_write[c] ? write_second[`LINE_BITS*c +: `LINE_BITS] : write_next[`LINE_BITS*c +: `LINE_BITS];
+    end
+  endgenerate
+
   // Each range works out its own outcome from its own channel before the
   // lowest hit is known, to keep the compare off the pool muxes.
   wire [3:0] range_go;
 
-  genvar c;
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_range
       wire [1:0] target = range_channel[2*c +: 2];
-      wire       slot_ok = slot_available[target];
-      wire       line_ok = is_read ? line_available[target] : (is_write ? (write_available[target] & header_ok) : 1'b1);
+      wire       slot_ok = slot_free[target];
+      wire       line_ok = is_read ? line_free[target] : (is_write ? (write_free[target] & header_ok) : 1'b1);
 
       assign range_go[c] = ~live[target] ? error_ok :
                            (is_spec & ~slot_ok) ? 1'b1 :
@@ -134,25 +161,17 @@ module mc_request_pipe (
 
   // outcome
   wire live_hit = live[channel];
-  wire no_slot = ~slot_available[channel];
+  wire no_slot = ~slot_free[channel];
   wire unmapped = ~is_reserved & ~hit;
   wire down = ~is_reserved & hit & ~live_hit;
   wire spec_drop = ~is_reserved & hit & live_hit & is_spec & no_slot;
   wire to_pipe = ~is_reserved & hit & live_hit & ~(is_spec & no_slot);
   wire enter = fire & to_pipe;
 
-  wire [`SLOT_BITS-1:0] slot = slot_next[`SLOT_BITS*channel +: `SLOT_BITS];
-  wire [`LINE_BITS-1:0] line = is_read  ? line_next[`LINE_BITS*channel +: `LINE_BITS] :
-                               is_write ? write_next[`LINE_BITS*channel +: `LINE_BITS] :
+  wire [`SLOT_BITS-1:0] slot = slot_head[`SLOT_BITS*channel +: `SLOT_BITS];
+  wire [`LINE_BITS-1:0] line = is_read  ? line_head[`LINE_BITS*channel +: `LINE_BITS] :
+                               is_write ? write_head[`LINE_BITS*channel +: `LINE_BITS] :
                                           {`LINE_BITS{1'b0}};
-
-  generate
-    for (c = 0; c < 4; c = c + 1) begin : g_alloc
-      assign alloc_slot[c] = enter & (channel == c);
-      assign alloc_line[c] = enter & is_read & (channel == c);
-      assign alloc_write[c] = enter & is_write & (channel == c);
-    end
-  endgenerate
 
   // P1 outcome register
   always @(posedge port_clk) begin
@@ -162,6 +181,15 @@ module mc_request_pipe (
       a_valid <= fire;
     end
   end
+
+  // allocations, from the outcome register
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_alloc
+      assign alloc_slot[c] = a_valid & a_pipe & (a_channel == c);
+      assign alloc_line[c] = a_valid & a_pipe & (a_opcode == 2'd0) & (a_channel == c);
+      assign alloc_write[c] = a_valid & a_pipe & (a_opcode == 2'd1) & (a_channel == c);
+    end
+  endgenerate
 
   always @(posedge port_clk) begin
     if (fire) begin

@@ -8,13 +8,17 @@ module mc_slot_alloc (
   input  wire                  reset,
   input  wire                  flush,
 
-  // allocation at P1
+  // allocation made at P1 in the previous cycle
   input  wire                  alloc_slot,
   input  wire                  alloc_line,
   output wire                  slot_available,
   output wire [`SLOT_BITS-1:0] slot_next,
+  output wire                  slot_second_available,
+  output wire [`SLOT_BITS-1:0] slot_second,
   output wire                  line_available,
   output wire [`LINE_BITS-1:0] line_next,
+  output wire                  line_second_available,
+  output wire [`LINE_BITS-1:0] line_second,
 
   // MemSpecRd accepted at P1, one cycle later
   input  wire                  spec_valid,
@@ -56,26 +60,30 @@ module mc_slot_alloc (
     .SIZE       (DEPTH),
     .INDEX_BITS (`SLOT_BITS)
   ) u_slots (
-    .clk        (clk),
-    .reset      (reset | flush),
-    .alloc      (alloc_slot),
-    .free_mask  (cpl_mask),
-    .available  (slot_available),
-    .next_index (slot_next),
-    .held       (slot_held)
+    .clk              (clk),
+    .reset            (reset | flush),
+    .alloc            (alloc_slot),
+    .free_mask        (cpl_mask),
+    .available        (slot_available),
+    .next_index       (slot_next),
+    .second_available (slot_second_available),
+    .second_index     (slot_second),
+    .held             (slot_held)
   );
 
   mc_free_pool #(
     .SIZE       (64),
     .INDEX_BITS (`LINE_BITS)
   ) u_lines (
-    .clk        (clk),
-    .reset      (reset),
-    .alloc      (alloc_line),
-    .free_mask  (line_free_mask),
-    .available  (line_available),
-    .next_index (line_next),
-    .held       (line_held)
+    .clk              (clk),
+    .reset            (reset),
+    .alloc            (alloc_line),
+    .free_mask        (line_free_mask),
+    .available        (line_available),
+    .next_index       (line_next),
+    .second_available (line_second_available),
+    .second_index     (line_second),
+    .held             (line_held)
   );
 
   // MemSpecRd marks

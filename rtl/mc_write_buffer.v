@@ -2,15 +2,19 @@
 // out as a ring because beats arrive and lines leave in the channel's MemWr
 // order. The oldest line streams its halves into the write-data FIFO, each read
 // a cycle ahead and read again if a beat write clobbers the SRAM outputs.
+// An allocation moves the head a cycle after P1 made it, so P1 also gets the
+// line after the head and chooses between the two itself.
 module mc_write_buffer (
   input  wire         clk,
   input  wire         reset,
   input  wire         flush,
 
-  // line allocation at P1
+  // line allocation made at P1 in the previous cycle
   input  wire         alloc,
   output wire         available,
   output wire [5:0]   next_line,
+  output wire         second_available,
+  output wire [5:0]   second_line,
 
   // beat for this channel, in the cycle after capture
   input  wire         beat,
@@ -37,10 +41,14 @@ module mc_write_buffer (
   reg upper_loaded_q;
 
   wire [5:0] tail = tail_q[5:0];
+  wire [6:0] head_step = head_q + 7'd1;
   wire       full = (head_q[6] != tail_q[6]) & (head_q[5:0] == tail_q[5:0]);
+  wire       full_step = (head_step[6] != tail_q[6]) & (head_step[5:0] == tail_q[5:0]);
 
   assign available = ~full;
   assign next_line = head_q[5:0];
+  assign second_available = ~full & ~full_step;
+  assign second_line = head_step[5:0];
 
   // head and beat target
   wire write = beat & ~dropped_q[beat_ptr_q];
@@ -78,12 +86,12 @@ module mc_write_buffer (
       present_q <= 64'd0;
       dropped_q <= 64'd0;
     end else begin
-      head_q <= head_q + {6'd0, alloc};
+      head_q <= alloc ? head_step : head_q;
       tail_q <= tail_q + {6'd0, line_done};
       beat_ptr_q <= beat_ptr_q + {5'd0, beat};
       used_q <= (used_q | alloc_mask) & ~done_mask;
-      present_q <= (present_q & ~alloc_mask) | beat_mask;
-      dropped_q <= flush ? (dropped_q | used_q) : (dropped_q & ~alloc_mask);
+      present_q <= (present_q | beat_mask) & ~done_mask;
+      dropped_q <= flush ? (dropped_q | used_q | alloc_mask) : (dropped_q & ~alloc_mask);
     end
   end
 
@@ -136,7 +144,7 @@ module mc_write_buffer (
     end
   end
 
-  assign busy = (head_q != tail_q) | drop_done;
+  assign busy = alloc | (head_q != tail_q) | drop_done;
 
   always @(posedge clk) begin
     if (!reset) begin

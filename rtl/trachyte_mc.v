@@ -428,10 +428,16 @@ module trachyte_mc (
   // request pipeline
   wire [3:0]              slot_available;
   wire [4*`SLOT_BITS-1:0] slot_next;
+  wire [3:0]              slot_second_available;
+  wire [4*`SLOT_BITS-1:0] slot_second;
   wire [3:0]              line_available;
   wire [4*`LINE_BITS-1:0] line_next;
+  wire [3:0]              line_second_available;
+  wire [4*`LINE_BITS-1:0] line_second;
   wire [3:0]              write_available;
   wire [4*`LINE_BITS-1:0] write_next;
+  wire [3:0]              write_second_available;
+  wire [4*`LINE_BITS-1:0] write_second;
   wire [3:0]              alloc_slot;
   wire [3:0]              alloc_line;
   wire [3:0]              alloc_write;
@@ -472,64 +478,70 @@ module trachyte_mc (
   wire [26:0]             req_addr;
 
   mc_request_pipe u_pipe (
-    .port_clk        (port_clk[2]),
-    .remap_clk       (remap_clk),
-    .reset           (core_reset),
-    .up              (up),
-    .live            (up & ch_enable),
-    .flush           (flush),
-    .p0_valid        (p0_valid),
-    .p0_opcode       (p0_opcode),
-    .p0_addr         (p0_addr),
-    .p0_tag          (p0_tag),
-    .p0_pop          (p0_pop),
-    .range_base      (range_base),
-    .range_limit     (range_limit),
-    .range_valid     (range_valid),
-    .range_ways      (range_ways),
-    .range_target    (range_target),
-    .range_dpa       (range_dpa),
-    .slot_available  (slot_available),
-    .slot_next       (slot_next),
-    .line_available  (line_available),
-    .line_next       (line_next),
-    .write_available (write_available),
-    .write_next      (write_next),
-    .alloc_slot      (alloc_slot),
-    .alloc_line      (alloc_line),
-    .alloc_write     (alloc_write),
-    .header_ok       (header_ok),
-    .poison_ok       (poison_ok),
-    .token_valid     (token_valid),
-    .token_kind      (token_kind),
-    .token_set       (token_set),
-    .token_taken     (token_taken),
-    .remap_block     (remap_block),
-    .advance         (advance),
-    .a_valid         (a_valid),
-    .a_opcode        (a_opcode),
-    .a_pipe          (a_pipe),
-    .a_unmapped      (a_unmapped),
-    .a_down          (a_down),
-    .a_spec_drop     (a_spec_drop),
-    .a_reserved      (a_reserved),
-    .a_tag           (a_tag),
-    .a_channel       (a_channel),
-    .a_slot          (a_slot),
-    .a_line          (a_line),
-    .s2_valid        (s2_valid),
-    .s2_kind         (s2_kind),
-    .s2_flushed      (s2_flushed),
-    .s2_channel      (s2_channel),
-    .s2_slot         (s2_slot),
-    .s2_key          (s2_key),
-    .s2_set          (s2_set),
-    .req_valid       (req_valid),
-    .req_ready       (req_ready),
-    .req_op          (req_op),
-    .req_slot        (req_slot),
-    .req_line        (req_line),
-    .req_addr        (req_addr)
+    .port_clk               (port_clk[2]),
+    .remap_clk              (remap_clk),
+    .reset                  (core_reset),
+    .up                     (up),
+    .live                   (up & ch_enable),
+    .flush                  (flush),
+    .p0_valid               (p0_valid),
+    .p0_opcode              (p0_opcode),
+    .p0_addr                (p0_addr),
+    .p0_tag                 (p0_tag),
+    .p0_pop                 (p0_pop),
+    .range_base             (range_base),
+    .range_limit            (range_limit),
+    .range_valid            (range_valid),
+    .range_ways             (range_ways),
+    .range_target           (range_target),
+    .range_dpa              (range_dpa),
+    .slot_available         (slot_available),
+    .slot_next              (slot_next),
+    .slot_second_available  (slot_second_available),
+    .slot_second            (slot_second),
+    .line_available         (line_available),
+    .line_next              (line_next),
+    .line_second_available  (line_second_available),
+    .line_second            (line_second),
+    .write_available        (write_available),
+    .write_next             (write_next),
+    .write_second_available (write_second_available),
+    .write_second           (write_second),
+    .alloc_slot             (alloc_slot),
+    .alloc_line             (alloc_line),
+    .alloc_write            (alloc_write),
+    .header_ok              (header_ok),
+    .poison_ok              (poison_ok),
+    .token_valid            (token_valid),
+    .token_kind             (token_kind),
+    .token_set              (token_set),
+    .token_taken            (token_taken),
+    .remap_block            (remap_block),
+    .advance                (advance),
+    .a_valid                (a_valid),
+    .a_opcode               (a_opcode),
+    .a_pipe                 (a_pipe),
+    .a_unmapped             (a_unmapped),
+    .a_down                 (a_down),
+    .a_spec_drop            (a_spec_drop),
+    .a_reserved             (a_reserved),
+    .a_tag                  (a_tag),
+    .a_channel              (a_channel),
+    .a_slot                 (a_slot),
+    .a_line                 (a_line),
+    .s2_valid               (s2_valid),
+    .s2_kind                (s2_kind),
+    .s2_flushed             (s2_flushed),
+    .s2_channel             (s2_channel),
+    .s2_slot                (s2_slot),
+    .s2_key                 (s2_key),
+    .s2_set                 (s2_set),
+    .req_valid              (req_valid),
+    .req_ready              (req_ready),
+    .req_op                 (req_op),
+    .req_slot               (req_slot),
+    .req_line               (req_line),
+    .req_addr               (req_addr)
   );
 
   wire a_read = a_valid & (a_opcode == 2'd0);
@@ -675,23 +687,27 @@ module trachyte_mc (
       wire [`LINE_BITS-1:0] line_free;
 
       mc_slot_alloc u_slot_alloc (
-        .clk              (column_clk[n]),
-        .reset            (core_reset),
-        .flush            (flush[n]),
-        .alloc_slot       (alloc_slot[n]),
-        .alloc_line       (alloc_line[n]),
-        .slot_available   (slot_available[n]),
-        .slot_next        (slot_next[`SLOT_BITS*n +: `SLOT_BITS]),
-        .line_available   (line_available[n]),
-        .line_next        (line_next[`LINE_BITS*n +: `LINE_BITS]),
-        .spec_valid       (a_spec & a_pipe & (a_channel == n)),
-        .spec_slot        (a_slot),
-        .cpl_valid        (cpl_valid[n]),
-        .cpl_slot         (cpl_slot[6*n +: 6]),
-        .line_free_valid  (line_free_valid),
-        .line_free        (line_free),
-        .flush_spec_count (flush_spec[6*n +: 6]),
-        .busy             (slot_busy[n])
+        .clk                   (column_clk[n]),
+        .reset                 (core_reset),
+        .flush                 (flush[n]),
+        .alloc_slot            (alloc_slot[n]),
+        .alloc_line            (alloc_line[n]),
+        .slot_available        (slot_available[n]),
+        .slot_next             (slot_next[`SLOT_BITS*n +: `SLOT_BITS]),
+        .slot_second_available (slot_second_available[n]),
+        .slot_second           (slot_second[`SLOT_BITS*n +: `SLOT_BITS]),
+        .line_available        (line_available[n]),
+        .line_next             (line_next[`LINE_BITS*n +: `LINE_BITS]),
+        .line_second_available (line_second_available[n]),
+        .line_second           (line_second[`LINE_BITS*n +: `LINE_BITS]),
+        .spec_valid            (a_spec & a_pipe & (a_channel == n)),
+        .spec_slot             (a_slot),
+        .cpl_valid             (cpl_valid[n]),
+        .cpl_slot              (cpl_slot[6*n +: 6]),
+        .line_free_valid       (line_free_valid),
+        .line_free             (line_free),
+        .flush_spec_count      (flush_spec[6*n +: 6]),
+        .busy                  (slot_busy[n])
       );
 
       mc_read_buffer u_read_buffer (
@@ -717,19 +733,21 @@ module trachyte_mc (
       );
 
       mc_write_buffer u_write_buffer (
-        .clk       (column_clk[n]),
-        .reset     (core_reset),
-        .flush     (flush[n]),
-        .alloc     (alloc_write[n]),
-        .available (write_available[n]),
-        .next_line (write_next[`LINE_BITS*n +: `LINE_BITS]),
-        .beat      (beat_valid & beat_line & (beat_channel == n)),
-        .beat_data (wd_data),
-        .wd_valid  (wd_valid[n]),
-        .wd_ready  (wd_ready[n]),
-        .wd_data   (wd_channel_data[256*n +: 256]),
-        .drop_done (flush_write[n]),
-        .busy      (write_busy[n])
+        .clk              (column_clk[n]),
+        .reset            (core_reset),
+        .flush            (flush[n]),
+        .alloc            (alloc_write[n]),
+        .available        (write_available[n]),
+        .next_line        (write_next[`LINE_BITS*n +: `LINE_BITS]),
+        .second_available (write_second_available[n]),
+        .second_line      (write_second[`LINE_BITS*n +: `LINE_BITS]),
+        .beat             (beat_valid & beat_line & (beat_channel == n)),
+        .beat_data        (wd_data),
+        .wd_valid         (wd_valid[n]),
+        .wd_ready         (wd_ready[n]),
+        .wd_data          (wd_channel_data[256*n +: 256]),
+        .drop_done        (flush_write[n]),
+        .busy             (write_busy[n])
       );
 
       assign rd_ready[n] = ~core_reset;
@@ -741,8 +759,17 @@ module trachyte_mc (
   // its gate can change: a request reaches P1 only after the port ready or a
   // held P0 entry, and channel traffic only arrives for slots and lines held.
   wire p1_coming = req_ready_early | port_busy;
-  wire any_column = (|read_busy) | (|write_busy) | (|slot_busy);
-  wire port_wake = m2s_req_valid | p1_coming | a_valid | order_busy | arbiter_busy | any_column | (|flush);
+
+  // The column terms come from across the top and reach the port band a cycle
+  // late. That is safe because a column only offers a DRS line to the port
+  // band many cycles after it became busy.
+  reg any_column_q;
+
+  always @(posedge core_clk) begin
+    any_column_q <= (|read_busy) | (|write_busy) | (|slot_busy);
+  end
+
+  wire port_wake = m2s_req_valid | p1_coming | a_valid | order_busy | arbiter_busy | any_column_q | (|flush);
 
   assign core_wake[3:0] = {4{port_wake}};
   assign core_wake[4] = remap_upd_valid | remap_busy | s2_valid | p1_coming;
