@@ -34,7 +34,7 @@ module mc_drs_arbiter (
   reg [3:0]  queue_read_q;
 
   wire [3:0] queue_count = queue_write_q - queue_read_q;
-  wire       queue_offer = queue_count != 4'd0;
+  wire       queue_offer = queue_write_q != queue_read_q;
 
   assign poison_ok = queue_count + {3'd0, poison_push} < 4'd8;
 
@@ -45,27 +45,27 @@ module mc_drs_arbiter (
   end
 
   // round robin, source 4 is the poison queue
-  reg  [2:0] pointer_q;
+  // Sources above the last grant go first, so the grant is two lowest-set
+  // searches over registered inputs.
+  reg  [4:0] above_q;
   wire [4:0] request = {queue_offer, stage_offer};
-  reg  [4:0] grant;
-  reg  [2:0] grant_index;
-  reg  [3:0] source;
-  integer step;
+  wire [4:0] high = request & above_q;
+  wire [4:0] high_first;
+  wire [4:0] any_first;
 
-  always @* begin
-    grant = 5'd0;
-    grant_index = 3'd0;
-    for (step = 4; step >= 0; step = step - 1) begin
-      source = {1'b0, pointer_q} + step[3:0];
-      if (source >= 4'd5) begin
-        source = source - 4'd5;
-      end
-      if (request[source[2:0]]) begin
-        grant = 5'd1 << source[2:0];
-        grant_index = source[2:0];
-      end
-    end
-  end
+  assign high_first[0] = high[0];
+  assign high_first[1] = high[1] & ~high[0];
+  assign high_first[2] = high[2] & ~(|high[1:0]);
+  assign high_first[3] = high[3] & ~(|high[2:0]);
+  assign high_first[4] = high[4] & ~(|high[3:0]);
+
+  assign any_first[0] = request[0];
+  assign any_first[1] = request[1] & ~request[0];
+  assign any_first[2] = request[2] & ~(|request[1:0]);
+  assign any_first[3] = request[3] & ~(|request[2:0]);
+  assign any_first[4] = request[4] & ~(|request[3:0]);
+
+  wire [4:0] grant = (|high) ? high_first : any_first;
 
   assign offer = |request;
   assign stage_take = {4{load}} & grant[3:0];
@@ -74,12 +74,12 @@ module mc_drs_arbiter (
 
   always @(posedge clk) begin
     if (reset) begin
-      pointer_q <= 3'd0;
+      above_q <= 5'b11111;
       queue_write_q <= 4'd0;
       queue_read_q <= 4'd0;
     end else begin
       if (load & offer) begin
-        pointer_q <= (grant_index == 3'd4) ? 3'd0 : grant_index + 3'd1;
+        above_q <= {|grant[3:0], |grant[2:0], |grant[1:0], grant[0], 1'b0};
       end
       queue_write_q <= queue_write_q + {3'd0, poison_push};
       queue_read_q <= queue_read_q + {3'd0, queue_take};

@@ -14,7 +14,8 @@ module mc_free_pool #(
   output wire [INDEX_BITS-1:0] next_index,
   output wire                  second_available,
   output wire [INDEX_BITS-1:0] second_index,
-  output wire [SIZE-1:0]       held
+  output wire [SIZE-1:0]       held,
+  output wire                  busy
 );
 
   reg [SIZE-1:0]       taken_q;
@@ -38,13 +39,15 @@ module mc_free_pool #(
 
   // decode
   reg [SIZE-1:0] push_mask;
-  reg [SIZE-1:0] queued_mask;
+  reg [SIZE-1:0] first_mask;
+  reg [SIZE-1:0] second_mask;
   integer i;
 
   always @* begin
     for (i = 0; i < SIZE; i = i + 1) begin
       push_mask[i] = push & (idle_index == i[INDEX_BITS-1:0]);
-      queued_mask[i] = (~alloc & (count_q != 2'd0) & (first_q == i[INDEX_BITS-1:0])) | ((count_q == 2'd2) & (second_q == i[INDEX_BITS-1:0]));
+      first_mask[i] = (count_q != 2'd0) & (first_q == i[INDEX_BITS-1:0]);
+      second_mask[i] = (count_q == 2'd2) & (second_q == i[INDEX_BITS-1:0]);
     end
   end
 
@@ -74,6 +77,10 @@ module mc_free_pool #(
   assign next_index = first_q;
   assign second_available = count_q == 2'd2;
   assign second_index = second_q;
-  assign held = taken_q & ~queued_mask;
+  // An entry being popped counts as held. The busy flag leaves it out, which
+  // keeps the allocation from P1 off the gate enable paths, and the request
+  // valids wake the gate in that cycle anyway.
+  assign held = taken_q & ~(({SIZE{~alloc}} & first_mask) | second_mask);
+  assign busy = |(taken_q & ~(first_mask | second_mask));
 
 endmodule

@@ -76,21 +76,38 @@ module mc_read_buffer (
   endgenerate
 
   // next line to stage
-  wire pick_found;
+  // The search over the pending lines is registered and used a cycle later.
+  // Picks are at least two cycles apart, so the line it names has not been
+  // picked since, unless a flush returned it to pending.
+  wire       pending_found;
+  wire [5:0] pending_first;
+  reg        candidate_q;
+  reg  [5:0] candidate_line_q;
 
   mc_first_set #(
     .WIDTH      (64),
     .INDEX_BITS (6)
   ) u_first_pending (
     .bits  (pending_q),
-    .found (pick_found),
-    .index (pick_line)
+    .found (pending_found),
+    .index (pending_first)
   );
+
+  always @(posedge clk) begin
+    if (reset) begin
+      candidate_q <= 1'b0;
+    end else begin
+      candidate_q <= pending_found;
+    end
+    candidate_line_q <= pending_first;
+  end
+
+  assign pick_line = candidate_line_q;
 
   wire pick_poison = poison_q[pick_line];
   wire reread = stage_valid_q & ~stage_good_q & ~stage_poison_q & ~write;
 
-  assign pick = ~stage_valid_q & pick_found & (pick_poison | ~write);
+  assign pick = ~stage_valid_q & candidate_q & pending_q[pick_line] & (pick_poison | ~write);
 
   // line state
   wire [63:0] open_now = open_q | open_mask;

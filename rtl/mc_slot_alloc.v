@@ -54,7 +54,8 @@ module mc_slot_alloc (
 
   // pools
   wire [DEPTH-1:0] slot_held;
-  wire [63:0]      line_held;
+  wire             slot_pool_busy;
+  wire             line_pool_busy;
 
   mc_free_pool #(
     .SIZE       (DEPTH),
@@ -68,7 +69,8 @@ module mc_slot_alloc (
     .next_index       (slot_next),
     .second_available (slot_second_available),
     .second_index     (slot_second),
-    .held             (slot_held)
+    .held             (slot_held),
+    .busy             (slot_pool_busy)
   );
 
   mc_free_pool #(
@@ -83,7 +85,10 @@ module mc_slot_alloc (
     .next_index       (line_next),
     .second_available (line_second_available),
     .second_index     (line_second),
-    .held             (line_held)
+    // verilator lint_off PINCONNECTEMPTY
+    .held             (),
+    // verilator lint_on PINCONNECTEMPTY
+    .busy             (line_pool_busy)
   );
 
   // MemSpecRd marks
@@ -121,6 +126,6 @@ module mc_slot_alloc (
     end
   end
 
-  assign busy = (|slot_held) | (|line_held) | (|flushed_spec_q) | (flush_spec_count != 6'd0);
+  assign busy = slot_pool_busy | line_pool_busy | (|flushed_spec_q) | (flush_spec_count != 6'd0);
 
 endmodule

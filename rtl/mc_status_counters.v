@@ -40,15 +40,19 @@ module mc_status_counters (
     for (n = 0; n < 4; n = n + 1) begin : g_channel
       reg  [31:0] down_q;
       reg  [31:0] flush_q;
-      wire [1:0]  done = {1'b0, flush_drs[n]} + {1'b0, flush_write[n]};
+      reg  [6:0]  flush_step_q;
 
+      // The flush terms come from the buffer column and are summed into a
+      // register first, so the count lags its column by a cycle.
       always @(posedge clk) begin
         if (reset) begin
           down_q <= 32'd0;
           flush_q <= 32'd0;
+          flush_step_q <= 7'd0;
         end else begin
           down_q <= down_q + {31'd0, a_valid & a_down & (a_channel == n)};
-          flush_q <= flush_q + {26'd0, flush_spec[6*n +: 6]} + {30'd0, done};
+          flush_step_q <= {1'b0, flush_spec[6*n +: 6]} + {6'd0, flush_drs[n]} + {6'd0, flush_write[n]};
+          flush_q <= flush_q + {25'd0, flush_step_q};
         end
       end
 

@@ -144,7 +144,7 @@ module mc_write_buffer (
     end
   end
 
-  assign busy = alloc | (head_q != tail_q) | drop_done;
+  assign busy = (head_q != tail_q) | drop_done;
 
   always @(posedge clk) begin
     if (!reset) begin
