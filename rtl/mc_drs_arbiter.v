@@ -1,7 +1,6 @@
 // Round robin over the four channels' staged DRS lines and the queue of
 // poisoned completions from P1. The grant depends on registers only, so the
-// DRS pin register just needs its own load enable. The columns zero the data
-// of a poisoned line themselves.
+// DRS pin register just needs its own load enable.
 module mc_drs_arbiter (
   input  wire          clk,
   input  wire          reset,
@@ -86,7 +85,7 @@ module mc_drs_arbiter (
     end
   end
 
-  // payload
+  // payload, all zero when poisoned
   integer channel;
 
   always @* begin
@@ -94,7 +93,7 @@ module mc_drs_arbiter (
     offer_data = 512'd0;
     for (channel = 0; channel < 4; channel = channel + 1) begin
       offer_tag = offer_tag | ({16{grant[channel]}} & stage_tag[16*channel +: 16]);
-      offer_data = offer_data | ({512{grant[channel]}} & stage_data[512*channel +: 512]);
+      offer_data = offer_data | ({512{grant[channel] & ~stage_poison[channel]}} & stage_data[512*channel +: 512]);
     end
   end
 

@@ -3,7 +3,7 @@
 // so a line costs one write and one read cycle, and writes always win. A line
 // staged for DRS sits on the SRAM outputs until the output register beside the
 // SRAMs takes it, and is read again if a write clobbers those outputs first.
-// The output register offers the line to the DRS arbiter, zeroed if poisoned.
+// The output register offers the line to the DRS arbiter.
 module mc_read_buffer (
   input  wire         clk,
   input  wire         reset,
@@ -217,7 +217,7 @@ module mc_read_buffer (
       out_line_q <= stage_line_q;
       out_tag_q <= line_tag[stage_line_q];
       out_poison_q <= stage_poison_q;
-      out_data_q <= stage_poison_q ? 512'd0 : {upper_rdata, lower_rdata};
+      out_data_q <= {upper_rdata, lower_rdata};
     end
   end
 

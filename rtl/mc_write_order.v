@@ -17,9 +17,7 @@ module mc_write_order (
   // beats
   input  wire        wd_capture,
   output wire        wd_ready_next,
-  output reg         beat_valid,
-  output reg  [1:0]  beat_channel,
-  output reg         beat_line,
+  output reg  [3:0]  beat_column,
 
   // NDR
   output wire        ndr_offer,
@@ -33,6 +31,7 @@ module mc_write_order (
   reg [1:0]  record_channel [0:31];
   reg        record_line [0:31];
 
+  reg       beat_valid;
   reg [5:0] write_ptr_q;
   reg [5:0] beat_ptr_q;
   reg [5:0] done_ptr_q;
@@ -72,11 +71,19 @@ module mc_write_order (
     end
   end
 
-  // beat target, used by the buffers in the cycle after capture
+  // beat target, used by the buffer columns in the cycle after capture
+  // It is decoded here so that each column gets its own register output.
+  wire [1:0] beat_channel = record_channel[beat_ptr_q[4:0]];
+  wire       beat_line = record_line[beat_ptr_q[4:0]];
+
   always @(posedge clk) begin
-    if (wd_capture) begin
-      beat_channel <= record_channel[beat_ptr_q[4:0]];
-      beat_line <= record_line[beat_ptr_q[4:0]];
+    if (reset) begin
+      beat_column <= 4'd0;
+    end else begin
+      beat_column[0] <= wd_capture & beat_line & (beat_channel == 2'd0);
+      beat_column[1] <= wd_capture & beat_line & (beat_channel == 2'd1);
+      beat_column[2] <= wd_capture & beat_line & (beat_channel == 2'd2);
+      beat_column[3] <= wd_capture & beat_line & (beat_channel == 2'd3);
     end
   end
 

@@ -589,9 +589,7 @@ module trachyte_mc (
   );
 
   // write order and NDR
-  wire       beat_valid;
-  wire [1:0] beat_channel;
-  wire       beat_line;
+  wire [3:0] beat_column;
   wire       order_busy;
 
   mc_write_order u_write_order (
@@ -604,9 +602,7 @@ module trachyte_mc (
     .header_ok     (header_ok),
     .wd_capture    (wd_capture),
     .wd_ready_next (wd_ready_next),
-    .beat_valid    (beat_valid),
-    .beat_channel  (beat_channel),
-    .beat_line     (beat_line),
+    .beat_column   (beat_column),
     .ndr_offer     (ndr_offer),
     .ndr_offer_tag (ndr_offer_tag),
     .ndr_load      (ndr_load),
@@ -741,7 +737,7 @@ module trachyte_mc (
         .next_line        (write_next[`LINE_BITS*n +: `LINE_BITS]),
         .second_available (write_second_available[n]),
         .second_line      (write_second[`LINE_BITS*n +: `LINE_BITS]),
-        .beat             (beat_valid & beat_line & (beat_channel == n)),
+        .beat             (beat_column[n]),
         .beat_data        (wd_data),
         .wd_valid         (wd_valid[n]),
         .wd_ready         (wd_ready[n]),
