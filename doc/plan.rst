@@ -203,13 +203,13 @@ full. DRS is round-robin over the channels at one 64-byte line per cycle.
 A line read for DRS is registered beside its buffer column before it goes to
 the channel multiplexer. The SRAM output then never has to cross the 300 um to
 the DRS pin register in the same cycle, and the multiplexer select, which also
-zeroes a poisoned line, comes from registers only. This costs one cycle of
-DRS latency. The column register loads only while it is empty, so that
-``s2m_drs_ready`` does not reach its 512 load enables, which limits a column to
-one line every two cycles. Four columns still cover one DRS per cycle. The
-search for the next complete line to read is also registered, so a line
-waits one cycle in the buffer before its SRAM read. Together with the column
-register, a MemRd's DRS leaves two cycles later than it would without them.
+zeroes a poisoned line, comes from registers only. The column register loads
+only while it is empty, so that ``s2m_drs_ready`` does not reach its 512 load
+enables. A column still sends at most one line every two cycles, and four
+columns cover one DRS per cycle. The search for the next complete line to read
+is also registered, so a line waits one cycle in the buffer before its SRAM
+read. Together the two registers add two cycles to the latency of every DRS
+that leaves a buffer column.
 
 Early completion
 ~~~~~~~~~~~~~~~~
