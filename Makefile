@@ -5,7 +5,7 @@ SIGNOFF := signoff run
 LEVELS := mc_channel trachyte_mc
 
 
-.PHONY: all ci bench early check-floorplan model formal signoff views clean
+.PHONY: all ci bench early check-floorplan model formal signoff own-checks views clean
 
 all: flow-mc_channel flow-trachyte_mc
 
@@ -36,10 +36,15 @@ ci:
 	$(MAKE) --no-print-directory -j 5 bench-trachyte_mc bench-mc_channel mutants-trachyte_mc place-mc_channel synth-trachyte_mc
 	$(MAKE) --no-print-directory early check-floorplan
 
-# Every check at every level, partition first
+# Every check at every level, partition first, then the project's own
+# simulations and target scripts. Each level's run keeps its own folder.
 signoff: flow-mc_channel flow-trachyte_mc
-	$(SIGNOFF) signoff/mc_channel.toml
-	$(SIGNOFF) signoff/trachyte_mc.toml
+	$(SIGNOFF) signoff/mc_channel.toml -j 8 --out build/signoff/mc_channel
+	$(SIGNOFF) signoff/trachyte_mc.toml -j 8 --out build/signoff/trachyte_mc
+	$(MAKE) --no-print-directory own-checks
+
+# The project's own checks, after the flow and sign-off
+own-checks:
 
 clean:
 	rm -rf build/*

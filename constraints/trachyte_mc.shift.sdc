@@ -10,10 +10,20 @@ foreach channel {0 1 2 3} {
 # the clock tree builder.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
     [get_pins u_cfg_divider.cfg_clk_buffer0/Y]
+# Each channel's DFI budget counts from its partition's registers, as in the
+# partition's own constraints. The top has no register on a channel clock,
+# so a virtual clock per channel stands for the clock at those registers:
+# the channel clock delayed by the routed partition's mean ch_clk latency
+# (run p4).
+set partition_channel_latency 445
+foreach channel {0 1 2 3} {
+    create_clock -name phy${channel}_clk -period 10000
+    set_clock_latency -source $partition_channel_latency [get_clocks phy${channel}_clk]
+}
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+    set_propagated_clock [get_clocks {core_clk cfg_clk ch*_clk}]
 }
 
 # Mode
@@ -76,7 +86,7 @@ set_output_delay {*}$config -min 0 $config_outputs
 
 # Ports on each channel clock
 foreach channel {0 1 2 3} {
-    set phy [at_mean_arrival ch${channel}_clk]
+    set phy [list -clock phy${channel}_clk]
     set chain [expr {3 + 2 * $channel}]
     set phy_inputs [get_ports [list dfi${channel}_rddata_valid dfi${channel}_rddata\[*\] scan_in\[$chain\]]]
     set phy_outputs [get_ports [list dfi${channel}_cmd_valid dfi${channel}_cmd\[*\] dfi${channel}_bg\[*\] \

@@ -422,6 +422,76 @@ matching pin of partition N, so the stub to the PHY is a short M5 wire. The
 update port, AXI4-Lite, ``cfg_phase`` and scan come in from the west, above
 partition 0.
 
+Clock trees
+-----------
+
+``flow/cts.tcl`` builds each clock in three parts: a trunk that the script
+places, the trees below the regional gates that the tree builder makes, and
+pads that balance the subtrees. The procedures are in
+``flow/clock_tools.tcl`` and the balancing in ``flow/clock_balance.tcl``.
+``cts_trunks`` in the settings lists the regional gates of each clock, and
+``cts_sources`` where each clock starts (the ``core_clk`` and ``ch_clk``
+pins, and at the top the buffer after the ``cfg_clk`` divider).
+
+First every regional gate is moved to the centre of the registers it clocks.
+A root buffer then sits at the clock's source and drives one leg to each
+gate, with a repeater every 80 um. Each leg ends in a tap buffer beside its
+gate. The tap drives the gate and a free-running branch of its own, so the
+enable registers, the synchronisers and the gates that synthesis put outside
+the regional ones hang on the tap of the nearest gate. At the top, each
+partition's ``core_clk`` pin is also a trunk end, with its tap buffer just
+above the pin, because the partition has its own tree behind the pin.
+
+Every gate is sized by its load (``ICGx2`` up to 8 loads, ``ICGx3`` up to
+64, ``ICGx5`` above), and where a net clocks both gates and registers, the
+registers move to a leaf buffer of their own. The tree builder then gets the
+list of nets below the trunk, so that it leaves the trunk as placed. It
+builds each listed net on its own, with clusters of at most 12 sinks within
+20 um and no dummy loads, from LVT ``BUFx8`` and ``BUFx12``, and with clock
+wires estimated on M5.
+
+The builder does not balance one listed net against another. A gated
+subtree therefore ends later than the free branch beside it, by the gate's
+delay and the depth of its own tree. ``clock_balance.tcl`` first pads the
+taps of each clock until its gates' arrivals agree. It then takes the latest
+mean register arrival among the subtrees of a clock as the target and pads
+each subtree at its root, a gate's CLK or a buffer's input, by the least
+delay that it and every subtree below it still need. Pads are LVT
+``BUFx2``, and their delay is measured after each of three rounds.
+``build/LEVEL/cts_latency.txt`` is the report of the trunk arrival at each
+regional gate and the spread of the registers behind it.
+
+Timing repair follows with propagated clocks and the SDC read again, so that
+port budgets count from the mean arrival of the built tree. ``scan_en`` is
+left free as in placement, so that SI paths get their hold repair, but its
+own paths are false for setup and hold, since each mode holds it constant.
+Hold is repaired with a 15 ps margin, then setup with SLVT allowed, and
+detailed placement legalises the new cells.
+
+Routing
+-------
+
+``flow/route.tcl`` routes the partition's signals on M2 to M5 and the top's on
+M2 to M7, with clock nets on M4 and above, and the global router's capacity
+reduced by a quarter on every layer, as the platform does.
+It writes ``9_groute.odb`` after global routing and ``10_route.odb`` after
+detailed routing, which runs on eight threads. ASAP7 has no antenna rules,
+so no diodes are inserted and ``check_antennas`` has nothing to find.
+
+``flow/final.tcl`` fills the empty sites with ``FILLER`` cells and writes
+``11_final.odb``, the DEF and both netlists before extraction, which drops the
+router's patches. OpenRCX then extracts ``11_final.spef`` with the
+platform's rules, which serve every corner. ``flow/gds.py`` streams the GDS
+with KLayout: the DEF is read with the LEF files given by full path, each
+cell is filled from the kit's GDS, and the top takes the partition's own
+GDS. The kit has no layout of the SRAMs, so they keep their LEF view of pins
+and obstructions. A cell left empty or an orphan fails the stage.
+
+The partition's views for the top are written from ``11_final.odb`` with
+its SPEF and the clock tree in place, one corner per OpenROAD session
+(``flow/abstract.tcl``), because a session with several corners gives the
+fast view the slow corner's clock-to-output.
+
 Floorplan check
 ---------------
 

@@ -3,6 +3,7 @@
 
 FLOW_LEVELS := mc_channel trachyte_mc
 FLOW_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
+FLOW_ROUTE := openroad -threads 8 -no_init -no_splash -exit
 FLOW_RTL := $(sort $(wildcard rtl/*.v rtl/*.vh))
 FLOW_KIT := flow/kit.tcl
 
@@ -63,6 +64,24 @@ build/$1/7_place.odb: build/$1/6_stitch.odb $$(call flow_digest,$1,place,place,$
     constraints/$1.func.sdc)
 	$$(call flow_run,$1,7_place,$$(FLOW_OPENROAD) flow/place.tcl)
 
+build/$1/8_cts.odb: build/$1/7_place.odb $$(call flow_digest,$1,cts,cts,$$(FLOW_KIT) flow/cts.tcl \
+    flow/clock_tools.tcl flow/clock_balance.tcl constraints/$1.func.sdc)
+	$$(call flow_run,$1,8_cts,$$(FLOW_OPENROAD) flow/cts.tcl)
+
+build/$1/9_groute.odb: build/$1/8_cts.odb $$(call flow_digest,$1,groute,route,$$(FLOW_KIT) flow/groute.tcl \
+    constraints/$1.func.sdc)
+	$$(call flow_run,$1,9_groute,$$(FLOW_OPENROAD) flow/groute.tcl)
+
+build/$1/10_route.odb: build/$1/9_groute.odb $$(call flow_digest,$1,route,route,$$(FLOW_KIT) flow/route.tcl)
+	$$(call flow_run,$1,10_route,$$(FLOW_ROUTE) flow/route.tcl)
+
+build/$1/11_final.odb build/$1/11_final.v build/$1/11_final.spef &: build/$1/10_route.odb \
+    $$(call flow_digest,$1,final,final,$$(FLOW_KIT) flow/final.tcl constraints/$1.func.sdc)
+	$$(call flow_run,$1,11_final,$$(FLOW_OPENROAD) flow/final.tcl)
+
+build/$1/11_final.gds: build/$1/11_final.odb flow/gds.py $$(FLOW_GDS_$1)
+	$$(call flow_run,$1,11_gds,$$(PYTHON_EXE) flow/gds.py $1)
+
 build/$1/place_timing.txt: build/$1/7_place.odb flow/report_timing.tcl constraints/$1.func.sdc constraints/$1.shift.sdc
 	@rm -f $$@
 	@printf '%-6s %10s %12s %10s\n' mode wns_ps tns_ps hold_ps > $$@
@@ -73,22 +92,28 @@ runs/$1_place.png: build/$1/7_place.odb flow/image.tcl
 	@mkdir -p runs
 	$$(call flow_run,$1,8_image,$$(FLOW_OPENROAD) flow/image.tcl)
 
-.PHONY: synth-$1 floorplan-$1 gplace-$1 place-$1 flow-$1 check-floorplan-$1
+.PHONY: synth-$1 floorplan-$1 gplace-$1 place-$1 cts-$1 groute-$1 route-$1 flow-$1 check-floorplan-$1
+cts-$1: build/$1/8_cts.odb
+groute-$1: build/$1/9_groute.odb
+route-$1: build/$1/10_route.odb
 synth-$1: build/$1/1_synth.v
 floorplan-$1: build/$1/4_pdn.odb
 gplace-$1: build/$1/5_gplace.odb
 place-$1: build/$1/7_place.odb build/$1/place_timing.txt runs/$1_place.png
-flow-$1: place-$1
+flow-$1: place-$1 build/$1/11_final.gds
 check-floorplan-$1: build/$1/7_place.odb
 	FLOW_LEVEL=$1 $$(FLOW_OPENROAD) flow/check_floorplan.tcl
 
 endef
 
-# The top reads the placed partition as an abstract and a view per corner
+# The top reads the routed partition as an abstract and a view per corner,
+# and streams the partition's own GDS into its own
+FLOW_GDS_trachyte_mc := build/mc_channel/11_final.gds
 FLOW_VIEWS_trachyte_mc := build/mc_channel/mc_channel.lef build/mc_channel/mc_channel_ss.lib \
     build/mc_channel/mc_channel_tt.lib build/mc_channel/mc_channel_ff.lib
 
-$(FLOW_VIEWS_trachyte_mc) &: build/mc_channel/7_place.odb flow/abstract.tcl constraints/mc_channel.func.sdc
+$(FLOW_VIEWS_trachyte_mc) &: build/mc_channel/11_final.odb build/mc_channel/11_final.spef flow/abstract.tcl \
+    constraints/mc_channel.func.sdc
 	$(call flow_run,mc_channel,9_abstract_ss,FLOW_CORNER=SS $(FLOW_OPENROAD) flow/abstract.tcl)
 	$(call flow_run,mc_channel,9_abstract_tt,FLOW_CORNER=TT $(FLOW_OPENROAD) flow/abstract.tcl)
 	$(call flow_run,mc_channel,9_abstract_ff,FLOW_CORNER=FF $(FLOW_OPENROAD) flow/abstract.tcl)

@@ -14,9 +14,14 @@ set core_centre [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
 # Partitions
 set partition_width [um [[[ord::get_db] findMaster mc_channel] getWidth]]
 set partition_height [um [[[ord::get_db] findMaster mc_channel] getHeight]]
+# Each one starts the gap after its neighbour's actual edge, rounded down to
+# the site grid, because place_macro rounds a location up and the channel
+# would then grow past the gap
+set x $core_left
 foreach channel {0 1 2 3} {
-    set x [expr {$core_left + $channel * ($partition_width + $floorplan_partition_gap)}]
     place_macro -macro_name u_ch$channel -location [list $x $core_bottom] -orientation R0
+    set right [um [[[$block findInst u_ch$channel] getBBox] xMax]]
+    set x [expr {$site_width * floor(($right + $floorplan_partition_gap) / $site_width)}]
 }
 
 # SRAMs by role, from their instance names
@@ -80,11 +85,10 @@ foreach inst [$block getInsts] {
 # channels between SRAM rows are left to the routes that leave the pins,
 # so the placer does not pack them.
 for {set channel 0} {$channel < 3} {incr channel} {
-    set x [expr {$core_left + ($channel + 1) * $partition_width + $channel * $floorplan_partition_gap}]
-    set blockage [odb::dbBlockage_create $block \
-        [ord::microns_to_dbu $x] [ord::microns_to_dbu $core_bottom] \
-        [ord::microns_to_dbu [expr {$x + $floorplan_partition_gap}]] \
-        [ord::microns_to_dbu [expr {$core_bottom + $partition_height}]]]
+    set left [[[$block findInst u_ch$channel] getBBox] xMax]
+    set right [[[$block findInst u_ch[expr {$channel + 1}]] getBBox] xMin]
+    set blockage [odb::dbBlockage_create $block $left [ord::microns_to_dbu $core_bottom] \
+        $right [ord::microns_to_dbu [expr {$core_bottom + $partition_height}]]]
 }
 set row_gap_bottom [expr {$lowest_row + $buffer_height}]
 set row_gap_top $upper_row

@@ -26,3 +26,29 @@ set place_density 0.68
 set place_max_fanout 24
 set place_reweight_overflow 50
 set place_setup_margin 20
+
+# Clock tree. Each trunk runs from its source to the regional gates listed.
+set cts_trunks {
+    core_clk {u_core_gate.gate}
+    ch_clk {u_tracker_gate.gate u_scheduler_gate.gate u_dfi_gate.gate}
+}
+set cts_sources {core_clk core_clk ch_clk ch_clk}
+set cts_blocks {}
+set cts_block_tap_offset 4
+set cts_buffer BUFx12_ASAP7_75t_L
+set cts_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_pad_buffer BUFx2_ASAP7_75t_L
+set cts_pad_delay 20
+set cts_gate_sizes {8 ICGx2_ASAP7_75t_L 64 ICGx3_ASAP7_75t_L 100000 ICGx5_ASAP7_75t_L}
+set cts_trunk_step 80
+set cts_cluster_size 12
+set cts_cluster_diameter 20
+set cts_hold_margin 15
+set cts_setup_margin 10
+
+# Routing
+set route_signal_layers M2-M5
+set route_clock_layers M4-M5
+set route_layer_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 5

@@ -30,3 +30,35 @@ set place_density 0.70
 set place_max_fanout 24
 set place_reweight_overflow 50
 set place_setup_margin 20
+
+# Clock tree. Each trunk runs from its source to the regional gates listed.
+# The core_clk trunk also ends at each partition's clock pin, and early at
+# the cfg_clk divider, so that the divider's delay comes before the cfg_clk
+# trunk rather than after the core_clk leaves.
+set cts_trunks {
+    core_clk {u_gate_port0.gate u_gate_port1.gate u_gate_port2.gate u_gate_port3.gate
+              u_gate_remap.gate u_gate_column0.gate u_gate_column1.gate u_gate_column2.gate
+              u_gate_column3.gate}
+    cfg_clk {u_gate_config.gate}
+}
+set cts_sources {core_clk core_clk cfg_clk u_cfg_divider.cfg_clk_buffer0}
+set cts_blocks {core_clk {u_ch0/core_clk u_ch1/core_clk u_ch2/core_clk u_ch3/core_clk
+    u_cfg_divider.cfg_clk_q$_DFF_P_/CLK}}
+set cts_block_tap_offset 4
+set cts_buffer BUFx12f_ASAP7_75t_SL
+set cts_tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_pad_buffer BUFx2_ASAP7_75t_L
+set cts_pad_delay 20
+set cts_gate_sizes {8 ICGx2_ASAP7_75t_L 64 ICGx3_ASAP7_75t_L 100000 ICGx5_ASAP7_75t_L}
+set cts_trunk_step 80
+set cts_cluster_size 12
+set cts_cluster_diameter 20
+set cts_hold_margin 15
+set cts_setup_margin 10
+
+# Routing
+set route_signal_layers M2-M7
+set route_clock_layers M4-M7
+set route_layer_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 5

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/mc_channel/1_synth.v"
-odb = "build/mc_channel/6_final.odb"
-gds = "build/mc_channel/6_final.gds"
+odb = "build/mc_channel/11_final.odb"
+gds = "build/mc_channel/11_final.gds"
 
 [[mode]]
 name = "func"

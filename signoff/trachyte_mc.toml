@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/trachyte_mc/1_synth.v"
-odb = "build/trachyte_mc/6_final.odb"
-gds = "build/trachyte_mc/6_final.gds"
+odb = "build/trachyte_mc/11_final.odb"
+gds = "build/trachyte_mc/11_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +27,7 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "mc_channel"
 lef = "build/mc_channel/mc_channel.lef"
-gds = "build/mc_channel/6_final.gds"
+gds = "build/mc_channel/11_final.gds"
 lib = { slow = "build/mc_channel/mc_channel_ss.lib", fast = "build/mc_channel/mc_channel_ff.lib", typical = "build/mc_channel/mc_channel_tt.lib" }
 
 [[inserted]]

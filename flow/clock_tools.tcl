@@ -1,0 +1,250 @@
+# Clock tree procedures for flow/cts.tcl
+
+proc is_buffer {inst} {
+    regexp {^(BUF|HB|CKBUF)} [[$inst getMaster] getName]
+}
+
+proc is_leaf_buffer {inst} {
+    string match cts_leaf_* [$inst getName]
+}
+
+# The net below a gate or a leaf buffer, or "" for a register
+proc net_below {inst} {
+    if {[is_gate $inst]} { return [[$inst findITerm GCLK] getNet] }
+    if {[is_leaf_buffer $inst]} { return [[$inst findITerm Y] getNet] }
+    return ""
+}
+
+# Sinks of a clock net, seen through the buffers of the tree: clock pins of
+# flops and macros, gates' CLK pins and leaf buffers' inputs
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && ![is_leaf_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { set loads [concat $loads [clock_loads $output]] }
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# The timer's pin for an iterm. The database keeps bus brackets in names
+# escaped, which is also how get_pins matches them.
+proc timer_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc arrival {iterm} {
+    get_property [timer_pin $iterm] arrival_max_rise
+}
+
+proc is_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
+}
+
+# Leaves below a net, through gates
+proc leaves_below {net} {
+    set leaves {}
+    foreach iterm [clock_loads $net] {
+        set below [net_below [$iterm getInst]]
+        if {$below ne ""} {
+            set leaves [concat $leaves [leaves_below $below]]
+        } else {
+            lappend leaves $iterm
+        }
+    }
+    return $leaves
+}
+
+proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set n [llength $iterms]
+    list [expr {$x / $n}] [expr {$y / $n}]
+}
+
+proc place_cell {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc add_buffer {master prefix x y input_net} {
+    global block buffer_count
+    incr buffer_count
+    set inst [odb::dbInst_create $block $master ${prefix}_$buffer_count]
+    place_cell $inst $x $y
+    [$inst findITerm A] connect $input_net
+    set output [odb::dbNet_create $block ${prefix}_net_$buffer_count]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# A trunk leg: repeaters every cts_trunk_step um from (x0, y0) to (x1, y1),
+# first along x, then along y. Returns the net at the far end.
+proc trunk_leg {net x0 y0 x1 y1 prefix} {
+    global buffer_master cts_trunk_step dbu
+    set step [expr {int($cts_trunk_step * $dbu)}]
+    set points {}
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set d $step} {$d < $length} {incr d $step} {
+        set dx [expr {abs($x1 - $x0)}]
+        if {$d <= $dx} {
+            lappend points [list [expr {$x0 + ($x1 > $x0 ? $d : -$d)}] $y0]
+        } else {
+            set rest [expr {$d - $dx}]
+            lappend points [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+        }
+    }
+    foreach point $points {
+        set net [add_buffer $buffer_master $prefix {*}$point $net]
+    }
+    return $net
+}
+
+# A net that clocks both gates and registers hands its registers to a leaf
+# buffer of their own, so that the registers can be padded apart from the
+# subtrees behind the gates
+proc split_leaves {net} {
+    global buffer_master
+    set gates {}
+    set registers {}
+    foreach iterm [clock_loads $net] {
+        if {[is_gate [$iterm getInst]]} {
+            lappend gates $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    foreach iterm $gates { split_leaves [[[$iterm getInst] findITerm GCLK] getNet] }
+    if {![llength $gates] || ![llength $registers]} return
+    foreach iterm $registers { $iterm disconnect }
+    set leaf [add_buffer $buffer_master cts_leaf {*}[centre_of $registers] $net]
+    foreach iterm $registers { $iterm connect $leaf }
+}
+
+# Nets below a net's gates and leaf buffers, to any depth
+proc gated_nets {net} {
+    set nets {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_gate $inst]} {
+            set below [[$inst findITerm GCLK] getNet]
+        } elseif {[string match cts_leaf_* [$inst getName]]} {
+            set below [[$inst findITerm Y] getNet]
+        } else {
+            continue
+        }
+        lappend nets [$below getName]
+        set nets [concat $nets [gated_nets $below]]
+    }
+    return $nets
+}
+
+# Mean arrival at the registers of a net, without those behind a gate or
+# leaf buffer
+proc direct_mean {net} {
+    set sum 0.0
+    set n 0
+    foreach iterm [clock_loads $net] {
+        if {[net_below [$iterm getInst]] ne ""} continue
+        set arrival [arrival $iterm]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        set sum [expr {$sum + $arrival}]
+        incr n
+    }
+    if {$n == 0} { return "" }
+    expr {$sum / $n}
+}
+
+proc root_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[is_gate $inst]} { return [$inst findITerm CLK] }
+            return [$inst findITerm A]
+        }
+    }
+    return ""
+}
+
+proc children {net} {
+    set nets {}
+    foreach iterm [clock_loads $net] {
+        set below [net_below [$iterm getInst]]
+        if {$below ne ""} { lappend nets $below }
+    }
+    return $nets
+}
+
+proc subtree_nets {nets} {
+    set all {}
+    foreach net $nets {
+        lappend all $net
+        set all [concat $all [subtree_nets [children $net]]]
+    }
+    return $all
+}
+
+proc pad {iterm count} {
+    global pad_count pads cts_pad_buffer block
+    set box [[$iterm getInst] getBBox]
+    for {set i 0} {$i < $count} {incr i} {
+        incr pad_count
+        insert_buffer -buffer_cell $cts_pad_buffer -net [[$iterm getNet] getName] \
+            -load_pins [timer_pin $iterm] -location [list \
+            [expr {[$box xMin] / $::dbu}] [expr {[$box yMin] / $::dbu}]] \
+            -buffer_name cts_pad_$pad_count -net_name cts_pad_net_$pad_count
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} { lappend pads [[$driver getInst] getName] }
+        }
+    }
+}
+
+proc measure_pads {} {
+    global pads pad_delay block
+    if {![llength $pads]} return
+    set sum 0.0
+    foreach name $pads {
+        set inst [$block findInst $name]
+        set sum [expr {$sum + [arrival [$inst findITerm Y]] - [arrival [$inst findITerm A]]}]
+    }
+    set pad_delay [expr {$sum / [llength $pads]}]
+}
+
+# The least delay that a net's own leaves and every subtree below it still
+# need. A net is padded by that, less what its parents were given.
+proc need {net target} {
+    set mean [direct_mean $net]
+    set least [expr {$mean eq "" ? 1e9 : $target - $mean}]
+    foreach child [children $net] {
+        set least [expr {min($least, [need $child $target])}]
+    }
+    dict set ::needs [$net getName] $least
+    return $least
+}
+
+proc pad_tree {net given} {
+    global pad_delay
+    set least [dict get $::needs [$net getName]]
+    set count [expr {int(($least - $given) / $pad_delay + 0.3)}]
+    if {$least < 1e9 && $count > 0} {
+        pad [root_pin $net] $count
+        set given [expr {$given + $count * $pad_delay}]
+    }
+    foreach child [children $net] { pad_tree $child $given }
+}
+
+proc gate_arrival {gate} {
+    get_property [get_pins $gate/CLK] arrival_max_rise
+}

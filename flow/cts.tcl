@@ -1,0 +1,198 @@
+# Clock trunks, the trees below the regional gates, then timing repair
+source [file dirname [info script]]/kit.tcl
+source $flow_dir/clock_tools.tcl
+read_db $out/7_place.odb
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $place_signal_layers -clock $place_clock_layers
+
+# The platform estimates clock wires at 51 ohm/um, but the trunks and trees
+# run on M4 and M5, which have about 19
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster $cts_buffer]
+set pad_master [$db findMaster $cts_pad_buffer]
+
+set buffer_count 0
+
+# Regional gates sit in the middle of the leaves they clock
+foreach {clock gates} $cts_trunks {
+    foreach gate $gates {
+        set inst [$block findInst $gate]
+        set leaves [leaves_below [[$inst findITerm GCLK] getNet]]
+        place_cell $inst {*}[centre_of $leaves]
+        puts [format "cts: %s placed at (%.1f, %.1f) for %d leaves" $gate \
+            {*}[lmap v [centre_of $leaves] {expr {double($v) / $dbu}}] [llength $leaves]]
+    }
+}
+
+# Trunks. A root buffer at the clock's source drives one leg to each regional
+# gate. Each leg ends in a tap buffer beside its gate, which clocks the gate
+# and the free-running branch of that region (enable registers, crossings and
+# the gates that synthesis added outside the regional ones).
+set tree_nets {}
+set free_nets {}
+foreach {clock gates} $cts_trunks {
+    set source_name [dict get $cts_sources $clock]
+    if {[set bterm [$block findBTerm $source_name]] ne "NULL"} {
+        set root_net [$bterm getNet]
+        set box [$bterm getBBox]
+    } else {
+        set driver [$block findInst $source_name]
+        set root_net [[$driver findITerm Y] getNet]
+        set box [$driver getBBox]
+    }
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set core [$block getCoreArea]
+    set x0 [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, $x0))}]
+    set y0 [expr {max([$core yMin], min([$core yMax] - 2 * $dbu, $y0))}]
+
+    set gate_pins {}
+    foreach gate $gates { lappend gate_pins [[$block findInst $gate] findITerm CLK] }
+    set block_pins {}
+    if {[dict exists $cts_blocks $clock]} {
+        foreach pin [dict get $cts_blocks $clock] {
+            lassign [split $pin /] name terminal
+            lappend block_pins [[$block findInst $name] findITerm $terminal]
+        }
+    }
+    set free_loads {}
+    foreach iterm [clock_loads $root_net] {
+        if {[lsearch -exact [concat $gate_pins $block_pins] $iterm] < 0} { lappend free_loads $iterm }
+    }
+    foreach iterm [concat $gate_pins $block_pins $free_loads] { $iterm disconnect }
+    set trunk [add_buffer $buffer_master ${clock}_root $x0 $y0 $root_net]
+
+    # Hardened partitions have their own trees, so their clock pins are
+    # trunk ends with a tap buffer just outside the pin. Other pins listed
+    # with them take their tap beside the pin.
+    foreach pin $block_pins {
+        set box [$pin getBBox]
+        set core [$block getCoreArea]
+        set x1 [$box xMin]
+        set y1 [expr {min([$core yMax] - 2 * $dbu, [$box yMax] + $cts_block_tap_offset * $dbu)}]
+        set leg [trunk_leg $trunk $x0 $y0 $x1 $y1 ${clock}_trunk]
+        $pin connect [add_buffer $buffer_master ${clock}_block_tap $x1 $y1 $leg]
+    }
+
+    set taps {}
+    foreach gate $gates pin $gate_pins {
+        set box [[$block findInst $gate] getBBox]
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set leg [trunk_leg $trunk $x0 $y0 $x1 $y1 ${clock}_trunk]
+        set tap [add_buffer $buffer_master ${clock}_tap $x1 $y1 $leg]
+        $pin connect $tap
+        set free [add_buffer $buffer_master ${clock}_free $x1 $y1 $tap]
+        lappend taps $gate $tap $free
+        lappend tree_nets [$free getName]
+        lappend free_nets $gate [$free getName]
+    }
+
+    # Each free-running sink joins the branch of the nearest gate
+    foreach iterm $free_loads {
+        set box [[$iterm getInst] getBBox]
+        set best ""
+        set best_distance 0
+        foreach {gate tap free} $taps {
+            set gate_box [[$block findInst $gate] getBBox]
+            set distance [expr {abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $free
+                set best_distance $distance
+            }
+        }
+        $iterm connect $best
+    }
+
+    # A branch that got no sink is taken out again
+    foreach {gate tap free} $taps {
+        if {[llength [$free getITerms]] > 1} continue
+        set buffer [[lindex [$free getITerms] 0] getInst]
+        set tree_nets [lsearch -all -inline -not -exact $tree_nets [$free getName]]
+        set free_nets [lsearch -all -inline -not -exact $free_nets [$free getName]]
+        set free_nets [lsearch -all -inline -not -exact $free_nets $gate]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $free
+    }
+}
+
+foreach {clock gates} $cts_trunks {
+    foreach gate $gates { split_leaves [[[$block findInst $gate] findITerm GCLK] getNet] }
+}
+foreach {gate free} $free_nets { split_leaves [$block findNet $free] }
+
+# Every net below the regional gates gets a tree, the gates' own outputs and
+# those of the gates below them. The trunk itself is left as placed.
+foreach {clock gates} $cts_trunks {
+    foreach gate $gates {
+        set gated [[[$block findInst $gate] findITerm GCLK] getNet]
+        lappend tree_nets [$gated getName]
+        set tree_nets [concat $tree_nets [gated_nets $gated]]
+    }
+}
+foreach {gate free} $free_nets {
+    set tree_nets [concat $tree_nets [gated_nets [$block findNet $free]]]
+}
+set tree_nets [lsort -unique $tree_nets]
+puts "cts: trunks of $buffer_count buffers, trees on [llength $tree_nets] nets"
+
+# Gates sized by the leaves they drive, so that a wide register bank does
+# not wait on a gate of the smallest drive
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} continue
+    set count [llength [clock_loads [[$inst findITerm GCLK] getNet]]]
+    foreach {limit master} $cts_gate_sizes {
+        if {$count <= $limit} break
+    }
+    $inst swapMaster [$db findMaster $master]
+}
+
+# Trees. The nets go as one plain string, because a Tcl list would escape
+# the backslashes of bus brackets in names a second time.
+clock_tree_synthesis -clk_nets [join $tree_nets] \
+    -root_buf $cts_buffer -buf_list $cts_tree_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -apply_ndr none -dont_use_dummy_load
+write_db $out/8_tree.odb
+set handle [open $out/8_tree_nets.tcl w]
+puts $handle [list set tree_nets $tree_nets]
+puts $handle [list set free_nets $free_nets]
+close $handle
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Balance the trunk ends, then the subtrees below the gates
+source $flow_dir/clock_balance.tcl
+
+# Timing repair with the tree in place. scan_en is free, as in placement,
+# so shift paths get their hold repair too.
+restrict_cells
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# scan_en is a constant in each mode by case analysis, so its own paths to
+# SE and to the gates' test enables are not repaired for hold either
+set_false_path -hold -from [get_ports scan_en]
+if {$level eq "trachyte_mc"} {
+    set_dont_touch [get_nets {dfi* ch*_clk ch*_rst_n}]
+}
+repair_timing -hold -hold_margin $cts_hold_margin -repair_tns 0
+unset_dont_use [get_lib_cells *_SL]
+repair_timing -setup -repair_tns 0 -setup_margin $cts_setup_margin
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+report_design_area
+write_db $out/8_cts.odb

@@ -1,0 +1,39 @@
+# Global routing, and timing repair on the global routes
+source [file dirname [info script]]/kit.tcl
+read_db $out/8_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
+
+global_route -guide_file $out/route.guide -congestion_iterations 100 \
+    -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair with routed wires, as in the clock tree stage. The changed nets are
+# routed again incrementally, after the new cells are legal.
+restrict_cells
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+if {$level eq "trachyte_mc"} {
+    set_dont_touch [get_nets {dfi* ch*_clk ch*_rst_n}]
+}
+global_route -start_incremental
+repair_design
+unset_dont_use [get_lib_cells *_SL]
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end > $out/groute_timing.txt
+report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expanded >> $out/groute_timing.txt
+write_db $out/9_groute.odb
