@@ -7,6 +7,7 @@ package bench_stimulus_pkg;
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_STALLS = 2;
+  localparam int SINK_NEVER = 3;
 
   class stimulus_c;
     int           op;
@@ -127,6 +128,7 @@ package bench_stimulus_pkg;
     bit [11:0] address;
     bit [31:0] data;
     bit [3:0]  strobe;
+    int        address_lag;
     bit        done;
     bit        aborted;
     bit [31:0] read_data;
@@ -138,6 +140,7 @@ package bench_stimulus_pkg;
       address = 0;
       data = 0;
       strobe = 0;
+      address_lag = 0;
       done = 0;
       aborted = 0;
       read_data = 0;
@@ -148,6 +151,7 @@ package bench_stimulus_pkg;
 
   axil_op_c axil_queue [$];
   int axil_response_stall = 0;
+  int axil_address_lag = 0;
 
   function automatic int unsigned queued();
     return request_stimulus.size() + beat_stimulus.size() + update_stimulus.size();

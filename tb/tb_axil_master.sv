@@ -31,6 +31,7 @@ module tb_axil_master (
   bit       address_done = 0;
   bit       data_done = 0;
   bit       applied = 0;
+  int       address_wait = 0;
   logic     running = 0;
   logic     bvalid_held = 0;
   logic     rvalid_held = 0;
@@ -152,22 +153,20 @@ module tb_axil_master (
         address_done = 0;
         data_done = 0;
         applied = 0;
+        address_wait = current.address_lag;
       end
-      axil_awvalid_next = busy && current.write && !address_done;
+      else if (address_wait > 0)
+        address_wait--;
+
+      // Payloads are only steady while their valid is high, so the slave must capture them at the
+      // handshake.
+      axil_awvalid_next = busy && current.write && !address_done && address_wait == 0;
       axil_wvalid_next = busy && current.write && !data_done;
       axil_arvalid_next = busy && !current.write && !address_done;
-      if (busy) begin
-        axil_awaddr_next = current.address;
-        axil_araddr_next = current.address;
-        axil_wdata_next = current.data;
-        axil_wstrb_next = current.strobe;
-      end
-      else begin
-        axil_awaddr_next = random32();
-        axil_araddr_next = random32();
-        axil_wdata_next = random32();
-        axil_wstrb_next = random32();
-      end
+      axil_awaddr_next = axil_awvalid_next ? current.address : 12'(random32());
+      axil_araddr_next = axil_arvalid_next ? current.address : 12'(random32());
+      axil_wdata_next = axil_wvalid_next ? current.data : random32();
+      axil_wstrb_next = axil_wvalid_next ? current.strobe : 4'(random32());
       axil_bready_next = random_below(axil_response_stall + 1) == 0;
       axil_rready_next = random_below(axil_response_stall + 1) == 0;
     end

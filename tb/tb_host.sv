@@ -87,6 +87,7 @@ module tb_host (
       SINK_ALWAYS: return 1;
       SINK_RANDOM: return random_below(4) != 0;
       SINK_STALLS: return (core_cycle % stall_period) >= stall_length;
+      SINK_NEVER:  return 0;
       default:     return 0;
     endcase
   endfunction

@@ -67,6 +67,8 @@ module tb_tests (
     op.address = address;
     op.data = data;
     op.strobe = strobe;
+    if (axil_address_lag != 0)
+      op.address_lag = random_below(axil_address_lag + 1);
     axil_queue.push_back(op);
     wait_done(op, limit, $sformatf("write to %h", address));
   endtask
@@ -114,6 +116,22 @@ module tb_tests (
     program_range(3, 18'h1_0C00, 18'd1, 3, 8'b00_01_10_11, 5'd12);
     config_write(12'h004, {28'd0, enable});
     wait_up(4'hF);
+    cycles(16);
+  endtask
+
+  task automatic turned_map(int turn);
+    if (turn == 1) begin
+      program_range(0, 18'h0_1000, 18'd4, 0, 8'b00_00_00_10, 5'd3);
+      program_range(1, 18'h2_3456, 18'd2, 2, 8'b10_11_00_01, 5'd7);
+      program_range(2, 18'h3_FF00, 18'd1, 1, 8'b00_00_00_11, 5'd17);
+      program_range(3, 18'h1_0C00, 18'd1, 1, 8'b00_00_10_01, 5'd25);
+    end
+    else begin
+      program_range(0, 18'h0_1000, 18'd4, 1, 8'b00_00_11_00, 5'd5);
+      program_range(1, 18'h2_3456, 18'd2, 0, 8'b00_00_00_01, 5'd11);
+      program_range(2, 18'h3_FF00, 18'd1, 3, 8'b00_01_10_11, 5'd19);
+      program_range(3, 18'h1_0C00, 18'd1, 0, 8'b00_00_00_10, 5'd29);
+    end
     cycles(16);
   endtask
 
@@ -436,6 +454,18 @@ module tb_tests (
       end
       drain();
     end
+
+    // The same ranges with their way counts turned round, so every range decodes 1, 2 and 4 ways.
+    for (int turn = 1; turn <= 2; turn++) begin
+      turned_map(turn);
+      mix_ranges = 4'b1111;
+      for (int i = 0; i < 300; i++) begin
+        while (request_stimulus.size() >= 6)
+          @(posedge core_clk);
+        random_request();
+      end
+      drain();
+    end
   endtask
 
   // remap table
@@ -585,6 +615,15 @@ module tb_tests (
     end
     drain();
 
+    // updates at the full rate, each replacing the other key of its way, while reads stream to
+    // the same channel
+    for (int i = 0; i < 48; i++) begin
+      void'(issue_update(2'd0, {i % 2 ? 13'h0E1 : 13'h0E2, 8'h44}, 1, 3'd7, fresh_spare()));
+      void'(issue(OP_READ, page_address(0, {13'h0E3, 8'(i)}, i)));
+      void'(issue(OP_READ, page_address(0, {13'h0E4, 8'(i)}, i)));
+    end
+    drain();
+
     // empty every way again
     for (int w = 0; w < 8; w++)
       for (int set = 0; set < 256; set++)
@@ -700,9 +739,53 @@ module tb_tests (
       void'(issue(OP_READ, address_of(0, 1, {16'(random_below(2048)), 2'(random32()), 6'(random32()), 3'(random32())})));
     drain();
 
+    // MemSpecRd one at a time on quiet ports, more than there are slots, then reads that need
+    // every slot back
+    for (int i = 0; i < 40; i++) begin
+      for (int channel = 0; channel < 4; channel++)
+        void'(issue(OP_SPEC, address_of(0, channel, {16'(800 + i), 2'(i), 6'(i), 3'(i + channel)})));
+      cycles(60);
+    end
+    for (int channel = 0; channel < 4; channel++)
+      for (int i = 0; i < 40; i++)
+        void'(issue(OP_READ, address_of(0, channel, {16'(random_below(2048)), 2'(random32()), 6'(random32()), 3'(random32())})));
+    drain();
+
+    // With every slot held, MemSpecRd are dropped and counted. Sixteen MemWr wait for their beats
+    // and sixteen MemRd of the same lines wait behind them, so all 32 slots stay taken.
+    cycles(400);
+    for (int channel = 0; channel < 4; channel++)
+      spec_without_slots(channel);
+
     // unmapped MemSpecRd are dropped quietly
     for (int i = 0; i < 8; i++)
       void'(issue(OP_SPEC, unmapped_address()));
+  endtask
+
+  task automatic spec_without_slots(int channel);
+    stimulus_c holders [$];
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    bit [26:0] line;
+    config_read(12'h204, drops_before);
+    beats_withheld = 1;
+    for (int i = 0; i < 32; i++) begin
+      line = {16'(600 + i % 16), 2'(i), 6'(i % 16), 3'(i % 16)};
+      holders.push_back(issue(i < 16 ? OP_WRITE : OP_READ, address_of(0, channel, line)));
+    end
+    foreach (holders[i])
+      wait_accepted(holders[i], 500, "request that holds a slot");
+    for (int i = 0; i < 8; i++)
+      void'(issue(OP_SPEC, address_of(0, channel, {16'(700 + i), 2'(i), 6'(i), 3'(i)})));
+    while (request_stimulus.size() != 0)
+      @(posedge core_clk);
+    cycles(8);
+    config_read(12'h204, drops_after);
+    beats_withheld = 0;
+    if (drops_after - drops_before != 8)
+      fail($sformatf("SPEC_DROP_COUNT rose by %0d for 8 MemSpecRd to ch%0d with every slot held", drops_after - drops_before,
+                     channel));
+    drain();
   endtask
 
   // error cases
@@ -784,17 +867,28 @@ module tb_tests (
     drain(6000);
     drs_mode = SINK_ALWAYS;
 
-    // long NDR stalls under a write stream with late beats
+    // long NDR stalls under a write stream with late beats, over every range
     ndr_mode = SINK_STALLS;
     ndr_stall_period = 600;
     ndr_stall_length = 400;
     for (int i = 0; i < 400; i++) begin
+      int range;
+      range = random_below(4);
       while (request_stimulus.size() >= 4)
         @(posedge core_clk);
-      void'(issue(OP_WRITE, range_address(0, hot_offset(0)), random_below(9)));
+      void'(issue(OP_WRITE, range_address(range, hot_offset(range)), random_below(9)));
     end
     drain(6000);
-    ndr_mode = SINK_ALWAYS;
+
+    // NDR held back while MemWr through one range keep coming, for each range in turn
+    for (int range = 0; range < 4; range++) begin
+      ndr_mode = SINK_NEVER;
+      for (int i = 0; i < 40; i++)
+        void'(issue(OP_WRITE, range_address(range, hot_offset(range)), random_below(3)));
+      cycles(300);
+      ndr_mode = SINK_ALWAYS;
+      drain();
+    end
 
     // A late beat must not hold a MemRd to another channel.
     cycles(300);
@@ -824,6 +918,21 @@ module tb_tests (
   // channel resets
   task automatic run_reset_channel();
     standard_map();
+
+    // every read-return line of a channel used once, then a quiet reset of it
+    for (int channel = 0; channel < 4; channel++) begin
+      stimulus_c readers [$];
+      drs_mode = SINK_NEVER;
+      for (int i = 0; i < 64; i++)
+        readers.push_back(issue(OP_READ, address_of(0, channel, {16'(200 + i / 8), 2'(i), 6'(i), 3'(i)})));
+      foreach (readers[i])
+        wait_accepted(readers[i], 500, "MemRd that takes a read-return line");
+      drs_mode = SINK_RANDOM;
+      drain();
+      channel_reset(channel, channel_minimum(channel));
+      wait_up(4'(1 << channel));
+    end
+
     drs_mode = SINK_RANDOM;
     mix_ranges = 4'b1001;
     mix_read = 50;
@@ -882,6 +991,27 @@ module tb_tests (
   endtask
 
   // core resets
+  int write_latency = 0;
+
+  // cycles from a MemWr's transfer to its WR on the DFI, for an open row of an idle channel
+  task automatic measure_write_latency();
+    stimulus_c item;
+    int seen;
+    feeding = 0;
+    void'(issue(OP_WRITE, address_of(0, 0, {16'd150, 2'd1, 6'd0, 3'd2})));
+    drain();
+    cycles(80);
+    seen = write_count[0];
+    item = issue(OP_WRITE, address_of(0, 0, {16'd150, 2'd1, 6'd1, 3'd2}));
+    wait_accepted(item, 200, "MemWr to an open row");
+    for (int waited = 0; waited < 200 && write_count[0] == seen; waited++)
+      @(posedge core_clk);
+    write_latency = int'(core_cycle - item.accepted_cycle);
+    note($sformatf("WR on the DFI %0d cycles after its MemWr", write_latency));
+    if (write_latency < 8 || write_latency > 100)
+      fail($sformatf("bench: MemWr to an open row took %0d cycles to its WR", write_latency));
+  endtask
+
   task automatic core_episode(int kind, int channel, int offset, bit with_remap);
     stimulus_c first;
     bit [20:0] page;
@@ -891,8 +1021,10 @@ module tb_tests (
       update_and_wait(2'(channel), page, 1, 3'(random_below(8)), fresh_spare());
       page_traffic(channel, page, 6, 50);
     end
-    start_feeding();
-    cycles(150 + random_below(100));
+    if (kind != 3) begin
+      start_feeding();
+      cycles(150 + random_below(100));
+    end
 
     // pick the moment
     case (kind)
@@ -907,6 +1039,24 @@ module tb_tests (
         for (int waited = 0; waited < 3000 && write_count[channel] == seen; waited++)
           @(posedge core_clk);
         #(offset * channel_period[channel] + 0.001 * random_below(900));
+      end
+      3: begin
+        stimulus_c first_write;
+        feeding = 0;
+        drain();
+        for (int target = 0; target < 4; target++)
+          void'(issue(OP_WRITE, address_of(0, target, {16'd150, 2'd1, 6'd0, 3'd2})));
+        drain();
+        cycles(80);
+        for (int target = 0; target < 4; target++) begin
+          stimulus_c item;
+          item = issue(OP_WRITE, address_of(0, target, {16'd150, 2'd1, 6'(offset + 20), 3'd2}));
+          if (target == 0)
+            first_write = item;
+        end
+        wait_accepted(first_write, 200, "MemWr before the core reset");
+        cycles(write_latency + offset);
+        #(0.05 + 0.001 * random_below(900));
       end
       default:
         #(0.001 * random_below(1000));
@@ -925,6 +1075,11 @@ module tb_tests (
     standard_map();
     if (with_remap)
       page_traffic(channel, page, 6, 30);
+
+    // reads that take the first slots of every channel again
+    for (int target = 0; target < 4; target++)
+      for (int i = 0; i < 6; i++)
+        void'(issue(OP_READ, address_of(0, target, {16'(170 + i), 2'(i), 6'(i), 3'(i)})));
     drain(4000);
   endtask
 
@@ -946,6 +1101,13 @@ module tb_tests (
       offset = (kind == 1) ? episode * 2 : (kind == 2) ? (episode - 10) * 2 + 1 : 0;
       core_episode(kind, episode % 4, offset, episode % 3 == 0);
     end
+
+    // A MemWr to an open row of every channel, one a cycle, and a core reset from seven cycles
+    // before the first WR is due to three after it. The channel must still send the data of
+    // every WR that it issues.
+    measure_write_latency();
+    for (int offset = -7; offset <= 3; offset++)
+      core_episode(3, 0, offset, 0);
   endtask
 
   // resets together and overlapping
@@ -998,6 +1160,25 @@ module tb_tests (
       feeding = 0;
       drain(4000);
     end
+
+    // a second core reset while the channels are still coming up from the first
+    for (int gap = 8; gap <= 72; gap += 16) begin
+      start_feeding();
+      cycles(100);
+      feeding = 0;
+      #(0.05 + 0.001 * random_below(900));
+      core_reset(core_minimum());
+      cycles(gap);
+      #(0.05 + 0.001 * random_below(900));
+      core_reset(core_minimum());
+      cycles(300);
+      drain(3000);
+      standard_map();
+      start_feeding();
+      cycles(200);
+      feeding = 0;
+      drain(4000);
+    end
   endtask
 
   // configuration registers
@@ -1033,8 +1214,10 @@ module tb_tests (
       config_expect(unused[i], 0);
     end
 
-    // every RW field, whole words and single bytes
+    // every RW field, whole words and single bytes, with the write address up to three cycles
+    // behind its data
     axil_response_stall = 3;
+    axil_address_lag = 3;
     for (int r = 0; r < 4; r++) begin
       for (int k = 0; k < 3; k++) begin
         bit [11:0] address;
@@ -1056,6 +1239,7 @@ module tb_tests (
     config_write(12'h004, 32'hFFFF_FFF5);
     config_expect(12'h004, 32'h5, 32'hF);
     axil_response_stall = 0;
+    axil_address_lag = 0;
     for (int channel = 0; channel < 4; channel++)
       config_write(12'h120 + 12'(4 * channel), 32'(channel * 300));
     standard_map();
@@ -1184,23 +1368,58 @@ module tb_tests (
     end
     drain();
 
-    // row hits may pass a MemRd to a closed row of their bank at most 16 times
-    begin
-      stimulus_c closed_row;
-      void'(issue(OP_READ, address_of(0, 1, {16'd90, 2'd2, 6'd0, 3'd3})));
-      drain();
-      closed_row = issue(OP_READ, address_of(0, 1, {16'd91, 2'd2, 6'd0, 3'd3}));
-      for (int i = 1; i <= 40; i++)
-        void'(issue(OP_READ, address_of(0, 1, {16'd90, 2'd2, 6'(i), 3'd3}), 0, 1));
-      drain();
-      if (closed_row.accepted && closed_row.record.columns_passed > 16)
-        fail($sformatf("%0d row hits passed the MemRd to a closed row", closed_row.record.columns_passed));
-    end
+    // Row hits may pass a MemRd to a closed row of their bank at most 16 times. Zero to three MemWr
+    // that wait for their beats go ahead of it, so the waiting MemRd takes each of the first four
+    // slots that the free list hands out.
+    for (int blockers = 0; blockers < 4; blockers++)
+      for (int channel = 0; channel < 4; channel++)
+        row_hits_pass(channel, 16'(90 + 2 * blockers), blockers);
 
     // an open row of an idle channel is read within 16 channel cycles
     cycles(400);
     for (int channel = 0; channel < 4; channel++)
       timed_read(channel, {16'd31, 2'd0, 6'd3, 3'd5});
+    for (int round = 0; round < 3; round++)
+      for (int channel = 0; channel < 4; channel++)
+        prompt_timed_read(channel, {16'(33 + round), 2'd1, 6'd3, 3'(round + 2)});
+  endtask
+
+  task automatic row_hits_pass(int channel, bit [15:0] row, int blockers);
+    stimulus_c closed_row;
+    void'(issue(OP_READ, address_of(0, channel, {row, 2'd2, 6'd0, 3'd3})));
+    drain();
+    beats_withheld = 1;
+    for (int i = 0; i < blockers; i++)
+      void'(issue(OP_WRITE, address_of(0, channel, {16'd120, 2'd0, 6'(i), 3'd0})));
+    closed_row = issue(OP_READ, address_of(0, channel, {row + 16'd1, 2'd2, 6'd0, 3'd3}));
+    for (int i = 1; i <= 40; i++)
+      void'(issue(OP_READ, address_of(0, channel, {row, 2'd2, 6'(i), 3'd3}), 0, 1));
+    while (request_stimulus.size() != 0)
+      @(posedge core_clk);
+    cycles(200);
+    beats_withheld = 0;
+    drain();
+    if (closed_row.accepted && closed_row.record.columns_passed > 16)
+      fail($sformatf("%0d row hits passed the MemRd to a closed row of ch%0d", closed_row.record.columns_passed, channel));
+  endtask
+
+  // The second read goes as soon as the channel counts as idle, when the DRAM timing gaps that the
+  // first read started may only just have run out.
+  task automatic prompt_timed_read(int channel, bit [26:0] line);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int checks_before;
+      stimulus_c opener;
+      checks_before = latency_checks;
+      opener = issue(OP_READ, address_of(0, channel, line));
+      wait_accepted(opener, 200, "MemRd that opens the row");
+      while (!channel_idle(channel))
+        @(posedge core_clk);
+      void'(issue(OP_READ, address_of(0, channel, line + 27'd8)));
+      cycles(100);
+      if (latency_checks != checks_before)
+        return;
+    end
+    fail($sformatf("no prompt open-row read of %s could be timed", location_text(channel, line)));
   endtask
 
   // watchdog
@@ -1220,11 +1439,14 @@ module tb_tests (
     for (int i = 0; i < test_name.len(); i++)
       name_hash = name_hash * 31 + test_name[i];
     random_seed(seed ^ name_hash);
+    // About twice each run's length, so a hang ends soon
     case (test_name)
-      "mixed":        watchdog_cycles = 70000;
-      "backpressure": watchdog_cycles = 50000;
-      "reset_core":   watchdog_cycles = 50000;
-      default:        watchdog_cycles = 40000;
+      "errors":        watchdog_cycles = 10000;
+      "remap":         watchdog_cycles = 25000;
+      "writes":        watchdog_cycles = 25000;
+      "reset_channel": watchdog_cycles = 25000;
+      "reset_core":    watchdog_cycles = 100000;
+      default:         watchdog_cycles = 40000;
     endcase
     power_on();
     case (test_name)
