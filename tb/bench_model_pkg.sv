@@ -437,8 +437,7 @@ package bench_model_pkg;
     bit [26:0]   column_line;
     logic [511:0] read_data;
     bit          latency_check;
-    int          columns_seen;
-    int          columns_passed;
+    int          passed_by_younger;
     int          bank_epoch_seen;
     int          refresh_epoch_seen;
     realtime     lost_until;
@@ -466,8 +465,7 @@ package bench_model_pkg;
       column_line = 0;
       read_data = 0;
       latency_check = 0;
-      columns_seen = 0;
-      columns_passed = 0;
+      passed_by_younger = 0;
       bank_epoch_seen = 0;
       refresh_epoch_seen = 0;
       lost_until = FOREVER;
@@ -550,7 +548,6 @@ package bench_model_pkg;
   bit [15:0] bank_row [4][8][4];
   int        bank_epoch [4][8][4];
   int        refresh_epoch [4];
-  int        bank_columns [4][8][4];
   realtime   last_column_at [4] = '{-1000.0, -1000.0, -1000.0, -1000.0};
   int        activate_count [4];
   int        read_count [4];
@@ -721,7 +718,6 @@ package bench_model_pkg;
       end
       default: ;
     endcase
-    record.columns_seen = bank_columns[where.channel][record.candidate_line[0][2:0]][record.candidate_line[0][10:9]];
     channel_request_at[where.channel] = $realtime;
     return record;
   endfunction
@@ -874,6 +870,18 @@ package bench_model_pkg;
   endfunction
 
   // column commands seen by a responder
+  // a column command passes every older MemRd still waiting for the same bank
+  function automatic void count_passing(int channel, bit [26:0] at_line, int unsigned seq);
+    foreach (read_queue[channel][i]) begin
+      request_c waiting;
+      bit [26:0] place;
+      waiting = read_queue[channel][i];
+      place = waiting.candidate_line[0];
+      if (waiting.seq < seq && place[2:0] == at_line[2:0] && place[10:9] == at_line[10:9])
+        waiting.passed_by_younger++;
+    end
+  endfunction
+
   function automatic void column_read(int channel, bit [26:0] at_line, realtime launched_at, logic [511:0] data);
     request_c record;
     request_c stale;
@@ -915,7 +923,7 @@ package bench_model_pkg;
     record.column_at = launched_at;
     record.column_line = at_line;
     record.read_data = data;
-    record.columns_passed = bank_columns[channel][at_line[2:0]][at_line[10:9]] - 1 - record.columns_seen;
+    count_passing(channel, at_line, record.seq);
 
     // line order at the DRAM
     if (writer > record.seq)
@@ -986,6 +994,7 @@ package bench_model_pkg;
       record.column_at = launched_at;
       record.column_line = at_line;
       dram_writer[key] = record.seq;
+      count_passing(channel, at_line, record.seq);
       for (int i = 0; i <= found; i++)
         void'(write_queue[channel].pop_front());
     end
@@ -1165,7 +1174,6 @@ package bench_model_pkg;
           bank_open[channel][bank_group][bank] = 0;
           bank_row[channel][bank_group][bank] = 0;
           bank_epoch[channel][bank_group][bank] = 0;
-          bank_columns[channel][bank_group][bank] = 0;
         end
     end
   endfunction

@@ -160,7 +160,6 @@ module tb_dfi_responder #(
           gap(other == bank_group ? "tWTR_L" : "tWTR_S", last_write[other],
               timing(CHANNEL, other == bank_group ? T_WTR_L : T_WTR_S), what);
         last_column[bank_group] = cycle;
-        bank_columns[CHANNEL][bank_group][bank]++;
         last_read = cycle;
         read_at[bank_group][bank] = cycle;
         last_column_at[CHANNEL] = $realtime;
@@ -180,7 +179,6 @@ module tb_dfi_responder #(
         column_common(bank_group, bank, what);
         gap("tRTW", last_read, timing(CHANNEL, T_RTW), what);
         last_column[bank_group] = cycle;
-        bank_columns[CHANNEL][bank_group][bank]++;
         last_write[bank_group] = cycle;
         written_at[bank_group][bank] = cycle;
         last_column_at[CHANNEL] = $realtime;

@@ -1368,12 +1368,12 @@ module tb_tests (
     end
     drain();
 
-    // Row hits may pass a MemRd to a closed row of their bank at most 16 times. Zero to three MemWr
-    // that wait for their beats go ahead of it, so the waiting MemRd takes each of the first four
-    // slots that the free list hands out.
-    for (int blockers = 0; blockers < 4; blockers++)
+    // Younger row hits may pass a MemRd to a closed row of their bank at most 16 times. The hits
+    // start one to four requests ahead of it, so its RD to PRE gap keeps the row from closing
+    // early and the waiting MemRd sits in a different tracker slot each time.
+    for (int older_hits = 1; older_hits <= 4; older_hits++)
       for (int channel = 0; channel < 4; channel++)
-        row_hits_pass(channel, 16'(90 + 2 * blockers), blockers);
+        row_hits_pass(channel, 16'(90 + 2 * older_hits), older_hits);
 
     // an open row of an idle channel is read within 16 channel cycles
     cycles(400);
@@ -1384,23 +1384,19 @@ module tb_tests (
         prompt_timed_read(channel, {16'(33 + round), 2'd1, 6'd3, 3'(round + 2)});
   endtask
 
-  task automatic row_hits_pass(int channel, bit [15:0] row, int blockers);
+  task automatic row_hits_pass(int channel, bit [15:0] row, int older_hits);
     stimulus_c closed_row;
     void'(issue(OP_READ, address_of(0, channel, {row, 2'd2, 6'd0, 3'd3})));
     drain();
-    beats_withheld = 1;
-    for (int i = 0; i < blockers; i++)
-      void'(issue(OP_WRITE, address_of(0, channel, {16'd120, 2'd0, 6'(i), 3'd0})));
-    closed_row = issue(OP_READ, address_of(0, channel, {row + 16'd1, 2'd2, 6'd0, 3'd3}));
-    for (int i = 1; i <= 40; i++)
+    for (int i = 1; i <= older_hits; i++)
       void'(issue(OP_READ, address_of(0, channel, {row, 2'd2, 6'(i), 3'd3}), 0, 1));
-    while (request_stimulus.size() != 0)
-      @(posedge core_clk);
-    cycles(200);
-    beats_withheld = 0;
+    closed_row = issue(OP_READ, address_of(0, channel, {row + 16'd1, 2'd2, 6'd0, 3'd3}), 0, 1);
+    for (int i = older_hits + 1; i <= older_hits + 40; i++)
+      void'(issue(OP_READ, address_of(0, channel, {row, 2'd2, 6'(i), 3'd3}), 0, 1));
     drain();
-    if (closed_row.accepted && closed_row.record.columns_passed > 16)
-      fail($sformatf("%0d row hits passed the MemRd to a closed row of ch%0d", closed_row.record.columns_passed, channel));
+    if (closed_row.accepted && closed_row.record.passed_by_younger > 16)
+      fail($sformatf("%0d younger row hits passed the MemRd to a closed row of ch%0d", closed_row.record.passed_by_younger,
+                     channel));
   endtask
 
   // The second read goes as soon as the channel counts as idle, when the DRAM timing gaps that the
