@@ -27,7 +27,8 @@ Structure
        and NDR, and checks the core-side ports around resets
    * - ``tb/tb_axil_master.sv``
      - AXI4-Lite master that acts only on the ``core_clk`` edges after a
-       cycle with ``cfg_phase`` high
+       cycle with ``cfg_phase`` high, and drives random address, data and
+       strobes whenever the matching valid is low
    * - ``tb/tb_dfi_responder.sv``
      - PHY and DDR5 subchannel per channel: bank state, timing checks, write
        data capture and read return
@@ -96,7 +97,9 @@ these rules.
        that bank, row and column. A mapping replaced by an update counts for
        16 channel cycles after the update's transfer and no longer. The RD
        must see the last MemWr to the same line accepted before its MemRd and
-       no MemWr accepted after it.
+       no MemWr accepted after it. Each column command counts as passing every
+       older MemRd that still waits for the same bank, and ``order`` fails a
+       MemRd to a closed row that is passed more than 16 times.
    * - WR
      - WRs come in acceptance order per channel, each at a location of its
        MemWr's mapping. The data comes with ``dfi_wrdata_en`` exactly WRLAT and
@@ -120,7 +123,10 @@ these rules.
    * - Registers
      - Reset values, read-back with byte strobes, unused addresses read 0,
        read-only registers ignore writes. The counters are compared with the
-       model at the end of every run.
+       model at the end of every run. ``SPEC_DROP_COUNT`` has only an upper
+       bound in random traffic, because the bench cannot see when a slot
+       comes free, and is checked exactly in ``spec`` where every slot is
+       known to be held.
 
 Requests whose outcome the specification leaves free are accepted either
 way. A request accepted while a channel reset is near, or before ``STATUS``
@@ -245,7 +251,9 @@ Runs
    * - ``mixed``
      - 500 random MemRd, MemWr, MemSpecRd, reserved and unmapped requests on
        the 1-way range, then the 2-way range, then two 4-way ranges, then all.
-       Late and early beats, random DRS and NDR ready.
+       Then 300 more twice, with the way counts and targets of the four ranges
+       turned round, so every range decodes 1, 2 and 4 ways. Late and early
+       beats, random DRS and NDR ready.
      - DR-3, DR-5, DR-6
    * - ``remap``
      - One key per channel, eight keys in one set across channels, one key in
@@ -253,8 +261,9 @@ Runs
        DR-4 sequence, the same with the new key taking the old key's spare, a
        spare in the same bank and row but another column, an update at every
        offset from 0 to 23 cycles after a MemRd on its page (across its ACT
-       and RD), requests in the four cycles before and after an update, and
-       emptying the table.
+       and RD), requests in the four cycles before and after an update, 48
+       updates at the full rate that each replace the other key of one way
+       while reads stream to the same channel, and emptying the table.
      - DR-4, DR-3, model cases
    * - ``spec``
      - MemSpecRd then MemRd with the row closed, open and remapped on every
@@ -262,7 +271,10 @@ Runs
        reads, a remapped MemSpecRd followed by 40 MemRd that reuse every slot,
        a MemSpecRd to a bank open on another row (the row must stay open),
        64 MemSpecRd to one channel and 64 spread, then 48 MemRd that need the
-       slots back.
+       slots back. Forty rounds of one MemSpecRd to each channel with 60 quiet
+       cycles after each, then 40 MemRd to every channel. Per channel, 16 MemWr
+       whose beats are held back and 16 MemRd of the same lines hold all 32
+       slots, and 8 MemSpecRd must then raise ``SPEC_DROP_COUNT`` by exactly 8.
      - DR-5, model cases
    * - ``errors``
      - Unmapped requests below, at the limit, in a disabled and in an empty
@@ -271,31 +283,43 @@ Runs
      - error cases
    * - ``backpressure``
      - Long DRS stalls under 600 reads and NDR stalls under 400 writes
-       with late beats. A MemRd right behind a MemWr
+       with late beats over all ranges. For each range in turn, NDR held back
+       for 300 cycles under 40 MemWr through it. A MemRd right behind a MemWr
        whose beat is 0 to 8 cycles late must still meet the 16-cycle open-row
        latency. 17 MemWr with beats held back: exactly 16 accepted. Beats
        offered ahead of their headers.
      - DR-9, DR-6
    * - ``reset_channel``
-     - 24 channel resets at minimum length in mid-traffic, from two cycles
-       before to eight cycles after a transfer to that channel, each followed
-       by an access in the first cycle after release. Then a 300-cycle reset
-       with traffic to every channel.
+     - For each channel, 64 MemRd with DRS held back, so that every
+       read-return line is used, then a quiet reset at minimum length after
+       which no DRS may come. 24 channel resets at minimum length in
+       mid-traffic, from two cycles before to eight cycles after a transfer to
+       that channel, each followed by an access in the first cycle after
+       release. Then a 300-cycle reset with traffic to every channel.
      - DR-2, R2-1, R2-4, R2-5
    * - ``reset_core``
      - 18 core resets at minimum length in mid-traffic: 10 at even offsets
        from a RD (0 to 18 channel cycles), 6 at odd offsets from a WR (1 to
-       11), 2 at random. An access waits on the port and must find the reset
-       decode (poisoned, ``UNMAPPED_COUNT`` 1). A remapped page is read after
-       every third reset and must use its own page.
+       11), 2 at random. Then 11 more around a WR: the bench measures how many
+       cycles a MemWr to an open row of an idle channel takes to its WR, sends
+       a MemWr to an open row of each channel in four consecutive cycles, and
+       starts the reset from 7 cycles before the first WR is due to 3 cycles
+       after it. An access waits on the port and must find the reset decode
+       (poisoned, ``UNMAPPED_COUNT`` 1). A remapped page is read after every
+       third reset and must use its own page, and 6 MemRd per channel take
+       the first slots again after every reset.
      - DR-1, DR-12, R2-2, R2-3, R2-4
    * - ``reset_all``
      - Six episodes of all five resets: together, together at minimum
-       length, then overlapping with random starts and lengths.
+       length, then overlapping with random starts and lengths. Then five
+       pairs of core resets at minimum length, 8 to 72 cycles apart, so the
+       second one meets channels that are still waiting for their
+       configuration load.
      - DR-1, DR-2, R2-4
    * - ``config``
-     - Reset values and the DDR5 table, every field with byte strobes,
-       unused addresses, ``bready`` and ``rready`` stalls. Three back-to-back
+     - Reset values and the DDR5 table, every field with byte strobes and
+       the write address up to three cycles behind its data, unused
+       addresses, ``bready`` and ``rready`` stalls. Three back-to-back
        timing writes during traffic then a channel reset, two more then
        another channel reset, writes while channel 3 is held in reset (must
        answer within 400 cycles), and WRLAT and tREFIsb changed while quiet.
@@ -304,9 +328,14 @@ Runs
      - Write, read, write sequences on one line with late beats. Rows open in
        all bank groups, then row hits alternating bank groups, with writes.
        Reads passing writes. A MemRd to another row of a bank 0 to 14 cycles
-       after a read of its open row. A MemRd to a closed row followed by 40
-       row hits to the same bank at one every two cycles, of which at most
-       16 may pass it. Timed open-row reads on every channel.
+       after a read of its open row. On every channel, a MemRd to a closed
+       row inside a stream of 41 to 44 row hits to the same bank at one every
+       two cycles, of which at most 16 younger ones may pass it. The stream
+       starts one to four hits ahead of it, so the bank is never idle long
+       enough to close the row early, and the waiting MemRd sits in a
+       different tracker slot each time. Timed open-row reads on every
+       channel, and six more per channel whose second read goes in the first
+       or second cycle that the channel counts as idle.
      - DR-3, line order, model cases
 
 Throughput figure
@@ -319,6 +348,76 @@ cycle to the end of the window, and the figure is printed as
 ``FIGURE drs_bytes_per_cycle``. The run fails if the window is shorter than
 four refresh intervals. This run also gives the activity for power, with
 traffic on all four channels.
+
+Mutants and coverage
+--------------------
+
+Signoff measures the bench in two more ways, both on the RTL of the top,
+which contains every module of both levels. The mutants check draws 30
+mutants over all modules and 20 more in control logic, and a mutant counts as
+caught when some run fails or hangs. The coverage check counts the lines and
+branches that the twelve runs reach together. Both are in ``make ci``
+(``mutants-trachyte_mc``, ``coverage-trachyte_mc``).
+
+A few mutants change nothing that the ports can show, and no test is added
+for them. Signoff's own proof of equivalence does not finish on a design of
+this size, so they stay counted as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no run can see it
+   * - 12
+     - The scheduler gate of channel 3 is never closed
+       (``scheduler_linger != 0`` held at 1)
+     - The gate only saves power. The registers behind it hold their values
+       while it is closed, so a gate that stays open changes no output.
+   * - 28
+     - The DFI gate of channel 1 is never closed (its enable latch held
+       at 1)
+     - The same as mutant 12, for the DFI gate.
+   * - 24
+     - ``read_busy`` of column 1 is dropped from the column gate's wake
+       terms
+     - Every state of the read-return buffer belongs to a line that the slot
+       pool still counts as held, so ``slot_busy`` keeps the gate open
+       whenever ``read_busy`` would.
+   * - 21
+     - The WR in the command register is dropped from ``wd_drain`` of
+       channel 3
+     - The picker's count of ready write lines still holds that WR's line
+       while the WR is in the command register. The count is cleared one
+       cycle after the channel leaves its run state, which is no earlier than
+       the read side of the write-data crossing sees the flush request, so the
+       read side still drains. The WR-timed core resets of ``reset_core``
+       reach this cycle.
+   * - 27
+     - The write-side reset synchroniser of channel 1's translation crossing
+       never asserts
+     - A core reset no longer flushes that crossing. A translation left in it
+       would reach a later request, but the last translation written before
+       the reset reaches the tracker before the tracker leaves its run state,
+       through synchronisers of the same depth, so none is left.
+   * - 93
+     - The first stage of the read-side reset synchroniser of channel 3's
+       write-data crossing is held at 0 (control set)
+     - The read side leaves reset one ``ch3_clk`` edge early. This only
+       removes metastability margin, which zero-delay simulation does not
+       model, and the flush handshake orders the rest.
+   * - 99
+     - The read side of channel 2's write-data crossing leaves its
+       acknowledge state while the write side still requests (control set)
+     - The flush handshake takes extra rounds, so the channel comes up a few
+       cycles later. The specification sets no bound on that time.
+
+Only line 234 of ``mc_tracker.v`` is not covered: a translation that reaches
+its tracker entry before the request itself. The request is written into its
+crossing several cycles before its translation, and the two crossings run at
+the same rate, so no sequence at the ports has produced it, even with remap
+updates at the full rate against a read stream.
 
 Limits
 ------

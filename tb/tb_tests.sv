@@ -1379,7 +1379,7 @@ module tb_tests (
     cycles(400);
     for (int channel = 0; channel < 4; channel++)
       timed_read(channel, {16'd31, 2'd0, 6'd3, 3'd5});
-    for (int round = 0; round < 3; round++)
+    for (int round = 0; round < 6; round++)
       for (int channel = 0; channel < 4; channel++)
         prompt_timed_read(channel, {16'(33 + round), 2'd1, 6'd3, 3'(round + 2)});
   endtask
@@ -1410,6 +1410,7 @@ module tb_tests (
       wait_accepted(opener, 200, "MemRd that opens the row");
       while (!channel_idle(channel))
         @(posedge core_clk);
+      cycles(random_below(2));
       void'(issue(OP_READ, address_of(0, channel, line + 27'd8)));
       cycles(100);
       if (latency_checks != checks_before)
