@@ -23,6 +23,10 @@ bench-%:
 mutants-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,mutants -j 6 --out build/ci/$*.mutants
 
+# Line and branch coverage of the bench; the top's runs reach every module of both levels
+coverage-%:
+	$(SIGNOFF) signoff/$*.toml --only lock,coverage -j 4 --out build/ci/$*.coverage
+
 # Constraints and taps: the partition on its placed database, the top on its netlist
 early: build/mc_channel/5_gplace.odb build/trachyte_mc/1_synth.v
 	$(SIGNOFF) signoff/mc_channel.toml --early build/mc_channel/5_gplace.odb --out build/ci/mc_channel.early
@@ -30,10 +34,10 @@ early: build/mc_channel/5_gplace.odb build/trachyte_mc/1_synth.v
 
 check-floorplan: check-floorplan-mc_channel
 
-# What CI runs on every landing: benches and the flow side by side, then
+# What CI runs on every landing: benches, mutants and coverage beside the flow, then
 # the early checks on what the flow built
 ci:
-	$(MAKE) --no-print-directory -j 5 bench-trachyte_mc bench-mc_channel mutants-trachyte_mc place-mc_channel synth-trachyte_mc
+	$(MAKE) --no-print-directory -j 5 bench-trachyte_mc bench-mc_channel mutants-trachyte_mc coverage-trachyte_mc place-mc_channel synth-trachyte_mc
 	$(MAKE) --no-print-directory early check-floorplan
 
 # Every check at every level, partition first
