@@ -393,7 +393,7 @@ this size, so they stay counted as survivors.
        cycle after the channel leaves its run state, which is no earlier than
        the read side of the write-data crossing sees the flush request, so the
        read side still drains. The WR-timed core resets of ``reset_core``
-       reach this cycle.
+       aim at this cycle.
    * - 27
      - The write-side reset synchroniser of channel 1's translation crossing
        never asserts
