@@ -870,7 +870,8 @@ package bench_model_pkg;
   endfunction
 
   // column commands seen by a responder
-  // a column command passes every older MemRd still waiting for the same bank
+
+  // A column command passes every older MemRd that still waits for the same bank.
   function automatic void count_passing(int channel, bit [26:0] at_line, int unsigned seq);
     foreach (read_queue[channel][i]) begin
       request_c waiting;
