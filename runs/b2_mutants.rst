@@ -102,7 +102,8 @@ that the ports show. The reasons are in the testbench document, section
      - 854 s at -j 4
 
 The coverage figures come from ``make coverage-trachyte_mc``, before on
-commit 7aec977 and after on 84579e1. Coverage was already above the bar of
+commit 7aec977 and after on 84579e1. The same check on 50c8b8b gives the same
+figures in 600 s. Coverage was already above the bar of
 90% before these changes. The double core reset in
 ``reset_all`` reached the last branch of ``mc_channel_reset.v`` (a core reset
 while a channel waits in its configuration state). Line 234 of
