@@ -1,0 +1,160 @@
+// rtl/mc_dfi_port.v with write_count left out of the reset, a bad input for sim-four-state
+`include "trachyte_defs.vh"
+
+// DFI data side: write data launched WRLAT cycles after its WR, read data
+// matched to the read-return lines of the RDs in issue order
+module mc_dfi_port #(
+  parameter RETURN_DEPTH = `RD_FIFO_DEPTH / 2,
+  parameter WRITE_DEPTH = `WD_FIFO_DEPTH / 2
+) (
+  input  wire                   clk,
+  input  wire                   reset,
+  input  wire                   run,
+  input  wire [7:0]             write_latency,
+
+  // command register
+  input  wire                   cmd_valid,
+  input  wire [2:0]             cmd_type,
+  input  wire [5:0]             cmd_line,
+
+  // PHY read data
+  input  wire                   dfi_rddata_valid,
+  input  wire [255:0]           dfi_rddata,
+
+  // read data crossing
+  output wire                   rd_push,
+  input  wire                   rd_room,
+  output wire [`RD_MSG_BITS-1:0] rd_message,
+
+  // write data crossing
+  input  wire                   wd_valid,
+  output wire                   wd_pop,
+  input  wire [255:0]           wd_data,
+
+  output reg                    dfi_wrdata_en,
+  output reg  [255:0]           dfi_wrdata,
+
+  output wire                   writes_owed,
+  output wire                   idle,
+  output wire                   busy
+);
+
+  localparam RETURN_BITS = $clog2(RETURN_DEPTH);
+  localparam WRITE_BITS = $clog2(WRITE_DEPTH);
+  localparam [RETURN_BITS:0] RETURN_FULL = RETURN_DEPTH[RETURN_BITS:0];
+  localparam [WRITE_BITS:0] WRITE_FULL = WRITE_DEPTH[WRITE_BITS:0];
+
+  wire cmd_read = cmd_valid & (cmd_type == `DFI_RD);
+  wire cmd_write = cmd_valid & (cmd_type == `DFI_WR);
+
+  // PHY read data, registered at the pins
+  reg         read_valid;
+  reg [255:0] read_data;
+
+  always @(posedge clk) begin
+    if (reset)
+      read_valid <= 1'b0;
+    else
+      read_valid <= dfi_rddata_valid;
+    if (dfi_rddata_valid)
+      read_data <= dfi_rddata;
+  end
+
+  // read-return lines in issue order
+  reg [5:0]             return_line [0:RETURN_DEPTH-1];
+  reg [RETURN_BITS-1:0] return_head;
+  reg [RETURN_BITS-1:0] return_tail;
+  reg [RETURN_BITS:0]   return_count;
+  reg                   upper_half;
+
+  wire return_pending = (return_count != 0);
+  wire half_arrived = read_valid & return_pending;
+  wire return_pop = half_arrived & upper_half;
+
+  // Data of RDs issued before a core reset comes back while the channel is
+  // not running. It still retires its return line but is not passed on.
+  assign rd_push = half_arrived & run;
+  assign rd_message = {return_line[return_head], upper_half, read_data};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      return_head <= {RETURN_BITS{1'b0}};
+      return_tail <= {RETURN_BITS{1'b0}};
+      return_count <= {(RETURN_BITS+1){1'b0}};
+      upper_half <= 1'b0;
+    end else begin
+      if (cmd_read)
+        return_tail <= return_tail + 1'b1;
+      if (return_pop)
+        return_head <= return_head + 1'b1;
+      return_count <= return_count + {{RETURN_BITS{1'b0}}, cmd_read} - {{RETURN_BITS{1'b0}}, return_pop};
+      if (half_arrived)
+        upper_half <= ~upper_half;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cmd_read)
+      return_line[return_tail] <= cmd_line;
+  end
+
+  // write data schedule
+  // A WR on the DFI in cycle c has its lower half popped in cycle
+  // c + WRLAT - 1, so it is on dfi_wrdata in cycle c + WRLAT.
+  reg [7:0]            now;
+  reg [7:0]            write_due [0:WRITE_DEPTH-1];
+  reg [WRITE_BITS-1:0] write_head;
+  reg [WRITE_BITS-1:0] write_tail;
+  reg [WRITE_BITS:0]   write_count;
+  reg                  second_half;
+
+  wire write_pending = (write_count != 0);
+  wire first_half = write_pending & ~second_half & (now == write_due[write_head]);
+
+  assign wd_pop = first_half | second_half;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      now <= 8'd0;
+      write_head <= {WRITE_BITS{1'b0}};
+      write_tail <= {WRITE_BITS{1'b0}};
+      second_half <= 1'b0;
+      dfi_wrdata_en <= 1'b0;
+    end else begin
+      now <= now + 8'd1;
+      if (cmd_write)
+        write_tail <= write_tail + 1'b1;
+      if (second_half)
+        write_head <= write_head + 1'b1;
+      write_count <= write_count + {{WRITE_BITS{1'b0}}, cmd_write} - {{WRITE_BITS{1'b0}}, second_half};
+      second_half <= first_half;
+      dfi_wrdata_en <= wd_pop;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cmd_write)
+      write_due[write_tail] <= now + write_latency - 8'd1;
+    if (wd_pop)
+      dfi_wrdata <= wd_data;
+  end
+
+  // checks
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (rd_push)
+        assert (rd_room);
+      if (wd_pop)
+        assert (wd_valid && write_pending);
+      if (cmd_write)
+        assert (write_count != WRITE_FULL);
+      if (cmd_read)
+        assert (return_count != RETURN_FULL);
+    end
+  end
+
+  assign writes_owed = write_pending;
+  assign idle = ~return_pending & ~write_pending;
+  assign busy = read_valid | return_pending | write_pending | dfi_wrdata_en;
+
+endmodule
