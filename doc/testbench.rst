@@ -344,3 +344,93 @@ must too.
 The open-row latency is timed only when the row is open at the transfer and no
 PRE, PREsb or REFsb touches the bank before the RD, so a refresh can skip a
 sample. The timed reads retry up to four times for that reason.
+
+Four-state reset and scan shift simulations
+-------------------------------------------
+
+Two Icarus simulations stand beside the bench. They are run with
+``make sim-four-state``, ``make sim-scan-mc_channel`` and
+``make sim-scan-trachyte_mc`` (``sim/sim.mk``), and each prints one line per
+port or chain and a last line ``... PASS`` or ``... FAIL``. A missing tool,
+model or database, a compile error or a time-out also fails the target.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The RTL and the SRAM models of ``models/`` are compiled with
+``iverilog -g2012`` and start with every flop unknown, since no register has
+an initial value. The clocks are those of the bench. Each reset is asserted
+at its own time in the first 4 ns, while the state is still unknown, and held
+for exactly 32 cycles of its own clock. The run then goes on for 1,000
+``core_clk`` cycles with every valid at 0, every ready at 1 and every data
+input at 0. ``sim/four_state_top_tb.v`` does this for ``trachyte_mc`` and
+``sim/four_state_channel_tb.v`` for ``mc_channel`` alone, where the bench
+answers ``cfg_want`` with a load of the reset values as the top would. Ports
+are sampled between clock edges, DFI ports on their own channel clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - When
+     - Ports
+   * - zero
+     - from the third edge of the reset until its release
+     - ``m2s_req_ready``, ``m2s_wd_ready``, ``remap_upd_ready``,
+       ``s2m_drs_valid``, ``s2m_ndr_valid``, ``axil_awready``,
+       ``axil_wready``, ``axil_arready`` and every bit of every ``dfiN_``
+       port. In the partition its readies, valids and ``ch_up`` in the
+       core reset, and the DFI ports, ``cfg_ack`` and ``cfg_want`` in the
+       channel reset.
+   * - known
+     - every sample after the release
+     - every valid and ready, ``cfg_phase``, ``axil_bresp``, ``axil_rresp``,
+       ``scan_out``, and every DFI output except ``dfi_wrdata``
+   * - payload
+     - every sample after the release at which its valid is 1
+     - DRS tag, data and poison, NDR tag, ``axil_rdata``, ``dfi_wrdata``, and
+       in the partition ``rd_line``, ``rd_half``, ``rd_data``, ``cpl_slot``
+
+The AXI4-Lite readies are held to 0 in reset because no port may accept a
+transfer while the logic behind it is in reset. An RTL simulation is
+optimistic about unknowns. An ``if`` on an unknown condition takes its
+``else`` branch, a ``case`` on an unknown state takes its ``default``, and a
+flop behind a clock gate with an unknown enable still sees a rising edge.
+A register that is left unknown is therefore caught only where the unknown
+reaches a port. For example, with the refresh bank index of ``mc_refresh``
+left out of the reset, the refresh sequence stops, but every port stays
+known, so the run passes.
+
+Scan shift
+~~~~~~~~~~
+
+``sim/scan_netlist.tcl`` writes the netlist of a database with
+``write_verilog``, reads the chain list that the stitch step wrote next to it,
+and writes the chain table and the design instance that ``sim/scan_tb.v``
+includes. The platform keeps Verilog models only for its RVT cells, so LVT
+and SLVT cells are renamed to their RVT twins, whose logic is the same. The
+clock gate ``ICGx1`` and every other cell in the netlists have a model there.
+At the top the partition netlist and the SRAM models of ``models/`` are
+compiled with the top's netlist, and the partitions' chains are reached
+through the top's scan ports.
+
+``scan_en`` is 1 throughout and every clock pin runs at 100 MHz, the channel
+clocks at their own phase offsets. The core reset is applied and released
+first, because the ``cfg_clk`` divider must run, and the ``cfg_clk`` chain
+shifts once every two ``core_clk`` cycles. Each chain gets a 64-bit pattern
+(a fixed 16-bit prefix with both values and both transitions, then 48 bits of
+a xorshift stream seeded by the chain number) followed by zeros, and
+``scan_out[k]`` must repeat the pattern exactly after as many shifts as the
+chain list gives flops. Every ``SDFH`` stores the inverse of SI (its
+Liberty ``next_state`` and its model agree), so a chain with an odd number of
+flops returns the pattern inverted. Every chain of both levels has an even
+length.
+
+Icarus spends about 5 us of CPU per flop and clock cycle on these models, and
+the longest chains need about 10,300 shifts. A level therefore takes from a
+quarter of an hour (``mc_channel``) to about an hour (``trachyte_mc``), and
+the scan targets are kept out of CI.
+
+The databases default to the placed ones, ``build/LEVEL/7_place.odb``, and
+``SCAN_DB_mc_channel`` and ``SCAN_DB_trachyte_mc`` point the targets at
+another database, such as the final one.

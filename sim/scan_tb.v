@@ -71,9 +71,7 @@ module scan_tb;
       integer bit_index;
 
       // Pattern: a fixed prefix with both values and both transitions, then
-      // xorshift bits seeded by the chain. The chain is filled with 0 behind
-      // it, so only the flops that hold the pattern toggle, which keeps the
-      // simulation short.
+      // xorshift bits seeded by the chain, then zeros
       initial begin
         state = 32'h9E37_79B9 ^ chain;
         stream = {WINDOWS{1'b0}};
@@ -86,7 +84,8 @@ module scan_tb;
         stream[15:0] = 16'b1111_0000_1010_1100;
       end
 
-      // Drive SI and sample scan_out half a period before each shift edge
+      // Drive SI and sample scan_out half a period before each shift edge.
+      // The first zero behind the pattern is compared as well.
       always @(negedge clock[CLOCK]) begin
         if (shifting && window <= WINDOWS) begin
           edges = edges + 1;
@@ -109,15 +108,17 @@ module scan_tb;
             if (window < WINDOWS)
               scan_in[chain] = stream[window];
             else begin
-              chain_failed[chain] = errors != 0 || ones == 0 || ones == PATTERN || rises == 0 || falls == 0;
+              chain_failed[chain] = errors != 0 || ones == 0 || ones == PATTERN + 1 || rises == 0 || falls == 0;
               $display("scan: chain %0d, clock %0d / %0d, %0d flops: %0d bits out (%0d ones, %0d rises, %0d falls), %0d wrong: %s",
-                       chain, CLOCK, DIVIDE, LENGTH, PATTERN, ones, rises, falls, errors,
+                       chain, CLOCK, DIVIDE, LENGTH, PATTERN + 1, ones, rises, falls, errors,
                        chain_failed[chain] ? "FAIL" : "pass");
               chain_done[chain] = 1'b1;
             end
             window = window + 1;
-            if (window % 4096 == 0)
+            if (window % 4096 == 0) begin
               $display("scan: chain %0d shifted %0d bits at %0.1f us", chain, window, $realtime / 1000.0);
+              $fflush;
+            end
           end
         end
       end
