@@ -1,0 +1,221 @@
+# Clock and layout targets of one level that sign-off does not judge
+source [file dirname [info script]]/libraries.tcl
+set level $::env(CHECKS_LEVEL)
+set database $::env(CHECKS_DB)
+set sdc $::env(CHECKS_SDC)
+set spef $::env(CHECKS_SPEF)
+set ::clock_tree_built $::env(CHECKS_CLOCK_TREE)
+require_file $database
+require_file $sdc
+
+# Limits of the specification
+if {$level eq "mc_channel"} {
+    set latency_limits {core_clk 595 ch_clk 595}
+    set gate_pattern {^u_(core|tracker|scheduler|dfi)_gate\.gate$}
+    set gate_count 4
+} elseif {$level eq "trachyte_mc"} {
+    set latency_limits {core_clk 350 cfg_clk 420}
+    set gate_pattern {^u_gate_[a-z0-9]+\.gate$}
+    set gate_count 10
+} else {
+    stop "unknown level $level"
+}
+set trunk_limit 30.0
+set gated_limit 85.0
+set slvt_limit 28.0
+set utilization_limit 62.0
+set channel_limit 8.0
+
+# Database, constraints and parasitics at the slow corner
+suppress_message STA 1212
+read_corner_libraries SS
+if {$level eq "trachyte_mc"} {
+    set partition_lib $::env(CHECKS_PARTITION_LIB)
+    require_file $partition_lib
+    read_liberty $partition_lib
+}
+read_db $database
+read_sdc $sdc
+if {$spef eq ""} {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+    puts "note  parasitics estimated from placement"
+} else {
+    require_file $spef
+    read_spef $spef
+}
+set block [ord::get_db_block]
+
+set failures 0
+proc judge {ok text} {
+    global failures
+    if {$ok} {
+        puts "pass  $text"
+    } else {
+        puts "FAIL  $text"
+        incr failures
+    }
+}
+proc um {value} { ord::dbu_to_microns $value }
+proc percent {part whole} { expr {$whole ? 100.0 * $part / $whole : 0.0} }
+
+# Cell mix
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set type [$master getType]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {$type eq "CORE_SPACER"} continue
+    set cell_area [expr {$cell_area + $area}]
+    if {$type eq "CORE_WELLTAP"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set slvt_share [percent $slvt $cells]
+judge [expr {$cells > 0 && $slvt_share <= $slvt_limit}] \
+    [format "SLVT %d of %d cells (%.1f%%, limit %.0f%%)" $slvt $cells $slvt_share $slvt_limit]
+
+# Utilization, and the channels between partitions
+set core [$block getCoreArea]
+set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+set utilization [percent $cell_area $free_area]
+set utilization_text [format "utilization %.1f%% (%.0f um2 of cells on %.0f um2 of core outside macros)" \
+    $utilization $cell_area $free_area]
+if {$level eq "mc_channel"} {
+    judge [expr {$utilization >= $utilization_limit}] "$utilization_text, target $utilization_limit%"
+} else {
+    puts "info  $utilization_text"
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "mc_channel"} {
+            set box [$inst getBBox]
+            lappend partitions [list [$inst getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+    judge [expr {[llength $partitions] == 4}] "4 partitions placed ([llength $partitions])"
+    set partitions [lsort -integer -index 1 $partitions]
+    for {set i 1} {$i < [llength $partitions]} {incr i} {
+        lassign [lindex $partitions [expr {$i - 1}]] west_name - west_right west_bottom west_top
+        lassign [lindex $partitions $i] east_name east_left - east_bottom east_top
+        set side_by_side [expr {$east_bottom < $west_top && $west_bottom < $east_top}]
+        set gap [um [expr {$east_left - $west_right}]]
+        judge [expr {$side_by_side && $gap >= 0 && $gap <= $channel_limit}] \
+            [format "channel %s to %s %.2f um (limit %.0f um)" $west_name $east_name $gap $channel_limit]
+    }
+}
+
+# Regional gates, found by instance name
+set gates {}
+foreach inst [$block getInsts] {
+    if {[regexp $gate_pattern [$inst getName]]} { lappend gates $inst }
+}
+judge [expr {[llength $gates] == $gate_count}] "$gate_count regional gates found ([llength $gates])"
+set gate_names [lmap gate $gates { $gate getName }]
+
+# Flops behind a regional gate: the clock pin is traced back through
+# buffers, inverters and the bank gates of synthesis
+proc gate_behind {net} {
+    global gate_names gate_of_net
+    if {$net eq "NULL"} { return "" }
+    set name [$net getName]
+    if {[dict exists $gate_of_net $name]} { return [dict get $gate_of_net $name] }
+    set found ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst getName] in $gate_names} {
+            set found [$inst getName]
+        } elseif {[string match ICG* $master]} {
+            set found [gate_behind [[$inst findITerm CLK] getNet]]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set found [gate_behind [[$inst findITerm A] getNet]]
+        }
+    }
+    dict set gate_of_net $name $found
+    return $found
+}
+set gate_of_net [dict create]
+
+set flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend flops $inst
+}
+set gated 0
+set gate_loads [dict create]
+foreach flop $flops {
+    set clock_pin [$flop findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set gate [gate_behind [$clock_pin getNet]]
+    if {$gate ne ""} {
+        incr gated
+        dict incr gate_loads $gate
+    }
+}
+foreach gate [lsort $gate_names] {
+    set count [expr {[dict exists $gate_loads $gate] ? [dict get $gate_loads $gate] : 0}]
+    puts "info  $gate drives $count flops"
+}
+set gated_share [percent $gated [llength $flops]]
+judge [expr {$gated_share >= $gated_limit}] \
+    [format "%d of %d flops behind a regional gate (%.1f%%, limit %.0f%%)" \
+        $gated [llength $flops] $gated_share $gated_limit]
+
+# Insertion delay and trunk arrivals, late edge at SS with the SDC's derates
+proc arrival {pin} { get_property $pin arrival_max_rise }
+
+if {$::clock_tree_built} {
+    foreach {clock limit} $latency_limits {
+        set latest 0.0
+        set latest_pin ""
+        set count 0
+        foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$inst getMaster] isBlock]} continue
+            incr count
+            set time [arrival $pin]
+            if {$time > $latest} {
+                set latest $time
+                set latest_pin [get_full_name $pin]
+            }
+        }
+        judge [expr {$count > 0 && $latest <= $limit}] [format \
+            "%s insertion delay %.1f ps at %s (limit %d ps, %d flops)" $clock $latest $latest_pin $limit $count]
+    }
+
+    set domains [dict create]
+    foreach gate $gates {
+        set pin [get_pins [$gate getName]/CLK]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            judge 0 "[$gate getName]/CLK is reached by one clock ([llength $clocks])"
+            continue
+        }
+        set time [arrival $pin]
+        puts [format "info  %s/CLK %s arrival %.1f ps" [$gate getName] [get_name [lindex $clocks 0]] $time]
+        dict lappend domains [get_name [lindex $clocks 0]] [list [$gate getName] $time]
+    }
+    foreach clock [lsort [dict keys $domains]] {
+        set arrivals [lsort -real -index 1 [dict get $domains $clock]]
+        set spread [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
+        judge [expr {$spread <= $trunk_limit}] [format \
+            "%s trunk spread %.1f ps over %d gates (limit %.0f ps)" $clock $spread [llength $arrivals] $trunk_limit]
+    }
+} else {
+    judge 0 "insertion delay and trunk arrivals need a clock tree (ideal clocks)"
+}
+
+if {$failures} {
+    puts "$level targets: $failures failed"
+    exit 1
+}
+puts "$level targets: all passed"
