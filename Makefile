@@ -12,6 +12,7 @@ all: flow-mc_channel flow-trachyte_mc
 include flow/flow.mk
 -include model/model.mk
 -include formal/formal.mk
+-include checks/checks.mk
 
 # Testbench at both levels
 bench: bench-trachyte_mc bench-mc_channel
