@@ -267,8 +267,8 @@ if {$::clock_tree_built} {
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay max -fields {slew cap fanout}
-report_checks -path_delay min
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 1
 
 if {$failures} {
     puts "flat timing $mode $corner: $failures failed"

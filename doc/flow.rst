@@ -439,6 +439,77 @@ with ``dfi_cmd[0]`` moved to the north edge and settings that route signals
 to M7 fails both items and exits with 1, and a copy of the top with remap way
 1 mirrored fails the pair item.
 
+Checks beyond sign-off
+----------------------
+
+``signoff`` times each level on its own and judges skew within a level,
+slew, port budgets and the layout. The targets of the specification that it
+does not measure are held by two scripts in ``checks/``. Each prints its
+figures with one ``pass`` or ``FAIL`` line per item and exits with status 1
+on a miss, or on an input that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Script
+     - Items and limits
+   * - ``checks-mc_channel``
+     - ``checks/level_targets.tcl`` (OpenROAD)
+     - insertion delay to every flop (595 ps), trunk spread of the ``ch_clk``
+       gates (30 ps), flops behind a regional gate (85%), SLVT share (28%),
+       utilization (62%)
+   * - ``checks-trachyte_mc``
+     - ``checks/level_targets.tcl`` (OpenROAD)
+     - insertion delay to ``core_clk`` flops (350 ps) and ``cfg_clk`` flops
+       (420 ps), trunk spread of the top's own gates, flops behind a
+       regional gate, SLVT share, channels between partitions (8 um)
+   * - ``flat-timing``
+     - ``checks/flat_timing.tcl`` (OpenSTA)
+     - setup and hold in each mode at SS and FF, ``core_clk`` skew between
+       top and partition flops (100 ps), trunk spread over all 26 regional
+       gates
+
+By default the scripts read the final databases, ``build/LEVEL/10_final.odb``
+with its netlist and SPEF. ``CHECKS_STAGE`` names an earlier checkpoint (for
+example ``CHECKS_STAGE=8_cts``), and ``CHECKS_FROM`` another build folder.
+For a checkpoint without routing, the netlist and a SPEF estimated from
+placement are written to ``build/checks/views`` first. Clocks are propagated
+(``::clock_tree_built`` is 1) from ``8_cts`` on. Before that the clock items
+fail, because ideal clocks have no insertion delay to measure.
+
+The level check runs at SS in functional mode with the SDC's derates, so
+every arrival is the late one. Insertion delay is the latest rising arrival
+at a flop's clock pin, counted from the clock port (for ``cfg_clk`` from
+``core_clk`` through the divider). A regional gate is found by its instance
+name (``u_gate_*`` in the top, ``u_core_gate``, ``u_tracker_gate``,
+``u_scheduler_gate`` and ``u_dfi_gate`` in the partition). A flop counts as
+gated when its clock pin traces back to one of them through buffers,
+inverters and the bank gates from synthesis. The SLVT share counts cells
+whose master ends in ``_SL``, over all standard cells but taps, fillers and
+decaps. Utilization counts taps but not fillers and decaps, over the core
+less macros, and must be at least 62%.
+
+The flat run links the top netlist with four copies of the partition
+netlist and reads each copy's SPEF with ``read_spef -path``. One session
+times one mode at one corner. The top SDC is read as it is, except that an
+exception whose ``-from`` or ``-to`` names only partition pins is applied
+with ``-through``, because those pins are endpoints in the partition's
+Liberty view but not in a flat netlist. The partition's own exceptions
+(synchroniser first stages, FIFO words, configuration fields, resets) are
+then applied to each copy. The partition SDC is run in a separate Tcl
+interpreter in which its ports are the copy's pins and ``ch_clk`` is that
+copy's channel clock, and in which clocks, budgets, drivers and derates are
+ignored because the top's apply. A command there that the flat run cannot
+carry over stops the run. The skew across the hierarchy is taken
+conservatively over every pair of a top and a partition ``core_clk`` flop,
+whether or not a path joins them.
+
+The SDCs set no ``set_max_transition -clock_path``, so no clock-path slew is
+checked here. Slew at clock pins is judged by ``signoff`` (``clocks`` and
+``electrical``). Bad inputs for both scripts are in ``tests/cases``, and
+their first runs are run c1 of the runs table.
+
 Open points
 -----------
 
