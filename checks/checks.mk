@@ -53,7 +53,7 @@ checks-mc_channel checks-trachyte_mc: checks-%:
 # Netlist and estimated SPEF of a database before routing
 $(CHECKS_OUT)/views/%_$(CHECKS_STAGE).v $(CHECKS_OUT)/views/%_$(CHECKS_STAGE).spef: $(CHECKS_FROM)/%/$(CHECKS_STAGE).odb checks/write_views.tcl
 	@mkdir -p $(CHECKS_OUT)/views
-	CHECKS_DB=$< CHECKS_NETLIST=$(CHECKS_OUT)/views/$*_$(CHECKS_STAGE).v \
+	CHECKS_LEVEL=$* CHECKS_DB=$< CHECKS_NETLIST=$(CHECKS_OUT)/views/$*_$(CHECKS_STAGE).v \
 	    CHECKS_SPEF=$(CHECKS_OUT)/views/$*_$(CHECKS_STAGE).spef \
 	    $(CHECKS_OPENROAD) checks/write_views.tcl > $(CHECKS_OUT)/views/$*_$(CHECKS_STAGE).log 2>&1 \
 	    || { tail -20 $(CHECKS_OUT)/views/$*_$(CHECKS_STAGE).log; exit 1; }

@@ -37,8 +37,7 @@ if {$level eq "trachyte_mc"} {
 read_db $database
 read_sdc $sdc
 if {$spef eq ""} {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    estimate_parasitics -placement
+    estimate_placement_parasitics $level
     puts "note  parasitics estimated from placement"
 } else {
     require_file $spef

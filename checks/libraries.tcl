@@ -19,3 +19,13 @@ proc stop {message} {
 proc require_file {path} {
     if {![file readable $path]} { stop "cannot read $path" }
 }
+
+# Parasitics of a database without routing, estimated as the clock tree stage
+# of the flow does: the placement layers of the level, clock wires on M5
+proc estimate_placement_parasitics {level args} {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    source [file dirname [info script]]/../flow/settings_$level.tcl
+    set_routing_layers -signal $place_signal_layers -clock $place_clock_layers
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement {*}$args
+}
