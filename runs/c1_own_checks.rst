@@ -3,8 +3,9 @@ Run c1: first runs of the own checks
 
 We ran the level check and the flat timing on the placed databases of runs
 p3 and t2 (``7_place.odb``, commit e11cedb of the RTL), and the level check
-of the partition on its first clock tree database (``8_tree.odb``, written
-by the clock tree stage before trunk balancing and timing repair). No final
+of the partition on two clock tree databases: ``8_tree.odb``, written by the
+clock tree stage before trunk balancing and timing repair, and ``8_cts.odb``
+after both. No final
 database, netlist or SPEF existed yet, so every timing figure below rests on
 parasitics estimated from placement, and the SRAM paths on their
 typical-only views.
@@ -40,35 +41,52 @@ floorplan can round each origin towards its western neighbour instead.
      - Limit
      - ``7_place``
      - ``8_tree``
+     - ``8_cts``
+   * - cells
+     -
+     - 71,871
+     - 73,660
+     - 83,681
    * - SLVT share
      - 28%
      - 4.5%
      - 4.6%
+     - 0.8%
    * - utilization
      - 62%
      - 60.4% (miss)
      - 62.4%
+     - 66.0%
    * - flops behind a regional gate
      - 85%
+     - 92.2%
      - 92.2%
      - 92.2%
    * - ``core_clk`` insertion delay
      - 595 ps
      - ideal
      - 361.4 ps
+     - 364.0 ps
    * - ``ch_clk`` insertion delay
      - 595 ps
      - ideal
      - 438.7 ps
+     - 506.5 ps
    * - ``ch_clk`` trunk spread (tracker, scheduler and DFI gates)
      - 30 ps
      - ideal
      - 33.7 ps (miss)
+     - 9.0 ps
 
 On ``8_tree`` the tracker gate's clock arrives at 109.7 ps and the scheduler
 and DFI gates at 143.4 and 140.2 ps. The flow balances the trunk ends after
-this database, so the miss is expected to close in ``8_cts.odb``, which did
-not exist before the end of this run.
+that database, and on ``8_cts`` the three gates arrive at 169.5, 170.9 and
+178.5 ps. Every partition item passes there. Utilization rose from 60.4% to
+66.0% with the cells that the tree and the hold repair added. The check asks
+only for at least 62%, so this passes, but the core is now fuller than the
+plan sized it for, and routing will show whether that costs anything. The
+``8_tree`` column is from the first of several databases of that name. A
+later one gave a spread of 43.1 ps, which its ``8_cts`` then balanced.
 
 Flat timing at placement
 ------------------------
@@ -207,7 +225,6 @@ Not checked
 - Skew across the hierarchy and the trunk spread over all 26 gates need a
   clock tree at both levels. Neither was measured, because the top had no
   tree.
-- The partition's ``8_cts.odb`` did not exist before the end of this run.
 - The TT corner was not run. The specification asks for SS and FF.
 - No ``set_max_transition -clock_path`` is set in the SDCs, so no clock-path
   slew was measured.
