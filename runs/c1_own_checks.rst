@@ -85,8 +85,9 @@ that database, and on ``8_cts`` the three gates arrive at 169.5, 170.9 and
 66.0% with the cells that the tree and the hold repair added. The check asks
 only for at least 62%, so this passes, but the core is now fuller than the
 plan sized it for, and routing will show whether that costs anything. The
-``8_tree`` column is from the first of several databases of that name. A
-later one gave a spread of 43.1 ps, which its ``8_cts`` then balanced.
+``8_tree`` column is from the first of several databases of that name,
+which the clock tree stage rewrote as it was being tuned. A later one gave a
+spread of 43.1 ps.
 
 Flat timing at placement
 ------------------------
