@@ -36,6 +36,8 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 FLAT_SDC_trachyte_mc ?= constraints/trachyte_mc.MODE.sdc
 FLAT_SDC_mc_channel ?= constraints/mc_channel.MODE.sdc
+FLAT_SPEF_trachyte_mc ?= $(call flat_spef,trachyte_mc)
+FLAT_SPEF_mc_channel ?= $(call flat_spef,mc_channel)
 
 .PHONY: checks checks-mc_channel checks-trachyte_mc flat-timing flat-views
 
@@ -70,8 +72,8 @@ flat-timing: $(if $(filter 10_final,$(CHECKS_STAGE)),,flat-views)
 	        echo "flat timing: $$mode $$corner"; \
 	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCK_TREE=$(CHECKS_CLOCK_TREE) \
 	            FLAT_TOP_NETLIST=$(FLAT_NETLIST_trachyte_mc) FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_mc_channel) \
-	            FLAT_TOP_SPEF=$(call flat_spef,trachyte_mc) \
-	            FLAT_PARTITION_SPEF=$(call flat_spef,mc_channel) \
+	            FLAT_TOP_SPEF=$(FLAT_SPEF_trachyte_mc) \
+	            FLAT_PARTITION_SPEF=$(FLAT_SPEF_mc_channel) \
 	            FLAT_TOP_SDC=$(subst MODE,$$mode,$(FLAT_SDC_trachyte_mc)) \
 	            FLAT_PARTITION_SDC=$(subst MODE,$$mode,$(FLAT_SDC_mc_channel)) \
 	            $(CHECKS_STA) checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
