@@ -13,6 +13,7 @@ include flow/flow.mk
 -include model/model.mk
 -include formal/formal.mk
 -include sim/sim.mk
+-include checks/checks.mk
 
 # Testbench at both levels
 bench: bench-trachyte_mc bench-mc_channel
