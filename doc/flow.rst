@@ -298,8 +298,11 @@ Scan chains
 After the floorplan, every DFFHQN flop is replaced in place by the SDFH of
 the same drive and Vt, and SE is tied to ``scan_en``, as is SE of every
 clock gate from synthesis. Synchroniser stages (``stage1_q``, ``stage2_q``),
-the ``cfg_clk`` divider (``cfg_clk_q``) and the reset synchronisers, whose
-flops have an asynchronous set, stay out. After global placement the flops
+the ``cfg_clk`` divider (``cfg_clk_q`` and its reset register
+``core_reset_q``) and the reset synchronisers, whose flops have an
+asynchronous set, stay out. The divider's reset register must stay out,
+because in shift it would hold scan data and stop ``cfg_clk``, which the
+scan shift simulation of the top showed on chain 1. After global placement the flops
 are stitched by location, one chain per clock domain. The domain of a flop is
 found by tracing its clock pin back through gates and buffers to a clock
 port, or to the divider for ``cfg_clk``. Each chain is ordered in bands of
@@ -331,7 +334,9 @@ takes over ``scan_out[k]`` from the tie cell of the RTL.
      - ``cfg_clk``
      - 612
 
-SDFH has only QN, and QN follows SI, so no chain inverts. Chains 2 to 9 of
+SDFH has only QN, and each flop stores the inverse of SI, so a chain inverts
+once per flop. An even chain passes its data straight through and an odd
+one inverts it, which the scan shift simulation allows for. Chains 2 to 9 of
 the top are the partitions' own and pass through the top unchanged.
 
 Placement

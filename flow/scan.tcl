@@ -6,7 +6,7 @@ set db [ord::get_db]
 # Synchroniser stages and the cfg_clk divider stay out of the chains. Flops
 # with an asynchronous set or reset have no scan twin, so they stay out too.
 proc left_out {name} {
-    regexp {stage1_q|stage2_q|cfg_clk_q} $name
+    regexp {stage1_q|stage2_q|cfg_clk_q|u_cfg_divider\.core_reset_q} $name
 }
 
 # Tie cells and buffers left without a load, then their nets
