@@ -3,7 +3,7 @@
 # default) from CHECKS_FROM.
 
 SHELL := /bin/bash
-CHECKS_STAGE ?= 10_final
+CHECKS_STAGE ?= 11_final
 CHECKS_FROM ?= build
 CHECKS_OUT ?= build/checks
 CHECKS_OPENROAD := timeout 7200 openroad -threads 4 -no_init -no_splash -exit
@@ -17,12 +17,13 @@ CHECKS_CLOCK_TREE ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_% 7_%,$(CHECKS_STAGE)),
 CHECKS_DB_mc_channel ?= $(CHECKS_FROM)/mc_channel/$(CHECKS_STAGE).odb
 CHECKS_DB_trachyte_mc ?= $(CHECKS_FROM)/trachyte_mc/$(CHECKS_STAGE).odb
 CHECKS_PARTITION_LIB ?= $(CHECKS_FROM)/mc_channel/mc_channel_ss.lib
-ifeq ($(CHECKS_STAGE),10_final)
-CHECKS_SPEF_mc_channel ?= $(CHECKS_FROM)/mc_channel/10_final_ss.spef
-CHECKS_SPEF_trachyte_mc ?= $(CHECKS_FROM)/trachyte_mc/10_final_ss.spef
-FLAT_NETLIST_mc_channel ?= $(CHECKS_FROM)/mc_channel/10_final.v
-FLAT_NETLIST_trachyte_mc ?= $(CHECKS_FROM)/trachyte_mc/10_final.v
-flat_spef = $(CHECKS_FROM)/$1/10_final_$${corner,,}.spef
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner
+ifeq ($(CHECKS_STAGE),11_final)
+CHECKS_SPEF_mc_channel ?= $(CHECKS_FROM)/mc_channel/11_final.spef
+CHECKS_SPEF_trachyte_mc ?= $(CHECKS_FROM)/trachyte_mc/11_final.spef
+FLAT_NETLIST_mc_channel ?= $(CHECKS_FROM)/mc_channel/11_final.v
+FLAT_NETLIST_trachyte_mc ?= $(CHECKS_FROM)/trachyte_mc/11_final.v
+flat_spef = $(CHECKS_FROM)/$1/11_final.spef
 else
 CHECKS_SPEF_mc_channel ?=
 CHECKS_SPEF_trachyte_mc ?=
@@ -63,7 +64,7 @@ $(CHECKS_OUT)/views/%_$(CHECKS_STAGE).v $(CHECKS_OUT)/views/%_$(CHECKS_STAGE).sp
 flat-views: $(FLAT_NETLIST_trachyte_mc) $(FLAT_NETLIST_mc_channel)
 
 # Every session runs, then the target fails if any of them failed
-flat-timing: $(if $(filter 10_final,$(CHECKS_STAGE)),,flat-views)
+flat-timing: $(if $(filter 11_final,$(CHECKS_STAGE)),,flat-views)
 	@mkdir -p $(CHECKS_OUT)/flat
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \

@@ -21,6 +21,7 @@ if {$level eq "mc_channel"} {
     stop "unknown level $level"
 }
 set trunk_limit 30.0
+set skew_limit 80.0
 set gated_limit 85.0
 set slvt_limit 28.0
 set utilization_limit 62.0
@@ -176,6 +177,8 @@ if {$::clock_tree_built} {
     foreach {clock limit} $latency_limits {
         set latest 0.0
         set latest_pin ""
+        set earliest ""
+        set earliest_pin ""
         set count 0
         foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -186,9 +189,22 @@ if {$::clock_tree_built} {
                 set latest $time
                 set latest_pin [get_full_name $pin]
             }
+            if {$earliest eq "" || $time < $earliest} {
+                set earliest $time
+                set earliest_pin [get_full_name $pin]
+            }
         }
         judge [expr {$count > 0 && $latest <= $limit}] [format \
             "%s insertion delay %.1f ps at %s (limit %d ps, %d flops)" $clock $latest $latest_pin $limit $count]
+
+        # Skew within the level: the spread of the register arrivals, on
+        # every register whether or not a path joins them, so it is the
+        # pessimistic reading of the target
+        if {$count > 0} {
+            judge [expr {$latest - $earliest <= $skew_limit}] [format \
+                "%s skew %.1f ps, %s at %.1f ps to %s (limit %.0f ps)" $clock \
+                [expr {$latest - $earliest}] $earliest_pin $earliest $latest_pin $skew_limit]
+        }
     }
 
     set domains [dict create]

@@ -517,8 +517,9 @@ to M7 fails both items and exits with 1, and a copy of the top with remap way
 Checks beyond sign-off
 ----------------------
 
-``signoff`` times each level on its own and judges skew within a level,
-slew, port budgets and the layout. The targets of the specification that it
+``signoff`` times each level on its own and judges the skew of the
+registers on port paths, slew, port budgets and the layout. It reports the
+skew of the whole tree only as a figure. The targets of the specification that it
 does not measure are held by two scripts in ``checks/``. Each prints its
 figures with one ``pass`` or ``FAIL`` line per item and exits with status 1
 on a miss, or on an input that it cannot read.
@@ -531,13 +532,15 @@ on a miss, or on an input that it cannot read.
      - Items and limits
    * - ``checks-mc_channel``
      - ``checks/level_targets.tcl`` (OpenROAD)
-     - insertion delay to every flop (595 ps), trunk spread of the ``ch_clk``
+     - insertion delay to every flop (595 ps), skew of each clock (80 ps,
+       every register against every other), trunk spread of the ``ch_clk``
        gates (30 ps), flops behind a regional gate (85%), SLVT share (28%),
        utilization (62%)
    * - ``checks-trachyte_mc``
      - ``checks/level_targets.tcl`` (OpenROAD)
      - insertion delay to ``core_clk`` flops (350 ps) and ``cfg_clk`` flops
-       (420 ps), trunk spread of the top's own gates, flops behind a
+       (420 ps), skew of each clock (80 ps), trunk spread of the top's own
+       gates, flops behind a
        regional gate, SLVT share, channels between partitions (8 um)
    * - ``flat-timing``
      - ``checks/flat_timing.tcl`` (OpenSTA)
@@ -545,8 +548,8 @@ on a miss, or on an input that it cannot read.
        top and partition flops (100 ps), trunk spread over all 26 regional
        gates
 
-By default the scripts read the final databases, ``build/LEVEL/10_final.odb``
-with its netlist and SPEF. ``CHECKS_STAGE`` names an earlier checkpoint (for
+By default the scripts read the final databases, ``build/LEVEL/11_final.odb``
+with its netlist and SPEF (one SPEF for every corner). ``CHECKS_STAGE`` names an earlier checkpoint (for
 example ``CHECKS_STAGE=8_cts``), and ``CHECKS_FROM`` another build folder.
 For a checkpoint without routing, the netlist and a SPEF estimated from
 placement are written to ``build/checks/views`` first. Clocks are propagated

@@ -35,10 +35,10 @@ sim-four-state:
 	exit $$status
 
 # Scan shift
-# The chain list is read from the folder of the database. Later runs point
-# SCAN_DB_LEVEL at the final database.
-SCAN_DB_mc_channel ?= build/mc_channel/7_place.odb
-SCAN_DB_trachyte_mc ?= build/trachyte_mc/7_place.odb
+# The chain list is read from the folder of the database, the final one
+# unless SCAN_DB_LEVEL names another
+SCAN_DB_mc_channel ?= build/mc_channel/11_final.odb
+SCAN_DB_trachyte_mc ?= build/trachyte_mc/11_final.odb
 
 # Cell models of the platform, read in place
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
