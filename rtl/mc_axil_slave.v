@@ -114,12 +114,17 @@ module mc_axil_slave (
     end
   end
 
-  assign axil_awready = aw_ready_q;
-  assign axil_wready = w_ready_q;
-  assign axil_bvalid = b_valid_q;
+  // port handshakes
+  // cfg_clk is stopped during a core reset, so the flops above are cleared
+  // only at its first edges after the release. The handshakes are held at 0
+  // from the synchronised reset itself, which is asserted asynchronously, to
+  // keep them known and closed for the whole reset.
+  assign axil_awready = aw_ready_q & ~reset;
+  assign axil_wready = w_ready_q & ~reset;
+  assign axil_bvalid = b_valid_q & ~reset;
   assign axil_bresp = 2'b00;
-  assign axil_arready = ar_ready_q;
-  assign axil_rvalid = r_valid_q;
+  assign axil_arready = ar_ready_q & ~reset;
+  assign axil_rvalid = r_valid_q & ~reset;
   assign axil_rdata = r_data_q;
   assign axil_rresp = 2'b00;
 

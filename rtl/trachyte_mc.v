@@ -261,9 +261,11 @@ module trachyte_mc (
     .enable (cfg_enable)
   );
 
+  // The enable register sees no cfg_clk edge during a core reset, so the
+  // synchronised reset opens the gate directly until its first edges.
   mc_clock_gate u_gate_config (
     .clk         (cfg_clk),
-    .enable      (cfg_enable),
+    .enable      (cfg_enable | cfg_reset),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
