@@ -422,7 +422,10 @@ The translation of a request reaches its channel's tracker within 12
 ``core_clk`` cycles of the request's transfer at the port when nothing else
 contends, crossing included. Seen from outside, a MemRd to a row that is
 already open in an otherwise idle channel has its RD on the DFI no later than
-16 channel cycles after its transfer.
+16 channel cycles after its transfer. This assumes that no request accepted
+before the MemRd is still waiting at the port for a slot or line. Requests
+leave the port in order, so a MemRd to an idle channel that is accepted right
+behind a request to a full channel waits with it.
 
 One request and one write beat can be accepted per ``core_clk`` cycle, and
 one DRS and one NDR can be sent per cycle. A read stream of one 64-byte MemRd

@@ -109,7 +109,10 @@ these rules.
      - A MemRd to an open row of an idle channel has its RD on the DFI no more
        than 16 channel cycles after its transfer. A channel counts as idle
        when it has nothing outstanding, took no request for 64 cycles and had
-       no column command for 48 cycles.
+       no column command for 48 cycles. The read is not timed while another
+       channel may be short of slots or read-return lines (24 requests
+       holding slots, or 56 MemRds waiting for their DRS), because it can
+       then wait at the port behind a request to that channel.
    * - Resets
      - From the second edge of a core reset until 256 cycles after its
        release, ``m2s_req_ready``, ``m2s_wd_ready``, ``remap_upd_ready``,

@@ -612,6 +612,25 @@ package bench_model_pkg;
     return 1;
   endfunction
 
+  // Requests leave the port in acceptance order, and one that finds no slot or line waits there,
+  // so a read to an idle channel can wait behind a request to a full one. The margins of 8 cover
+  // the completions still crossing back to the pools after their RD, WR or DRS.
+  function automatic bit port_may_wait(int channel);
+    int reads_held [4];
+    for (int other = 0; other < 4; other++)
+      reads_held[other] = 0;
+    foreach (read_by_tag[tag]) begin
+      request_c record;
+      record = read_by_tag[tag];
+      if (record.outcome == OUT_NORMAL || record.outcome == OUT_UNSURE)
+        reads_held[record.channel]++;
+    end
+    for (int other = 0; other < 4; other++)
+      if (other != channel && (channel_occupancy(other) >= 24 || reads_held[other] >= 56))
+        return 1;
+    return 0;
+  endfunction
+
   // request accepted at m2s_req
   function automatic request_c accept_request(int op, bit [45:0] address, bit [15:0] tag, logic [511:0] data);
     request_c record;
@@ -693,7 +712,8 @@ package bench_model_pkg;
         key = location_key(where.channel, where.line);
         if (last_write.exists(key))
           record.previous_write = last_write[key];
-        if (record.outcome == OUT_NORMAL && record.candidate_line.size() == 1 && channel_idle(where.channel)) begin
+        if (record.outcome == OUT_NORMAL && record.candidate_line.size() == 1 && channel_idle(where.channel) &&
+            !port_may_wait(where.channel)) begin
           bit [26:0] at;
           at = record.candidate_line[0];
           if (bank_open[where.channel][at[2:0]][at[10:9]] && bank_row[where.channel][at[2:0]][at[10:9]] == at[26:11]) begin
