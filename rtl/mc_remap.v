@@ -300,14 +300,27 @@ module mc_remap (
     end
   end
 
-  wire s5_drop = s5_flushed | ~up[s5_channel];
+  // The translation is offered from the P5 register alone, like the request at
+  // P2. One taken while the pipeline is held is marked sent.
+  reg s5_sent;
 
-  assign remap_block = s5_valid & ~s5_drop & ~xlt_ready[s5_channel];
+  wire s5_drop = s5_flushed | ~up[s5_channel];
+  wire s5_offer = s5_valid & ~s5_drop & ~s5_sent;
+
+  assign remap_block = s5_offer & ~xlt_ready[s5_channel];
+
+  always @(posedge clk) begin
+    if (reset | advance) begin
+      s5_sent <= 1'b0;
+    end else if (s5_offer & xlt_ready[s5_channel]) begin
+      s5_sent <= 1'b1;
+    end
+  end
 
   genvar c;
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_translation
-      assign xlt_valid[c] = s5_valid & ~s5_drop & (s5_channel == c) & advance;
+      assign xlt_valid[c] = s5_offer & (s5_channel == c);
     end
   endgenerate
 
@@ -320,7 +333,6 @@ module mc_remap (
 
   always @(posedge clk) begin
     if (!reset) begin
-      assert ((xlt_valid & ~xlt_ready) == 4'd0);
       assert (!clearing_q || !(s2_valid || s3_valid || s4_valid || s5_valid));
     end
   end

@@ -243,15 +243,29 @@ module mc_request_pipe (
   assign s2_key = s2_addr[26:6];
 
   // P2: request FIFO write
+  // The request is offered from the P1 register alone, so that no ready from
+  // a partition reaches a valid through the pipeline stall. A request taken
+  // while a later stage holds the pipeline is marked sent and not offered again.
+  reg s2_sent;
+
   wire s2_request = s2_valid & (s2_kind == KIND_REQUEST);
   wire s2_drop = s2_flushed | ~up[s2_channel];
-  wire s2_block = s2_request & ~s2_drop & ~req_ready[s2_channel];
+  wire s2_offer = s2_request & ~s2_drop & ~s2_sent;
+  wire s2_block = s2_offer & ~req_ready[s2_channel];
 
   assign advance = ~s2_block & ~remap_block;
 
+  always @(posedge remap_clk) begin
+    if (reset | advance) begin
+      s2_sent <= 1'b0;
+    end else if (s2_offer & req_ready[s2_channel]) begin
+      s2_sent <= 1'b1;
+    end
+  end
+
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_request
-      assign req_valid[c] = s2_request & ~s2_drop & (s2_channel == c) & advance;
+      assign req_valid[c] = s2_offer & (s2_channel == c);
     end
   endgenerate
 
@@ -259,11 +273,5 @@ module mc_request_pipe (
   assign req_slot = s2_slot;
   assign req_line = s2_line;
   assign req_addr = s2_addr;
-
-  always @(posedge remap_clk) begin
-    if (!reset) begin
-      assert ((req_valid & ~req_ready) == 4'd0);
-    end
-  end
 
 endmodule
