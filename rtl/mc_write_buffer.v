@@ -60,7 +60,8 @@ module mc_write_buffer (
 
   wire read_lower = stream & ~half_q & ~lower_loaded_q & ~write;
   wire read_upper = stream & ~upper_loaded_q & ~write & (half_q | lower_loaded_q);
-  wire push = stream & (half_q ? upper_loaded_q : lower_loaded_q) & wd_ready;
+  wire offer = stream & (half_q ? upper_loaded_q : lower_loaded_q);
+  wire push = offer & wd_ready;
   wire line_done = (push & half_q) | tail_drop;
 
   // line masks
@@ -133,7 +134,10 @@ module mc_write_buffer (
     .rdata  (upper_rdata)
   );
 
-  assign wd_valid = push;
+  // The half is offered from registers and the SRAM output alone, so that the
+  // partition's ready only decides the push. A beat write withdraws the offer,
+  // which is harmless because nothing was taken.
+  assign wd_valid = offer;
   assign wd_data = half_q ? upper_rdata : lower_rdata;
 
   always @(posedge clk) begin
@@ -150,7 +154,6 @@ module mc_write_buffer (
     if (!reset) begin
       assert (!beat || (used_q[beat_ptr_q] && !present_q[beat_ptr_q]));
       assert (!alloc || !full);
-      assert (!wd_valid || wd_ready);
     end
   end
 
