@@ -50,7 +50,7 @@ module mc_core_port (
   wire accept = ch_up & gate_enable;
 
   // request and translation holding registers
-  // The top raises req_valid and xlt_valid only once ready is 1, so ready
+  // The top may hold req_valid and xlt_valid until ready is 1, so ready
   // must not wait for the gate. A transfer that meets a closed gate is kept
   // here on the free-running clock and written into its crossing once the
   // gate has opened. A closed gate leaves the room flags stale, but only ever

@@ -181,6 +181,17 @@ to ``LINK``. With the bank index of ``mc_refresh`` left out, the refresh
 sequence stops for good, but every port stays known. Both show that the RTL
 four-state check is optimistic.
 
+After the fixes
+---------------
+
+Both faults that these runs found were fixed afterwards. Commit 01d6054
+holds the AXI4-Lite handshakes at 0 from the synchronised reset and opens
+the configuration gate while ``cfg_reset`` is set, and ``make
+sim-four-state`` then passed at both levels (99 checks at the top, 39 in
+the partition). Commit af38d46 takes the divider's reset register off the
+scan chains. The scan simulation of the top has not been run again since,
+so chain 1 stays a listed miss until it is.
+
 Not checked
 -----------
 
