@@ -26,12 +26,3 @@ read_spef $out/11_final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# Mean register arrival of each clock, which the top's constraints take as
-# the latency behind a partition pin
-set handle [open $out/clock_means.txt w]
-foreach clock [get_clocks *] {
-    set name [get_property $clock name]
-    puts $handle [format "%-10s %8.1f" $name [mean_clock_arrival $name]]
-}
-close $handle
