@@ -2,10 +2,11 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty, ideal clocks and
-placement parasitics, from ``build/LEVEL/place_timing.txt``. Hold is before
-any hold repair. Overflow and DRC counts need global and detailed routing,
-which no run has reached yet.
+0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty. Up to placement it
+has ideal clocks and placement parasitics (``build/LEVEL/place_timing.txt``)
+and hold is before any hold repair; the stage column says where a figure
+comes from after that. The DRC column counts the detailed router's
+violations.
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +84,25 @@ which no run has reached yet.
      - not routed
      - 57,769
      - see ``doc/flow.rst``
+   * - p4
+     - ``mc_channel``
+     - c46dda7 (same partition RTL as 9504371)
+     - clock tree, global route with repair, detailed route (running)
+     - +15.4 placed, +10.2 after the tree (estimate), -190.8 on the global routes
+     - -11,997 on the global routes
+     - -88.5 on the global routes, after 9,301 hold buffers
+     - +474.5 placed
+     - 0
+     - 42,347, 13,952, 14,149 after the first three passes
+     - 84,629
+     - 66.0% after the tree
 
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
 first bench runs and the RTL faults they found), ``t2_top_place.rst`` (the top's DRS path
-misses setup by 132 ps). The layout pictures of the
+misses setup by 132 ps), ``p4_partition_tree_route.rst`` (the clock tree
+method and the first routing of the partition), ``b2_mutants.rst`` (mutant
+survivors and coverage), ``s1_own_simulations.rst`` (four-state and scan
+shift simulations) and ``c1_own_checks.rst`` (the own target checks and flat
+timing). The layout pictures of the
 placed levels are ``mc_channel_place.png`` and ``trachyte_mc_place.png``.

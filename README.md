@@ -18,46 +18,49 @@ write and read-return buffers) and four copies of the channel partition
 
 ## State
 
-This is a trial implementation: full-size RTL, testbench, constraints and the
-flow through placement. Nothing is signed off yet. Routing, clock trees,
-GDS and the whole sign-off run are still to come.
+The RTL of both levels is complete and passes its bench; the flow now
+reaches clock trees and routing. Nothing is signed off yet: no level has a
+whole `signoff run` with a routed database, and the misses stand in
+`signoff/pending`.
 
 | Item | State |
 |---|---|
-| Specification (`doc/interface.rst`), plan, review table | written; 18 of 25 review rows closed by passing runs |
+| Specification (`doc/interface.rst`), plan, review table | written; see `doc/design_review.rst` for the open rows |
 | Protocol models (`make model`) | both pass; two picker faults found and fixed |
 | Crossing FIFO proof (`make formal`) | passes (abc pdr, 19 properties) |
-| RTL, both levels, full size | complete; all twelve bench runs pass at both levels |
-| Workload throughput | 58.53 bytes a cycle, below the goal of 60 (open): each partition's core-side gate closes between request groups and its ready drops for a cycle while it reopens |
-| Mutants | in CI at the top level (draw over all modules): 17 of 30 caught against 85% (open) |
-| Coverage, gate-level simulation, four-state reset and scan shift simulations | not yet run |
-| Partition flow | through placement, func WNS -8.2 ps, shift +479.8 ps (run p3) |
-| Top flow | through placement with four partition abstracts, func WNS -132.0 ps (miss), shift -24.2 ps (run t2) |
-| Clock trees, routing, GDS, sign-off | not started |
-| Cell counts | both levels over their planned size and locked ceiling (open, see below) |
-
-Open items stand in `signoff/pending`. The design is not signed off.
+| RTL, both levels, full size | complete at commit 9504371 (RTL freeze candidate, not yet declared); all twelve bench runs pass at both levels |
+| Workload throughput | 61.66 bytes a cycle against the goal of 60 (since c46dda7) |
+| Mutants | 25 of 30 caught against 85% (open, run b2, RTL before c46dda7); the five survivors are argued in `doc/testbench.rst` |
+| Coverage | 99.83% of lines and 99.84% of branches (run b2); in CI |
+| Four-state reset simulation (`make sim-four-state`) | passes at both levels since 01d6054 (it found the AXI4-Lite handshakes unknown in reset, fixed) |
+| Scan shift simulation (`make sim-scan-LEVEL`) | partition passes; the top's cfg_clk chain failed in run s1 and is fixed in the scan stage, not yet simulated again |
+| Own target checks (`make checks-LEVEL`, `make flat-timing`) | written (run c1); the partition's ch_clk skew misses 80 ps by 3 ps on its clock tree; flat timing found a path out of a partition and back in one cycle, fixed in the RTL at be419e7, not yet timed again |
+| Partition flow | clock tree and global routing done (run p4); detailed routing running at the time of this commit |
+| Top flow | placement on the current RTL; clock tree started with the partition's clock-tree views |
+| GDS, whole sign-off run, RTL freeze | not yet |
 
 ## Targets and measured results
 
-Figures from commit e11cedb of the RTL unless the run says otherwise; runs are
-described in `runs/README.rst`.
+Each figure names its run (`runs/README.rst`) and the commit of its RTL.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| DRS throughput, workload | at least 60 bytes a cycle | 58.53 (miss) | bench, signoff `bench` check |
-| Write throughput, MemWr stream | | 63.84 bytes a cycle | bench |
-| Partition cells (TRACKER_DEPTH 32) | 26,000 planned, 52,000 ceiling | 64,041 synthesized, 71,871 placed (miss) | p3 |
-| Top cells | 16,000 planned, 32,000 ceiling | 43,477 synthesized (miss) | t1 |
-| Partition placed setup slack, func, SS with 5% OCV | no worse than -50 ps at this stage | -8.2 ps | p3 |
-| Partition placed setup slack, shift | no worse than -50 ps at this stage | +479.8 ps | p3 |
-| Top placed setup slack, func | no worse than -50 ps at this stage | -132.0 ps (miss) | t2 |
-| Top placed setup slack, shift | no worse than -50 ps at this stage | -24.2 ps | t2 |
-| Partition utilization | 62% | 60.4% at placement, before the clock tree | p3 |
-| SLVT share | at most 28% | 4.5% of placed partition cells | p3 |
-| Partition outline | about 105 x 100 um in the plan | 144.2 x 137.4 um | p3 |
-| Die outline | about 460 x 230 um in the plan | 605.3 x 304.8 um | t2 |
-| Insertion delay, skew, IR drop, routing, DRC, LVS | see `doc/plan.rst` | not yet measured | |
+| DRS throughput, workload | at least 60 bytes a cycle | 61.66 | bench, 9504371 |
+| Write throughput, MemWr stream | | 63.94 bytes a cycle | bench, be419e7 |
+| Partition cells (TRACKER_DEPTH 32) | 26,000 planned, 52,000 ceiling | 65,162 synthesized, 72,344 placed, 83,681 with the clock tree and hold buffers (miss) | p4, c46dda7 |
+| Top cells | 16,000 planned, 32,000 ceiling | 50,839 synthesized (miss) | t3 series, e3a5e3b |
+| Partition placed setup, func and shift, SS with 5% OCV | no worse than -50 ps before the tree | +15.4 ps and +474.5 ps | p4, c46dda7 |
+| Top placed setup, func and shift | no worse than -50 ps before the tree | +13.3 ps and +33.0 ps, with views of the placed partition | placement of e3a5e3b |
+| Partition insertion delay | 595 ps | core_clk 364.0 ps, ch_clk 506.5 ps (clock tree, estimated parasitics) | p4 |
+| Skew within the partition | 80 ps | core_clk 29.9 ps, ch_clk 83.0 ps (miss) | p4 |
+| Trunk arrivals at the partition's gates | within 30 ps | 9.0 ps (ch_clk) | p4 |
+| Flops behind a regional gate | at least 85% | partition 92.2%, top 99.8% | p4, t3 |
+| SLVT share | at most 28% | partition 0.8% after the tree, top 1.0% placed | p4, t3 |
+| Partition utilization | 62% | 66.0% after the tree and hold repair (floorplan sized for 62%) | p4 |
+| Channels between partitions | at most 8 um | 8.00 um each | t3 |
+| Partition outline | about 105 x 100 um in the plan | 144.0 x 137.2 um | p4 |
+| Die outline | about 460 x 230 um in the plan | 604.4 x 304.6 um | t3 |
+| Top insertion delay, routing, DRC, LVS, IR drop | see `doc/plan.rst` | not yet measured | |
 
 ## Layout of the repository
 
@@ -90,6 +93,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run --only lock,design,bench` at both levels and the top's
 mutants, side by side with the partition flow through placement and the top's
 synthesis, then `signoff run --early` at both levels and the floorplan check.
-A clean-checkout run took 32 minutes. Other targets: `make flow-mc_channel`,
-`make flow-trachyte_mc` (through placement), `make model`, `make formal`,
-`make signoff`.
+A clean-checkout run took 32 minutes before coverage joined it, over the
+20 minutes aimed at. Other targets: `make flow-LEVEL` (through the GDS),
+`make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make model`,
+`make formal`, `make sim-four-state`, `make sim-scan-LEVEL`,
+`make checks-LEVEL`, `make flat-timing` and `make signoff`.
