@@ -29,7 +29,7 @@ First review
        is asserted. The minimum reset length counts the enable register and
        the gated edges.
      - four-state reset simulation, reset_all, reset_core, reset_channel
-     - open
+     - closed: the four-state reset simulation passes at both levels since commit 01d6054, which fixed the AXI4-Lite handshakes that it found unknown in reset; the reset runs pass
    * - DR-2
      - After 13 transfers a channel reset clears only the read pointer of the
        request FIFO. The channel sees 13 entries in a depth-8 FIFO and replays
@@ -92,7 +92,7 @@ First review
      - Same-bank refresh (REFsb), and an address map with the bank group bits
        directly above the line offset.
      - workload
-     - open
+     - closed: the workload gives 61.66 bytes a cycle (commit c46dda7 on)
    * - DR-8
      - Write data is needed about 14 channel cycles after the WR. With an
        8-entry write-data FIFO, writes reach at most about 39 of 64 bytes per
@@ -256,7 +256,7 @@ testbench runs, and changed the plan in the same way as the review findings.
      - high
      - The read-data crossing is 16 deep.
      - workload
-     - open
+     - closed: the workload gives 61.66 bytes a cycle with the 16-deep crossing (commit c46dda7 on)
    * - I-2
      - The picker's stage 2 checked only channel-wide gaps against the last
        command, so a bank's ready bit was stale for one cycle. A RD followed
