@@ -27,7 +27,15 @@ foreach round {1 2} {
     measure_pads
 }
 
-# Then each subtree against the latest mean of its clock
+# Then each subtree against the latest mean of its clock. A regional gate's
+# own subtree is padded after the gate, so that the trunk arrivals stay
+# balanced.
+set regional_nets {}
+foreach {clock gates} $cts_trunks {
+    foreach gate $gates {
+        lappend regional_nets [[[[$block findInst $gate] findITerm GCLK] getNet] getName]
+    }
+}
 foreach {clock gates} $cts_trunks {
     set roots {}
     foreach gate $gates {

@@ -211,6 +211,22 @@ proc pad {iterm count} {
     }
 }
 
+# Pads after a regional gate, between its output and everything it drives,
+# so that the gate itself keeps its trunk arrival
+proc pad_after {net count} {
+    global pad_count pads cts_pad_buffer
+    set box [[[root_pin $net] getInst] getBBox]
+    for {set i 0} {$i < $count} {incr i} {
+        incr pad_count
+        insert_buffer -buffer_cell $cts_pad_buffer -net [$net getName] -location [list \
+            [expr {[$box xMin] / $::dbu}] [expr {[$box yMin] / $::dbu}]] \
+            -buffer_name cts_pad_$pad_count -net_name cts_pad_net_$pad_count
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { lappend pads [[$load getInst] getName] }
+        }
+    }
+}
+
 proc measure_pads {} {
     global pads pad_delay block
     if {![llength $pads]} return
@@ -239,7 +255,11 @@ proc pad_tree {net given} {
     set least [dict get $::needs [$net getName]]
     set count [expr {int(($least - $given) / $pad_delay + 0.3)}]
     if {$least < 1e9 && $count > 0} {
-        pad [root_pin $net] $count
+        if {[lsearch -exact $::regional_nets [$net getName]] >= 0} {
+            pad_after $net $count
+        } else {
+            pad [root_pin $net] $count
+        }
         set given [expr {$given + $count * $pad_delay}]
     }
     foreach child [children $net] { pad_tree $child $given }
