@@ -857,8 +857,9 @@ ceiling.
      - 32
      - 32
 
-Depth 16 comes nearest 26,000 cells, but we keep 32. The workload already
-reaches only 58.5 bytes a cycle at depth 32 against the goal of 60, and a
+Depth 16 comes nearest 26,000 cells, but we keep 32. At depth 32 the
+workload reached only 58.5 bytes a cycle against the goal of 60 before the
+core port fix (61.66 since commit c46dda7), and a
 shallower tracker buffers less of a same-bank refresh (128 cycles of
 requests at 32 slots against about 147 cycles blocked, 64 at 16). Most of the
 partition is the crossing storage and its read multiplexers (24,760 cells
@@ -866,3 +867,18 @@ for 9,880 flops), the tracker (17,134) and the picker (12,633). At the top
 the read-return tags in flops and the 512-bit port and DRS registers
 dominate. These sizes grow the partition to 144.2 x 137.4 um and the die to
 605.3 x 304.8 um (runs p3 and t2).
+
+With the later timing fixes the partition synthesizes to 65,162 cells
+(c46dda7) and the top to 50,839 (e3a5e3b), most of the top's growth being the
+512-bit column registers in front of the DRS multiplexer.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9504371. Later RTL changes need a reason from a
+report, a review or a failing test, and name it. The partition is
+144.02 x 137.16 um. Its floorplan is sized for 62% and the cells came to
+66.0% once the clock tree and its hold buffers were in (run p4). The four
+partitions in a row with 8 um channels and the buffer columns and port band
+above them give a die of 604.4 x 304.6 um, about 2:1.
+

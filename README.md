@@ -28,7 +28,7 @@ whole `signoff run` with a routed database, and the misses stand in
 | Specification (`doc/interface.rst`), plan, review table | written; see `doc/design_review.rst` for the open rows |
 | Protocol models (`make model`) | both pass; two picker faults found and fixed |
 | Crossing FIFO proof (`make formal`) | passes (abc pdr, 19 properties) |
-| RTL, both levels, full size | complete at commit 9504371 (RTL freeze candidate, not yet declared); all twelve bench runs pass at both levels |
+| RTL, both levels, full size | frozen at commit 9504371 (`doc/plan.rst`, RTL freeze); all twelve bench runs pass at both levels |
 | Workload throughput | 61.66 bytes a cycle against the goal of 60 (since c46dda7) |
 | Mutants | 25 of 30 caught against 85% (open, run b2, RTL before c46dda7); the five survivors are argued in `doc/testbench.rst` |
 | Coverage | 99.83% of lines and 99.84% of branches (run b2); in CI |
@@ -37,7 +37,7 @@ whole `signoff run` with a routed database, and the misses stand in
 | Own target checks (`make checks-LEVEL`, `make flat-timing`) | written (run c1); the partition's ch_clk skew misses 80 ps by 3 ps on its clock tree; flat timing found a path out of a partition and back in one cycle, fixed in the RTL at be419e7, not yet timed again |
 | Partition flow | clock tree and global routing done (run p4); detailed routing running at the time of this commit |
 | Top flow | placement on the current RTL; clock tree started with the partition's clock-tree views |
-| GDS, whole sign-off run, RTL freeze | not yet |
+| GDS, whole sign-off run | not yet |
 
 ## Targets and measured results
 
