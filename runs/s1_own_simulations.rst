@@ -189,8 +189,18 @@ holds the AXI4-Lite handshakes at 0 from the synchronised reset and opens
 the configuration gate while ``cfg_reset`` is set, and ``make
 sim-four-state`` then passed at both levels (99 checks at the top, 39 in
 the partition). Commit af38d46 takes the divider's reset register off the
-scan chains. The scan simulation of the top has not been run again since,
-so chain 1 stays a listed miss until it is.
+scan chains. The scan simulation of the top then passed on every chain on
+the placement of the top in run t3 (RTL of commit 2df18bc, partition chains
+from the clock tree database of run p4), 65 bits out of each, chain 1 with
+612 flops included:
+
+.. code-block:: text
+
+   scan: chain 1, clock 0 / 2, 612 flops: 65 bits out (28 ones, 15 rises, 15 falls), 0 wrong: pass
+   scan: chain 0, clock 0 / 1, 12707 flops: 65 bits out (36 ones, 14 rises, 14 falls), 0 wrong: pass
+   SCAN PASS
+
+That run took about an hour and a half of Icarus on a shared machine.
 
 Not checked
 -----------
