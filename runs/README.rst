@@ -96,6 +96,18 @@ violations.
      - 42,347, 13,952, 14,149 after the first three passes
      - 84,629
      - 66.0% after the tree
+   * - t3
+     - ``trachyte_mc``
+     - 2df18bc placed, 9504371 tree
+     - placement and clock tree, with the partition's clock tree views of p4
+     - -396.9 placed (ideal top clocks), -379.1 after the tree
+     - -11,971 after the tree
+     - -64.2 after 11,370 hold buffers
+     - not run after the tree
+     - not routed
+     - not routed
+     - 81,281
+     - 67% of the core outside the macros
 
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
@@ -104,5 +116,5 @@ misses setup by 132 ps), ``p4_partition_tree_route.rst`` (the clock tree
 method and the first routing of the partition), ``b2_mutants.rst`` (mutant
 survivors and coverage), ``s1_own_simulations.rst`` (four-state and scan
 shift simulations) and ``c1_own_checks.rst`` (the own target checks and flat
-timing). The layout pictures of the
+timing) and ``t3_top_tree.rst`` (the top's first clock tree). The layout pictures of the
 placed levels are ``mc_channel_place.png`` and ``trachyte_mc_place.png``.

@@ -14,7 +14,7 @@ The top level `trachyte_mc` holds 24 SRAMs (the remap table and the per-channel
 write and read-return buffers) and four copies of the channel partition
 `mc_channel`, which is hardened once.
 
-![Placed top level, run t2: partitions on the south edge, buffer columns and the remap block above](runs/trachyte_mc_place.png)
+![Placed top level, run t3: partitions on the south edge, buffer columns and the remap block above](runs/trachyte_mc_place.png)
 
 ## State
 
@@ -36,7 +36,7 @@ whole `signoff run` with a routed database, and the misses stand in
 | Scan shift simulation (`make sim-scan-LEVEL`) | partition passes; the top's cfg_clk chain failed in run s1 and is fixed in the scan stage, not yet simulated again |
 | Own target checks (`make checks-LEVEL`, `make flat-timing`) | written (run c1); the partition's ch_clk skew misses 80 ps by 3 ps on its clock tree; flat timing found a path out of a partition and back in one cycle, fixed in the RTL at be419e7, not yet timed again |
 | Partition flow | clock tree and global routing done (run p4); detailed routing running at the time of this commit |
-| Top flow | placement on the current RTL; clock tree started with the partition's clock-tree views |
+| Top flow | placement and clock tree on the frozen RTL with the partition's clock-tree views (run t3): insertion 723.8 ps against 350 ps, setup -379.1 ps; not routed |
 | GDS, whole sign-off run | not yet |
 
 ## Targets and measured results
@@ -60,7 +60,10 @@ Each figure names its run (`runs/README.rst`) and the commit of its RTL.
 | Channels between partitions | at most 8 um | 8.00 um each | t3 |
 | Partition outline | about 105 x 100 um in the plan | 144.0 x 137.2 um | p4 |
 | Die outline | about 460 x 230 um in the plan | 604.4 x 304.6 um | t3 |
-| Top insertion delay, routing, DRC, LVS, IR drop | see `doc/plan.rst` | not yet measured | |
+| Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 723.8 ps and 711.6 ps (miss) | t3, 9504371 |
+| Skew within the top | 80 ps | core_clk 487.5 ps (miss), cfg_clk 37.6 ps | t3 |
+| Trunk arrivals at the top's gates | within 30 ps | 62.7 ps after repair (miss), 18 ps after the balance | t3 |
+| Routing, DRC, LVS, IR drop | see `doc/plan.rst` | not yet measured | |
 
 ## Layout of the repository
 
