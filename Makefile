@@ -43,14 +43,23 @@ ci:
 	$(MAKE) --no-print-directory early check-floorplan
 
 # Every check at every level, partition first, then the project's own
-# simulations and target scripts. Each level's run keeps its own folder.
+# simulations and target scripts. Every part runs, and the target fails at
+# the end if any part failed.
 signoff: flow-mc_channel flow-trachyte_mc
-	$(SIGNOFF) signoff/mc_channel.toml -j 8 --out build/signoff/mc_channel
-	$(SIGNOFF) signoff/trachyte_mc.toml -j 8 --out build/signoff/trachyte_mc
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	$(SIGNOFF) signoff/mc_channel.toml -j 8 --out build/signoff/mc_channel || status=1; \
+	$(SIGNOFF) signoff/trachyte_mc.toml -j 8 --out build/signoff/trachyte_mc || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
-# The project's own checks, after the flow and sign-off
+# The project's own checks on the final layouts
 own-checks:
+	$(MAKE) --no-print-directory -k sim-four-state sim-scan-mc_channel sim-scan-trachyte_mc \
+	    checks-mc_channel checks-trachyte_mc flat-timing
+
+# Hand-off views: GDS, netlists, DEF and SPEF of both levels, and the
+# partition's LEF and Liberty
+views: flow-mc_channel flow-trachyte_mc abstract-mc_channel
 
 clean:
 	rm -rf build/*
