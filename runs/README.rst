@@ -93,7 +93,7 @@ violations.
      - -88.5 on the global routes, after 9,301 hold buffers
      - +474.5 placed
      - 0
-     - 42,347, 13,952, 14,149 after the first three passes
+     - 42,347 after the first pass, 140 after the fourteenth
      - 84,629
      - 66.0% after the tree
    * - t3

@@ -69,9 +69,17 @@ clock pin had a slew of 370 ps. That net has not been looked at yet.
 The first detailed route failed at once, because the guide file of the
 first global route named nets that repair had removed; the router now reads
 the routes that the database holds. Detailed routing left 42,347
-violations after its first pass and 13,952 and 13,687 after the next two
-(mostly end-of-line keep-out, shorts and spacing on M2 to M4), about half
-an hour a pass on eight threads of a shared machine.
+violations after its first pass (mostly end-of-line keep-out, shorts and
+spacing on M2 to M4), then 13,952, 14,149, 4,555, 2,314, 1,597, 1,145, 896,
+676, 621, 389, 266, 215 and 140 after the next passes. The first passes took
+about half an hour each on eight threads of a shared machine, the later
+ones ten to fifteen minutes on one thread, since few tiles are left to
+repair. It had not finished when this was written.
+
+For the next run we plan a floorplan that ends at 62% after the tree and
+hold repair rather than 66%, and pads that are spread along their branch
+rather than stacked at the gate, where they crowd the rows next to each
+gate.
 
 .. list-table::
    :header-rows: 1
