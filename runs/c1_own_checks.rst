@@ -229,3 +229,30 @@ Not checked
 - The TT corner was not run. The specification asks for SS and FF.
 - No ``set_max_transition -clock_path`` is set in the SDCs, so no clock-path
   slew was measured.
+
+Flat timing on the clock trees (run t3)
+---------------------------------------
+
+``make flat-timing CHECKS_STAGE=8_cts`` on the clock tree databases of runs
+p4 and t3 (frozen RTL; parasitics estimated from placement, since neither
+level is routed) gave, in func:
+
+.. code-block:: text
+
+   func SS: figure setup_wns_ps -399.3 setup_tns_ps -147350.9 hold_wns_ps -102.4 hold_tns_ps -29726.6
+   func SS: FAIL  core_clk skew between top and partition flops 395.8 ps (limit 100, 12713 top and 21576 partition flops)
+   func SS: FAIL  core_clk trunk spread 150.2 ps over 13 gates (limit 30, u_gate_port2.gate 199.6 to u_ch0/u_core_gate.gate 349.7)
+   func FF: figure setup_wns_ps -159.1 setup_tns_ps -159.1 hold_wns_ps -141.4 hold_tns_ps -230923.9
+   func FF: FAIL  core_clk skew between top and partition flops 252.1 ps (limit 100, 12713 top and 21576 partition flops)
+
+The same-cycle path from a partition's ``req_ready`` into its
+``xlt_valid``, the worst path of the placed run above, no longer appears
+among the worst paths after commit be419e7. The worst setup path now runs
+from ``u_ch3/u_xlt_fifo.wr_cleared`` to the enable of a top clock gate from
+synthesis, whose clock arrives about 300 ps before the top's registers. The
+skew figure spans the three divider registers on their early tap (236.3 ps)
+to the latest column register (723.8 ps); the partitions' core-side
+registers sit at 513.4 to 632.1 ps. Each partition's core gate sees its
+clock 100 to 150 ps after the top's gates, because the top's trunk reaches
+the partition pin no earlier than its own gates. The shift mode was still
+running when this was written.
