@@ -87,13 +87,13 @@ violations.
    * - p4
      - ``mc_channel``
      - c46dda7 (same partition RTL as 9504371)
-     - clock tree, global route with repair, detailed route (running)
+     - clock tree, global route with repair, detailed route stopped unfinished
      - +15.4 placed, +10.2 after the tree (estimate), -190.8 on the global routes
      - -11,997 on the global routes
      - -88.5 on the global routes, after 9,301 hold buffers
      - +474.5 placed
      - 0
-     - 42,347 after the first pass, 140 after the fourteenth
+     - 42,347 after the first pass, 123 after the sixteenth, stopped
      - 84,629
      - 66.0% after the tree
    * - t3

@@ -71,10 +71,11 @@ first global route named nets that repair had removed; the router now reads
 the routes that the database holds. Detailed routing left 42,347
 violations after its first pass (mostly end-of-line keep-out, shorts and
 spacing on M2 to M4), then 13,952, 14,149, 4,555, 2,314, 1,597, 1,145, 896,
-676, 621, 389, 266, 215 and 140 after the next passes. The first passes took
+676, 621, 389, 266, 215, 140, 124 and 123 after the next passes. The first passes took
 about half an hour each on eight threads of a shared machine, the later
 ones ten to fifteen minutes on one thread, since few tiles are left to
-repair. It had not finished when this was written.
+repair. It was stopped after the sixteenth pass at 123 violations, so the
+partition has no routed database yet.
 
 For the next run we plan a floorplan that ends at 62% after the tree and
 hold repair rather than 66%, and pads that are spread along their branch

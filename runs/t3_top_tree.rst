@@ -80,6 +80,11 @@ registers that launch the enable.
      - 67%
      - 67%
 
+Global routing of the top was started anyway to see its congestion. It went
+into the router's extra iterations to remove overflow and was still at the
+14th of 100 after 75 minutes, when it was stopped; it gave no final
+congestion report.
+
 Next: shallower trees under the top's gates (fewer, stronger gates from
 synthesis on the wide registers, or their registers on the regional tree),
 which is where the 350 ps target and the enable timing are both lost. Not

@@ -35,7 +35,7 @@ whole `signoff run` with a routed database, and the misses stand in
 | Four-state reset simulation (`make sim-four-state`) | passes at both levels since 01d6054 (it found the AXI4-Lite handshakes unknown in reset, fixed) |
 | Scan shift simulation (`make sim-scan-LEVEL`) | partition passes; the top's cfg_clk chain failed in run s1 and is fixed in the scan stage, not yet simulated again |
 | Own target checks (`make checks-LEVEL`, `make flat-timing`) | written (run c1); the partition's ch_clk skew misses 80 ps by 3 ps on its clock tree; flat timing found a path out of a partition and back in one cycle, fixed at be419e7 and gone from the worst paths on the clock trees of runs p4 and t3, where flat func SS is -399.3 ps setup and -102.4 ps hold and top-to-partition skew 395.8 ps (misses) |
-| Partition flow | clock tree and global routing done (run p4); detailed routing down to 140 violations after fourteen passes and still running at the time of this commit, so no GDS yet |
+| Partition flow | clock tree and global routing done (run p4); detailed routing stopped at 123 violations after sixteen passes, so no routed database or GDS yet |
 | Top flow | placement and clock tree on the frozen RTL with the partition's clock-tree views (run t3): insertion 723.8 ps against 350 ps, setup -379.1 ps; not routed |
 | GDS, whole sign-off run | not yet |
 
