@@ -254,5 +254,9 @@ skew figure spans the three divider registers on their early tap (236.3 ps)
 to the latest column register (723.8 ps); the partitions' core-side
 registers sit at 513.4 to 632.1 ps. Each partition's core gate sees its
 clock 100 to 150 ps after the top's gates, because the top's trunk reaches
-the partition pin no earlier than its own gates. The shift mode was still
-running when this was written.
+the partition pin no earlier than its own gates. In shift at SS the
+run read -246.6 ps of setup and -12.9 ps of hold, and its skew item read
+an infinite spread, because with ``scan_en`` held at 1 OpenSTA passes no
+clock through the gates and some registers have no arrival. That item is
+a weakness of the script in shift mode and needs the gated registers left
+out or ``scan_en`` left free there. Shift at FF was stopped unfinished.
