@@ -503,6 +503,44 @@ reaches a port. For example, with the refresh bank index of ``mc_refresh``
 left out of the reset, the refresh sequence stops, but every port stays
 known, so the run passes.
 
+Power-up starts
+~~~~~~~~~~~~~~~
+
+Signoff's ``gatesim`` runs every test on the synthesized and the final
+netlists from three random starts and from all ones, with the bench's own
+uninitialised variables filled the same way. The same starts on the RTL
+(Verilator's ``+verilator+rand+reset+1`` for all ones, ``+verilator+rand+reset+2``
+with seeds 1 to 3) showed four faults, in this order:
+
+- From all ones, every channel went without refreshes for the whole run.
+  ``cfg_clk`` stands still during a core reset, so ``load_q`` in
+  ``mc_config`` kept its power-up 1 until the reset ended, and a channel that
+  left its reset first took the unreset fields as a load. Its refresh timer
+  started from a ``REF_PHASE`` of 65,535, and the later, real load does not
+  restart it. This is a design fault: it would delay the first refresh by
+  65,535 cycles after any power-up that leaves ``load_q`` at 1.
+  ``cfg_load`` is now ``load_q`` held to 0 while ``cfg_reset`` is 1, which is
+  asserted without a clock (``mc_config``; the
+  crossing entry names both registers).
+- From random starts, the assertion in ``mc_gate_enables`` fired at the
+  first edge, reading its own register before any reset. The checker register
+  now starts at 0.
+- From random starts, the assertions of eight modules fired in the first
+  edges, where a reset synchroniser that powers up at 0 sees no falling edge
+  of its reset input and passes the reset one edge later than in a mid-run
+  reset. Each such checker now starts after four edges in a row with its
+  reset held, from a counter that starts at 0. These checker registers serve
+  the assertions alone and synthesis removes them with the assertions
+  (``chformal -remove``), so the netlists are unchanged by them.
+- The bench counted DRS and NDR transfers at the first two edges of the
+  first reset, which are meant for a reset in mid-run, and so judged outputs
+  of the power-up state. The first reset of a run is now judged from its
+  fourth edge.
+
+After these changes the twelve tests pass on the RTL from all four starts
+and with the bench's own start (60 runs). The netlists are judged by
+``gatesim`` in the levels' whole sign-off runs (``runs/README.rst``).
+
 Scan shift
 ~~~~~~~~~~
 

@@ -172,8 +172,18 @@ module mc_cdc_fifo #(
       storage[wr_ptr_bin[ADDR_BITS-1:0]] <= wr_data;
   end
 
+  // The checks start after four edges in a row with the reset held, so that
+  // neither the power-up state nor a reset synchroniser that powers up at 0
+  // can fire them before the reset has acted. The counter starts at 0 and
+  // serves the checks alone; synthesis drops it with the assertions.
+  reg [1:0] wr_reset_run = 2'd0;
+  reg wr_checks_armed = 1'b0;
+
   always @(posedge wr_clk) begin
-    if (wr_open && !wr_reset)
+    wr_reset_run <= wr_reset ? wr_reset_run + {1'b0, ~&wr_reset_run} : 2'd0;
+    if (&wr_reset_run)
+      wr_checks_armed <= 1'b1;
+    if (wr_checks_armed && wr_open && !wr_reset)
       assert (!(wr_push && wr_full_now));
   end
 
@@ -267,8 +277,18 @@ module mc_cdc_fifo #(
       rd_data_q <= storage[rd_fetch_addr];
   end
 
+  // The checks start after four edges in a row with the reset held, so that
+  // neither the power-up state nor a reset synchroniser that powers up at 0
+  // can fire them before the reset has acted. The counter starts at 0 and
+  // serves the checks alone; synthesis drops it with the assertions.
+  reg [1:0] rd_reset_run = 2'd0;
+  reg rd_checks_armed = 1'b0;
+
   always @(posedge rd_clk) begin
-    if (rd_serving && !rd_reset)
+    rd_reset_run <= rd_reset ? rd_reset_run + {1'b0, ~&rd_reset_run} : 2'd0;
+    if (&rd_reset_run)
+      rd_checks_armed <= 1'b1;
+    if (rd_checks_armed && rd_serving && !rd_reset)
       assert (!(rd_pop && rd_empty_now));
   end
 

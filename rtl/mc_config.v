@@ -126,7 +126,13 @@ module mc_config (
     end
   endgenerate
 
-  assign cfg_load = load_q;
+  // cfg_clk stands still during a core reset, so load_q keeps its power-up
+  // value until the reset ends, while a channel may leave its own reset
+  // first and take that value as a load of unreset fields. cfg_reset is
+  // asserted without a clock, so it holds the strobe at 0 until the
+  // synchronous reset has cleared load_q; both are cfg_clk registers, and
+  // load_q is 0 before cfg_reset falls, so the strobe does not glitch.
+  assign cfg_load = load_q & {4{~reset}};
 
   // registers
   reg [17:0] base_q [0:3];

@@ -140,8 +140,18 @@ module mc_dfi_port #(
   end
 
   // checks
+  // The checks start after four edges in a row with the reset held, so that
+  // neither the power-up state nor a reset synchroniser that powers up at 0
+  // can fire them before the reset has acted. The counter starts at 0 and
+  // serves the checks alone; synthesis drops it with the assertions.
+  reg [1:0] reset_run = 2'd0;
+  reg checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    reset_run <= reset ? reset_run + {1'b0, ~&reset_run} : 2'd0;
+    if (&reset_run)
+      checks_armed <= 1'b1;
+    if (checks_armed && !reset) begin
       if (rd_push)
         assert (rd_room);
       if (wd_pop)

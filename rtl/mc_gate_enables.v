@@ -13,8 +13,10 @@ module mc_gate_enables #(
     enable <= wake | {COUNT{reset}};
   end
 
-  // every gate open one cycle after the reset asserts
-  reg reset_seen_q;
+  // every gate open one cycle after the reset asserts. The checker's own
+  // register starts at 0, so that its power-up value cannot fire it before
+  // the reset has reached the enables; synthesis drops it with the assertion.
+  reg reset_seen_q = 1'b0;
 
   always @(posedge clk) begin
     reset_seen_q <= reset;

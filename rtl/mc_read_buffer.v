@@ -246,8 +246,18 @@ module mc_read_buffer (
   assign busy = (|open_q) | lower_valid_q | stage_valid_q | out_valid_q | free_valid;
 
   // one DRS per read-return line
+  // The checks start after four edges in a row with the reset held, so that
+  // neither the power-up state nor a reset synchroniser that powers up at 0
+  // can fire them before the reset has acted. The counter starts at 0 and
+  // serves the checks alone; synthesis drops it with the assertions.
+  reg [1:0] reset_run = 2'd0;
+  reg checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    reset_run <= reset ? reset_run + {1'b0, ~&reset_run} : 2'd0;
+    if (&reset_run)
+      checks_armed <= 1'b1;
+    if (checks_armed && !reset) begin
       assert (!stage_take || (out_valid_q && open_q[out_line_q]));
       assert (!write || (lower_valid_q && lower_line_q == rd_line && open_q[rd_line] && !pending_q[rd_line]));
       assert (!(rd_valid && !rd_half) || !lower_valid_q);

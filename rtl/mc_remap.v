@@ -331,8 +331,18 @@ module mc_remap (
 
   assign busy = clearing_q | ready_q | (update_state_q != 2'd0) | s3_valid | s4_valid | s5_valid;
 
+  // The checks start after four edges in a row with the reset held, so that
+  // neither the power-up state nor a reset synchroniser that powers up at 0
+  // can fire them before the reset has acted. The counter starts at 0 and
+  // serves the checks alone; synthesis drops it with the assertions.
+  reg [1:0] reset_run = 2'd0;
+  reg checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    reset_run <= reset ? reset_run + {1'b0, ~&reset_run} : 2'd0;
+    if (&reset_run)
+      checks_armed <= 1'b1;
+    if (checks_armed && !reset) begin
       assert (!clearing_q || !(s2_valid || s3_valid || s4_valid || s5_valid));
     end
   end

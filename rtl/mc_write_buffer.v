@@ -150,8 +150,18 @@ module mc_write_buffer (
 
   assign busy = (head_q != tail_q) | drop_done;
 
+  // The checks start after four edges in a row with the reset held, so that
+  // neither the power-up state nor a reset synchroniser that powers up at 0
+  // can fire them before the reset has acted. The counter starts at 0 and
+  // serves the checks alone; synthesis drops it with the assertions.
+  reg [1:0] reset_run = 2'd0;
+  reg checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    reset_run <= reset ? reset_run + {1'b0, ~&reset_run} : 2'd0;
+    if (&reset_run)
+      checks_armed <= 1'b1;
+    if (checks_armed && !reset) begin
       assert (!beat || (used_q[beat_ptr_q] && !present_q[beat_ptr_q]));
       assert (!alloc || !full);
     end

@@ -70,9 +70,9 @@ reason = "raw resets into the partitions, each synchronised there by its own two
 
 [[crossing]]
 scheme = "other"
-from = ["u_config.load_q"]
+from = ["u_config.load_q", "u_cfg_reset_sync.stage2_q"]
 to = ["u_ch*.cfg_load"]
-reason = "the load strobe is a level held by the handshake and synchronised inside each partition (u_cfg.u_load_sync)"
+reason = "the load strobe is a level held by the handshake and synchronised inside each partition (u_cfg.u_load_sync); cfg_reset holds it at 0 while load_q may keep its power-up value, and load_q is 0 before cfg_reset falls, so the strobe has one transition per change"
 
 [[crossing]]
 scheme = "static"

@@ -144,7 +144,12 @@ module tb_host (
       if (reset_edges == 2 || !checking)
         core_reset_begin();
       reset_before <= 1;
-      checking <= 1;
+      // The first reset of the run is judged from its fourth edge: before
+      // then outputs may still come from the power-up state, since a
+      // synchroniser that powers up at 0 sees no falling edge of the reset
+      // and takes it one edge later than in a mid-run reset.
+      if (checking || reset_edges >= 4)
+        checking <= 1;
       released_cycle <= core_cycle;
       phase_locked = 0;
       request_busy = 0;
