@@ -513,8 +513,9 @@ holding more of M2 back only moved the overflow over the picker's age matrix
 (run p5). The top holds back 25% on M2 for pin access, 10% on M3, 5% on M4
 and M5 and nothing on M6 and M7, because its overflow sat on the horizontal
 layers above the SRAMs and partitions, where M6 is the only horizontal layer
-left (run t5). Timing is then repaired on the global routes at SS and FF,
-outside the router's incremental mode (the top's router stopped with
+left (run t5). Timing is then repaired on the global routes at the corners
+that ``route_corners`` names (SS and FF at the partition, SS alone at the
+top since run t7, see the open points), outside the router's incremental mode (the top's router stopped with
 GRT-0228 inside it), and the moved and new cells are routed again
 incrementally. At the top, setup repair works on the worst 20% of the
 failing endpoints.
@@ -641,9 +642,11 @@ Open points
 
 - Hold repair at SS and FF in one session is slow here. At the tree it
   took about 20 minutes a level where SS alone took three, and on the top's
-  global routes it had not finished its first pass after an hour, so the
-  top repairs hold at the tree only and its global routes keep -157.5 ps of
-  hold (run t6).
+  global routes it had not finished its first pass after an hour, so
+  run t6 repaired the top's hold at the tree only, and its routed top
+  missed hold at SS on 883 endpoints (-147.9 ps). From run t7 the top
+  repairs hold on its global routes at SS alone; hold at FF there is
+  repaired at the tree only.
 - A repair stage on the routed database (extraction, repair at SS and FF,
   the touched nets routed again) was tried on a copy. Its hold repair inside
   the router's incremental mode did not finish its first pass in 20

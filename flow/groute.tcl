@@ -1,5 +1,7 @@
-# Global routing, and timing repair on the global routes
-set kit_corners {SS FF}
+# Global routing, and timing repair on the global routes, at the corners
+# that the level's route_corners names
+source [file dirname [info script]]/settings_$::env(FLOW_LEVEL).tcl
+set kit_corners $route_corners
 source [file dirname [info script]]/kit.tcl
 read_db $out/8_cts.odb
 set ::clock_tree_built 1

@@ -63,5 +63,6 @@ set route_end_iter 24
 set route_repair_tns 100
 set route_setup_iterations 100000
 set route_setup_margin 5
+set route_corners {SS FF}
 set route_hold_repair 1
 set route_hold_margin 5

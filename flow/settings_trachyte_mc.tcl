@@ -87,7 +87,10 @@ set route_end_iter 4
 set route_repair_tns 20
 set route_setup_iterations 40
 set route_setup_margin 5
-# Hold is repaired at the tree only. At SS and FF together, hold repair on
-# the global routes had not finished its first pass after 60 minutes (run t6).
-set route_hold_repair 0
+# Hold on the global routes is repaired at SS alone. At SS and FF together
+# its first pass had not finished after 60 minutes (run t6), and without it
+# the routed top of run t6 missed hold at SS on 883 endpoints (-147.9 ps).
+# The tree stage repairs hold at SS and FF.
+set route_corners {SS}
+set route_hold_repair 1
 set route_hold_margin 5
