@@ -36,10 +36,16 @@ early: build/mc_channel/5_gplace.odb build/trachyte_mc/1_synth.v
 
 check-floorplan: check-floorplan-mc_channel
 
-# What CI runs on every landing: benches, mutants and coverage beside the flow, then
-# the early checks on what the flow built
+# The partition is tested where it stands, by the top's bench on the same
+# sources, so CI runs that bench once and judges only the partition's design
+# description
+design-%:
+	$(SIGNOFF) signoff/$*.toml --only lock,design -j 1 --out build/ci/$*.design
+
+# What CI runs on every landing: the bench, mutants and coverage beside the
+# flow, then the early checks on what the flow built
 ci:
-	$(MAKE) --no-print-directory -j 5 bench-trachyte_mc bench-mc_channel mutants-trachyte_mc coverage-trachyte_mc place-mc_channel synth-trachyte_mc
+	$(MAKE) --no-print-directory -j 6 bench-trachyte_mc design-mc_channel mutants-trachyte_mc coverage-trachyte_mc place-mc_channel synth-trachyte_mc
 	$(MAKE) --no-print-directory early check-floorplan
 
 # Every check at every level, partition first, then the project's own

@@ -171,13 +171,13 @@ violations.
    * - p7
      - ``mc_channel``
      - 9504371
-     - p5's floorplan, placement with port buffers, tree and global route with hold repair at SS and FF, detailed route stopped after two passes
-     - +22.9 placed, +4.4 after the tree (estimate), -74.1 on the global routes after repair
-     - -8,843 on the global routes after repair
-     - -21.5 after the tree, -12.5 on the global routes (SS and FF), after 14,665 and 3,235 hold buffers
+     - p5's floorplan, placement with port buffers, tree and global route with hold repair at SS and FF; detailed route stopped after two passes, then run again from the same global routes to 0 violations; fill, GDS, views
+     - +22.9 placed, +4.4 after the tree (estimate), -74.1 on the global routes after repair, -139.1 routed (flow's extraction, SS)
+     - -8,843 on the global routes after repair, -13,958 routed
+     - -21.5 after the tree, -12.5 on the global routes (SS and FF), after 14,665 and 3,235 hold buffers; -2.2 routed (SS)
      - not run
      - 0
-     - 36,290 after the first pass, 9,335 after the second, stopped
+     - 36,290 after the first pass, 0 after the tenth (67.9 min, eight threads)
      - not counted
      - 60% after the tree
 
@@ -194,4 +194,5 @@ timing), ``t3_top_tree.rst`` (the top's first clock tree) and
 ``p5_partition_route.rst`` (the partition routed, and its first whole
 sign-off run), ``p7_partition_repair.rst`` (port buffers and hold repair at
 SS and FF) and ``t6_top_route.rst`` (the top routed on p5's outline). The layout pictures are ``mc_channel_place.png`` and
-``trachyte_mc_place.png`` (placed) and ``mc_channel_route.png`` (routed).
+``trachyte_mc_place.png`` (placed), ``mc_channel_route.png`` (routed, run
+p7) and ``trachyte_mc_route.png`` (routed, run t6).

@@ -30,12 +30,19 @@ global route, had shown the cost of the second change alone at the tree.
      - -74.1 ps setup, -12.5 ps hold (SS and FF), 3,235 more hold buffers, no overflow
    * - detailed route
      - 35,690 violations after the first pass, 0 after the seventeenth
-     - 36,290 after the first pass, 9,335 after the second, stopped
+       (77.6 minutes, eight threads)
+     - 36,290, 9,335, 8,487, 930, 209, 131, 13, 12, 12, then 0 after the
+       tenth pass (67.9 minutes, eight threads)
+   * - routed, flow's extraction at SS
+     - -96.5 ps setup (signoff)
+     - -139.1 ps setup (TNS -13,958 ps), -2.2 ps hold
+   * - mean clock latency, routed, SS
+     - core_clk 336.6 ps, ch_clk 418.6 ps
+     - core_clk 334.5 ps, ch_clk 424.3 ps
 
 Hold repair at SS and FF was slow: about 20 minutes at the tree where SS
-alone took three, and 25 minutes on the global routes. The detailed route
-was stopped after its second pass at 18:05, to leave the machine to the
-top's detailed route, which had to end within the session. p7 therefore
-has no routed database yet, and the partition that the top holds and that
-was signed off is p5's. The next run of the partition is p7 again from its
-global route.
+alone took three, and 25 minutes on the global routes. The first detailed
+route was stopped after its second pass, to leave the machine to the top's
+detailed route. The next session routed p7 again from its global routes
+(the same ``9_groute.odb``) to 0 violations, and wrote its fill, GDS and
+views one corner per session. The top's run t7 holds p7.
