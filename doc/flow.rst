@@ -523,9 +523,9 @@ failing endpoints.
 ``flow/route.tcl`` runs the detailed router for at most 24 passes on
 eight threads at the partition, so that a run that does not converge still
 ends with a database and its violations in ``route_drc.rpt``. The top runs
-at most four passes on twelve threads, because its first pass alone took
-40 minutes on eight (run t6); it is left with the violations that four
-passes do not clear. It writes ``10_route.odb``. ASAP7 has
+at most eight passes on twelve threads (five in run t6, whose first pass
+alone took 40 minutes on eight threads and 18 on twelve); it is left with
+the violations that those passes do not clear. It writes ``10_route.odb``. ASAP7 has
 no antenna rules, so no diodes are inserted and ``check_antennas`` has
 nothing to find.
 

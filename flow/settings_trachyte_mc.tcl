@@ -77,9 +77,11 @@ set route_clock_layers M4-M7
 # M2 keeps a quarter of its tracks for pin access. M6 holds nothing back,
 # because it is the only horizontal layer over the SRAMs and the partitions.
 set route_layer_adjustments {M2 0.25 M3 0.10 M4 0.05 M5 0.05 M6 0 M7 0}
-# Four passes: at eight threads the first pass alone took 40 minutes at the
-# top (run t6), and the session had to end with a routed database
-set route_end_iter 4
+# Passes 0 to 7. On twelve threads run t6's five passes took 18, 18, 11, 10
+# and 7 minutes and still fell from 5,234 to 3,421 violations, so three more
+# passes of about five minutes each are worth their time; the bound keeps a
+# routed database within the session.
+set route_end_iter 7
 # Setup repair on the global routes works on the worst fifth of the
 # failing endpoints for at most 40 iterations. Over all of them its first
 # pass had not ended after 23 minutes (run t5), and the tree stage's own
