@@ -100,11 +100,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels and the top's
-mutants, side by side with the partition flow through placement and the top's
-synthesis, then `signoff run --early` at both levels and the floorplan check.
-The last clean-checkout run, with coverage, took 34 minutes (2,015 s), over
-the 20 minutes aimed at. Other targets: `make flow-LEVEL` (through the GDS),
+It runs `signoff run --only lock,design,bench` at the top, `--only
+lock,design` at the partition (whose bench is the top's, on the same
+sources), and the top's mutants and coverage, side by side with the
+partition flow through placement and the top's synthesis, then `signoff run
+--early` at both levels and the floorplan check. The last clean-checkout run
+measured, which still ran the bench at both levels, took 34 minutes
+(2,015 s), over the 20 minutes aimed at. Other targets: `make flow-LEVEL` (through the GDS),
 `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make model`,
 `make formal`, `make sim-four-state`, `make sim-scan-LEVEL`,
 `make checks-LEVEL`, `make flat-timing` and `make signoff`.
