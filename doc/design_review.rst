@@ -289,6 +289,19 @@ testbench runs, and changed the plan in the same way as the review findings.
        gate is held in a register on the free-running clock.
      - every bench run
      - closed at e11cedb
+   * - I-6
+     - ``cfg_clk`` stands still during a core reset, so the top's load
+       strobe kept its power-up value until the reset ended. From all ones a
+       channel that left its own reset first took the unreset fields as a
+       load and started its refresh timer from a phase of 65,535: no bank was
+       refreshed for the whole run.
+     - high
+     - The strobe is held to 0 while ``cfg_reset``, which is asserted
+       without a clock, is 1.
+     - signoff ``gatesim`` from all ones and random starts; the RTL from the
+       same starts (``doc/testbench.rst``, power-up starts)
+     - open: the RTL passes from every start; the netlists are judged in the
+       levels' whole runs
 
 DR-7 and I-1 stay open because the workload reaches 58.53 bytes a cycle
 against the goal of 60. DR-1 waits for the four-state reset simulation, and
