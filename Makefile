@@ -19,15 +19,15 @@ include flow/flow.mk
 bench: bench-trachyte_mc bench-mc_channel
 
 bench-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench -j 4 --out build/ci/$*.bench
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench -j 3 --out build/ci/$*.bench
 
 # Mutants are drawn over every module of the top, the partition's included
 mutants-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,mutants -j 6 --out build/ci/$*.mutants
+	$(SIGNOFF) signoff/$*.toml --only lock,mutants -j 8 --out build/ci/$*.mutants
 
 # Line and branch coverage of the bench; the top's runs reach every module of both levels
 coverage-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,coverage -j 4 --out build/ci/$*.coverage
+	$(SIGNOFF) signoff/$*.toml --only lock,coverage -j 3 --out build/ci/$*.coverage
 
 # Constraints and taps: the partition on its placed database, the top on its netlist
 early: build/mc_channel/5_gplace.odb build/trachyte_mc/1_synth.v
