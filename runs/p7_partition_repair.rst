@@ -46,3 +46,56 @@ route was stopped after its second pass, to leave the machine to the top's
 detailed route. The next session routed p7 again from its global routes
 (the same ``9_groute.odb``) to 0 violations, and wrote its fill, GDS and
 views one corner per session. The top's run t7 holds p7.
+
+Sign-off
+--------
+
+The whole run on p7 (``signoff run signoff/mc_channel.toml -j 5 --record``,
+RTL and scripts of commit b434b9c, 78 minutes beside the top's runs) ended
+in SIGNOFF FAIL. Its only failure was the pending row for ``gatesim``, which
+passed all 24 items from every start once the power-up fixes were in, and
+which the next commit removed. With that row gone the same figures leave the
+run open on mutants, slack, clocks and electrical. The run wrote its figures
+to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - p5
+     - p7
+   * - slack, setup at SS
+     - -96.5 ps, 117 endpoints
+     - -139.1 ps, 359 endpoints
+   * - slack, hold at FF / TT / SS
+     - -34.3 ps on 4,287 / -23.7 ps / met
+     - -12.7 ps on 251 / -4.2 ps on 32 / -2.2 ps on 7
+   * - electrical
+     - 74 slew pins at SS (378.5 ps), 479 bare ports
+     - 166 slew pins at SS (463.3 ps), 28 at TT, 19 at FF, no bare port
+   * - clocks
+     - port skew 60.3 ps, leaf slew 115.8 ps at TT
+     - port skew 58.3 ps, leaf slew 114.3 ps at TT
+   * - gatesim
+     - fails from random starts and all ones
+     - passes (24 of 24 items)
+   * - mutants (all)
+     - 25 of 30
+     - 24 of 30, one more proved equivalent
+   * - equiv, rtl, structure, crossings, lvs, drc, grid, ir, routing, power, placement, parasitics, sdc, corners, bench, coverage
+     - pass (structure and crossings once listed)
+     - pass
+
+The own checks on the same database (``make checks-mc_channel``) pass SLVT
+(1.1%), the gated share (92.2%), both insertion delays (core_clk 399.3 ps,
+ch_clk 509.2 ps against 595 ps) and the trunk spread (6.0 ps), and miss
+ch_clk skew (107.3 ps against 80 ps) and utilization (61.2% against 62%).
+
+Setup lost 43 ps against p5, on the same tracker-to-picker paths, since the
+hold buffers at FF took area and the port buffers moved cells. The slew
+misses grew with them. The survivors of the new mutant draw are 2
+(``mc_bank_state.v``, act stuck at 1 in a bank's precharge decision), 3
+(``mc_channel_reset.v``, the scheduler linger count), 7
+(``mc_core_port.v``, the held translation cleared on every accept), 17 and
+18 (``mc_tracker.v``, an entry's origin), and 28 (``mc_picker.v``, the
+row-miss term of the precharge pick).
