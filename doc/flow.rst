@@ -514,8 +514,8 @@ holding more of M2 back only moved the overflow over the picker's age matrix
 and M5 and nothing on M6 and M7, because its overflow sat on the horizontal
 layers above the SRAMs and partitions, where M6 is the only horizontal layer
 left (run t5). Timing is then repaired on the global routes at the corners
-that ``route_corners`` names (SS and FF at the partition, SS alone at the
-top since run t7, see the open points), outside the router's incremental mode (the top's router stopped with
+that ``route_corners`` names (SS and FF at both levels, with hold repair
+at the partition only, see the open points), outside the router's incremental mode (the top's router stopped with
 GRT-0228 inside it), and the moved and new cells are routed again
 incrementally. At the top, setup repair works on the worst 20% of the
 failing endpoints.
@@ -642,11 +642,12 @@ Open points
 
 - Hold repair at SS and FF in one session is slow here. At the tree it
   took about 20 minutes a level where SS alone took three, and on the top's
-  global routes it had not finished its first pass after an hour, so
-  run t6 repaired the top's hold at the tree only, and its routed top
-  missed hold at SS on 883 endpoints (-147.9 ps). From run t7 the top
-  repairs hold on its global routes at SS alone; hold at FF there is
-  repaired at the tree only.
+  global routes it had not finished its first pass after an hour, nor
+  after 27 minutes at SS alone (run t7, 945 endpoints to repair). The top
+  therefore repairs hold at the tree only, and its routed top missed hold
+  at SS on 883 endpoints (-147.9 ps, run t6). Both attempts ran with
+  parasitics from the global routes, which the repair must update after
+  every buffer it adds.
 - A repair stage on the routed database (extraction, repair at SS and FF,
   the touched nets routed again) was tried on a copy. Its hold repair inside
   the router's incremental mode did not finish its first pass in 20

@@ -89,10 +89,10 @@ set route_end_iter 7
 set route_repair_tns 20
 set route_setup_iterations 40
 set route_setup_margin 5
-# Hold on the global routes is repaired at SS alone. At SS and FF together
-# its first pass had not finished after 60 minutes (run t6), and without it
-# the routed top of run t6 missed hold at SS on 883 endpoints (-147.9 ps).
-# The tree stage repairs hold at SS and FF.
-set route_corners {SS}
-set route_hold_repair 1
+# Hold is repaired at the tree only. On the global routes hold repair had
+# not finished its first pass after 60 minutes at SS and FF (run t6), nor
+# after 27 minutes at SS alone (run t7), so the routed top keeps the hold
+# misses that the routes add (883 endpoints at SS in run t6).
+set route_corners {SS FF}
+set route_hold_repair 0
 set route_hold_margin 5
