@@ -634,6 +634,9 @@ module tb_tests (
     cycles(40);
     for (int k = 0; k < 4; k++)
       page_traffic(k, 21'h00100 + 21'(k * 257), 8, 0);
+    drain();
+    chain_through_slots(21'h05A3C);
+    chain_through_slots(21'h0A5C3);
   endtask
 
   // Opens a row, lets the channel go idle and reads another column of it, optionally right behind
@@ -988,6 +991,7 @@ module tb_tests (
     cycles(600);
     wait_up(4'hF);
     cycles(200);
+    refresh_phase_after_reset();
   endtask
 
   // core resets
@@ -1382,6 +1386,8 @@ module tb_tests (
     for (int round = 0; round < 6; round++)
       for (int channel = 0; channel < 4; channel++)
         prompt_timed_read(channel, {16'(33 + round), 2'd1, 6'd3, 3'(round + 2)});
+    for (int channel = 0; channel < 4; channel++)
+      timed_row_miss(channel, {16'd2000, 2'd2, 6'd7, 3'(channel + 1)});
   endtask
 
   task automatic row_hits_pass(int channel, bit [15:0] row, int older_hits);
@@ -1417,6 +1423,120 @@ module tb_tests (
         return;
     end
     fail($sformatf("no prompt open-row read of %s could be timed", location_text(channel, line)));
+  endtask
+
+  // tracker slots, row misses and the refresh phase
+
+  // A MemWr whose beat is held back and 31 MemRd of its line take all 32 tracker slots of each
+  // channel, one link of the chain per slot. The page is then remapped while the whole chain
+  // waits, so every slot must compare its own original page and hold its place in the chain.
+  task automatic chain_through_slots(bit [20:0] page);
+    stimulus_c holders [$];
+    beats_withheld = 1;
+    for (int channel = 0; channel < 4; channel++)
+      for (int i = 0; i < 32; i++)
+        holders.push_back(issue(i == 0 ? OP_WRITE : OP_READ, page_address(channel, page, 21)));
+    foreach (holders[i])
+      wait_accepted(holders[i], 1000, "request of a line chain");
+    cycles(20);
+
+    for (int channel = 0; channel < 4; channel++)
+      void'(issue_update(2'(channel), page, 1, 3'(channel), fresh_spare()));
+    while (update_stimulus.size() != 0)
+      @(posedge core_clk);
+    cycles(40);
+    beats_withheld = 0;
+    drain();
+
+    for (int channel = 0; channel < 4; channel++)
+      void'(issue_update(2'(channel), page, 0, 3'(channel), 21'd0));
+    while (update_stimulus.size() != 0)
+      @(posedge core_clk);
+    cycles(40);
+  endtask
+
+  // The specification sets no latency for a row miss, but the picker must issue the oldest ready
+  // request. On an idle channel the PRE, ACT and RD of a MemRd to another row of an open bank
+  // therefore follow at their DDR5 gaps, and we allow the open-row bound plus tRP and tRCD and
+  // 16 cycles for the two extra picker decisions. An attempt that a refresh may have slowed is
+  // repeated.
+  task automatic timed_row_miss(int channel, bit [26:0] line);
+    bit [26:0] other;
+    other = {line[26:11] + 16'd1, line[10:0]};
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int refreshes;
+      int limit;
+      realtime deadline;
+      stimulus_c miss;
+      bit row_open;
+      refreshes = refresh_epoch[channel];
+      void'(issue(OP_READ, address_of(0, channel, line)));
+      cycles(150);
+      while (!channel_idle(channel))
+        @(posedge core_clk);
+
+      miss = issue(OP_READ, address_of(0, channel, other));
+      wait_accepted(miss, 200, "MemRd to another row of an open bank");
+      row_open = bank_open[channel][line[2:0]][line[10:9]] && bank_row[channel][line[2:0]][line[10:9]] == line[26:11];
+      limit = 16 + timing(channel, T_RP) + timing(channel, T_RCD) + 16;
+      deadline = miss.record.accepted_at + limit * channel_period[channel];
+      while (!miss.record.column_done && $realtime < deadline)
+        @(posedge core_clk);
+      if (miss.record.column_done && row_open && refresh_epoch[channel] == refreshes) begin
+        note($sformatf("row miss of ch%0d read after %0.3f ns", channel, miss.record.column_at - miss.record.accepted_at));
+        drain();
+        return;
+      end
+
+      // a refresh that starts up to 100 cycles later may already hold the bank
+      cycles(100);
+      if (row_open && refresh_epoch[channel] == refreshes && !miss.record.column_done) begin
+        fail($sformatf("RD for %s to another row of an open bank of an idle channel not issued within %0d channel cycles",
+                       miss.record.describe(), limit));
+        return;
+      end
+      drain();
+    end
+    fail($sformatf("no row miss of %s could be timed", location_text(channel, other)));
+  endtask
+
+  // A channel reset restarts the refresh timer from REF_PHASE, which the channel loads only after
+  // the release, so no REFsb may come sooner than REF_PHASE channel cycles after it.
+  task automatic refresh_phase_after_reset();
+    int phase [4];
+    int refreshes [4];
+    realtime released [4];
+    bit [3:0] seen;
+    longint start;
+    feeding = 0;
+    drain();
+    for (int channel = 0; channel < 4; channel++) begin
+      phase[channel] = 600 + 40 * channel;
+      config_write(12'h120 + 12'(4 * channel), 32'(phase[channel]));
+    end
+    cycles(100);
+
+    for (int channel = 0; channel < 4; channel++) begin
+      channel_reset(channel, channel_minimum(channel));
+      released[channel] = $realtime;
+      refreshes[channel] = refresh_epoch[channel];
+    end
+    seen = 0;
+    start = core_cycle;
+    while (seen != 4'hF && core_cycle - start < 2000) begin
+      @(posedge core_clk);
+      for (int channel = 0; channel < 4; channel++)
+        if (!seen[channel] && refresh_epoch[channel] != refreshes[channel]) begin
+          realtime taken;
+          seen[channel] = 1;
+          taken = $realtime - released[channel];
+          if (taken < (phase[channel] - 2) * channel_period[channel])
+            fail($sformatf("ch%0d refreshed %0.3f ns after its reset, REF_PHASE is %0d", channel, taken, phase[channel]));
+        end
+    end
+    if (seen != 4'hF)
+      fail($sformatf("channels %b not refreshed within 2000 cycles of their resets", ~seen));
+    wait_up(4'hF);
   endtask
 
   // watchdog
