@@ -422,6 +422,130 @@ crossing several cycles before its translation, and the two crossings run at
 the same rate, so no sequence at the ports has produced it, even with remap
 updates at the full rate against a read stream.
 
+Partition mutants
+~~~~~~~~~~~~~~~~~
+
+The partition ``mc_channel`` has a draw of its own, whose mutants are applied
+to channel 0 only (``dut.u_ch0``). Its numbers are not those of the table
+above. Three runs end with a step written for its survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Step at the end of the run
+   * - ``remap``
+     - For page ``0x05A3C`` and then ``0x0A5C3``, a MemWr whose beat is held
+       back and 31 MemRd of the same line go to every channel, so one line
+       chain holds all 32 tracker slots. The page is remapped on every channel
+       while the chain waits, the beat is let go, and the page is unmapped
+       after the drain. Each link must wait for the one before it and use the
+       new mapping. Between them the two pages set every bit of a 16-bit page
+       both ways.
+   * - ``order``
+     - Refresh is turned off, a row is opened in each of the 32 banks of every
+       channel, and then a MemRd to another row of each bank is sent. These
+       row misses take all 32 tracker slots, and only the picker can close
+       their rows, so a slot that never asks for its PRE leaves its MemRd
+       waiting. Both rounds must drain within 4,000 cycles, and refresh is
+       turned on again.
+   * - ``reset_channel``
+     - ``REF_PHASE[N]`` is set to 600 + 40 N and each channel is reset once
+       more at minimum length, with no traffic. The refresh timer starts from
+       ``REF_PHASE`` at the load that follows the reset, so the first REFsb
+       may not come sooner than ``REF_PHASE[N]`` channel cycles after the
+       release, and it must come within 2,000 cycles.
+
+The responder takes a new ``REFRESH`` value from the write, while a channel
+refreshes on the old value until it has loaded the new one. ``order``
+therefore turns refresh off only after it has seen a refresh on every
+channel, when the next one is about 900 cycles away.
+
+Each mutant below was applied to a copy of the RTL, in channel 0 only, and
+the runs were made with ``+verilator+seed+1``. A run named as catching a
+mutant fails with it, and all twelve runs pass without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 18
+     - Bit 14 of the original page of tracker entry 22 is written as 0
+     - Caught by ``remap``. The MemRd after entry 22 in the chain no longer
+       waits for it and reads the line ahead of the held MemWr ("RD ... issued
+       before the earlier MemWr ... reached the DRAM").
+   * - 28
+     - Entry 29 asks for a PRE when its row is a hit, not a miss
+     - Caught by ``order``, whose row misses in every slot do not drain.
+   * - 95 (control set)
+     - A channel reset no longer clears the channel's configuration loaded
+       flag
+     - Caught by ``reset_channel``. The refresh timer is not restarted, so
+       channel 0 refreshes about 100 ns after its reset with ``REF_PHASE`` at
+       600.
+   * - 2
+     - Bank 19 (bank group 3, bank 2) reloads its PRE gap counter with tWR at
+       its own PRE
+     - No run can see it. The counter is read only while its bank is open,
+       for a PRE or for the PREsb of a refresh, and the next ACT reloads it
+       with tRAS. The longer count only keeps the scheduler gate open.
+   * - 3
+     - The scheduler gate's linger count never falls
+     - No run can see it, as for mutant 12 above. The gate stays open once the
+       scheduler has been busy.
+   * - 7
+     - A held translation is dropped when its crossing has no room
+     - Not reached. The holding register fills only at a closed core gate,
+       after four quiet cycles, and stays full only while a
+       translation arrives in every cycle. A translation follows its request
+       to the same channel by three cycles, and the request reopens the gate,
+       so only the map and unmap messages of an update can meet a closed gate,
+       with the crossing nearly empty. A probe on a copy of the RTL found no
+       cycle in the twelve runs at which the held word would be lost.
+   * - 17
+     - Entry 31 takes the translation's key as its original page when the
+       request is already there
+     - No run can see it. The key of a translation is its request's own page,
+       so the entry keeps its value. The other order, a translation ahead of
+       its request, is line 234 above, which no sequence reaches.
+   * - 102 (control set)
+     - Entry 4 treats every command to its bank index as one to its own bank
+     - Only timing changes. Entry 4 sits out the cycle after a command to
+       another bank group of the same bank index, and its count of passing
+       column commands reaches the limit sooner, which holds younger column
+       commands back earlier. The open-row bound is timed on an idle channel,
+       where neither can happen.
+   * - 104 (control set)
+     - The read gap counter of bank group 4 resets to 8, not 0
+     - No run can see it. The counter is down to 1 seven cycles after the
+       reset, and the channel enters its run state no sooner than 10 channel
+       cycles after the reset (the least seen in the twelve runs), before a
+       request has even crossed from the core side.
+
+The steps add little run time, because each is a few thousand cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated time before
+     - Simulated time after
+   * - ``remap``
+     - 9.55 us
+     - 10.73 us
+   * - ``order``
+     - 22.74 us
+     - 24.48 us
+   * - ``reset_channel``
+     - 9.95 us
+     - 11.08 us
+
+Together that is about 0.4 s of Verilator run time.
+
 Limits
 ------
 

@@ -1386,8 +1386,7 @@ module tb_tests (
     for (int round = 0; round < 6; round++)
       for (int channel = 0; channel < 4; channel++)
         prompt_timed_read(channel, {16'(33 + round), 2'd1, 6'd3, 3'(round + 2)});
-    for (int channel = 0; channel < 4; channel++)
-      timed_row_miss(channel, {16'd2000, 2'd2, 6'd7, 3'(channel + 1)});
+    row_misses_in_every_slot();
   endtask
 
   task automatic row_hits_pass(int channel, bit [15:0] row, int older_hits);
@@ -1455,49 +1454,35 @@ module tb_tests (
     cycles(40);
   endtask
 
-  // The specification sets no latency for a row miss, but the picker must issue the oldest ready
-  // request. On an idle channel the PRE, ACT and RD of a MemRd to another row of an open bank
-  // therefore follow at their DDR5 gaps, and we allow the open-row bound plus tRP and tRCD and
-  // 16 cycles for the two extra picker decisions. An attempt that a refresh may have slowed is
-  // repeated.
-  task automatic timed_row_miss(int channel, bit [26:0] line);
-    bit [26:0] other;
-    other = {line[26:11] + 16'd1, line[10:0]};
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      int refreshes;
-      int limit;
-      realtime deadline;
-      stimulus_c miss;
-      bit row_open;
-      refreshes = refresh_epoch[channel];
-      void'(issue(OP_READ, address_of(0, channel, line)));
-      cycles(150);
-      while (!channel_idle(channel))
-        @(posedge core_clk);
+  // With refresh off only the picker can close a row. One row is opened in every bank, then a
+  // MemRd to another row of each bank takes all 32 tracker slots of the channel. A slot that never
+  // asks for its PRE leaves its MemRd waiting for good, so the drain has a short limit.
+  task automatic row_misses_in_every_slot();
+    bit [31:0] refresh;
+    int refreshes [4];
+    bit [3:0] seen;
 
-      miss = issue(OP_READ, address_of(0, channel, other));
-      wait_accepted(miss, 200, "MemRd to another row of an open bank");
-      row_open = bank_open[channel][line[2:0]][line[10:9]] && bank_row[channel][line[2:0]][line[10:9]] == line[26:11];
-      limit = 16 + timing(channel, T_RP) + timing(channel, T_RCD) + 16;
-      deadline = miss.record.accepted_at + limit * channel_period[channel];
-      while (!miss.record.column_done && $realtime < deadline)
-        @(posedge core_clk);
-      if (miss.record.column_done && row_open && refresh_epoch[channel] == refreshes) begin
-        note($sformatf("row miss of ch%0d read after %0.3f ns", channel, miss.record.column_at - miss.record.accepted_at));
-        drain();
-        return;
-      end
-
-      // a refresh that starts up to 100 cycles later may already hold the bank
-      cycles(100);
-      if (row_open && refresh_epoch[channel] == refreshes && !miss.record.column_done) begin
-        fail($sformatf("RD for %s to another row of an open bank of an idle channel not issued within %0d channel cycles",
-                       miss.record.describe(), limit));
-        return;
-      end
-      drain();
+    // Refresh is turned off just after a refresh of every channel, because the responder takes the
+    // new REFRESH value from the write, while a channel may still refresh until it loads it.
+    for (int channel = 0; channel < 4; channel++)
+      refreshes[channel] = refresh_epoch[channel];
+    seen = 0;
+    while (seen != 4'hF) begin
+      @(posedge core_clk);
+      for (int channel = 0; channel < 4; channel++)
+        if (refresh_epoch[channel] != refreshes[channel])
+          seen[channel] = 1;
     end
-    fail($sformatf("no row miss of %s could be timed", location_text(channel, other)));
+    cycles(40);
+    refresh = refresh_reg;
+    config_write(12'h110, refresh & ~32'h0001_0000);
+    for (int row = 0; row < 2; row++) begin
+      for (int channel = 0; channel < 4; channel++)
+        for (int bank = 0; bank < 32; bank++)
+          void'(issue(OP_READ, address_of(0, channel, {16'(1500 + row), 2'(bank / 8), 6'(bank), 3'(bank)})));
+      drain(4000);
+    end
+    config_write(12'h110, refresh);
   endtask
 
   // A channel reset restarts the refresh timer from REF_PHASE, which the channel loads only after
