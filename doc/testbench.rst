@@ -464,7 +464,10 @@ channel, when the next one is about 900 cycles away.
 
 Each mutant below was applied to a copy of the RTL, in channel 0 only, and
 the runs were made with ``+verilator+seed+1``. A run named as catching a
-mutant fails with it, and all twelve runs pass without it.
+mutant fails with it, and all twelve runs pass without it. The three caught
+mutants are also caught from the all-ones start (``+verilator+rand+reset+1``),
+and the three runs also pass from that start and with ``+seed=2`` to 4. The
+other six mutants pass all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +483,9 @@ mutant fails with it, and all twelve runs pass without it.
        before the earlier MemWr ... reached the DRAM").
    * - 28
      - Entry 29 asks for a PRE when its row is a hit, not a miss
-     - Caught by ``order``, whose row misses in every slot do not drain.
+     - Caught by ``order``. The row miss to bank group 5, bank 3 of channel 0
+       sits in slot 29, never gets its PRE and does not drain in 4,000
+       cycles.
    * - 95 (control set)
      - A channel reset no longer clears the channel's configuration loaded
        flag
@@ -500,12 +505,12 @@ mutant fails with it, and all twelve runs pass without it.
    * - 7
      - A held translation is dropped when its crossing has no room
      - Not reached. The holding register fills only at a closed core gate,
-       after four quiet cycles, and stays full only while a
-       translation arrives in every cycle. A translation follows its request
-       to the same channel by three cycles, and the request reopens the gate,
-       so only the map and unmap messages of an update can meet a closed gate,
-       with the crossing nearly empty. A probe on a copy of the RTL found no
-       cycle in the twelve runs at which the held word would be lost.
+       after four quiet cycles, and stays full only while a translation
+       arrives in every cycle. A translation follows its request to the same
+       channel by three cycles, and the request reopens the gate, so only the
+       map and unmap messages of an update can meet a closed gate, with the
+       crossing nearly empty. A probe on a copy of the RTL found no cycle in
+       the twelve runs at which the held word would be lost.
    * - 17
      - Entry 31 takes the translation's key as its original page when the
        request is already there
@@ -523,8 +528,8 @@ mutant fails with it, and all twelve runs pass without it.
      - The read gap counter of bank group 4 resets to 8, not 0
      - No run can see it. The counter is down to 1 seven cycles after the
        reset, and the channel enters its run state no sooner than 10 channel
-       cycles after the reset (the least seen in the twelve runs), before a
-       request has even crossed from the core side.
+       cycles after the reset (the least that a probe saw in the twelve runs),
+       before a request has even crossed from the core side.
 
 The steps add little run time, because each is a few thousand cycles.
 
