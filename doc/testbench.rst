@@ -129,7 +129,8 @@ these rules.
        model at the end of every run. ``SPEC_DROP_COUNT`` has only an upper
        bound in random traffic, because the bench cannot see when a slot
        comes free, and is checked exactly in ``spec`` where every slot is
-       known to be held.
+       known to be held. ``FLUSH_COUNT[N]`` is checked exactly there too,
+       for a channel reset that meets 32 held requests and no MemSpecRd.
 
 Requests whose outcome the specification leaves free are accepted either
 way. A request accepted while a channel reset is near, or before ``STATUS``
@@ -276,8 +277,13 @@ Runs
        64 MemSpecRd to one channel and 64 spread, then 48 MemRd that need the
        slots back. Forty rounds of one MemSpecRd to each channel with 60 quiet
        cycles after each, then 40 MemRd to every channel. Per channel, 16 MemWr
-       whose beats are held back and 16 MemRd of the same lines hold all 32
-       slots, and 8 MemSpecRd must then raise ``SPEC_DROP_COUNT`` by exactly 8.
+       whose beats are held back and 8 MemRd of the same lines hold 24 slots
+       while 24 row hits, each to another page of one open row, pass through
+       the other eight. Seven more MemRd, each a second read of one of those
+       eight lines that must wait behind the first, leave one slot. A
+       MemSpecRd takes it, and a 32nd MemRd can only be accepted once the
+       MemSpecRd has given it back. 8 MemSpecRd must then raise ``SPEC_DROP_COUNT`` by exactly 8, and
+       a channel reset must raise ``FLUSH_COUNT[N]`` by exactly 32.
      - DR-5, model cases
    * - ``errors``
      - Unmapped requests below, at the limit, in a disabled and in an empty
@@ -295,7 +301,8 @@ Runs
    * - ``reset_channel``
      - For each channel, 64 MemRd with DRS held back, so that every
        read-return line is used, then a quiet reset at minimum length after
-       which no DRS may come. 24 channel resets at minimum length in
+       which no DRS may come. ``REF_PHASE`` is 600 for that reset, and no
+       PREsb or REFsb may come in the first 500 cycles after it. 24 channel resets at minimum length in
        mid-traffic, from two cycles before to eight cycles after a transfer to
        that channel, each followed by an access in the first cycle after
        release. Then a 300-cycle reset with traffic to every channel.
@@ -355,66 +362,169 @@ traffic on all four channels.
 Mutants and coverage
 --------------------
 
-Signoff measures the bench in two more ways, both on the RTL of the top,
-which contains every module of both levels. The mutants check draws 30
-mutants over all modules and 20 more in control logic, and a mutant counts as
-caught when some run fails or hangs. The coverage check counts the lines and
-branches that the twelve runs reach together. Both are in ``make ci``
-(``mutants-trachyte_mc``, ``coverage-trachyte_mc``).
+Signoff measures the bench in two more ways. The mutants check draws 30
+mutants over all modules of a level and 20 more in control logic, and a
+mutant counts as caught when some run fails or hangs. At the top the draw
+covers every module of both levels and a mutant changes one instance. At the
+partition the draw covers the modules of ``mc_channel``, and the copies made
+by hand change all four channels. The coverage check counts the lines
+and branches that the twelve runs reach together. The top's checks are in
+``make ci`` (``mutants-trachyte_mc``, ``coverage-trachyte_mc``). Numbers
+below are those of the draw on the level named, so the same number can
+appear twice.
 
-A few mutants change nothing that the ports can show, and no test is added
-for them. Signoff's own proof of equivalence does not finish on a design of
-this size, so they stay counted as survivors.
+Some survivors needed more from a run. Each of these was applied to a copy
+of the RTL, and the run below failed with it, with the message quoted. The
+twelve runs pass on the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 40 52
+   :widths: 16 38 46
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - top 19
+     - Bit 3 of the slot is read as 0 when column 2 marks a MemSpecRd
+     - ``spec``. The MemSpecRd in the last free slot (above 24) marks a slot
+       that a held request owns, and the reset counts it: "FLUSH_COUNT[2]
+       rose by 33 for a reset with 32 requests held and no MemSpecRd".
+   * - ``mc_channel`` 18
+     - Bit 14 of the original page of tracker entry 22 is stored as 0
+     - ``spec``. The second MemRd of a held line finds no request to wait
+       for: "RD for MemRd tag 49c4 ... (ch0 bg6 ba2 row 025e col 6) issued
+       before the earlier MemWr tag 6654 ... reached the DRAM".
+   * - ``mc_channel`` 95 (control)
+     - ``loaded`` of the configuration receiver is not cleared by a channel
+       reset
+     - ``reset_channel``. The first load after the reset no longer starts
+       the refresh timer from ``REF_PHASE``, so the refresh comes at once:
+       "ch0 refreshed within 500 cycles of its reset with REF_PHASE 600".
+
+The control-set mutant of the top that holds ``has_xlt`` of tracker entry 24
+of channel 3 at 1 outside its retire cycle fails ``config``, ``reset_all``
+and ``reset_core`` when applied by hand ("RD at ch3 bg6 ba0 row 4000 col 0
+matches no outstanding MemRd" in ``reset_all``), although the draw counts it
+as a survivor. The mutated netlist is the reference there, and the
+difference is not resolved.
+
+The rest change nothing that the ports can show, and no test is added for
+them. Signoff's own proof of equivalence does not finish on a design of this
+size, so they stay counted as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
 
    * - Mutant
      - Change
      - Why no run can see it
-   * - 12
-     - The scheduler gate of channel 3 is never closed
-       (``scheduler_linger != 0`` held at 1)
+   * - top 13, ``mc_channel`` 3
+     - The scheduler gate is never closed (``scheduler_linger != 0`` held
+       at 1 in channel 3, or the linger count never counting down)
      - The gate only saves power. The registers behind it hold their values
        while it is closed, so a gate that stays open changes no output.
-   * - 28
+   * - top 28
      - The DFI gate of channel 1 is never closed (its enable latch held
        at 1)
-     - The same as mutant 12, for the DFI gate.
-   * - 24
+     - The same, for the DFI gate.
+   * - top 9
+     - Bit 0 of the second prefetched index of column 3's line pool is read
+       as 0 in its busy flag
+     - The flag only wakes the column gate, and the pool's ``held`` output
+       is unused. An odd second index is then no longer left out, and that
+       line is always taken, so the flag can only be 1 more often.
+   * - top 25
      - ``read_busy`` of column 1 is dropped from the column gate's wake
        terms
-     - Every state of the read-return buffer belongs to a line that the slot
-       pool still counts as held, so ``slot_busy`` keeps the gate open
-       whenever ``read_busy`` would.
-   * - 21
+     - Every state of the read-return buffer belongs to a line that the
+       line pool counts as held, the cycle after a DRS included, so
+       ``slot_busy`` keeps the gate open whenever ``read_busy`` would.
+   * - ``mc_channel`` 2
+     - Any command to bank 19 reloads its PRE gap counter, not only ACT,
+       RD and WR
+     - The extra loads come with PRE, PREsb and REFsb, which leave the bank
+       closed. Nothing reads the PRE gap of a closed bank, and the next ACT
+       loads tRAS over it.
+   * - top 21
      - The WR in the command register is dropped from ``wd_drain`` of
        channel 3
-     - The picker's count of ready write lines still holds that WR's line
-       while the WR is in the command register. The count is cleared one
-       cycle after the channel leaves its run state, which is no earlier than
-       the read side of the write-data crossing sees the flush request, so the
-       read side still drains. The WR-timed core resets of ``reset_core``
-       aim at this cycle.
-   * - 27
-     - The write-side reset synchroniser of channel 1's translation crossing
-       never asserts
-     - A core reset no longer flushes that crossing. A translation left in it
-       would reach a later request, but the last translation written before
-       the reset reaches the tracker before the tracker leaves its run state,
-       through synchronisers of the same depth, so none is left.
-   * - 93
+     - The picker's count of ready write lines still holds that WR's line in
+       the cycle the WR is in the command register, and the DFI port counts
+       its owed data from the next cycle. The count of ready lines is cleared
+       a cycle after the channel leaves its run state, and no WR is picked
+       in that state, so the dropped term is never the only one.
+   * - ``mc_channel`` 17
+     - The original page of tracker entry 31 is taken from a translation
+       that comes after its request, not before
+     - A translation carries its request's own page as key, so the late
+       write stores the same value. A translation ahead of its request has
+       not been produced (line 234 below).
+   * - ``mc_channel`` 102 (control)
+     - Tracker entry 4 counts a command to its bank index in any bank group
+       as one to its own bank
+     - The entry waits one more cycle after such a command. The timed reads
+       run on an idle channel, and no other rule bounds that cycle.
+   * - ``mc_channel`` 104 (control)
+     - A channel reset sets the read gap counter of bank group 4 to 8
+     - The channel issues nothing for far longer than 8 cycles after a
+       reset, while it waits for its crossings and its configuration load.
+   * - top, control
      - The first stage of the read-side reset synchroniser of channel 3's
-       write-data crossing is held at 0 (control set)
+       write-data crossing is held at 0
      - The read side leaves reset one ``ch3_clk`` edge early. This only
        removes metastability margin, which zero-delay simulation does not
        model, and the flush handshake orders the rest.
-   * - 99
+   * - top, control
      - The read side of channel 2's write-data crossing leaves its
-       acknowledge state while the write side still requests (control set)
+       acknowledge state while the write side still requests
      - The flush handshake takes extra rounds, so the channel comes up a few
        cycles later. The specification sets no bound on that time.
+   * - top, control
+     - The output register of channel 0's completion crossing loads in every
+       cycle
+     - It differs only while a completion is offered and not taken. The top
+       refuses completions only while ``ch_up`` is low, which happens when a
+       reset is flushing that crossing, and the word is then dropped.
+
+Three survivors could be shown at the ports, but no run reaches the state
+that shows them, and they remain gaps of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Mutant
+     - Change
+     - What would show it
+   * - top 27
+     - The write-side reset synchroniser of channel 1's translation crossing
+       never asserts
+     - A core reset no longer flushes that crossing, so a word still in it
+       when the tracker leaves its run state reaches the emptied tracker
+       after the reset. An update message then changes nothing, but a
+       translation would be taken by the next request in its slot. Without a
+       backlog the tracker takes the last translation before it leaves its
+       run state, because the flush requests of the other crossings reach the
+       channel a core cycle after the last write, through synchronisers of
+       the same depth. A run would need a backlog of messages with
+       translations at its end when the reset takes hold, on a channel whose
+       clock is slower than ``core_clk``.
+   * - ``mc_channel`` 7
+     - The translation holding register of the core port empties even when
+       the crossing has no room
+     - The held word is lost only if the crossing is full while it is held,
+       and a word is held only in a burst that began on a closed gate. A
+       lost translation would leave its request without a DRS. The runs pass
+       with the mutant, so none of them fills a crossing in such a burst.
+   * - ``mc_channel`` 28
+     - A PRE is offered for an open row that the request hits, not for one
+       that it misses
+     - A row hit that cannot issue now gets the PRE, so a bank with hits
+       still turns over, and a row miss alone waits for the next refresh of
+       its bank. That is only a delay, and the specification sets no latency
+       for a row miss, so the bench has no bound to check. The ``workload``
+       figure moves from 61.66 to 61.27 bytes per cycle.
 
 Only line 234 of ``mc_tracker.v`` is not covered: a translation that reaches
 its tracker entry before the request itself. The request is written into its

@@ -752,7 +752,8 @@ module tb_tests (
     drain();
 
     // With every slot held, MemSpecRd are dropped and counted. Sixteen MemWr wait for their beats
-    // and sixteen MemRd of the same lines wait behind them, so all 32 slots stay taken.
+    // and sixteen MemRd of eight of those lines wait behind them, so all 32 slots stay taken until
+    // a channel reset flushes them.
     cycles(400);
     for (int channel = 0; channel < 4; channel++)
       spec_without_slots(channel);
@@ -762,30 +763,86 @@ module tb_tests (
       void'(issue(OP_SPEC, unmapped_address()));
   endtask
 
+  // Holders 0 to 15 are MemWr, 16 to 23 MemRd of the first eight lines, and 24 to 31 a second
+  // MemRd of each of those lines, which must wait behind the first.
+  function automatic bit [26:0] holder_line(int i);
+    int k;
+    k = (i < 24) ? i % 16 : i % 8;
+    return {16'(600 + k), 2'(k), 6'(k), 3'(k)};
+  endfunction
+
   task automatic spec_without_slots(int channel);
     stimulus_c holders [$];
+    stimulus_c last_holder;
+    stimulus_c item;
     bit [31:0] drops_before;
     bit [31:0] drops_after;
+    bit [31:0] flushed_before;
+    bit [31:0] flushed_after;
     bit [26:0] line;
+    int waited;
+
+    // one row open in two bank groups, in a bank that no holder uses
+    void'(issue(OP_READ, address_of(0, channel, {16'd640, 2'd2, 6'd0, 3'd1})));
+    void'(issue(OP_READ, address_of(0, channel, {16'd640, 2'd2, 6'd0, 3'd5})));
+    drain();
     config_read(12'h204, drops_before);
+    config_read(12'h220 + 12'(4 * channel), flushed_before);
+
+    // 16 MemWr wait for their beats and 8 MemRd of the same lines wait behind them
     beats_withheld = 1;
-    for (int i = 0; i < 32; i++) begin
-      line = {16'(600 + i % 16), 2'(i), 6'(i % 16), 3'(i % 16)};
-      holders.push_back(issue(i < 16 ? OP_WRITE : OP_READ, address_of(0, channel, line)));
-    end
+    for (int i = 0; i < 24; i++)
+      holders.push_back(issue(i < 16 ? OP_WRITE : OP_READ, address_of(0, channel, holder_line(i))));
     foreach (holders[i])
       wait_accepted(holders[i], 500, "request that holds a slot");
+
+    // Row hits go through the eight free slots, each to another page of the open row, so a
+    // slot is taken again by another page and must not reuse the old translation.
+    for (int i = 0; i < 24; i++) begin
+      line = {16'd640, 2'd2, 3'(i), 3'(i / 8), i % 2 ? 3'd5 : 3'd1};
+      void'(issue(OP_READ, address_of(0, channel, line)));
+      cycles(4);
+    end
+    waited = 0;
+    while ((request_stimulus.size() != 0 || read_queue[channel].size() > 8) && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (read_queue[channel].size() > 8)
+      fail($sformatf("row hits to ch%0d not served beside 24 held slots", channel));
+
+    // seven more MemRd, one on each chain, leave one slot free
+    for (int i = 24; i < 31; i++)
+      holders.push_back(issue(OP_READ, address_of(0, channel, holder_line(i))));
+    foreach (holders[i])
+      wait_accepted(holders[i], 500, "request that holds a slot");
+
+    // A MemSpecRd takes the last slot. The 32nd holder can only be accepted once that slot is
+    // free again, so the MemSpecRd has completed and a reset must not count it.
+    item = issue(OP_SPEC, address_of(0, channel, {16'd720, 2'd3, 6'd9, 3'd5}));
+    wait_accepted(item, 500, "MemSpecRd into the last slot");
+    last_holder = issue(OP_READ, address_of(0, channel, holder_line(31)));
+    wait_accepted(last_holder, 1000, "MemRd after the MemSpecRd freed its slot");
+
     for (int i = 0; i < 8; i++)
       void'(issue(OP_SPEC, address_of(0, channel, {16'(700 + i), 2'(i), 6'(i), 3'(i)})));
     while (request_stimulus.size() != 0)
       @(posedge core_clk);
     cycles(8);
     config_read(12'h204, drops_after);
-    beats_withheld = 0;
     if (drops_after - drops_before != 8)
       fail($sformatf("SPEC_DROP_COUNT rose by %0d for 8 MemSpecRd to ch%0d with every slot held", drops_after - drops_before,
                      channel));
+
+    // flush of the 32 holders
+    channel_reset(channel, channel_minimum(channel));
+    beats_withheld = 0;
+    wait_up(4'(1 << channel));
     drain();
+    config_read(12'h220 + 12'(4 * channel), flushed_after);
+    if (flushed_after - flushed_before != 32)
+      fail($sformatf("FLUSH_COUNT[%0d] rose by %0d for a reset with 32 requests held and no MemSpecRd", channel,
+                     flushed_after - flushed_before));
   endtask
 
   // error cases
@@ -922,6 +979,7 @@ module tb_tests (
     // every read-return line of a channel used once, then a quiet reset of it
     for (int channel = 0; channel < 4; channel++) begin
       stimulus_c readers [$];
+      int refreshes;
       drs_mode = SINK_NEVER;
       for (int i = 0; i < 64; i++)
         readers.push_back(issue(OP_READ, address_of(0, channel, {16'(200 + i / 8), 2'(i), 6'(i), 3'(i)})));
@@ -929,8 +987,17 @@ module tb_tests (
         wait_accepted(readers[i], 500, "MemRd that takes a read-return line");
       drs_mode = SINK_RANDOM;
       drain();
+
+      // The refresh timer starts from REF_PHASE at the load after the reset, so neither the
+      // PREsb nor the REFsb of the first refresh can come earlier.
+      config_write(12'h120 + 12'(4 * channel), 32'd600);
       channel_reset(channel, channel_minimum(channel));
+      refreshes = refresh_epoch[channel];
+      #(500.0 * channel_period[channel]);
+      if (refresh_epoch[channel] != refreshes)
+        fail($sformatf("ch%0d refreshed within 500 cycles of its reset with REF_PHASE 600", channel));
       wait_up(4'(1 << channel));
+      config_write(12'h120 + 12'(4 * channel), 32'd0);
     end
 
     drs_mode = SINK_RANDOM;
