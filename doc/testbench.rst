@@ -386,7 +386,7 @@ twelve runs pass on the RTL.
      - Caught by
    * - top 19
      - Bit 3 of the slot is read as 0 when column 2 marks a MemSpecRd
-     - ``spec``. The MemSpecRd in the last free slot (above 24) marks a slot
+     - ``spec``. The MemSpecRd in the last free slot (24 or above) marks a slot
        that a held request owns, and the reset counts it: "FLUSH_COUNT[2]
        rose by 33 for a reset with 32 requests held and no MemSpecRd".
    * - ``mc_channel`` 18
@@ -401,12 +401,28 @@ twelve runs pass on the RTL.
        the refresh timer from ``REF_PHASE``, so the refresh comes at once:
        "ch0 refreshed within 500 cycles of its reset with REF_PHASE 600".
 
-The control-set mutant of the top that holds ``has_xlt`` of tracker entry 24
-of channel 3 at 1 outside its retire cycle fails ``config``, ``reset_all``
-and ``reset_core`` when applied by hand ("RD at ch3 bg6 ba0 row 4000 col 0
-matches no outstanding MemRd" in ``reset_all``), although the draw counts it
-as a survivor. The mutated netlist is the reference there, and the
-difference is not resolved.
+Two survivors fail runs of the bench when the change is made by hand in a
+copy of the RTL, although the draws count them as survivors. The mutated
+netlists are the reference for the draws, and the difference is not
+resolved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Mutant
+     - Change made by hand
+     - Runs that fail
+   * - top, control
+     - ``has_xlt`` of tracker entry 24 of channel 3 is set in every cycle
+       but its retire cycle
+     - ``config``, ``reset_all`` and ``reset_core``, for example "RD at ch3
+       bg6 ba0 row 4000 col 0 matches no outstanding MemRd"
+   * - ``mc_channel`` 102 (control)
+     - Tracker entry 4 counts a command to its bank index in any bank group
+       as one to its own bank, in all four channels
+     - ``reset_channel``: "request before the channel reset not accepted
+       within 500 cycles"
 
 The rest change nothing that the ports can show, and no test is added for
 them. Signoff's own proof of equivalence does not finish on a design of this
@@ -460,11 +476,6 @@ size, so they stay counted as survivors.
      - A translation carries its request's own page as key, so the late
        write stores the same value. A translation ahead of its request has
        not been produced (line 234 below).
-   * - ``mc_channel`` 102 (control)
-     - Tracker entry 4 counts a command to its bank index in any bank group
-       as one to its own bank
-     - The entry waits one more cycle after such a command. The timed reads
-       run on an idle channel, and no other rule bounds that cycle.
    * - ``mc_channel`` 104 (control)
      - A channel reset sets the read gap counter of bank group 4 to 8
      - The channel issues nothing for far longer than 8 cycles after a
@@ -487,8 +498,9 @@ size, so they stay counted as survivors.
        refuses completions only while ``ch_up`` is low, which happens when a
        reset is flushing that crossing, and the word is then dropped.
 
-Three survivors could be shown at the ports, but no run reaches the state
-that shows them, and they remain gaps of the bench.
+Three more survivors change what the ports show, but only in a state that
+no run reaches or in a way that no rule of the specification bounds. They
+remain gaps of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -516,15 +528,18 @@ that shows them, and they remain gaps of the bench.
      - The held word is lost only if the crossing is full while it is held,
        and a word is held only in a burst that began on a closed gate. A
        lost translation would leave its request without a DRS. The runs pass
-       with the mutant, so none of them fills a crossing in such a burst.
+       with the mutant, so none of them loses a translation that way.
    * - ``mc_channel`` 28
      - A PRE is offered for an open row that the request hits, not for one
-       that it misses
-     - A row hit that cannot issue now gets the PRE, so a bank with hits
-       still turns over, and a row miss alone waits for the next refresh of
-       its bank. That is only a delay, and the specification sets no latency
-       for a row miss, so the bench has no bound to check. The ``workload``
-       figure moves from 61.66 to 61.27 bytes per cycle.
+       that it misses, in one tracker entry that the draw does not name
+     - Made by hand for single entries, the change fails ``config``, the
+       reset runs or ``errors`` for entries 0, 5, 13 and 31 (entry 13: "RD
+       at ch3 bg2 ba2 row 4000 col 48 matches no outstanding MemRd"), and
+       passes every run for entry 22. A row miss in the entry gets no PRE of
+       its own and waits until a row hit of another entry that cannot issue
+       closes the bank, or until the next refresh. That is only a delay,
+       and the specification sets no latency for a row miss, so the bench
+       has no bound to check.
 
 Only line 234 of ``mc_tracker.v`` is not covered: a translation that reaches
 its tracker entry before the request itself. The request is written into its
