@@ -282,8 +282,9 @@ Runs
        the other eight. Seven more MemRd, each a second read of one of those
        eight lines that must wait behind the first, leave one slot. A
        MemSpecRd takes it, and a 32nd MemRd can only be accepted once the
-       MemSpecRd has given it back. 8 MemSpecRd must then raise ``SPEC_DROP_COUNT`` by exactly 8, and
-       a channel reset must raise ``FLUSH_COUNT[N]`` by exactly 32.
+       MemSpecRd has given it back. 8 MemSpecRd must then raise
+       ``SPEC_DROP_COUNT`` by exactly 8, and a channel reset must raise
+       ``FLUSH_COUNT[N]`` by exactly 32.
      - DR-5, model cases
    * - ``errors``
      - Unmapped requests below, at the limit, in a disabled and in an empty
@@ -302,10 +303,11 @@ Runs
      - For each channel, 64 MemRd with DRS held back, so that every
        read-return line is used, then a quiet reset at minimum length after
        which no DRS may come. ``REF_PHASE`` is 600 for that reset, and no
-       PREsb or REFsb may come in the first 500 cycles after it. 24 channel resets at minimum length in
-       mid-traffic, from two cycles before to eight cycles after a transfer to
-       that channel, each followed by an access in the first cycle after
-       release. Then a 300-cycle reset with traffic to every channel.
+       PREsb or REFsb may come in the first 500 cycles after it. 24 channel
+       resets at minimum length in mid-traffic, from two cycles before to
+       eight cycles after a transfer to that channel, each followed by an
+       access in the first cycle after release. Then a 300-cycle reset with
+       traffic to every channel.
      - DR-2, R2-1, R2-4, R2-5
    * - ``reset_core``
      - 18 core resets at minimum length in mid-traffic: 10 at even offsets
@@ -386,9 +388,10 @@ twelve runs pass on the RTL.
      - Caught by
    * - top 19
      - Bit 3 of the slot is read as 0 when column 2 marks a MemSpecRd
-     - ``spec``. The MemSpecRd in the last free slot (24 or above) marks a slot
-       that a held request owns, and the reset counts it: "FLUSH_COUNT[2]
-       rose by 33 for a reset with 32 requests held and no MemSpecRd".
+     - ``spec``. The MemSpecRd in the last free slot (24 or above) marks a
+       slot that a held request owns, and the reset counts it:
+       "FLUSH_COUNT[2] rose by 33 for a reset with 32 requests held and no
+       MemSpecRd".
    * - ``mc_channel`` 18
      - Bit 14 of the original page of tracker entry 22 is stored as 0
      - ``spec``. The second MemRd of a held line finds no request to wait
@@ -402,9 +405,10 @@ twelve runs pass on the RTL.
        "ch0 refreshed within 500 cycles of its reset with REF_PHASE 600".
 
 Two survivors fail runs of the bench when the change is made by hand in a
-copy of the RTL, although the draws count them as survivors. The mutated
-netlists are the reference for the draws, and the difference is not
-resolved.
+copy of the RTL, although the draws count them as survivors. The ``has_xlt``
+change fails the same runs on the bench as it was before the changes above.
+The mutated netlists are the reference for the draws, and the difference is
+not resolved.
 
 .. list-table::
    :header-rows: 1
