@@ -367,13 +367,12 @@ Mutants and coverage
 Signoff measures the bench in two more ways. The mutants check draws 30
 mutants over all modules of a level and 20 more in control logic, and a
 mutant counts as caught when some run fails or hangs. At the top the draw
-covers every module of both levels and a mutant changes one instance. At the
-partition the draw covers the modules of ``mc_channel``, and the copies made
-by hand change all four channels. The coverage check counts the lines
-and branches that the twelve runs reach together. The top's checks are in
-``make ci`` (``mutants-trachyte_mc``, ``coverage-trachyte_mc``). Numbers
-below are those of the draw on the level named, so the same number can
-appear twice.
+covers every module of both levels and a mutant changes one instance. The
+partition has a draw of its own over the modules of ``mc_channel``, covered
+under "Partition mutants" below. The coverage check counts the lines and
+branches that the twelve runs reach together. The top's checks are in
+``make ci`` (``mutants-trachyte_mc``, ``coverage-trachyte_mc``). The tables
+of this part are for the top's draw.
 
 Some survivors needed more from a run. Each of these was applied to a copy
 of the RTL, and the run below failed with it, with the message quoted. The
@@ -392,23 +391,11 @@ twelve runs pass on the RTL.
        slot that a held request owns, and the reset counts it:
        "FLUSH_COUNT[2] rose by 33 for a reset with 32 requests held and no
        MemSpecRd".
-   * - ``mc_channel`` 18
-     - Bit 14 of the original page of tracker entry 22 is stored as 0
-     - ``spec``. The second MemRd of a held line finds no request to wait
-       for: "RD for MemRd tag 49c4 ... (ch0 bg6 ba2 row 025e col 6) issued
-       before the earlier MemWr tag 6654 ... reached the DRAM".
-   * - ``mc_channel`` 95 (control)
-     - ``loaded`` of the configuration receiver is not cleared by a channel
-       reset
-     - ``reset_channel``. The first load after the reset no longer starts
-       the refresh timer from ``REF_PHASE``, so the refresh comes at once:
-       "ch0 refreshed within 500 cycles of its reset with REF_PHASE 600".
 
-Two survivors fail runs of the bench when the change is made by hand in a
-copy of the RTL, although the draws count them as survivors. The ``has_xlt``
-change fails the same runs on the bench as it was before the changes above.
-The mutated netlists are the reference for the draws, and the difference is
-not resolved.
+One survivor fails runs of the bench when the change is made by hand in a
+copy of the RTL, although the draw counts it as a survivor. It fails the
+same runs on the bench as it was before the changes above. The mutated
+netlist is the reference for the draw, and the difference is not resolved.
 
 .. list-table::
    :header-rows: 1
@@ -422,11 +409,6 @@ not resolved.
        but its retire cycle
      - ``config``, ``reset_all`` and ``reset_core``, for example "RD at ch3
        bg6 ba0 row 4000 col 0 matches no outstanding MemRd"
-   * - ``mc_channel`` 102 (control)
-     - Tracker entry 4 counts a command to its bank index in any bank group
-       as one to its own bank, in all four channels
-     - ``reset_channel``: "request before the channel reset not accepted
-       within 500 cycles"
 
 The rest change nothing that the ports can show, and no test is added for
 them. Signoff's own proof of equivalence does not finish on a design of this
@@ -439,7 +421,7 @@ size, so they stay counted as survivors.
    * - Mutant
      - Change
      - Why no run can see it
-   * - top 13, ``mc_channel`` 3
+   * - top 13
      - The scheduler gate is never closed (``scheduler_linger != 0`` held
        at 1 in channel 3, or the linger count never counting down)
      - The gate only saves power. The registers behind it hold their values
@@ -460,12 +442,6 @@ size, so they stay counted as survivors.
      - Every state of the read-return buffer belongs to a line that the
        line pool counts as held, the cycle after a DRS included, so
        ``slot_busy`` keeps the gate open whenever ``read_busy`` would.
-   * - ``mc_channel`` 2
-     - Any command to bank 19 reloads its PRE gap counter, not only ACT,
-       RD and WR
-     - The extra loads come with PRE, PREsb and REFsb, which leave the bank
-       closed. Nothing reads the PRE gap of a closed bank, and the next ACT
-       loads tRAS over it.
    * - top 21
      - The WR in the command register is dropped from ``wd_drain`` of
        channel 3
@@ -474,16 +450,6 @@ size, so they stay counted as survivors.
        its owed data from the next cycle. The count of ready lines is cleared
        a cycle after the channel leaves its run state, and no WR is picked
        in that state, so the dropped term is never the only one.
-   * - ``mc_channel`` 17
-     - The original page of tracker entry 31 is taken from a translation
-       that comes after its request, not before
-     - A translation carries its request's own page as key, so the late
-       write stores the same value. A translation ahead of its request has
-       not been produced (line 234 below).
-   * - ``mc_channel`` 104 (control)
-     - A channel reset sets the read gap counter of bank group 4 to 8
-     - The channel issues nothing for far longer than 8 cycles after a
-       reset, while it waits for its crossings and its configuration load.
    * - top, control
      - The first stage of the read-side reset synchroniser of channel 3's
        write-data crossing is held at 0
@@ -502,9 +468,8 @@ size, so they stay counted as survivors.
        refuses completions only while ``ch_up`` is low, which happens when a
        reset is flushing that crossing, and the word is then dropped.
 
-Three more survivors change what the ports show, but only in a state that
-no run reaches or in a way that no rule of the specification bounds. They
-remain gaps of the bench.
+One more survivor changes what the ports show, but only in a state that
+no run reaches. It remains a gap of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -526,24 +491,6 @@ remain gaps of the bench.
        the same depth. A run would need a backlog of messages with
        translations at its end when the reset takes hold, on a channel whose
        clock is slower than ``core_clk``.
-   * - ``mc_channel`` 7
-     - The translation holding register of the core port empties even when
-       the crossing has no room
-     - The held word is lost only if the crossing is full while it is held,
-       and a word is held only in a burst that began on a closed gate. A
-       lost translation would leave its request without a DRS. The runs pass
-       with the mutant, so none of them loses a translation that way.
-   * - ``mc_channel`` 28
-     - A PRE is offered for an open row that the request hits, not for one
-       that it misses, in one tracker entry that the draw does not name
-     - Made by hand for single entries, the change fails ``config``, the
-       reset runs or ``errors`` for entries 0, 5, 13 and 31 (entry 13: "RD
-       at ch3 bg2 ba2 row 4000 col 48 matches no outstanding MemRd"), and
-       passes every run for entry 22. A row miss in the entry gets no PRE of
-       its own and waits until a row hit of another entry that cannot issue
-       closes the bank, or until the next refresh. That is only a delay,
-       and the specification sets no latency for a row miss, so the bench
-       has no bound to check.
 
 Only line 234 of ``mc_tracker.v`` is not covered: a translation that reaches
 its tracker entry before the request itself. The request is written into its
@@ -629,7 +576,7 @@ other six mutants pass all twelve runs.
        with tRAS. The longer count only keeps the scheduler gate open.
    * - 3
      - The scheduler gate's linger count never falls
-     - No run can see it, as for mutant 12 above. The gate stays open once the
+     - No run can see it, as for the top's mutant 13 above. The gate stays open once the
        scheduler has been busy.
    * - 7
      - A held translation is dropped when its crossing has no room
