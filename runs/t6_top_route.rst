@@ -149,3 +149,58 @@ verdict of a whole run yet:
    PASS  rtl          7 of 7 items passed
    PASS  crossings    6 of 6 items passed
    PASS  grid         7 of 7 items passed
+
+The next session ran the whole check list once more on the same layout, in
+one run (``signoff run signoff/trachyte_mc.toml -j 6 --record``, checkout at
+commit c1c0d9c, p5's partition views, 3 h 44 min beside the other runs). It
+ended in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   SIGNOFF FAIL trachyte_mc (not signed off): 18 passed; failed: routing, ir,
+   drc, lvs, slack, clocks, electrical, levels; open: mutants, gatesim, size
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - setup -518.4 ps at SS (1,155 endpoints), -190.9 ps at TT, -14.0 ps at
+       FF; hold -147.9 ps at SS (936 endpoints), -139.1 ps at FF (1,558)
+     - setup: the enables of synthesis's clock gates in the remap block, fed
+       by ``u_ch3/xlt_ready`` across the die; hold: 371 of the SS misses are
+       scan paths (``SI``) whose chain hops between regions or leaves the
+       divider's early tap, and the worst functional ones are the port
+       registers of ``m2s_wd_data`` (-34.7 ps)
+   * - electrical
+     - 807 pins over the 320 ps slew limit at SS (worst 629.3 ps), 74 at
+       TT, 45 at FF; 2,219 ports meet logic with no buffer
+     - t6 was placed before the flow buffered every port
+   * - clocks
+     - port skew 317.4 ps at SS (``u_cfg_divider.cfg_phase_q`` at 248.3 ps
+       against a mean of 565.7 ps); clock slew 75.0 ps at TT on the core
+       reset synchroniser
+     - the ``cfg_phase`` register sits on the divider's early tap
+   * - ir
+     - drop 7.3% on VDD (45.8 mV at a remap SRAM) and 9.3% on VSS, against
+       2%, with the supplies on the 13 M9 pin shapes of each rail
+     - the top's grid is too sparse between its pins
+   * - routing, drc, lvs
+     - 35 of 38 routing rules fail, DRC fails 12 rules around (246, 200) and
+       (260, 160) um, LVS finds 191 shorts
+     - the 3,421 violations left by the bounded detailed route
+   * - levels
+     - no run of the partition judged this GDS
+     - p5's GDS was streamed again after its whole run
+   * - mutants (all)
+     - 23 of 30 caught on the RTL of c1c0d9c
+     - survivors argued or covered since (``doc/testbench.rst``)
+   * - gatesim, size
+     - as listed in the pending rows of that commit
+     - gatesim is fixed in the RTL since (power-up starts)
+
+Passed: lock, design, structure, equiv, bench, coverage, crossings, rtl,
+grid, parasitics, corners, placement, power, exceptions, constrained, sdc,
+macros and goals. The top's figures are in ``runs/signoff.csv``.
