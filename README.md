@@ -18,34 +18,38 @@ write and read-return buffers) and four copies of the channel partition
 
 ## State
 
-The RTL of both levels is complete, frozen and passes its bench. The
+The RTL of both levels is complete and passes its bench from every start
+that signoff's gate-level simulation uses. It was frozen at commit 9504371,
+and one fault found by that simulation has been fixed since (the
+configuration load taken from the power-up state, review row I-6). The
 partition is routed without violations, filled and streamed to GDS (run
-p5), and its first whole `signoff run` ended with misses in timing,
-electrical checks and crossings (since listed). The top is routed
-with 3,421 detailed-routing violations left, filled and streamed to GDS
-(run t6), and misses its timing by about 520 ps. Nothing is signed off yet, and the misses stand in
-`signoff/pending`.
+p7), and its whole `signoff run` on the fixed RTL is open on slack,
+clocks, electrical checks and mutants. The top has had a whole `signoff
+run` on run t6's layout (SIGNOFF FAIL: routing, DRC and LVS at the 3,421
+violations its bounded detailed route left, IR drop, timing by about
+520 ps, clocks and electrical checks). Nothing is signed off yet, and the
+misses stand in `signoff/pending`.
 
 | Item | State |
 |---|---|
 | Specification (`doc/interface.rst`), plan, review table | written; see `doc/design_review.rst` for the open rows |
 | Protocol models (`make model`) | both pass; two picker faults found and fixed |
 | Crossing FIFO proof (`make formal`) | passes (abc pdr, 19 properties) |
-| RTL, both levels, full size | frozen at commit 9504371 (`doc/plan.rst`, RTL freeze); all twelve bench runs pass at both levels |
+| RTL, both levels, full size | frozen at commit 9504371 (`doc/plan.rst`, RTL freeze); since then `cfg_load` is held off by `cfg_reset` (commit 29916a8, review row I-6), and only checker registers of assertions changed otherwise; all twelve bench runs pass at both levels, and on the RTL from all ones and three random starts (60 runs) |
 | Workload throughput | 61.66 bytes a cycle against the goal of 60 (since c46dda7) |
-| Mutants | 25 of 30 caught against 85% (open, run b2, RTL before c46dda7); the five survivors are argued in `doc/testbench.rst` |
+| Mutants | top: 23 of 30 caught against 85% (run t6, RTL of c1c0d9c); partition: 24 of 30 (run p7); since then the bench catches top 19 and partition 18, 28 and 95 (control), seen failing with each mutant made by hand, and the rest are argued or listed as gaps in `doc/testbench.rst` |
 | Coverage | 99.83% of lines and 99.84% of branches (run b2); in CI |
 | Four-state reset simulation (`make sim-four-state`) | passes at both levels since 01d6054 (it found the AXI4-Lite handshakes unknown in reset, fixed) |
 | Scan shift simulation (`make sim-scan-LEVEL`) | the routed partition of run p5 passes both chains, with a 20 ps clock-to-output delay on the scan flops (without it, a flop behind a deeper branch took its neighbour's new value in the same step); the top's routed netlist not yet simulated |
-| Own target checks (`make checks-LEVEL`, `make flat-timing`) | on the routed partition of run p5: insertion, trunk spread, gated share and SLVT pass; ch_clk skew 110.0 ps (miss) and utilization 57.6% (miss). Flat timing last ran on the clock trees of runs p4 and t3 (run c1: func SS -399.3 ps setup, -102.4 ps hold, top-to-partition skew 395.8 ps, misses) |
-| Partition flow | routed with 0 violations after 17 passes of the detailed router, filled, GDS and views (run p5, commit ea835d7 flow); a run with a buffer on every port and hold repair at SS and FF (p7) was stopped in detailed routing after two passes, to leave the machine to the top |
-| Partition sign-off | whole run on p5 (SIGNOFF FAIL): equiv, rtl, lvs, drc, grid, ir, routing, placement, power, bench, coverage, parasitics, corners, sdc and exceptions pass; slack (setup -96.5 ps at SS, hold -34.3 ps at FF on 4,287 endpoints), electrical (74 pins over the 320 ps slew limit, 479 ports without a buffer), clocks (port skew 60.3 ps, leaf slew), gatesim, mutants (83.3%) and record failed; structure and crossings failed for want of entries, since listed, and pass on the same layout; see `runs/p5_partition_route.rst` |
+| Own target checks (`make checks-LEVEL`, `make flat-timing`) | on the routed partition of run p7: insertion, trunk spread, gated share and SLVT pass; ch_clk skew 107.3 ps (miss) and utilization 61.2% (miss). Flat timing on runs p5 and t6: func SS -524.0 ps setup, -147.9 ps hold, top-to-partition skew 429.6 ps (misses) |
+| Partition flow | run p7: p5's floorplan, a buffer on every port, hold repair at SS and FF at the tree and on the global routes, 0 detailed-routing violations after ten passes (68 min on eight threads), fill, GDS and views one corner per session; routed -139.1 ps setup and -2.2 ps hold at SS on the flow's extraction |
+| Partition sign-off | whole run on p7 with the fixed RTL (`runs/p7_partition_repair.rst`): 21 checks pass, gatesim among them; open on slack (setup -139.1 ps at SS on 359 endpoints, hold -12.7 ps at FF on 251), clocks (port skew 58.3 ps, leaf slew 114.3 ps at TT), electrical (166 pins over the slew limit at SS) and mutants (80%); the verdict read FAIL only because the gatesim pending row had to be removed, which is done |
 | Top flow | floorplan with the columns over their partitions' data pins (run t5), own clock trees (run t4), placement to detailed route on p5's outline (run t6): global route without overflow; detailed route bounded at five passes on twelve threads, 3,421 violations left; routed timing at SS -518.4 ps setup (TNS -80,703 ps) and -147.9 ps hold, since hold is repaired at the tree only; filled and streamed to GDS with p5's partition |
-| GDS, whole sign-off run | partition: GDS and a whole run (p5, SIGNOFF FAIL); top: GDS (t6) and a run in two parts that did not finish: lock, design, bench, coverage, structure, equiv, rtl, crossings and grid pass, mutants open, size and gatesim fail, and the timing, electrical and physical checks had not ended when the session stopped (`runs/t6_top_route.rst`) |
+| GDS, whole sign-off run | partition: GDS and whole runs (p5, then p7); top: GDS and a whole run on t6 (SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical and levels fail; mutants, gatesim and size open; 18 checks pass), `runs/t6_top_route.rst` |
 
 ## Targets and measured results
 
-Each figure names its run (`runs/README.rst`) and the commit of its RTL.
+Each figure names its run (`runs/README.rst`) and the commit of its RTL. Runs p7 and 29916a8: the partition's netlist is that of 9504371, since the later RTL changes reach it only in checker registers that synthesis removes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -55,22 +59,22 @@ Each figure names its run (`runs/README.rst`) and the commit of its RTL.
 | Top cells | 16,000 planned, 32,000 ceiling | 50,839 synthesized (miss) | t3 series, e3a5e3b |
 | Partition placed setup, func and shift, SS with 5% OCV | no worse than -50 ps before the tree | +15.4 ps and +474.5 ps | p4, c46dda7 |
 | Top placed setup, func and shift | no worse than -50 ps before the tree | +13.3 ps and +33.0 ps, with views of the placed partition | placement of e3a5e3b |
-| Partition insertion delay | 595 ps | core_clk 397.5 ps, ch_clk 503.7 ps (routed, extracted) | p5, 9504371 |
-| Skew within the partition | 80 ps | core_clk 62.5 ps, ch_clk 110.0 ps routed (miss; 78.3 ps on the tree's estimate) | p5 |
-| Trunk arrivals at the partition's gates | within 30 ps | 2.2 ps (ch_clk), routed | p5 |
-| Flops behind a regional gate | at least 85% | partition 92.2%, top 99.8% | p5, t6 |
-| SLVT share | at most 28% | partition 1.2%, top 3.6%, routed | p5, t6 |
-| Partition utilization | 62% | 57.6% routed (miss, from below): the core was sized for routing after p4 ended at 66% and did not route | p5 |
+| Partition insertion delay | 595 ps | core_clk 399.3 ps, ch_clk 509.2 ps (routed, extracted) | p7, 29916a8 |
+| Skew within the partition | 80 ps | core_clk 67.1 ps, ch_clk 107.3 ps routed (miss) | p7 |
+| Trunk arrivals at the partition's gates | within 30 ps | 6.0 ps (ch_clk), routed | p7 |
+| Flops behind a regional gate | at least 85% | partition 92.2%, top 99.8% | p7, t6 |
+| SLVT share | at most 28% | partition 1.1%, top 3.6%, routed | p7, t6 |
+| Partition utilization | 62% | 61.2% routed (miss, from below; 57.6% in p5): the core was sized for routing after p4 ended at 66% and did not route | p7 |
 | Channels between partitions | at most 8 um | 7.99 um each (origins rounded down to the site grid) | t6 |
-| Partition outline | about 105 x 100 um in the plan | 154.44 x 146.88 um (core 150.12 x 142.56 um) | p5 |
+| Partition outline | about 105 x 100 um in the plan | 154.44 x 146.88 um (core 150.12 x 142.56 um) | p5, p7 |
 | Die outline | about 460 x 230 um in the plan | 646.11 x 325.35 um | t6 |
 | Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 689.6 ps and 642.4 ps routed (miss) | t6, 9504371 |
 | Skew within the top | 80 ps | core_clk 423.9 ps (miss), cfg_clk 28.2 ps, routed | t6 |
 | Trunk arrivals at the top's gates | within 30 ps | 48.4 ps routed (miss) | t6 |
-| Partition routing, LVS, grid | no violation | 0 detailed-routing violations; signoff lvs and grid pass | p5 |
-| Top setup and hold, routed | 0 ps | -518.4 ps setup, -147.9 ps hold at SS (flow's extraction; miss) | t6 |
+| Partition routing, LVS, grid | no violation | 0 detailed-routing violations; signoff routing, drc, lvs, grid and ir pass | p7 |
+| Top setup and hold, routed | 0 ps | -518.4 ps setup at SS (1,155 endpoints), hold -147.9 ps at SS and -139.1 ps at FF, signoff slack (miss) | t6, c1c0d9c |
 | Flat timing across the levels, func SS | 0 ps, 100 ps of skew | -524.0 ps setup, -147.9 ps hold, 429.6 ps of core_clk skew (miss) | p5 and t6 |
-| Partition setup and hold, SS to FF, 5% OCV | 0 ps | setup -96.5 ps at SS (117 endpoints), hold -34.3 ps at FF (4,287 endpoints), signoff slack (miss) | p5 |
+| Partition setup and hold, SS to FF, 5% OCV | 0 ps | setup -139.1 ps at SS (359 endpoints), hold -12.7 ps at FF (251 endpoints), signoff slack (miss) | p7, 29916a8 |
 
 ## Layout of the repository
 
