@@ -49,7 +49,7 @@ misses stand in `signoff/pending`.
 
 ## Targets and measured results
 
-Each figure names its run (`runs/README.rst`) and the commit of its RTL. Runs p7 and 29916a8: the partition's netlist is that of 9504371, since the later RTL changes reach it only in checker registers that synthesis removes.
+Each figure names its run (`runs/README.rst`) and the commit of its RTL. Where a partition figure names commit 29916a8, its netlist is that of 9504371, since the later RTL changes reach the partition only in checker registers that synthesis removes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
