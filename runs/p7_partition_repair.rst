@@ -90,6 +90,8 @@ The own checks on the same database (``make checks-mc_channel``) pass SLVT
 (1.1%), the gated share (92.2%), both insertion delays (core_clk 399.3 ps,
 ch_clk 509.2 ps against 595 ps) and the trunk spread (6.0 ps), and miss
 ch_clk skew (107.3 ps against 80 ps) and utilization (61.2% against 62%).
+The scan shift simulation of its final netlist (``make sim-scan-mc_channel``)
+passes both chains, 5,300 flops on ``core_clk`` and 10,214 on ``ch_clk``.
 
 Setup lost 43 ps against p5, on the same tracker-to-picker paths, since the
 hold buffers at FF took area and the port buffers moved cells. The slew
