@@ -656,8 +656,22 @@ Open points
   enables of the gates from synthesis, and its insertion delay is far over
   350 ps. The clock plan's fix (enable registers on a balanced
   free-running branch) is not done.
-- The partition's utilization is under 62% (57.6% routed in run p5), and
-  its routed ``ch_clk`` skew is 110 ps, from leaves of the tracker entries
-  routed on M2 and M3.
+- The partition's utilization is under 62% (61.2% routed in run p7), and
+  its routed ``ch_clk`` skew is 107.3 ps (run p7), from leaves of the
+  tracker entries routed on M2 and M3.
+- The top's scan chains are stitched by location over the whole die, so a
+  chain hops between regions whose clocks differ by up to 400 ps, and the
+  divider's registers on their early tap lead into ordinary flops. 371 of
+  the 936 hold misses of run t6 at SS are such ``SI`` pins, the worst at
+  -147.9 ps. Stitching each regional gate's flops together, with the early
+  registers at a chain's end, would leave these paths to the tree's
+  balance.
+- ``cfg_phase`` leaves a register on the divider's early tap, so signoff's
+  port skew at the top is 317 ps (run t6). The register only needs
+  ``cfg_clk_q`` as data, so it can move to an ordinary leaf.
+- The top's grid drops 7.3% on VDD and 9.3% on VSS at signoff's static
+  analysis (run t6, 13 M9 pin shapes a rail), against 2%.
+- The slew misses of both levels (166 pins at SS in p7, 807 in t6) are
+  not repaired after routing.
 - Figures that involve the SRAMs rest on their typical-only views and are
   estimates.
