@@ -374,9 +374,13 @@ branches that the twelve runs reach together. The top's checks are in
 ``make ci`` (``mutants-trachyte_mc``, ``coverage-trachyte_mc``). The tables
 of this part are for the top's draw.
 
-Some survivors needed more from a run. Each of these was applied to a copy
-of the RTL, and the run below failed with it, with the message quoted. The
-twelve runs pass on the RTL.
+Some survivors needed more from a run. Each of these was applied by hand
+to a copy of the RTL, and the run below failed with it, with the message
+quoted. The twelve runs pass on the RTL. The draw's own mutant 19 still
+survived a later mutants run with this bench (``make ci``'s
+``mutants-trachyte_mc`` on commit 6cf4bbc), so the change made by
+hand is not the one that the draw makes in its mutated netlist, and the
+mutant stays counted as a survivor.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,7 @@ misses stand in `signoff/pending`.
 | Crossing FIFO proof (`make formal`) | passes (abc pdr, 19 properties) |
 | RTL, both levels, full size | frozen at commit 9504371 (`doc/plan.rst`, RTL freeze); since then `cfg_load` is held off by `cfg_reset` (commit 29916a8, review row I-6), and only checker registers of assertions changed otherwise; all twelve bench runs pass at both levels, and on the RTL from all ones and three random starts (60 runs) |
 | Workload throughput | 61.66 bytes a cycle against the goal of 60 (since c46dda7) |
-| Mutants | top: 23 of 30 caught against 85% (run t6, RTL of c1c0d9c); partition: 24 of 30 (run p7); since then the bench catches top 19 and partition 18, 28 and 95 (control), seen failing with each mutant made by hand, and the rest are argued or listed as gaps in `doc/testbench.rst` |
+| Mutants | top: 23 of 30 caught against 85% (run t6, RTL of c1c0d9c); partition: 24 of 30 (run p7); since then the bench catches partition 18, 28 and 95 (control), seen failing with each mutant made by hand; a mutants run on 6cf4bbc still gives the top 23 of 30 (top 19 made by hand is caught, the draw's is not); the rest are argued or listed as gaps in `doc/testbench.rst` |
 | Coverage | 99.83% of lines and 99.84% of branches (run b2); in CI |
 | Four-state reset simulation (`make sim-four-state`) | passes at both levels since 01d6054 (it found the AXI4-Lite handshakes unknown in reset, fixed) |
 | Scan shift simulation (`make sim-scan-LEVEL`) | the routed partition of run p7 passes both chains (5,300 and 10,214 flops), as p5's did, with a 20 ps clock-to-output delay on the scan flops (without it, a flop behind a deeper branch took its neighbour's new value in the same step); the top's routed netlist not yet simulated |
