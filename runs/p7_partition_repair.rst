@@ -101,3 +101,9 @@ misses grew with them. The survivors of the new mutant draw are 2
 (``mc_core_port.v``, the held translation cleared on every accept), 17 and
 18 (``mc_tracker.v``, an entry's origin), and 28 (``mc_picker.v``, the
 row-miss term of the precharge pick).
+
+The bench since got steps for survivors 18 and 28 (``doc/testbench.rst``,
+partition mutants). A mutants run on the same draw at commit 5d4d541
+(``--only lock,mutants``) then caught 26 of 30, with 2, 3, 7 and 17 left,
+and passed both bars, so the pending row for the partition's mutants is
+removed.

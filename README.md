@@ -37,13 +37,13 @@ misses stand in `signoff/pending`.
 | Crossing FIFO proof (`make formal`) | passes (abc pdr, 19 properties) |
 | RTL, both levels, full size | frozen at commit 9504371 (`doc/plan.rst`, RTL freeze); since then `cfg_load` is held off by `cfg_reset` (commit 29916a8, review row I-6), and only checker registers of assertions changed otherwise; all twelve bench runs pass at both levels, and on the RTL from all ones and three random starts (60 runs) |
 | Workload throughput | 61.66 bytes a cycle against the goal of 60 (since c46dda7) |
-| Mutants | top: 23 of 30 caught against 85% (run t6, RTL of c1c0d9c); partition: 24 of 30 (run p7); since then the bench catches partition 18, 28 and 95 (control), seen failing with each mutant made by hand; a mutants run on 6cf4bbc still gives the top 23 of 30 (top 19 made by hand is caught, the draw's is not); the rest are argued or listed as gaps in `doc/testbench.rst` |
+| Mutants | top: 23 of 30 caught against 85% (run t6, RTL of c1c0d9c); partition: 24 of 30 (run p7); since then the bench catches partition 18, 28 and 95 (control), and a mutants run on 5d4d541 passes the partition's bars (26 of 30, survivors 2, 3, 7, 17 and control 104); a mutants run on 6cf4bbc still gives the top 23 of 30 (top 19 made by hand is caught, the draw's is not); the rest are argued or listed as gaps in `doc/testbench.rst` |
 | Coverage | 99.83% of lines and 99.84% of branches (run b2); in CI |
 | Four-state reset simulation (`make sim-four-state`) | passes at both levels since 01d6054 (it found the AXI4-Lite handshakes unknown in reset, fixed) |
 | Scan shift simulation (`make sim-scan-LEVEL`) | the routed partition of run p7 passes both chains (5,300 and 10,214 flops), as p5's did, with a 20 ps clock-to-output delay on the scan flops (without it, a flop behind a deeper branch took its neighbour's new value in the same step); the top's routed netlist not yet simulated |
 | Own target checks (`make checks-LEVEL`, `make flat-timing`) | on the routed partition of run p7: insertion, trunk spread, gated share and SLVT pass; ch_clk skew 107.3 ps (miss) and utilization 61.2% (miss). Flat timing on runs p5 and t6: func SS -524.0 ps setup, -147.9 ps hold, top-to-partition skew 429.6 ps (misses) |
 | Partition flow | run p7: p5's floorplan, a buffer on every port, hold repair at SS and FF at the tree and on the global routes, 0 detailed-routing violations after ten passes (68 min on eight threads), fill, GDS and views one corner per session; routed -139.1 ps setup and -2.2 ps hold at SS on the flow's extraction |
-| Partition sign-off | whole run on p7 with the fixed RTL (`runs/p7_partition_repair.rst`): 21 checks pass, gatesim among them; open on slack (setup -139.1 ps at SS on 359 endpoints, hold -12.7 ps at FF on 251), clocks (port skew 58.3 ps, leaf slew 114.3 ps at TT), electrical (166 pins over the slew limit at SS) and mutants (80%); the verdict read FAIL only because the gatesim pending row had to be removed, which is done |
+| Partition sign-off | whole run on p7 with the fixed RTL (`runs/p7_partition_repair.rst`): 21 checks pass, gatesim among them; open on slack (setup -139.1 ps at SS on 359 endpoints, hold -12.7 ps at FF on 251), clocks (port skew 58.3 ps, leaf slew 114.3 ps at TT), electrical (166 pins over the slew limit at SS) and mutants (80%, passed since by a mutants run with the new bench steps); the verdict read FAIL only because the gatesim pending row had to be removed, which is done |
 | Top flow | floorplan with the columns over their partitions' data pins (run t5), own clock trees (run t4), placement to detailed route on p5's outline (run t6): global route without overflow; detailed route bounded at five passes on twelve threads, 3,421 violations left; routed timing at SS -518.4 ps setup (TNS -80,703 ps) and -147.9 ps hold, since hold is repaired at the tree only; filled and streamed to GDS with p5's partition |
 | GDS, whole sign-off run | partition: GDS and whole runs (p5, then p7); top: GDS and a whole run on t6 (SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical and levels fail; mutants, gatesim and size open; 18 checks pass), `runs/t6_top_route.rst` |
 
