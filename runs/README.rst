@@ -156,6 +156,18 @@ violations.
      - 48,522 after the first pass, 3,421 after the fifth, stopped by the bound
      - 91,632 routed nets
      - 65% of the core outside the macros after the tree
+   * - t7
+     - ``trachyte_mc``
+     - 29916a8
+     - synthesis to GDS on p7's partition, as t6 but with eight detailed-route passes; hold repair at SS on the global routes tried and stopped (27 min without a finished pass), the stage run again without it
+     - -378.8 placed, -430.5 after the tree, -463.3 on the global routes after repair, -474.8 routed (flow's extraction, SS)
+     - -52,476 after the tree, -103,605 on the global routes, -137,516 routed
+     - -185.5 after 12,989 hold buffers (SS and FF), -197.5 routed
+     - +451.0 placed
+     - 0 after the router's extra iterations (14 min)
+     - 53,187 after the first pass, 6,023 after the eighth, stopped by the bound
+     - 93,892 routed nets
+     - not counted
    * - p6
      - ``mc_channel``
      - 9504371
@@ -193,6 +205,8 @@ timing), ``t3_top_tree.rst`` (the top's first clock tree) and
 ``t5_top_route.rst`` (the top's global-route overflow and its cause) and
 ``p5_partition_route.rst`` (the partition routed, and its first whole
 sign-off run), ``p7_partition_repair.rst`` (port buffers and hold repair at
-SS and FF) and ``t6_top_route.rst`` (the top routed on p5's outline). The layout pictures are ``mc_channel_place.png`` and
+SS and FF), ``t6_top_route.rst`` (the top routed on p5's outline, and its
+whole sign-off run) and ``t7_top_route.rst`` (the top on the fixed RTL and
+p7's partition). The layout pictures are ``mc_channel_place.png`` and
 ``trachyte_mc_place.png`` (placed), ``mc_channel_route.png`` (routed, run
-p7) and ``trachyte_mc_route.png`` (routed, run t6).
+p7) and ``trachyte_mc_route.png`` (routed, run t7).

@@ -1,0 +1,53 @@
+Run t7: the top with the power-up fix and p7's partition
+========================================================
+
+Run t7 took the top from synthesis to GDS on the RTL with the configuration
+load held off by ``cfg_reset`` (commit 29916a8) and on p7's routed partition.
+The top's constraints take p7's mean ``ch_clk`` latency (424 ps, was 414),
+and the detailed route may run eight passes (five in t6). Hold repair on the
+global routes at SS alone was tried and stopped after 27 minutes without a
+finished first pass, so the stage ran again as in t6, with hold repaired at
+the tree only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t6
+     - t7
+   * - placement, func SS (ideal clocks)
+     - -442.1 ps
+     - -378.8 ps
+   * - after the tree (estimate)
+     - -461.4 ps setup, -132.3 ps hold, 11,891 hold buffers
+     - -430.5 ps setup, -185.5 ps hold, 12,989 hold buffers
+   * - trunk arrival at the nine core_clk gates
+     - 234.2 to 282.5 ps
+     - 236.0 to 250.1 ps
+   * - global routes
+     - 0 overflow; -543.0 ps setup, -157.5 ps hold after repair
+     - 0 overflow; -463.3 ps setup (TNS -103,605 ps), -184.6 ps hold after repair
+   * - detailed route
+     - 48,522, 16,590, 15,678, 5,234, 3,421 (five passes)
+     - 53,187, 21,056, 20,346, 9,386, 7,658, 6,802, 6,361, 6,023 (eight passes, 117 minutes on twelve threads)
+   * - routed, flow's extraction at SS
+     - -518.4 ps setup, -147.9 ps hold
+     - -474.8 ps setup (TNS -137,516 ps), -197.5 ps hold
+
+Setup came out 44 ps better than t6's, and hold 50 ps worse. The tree
+stage added 1,100 more hold buffers than t6's and still left -185.5 ps, and
+the global routes are not repaired for hold. The detailed route converged
+more slowly than t6's: eight passes left 6,023 violations where five had
+left 3,421, and the passes ran slower beside the session's other runs.
+Most of the violations lie in two windows, around (200 to 300, 150 to
+250) um, where t6's DRC misses also were: 3,673 end-of-line spacing, 1,712
+shorts and 519 metal spacing, mostly on M2 to M4. That area needs less
+logic or a placement blockage before the next run, not more passes.
+
+The top's whole sign-off was not run on t7 within the session. A part of
+it ran on the final layout, with p7's whole run as the partition's:
+
+PARTIAL_SIGNOFF
+
+The top's layout checks, timing and electrical checks therefore stand on
+run t6's whole run (``t6_top_route.rst``).

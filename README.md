@@ -14,7 +14,7 @@ The top level `trachyte_mc` holds 24 SRAMs (the remap table and the per-channel
 write and read-return buffers) and four copies of the channel partition
 `mc_channel`, which is hardened once.
 
-![Routed top level, run t6: partitions on the south edge, buffer columns over their data pins and the remap block above](runs/trachyte_mc_route.png)
+![Routed top level, run t7: partitions on the south edge, buffer columns over their data pins and the remap block above](runs/trachyte_mc_route.png)
 
 ## State
 
