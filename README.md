@@ -64,17 +64,17 @@ Each figure names its run (`runs/README.rst`) and the commit of its RTL. Where a
 | Partition insertion delay | 595 ps | core_clk 399.3 ps, ch_clk 509.2 ps (routed, extracted) | p7, 29916a8 |
 | Skew within the partition | 80 ps | core_clk 67.1 ps, ch_clk 107.3 ps routed (miss) | p7 |
 | Trunk arrivals at the partition's gates | within 30 ps | 6.0 ps (ch_clk), routed | p7 |
-| Flops behind a regional gate | at least 85% | partition 92.2%, top 99.8% | p7, t6 |
-| SLVT share | at most 28% | partition 1.1%, top 3.6%, routed | p7, t6 |
+| Flops behind a regional gate | at least 85% | partition 92.2%, top 99.8% | p7, t7 |
+| SLVT share | at most 28% | partition 1.1%, top 3.3%, routed | p7, t7 |
 | Partition utilization | 62% | 61.2% routed (miss, from below; 57.6% in p5): the core was sized for routing after p4 ended at 66% and did not route | p7 |
-| Channels between partitions | at most 8 um | 7.99 um each (origins rounded down to the site grid) | t6 |
+| Channels between partitions | at most 8 um | 7.99 um each (origins rounded down to the site grid) | t7 |
 | Partition outline | about 105 x 100 um in the plan | 154.44 x 146.88 um (core 150.12 x 142.56 um) | p5, p7 |
 | Die outline | about 460 x 230 um in the plan | 646.11 x 325.35 um | t6 |
-| Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 689.6 ps and 642.4 ps routed (miss) | t6, 9504371 |
-| Skew within the top | 80 ps | core_clk 423.9 ps (miss), cfg_clk 28.2 ps, routed | t6 |
-| Trunk arrivals at the top's gates | within 30 ps | 48.4 ps routed (miss) | t6 |
+| Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 760.9 ps and 653.6 ps routed (miss; 689.6 and 642.4 ps in t6) | t7, 29916a8 |
+| Skew within the top | 80 ps | core_clk 517.9 ps with the divider's early registers (miss), cfg_clk 32.3 ps, routed | t7 |
+| Trunk arrivals at the top's gates | within 30 ps | 49.6 ps routed (miss) | t7 |
 | Partition routing, LVS, grid | no violation | 0 detailed-routing violations; signoff routing, drc, lvs, grid and ir pass | p7 |
-| Top setup and hold, routed | 0 ps | -518.4 ps setup at SS (1,155 endpoints), hold -147.9 ps at SS and -139.1 ps at FF, signoff slack (miss) | t6, c1c0d9c |
+| Top setup and hold, routed | 0 ps | t7: -474.8 ps setup and -197.5 ps hold at SS on the flow's extraction; t6's whole run: -518.4 ps setup at SS (1,155 endpoints), hold -147.9 ps at SS and -139.1 ps at FF, signoff slack (miss) | t7, 29916a8; t6, c1c0d9c |
 | Flat timing across the levels, func SS | 0 ps, 100 ps of skew | -524.0 ps setup, -147.9 ps hold, 429.6 ps of core_clk skew (miss) | p5 and t6 |
 | Partition setup and hold, SS to FF, 5% OCV | 0 ps | setup -139.1 ps at SS (359 endpoints), hold -12.7 ps at FF (251 endpoints), signoff slack (miss) | p7, 29916a8 |
 
