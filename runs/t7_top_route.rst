@@ -44,6 +44,13 @@ Most of the violations lie in two windows, around (200 to 300, 150 to
 shorts and 519 metal spacing, mostly on M2 to M4. That area needs less
 logic or a placement blockage before the next run, not more passes.
 
+The own checks on the routed top (``make checks-trachyte_mc``) pass the
+channels (7.99 um), the gated share (99.8%), SLVT (3.3%) and ``cfg_clk``
+skew (32.3 ps), and miss ``core_clk`` insertion (760.9 ps against 350),
+``cfg_clk`` insertion (653.6 ps against 420), ``core_clk`` skew (517.9 ps,
+with the divider's registers at 243.0 ps) and the trunk spread (49.6 ps
+against 30).
+
 The top's whole sign-off was not run on t7 within the session. A part of
 it ran on the final layout, with p7's whole run as the partition's:
 
