@@ -54,7 +54,26 @@ against 30).
 The top's whole sign-off was not run on t7 within the session. A part of
 it ran on the final layout, with p7's whole run as the partition's:
 
-PARTIAL_SIGNOFF
+.. code-block:: text
+
+   signoff run signoff/trachyte_mc.toml --only lock,size,structure,equiv,gatesim,crossings,levels -j 4
+
+   PASS  lock         2 of 2 items passed
+   OPEN  size         1 of 2 items passed
+           fail cells: 49714 cells (at most 48000), buffers and ties aside; 32000 planned
+   PASS  equiv        6 of 6 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    6 of 6 items passed
+   FAIL  gatesim      24 of 25 items passed
+           fail pending/*: nothing fails under the pending row trachyte_mc:gatesim: remove the row
+   OPEN  levels       0 of 1 items passed
+           fail mc_channel: build/signoff/mc_channel/report.json says FAIL
+
+Every gate-level run passes, on the synthesized and the final netlist, from
+three random starts and from all ones, so the top's gatesim row is removed.
+The crossing of ``cfg_load`` with its new ``cfg_reset`` term passes as
+listed. ``levels`` reads p7's whole run, which printed FAIL only for the
+stale gatesim row of the partition.
 
 The top's layout checks, timing and electrical checks therefore stand on
 run t6's whole run (``t6_top_route.rst``).

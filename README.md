@@ -29,7 +29,8 @@ run` on run t6's layout (SIGNOFF FAIL: routing, DRC and LVS at the 3,421
 violations its bounded detailed route left, IR drop, timing by about
 520 ps, clocks and electrical checks). The top was then routed again on
 the fixed RTL and p7's partition (run t7, 6,023 routing violations left,
--474.8 ps of setup), without a whole run of its own yet. Nothing is signed
+-474.8 ps of setup). Its partial run passes gatesim from every start,
+equiv, structure and crossings, but it has no whole run of its own yet. Nothing is signed
 off, and the misses stand in `signoff/pending`.
 
 | Item | State |
@@ -110,9 +111,7 @@ It runs `signoff run --only lock,design,bench` at the top, `--only
 lock,design` at the partition (whose bench is the top's, on the same
 sources), and the top's mutants and coverage, side by side with the
 partition flow through placement and the top's synthesis, then `signoff run
---early` at both levels and the floorplan check. The last clean-checkout run
-measured, which still ran the bench at both levels, took 34 minutes
-(2,015 s), over the 20 minutes aimed at. Other targets: `make flow-LEVEL` (through the GDS),
+--early` at both levels and the floorplan check. A clean-checkout run of commit ab5b0f9 passed in 29 minutes (1,740 s), beside two layout runs on the same machine, over the 20 minutes aimed at; the mutants are the longest part. Other targets: `make flow-LEVEL` (through the GDS),
 `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make model`,
 `make formal`, `make sim-four-state`, `make sim-scan-LEVEL`,
 `make checks-LEVEL`, `make flat-timing` and `make signoff`.
