@@ -300,8 +300,8 @@ testbench runs, and changed the plan in the same way as the review findings.
        without a clock, is 1.
      - signoff ``gatesim`` from all ones and random starts; the RTL from the
        same starts (``doc/testbench.rst``, power-up starts)
-     - open: the RTL passes from every start; the netlists are judged in the
-       levels' whole runs
+     - closed at 29916a8: gatesim passes from every start on the partition
+       of run p7 and the top of run t7
 
 DR-7 and I-1 stay open because the workload reaches 58.53 bytes a cycle
 against the goal of 60. DR-1 waits for the four-state reset simulation, and

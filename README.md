@@ -48,7 +48,7 @@ off, and the misses stand in `signoff/pending`.
 | Partition flow | run p7: p5's floorplan, a buffer on every port, hold repair at SS and FF at the tree and on the global routes, 0 detailed-routing violations after ten passes (68 min on eight threads), fill, GDS and views one corner per session; routed -139.1 ps setup and -2.2 ps hold at SS on the flow's extraction |
 | Partition sign-off | whole run on p7 with the fixed RTL (`runs/p7_partition_repair.rst`): 21 checks pass, gatesim among them; open on slack (setup -139.1 ps at SS on 359 endpoints, hold -12.7 ps at FF on 251), clocks (port skew 58.3 ps, leaf slew 114.3 ps at TT), electrical (166 pins over the slew limit at SS) and mutants (80%, passed since by a mutants run with the new bench steps); the verdict read FAIL only because the gatesim pending row had to be removed, which is done |
 | Top flow | run t7 (`runs/t7_top_route.rst`): synthesis of the fixed RTL to GDS on p7's partition; global route without overflow, hold repaired at the tree only (repair on the global routes did not finish a pass at SS alone either); detailed route bounded at eight passes on twelve threads, 6,023 violations left, mostly in two windows near (250, 200) um; routed timing at SS -474.8 ps setup (TNS -137,516 ps) and -197.5 ps hold. Run t6 (p5's partition, RTL of c1c0d9c) is the top's last whole sign-off run |
-| GDS, whole sign-off run | partition: GDS and whole runs (p5, then p7); top: GDS and a whole run on t6 (SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical and levels fail; mutants, gatesim and size open; 18 checks pass), `runs/t6_top_route.rst` |
+| GDS, whole sign-off run | partition: GDS and whole runs (p5, then p7); top: GDS and a whole run on t6 (SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical and levels fail; mutants, gatesim and size open; 18 checks pass, `runs/t6_top_route.rst`), then GDS of t7 with a partial run (gatesim, equiv, structure, crossings pass; `runs/t7_top_route.rst`) |
 
 ## Targets and measured results
 
