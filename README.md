@@ -41,8 +41,8 @@ off, and the misses stand in `signoff/pending`.
 | RTL, both levels, full size | frozen at commit 9504371 (`doc/plan.rst`, RTL freeze); since then `cfg_load` is held off by `cfg_reset` (commit 29916a8, review row I-6), and only checker registers of assertions changed otherwise; all twelve bench runs pass at both levels, and on the RTL from all ones and three random starts (60 runs) |
 | Workload throughput | 61.66 bytes a cycle against the goal of 60 (since c46dda7) |
 | Mutants | top: 23 of 30 caught against 85% (run t6, RTL of c1c0d9c); partition: 24 of 30 (run p7); since then the bench catches partition 18, 28 and 95 (control), and a mutants run on 5d4d541 passes the partition's bars (26 of 30, survivors 2, 3, 7, 17 and control 104); a mutants run on 6cf4bbc still gives the top 23 of 30 (top 19 made by hand is caught, the draw's is not); the rest are argued or listed as gaps in `doc/testbench.rst` |
-| Coverage | 99.83% of lines and 99.84% of branches (run b2); in CI |
-| Four-state reset simulation (`make sim-four-state`) | passes at both levels since 01d6054 (it found the AXI4-Lite handshakes unknown in reset, fixed) |
+| Coverage | 99.84% of lines and 99.85% of branches (CI run of ab5b0f9; 99.83% and 99.84% in run b2); in CI |
+| Four-state reset simulation (`make sim-four-state`) | passes at both levels, last on the RTL of 29916a8 (it found the AXI4-Lite handshakes unknown in reset at 01d6054, fixed) |
 | Scan shift simulation (`make sim-scan-LEVEL`) | the routed partition of run p7 passes both chains (5,300 and 10,214 flops), as p5's did, with a 20 ps clock-to-output delay on the scan flops (without it, a flop behind a deeper branch took its neighbour's new value in the same step); the top's routed netlist not yet simulated |
 | Own target checks (`make checks-LEVEL`, `make flat-timing`) | on the routed partition of run p7: insertion, trunk spread, gated share and SLVT pass; ch_clk skew 107.3 ps (miss) and utilization 61.2% (miss). Flat timing on runs p5 and t6: func SS -524.0 ps setup, -147.9 ps hold, top-to-partition skew 429.6 ps (misses) |
 | Partition flow | run p7: p5's floorplan, a buffer on every port, hold repair at SS and FF at the tree and on the global routes, 0 detailed-routing violations after ten passes (68 min on eight threads), fill, GDS and views one corner per session; routed -139.1 ps setup and -2.2 ps hold at SS on the flow's extraction |
