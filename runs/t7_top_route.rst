@@ -51,6 +51,12 @@ skew (32.3 ps), and miss ``core_clk`` insertion (760.9 ps against 350),
 with the divider's registers at 243.0 ps) and the trunk spread (49.6 ps
 against 30).
 
+Flat timing of the routed levels (``make flat-timing``, p7 and t7, func SS)
+gives -478.8 ps of setup (TNS -309,619 ps) and -197.5 ps of hold, with
+447.9 ps of ``core_clk`` skew between the top's and the partitions' flops
+and 142.0 ps between the 13 ``core_clk`` gates. Each partition's three
+``ch_clk`` gates lie within 6.0 ps.
+
 The top's whole sign-off was not run on t7 within the session. A part of
 it ran on the final layout, with p7's whole run as the partition's:
 

@@ -44,7 +44,7 @@ off, and the misses stand in `signoff/pending`.
 | Coverage | 99.84% of lines and 99.85% of branches (CI run of ab5b0f9; 99.83% and 99.84% in run b2); in CI |
 | Four-state reset simulation (`make sim-four-state`) | passes at both levels, last on the RTL of 29916a8 (it found the AXI4-Lite handshakes unknown in reset at 01d6054, fixed) |
 | Scan shift simulation (`make sim-scan-LEVEL`) | the routed partition of run p7 passes both chains (5,300 and 10,214 flops), as p5's did, with a 20 ps clock-to-output delay on the scan flops (without it, a flop behind a deeper branch took its neighbour's new value in the same step); the top's routed netlist not yet simulated |
-| Own target checks (`make checks-LEVEL`, `make flat-timing`) | on the routed partition of run p7: insertion, trunk spread, gated share and SLVT pass; ch_clk skew 107.3 ps (miss) and utilization 61.2% (miss). Flat timing on runs p5 and t6: func SS -524.0 ps setup, -147.9 ps hold, top-to-partition skew 429.6 ps (misses) |
+| Own target checks (`make checks-LEVEL`, `make flat-timing`) | on the routed partition of run p7: insertion, trunk spread, gated share and SLVT pass; ch_clk skew 107.3 ps (miss) and utilization 61.2% (miss). On the routed top of run t7: channels, gated share, SLVT and cfg_clk skew pass; insertion, core_clk skew and trunk spread miss. Flat timing on runs p7 and t7: func SS -478.8 ps setup, -197.5 ps hold, top-to-partition skew 447.9 ps (misses) |
 | Partition flow | run p7: p5's floorplan, a buffer on every port, hold repair at SS and FF at the tree and on the global routes, 0 detailed-routing violations after ten passes (68 min on eight threads), fill, GDS and views one corner per session; routed -139.1 ps setup and -2.2 ps hold at SS on the flow's extraction |
 | Partition sign-off | whole run on p7 with the fixed RTL (`runs/p7_partition_repair.rst`): 21 checks pass, gatesim among them; open on slack (setup -139.1 ps at SS on 359 endpoints, hold -12.7 ps at FF on 251), clocks (port skew 58.3 ps, leaf slew 114.3 ps at TT), electrical (166 pins over the slew limit at SS) and mutants (80%, passed since by a mutants run with the new bench steps); the verdict read FAIL only because the gatesim pending row had to be removed, which is done |
 | Top flow | run t7 (`runs/t7_top_route.rst`): synthesis of the fixed RTL to GDS on p7's partition; global route without overflow, hold repaired at the tree only (repair on the global routes did not finish a pass at SS alone either); detailed route bounded at eight passes on twelve threads, 6,023 violations left, mostly in two windows near (250, 200) um; routed timing at SS -474.8 ps setup (TNS -137,516 ps) and -197.5 ps hold. Run t6 (p5's partition, RTL of c1c0d9c) is the top's last whole sign-off run |
@@ -76,7 +76,7 @@ Each figure names its run (`runs/README.rst`) and the commit of its RTL. Where a
 | Trunk arrivals at the top's gates | within 30 ps | 49.6 ps routed (miss) | t7 |
 | Partition routing, LVS, grid | no violation | 0 detailed-routing violations; signoff routing, drc, lvs, grid and ir pass | p7 |
 | Top setup and hold, routed | 0 ps | t7: -474.8 ps setup and -197.5 ps hold at SS on the flow's extraction; t6's whole run: -518.4 ps setup at SS (1,155 endpoints), hold -147.9 ps at SS and -139.1 ps at FF, signoff slack (miss) | t7, 29916a8; t6, c1c0d9c |
-| Flat timing across the levels, func SS | 0 ps, 100 ps of skew | -524.0 ps setup, -147.9 ps hold, 429.6 ps of core_clk skew (miss) | p5 and t6 |
+| Flat timing across the levels, func SS | 0 ps, 100 ps of skew | -478.8 ps setup, -197.5 ps hold, 447.9 ps of core_clk skew (miss) | p7 and t7 |
 | Partition setup and hold, SS to FF, 5% OCV | 0 ps | setup -139.1 ps at SS (359 endpoints), hold -12.7 ps at FF (251 endpoints), signoff slack (miss) | p7, 29916a8 |
 
 ## Layout of the repository
