@@ -55,7 +55,9 @@ Flat timing of the routed levels (``make flat-timing``, p7 and t7, func SS)
 gives -478.8 ps of setup (TNS -309,619 ps) and -197.5 ps of hold, with
 447.9 ps of ``core_clk`` skew between the top's and the partitions' flops
 and 142.0 ps between the 13 ``core_clk`` gates. Each partition's three
-``ch_clk`` gates lie within 6.0 ps.
+``ch_clk`` gates lie within 6.0 ps. At FF, setup is met (+1.9 ps) and hold
+misses by 149.0 ps (TNS -159,547 ps), with 299.2 ps of top-to-partition
+skew.
 
 The top's whole sign-off was not run on t7 within the session. A part of
 it ran on the final layout, with p7's whole run as the partition's:
