@@ -651,10 +651,17 @@ Open points
 - A repair stage on the routed database (extraction, repair at SS and FF,
   the touched nets routed again) was tried on a copy. Its hold repair inside
   the router's incremental mode did not finish its first pass in 20
-  minutes, so the flow has no such stage yet.
-- The top misses its setup by about 540 ps after the tree, mostly on the
-  enables of the gates from synthesis, and its insertion delay is far over
-  350 ps. The clock plan's fix (enable registers on a balanced
+  minutes, so the flow has no such stage yet. Repair on the extracted
+  parasitics of the routed database (read with ``read_spef``), outside
+  the incremental mode, is the next thing to try.
+- The top's detailed route leaves its violations in two windows near
+  (250, 200) um in both runs t6 and t7, so that area needs less logic or a
+  placement blockage rather than more passes.
+- The top misses its setup by 430 ps after the tree and 475 ps routed
+  (run t7), mostly on the enables of the gates from synthesis in the remap
+  block, which ``u_ch3/xlt_ready`` reaches across the die, and its
+  insertion delay (761 ps) is far over 350 ps, because the trees below the
+  gates are balanced to the partitions' flops. The clock plan's fix (enable registers on a balanced
   free-running branch) is not done.
 - The partition's utilization is under 62% (61.2% routed in run p7), and
   its routed ``ch_clk`` skew is 107.3 ps (run p7), from leaves of the
