@@ -57,7 +57,12 @@ gives -478.8 ps of setup (TNS -309,619 ps) and -197.5 ps of hold, with
 and 142.0 ps between the 13 ``core_clk`` gates. Each partition's three
 ``ch_clk`` gates lie within 6.0 ps. At FF, setup is met (+1.9 ps) and hold
 misses by 149.0 ps (TNS -159,547 ps), with 299.2 ps of top-to-partition
-skew.
+skew. In shift, setup misses by 244.7 ps at SS and hold is met there
+(+5.3 ps); at FF setup is met (+169.6 ps) and hold misses by 90.2 ps.
+
+The top's scan shift simulation of this netlist (``make sim-scan-trachyte_mc``)
+was started at the session's end and stopped unfinished, so the top's
+routed chains are not yet simulated.
 
 The top's whole sign-off was not run on t7 within the session. A part of
 it ran on the final layout, with p7's whole run as the partition's:
