@@ -60,9 +60,16 @@ misses by 149.0 ps (TNS -159,547 ps), with 299.2 ps of top-to-partition
 skew. In shift, setup misses by 244.7 ps at SS and hold is met there
 (+5.3 ps); at FF setup is met (+169.6 ps) and hold misses by 90.2 ps.
 
-The top's scan shift simulation of this netlist (``make sim-scan-trachyte_mc``)
-was started at the session's end and stopped unfinished, so the top's
-routed chains are not yet simulated.
+The top's scan shift simulation of this netlist (``make sim-scan-trachyte_mc``,
+Icarus, 82 minutes on one core) passes all ten chains: the top's own
+``core_clk`` chain (12,709 flops) and ``cfg_clk`` chain (612), and the
+partitions' eight chains through the top.
+
+.. code-block:: text
+
+   scan: chain 1, clock 0 / 2, 612 flops: 65 bits out (28 ones, 15 rises, 15 falls), 0 wrong: pass
+   scan: chain 0, clock 0 / 1, 12709 flops: 65 bits out (36 ones, 14 rises, 14 falls), 0 wrong: pass
+   SCAN PASS
 
 The top's whole sign-off was not run on t7 within the session. A part of
 it ran on the final layout, with p7's whole run as the partition's:

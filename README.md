@@ -43,7 +43,7 @@ off, and the misses stand in `signoff/pending`.
 | Mutants | top: 23 of 30 caught against 85% (run t6, RTL of c1c0d9c); partition: 24 of 30 (run p7); since then the bench catches partition 18, 28 and 95 (control), and a mutants run on 5d4d541 passes the partition's bars (26 of 30, survivors 2, 3, 7, 17 and control 104); a mutants run on 6cf4bbc still gives the top 23 of 30 (top 19 made by hand is caught, the draw's is not); the rest are argued or listed as gaps in `doc/testbench.rst` |
 | Coverage | 99.84% of lines and 99.85% of branches (CI run of ab5b0f9; 99.83% and 99.84% in run b2); in CI |
 | Four-state reset simulation (`make sim-four-state`) | passes at both levels, last on the RTL of 29916a8 (it found the AXI4-Lite handshakes unknown in reset at 01d6054, fixed) |
-| Scan shift simulation (`make sim-scan-LEVEL`) | the routed partition of run p7 passes both chains (5,300 and 10,214 flops), as p5's did, with a 20 ps clock-to-output delay on the scan flops (without it, a flop behind a deeper branch took its neighbour's new value in the same step); the top's routed netlist not yet simulated |
+| Scan shift simulation (`make sim-scan-LEVEL`) | the routed partition of run p7 passes both chains (5,300 and 10,214 flops), as p5's did, with a 20 ps clock-to-output delay on the scan flops (without it, a flop behind a deeper branch took its neighbour's new value in the same step); the routed top of run t7 passes all ten chains, its own two (12,709 and 612 flops) and the partitions' eight through it (82 minutes in Icarus) |
 | Own target checks (`make checks-LEVEL`, `make flat-timing`) | on the routed partition of run p7: insertion, trunk spread, gated share and SLVT pass; ch_clk skew 107.3 ps (miss) and utilization 61.2% (miss). On the routed top of run t7: channels, gated share, SLVT and cfg_clk skew pass; insertion, core_clk skew and trunk spread miss. Flat timing on runs p7 and t7: func SS -478.8 ps setup, -197.5 ps hold, top-to-partition skew 447.9 ps (misses) |
 | Partition flow | run p7: p5's floorplan, a buffer on every port, hold repair at SS and FF at the tree and on the global routes, 0 detailed-routing violations after ten passes (68 min on eight threads), fill, GDS and views one corner per session; routed -139.1 ps setup and -2.2 ps hold at SS on the flow's extraction |
 | Partition sign-off | whole run on p7 with the fixed RTL (`runs/p7_partition_repair.rst`): 21 checks pass, gatesim among them; open on slack (setup -139.1 ps at SS on 359 endpoints, hold -12.7 ps at FF on 251), clocks (port skew 58.3 ps, leaf slew 114.3 ps at TT), electrical (166 pins over the slew limit at SS) and mutants (80%, passed since by a mutants run with the new bench steps); the verdict read FAIL only because the gatesim pending row had to be removed, which is done |
