@@ -86,6 +86,23 @@ to ``runs/signoff.csv``.
      - pass (structure and crossings once listed)
      - pass
 
+A second whole run on the same layout (``signoff run signoff/mc_channel.toml
+-j 4 --record``, main at commit 2604fbe with the stale row gone, 121 minutes
+beside the top's runs) gives the partition's verdict:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        29 of 36 items passed
+   OPEN  clocks       13 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN mc_channel (not signed off): 23 passed; open: slack, clocks, electrical
+
+Every figure of the open checks is the same as in the first run, and each
+stands in its pending row. The mutants check now passes with the bench
+steps added for the partition's survivors. This run's ``report.json`` is the
+one that the top's ``levels`` check reads.
+
 The own checks on the same database (``make checks-mc_channel``) pass SLVT
 (1.1%), the gated share (92.2%), both insertion delays (core_clk 399.3 ps,
 ch_clk 509.2 ps against 595 ps) and the trunk spread (6.0 ps), and miss
