@@ -312,6 +312,18 @@ ten rows, alternately west to east and back, so that links are short and the
 chain starts and ends near the scan pins on the west edge. The last flop
 takes over ``scan_out[k]`` from the tie cell of the RTL.
 
+Once the clock trees are built and balanced, the clock tree stage stitches
+the chains again (``restitch_by_leaf`` in ``flow/scan_tools.tcl``). The flops
+of a chain are taken region by region, from west to east by the region's
+centre, where a region is a regional gate's tree or its free-running branch.
+Within a region they go leaf net by leaf net, nearest first, and within a leaf
+in nearest-neighbour order. Most links then join two flops on one leaf
+buffer, whose clocks arrive together, so they need no hold buffer. The
+location order ran across leaves and regions, and in run t7 the links
+between flops in different subtrees took about half of the hold buffers in
+the congested gap between column 1's read buffer SRAMs. The chain lengths do not
+change, and ``scan_chains.txt`` is written again with the new order.
+
 .. list-table:: Chains
    :header-rows: 1
 

@@ -122,6 +122,19 @@ foreach {clock gates} $cts_trunks {
         $iterm connect $best
     }
 
+    # A branch buffer moves to the middle of its sinks, so that the tap
+    # drives the run from the gate and the branch only its local wires. Left
+    # at the gate, one branch drove the core reset synchroniser 60 um away
+    # with 75 ps of slew at TT (run t6).
+    foreach {gate tap free} $taps {
+        set sinks {}
+        set buffer ""
+        foreach iterm [$free getITerms] {
+            if {[$iterm isInputSignal]} { lappend sinks $iterm } else { set buffer [$iterm getInst] }
+        }
+        if {[llength $sinks] > 0} { place_cell $buffer {*}[centre_of $sinks] }
+    }
+
     # A branch that got no sink is taken out again
     foreach {gate tap free} $taps {
         if {[llength [$free getITerms]] > 1} continue
@@ -205,6 +218,22 @@ estimate_parasitics -placement
 
 # Balance the trunk ends, then the subtrees below the gates
 source $flow_dir/clock_balance.tcl
+
+# Scan chains again, region by region and leaf by leaf, now that the leaves
+# are known. Links between flops on one leaf net need no hold buffer, where
+# the location order of the stitch stage ran across leaves and regions.
+source $flow_dir/scan_tools.tcl
+set regions [dict create]
+foreach {clock gates} $cts_trunks {
+    foreach gate $gates {
+        dict set regions [[[[$block findInst $gate] findITerm GCLK] getNet] getName] $gate
+    }
+}
+foreach {gate free} $free_nets {
+    dict set regions $free "$gate free"
+}
+restitch_by_leaf $regions $out/scan_chains.txt
+estimate_parasitics -placement
 
 # Timing repair with the tree in place. scan_en is free, as in placement,
 # so shift paths get their hold repair too.

@@ -36,7 +36,7 @@ build/$1/2_floorplan.odb: build/$1/1_synth.v $$(FLOW_VIEWS_$1) $$(call flow_dige
     flow/pins_$1.tcl $$(wildcard flow/macros_$1.tcl) constraints/$1.func.sdc $$(FLOW_VIEWS_$1))
 	$$(call flow_run,$1,2_floorplan,$$(FLOW_OPENROAD) flow/floorplan.tcl)
 
-build/$1/3_scan.odb: build/$1/2_floorplan.odb $$(call flow_digest,$1,scan,scan,$$(FLOW_KIT) flow/scan.tcl)
+build/$1/3_scan.odb: build/$1/2_floorplan.odb $$(call flow_digest,$1,scan,scan,$$(FLOW_KIT) flow/scan.tcl flow/scan_tools.tcl)
 	$$(call flow_run,$1,3_scan,FLOW_SCAN_STEP=swap $$(FLOW_OPENROAD) flow/scan.tcl)
 
 # Each supply net is checked in a session of its own, both at once, because
@@ -66,7 +66,7 @@ build/$1/7_place.odb: build/$1/6_stitch.odb $$(call flow_digest,$1,place,place,$
 	$$(call flow_run,$1,7_place,$$(FLOW_OPENROAD) flow/place.tcl)
 
 build/$1/8_cts.odb: build/$1/7_place.odb $$(call flow_digest,$1,cts,cts,$$(FLOW_KIT) flow/cts.tcl \
-    flow/clock_tools.tcl flow/clock_balance.tcl flow/clock_split.tcl constraints/$1.func.sdc)
+    flow/clock_tools.tcl flow/clock_balance.tcl flow/clock_split.tcl flow/scan_tools.tcl constraints/$1.func.sdc)
 	$$(call flow_run,$1,8_cts,$$(FLOW_OPENROAD) flow/cts.tcl)
 
 build/$1/9_groute.odb: build/$1/8_cts.odb $$(call flow_digest,$1,groute,route,$$(FLOW_KIT) flow/groute.tcl \

@@ -3,29 +3,7 @@ source [file dirname [info script]]/kit.tcl
 set step $::env(FLOW_SCAN_STEP)
 set db [ord::get_db]
 
-# Synchroniser stages and the cfg_clk divider stay out of the chains. Flops
-# with an asynchronous set or reset have no scan twin, so they stay out too.
-proc left_out {name} {
-    regexp {stage1_q|stage2_q|cfg_clk_q|u_cfg_divider\.core_reset_q} $name
-}
-
-# Tie cells and buffers left without a load, then their nets
-proc remove_dead_drivers {net} {
-    if {[llength [$net getBTerms]] > 0} return
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} return
-    }
-    set drivers [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
-    set inputs {}
-    foreach inst $drivers {
-        foreach pin [$inst getITerms] {
-            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
-        }
-        odb::dbInst_destroy $inst
-    }
-    odb::dbNet_destroy $net
-    foreach input [lsort -unique $inputs] { remove_dead_drivers $input }
-}
+source $flow_dir/scan_tools.tcl
 
 if {$step eq "swap"} {
     read_db $out/2_floorplan.odb
@@ -68,53 +46,10 @@ if {$step eq "swap"} {
     exit
 }
 
-# Clock domain of a clock net: follow it back through buffers and gates to a
-# clock port, or to the divider flop of cfg_clk
-proc clock_domain {net} {
-    global domains
-    set name [$net getName]
-    if {[dict exists $domains $name]} { return [dict get $domains $name] }
-    set domain ""
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { set domain [$bterm getName] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$domain eq "" && $driver ne ""} {
-        set source [$driver getInst]
-        set master [[$source getMaster] getName]
-        if {[string match *cfg_clk_q* [$source getName]]} {
-            set domain cfg_clk
-        } elseif {[string match ICG* $master]} {
-            set domain [clock_domain [[$source findITerm CLK] getNet]]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set domain [clock_domain [[$source findITerm A] getNet]]
-        }
-    }
-    dict set domains $name $domain
-    return $domain
-}
-set domains [dict create]
-
 read_db $out/5_gplace.odb
 set block [ord::get_db_block]
 
-# Flops by chain
-set flops [dict create]
-foreach {clock chain} $scan_chains {
-    dict set flops $chain {}
-}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock [clock_domain [[$inst findITerm CLK] getNet]]
-    if {![dict exists $scan_chains $clock]} {
-        error "scan: [$inst getName] is clocked from '$clock', which has no chain"
-    }
-    lassign [$inst getLocation] x y
-    dict lappend flops [dict get $scan_chains $clock] [list [$inst getName] $x $y]
-}
+set flops [chain_flops]
 
 # Order by location: bands of ten rows, alternately west to east and back, so
 # that each link is short and the chain starts and ends at the west edge
@@ -131,28 +66,14 @@ foreach {clock chain} $scan_chains {
     set ordered [lsort -integer -index 1 $ordered]
     set ordered [lsort -integer -index 0 $ordered]
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set names {}
-    foreach entry $ordered {
-        set name [lindex $entry 2]
-        set inst [$block findInst $name]
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        lappend names $name
-    }
+    set names [lmap entry $ordered {lindex $entry 2}]
 
     # The RTL ties scan_out low; the chain's last flop takes over the port
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$port getNet]
     $port disconnect
-    $port connect $previous
+    link_chain $chain $clock [[$block findBTerm "scan_in\[$chain\]"] getNet] $port $names $report
     remove_dead_drivers $tie_net
-
-    puts $report "chain $chain clock $clock length [llength $names]"
-    puts $report "  scan_in\[$chain\]"
-    foreach name $names { puts $report "  [string map {\\ {}} $name]" }
-    puts $report "  scan_out\[$chain\]"
-    puts "scan: chain $chain ($clock) has [llength $names] flops"
 }
 close $report
 

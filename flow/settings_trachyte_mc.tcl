@@ -33,8 +33,10 @@ set place_setup_margin 20
 
 # Clock tree. Each trunk runs from its source to the regional gates listed.
 # The core_clk trunk also ends at each partition's clock pin, and early at
-# the cfg_clk divider's three registers, so that the divider's delay comes
-# before the cfg_clk trunk rather than after the core_clk leaves.
+# the cfg_clk divider's own two registers, so that the divider's delay comes
+# before the cfg_clk trunk rather than after the core_clk leaves. The phase
+# register drives the cfg_phase port, so it hangs on the leaves with the
+# other port registers.
 set cts_trunks {
     core_clk {u_gate_port0.gate u_gate_port1.gate u_gate_port2.gate u_gate_port3.gate
               u_gate_remap.gate u_gate_column0.gate u_gate_column1.gate u_gate_column2.gate
@@ -43,8 +45,7 @@ set cts_trunks {
 }
 set cts_sources {core_clk core_clk cfg_clk u_cfg_divider.cfg_clk_buffer0}
 set cts_blocks {core_clk {u_ch0/core_clk u_ch1/core_clk u_ch2/core_clk u_ch3/core_clk
-    u_cfg_divider.cfg_clk_q$_DFF_P_/CLK u_cfg_divider.cfg_phase_q$_DFF_P_/CLK
-    u_cfg_divider.core_reset_q$_DFF_P_/CLK}}
+    u_cfg_divider.cfg_clk_q$_DFF_P_/CLK u_cfg_divider.core_reset_q$_DFF_P_/CLK}}
 set cts_block_tap_offset 4
 set cts_buffer BUFx12f_ASAP7_75t_SL
 set cts_root_buffer BUFx24_ASAP7_75t_SL
