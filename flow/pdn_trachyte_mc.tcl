@@ -8,8 +8,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pdn_strap_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch [expr {2 * $pdn_strap_pitch}] -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $pdn_mesh_pitch -offset 10
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $pdn_mesh_pitch -offset 10
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $pdn_mesh_pitch -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $pdn_mesh_pitch -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -21,8 +21,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -macro -cells mc_channel -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M5 M6}
 
+# The core straps run up to the SRAMs' north and south edges, so that the
+# SRAM straps meet them there
 define_pdn_grid -name srams -macro -cells {fakeram7_64x256 fakeram_256x64} -voltage_domains CORE \
-    -halo [list $floorplan_macro_halo $floorplan_macro_halo $floorplan_macro_halo $floorplan_macro_halo]
+    -halo [list $floorplan_macro_halo 0 $floorplan_macro_halo 0]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

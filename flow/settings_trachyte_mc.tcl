@@ -20,8 +20,11 @@ set floorplan_tap_distance 40
 set scan_chains {core_clk 0 cfg_clk 1}
 
 # Power grid
-set pdn_strap_pitch 10.8
-set pdn_mesh_pitch 50
+# M6 every 5.4 um, M7 every 10.8 um and an M8 and M9 mesh every 10.8 um.
+# With M6 every 10.8 um and the mesh every 50 um, the top dropped 7.3% on
+# VDD and 9.3% on VSS at the remap SRAMs (run t6).
+set pdn_strap_pitch 5.4
+set pdn_mesh_pitch 10.8
 
 # Placement
 set place_signal_layers M2-M7
