@@ -286,8 +286,16 @@ partition routes signals on M2 to M5. The top crosses it with M6 straps,
 which land on the M5 pins.
 
 The top has the same rails and M5 straps between its macros, M6 straps at
-10.8 um and M7 at 21.6 um over everything, and an M8 and M9 mesh (1.6 um
-wide, 50 um pitch) carrying the supply pins where the bumps will land. M6 to
+5.4 um and M7 at 10.8 um over everything, and an M8 and M9 mesh (1.6 um
+wide, 10.8 um pitch) carrying the supply pins where the bumps will land.
+The core's M5 straps run up to the SRAMs' north and south edges. With M6 at
+10.8 um, M7 at 21.6 um and the mesh at 50 um, run t6 dropped 7.3% on VDD
+and 9.3% on VSS at the remap SRAMs against 2%. Most of it was the path
+from the mesh down to the SRAMs' M4 pins, so we doubled M6 and M7 and
+brought the mesh to the M7 pitch. An own static analysis on run t7's
+placement (SRAMs at 5.8 mW, supplies on the M9 pins) gave 8.3% and 7.8%
+for the old grid and 1.4% and 1.5% for the new one. M8 and M9 carry no
+signals, and M6 and M7 give up another 5% of their tracks. M6 to
 M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um, because
 pdngen's default arrays break the deck's cut spacing. The SRAMs' M4 rails
 are reached by M5 straps of a macro grid. Each supply net is checked by
@@ -670,11 +678,19 @@ Open points
   (250, 200) um in both runs t6 and t7, so that area needs less logic or a
   placement blockage rather than more passes.
 - The top misses its setup by 430 ps after the tree and 475 ps routed
-  (run t7), mostly on the enables of the gates from synthesis in the remap
-  block, which ``u_ch3/xlt_ready`` reaches across the die, and its
-  insertion delay (761 ps) is far over 350 ps, because the trees below the
-  gates are balanced to the partitions' flops. The clock plan's fix (enable registers on a balanced
-  free-running branch) is not done.
+  (run t7). Every failing path starts at a partition's ``req_ready`` or
+  ``xlt_ready`` and runs through the request pipe's ``advance`` (``s2_block``
+  and ``remap_block``) to the P1 and P2 registers, the remap SRAMs' enables,
+  the write buffers' SRAM data, the DRS data registers and the enables of
+  the gates from synthesis on those registers. The partition's view gives
+  about 820 ps from its ``core_clk`` pin to the ready outputs at SS, and the
+  top's cone adds about 700 ps across the die, so no placement or tree
+  change closes it. The fix belongs in the RTL: a ready that the top can
+  read from a register near the pipe, with room for the one transfer that
+  it cannot stop. That changes the partition interface and needs a review
+  first.
+- The top's insertion delay (761 ps) is far over 350 ps, because the trees
+  below the gates are balanced to the partitions' flops.
 - The partition's utilization is under 62% (61.2% routed in run p7), and
   its routed ``ch_clk`` skew is 107.3 ps (run p7), from leaves of the
   tracker entries routed on M2 and M3.
@@ -688,8 +704,9 @@ Open points
 - ``cfg_phase`` leaves a register on the divider's early tap, so signoff's
   port skew at the top is 317 ps (run t6). The register only needs
   ``cfg_clk_q`` as data, so it can move to an ordinary leaf.
-- The top's grid drops 7.3% on VDD and 9.3% on VSS at signoff's static
-  analysis (run t6, 13 M9 pin shapes a rail), against 2%.
+- The top's grid dropped 7.3% on VDD and 9.3% on VSS at signoff's static
+  analysis (run t6, 13 M9 pin shapes a rail), against 2%. The denser grid
+  of run t8 has not yet had signoff's analysis.
 - The slew misses of both levels (166 pins at SS in p7, 807 in t6) are
   not repaired after routing.
 - Figures that involve the SRAMs rest on their typical-only views and are

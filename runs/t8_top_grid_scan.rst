@@ -1,0 +1,128 @@
+Run t8: the top with a denser grid and chains stitched by leaf
+================================================================
+
+Run t8 took the top of run t7 (RTL of 29916a8, p7's partition, the same
+synthesis and floorplan) from the power grid onwards with three changes:
+
+- The grid has M6 straps every 5.4 um, M7 every 10.8 um and the M8 and M9
+  mesh every 10.8 um (was 10.8, 21.6 and 50 um), and the core's M5 straps
+  reach the SRAMs' north and south edges.
+- After the clock trees are built, the clock tree stage stitches the scan
+  chains again, region by region and leaf net by leaf net.
+- ``cfg_phase_q`` hangs on the leaves rather than on the divider's early
+  tap, and each free-running branch buffer stands at the centre of its
+  sinks rather than beside its gate.
+
+Power grid
+----------
+
+Signoff's whole run on t6 read 7.3% of static drop on VDD and 9.3% on VSS
+against 2%, at the remap SRAMs in the middle of the die. We rebuilt the
+grid on t7's placement in a series of candidates and ran OpenROAD's static
+analysis on each, with the supplies on the M9 pins, 5.8 mW for each SRAM
+(signoff's own figure: the 3 mW of the limits comes on top of the
+SRAM's Liberty power) and the cells scaled to signoff's 170 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - t7 (M6 10.8 um, M7 21.6 um, mesh 50 um)
+     - 8.31%
+     - 7.78%
+   * - mesh 10.8 um
+     - 4.12%
+     - 3.19%
+   * - and no halo at the SRAMs' north and south edges
+     - 3.12%
+     - 2.93%
+   * - and M7 10.8 um
+     - 1.96%
+     - 1.96%
+   * - and M6 5.4 um (run t8)
+     - 1.44%
+     - 1.52%
+
+With the old grid, taking one layer's resistance to zero at a time showed
+about 30 mV of the 52 mV in M7, which carried each SRAM's 9 mA up to 25 um
+to the nearest M8 strap, and almost as much in M6. The halo of the SRAMs'
+own grid stopped the core's M5 straps just short of the rows above and
+below the remap SRAMs, so those rails had no vias for about 100 um. For
+the old grid, signoff read 0.88 times the own figure on VDD and 1.20 times
+on VSS, so t8's grid should land under 1.9% at signoff.
+The grid takes 10.3% of M6 and 9.6% of M7 (5.2% and 4.9% before). The
+global router's M6 resources fell from 4.10 to 3.79 million and its M6
+usage rose from 21.5% to 22.2%, without overflow.
+
+Scan chains and hold
+--------------------
+
+Run t7's stitch ordered each chain by location over the whole die. Of the
+12,989 hold buffers of its tree stage, 9,009 were the last before a scan
+input, and 1,392 of all of them sat in the 20 um gap between column 1's
+read buffer SRAMs, where the detailed route left most of its violations. Stitching again after the
+tree, by region and leaf, on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree (estimate, SS and FF)
+     - t7
+     - t8
+   * - hold endpoints before repair
+     - 11,976
+     - 9,848
+   * - hold buffers
+     - 12,989
+     - 13,778
+   * - hold after repair
+     - -185.5 ps, TNS -30,701 ps
+     - -156.5 ps, TNS -1,447 ps
+   * - worst hold endpoint
+     - ``g_column[0].u_write_buffer.present_q[42]/SI``
+     - ``u_cfg_divider.cfg_phase_q/D``
+   * - hold buffers last before a scan input
+     - 9,009
+     - 6,724
+   * - hold buffers in the gap (x 239 to 260, y 140 to 220 um)
+     - 1,392
+     - 1,407
+
+The leftover scan misses of t7, which ran between regions up to 400 ps
+apart, are gone, but the buffer count did not fall. Even a link between
+two flops on one leaf needs about 20 ps more than the clock-to-output
+delay at FF, with 10 ps of hold uncertainty and the 15 ps margin, so most
+links keep one buffer. The gap's cells did not thin out (790 um2 in its
+21 x 80 um window in both runs). ``cfg_phase_q`` now takes its data
+from the divider's registers on the early tap, about 350 ps ahead of it,
+and repair left that one path at -156.5 ps.
+
+Timing through global routing
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS)
+     - t7
+     - t8
+   * - placement (ideal clocks)
+     - -378.8 ps
+     - -378.8 ps
+   * - after the tree (estimate)
+     - -430.5 ps setup, -185.5 ps hold
+     - -727.0 ps setup, -156.5 ps hold
+   * - global routes, before repair
+     - -533.7 ps
+     - -964.8 ps
+   * - global routes, after repair
+     - -463.3 ps setup (TNS -103,605 ps), -184.6 ps hold
+     - -502.9 ps setup (TNS -104,945 ps), -166.5 ps hold
+
+The tree stage repairs setup on the worst endpoint only. In t7 that
+buffered ``u_port.head_free``, the enable of nine copies of one gate from
+synthesis spread over 150 um; in t8 it did not, and the stage ended
+300 ps worse on that net. The repair on the global routes, which works on
+the worst fifth of the endpoints, brought it back to within 40 ps of t7.
