@@ -676,7 +676,11 @@ Open points
   the incremental mode, is the next thing to try.
 - The top's detailed route leaves its violations in two windows near
   (250, 200) um in both runs t6 and t7, so that area needs less logic or a
-  placement blockage rather than more passes.
+  placement blockage rather than more passes. The placer pulls each
+  column's logic toward the die centre: the centres of the four column
+  gates' registers lie at x = 180, 236, 361 and 415 um (run t8), while the
+  columns' SRAMs start at 60, 206, 401 and 547 um. Fences that keep each
+  column's logic beside its SRAMs are the next thing to try.
 - The top misses its setup by 430 ps after the tree and 475 ps routed
   (run t7). Every failing path starts at a partition's ``req_ready`` or
   ``xlt_ready`` and runs through the request pipe's ``advance`` (``s2_block``
@@ -694,16 +698,15 @@ Open points
 - The partition's utilization is under 62% (61.2% routed in run p7), and
   its routed ``ch_clk`` skew is 107.3 ps (run p7), from leaves of the
   tracker entries routed on M2 and M3.
-- The top's scan chains are stitched by location over the whole die, so a
-  chain hops between regions whose clocks differ by up to 400 ps, and the
-  divider's registers on their early tap lead into ordinary flops. 371 of
-  the 936 hold misses of run t6 at SS are such ``SI`` pins, the worst at
-  -147.9 ps. Stitching each regional gate's flops together, with the early
-  registers at a chain's end, would leave these paths to the tree's
-  balance.
-- ``cfg_phase`` leaves a register on the divider's early tap, so signoff's
-  port skew at the top is 317 ps (run t6). The register only needs
-  ``cfg_clk_q`` as data, so it can move to an ordinary leaf.
+- The chains are stitched again by leaf after the tree (run t8), which
+  ended the scan hold misses between regions (hold TNS after the tree
+  -1,447 ps against -30,701 ps in t7), but most links still take one hold
+  buffer, and the gap between column 1's read buffer SRAMs is as full as
+  before. The partition's chains get the same order at its next run.
+- ``cfg_phase_q`` hangs on the leaves since run t8, so it no longer sets
+  the top's port skew (317 ps in run t6). Its data now comes from the
+  divider's registers about 350 ps earlier on the trunk, and hold repair
+  at the tree left that one path at -156.5 ps.
 - The top's grid dropped 7.3% on VDD and 9.3% on VSS at signoff's static
   analysis (run t6, 13 M9 pin shapes a rail), against 2%. The denser grid
   of run t8 has not yet had signoff's analysis.

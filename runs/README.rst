@@ -168,6 +168,18 @@ violations.
      - 53,187 after the first pass, 6,023 after the eighth, stopped by the bound
      - 93,892 routed nets
      - not counted
+   * - t8
+     - ``trachyte_mc``
+     - 29916a8
+     - t7's synthesis and floorplan, then a denser grid, chains stitched again by leaf after the tree, ``cfg_phase_q`` on the leaves; detailed route running when this row was written
+     - -378.8 placed, -727.0 after the tree, -502.9 on the global routes after repair
+     - -55,307 after the tree, -104,945 on the global routes
+     - -156.5 after 13,778 hold buffers (SS and FF), -166.5 on the global routes
+     - +451.0 placed
+     - 0 after the router's extra iterations (16 min)
+     - 51,049 after the first pass, 14,385 after the fourth
+     - 94,375 routed nets
+     - not counted
    * - p6
      - ``mc_channel``
      - 9504371

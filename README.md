@@ -23,15 +23,19 @@ that signoff's gate-level simulation uses. It was frozen at commit 9504371,
 and one fault found by that simulation has been fixed since (the
 configuration load taken from the power-up state, review row I-6). The
 partition is routed without violations, filled and streamed to GDS (run
-p7), and its whole `signoff run` on the fixed RTL is open on slack,
-clocks, electrical checks and mutants. The top has had a whole `signoff
-run` on run t6's layout (SIGNOFF FAIL: routing, DRC and LVS at the 3,421
-violations its bounded detailed route left, IR drop, timing by about
-520 ps, clocks and electrical checks). The top was then routed again on
-the fixed RTL and p7's partition (run t7, 6,023 routing violations left,
--474.8 ps of setup). Its partial run passes gatesim from every start,
-equiv, structure and crossings, but it has no whole run of its own yet. Nothing is signed
-off, and the misses stand in `signoff/pending`.
+p7), and its whole `signoff run` on the fixed RTL is SIGNOFF OPEN on slack,
+clocks and electrical checks. The top was routed on the fixed RTL and p7's
+partition in run t7 (6,023 routing violations left, -474.8 ps of setup),
+whose scan chains all pass the shift simulation. The top's last whole
+`signoff run` is t6's (SIGNOFF FAIL); a whole run on t7 is under way.
+
+Run t8 (`runs/t8_top_grid_scan.rst`) rebuilds the top from the power grid
+with a denser grid for the IR-drop miss, scan chains stitched again by
+clock leaf after the tree, and `cfg_phase_q` moved off the divider's early
+tap. Its figures stand in this README only where the run has reached them
+(global routing); its detailed route is still running. The scripts on main
+are t8's, so `make` builds t8, not t7. Nothing is signed off, and the misses
+stand in `signoff/pending`.
 
 | Item | State |
 |---|---|
@@ -47,7 +51,7 @@ off, and the misses stand in `signoff/pending`.
 | Own target checks (`make checks-LEVEL`, `make flat-timing`) | on the routed partition of run p7: insertion, trunk spread, gated share and SLVT pass; ch_clk skew 107.3 ps (miss) and utilization 61.2% (miss). On the routed top of run t7: channels, gated share, SLVT and cfg_clk skew pass; insertion, core_clk skew and trunk spread miss. Flat timing on runs p7 and t7: func SS -478.8 ps setup, -197.5 ps hold, top-to-partition skew 447.9 ps (misses) |
 | Partition flow | run p7: p5's floorplan, a buffer on every port, hold repair at SS and FF at the tree and on the global routes, 0 detailed-routing violations after ten passes (68 min on eight threads), fill, GDS and views one corner per session; routed -139.1 ps setup and -2.2 ps hold at SS on the flow's extraction |
 | Partition sign-off | whole run on p7 at commit 2604fbe (`runs/p7_partition_repair.rst`): SIGNOFF OPEN, 23 checks pass, mutants and gatesim among them; open on slack (setup -139.1 ps at SS on 359 endpoints, hold -12.7 ps at FF on 251), clocks (port skew 58.3 ps, leaf slew 114.3 ps at TT) and electrical (166 pins over the slew limit at SS) |
-| Top flow | run t7 (`runs/t7_top_route.rst`): synthesis of the fixed RTL to GDS on p7's partition; global route without overflow, hold repaired at the tree only (repair on the global routes did not finish a pass at SS alone either); detailed route bounded at eight passes on twelve threads, 6,023 violations left, mostly in two windows near (250, 200) um; routed timing at SS -474.8 ps setup (TNS -137,516 ps) and -197.5 ps hold. Run t6 (p5's partition, RTL of c1c0d9c) is the top's last whole sign-off run |
+| Top flow | run t7 (`runs/t7_top_route.rst`): synthesis of the fixed RTL to GDS on p7's partition; global route without overflow, hold repaired at the tree only (repair on the global routes did not finish a pass at SS alone either); detailed route bounded at eight passes on twelve threads, 6,023 violations left, mostly in two windows near (250, 200) um; routed timing at SS -474.8 ps setup (TNS -137,516 ps) and -197.5 ps hold. Run t6 (p5's partition, RTL of c1c0d9c) is the top's last whole sign-off run. Run t8 (`runs/t8_top_grid_scan.rst`, same RTL and partition, denser grid, chains by leaf): global route without overflow, -502.9 ps setup and -166.5 ps hold after repair; detailed route running (14,385 violations after four passes) |
 | GDS, whole sign-off run | partition: GDS and whole runs (p5, then p7); top: GDS and a whole run on t6 (SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical and levels fail; mutants, gatesim and size open; 18 checks pass, `runs/t6_top_route.rst`), then GDS of t7 with a partial run (gatesim, equiv, structure, crossings pass; `runs/t7_top_route.rst`) |
 
 ## Targets and measured results
