@@ -126,3 +126,82 @@ buffered ``u_port.head_free``, the enable of nine copies of one gate from
 synthesis spread over 150 um; in t8 it did not, and the stage ended
 300 ps worse on that net. The repair on the global routes, which works on
 the worst fifth of the endpoints, brought it back to within 40 ps of t7.
+
+Detailed route and final layout
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t7
+     - t8
+   * - detailed route, violations after each pass
+     - 53,187, 21,056, 20,346, 9,386, 7,658, 6,802, 6,361, 6,023
+     - 51,049, 26,735, 25,248, 14,385, 12,316, 10,838, 9,991, 9,655
+   * - detailed route, time on twelve threads
+     - 117 minutes
+     - 173 minutes, beside the top's whole sign-off run on t7 and other runs
+   * - routed, flow's extraction at SS
+     - -474.8 ps setup (TNS -137,516 ps), -197.5 ps hold
+     - -546.0 ps setup (TNS -142,678 ps), -156.9 ps hold
+
+The route converged more slowly than t7's and left 9,655 violations, of
+which 9,165 lie in five 20 um bins between x = 240 and 280 um and y = 140
+and 220 um, the windows of t6 and t7. Among all of them are
+4,236 end-of-line keep-outs, 2,715 shorts, 924 end-of-line spacings and
+866 metal spacings, on M2 to M4 (7,424) and M5 (1,018). The new grid's
+denser M6 straps and their vias may take part of the room in those
+windows, which were already full in t6 and t7; this run does not separate
+the two causes. Setup came out 71 ps worse than
+t7's and hold 41 ps better, both still far from met.
+
+Own checks
+----------
+
+``make checks-trachyte_mc`` on t8's final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - t7
+     - t8
+   * - core_clk insertion (350 ps)
+     - 760.9 ps
+     - 788.6 ps
+   * - cfg_clk insertion (420 ps)
+     - 653.6 ps
+     - 708.0 ps
+   * - core_clk skew (80 ps)
+     - 517.9 ps
+     - 510.3 ps
+   * - core_clk trunk spread at the nine gates (30 ps)
+     - 49.6 ps
+     - 88.7 ps (217.7 ps at the remap gate to 306.4 ps at column 1's)
+   * - flops behind a regional gate, SLVT, channels
+     - 99.8%, 3.3%, 7.99 um
+     - 99.8%, 3.4%, 7.99 um
+
+The trunk spread was 14.1 ps after the tree (231.3 to 245.4 ps, placement
+estimate) and 88.7 ps routed. The legs to columns 0 and 1 and to port
+sections 0 to 2 arrive 39 to 61 ps later than the tree stage's estimate,
+those to port section 3 and columns 2 and 3 within 18 ps of it, and the
+remap gate's 17 ps earlier. The routed legs to the west half of the die
+run longer than their estimate, and the trunk is not balanced again after
+routing.
+
+The same own static analysis as for the grid candidates, on t8's final
+layout (59 M9 pin shapes a rail, 139.2 mW in the SRAMs and the cells
+scaled to 170 mW), reads 9.07 mV (1.44%) on VDD and 9.39 mV (1.49%) on
+VSS against 2%. Signoff's own ``ir`` check has not run on t8; the figure
+that counts stays signoff's 7.3% and 8.4% on t7.
+
+Not run on t8
+-------------
+
+Signoff's checks, flat timing and the scan shift simulation did not run on
+t8 within the session, so its figures are the flow's and the own checks'.
+The partition was not rebuilt: its chains still follow the stitch stage's
+location order, and its free-running branch buffers still stand beside
+their gates.
