@@ -171,13 +171,13 @@ violations.
    * - t8
      - ``trachyte_mc``
      - 29916a8
-     - t7's synthesis and floorplan, then a denser grid, chains stitched again by leaf after the tree, ``cfg_phase_q`` on the leaves; detailed route running when this row was written
-     - -378.8 placed, -727.0 after the tree, -502.9 on the global routes after repair
-     - -55,307 after the tree, -104,945 on the global routes
-     - -156.5 after 13,778 hold buffers (SS and FF), -166.5 on the global routes
+     - t7's synthesis and floorplan, then a denser grid, chains stitched again by leaf after the tree, ``cfg_phase_q`` on the leaves; detailed route bounded at eight passes, fill and GDS
+     - -378.8 placed, -727.0 after the tree, -502.9 on the global routes after repair, -546.0 routed (flow's extraction, SS)
+     - -55,307 after the tree, -104,945 on the global routes, -142,678 routed
+     - -156.5 after 13,778 hold buffers (SS and FF), -166.5 on the global routes, -156.9 routed
      - +451.0 placed
      - 0 after the router's extra iterations (16 min)
-     - 51,049 after the first pass, 14,385 after the fourth
+     - 51,049 after the first pass, 9,655 after the eighth, stopped by the bound
      - 94,375 routed nets
      - not counted
    * - p6
@@ -221,4 +221,4 @@ SS and FF), ``t6_top_route.rst`` (the top routed on p5's outline, and its
 whole sign-off run) and ``t7_top_route.rst`` (the top on the fixed RTL and
 p7's partition). The layout pictures are ``mc_channel_place.png`` and
 ``trachyte_mc_place.png`` (placed), ``mc_channel_route.png`` (routed, run
-p7) and ``trachyte_mc_route.png`` (routed, run t7).
+p7) and ``trachyte_mc_route.png`` (routed, run t8).

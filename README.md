@@ -14,7 +14,7 @@ The top level `trachyte_mc` holds 24 SRAMs (the remap table and the per-channel
 write and read-return buffers) and four copies of the channel partition
 `mc_channel`, which is hardened once.
 
-![Routed top level, run t7: partitions on the south edge, buffer columns over their data pins and the remap block above](runs/trachyte_mc_route.png)
+![Routed top level, run t8: partitions on the south edge, buffer columns and the remap block above them, under the M8 and M9 supply mesh](runs/trachyte_mc_route.png)
 
 ## State
 
@@ -32,9 +32,10 @@ whose scan chains all pass the shift simulation. The top's last whole
 Run t8 (`runs/t8_top_grid_scan.rst`) rebuilds the top from the power grid
 with a denser grid for the IR-drop miss, scan chains stitched again by
 clock leaf after the tree, and `cfg_phase_q` moved off the divider's early
-tap. Its figures stand in this README only where the run has reached them
-(global routing); its detailed route is still running. The scripts on main
-are t8's, so `make` builds t8, not t7. Nothing is signed off, and the misses
+tap. It reached GDS with 9,655 routing violations (t7 left 6,023, in the same
+windows), -546.0 ps of setup and -156.9 ps of hold, and an own IR analysis
+of 1.44% and 1.49%, but signoff has not run on it. The scripts on main are
+t8's, so `make` builds t8, not t7. Nothing is signed off, and the misses
 stand in `signoff/pending`.
 
 | Item | State |
@@ -48,10 +49,10 @@ stand in `signoff/pending`.
 | Coverage | 99.84% of lines and 99.85% of branches (CI run of ab5b0f9; 99.83% and 99.84% in run b2); in CI |
 | Four-state reset simulation (`make sim-four-state`) | passes at both levels, last on the RTL of 29916a8 (it found the AXI4-Lite handshakes unknown in reset at 01d6054, fixed) |
 | Scan shift simulation (`make sim-scan-LEVEL`) | the routed partition of run p7 passes both chains (5,300 and 10,214 flops), as p5's did, with a 20 ps clock-to-output delay on the scan flops (without it, a flop behind a deeper branch took its neighbour's new value in the same step); the routed top of run t7 passes all ten chains, its own two (12,709 and 612 flops) and the partitions' eight through it (82 minutes in Icarus) |
-| Own target checks (`make checks-LEVEL`, `make flat-timing`) | on the routed partition of run p7: insertion, trunk spread, gated share and SLVT pass; ch_clk skew 107.3 ps (miss) and utilization 61.2% (miss). On the routed top of run t7: channels, gated share, SLVT and cfg_clk skew pass; insertion, core_clk skew and trunk spread miss. Flat timing on runs p7 and t7: func SS -478.8 ps setup, -197.5 ps hold, top-to-partition skew 447.9 ps (misses) |
+| Own target checks (`make checks-LEVEL`, `make flat-timing`) | on the routed partition of run p7: insertion, trunk spread, gated share and SLVT pass; ch_clk skew 107.3 ps (miss) and utilization 61.2% (miss). On the routed top of run t7: channels, gated share, SLVT and cfg_clk skew pass; insertion, core_clk skew and trunk spread miss. On run t8 the same, with the trunk spread at 88.7 ps (14.1 ps estimated after the tree). Flat timing on runs p7 and t7: func SS -478.8 ps setup, -197.5 ps hold, top-to-partition skew 447.9 ps (misses) |
 | Partition flow | run p7: p5's floorplan, a buffer on every port, hold repair at SS and FF at the tree and on the global routes, 0 detailed-routing violations after ten passes (68 min on eight threads), fill, GDS and views one corner per session; routed -139.1 ps setup and -2.2 ps hold at SS on the flow's extraction |
 | Partition sign-off | whole run on p7 at commit 2604fbe (`runs/p7_partition_repair.rst`): SIGNOFF OPEN, 23 checks pass, mutants and gatesim among them; open on slack (setup -139.1 ps at SS on 359 endpoints, hold -12.7 ps at FF on 251), clocks (port skew 58.3 ps, leaf slew 114.3 ps at TT) and electrical (166 pins over the slew limit at SS) |
-| Top flow | run t7 (`runs/t7_top_route.rst`): synthesis of the fixed RTL to GDS on p7's partition; global route without overflow, hold repaired at the tree only (repair on the global routes did not finish a pass at SS alone either); detailed route bounded at eight passes on twelve threads, 6,023 violations left, mostly in two windows near (250, 200) um; routed timing at SS -474.8 ps setup (TNS -137,516 ps) and -197.5 ps hold. Run t6 (p5's partition, RTL of c1c0d9c) is the top's last whole sign-off run. Run t8 (`runs/t8_top_grid_scan.rst`, same RTL and partition, denser grid, chains by leaf): global route without overflow, -502.9 ps setup and -166.5 ps hold after repair; detailed route running (14,385 violations after four passes) |
+| Top flow | run t7 (`runs/t7_top_route.rst`): synthesis of the fixed RTL to GDS on p7's partition; global route without overflow, hold repaired at the tree only (repair on the global routes did not finish a pass at SS alone either); detailed route bounded at eight passes on twelve threads, 6,023 violations left, mostly in two windows near (250, 200) um; routed timing at SS -474.8 ps setup (TNS -137,516 ps) and -197.5 ps hold. Run t6 (p5's partition, RTL of c1c0d9c) is the top's last whole sign-off run. Run t8 (`runs/t8_top_grid_scan.rst`, same RTL and partition, denser grid, chains by leaf): global route without overflow, -502.9 ps setup and -166.5 ps hold after repair; detailed route bounded at eight passes, 9,655 violations left in the same windows as t7's; routed -546.0 ps setup (TNS -142,678 ps) and -156.9 ps hold at SS on the flow's extraction; GDS written, signoff not run |
 | GDS, whole sign-off run | partition: GDS and whole runs (p5, then p7); top: GDS and a whole run on t6 (SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical and levels fail; mutants, gatesim and size open; 18 checks pass, `runs/t6_top_route.rst`), then GDS of t7 with a partial run (gatesim, equiv, structure, crossings pass; `runs/t7_top_route.rst`) |
 
 ## Targets and measured results
@@ -75,9 +76,10 @@ Each figure names its run (`runs/README.rst`) and the commit of its RTL. Where a
 | Channels between partitions | at most 8 um | 7.99 um each (origins rounded down to the site grid) | t7 |
 | Partition outline | about 105 x 100 um in the plan | 154.44 x 146.88 um (core 150.12 x 142.56 um) | p5, p7 |
 | Die outline | about 460 x 230 um in the plan | 646.11 x 325.35 um | t6 |
-| Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 760.9 ps and 653.6 ps routed (miss; 689.6 and 642.4 ps in t6) | t7, 29916a8 |
-| Skew within the top | 80 ps | core_clk 517.9 ps with the divider's early registers (miss), cfg_clk 32.3 ps, routed | t7 |
-| Trunk arrivals at the top's gates | within 30 ps | 49.6 ps routed (miss) | t7 |
+| Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 760.9 ps and 653.6 ps routed (miss; 689.6 and 642.4 ps in t6); 788.6 ps and 708.0 ps in t8 | t7 and t8, 29916a8 |
+| Skew within the top | 80 ps | core_clk 517.9 ps with the divider's early registers (miss), cfg_clk 32.3 ps, routed; 510.3 ps and 41.4 ps in t8 | t7, t8 |
+| Trunk arrivals at the top's gates | within 30 ps | 49.6 ps routed (miss); 88.7 ps in t8 | t7, t8 |
+| Static IR drop, top | 2% a rail (the 3% budget shared with the partition) | signoff: 7.29% on VDD, 8.41% on VSS (miss) on t7; own analysis of t8's denser grid: 1.44% and 1.49%, not yet signoff's | t7, t8 |
 | Partition routing, LVS, grid | no violation | 0 detailed-routing violations; signoff routing, drc, lvs, grid and ir pass | p7 |
 | Top setup and hold, routed | 0 ps | t7: -474.8 ps setup and -197.5 ps hold at SS on the flow's extraction; t6's whole run: -518.4 ps setup at SS (1,155 endpoints), hold -147.9 ps at SS and -139.1 ps at FF, signoff slack (miss) | t7, 29916a8; t6, c1c0d9c |
 | Flat timing across the levels, func SS | 0 ps, 100 ps of skew | -478.8 ps setup, -197.5 ps hold, 447.9 ps of core_clk skew (miss) | p7 and t7 |
