@@ -97,3 +97,46 @@ stale gatesim row of the partition.
 
 The top's layout checks, timing and electrical checks therefore stand on
 run t6's whole run (``t6_top_route.rst``).
+
+Whole sign-off run
+------------------
+
+A whole run on t7's layout followed (``signoff run signoff/trachyte_mc.toml
+-j 6 --record``, main at commit beb4f47, p7's whole run as the partition's),
+beside run t8 and its own analyses. These checks had reported when the
+session's results were written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - t7
+   * - lock, design, structure, equiv, bench, coverage, gatesim, rtl, placement, crossings, power, parasitics, corners, grid, macros
+     - pass
+   * - size
+     - open: 49,714 cells against 48,000
+   * - mutants
+     - open: 23 of 30 (76.7%) against 85%
+   * - electrical
+     - open: 899 slew pins at SS (worst 555.7 ps), 145 at TT, 91 at FF; 2,184 ports meet a partition pin with no buffer at the top
+   * - slack
+     - open: setup -474.8 ps at SS on 1,310 endpoints (``u_ch0/req_ready`` to a gate's enable), -134.1 ps at TT on 71; hold -197.5 ps at SS on 565 endpoints, -165.2 ps at TT, -149.0 ps at FF on 1,598 (``u_cfg_divider.cfg_phase_q`` into a scan input at the worst); partition scan outputs to the top's ports -98.9 ps setup and -83.8 ps hold
+   * - ir
+     - open: 7.29% on VDD (45.9 mV at a remap SRAM) and 8.41% on VSS (53.0 mV on the rail under the remap SRAMs)
+   * - lvs
+     - open: 158 shorts, among them VDD to VSS, at the routing violations in column 1's gap
+   * - constrained, sdc
+     - pass
+
+The drop on VSS sits on the rail at y = 166.86 um that the SRAM grid's halo
+left without vias, which run t8's grid reaches. The 2,184 bare ports are the
+DFI ports, channel clocks and channel resets, which run straight from the
+south edge into the partition pins above them. The partition buffers each
+of them on its own side, but signoff judges the top's netlist, where the
+partition is a black box.
+
+The drc, routing, clocks, exceptions and levels checks had not reported
+when the session's results were written: the DRC had read about a third
+of its 429 windows after four hours of the run. The verdict of this run
+is therefore not recorded, and the top's layout checks stand on run t6's
+whole run and on the lvs check above.

@@ -197,11 +197,19 @@ scaled to 170 mW), reads 9.07 mV (1.44%) on VDD and 9.39 mV (1.49%) on
 VSS against 2%. Signoff's own ``ir`` check has not run on t8; the figure
 that counts stays signoff's 7.3% and 8.4% on t7.
 
+Flat timing of p7 and t8 (``make flat-timing FLAT_MODES=func``, both
+netlists and their SPEF) at SS gives -548.9 ps of setup (TNS -386,016 ps)
+and -156.9 ps of hold, 442.3 ps of ``core_clk`` skew between the top's and
+the partitions' flops and 182.5 ps between the 13 ``core_clk`` gates (t7:
+-478.8 ps, -197.5 ps, 447.9 ps and 142.0 ps). At FF setup misses by
+42.9 ps (t7 met it by 1.9 ps) and hold by 125.3 ps (t7 149.0 ps). Shift
+mode was left out.
+
 Not run on t8
 -------------
 
-Signoff's checks, flat timing and the scan shift simulation did not run on
-t8 within the session, so its figures are the flow's and the own checks'.
+Signoff's checks and the scan shift simulation did not run on t8 within
+the session, so its figures are the flow's and the own checks'.
 The partition was not rebuilt: its chains still follow the stitch stage's
 location order, and its free-running branch buffers still stand beside
 their gates.

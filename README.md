@@ -26,8 +26,11 @@ partition is routed without violations, filled and streamed to GDS (run
 p7), and its whole `signoff run` on the fixed RTL is SIGNOFF OPEN on slack,
 clocks and electrical checks. The top was routed on the fixed RTL and p7's
 partition in run t7 (6,023 routing violations left, -474.8 ps of setup),
-whose scan chains all pass the shift simulation. The top's last whole
-`signoff run` is t6's (SIGNOFF FAIL); a whole run on t7 is under way.
+whose scan chains all pass the shift simulation. The top's last finished whole
+`signoff run` is t6's (SIGNOFF FAIL). A whole run on t7 had reported 23
+checks when this session's results were written (17 pass; size, mutants,
+electrical, slack, IR drop and LVS open), and its drc, routing, clocks,
+exceptions and levels checks had not (`runs/t7_top_route.rst`).
 
 Run t8 (`runs/t8_top_grid_scan.rst`) rebuilds the top from the power grid
 with a denser grid for the IR-drop miss, scan chains stitched again by
@@ -53,7 +56,7 @@ stand in `signoff/pending`.
 | Partition flow | run p7: p5's floorplan, a buffer on every port, hold repair at SS and FF at the tree and on the global routes, 0 detailed-routing violations after ten passes (68 min on eight threads), fill, GDS and views one corner per session; routed -139.1 ps setup and -2.2 ps hold at SS on the flow's extraction |
 | Partition sign-off | whole run on p7 at commit 2604fbe (`runs/p7_partition_repair.rst`): SIGNOFF OPEN, 23 checks pass, mutants and gatesim among them; open on slack (setup -139.1 ps at SS on 359 endpoints, hold -12.7 ps at FF on 251), clocks (port skew 58.3 ps, leaf slew 114.3 ps at TT) and electrical (166 pins over the slew limit at SS) |
 | Top flow | run t7 (`runs/t7_top_route.rst`): synthesis of the fixed RTL to GDS on p7's partition; global route without overflow, hold repaired at the tree only (repair on the global routes did not finish a pass at SS alone either); detailed route bounded at eight passes on twelve threads, 6,023 violations left, mostly in two windows near (250, 200) um; routed timing at SS -474.8 ps setup (TNS -137,516 ps) and -197.5 ps hold. Run t6 (p5's partition, RTL of c1c0d9c) is the top's last whole sign-off run. Run t8 (`runs/t8_top_grid_scan.rst`, same RTL and partition, denser grid, chains by leaf): global route without overflow, -502.9 ps setup and -166.5 ps hold after repair; detailed route bounded at eight passes, 9,655 violations left in the same windows as t7's; routed -546.0 ps setup (TNS -142,678 ps) and -156.9 ps hold at SS on the flow's extraction; GDS written, signoff not run |
-| GDS, whole sign-off run | partition: GDS and whole runs (p5, then p7); top: GDS and a whole run on t6 (SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical and levels fail; mutants, gatesim and size open; 18 checks pass, `runs/t6_top_route.rst`), then GDS of t7 with a partial run (gatesim, equiv, structure, crossings pass; `runs/t7_top_route.rst`) |
+| GDS, whole sign-off run | partition: GDS and whole runs (p5, then p7); top: GDS and a whole run on t6 (SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical and levels fail; mutants, gatesim and size open; 18 checks pass, `runs/t6_top_route.rst`), then GDS of t7 and a whole run that had not finished at the session's end (17 checks pass; size, mutants, electrical, slack, ir and lvs open; drc, routing, clocks, exceptions and levels not yet reported; `runs/t7_top_route.rst`), and GDS of t8 without a signoff run |
 
 ## Targets and measured results
 
@@ -82,7 +85,7 @@ Each figure names its run (`runs/README.rst`) and the commit of its RTL. Where a
 | Static IR drop, top | 2% a rail (the 3% budget shared with the partition) | signoff: 7.29% on VDD, 8.41% on VSS (miss) on t7; own analysis of t8's denser grid: 1.44% and 1.49%, not yet signoff's | t7, t8 |
 | Partition routing, LVS, grid | no violation | 0 detailed-routing violations; signoff routing, drc, lvs, grid and ir pass | p7 |
 | Top setup and hold, routed | 0 ps | t7: -474.8 ps setup and -197.5 ps hold at SS on the flow's extraction; t6's whole run: -518.4 ps setup at SS (1,155 endpoints), hold -147.9 ps at SS and -139.1 ps at FF, signoff slack (miss) | t7, 29916a8; t6, c1c0d9c |
-| Flat timing across the levels, func SS | 0 ps, 100 ps of skew | -478.8 ps setup, -197.5 ps hold, 447.9 ps of core_clk skew (miss) | p7 and t7 |
+| Flat timing across the levels, func SS | 0 ps, 100 ps of skew | -478.8 ps setup, -197.5 ps hold, 447.9 ps of core_clk skew (miss); -548.9 ps, -156.9 ps and 442.3 ps with t8 | p7 and t7; p7 and t8 |
 | Partition setup and hold, SS to FF, 5% OCV | 0 ps | setup -139.1 ps at SS (359 endpoints), hold -12.7 ps at FF (251 endpoints), signoff slack (miss) | p7, 29916a8 |
 
 ## Layout of the repository
