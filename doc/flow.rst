@@ -294,7 +294,8 @@ and 9.3% on VSS at the remap SRAMs against 2%. Most of it was the path
 from the mesh down to the SRAMs' M4 pins, so we doubled M6 and M7 and
 brought the mesh to the M7 pitch. An own static analysis on run t7's
 placement (SRAMs at 5.8 mW, supplies on the M9 pins) gave 8.3% and 7.8%
-for the old grid and 1.4% and 1.5% for the new one. M8 and M9 carry no
+for the old grid and 1.4% and 1.5% for the new one, and signoff's own
+check passes run t8 at 1.09% and 1.13%. M8 and M9 carry no
 signals, and M6 and M7 give up another 5% of their tracks. M6 to
 M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um, because
 pdngen's default arrays break the deck's cut spacing. The SRAMs' M4 rails
@@ -707,9 +708,6 @@ Open points
   the top's port skew (317 ps in run t6). Its data now comes from the
   divider's registers about 350 ps earlier on the trunk, and hold repair
   at the tree left that one path at -156.5 ps.
-- The top's grid dropped 7.3% on VDD and 9.3% on VSS at signoff's static
-  analysis (run t6, 13 M9 pin shapes a rail), against 2%. The denser grid
-  of run t8 has not yet had signoff's analysis.
 - The slew misses of both levels (166 pins at SS in p7, 807 in t6) are
   not repaired after routing.
 - Figures that involve the SRAMs rest on their typical-only views and are

@@ -194,8 +194,17 @@ routing.
 The same own static analysis as for the grid candidates, on t8's final
 layout (59 M9 pin shapes a rail, 139.2 mW in the SRAMs and the cells
 scaled to 170 mW), reads 9.07 mV (1.44%) on VDD and 9.39 mV (1.49%) on
-VSS against 2%. Signoff's own ``ir`` check has not run on t8; the figure
-that counts stays signoff's 7.3% and 8.4% on t7.
+VSS against 2%. Signoff's own check (``signoff run signoff/trachyte_mc.toml
+--only lock,ir``, 47 minutes) then read less:
+
+.. code-block:: text
+
+   drop/VDD pass 1.0937 % (at most 2), 6.89 mV at cts_branch_134 (203.094, 177.93)
+   drop/VSS pass 1.1306 % (at most 2), 7.12 mV at cts_branch_424 (256.338, 202.5)
+   fail pending/*: nothing fails under the pending row trachyte_mc:ir: remove the row
+
+Both rails pass on 59 M9 pin shapes each (7.29% and 8.41% on t7), and the
+pending row for ``ir`` is removed.
 
 Flat timing of p7 and t8 (``make flat-timing FLAT_MODES=func``, both
 netlists and their SPEF) at SS gives -548.9 ps of setup (TNS -386,016 ps)
@@ -208,8 +217,9 @@ mode was left out.
 Not run on t8
 -------------
 
-Signoff's checks and the scan shift simulation did not run on t8 within
-the session, so its figures are the flow's and the own checks'.
+Apart from ``ir``, signoff's checks and the scan shift simulation did not
+run on t8 within the session, so its other figures are the flow's and the
+own checks'.
 The partition was not rebuilt: its chains still follow the stitch stage's
 location order, and its free-running branch buffers still stand beside
 their gates.

@@ -36,8 +36,8 @@ Run t8 (`runs/t8_top_grid_scan.rst`) rebuilds the top from the power grid
 with a denser grid for the IR-drop miss, scan chains stitched again by
 clock leaf after the tree, and `cfg_phase_q` moved off the divider's early
 tap. It reached GDS with 9,655 routing violations (t7 left 6,023, in the same
-windows), -546.0 ps of setup and -156.9 ps of hold, and an own IR analysis
-of 1.44% and 1.49%, but signoff has not run on it. The scripts on main are
+windows), -546.0 ps of setup and -156.9 ps of hold, and signoff's IR drop
+check passes on it (1.09% and 1.13%); its other checks have not run. The scripts on main are
 t8's, so `make` builds t8, not t7. Nothing is signed off, and the misses
 stand in `signoff/pending`.
 
@@ -82,7 +82,7 @@ Each figure names its run (`runs/README.rst`) and the commit of its RTL. Where a
 | Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 760.9 ps and 653.6 ps routed (miss; 689.6 and 642.4 ps in t6); 788.6 ps and 708.0 ps in t8 | t7 and t8, 29916a8 |
 | Skew within the top | 80 ps | core_clk 517.9 ps with the divider's early registers (miss), cfg_clk 32.3 ps, routed; 510.3 ps and 41.4 ps in t8 | t7, t8 |
 | Trunk arrivals at the top's gates | within 30 ps | 49.6 ps routed (miss); 88.7 ps in t8 | t7, t8 |
-| Static IR drop, top | 2% a rail (the 3% budget shared with the partition) | signoff: 7.29% on VDD, 8.41% on VSS (miss) on t7; own analysis of t8's denser grid: 1.44% and 1.49%, not yet signoff's | t7, t8 |
+| Static IR drop, top | 2% a rail (the 3% budget shared with the partition) | signoff: 1.09% on VDD and 1.13% on VSS on t8's denser grid (`--only lock,ir`); 7.29% and 8.41% on t7 (miss) | t8, t7 |
 | Partition routing, LVS, grid | no violation | 0 detailed-routing violations; signoff routing, drc, lvs, grid and ir pass | p7 |
 | Top setup and hold, routed | 0 ps | t7: -474.8 ps setup and -197.5 ps hold at SS on the flow's extraction; t6's whole run: -518.4 ps setup at SS (1,155 endpoints), hold -147.9 ps at SS and -139.1 ps at FF, signoff slack (miss) | t7, 29916a8; t6, c1c0d9c |
 | Flat timing across the levels, func SS | 0 ps, 100 ps of skew | -478.8 ps setup, -197.5 ps hold, 447.9 ps of core_clk skew (miss); -548.9 ps, -156.9 ps and 442.3 ps with t8 | p7 and t7; p7 and t8 |
