@@ -674,7 +674,12 @@ Open points
   the router's incremental mode did not finish its first pass in 20
   minutes, so the flow has no such stage yet. Repair on the extracted
   parasitics of the routed database (read with ``read_spef``), outside
-  the incremental mode, is the next thing to try.
+  the incremental mode, is the next thing to try. A first trial of that on
+  copies of p7 and t7 repaired p7's hold to +5.0 ps with 1,230 buffers and
+  its slew misses from 166 pins to 18, on the extracted parasitics before
+  routing them; at the top, 592 slew and 6,450 hold buffers sent the
+  incremental global route into extra iterations for overflow. Neither
+  had a routed result within the session.
 - The top's detailed route leaves its violations in two windows near
   (250, 200) um in both runs t6 and t7, so that area needs less logic or a
   placement blockage rather than more passes. The placer pulls each
