@@ -638,6 +638,114 @@ tREFIsb. Other DDR5 timings are the PHY's and the DRAM's.
      - channel
      - 975
 
+Channel partition boundary
+--------------------------
+
+The top and each ``mc_channel`` meet at registers on both sides. Every
+partition output is driven by a flop beside its pin, and every partition input
+goes into a flop near its pin. The top in turn registers every partition output
+before it uses it, so no partition output reaches the top's pipeline advance, a
+clock-gate enable or a wide register enable in the cycle that launches it. The
+pins and their widths are listed in the plan (Channel partition).
+
+Links into the partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request, translation and write-data links carry no per-transfer handshake.
+Each ``valid`` that the top drives is a transfer, and the partition takes every
+one of them. The partition's ``req_ready``, ``xlt_ready`` and ``wd_ready`` say
+instead that the crossing has room for every transfer the top can still send
+before it sees ready fall. The top registers each ready (``ready_seen``) and
+may drive valid in a cycle only while its own ``ready_seen`` is 1.
+
+Three transfers can be on their way when the partition lowers ready: the one
+in the partition's input register, the one on the pins, and the one the top
+launches in the cycle in which the falling ready reaches its register. Ready is
+therefore computed as
+
+``ready_next = open & up & (DEPTH - used - pending >= 3)``
+
+where ``used`` is the write pointer less the synchronised read pointer of the
+crossing's FIFO, ``pending`` is 1 when the input register holds a transfer that
+is not yet in the FIFO, and ``open`` is the FIFO's write side being released.
+The synchronised read pointer lags, so ``used`` can only be too large, and the
+guarantee holds however the two clocks drift. A pointer comparison loses
+nothing, because the room is recomputed from the pointers every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - FIFO depth
+     - Room kept for transfers in flight
+   * - request
+     - 8
+     - 3
+   * - translation and update
+     - 8
+     - 3
+   * - write data
+     - 16
+     - 3
+
+For example, into an empty request FIFO that is not being read, the top can
+send eight transfers in a row. Ready falls at the edge after ``used`` and
+``pending`` together reach 6, ``ready_seen`` falls one edge later, and the
+transfers launched meanwhile take the last two entries. Room freed by the
+channel shows up in ready two or three ``core_clk`` cycles after the pop, and
+in ``ready_seen`` one cycle after that.
+
+A transfer takes two ``core_clk`` cycles more to reach its FIFO than a
+transfer with a combinational ready would: one in the top's ``ready_seen``
+register and one in the partition's input register. The translation of a
+request therefore reaches the tracker 11 cycles after the request's transfer at
+the port, or 12 with the worst phase of the crossing, which keeps the bound of
+12 cycles given under Latency and throughput.
+
+The core-side clock gates of the partition open one edge after a valid
+arrives. Each valid on the pins sets the gate enable register through one OR
+gate, and the input register, which runs on the free-running ``core_clk``,
+holds the transfer until the gated edge writes it into the FIFO.
+
+Links out of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rd_valid`` and ``cpl_valid`` are transfers too. The partition drives each
+from its FIFO's output register and pops the FIFO in the same cycle, so a
+valid is never held for a ready. The top takes every one of them from its
+input register, one cycle after the pin. ``rd_ready`` and ``cpl_ready`` stay
+on the pins as a level that says the top's core side is out of reset; the
+partition registers them and sends nothing while its copy is 0.
+
+``ch_up``, ``cfg_ack`` and ``cfg_want`` are registered in the partition and
+again in the top. A read or completion is sent only in a cycle in which the
+partition's ``ch_up`` register is also 1, and both reach the top's registers
+together. The top acts on a read or completion only with its ``ch_up`` copy at
+1, and it starts the flush of a channel in the first cycle in which that copy
+is 0. Reads and completions that were sent before ``ch_up`` fell are taken
+before the flush.
+
+Resets at the boundary
+~~~~~~~~~~~~~~~~~~~~~~
+
+Ready and ``ch_up`` come from the crossing's own state as seen inside the
+partition: both sides out of reset, the flush handshake finished and, for
+ready, room. They never rise because the top leaves reset. After a core
+reset, for example, a channel that still waits for a discarded read keeps its
+crossings closed, so ready stays 0 until the read has returned and the channel
+has loaded its configuration, however soon the top itself is released.
+
+A transfer that meets a closed FIFO is dropped. This happens only in the few
+cycles in which a reset closes the crossing before the top sees ``ch_up`` fall,
+and every transfer of that kind belongs to a request that the top then
+flushes. The top's and the partition's core sides leave a core reset through
+separate synchronisers, possibly one cycle apart. Nothing crosses in that
+cycle, because ready and ``ch_up`` stay 0 until the channel has seen the
+release and completed its configuration load, tens of cycles later.
+
+In ``shift`` the input, ready and ``ch_up`` registers are ordinary scan flops
+of the core-side chain.
+
 DFI port
 --------
 

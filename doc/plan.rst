@@ -334,28 +334,23 @@ interface specification.
 Handshakes at the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every core-side link is valid/ready, and a transfer happens at a ``core_clk``
-edge where both are 1. Each level gives the other about half a cycle at these
-pins, so no path may run from a partition output through top logic into a
-partition input within one cycle. The top therefore drives every valid and
-payload from its own registers, and a partition's ready only decides what
-the top registers load.
+Each level gives the other about half a cycle at these pins, so every
+partition output leaves a flop beside its pin, every input enters a flop near
+its pin, and the top registers every partition output before it uses it. The
+links therefore carry transfers rather than a valid/ready handshake, and the
+partition's ready is a registered promise of room for every transfer still on
+its way (the interface specification, Channel partition boundary, gives the
+rule and its reset behaviour). The top's pipeline advance, its gate enables
+and its wide register enables see only the top's own copies of ready and
+``ch_up``.
 
-This matters most for the request pipeline, which stalls as a whole on one
-advance signal built from every channel's ``req_ready`` and ``xlt_ready``.
-P2 and P5 offer their request or translation whether or not the pipeline
-will advance. When one of them is taken while the other holds the pipeline,
-it is marked sent and offered no more until the pipeline moves. For example,
-a request for channel 0 sitting at P2 is written into its FIFO even while
-P5 waits for channel 3 to take a translation, and it leaves P2 once P5 has
-been taken.
-
-The write buffer offers a half as soon as it has been read from its SRAM. A
-beat write to the same SRAM withdraws the offer until the half has been read
-again, which is harmless because nothing was taken. A valid can therefore be
-1 while ready is 0, and it can fall without a transfer when a beat write, a
-flush or a channel going down intervenes. The partition acts only on cycles
-in which both are 1.
+P2 and P5 offer their request or translation while the pipeline waits. When
+one of them is sent while the other holds the pipeline, it is marked sent and
+not offered again until the pipeline moves. For example, a request for
+channel 0 sitting at P2 is sent into its FIFO while P5 waits for channel 3's
+ready, and it leaves P2 once P5 has been sent. The write buffer sends a half
+in a cycle in which the half has been read from its SRAM and its channel's
+``ready_seen`` is 1.
 
 Crossings
 ~~~~~~~~~
