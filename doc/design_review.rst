@@ -231,6 +231,80 @@ A second review of the revised plan found six more cases.
      - config, signoff timing of the ``axil_`` ports
      - open
 
+Third review
+------------
+
+The clock plan, the partition boundary and the sizes were reviewed again
+after the routed runs of the frozen RTL (partition p7, top t8 and t9), with
+the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-15
+     - The outer partitions' ``core_clk`` pins are 300 to 370 um of wire from
+       the port. RVT ``BUFx16f`` repeaters on M7 give about 0.45 ps/um at SS
+       with OCV, so the trunk reaches those pins at 173 to 205 ps, and a
+       5,600-flop core side under one RVT gate adds about 208 ps. Partition
+       flops land at 380 to 413 ps, and with the top held to 350 ps the
+       100 ps cross-level limit leaves 7 ps for the top's leaf spread.
+     - high
+     - Every trunk buffer, regional gate and tree buffer is LVT or SLVT, the
+       trunk runs on M6 and M7 with repeaters about 150 um apart, the core
+       side is split into two regions, the pin-to-gate figure comes from the
+       floorplan, and the partition pin may move toward the die's centre with
+       partitions 2 and 3 mirrored.
+     - own insertion, skew and trunk-spread checks, flat timing, the budget
+       table in the plan (Clock plan)
+     - open
+   * - DR-16
+     - A RD issues at channel cycle k, ``core_rst_n`` is asserted at k+2 and
+       released at k+12, and the channel acknowledges only after its
+       discarded read returns at about k+22. A ready reset to 0, or credits
+       restored when the top leaves reset, allows a transfer at k+13 into a
+       FIFO whose sides still hold valid and ready low. The MemRd in the first
+       cycle after release takes slot 0 and never reaches the tracker, so its
+       tag gets no DRS.
+     - high
+     - The registered ready carries the FIFO's own state (room, and both
+       sides released, as seen in the partition). It never rises with the
+       top's reset alone.
+     - reset runs with each reset at its minimum length in every cycle of the
+       ready loop and an access in the first cycle after release
+     - open
+   * - DR-17
+     - A one-bit credit pulse per advance of the synchronised read pointer
+       loses a credit when the pointer moves by two between core samples. A
+       write stream at 100 ppm offset loses its 16 credits within a few
+       hundred microseconds, after which no WR issues.
+     - high
+     - No credits. The ready compares pointers every cycle, so nothing can be
+       lost (interface specification, Channel partition boundary).
+     - a write stream with each ``ch_clk`` 200 ppm fast and then slow,
+       checking free entries, occupancy and transfers in flight against the
+       depth whenever the crossing is idle
+     - open
+   * - DR-18
+     - ``cfg_clk`` rises with core edges 0, 2 and 4. A flop on the
+       ``cfg_clk`` leaves changes only on those edges, so it cannot mark the
+       phase, and a ``core_clk`` flop fed from the divider flop sees the
+       early tap's lead as hold skew (-289.8 ps at SS in run t9).
+     - medium
+     - ``cfg_phase`` is a ``core_clk`` register fed by the XOR of a toggle on
+       the ``cfg_clk`` leaves and a ``core_clk`` copy of it. The divider flop
+       is part of the clock network and is left out of the flop skew and
+       insertion figures.
+     - config run (``cfg_phase`` against the ``cfg_clk`` edges after each
+       reset), routed hold of the ``cfg_phase`` path
+     - open
+
 Findings during implementation
 ------------------------------
 
@@ -303,9 +377,8 @@ testbench runs, and changed the plan in the same way as the review findings.
      - closed at 29916a8: gatesim passes from every start on the partition
        of run p7 and the top of run t7
 
-DR-7 and I-1 stay open because the workload reaches 58.53 bytes a cycle
-against the goal of 60. DR-1 waits for the four-state reset simulation, and
-DR-10, DR-11, DR-14 and R2-6 for the clock tree and the whole sign-off run.
+DR-10, DR-11, DR-14 and R2-6 wait for the clock tree and a whole sign-off
+run that passes, and DR-15 to DR-18 for the changes that they ask for.
 
 A row is marked closed only when every run in its last column passes on the
 current design, and it goes back to open when a later change touches its
