@@ -305,6 +305,116 @@ the same method.
        reset), routed hold of the ``cfg_phase`` path
      - open
 
+Review of the partition boundary
+--------------------------------
+
+The registered partition boundary (interface specification, Channel partition
+boundary) was reviewed before its RTL was written, from the requirements and
+the changed specification alone, by working the full FIFO, each side's reset
+in every cycle of the ready loop, scan shift and the translation bound through
+cycle by cycle. A credit count per crossing was the alternative. It was not
+taken because its counter would put the top's pipeline advance back on the
+path to a register in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - B-1
+     - A room of 3 counts the transfers in flight only if the top's valid is
+       its offer ANDed with its registered ready at the pin. With a launch
+       register after the AND, a ninth request enters an 8-deep FIFO that is
+       not being read, and a seventeenth half enters the write-data FIFO.
+     - high
+     - The specification says that valid is the offer ANDed with ``ready_seen``
+       with no register after it, and names the three transfers that the room
+       covers. The partition asserts that no transfer reaches a full FIFO.
+     - crossing FIFO proof (the write side's count is never below the true
+       count), the partition's overflow assertions in every bench run
+     - open
+   * - B-2
+     - If the ready, ``ch_up`` and configuration handshake registers sit behind
+       the core-side gate, they stop moving once it closes: no channel comes up
+       after a core reset, a configuration write hangs, and a ready left low
+       after a burst never rises.
+     - high
+     - These registers and the input registers run on the free-running
+       ``core_clk``, and a crossing with ready 0 while the channel is up keeps
+       the gate open. The top's read and completion input registers run on the
+       column clock, whose gate is open while the column has reads or slots
+       outstanding, and an assertion checks that no read or completion arrives
+       at a closed column gate.
+     - reset_core, config, every bench run (assertions)
+     - open
+   * - B-3
+     - A request, translation or update for a channel that goes down, decided
+       at P1 while the top's copy of ``ch_up`` was still 1, waits at P2 or P5
+       for a ready that stays 0 while the channel is held in reset, and stalls
+       every channel.
+     - high
+     - P2 and P5 already drop every message for a channel whose ``ch_up`` copy
+       is 0, and the write buffer drops its lines, so the pipeline waits at
+       most the one cycle between ``ready_seen`` and ``ch_up`` falling. The
+       specification now says so.
+     - reset_channel, a channel held in reset under traffic to the others
+     - open
+   * - B-4
+     - The input register adds a cycle to the translation path. By the plan's
+       stage table the registered compare is at edge 11, and 12 with the worst
+       phase of the crossing, which uses the spare cycle of the 12-cycle bound.
+     - medium
+     - The stage table and the derivation are updated. The bound still holds,
+       with no cycle in hand.
+     - translation latency assertion on every uncontended request
+     - open
+   * - B-5
+     - With 3 entries held for transfers in flight, a stream into one channel's
+       request or translation FIFO runs at about 0.7 transfers a cycle, and
+       write data at about 0.3 lines a cycle, against 1.0 and 0.36 before.
+     - medium
+     - No change of depth. A four-way interleaved stream needs 0.25 in each
+       channel. The specification gives the per-channel rates, and the workload
+       and write stream are measured again.
+     - workload, writes
+     - open
+   * - B-6
+     - The top's input registers add about 1,100 flops and the partition's
+       about 620. The top already stood over its earlier size bar.
+     - medium
+     - The ceilings are now 100,000 cells at both levels. The new registers are
+       counted at the next synthesis.
+     - synthesis cell counts
+     - open
+   * - B-7
+     - After scan shift without a reset, an input register can hold a valid and
+       the ready register a 1 from shifted data, and the first functional edge
+       writes a request that the top never sent.
+     - low
+     - The specification requires both resets for their minimum length in
+       ``func`` after shift and before any transfer.
+     - scan shift simulation (reset after the shift)
+     - open
+   * - B-8
+     - Written as ``DEPTH - used - pending >= 3`` in unsigned arithmetic, an
+       overfull FIFO wraps to a large room and ready rises again.
+     - low
+     - The RTL compares ``used + pending <= DEPTH - 3``.
+     - partition overflow assertions
+     - closed
+   * - B-9
+     - The plan's stage table, gate-enable paragraph and the specification's
+       transfer list still described the combinational ready.
+     - low
+     - Both documents updated with this change.
+
+     - closed
+
 Findings during implementation
 ------------------------------
 

@@ -643,10 +643,12 @@ Channel partition boundary
 
 The top and each ``mc_channel`` meet at registers on both sides. Every
 partition output is driven by a flop beside its pin, and every partition input
-goes into a flop near its pin. The top in turn registers every partition output
-before it uses it, so no partition output reaches the top's pipeline advance, a
-clock-gate enable or a wide register enable in the cycle that launches it. The
-pins and their widths are listed in the plan (Channel partition).
+goes into a flop near its pin (the configuration fields, which are
+quasi-static, are captured when a load is seen). The top registers every
+partition output before it uses it, so no partition output reaches the top's
+pipeline advance, a clock-gate enable or a wide register enable in the cycle
+that launches it. The pins and their widths are listed in the plan (Channel
+partition).
 
 Links into the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -655,22 +657,24 @@ The request, translation and write-data links carry no per-transfer handshake.
 Each ``valid`` that the top drives is a transfer, and the partition takes every
 one of them. The partition's ``req_ready``, ``xlt_ready`` and ``wd_ready`` say
 instead that the crossing has room for every transfer the top can still send
-before it sees ready fall. The top registers each ready (``ready_seen``) and
-may drive valid in a cycle only while its own ``ready_seen`` is 1.
+before it sees ready fall. The top registers each ready (``ready_seen``, on the
+free-running ``core_clk``) and drives valid as its stage's offer ANDed with
+``ready_seen`` in the same cycle, with no register after the AND.
 
-Three transfers can be on their way when the partition lowers ready: the one
-in the partition's input register, the one on the pins, and the one the top
-launches in the cycle in which the falling ready reaches its register. Ready is
-therefore computed as
+The partition counts the room in cycle c from its FIFO and its input register.
+Three transfers are not in that count: the one on the pins in cycle c, and the
+ones sent in cycles c+1 and c+2, because ready falls at edge c+1 and
+``ready_seen`` at edge c+2. Ready is therefore
 
-``ready_next = open & up & (DEPTH - used - pending >= 3)``
+``ready_next = open & up & (used + pending <= DEPTH - 3)``
 
 where ``used`` is the write pointer less the synchronised read pointer of the
 crossing's FIFO, ``pending`` is 1 when the input register holds a transfer that
 is not yet in the FIFO, and ``open`` is the FIFO's write side being released.
-The synchronised read pointer lags, so ``used`` can only be too large, and the
-guarantee holds however the two clocks drift. A pointer comparison loses
-nothing, because the room is recomputed from the pointers every cycle.
+The synchronised read pointer lags, so ``used`` is never below the true count
+(the crossing FIFO proof checks this), and the guarantee holds however the two
+clocks drift. The room is recomputed from the pointers every cycle, so no
+credit can be lost.
 
 .. list-table::
    :header-rows: 1
@@ -678,52 +682,61 @@ nothing, because the room is recomputed from the pointers every cycle.
    * - Link
      - FIFO depth
      - Room kept for transfers in flight
+     - Sustained rate into one channel
    * - request
      - 8
      - 3
+     - about 0.7 transfers a cycle
    * - translation and update
      - 8
      - 3
+     - about 0.7 transfers a cycle
    * - write data
      - 16
      - 3
+     - about 0.3 lines a cycle
 
 For example, into an empty request FIFO that is not being read, the top can
 send eight transfers in a row. Ready falls at the edge after ``used`` and
 ``pending`` together reach 6, ``ready_seen`` falls one edge later, and the
-transfers launched meanwhile take the last two entries. Room freed by the
-channel shows up in ready two or three ``core_clk`` cycles after the pop, and
-in ``ready_seen`` one cycle after that.
+transfers sent meanwhile take the last two entries. Room freed by the channel
+shows up in ready two or three ``core_clk`` cycles after the pop, and in
+``ready_seen`` one cycle after that. The sustained rates above follow from
+that loop. A four-way interleaved stream needs a quarter of a transfer and a
+quarter of a line a cycle in each channel.
 
-A transfer takes two ``core_clk`` cycles more to reach its FIFO than a
-transfer with a combinational ready would: one in the top's ``ready_seen``
-register and one in the partition's input register. The translation of a
-request therefore reaches the tracker 11 cycles after the request's transfer at
-the port, or 12 with the worst phase of the crossing, which keeps the bound of
-12 cycles given under Latency and throughput.
+A transfer reaches its FIFO one ``core_clk`` cycle later than it would without
+the partition's input register. The translation of a request therefore reaches
+the tracker 11 cycles after the request's transfer at the port, or 12 with the
+worst phase of the crossing, which keeps the bound of 12 cycles given under
+Latency and throughput.
 
-The core-side clock gates of the partition open one edge after a valid
-arrives. Each valid on the pins sets the gate enable register through one OR
-gate, and the input register, which runs on the free-running ``core_clk``,
-holds the transfer until the gated edge writes it into the FIFO.
+The input registers run on the free-running ``core_clk``. Each valid on the
+pins also sets the core-side gate's enable register, so the gated edge after
+the input register has loaded writes the word into the FIFO. The ready
+registers, ``ch_up``, ``cfg_want`` and ``cfg_ack`` run on the free-running
+clock too, and a crossing whose ready is 0 while the channel is up keeps the
+gate open, so that its synchronised read pointer, and with it ready, can move.
 
 Links out of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rd_valid`` and ``cpl_valid`` are transfers too. The partition drives each
 from its FIFO's output register and pops the FIFO in the same cycle, so a
-valid is never held for a ready. The top takes every one of them from its
-input register, one cycle after the pin. ``rd_ready`` and ``cpl_ready`` stay
-on the pins as a level that says the top's core side is out of reset; the
-partition registers them and sends nothing while its copy is 0.
+valid is never held for a ready. The top takes every one of them into an input
+register that loads every cycle in which the column's gate is open, and that
+gate is open while the column has any read or slot outstanding.
+``rd_ready`` and ``cpl_ready`` stay on the pins as a level that says the top's
+core side is out of reset. The partition registers them and sends nothing
+while its copy is 0.
 
 ``ch_up``, ``cfg_ack`` and ``cfg_want`` are registered in the partition and
 again in the top. A read or completion is sent only in a cycle in which the
-partition's ``ch_up`` register is also 1, and both reach the top's registers
-together. The top acts on a read or completion only with its ``ch_up`` copy at
-1, and it starts the flush of a channel in the first cycle in which that copy
-is 0. Reads and completions that were sent before ``ch_up`` fell are taken
-before the flush.
+partition's ``ch_up`` register is also 1, so both reach the top's registers
+together. The top acts on a read or completion two edges after the pin, and
+starts the flush of a channel two edges after its own copy of ``ch_up`` has
+fallen, so every read and completion that was sent before ``ch_up`` fell is
+taken before the flush.
 
 Resets at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -738,13 +751,18 @@ has loaded its configuration, however soon the top itself is released.
 A transfer that meets a closed FIFO is dropped. This happens only in the few
 cycles in which a reset closes the crossing before the top sees ``ch_up`` fall,
 and every transfer of that kind belongs to a request that the top then
-flushes. The top's and the partition's core sides leave a core reset through
-separate synchronisers, possibly one cycle apart. Nothing crosses in that
-cycle, because ready and ``ch_up`` stay 0 until the channel has seen the
+flushes. Once the top's copy of ``ch_up`` is 0, P2 and P5 drop every request,
+translation and update for that channel instead of waiting for its ready, and
+the write buffer drops the channel's lines, so a channel held in reset never
+stalls the others. The top's and the partition's core sides leave a core reset
+through separate synchronisers, possibly one cycle apart. Nothing crosses in
+that cycle, because ready and ``ch_up`` stay 0 until the channel has seen the
 release and completed its configuration load, tens of cycles later.
 
 In ``shift`` the input, ready and ``ch_up`` registers are ordinary scan flops
-of the core-side chain.
+of the core-side chain, and they hold shifted data when ``scan_en`` falls. Both
+resets must therefore be asserted for their minimum length in ``func`` after
+scan shift and before any transfer.
 
 DFI port
 --------

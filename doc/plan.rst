@@ -114,48 +114,54 @@ previous cycle. A channel can still take a request in every cycle.
        line allocation, remap set index onto the SRAM address pins
    * - 2
      - P2
-     - request written into the partition's request FIFO, remap SRAMs read
+     - request sent into the partition's input register, remap SRAMs read
    * - 3
      - P3
-     - the eight way outputs registered beside the SRAMs
+     - the eight way outputs registered beside the SRAMs, request written
+       into the partition's request FIFO
    * - 4
      - P4
      - tag compare and way select, translation registered in the remap block
    * - 5
      - P5
-     - translation written into the partition's translation FIFO
+     - translation sent into the partition's input register
    * - 6
+     - X
+     - translation written into the partition's translation FIFO
+   * - 7
      - C1
      - first synchroniser stage takes the Gray write pointer on ``ch_clk``
-   * - 7
+   * - 8
      - C2
      - second synchroniser stage
-   * - 8
+   * - 9
      - C3
      - read side registers its valid
-   * - 9
+   * - 10
      - T1
      - FIFO head registered in the tracker
-   * - 10
+   * - 11
      - T2
      - tracker compare registered
 
-Edges 6 to 10 are ``ch_clk`` edges. C1 is the first ``ch_clk`` edge after core
-edge 5 and comes at most one cycle later, so each later stage ends no later
-than the edge in its row. That gives 10 cycles from the transfer at the port
+Edges 7 to 11 are ``ch_clk`` edges. C1 is the first ``ch_clk`` edge after core
+edge 6 and comes at most one cycle later, so each later stage ends no later
+than the edge in its row. That gives 11 cycles from the transfer at the port
 to a registered compare. When the pointer changes inside the sampling window
-of C1 it is caught one edge later, and the worst case is 11 cycles. The bound
-is 12, which leaves one cycle in hand. The testbench checks the bound on every
-uncontended request. Note that the count needs the read side's valid to come
-from a register (C3) and the tracker to register the FIFO head before
-comparing. An extra stage anywhere on this path uses up the spare cycle.
+of C1 it is caught one edge later, and the worst case is 12 cycles, exactly
+the bound. The partition's input register (Channel partition boundary in the
+interface specification) took the spare cycle that the path had before. The
+testbench checks the bound on every uncontended request. Note that the count
+needs the read side's valid to come from a register (C3) and the tracker to
+register the FIFO head before comparing, so no further stage fits on this
+path.
 
-The request itself is in the request FIFO at edge 2 and at the tracker by
-edge 6 (7 at worst). The picker marks it ready at 7 and the early ACT can
-leave at about edge 8. The check ends by edge 11, well before the RD is
-allowed at edge 8 + tRCD = 24 (tRCD is 16 channel cycles at DDR5-8000). For a
+The request itself is in the request FIFO at edge 3 and at the tracker by
+edge 7 (8 at worst). The picker marks it ready at 8 and the early ACT can
+leave at about edge 9. The check ends by edge 12, well before the RD is
+allowed at edge 9 + tRCD = 25 (tRCD is 16 channel cycles at DDR5-8000). For a
 MemRd that hits an open row the RD waits for the check, and the two picker
-stages put it on the DFI at about edge 14, inside the 16 cycles that the
+stages put it on the DFI at about edge 15, inside the 16 cycles that the
 interface specification allows.
 
 Remap lookup and updates
@@ -603,13 +609,12 @@ come from all four columns, so we register their OR once before it joins the
 enable logic. The one cycle of delay is harmless because a column offers a
 DRS line to the band only many cycles after it became busy.
 
-The core-side gate of a partition closes between bursts of requests. A
-request that arrives while it is closed is taken into a holding register on
-the free-running clock and written into the request FIFO once the gate has
-opened. The port keeps ``req_ready`` high while it writes a held request and
-moves the next request into the holding register, so reopening the gate costs
-no cycle of ``req_ready``. A burst then reaches the FIFO one cycle later than
-it would through an open gate. The translation port works the same way.
+The core-side gate of a partition closes between bursts of requests. Every
+transfer from the top lands first in an input register on the free-running
+clock, and its valid on the pins sets the gate's enable register at the same
+edge, so the gated edge that follows writes the word into its FIFO. The ready,
+``ch_up`` and configuration handshake registers run on the free-running clock
+as well, because the top must see them change while the gate is closed.
 
 Floorplan
 ---------

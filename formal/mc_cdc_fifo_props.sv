@@ -16,11 +16,13 @@ module mc_cdc_fifo_props #(
   input wire             rd_hold,
   input wire             rd_drain,
   input wire             rd_ready,
+  input wire             rd_enable,
   input wire             tag_now
 );
 
   wire             wr_ready;
   wire             wr_active;
+  wire [$clog2(DEPTH):0] wr_used;
   wire             rd_valid;
   wire [WIDTH-1:0] rd_data;
   wire             rd_active;
@@ -36,10 +38,12 @@ module mc_cdc_fifo_props #(
     .wr_ready  (wr_ready),
     .wr_data   (wr_data),
     .wr_active (wr_active),
+    .wr_used   (wr_used),
     .rd_clk    (rd_clk),
     .rd_rst_n  (rd_rst_n),
     .rd_hold   (rd_hold),
     .rd_drain  (rd_drain),
+    .rd_enable (rd_enable),
     .rd_valid  (rd_valid),
     .rd_ready  (rd_ready),
     .rd_data   (rd_data),
@@ -161,6 +165,13 @@ module mc_cdc_fifo_props #(
   always @(*) begin
     if (booted && (wr_active || rd_serving))
       assert (level <= DEPTH);
+  end
+
+  // The write side's count of entries in use is never below the true
+  // count, so a ready derived from it promises no room that is not there
+  always @(*) begin
+    if (booted && wr_active)
+      assert (wr_used >= level && wr_used <= DEPTH);
   end
 
   // closed sides

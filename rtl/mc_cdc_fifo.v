@@ -15,10 +15,12 @@ module mc_cdc_fifo #(
   output wire             wr_ready,
   input  wire [WIDTH-1:0] wr_data,
   output wire             wr_active,
+  output wire [$clog2(DEPTH):0] wr_used,
   input  wire             rd_clk,
   input  wire             rd_rst_n,
   input  wire             rd_hold,
   input  wire             rd_drain,
+  input  wire             rd_enable,
   output wire             rd_valid,
   input  wire             rd_ready,
   output wire [WIDTH-1:0] rd_data,
@@ -155,6 +157,19 @@ module mc_cdc_fifo #(
   wire                wr_full_after_push = (wr_ptr_gray_inc == wr_full_gray);
   wire                wr_full_next = wr_push ? wr_full_after_push : wr_full_now;
 
+  // Entries in use as the write side sees them. The read pointer arrives
+  // late, so this is never below the true count.
+  reg [PTR_BITS-1:0] rd_bin_synced;
+  integer bit_index;
+
+  always @(*) begin
+    rd_bin_synced[PTR_BITS-1] = rd_gray_synced[PTR_BITS-1];
+    for (bit_index = PTR_BITS - 2; bit_index >= 0; bit_index = bit_index - 1)
+      rd_bin_synced[bit_index] = rd_bin_synced[bit_index + 1] ^ rd_gray_synced[bit_index];
+  end
+
+  assign wr_used = wr_ptr_bin - rd_bin_synced;
+
   always @(posedge wr_clk) begin
     wr_flush_req <= wr_flush_req_next;
     wr_cleared <= wr_cleared_next;
@@ -251,7 +266,7 @@ module mc_cdc_fifo #(
   wire                rd_empty_now = (wr_gray_view == rd_ptr_gray);
   wire                rd_empty_after_pop = (wr_gray_view == rd_ptr_gray_inc);
   wire                rd_empty_next = rd_pop ? rd_empty_after_pop : rd_empty_now;
-  wire                rd_valid_next = rd_serving && rd_serving_next && !rd_empty_next;
+  wire                rd_valid_next = rd_serving && rd_serving_next && !rd_empty_next && rd_enable;
   wire [ADDR_BITS-1:0] rd_fetch_addr = rd_valid_q ? rd_ptr_bin_inc[ADDR_BITS-1:0] : rd_ptr_bin[ADDR_BITS-1:0];
   wire                 rd_load = rd_pop || !rd_valid_q;
 

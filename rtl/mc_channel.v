@@ -143,6 +143,7 @@ module mc_channel (
   );
 
   // control
+  wire up_next;
   wire run;
   wire hold;
   wire drain_done;
@@ -177,6 +178,7 @@ module mc_channel (
     .dfi_busy              (dfi_busy | tracker_busy),
     .run                   (run),
     .hold                  (hold),
+    .up_next               (up_next),
     .ch_up                 (ch_up),
     .cfg_want              (cfg_want),
     .cfg_ack               (cfg_ack),
@@ -246,46 +248,62 @@ module mc_channel (
   wire                     xlt_push;
   wire                     xlt_room;
   wire [`XLT_MSG_BITS-1:0] xlt_fifo_in;
-  wire       wd_push;
-  wire       wd_room;
-  wire       rd_fifo_valid;
-  wire       rd_fifo_pop;
-  wire       cpl_fifo_valid;
-  wire       cpl_fifo_pop;
-  wire       token_push;
-  wire       token_room;
-  wire [1:0] token_data_in;
+  wire                     wd_push;
+  wire                     wd_room;
+  wire [`WD_MSG_BITS-1:0]  wd_fifo_in;
+  wire                     rd_fifo_valid;
+  wire                     rd_enable;
+  wire                     cpl_fifo_valid;
+  wire                     cpl_enable;
+  wire                     token_push;
+  wire                     token_room;
+  wire [1:0]               token_data_in;
+  wire [3:0]               req_used;
+  wire [3:0]               xlt_used;
+  wire [4:0]               wd_used;
+  // verilator lint_off UNUSEDSIGNAL
+  wire [3:0]               token_used;
+  wire [4:0]               rd_used;
+  wire [3:0]               cpl_used;
+  // verilator lint_on UNUSEDSIGNAL
+  wire [5:0]               core_active;
+  wire [5:0]               ch_active;
 
   mc_core_port u_core_port (
     .clk            (core_clk),
     .gated_clk      (core_gated_clk),
     .reset          (core_reset),
-    .ch_up          (ch_up),
+    .up_next        (up_next),
     .gate_enable    (core_gate_enable),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
     .req_message    ({req_op, req_slot, req_line, req_addr}),
     .req_push       (req_push),
     .req_room       (req_room),
+    .req_open       (core_active[0]),
+    .req_used       (req_used),
     .req_fifo_data  (req_fifo_in),
     .xlt_valid      (xlt_valid),
     .xlt_ready      (xlt_ready),
     .xlt_message    ({xlt_kind, xlt_slot, xlt_key, xlt_page}),
     .xlt_push       (xlt_push),
     .xlt_room       (xlt_room),
+    .xlt_open       (core_active[1]),
+    .xlt_used       (xlt_used),
     .xlt_fifo_data  (xlt_fifo_in),
     .wd_valid       (wd_valid),
     .wd_ready       (wd_ready),
+    .wd_message     (wd_data),
     .wd_push        (wd_push),
     .wd_room        (wd_room),
-    .rd_fifo_valid  (rd_fifo_valid),
-    .rd_fifo_pop    (rd_fifo_pop),
-    .rd_valid       (rd_valid),
+    .wd_open        (core_active[2]),
+    .wd_used        (wd_used),
+    .wd_fifo_data   (wd_fifo_in),
     .rd_ready       (rd_ready),
-    .cpl_fifo_valid (cpl_fifo_valid),
-    .cpl_fifo_pop   (cpl_fifo_pop),
-    .cpl_valid      (cpl_valid),
+    .rd_fifo_valid  (rd_fifo_valid),
+    .rd_enable      (rd_enable),
     .cpl_ready      (cpl_ready),
+    .cpl_enable     (cpl_enable),
     .token_push     (token_push),
     .token_room     (token_room),
     .token_data     (token_data_in),
@@ -313,8 +331,6 @@ module mc_channel (
   wire [5:0]               cpl_fifo_in;
   wire                     writes_owed;
   wire                     writes_possible;
-  wire [5:0]               core_active;
-  wire [5:0]               ch_active;
   wire                     dfi_cmd_valid_q;
   wire [2:0]               dfi_cmd_q;
   wire [2:0]               dfi_bg_q;
@@ -336,10 +352,12 @@ module mc_channel (
     .wr_valid  (req_push),
     .wr_ready  (req_room),
     .wr_data   (req_fifo_in),
+    .wr_used   (req_used),
     .wr_active (core_active[0]),
     .rd_clk    (ch_clk),
     .rd_rst_n  (ch_rst_n),
     .rd_hold   (hold),
+    .rd_enable (1'b1),
     .rd_drain  (1'b0),
     .rd_valid  (req_fifo_valid),
     .rd_ready  (req_fifo_pop),
@@ -357,10 +375,12 @@ module mc_channel (
     .wr_valid  (xlt_push),
     .wr_ready  (xlt_room),
     .wr_data   (xlt_fifo_in),
+    .wr_used   (xlt_used),
     .wr_active (core_active[1]),
     .rd_clk    (ch_clk),
     .rd_rst_n  (ch_rst_n),
     .rd_hold   (hold),
+    .rd_enable (1'b1),
     .rd_drain  (1'b0),
     .rd_valid  (xlt_fifo_valid),
     .rd_ready  (xlt_fifo_pop),
@@ -381,11 +401,13 @@ module mc_channel (
     .wr_hold   (1'b0),
     .wr_valid  (wd_push),
     .wr_ready  (wd_room),
-    .wr_data   (wd_data),
+    .wr_data   (wd_fifo_in),
+    .wr_used   (wd_used),
     .wr_active (core_active[2]),
     .rd_clk    (ch_clk),
     .rd_rst_n  (ch_rst_n),
     .rd_hold   (hold),
+    .rd_enable (1'b1),
     .rd_drain  (wd_drain),
     .rd_valid  (wd_fifo_valid),
     .rd_ready  (wd_fifo_pop),
@@ -406,10 +428,12 @@ module mc_channel (
     .wr_valid  (token_push),
     .wr_ready  (token_room),
     .wr_data   (token_data_in),
+    .wr_used   (token_used),
     .wr_active (core_active[3]),
     .rd_clk    (ch_clk),
     .rd_rst_n  (ch_rst_n),
     .rd_hold   (hold),
+    .rd_enable (1'b1),
     .rd_drain  (1'b0),
     .rd_valid  (token_valid),
     .rd_ready  (token_pop),
@@ -427,13 +451,15 @@ module mc_channel (
     .wr_valid  (rd_fifo_push),
     .wr_ready  (rd_fifo_room),
     .wr_data   (rd_fifo_in),
+    .wr_used   (rd_used),
     .wr_active (ch_active[4]),
     .rd_clk    (core_clk),
     .rd_rst_n  (core_rst_n),
     .rd_hold   (1'b0),
+    .rd_enable (rd_enable),
     .rd_drain  (1'b0),
     .rd_valid  (rd_fifo_valid),
-    .rd_ready  (rd_fifo_pop),
+    .rd_ready  (1'b1),
     .rd_data   ({rd_line, rd_half, rd_data}),
     .rd_active (core_active[4])
   );
@@ -448,16 +474,22 @@ module mc_channel (
     .wr_valid  (cpl_fifo_push),
     .wr_ready  (cpl_fifo_room),
     .wr_data   (cpl_fifo_in),
+    .wr_used   (cpl_used),
     .wr_active (ch_active[5]),
     .rd_clk    (core_clk),
     .rd_rst_n  (core_rst_n),
     .rd_hold   (1'b0),
+    .rd_enable (cpl_enable),
     .rd_drain  (1'b0),
     .rd_valid  (cpl_fifo_valid),
-    .rd_ready  (cpl_fifo_pop),
+    .rd_ready  (1'b1),
     .rd_data   (cpl_slot),
     .rd_active (core_active[5])
   );
+
+  // Every read and completion in an output register is taken by the top
+  assign rd_valid = rd_fifo_valid;
+  assign cpl_valid = cpl_fifo_valid;
 
   // tracker
   wire [DEPTH-1:0]       valid_req;

@@ -23,9 +23,10 @@ module mc_channel_reset (
 
   output wire run,
   output wire hold,
-  output wire ch_up,
-  output wire cfg_want,
-  output wire cfg_ack,
+  output wire up_next,
+  output reg  ch_up,
+  output reg  cfg_want,
+  output reg  cfg_ack,
 
   output reg  core_gate_enable,
   output reg  tracker_gate_enable,
@@ -84,18 +85,23 @@ module mc_channel_reset (
     .q   ({run_seen, want_seen, ack_seen})
   );
 
-  // These fall in the first core cycle that sees the channel reset, with no
-  // register in between, because the top starts its flush from that cycle.
+  // The pin registers fall at the first core edge that sees either reset.
+  // The crossings' ready and output registers use the same next value, so
+  // nothing is sent in a cycle in which ch_up is 0.
   wire core_side_open = ~core_reset & ~ch_reset_seen;
 
-  assign ch_up = run_seen & core_links_active & core_side_open;
-  assign cfg_want = want_seen & core_side_open;
-  assign cfg_ack = ack_seen & core_side_open;
+  assign up_next = run_seen & core_links_active & core_side_open;
+
+  always @(posedge core_clk) begin
+    ch_up <= up_next;
+    cfg_want <= want_seen & core_side_open;
+    cfg_ack <= ack_seen & core_side_open;
+  end
 
   // core gate
   reg [1:0] core_linger;
 
-  wire core_enable_next = core_reset | ~ch_up | core_busy | (core_linger != 2'd0);
+  wire core_enable_next = core_reset | ~up_next | core_busy | (core_linger != 2'd0);
 
   always @(posedge core_clk) begin
     if (core_reset)

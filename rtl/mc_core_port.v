@@ -1,43 +1,54 @@
 `include "trachyte_defs.vh"
 
-// Core side of the channel partition: port handshakes, and the line and
-// read-credit tokens that tell the channel what arrived and what was taken
+// Core side of the channel partition. Requests, translations and write data
+// arrive as transfers into input registers on the free-running clock and are
+// written into their crossings at the next edge of the gated clock. Each ready
+// is a registered promise of room for the three transfers that can still be
+// on their way when it falls. Read data and completions leave straight from
+// their crossings' output registers, which this port pops whenever they hold
+// a word, and the line and read-credit tokens tell the channel what arrived
+// and what was taken.
 module mc_core_port (
   input  wire       clk,
   input  wire       gated_clk,
   input  wire       reset,
-  input  wire       ch_up,
+  input  wire       up_next,
   input  wire       gate_enable,
 
   // request and translation ports
   input  wire                      req_valid,
-  output wire                      req_ready,
+  output reg                       req_ready,
   input  wire [`REQ_MSG_BITS-1:0]  req_message,
   output wire                      req_push,
   input  wire                      req_room,
+  input  wire                      req_open,
+  input  wire [3:0]                req_used,
   output wire [`REQ_MSG_BITS-1:0]  req_fifo_data,
   input  wire                      xlt_valid,
-  output wire                      xlt_ready,
+  output reg                       xlt_ready,
   input  wire [`XLT_MSG_BITS-1:0]  xlt_message,
   output wire                      xlt_push,
   input  wire                      xlt_room,
+  input  wire                      xlt_open,
+  input  wire [3:0]                xlt_used,
   output wire [`XLT_MSG_BITS-1:0]  xlt_fifo_data,
 
   // write data
-  input  wire       wd_valid,
-  output wire       wd_ready,
-  output wire       wd_push,
-  input  wire       wd_room,
+  input  wire                      wd_valid,
+  output reg                       wd_ready,
+  input  wire [`WD_MSG_BITS-1:0]   wd_message,
+  output wire                      wd_push,
+  input  wire                      wd_room,
+  input  wire                      wd_open,
+  input  wire [4:0]                wd_used,
+  output wire [`WD_MSG_BITS-1:0]   wd_fifo_data,
 
   // read data and completions
-  input  wire       rd_fifo_valid,
-  output wire       rd_fifo_pop,
-  output wire       rd_valid,
   input  wire       rd_ready,
-  input  wire       cpl_fifo_valid,
-  output wire       cpl_fifo_pop,
-  output wire       cpl_valid,
+  input  wire       rd_fifo_valid,
+  output wire       rd_enable,
   input  wire       cpl_ready,
+  output wire       cpl_enable,
 
   // tokens
   output wire       token_push,
@@ -47,73 +58,88 @@ module mc_core_port (
   output wire       busy
 );
 
-  wire accept = ch_up & gate_enable;
+  // Transfers that can still arrive after ready falls: the input register,
+  // the pins and the one the top launches before its copy of ready falls
+  localparam IN_FLIGHT = 3;
 
-  // request and translation holding registers
-  // The top may hold req_valid and xlt_valid until ready is 1, so ready
-  // must not wait for the gate. A transfer that meets a closed gate is kept
-  // here on the free-running clock and written into its crossing once the
-  // gate has opened. A closed gate leaves the room flags stale, but only ever
-  // low, so a held word always fits.
-  // While a held word is written, the port still takes the next transfer
-  // into the holding register, so reopening the gate costs no ready cycle. A
-  // burst then passes through the register one cycle late until a cycle
-  // without a transfer lets it empty.
-  reg                     req_held;
-  reg [`REQ_MSG_BITS-1:0] req_held_data;
-  reg                     xlt_held;
-  reg [`XLT_MSG_BITS-1:0] xlt_held_data;
-
-  assign req_ready = ch_up & req_room & (~req_held | gate_enable);
-  assign xlt_ready = ch_up & xlt_room & (~xlt_held | gate_enable);
-  assign req_push = accept & (req_held | req_valid);
-  assign xlt_push = accept & (xlt_held | xlt_valid);
-  assign req_fifo_data = req_held ? req_held_data : req_message;
-  assign xlt_fifo_data = xlt_held ? xlt_held_data : xlt_message;
-
-  wire req_taken = req_valid & req_ready;
-  wire xlt_taken = xlt_valid & xlt_ready;
-  wire req_keep = req_taken & (~gate_enable | req_held);
-  wire xlt_keep = xlt_taken & (~gate_enable | xlt_held);
+  // input registers
+  reg                     req_in_valid;
+  reg [`REQ_MSG_BITS-1:0] req_in_data;
+  reg                     xlt_in_valid;
+  reg [`XLT_MSG_BITS-1:0] xlt_in_data;
+  reg                     wd_in_valid;
+  reg [`WD_MSG_BITS-1:0]  wd_in_data;
 
   always @(posedge clk) begin
-    if (reset || !ch_up) begin
-      req_held <= 1'b0;
-      xlt_held <= 1'b0;
+    if (reset) begin
+      req_in_valid <= 1'b0;
+      xlt_in_valid <= 1'b0;
+      wd_in_valid <= 1'b0;
     end else begin
-      if (req_keep)
-        req_held <= 1'b1;
-      else if (accept && req_room)
-        req_held <= 1'b0;
-      if (xlt_keep)
-        xlt_held <= 1'b1;
-      else if (accept && xlt_room)
-        xlt_held <= 1'b0;
+      req_in_valid <= req_valid;
+      xlt_in_valid <= xlt_valid;
+      wd_in_valid <= wd_valid;
     end
   end
 
   always @(posedge clk) begin
-    if (req_keep)
-      req_held_data <= req_message;
-    if (xlt_keep)
-      xlt_held_data <= xlt_message;
+    if (req_valid)
+      req_in_data <= req_message;
+    if (xlt_valid)
+      xlt_in_data <= xlt_message;
+    if (wd_valid)
+      wd_in_data <= wd_message;
   end
 
-  // write data
-  // The top sends two halves for every MemWr header, and may send them
-  // before the header. The gate stays open while the two counts differ, so
-  // write data never waits on a closed gate.
-  reg [7:0] halves_owed;
+  // A transfer that meets a closed crossing is dropped. That happens only
+  // while a reset closes it, and the top flushes the channel for it.
+  assign req_push = req_in_valid;
+  assign xlt_push = xlt_in_valid;
+  assign wd_push = wd_in_valid;
+  assign req_fifo_data = req_in_data;
+  assign xlt_fifo_data = xlt_in_data;
+  assign wd_fifo_data = wd_in_data;
 
-  wire header_write = req_taken & (req_message[40:39] == `OP_MEMWR);
+  // ready registers
+  wire [4:0] req_taken_room = {1'b0, req_used} + {4'd0, req_in_valid};
+  wire [4:0] xlt_taken_room = {1'b0, xlt_used} + {4'd0, xlt_in_valid};
+  wire [5:0] wd_taken_room = {1'b0, wd_used} + {5'd0, wd_in_valid};
 
-  assign wd_push = wd_valid & accept;
-  assign wd_ready = wd_room & accept;
+  wire req_ready_next = up_next & req_open & (req_taken_room <= `REQ_FIFO_DEPTH - IN_FLIGHT);
+  wire xlt_ready_next = up_next & xlt_open & (xlt_taken_room <= `XLT_FIFO_DEPTH - IN_FLIGHT);
+  wire wd_ready_next = up_next & wd_open & (wd_taken_room <= `WD_FIFO_DEPTH - IN_FLIGHT);
 
-  assign rd_valid = rd_fifo_valid & ch_up;
-  assign rd_fifo_pop = rd_ready & ch_up;
-  assign cpl_valid = cpl_fifo_valid & ch_up;
-  assign cpl_fifo_pop = cpl_ready & ch_up;
+  always @(posedge clk) begin
+    if (reset) begin
+      req_ready <= 1'b0;
+      xlt_ready <= 1'b0;
+      wd_ready <= 1'b0;
+    end else begin
+      req_ready <= req_ready_next;
+      xlt_ready <= xlt_ready_next;
+      wd_ready <= wd_ready_next;
+    end
+  end
+
+  // read data and completions
+  // The top takes every valid, so the crossings' output registers are popped
+  // whenever they hold a word. They only fill while the channel is up and
+  // the top's core side is out of reset, as the partition sees it.
+  reg rd_alive;
+  reg cpl_alive;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      rd_alive <= 1'b0;
+      cpl_alive <= 1'b0;
+    end else begin
+      rd_alive <= rd_ready;
+      cpl_alive <= cpl_ready;
+    end
+  end
+
+  assign rd_enable = up_next & rd_alive;
+  assign cpl_enable = up_next & cpl_alive;
 
   // write data halves
   reg upper_half;
@@ -121,7 +147,7 @@ module mc_core_port (
   wire wd_taken = wd_push & wd_room;
 
   always @(posedge gated_clk) begin
-    if (reset || !ch_up)
+    if (reset || !up_next)
       upper_half <= 1'b0;
     else if (wd_taken)
       upper_half <= ~upper_half;
@@ -134,9 +160,10 @@ module mc_core_port (
   reg [READ_BITS-1:0] reads_owed;
 
   wire line_done = wd_taken & upper_half;
-  wire read_taken = rd_valid & rd_ready;
+  wire read_taken = rd_fifo_valid;
   wire line_token = (lines_owed != 4'd0);
   wire read_token = (reads_owed != {READ_BITS{1'b0}});
+  wire accept = up_next & gate_enable;
 
   assign token_push = (line_token | read_token) & accept;
   assign token_data = {read_token, line_token};
@@ -144,14 +171,7 @@ module mc_core_port (
   wire token_sent = token_push & token_room;
 
   always @(posedge clk) begin
-    if (reset || !ch_up)
-      halves_owed <= 8'd0;
-    else
-      halves_owed <= halves_owed + {6'd0, header_write, 1'b0} - {7'd0, wd_taken};
-  end
-
-  always @(posedge clk) begin
-    if (reset || !ch_up) begin
+    if (reset || !up_next) begin
       lines_owed <= 4'd0;
       reads_owed <= {READ_BITS{1'b0}};
     end else begin
@@ -160,9 +180,29 @@ module mc_core_port (
     end
   end
 
-  // A full crossing keeps the gate open so that its room flag can rise again.
-  wire waiting = req_held | xlt_held | (halves_owed != 8'd0) | ~req_room | ~xlt_room | ~wd_room;
+  // The gate opens at the edge after a valid reaches the pins, in time for
+  // the input register's word. A crossing without room keeps the gate open
+  // so that its synchronised read pointer, and with it ready, can move.
+  wire waiting = up_next & ~(req_ready_next & xlt_ready_next & wd_ready_next);
 
-  assign busy = req_valid | xlt_valid | wd_valid | line_token | read_token | waiting;
+  assign busy = req_valid | xlt_valid | wd_valid | req_in_valid | xlt_in_valid | wd_in_valid |
+                line_token | read_token | waiting;
+
+  // checks
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(req_in_valid && !gate_enable));
+      assert (!(xlt_in_valid && !gate_enable));
+      assert (!(wd_in_valid && !gate_enable));
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (!reset && up_next) begin
+      assert (!(req_push && req_open && !req_room));
+      assert (!(xlt_push && xlt_open && !xlt_room));
+      assert (!(wd_push && wd_open && !wd_room));
+    end
+  end
 
 endmodule

@@ -300,8 +300,8 @@ module mc_remap (
     end
   end
 
-  // The translation is offered from the P5 register alone, like the request at
-  // P2. One taken while the pipeline is held is marked sent.
+  // The translation is sent from the P5 register on the registered ready,
+  // like the request at P2. One sent while the pipeline is held is marked sent.
   reg s5_sent;
 
   wire s5_drop = s5_flushed | ~up[s5_channel];
@@ -320,7 +320,7 @@ module mc_remap (
   genvar c;
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_translation
-      assign xlt_valid[c] = s5_offer & (s5_channel == c);
+      assign xlt_valid[c] = s5_offer & xlt_ready[c] & (s5_channel == c);
     end
   endgenerate
 

@@ -243,9 +243,9 @@ module mc_request_pipe (
   assign s2_key = s2_addr[26:6];
 
   // P2: request FIFO write
-  // The request is offered from the P1 register alone, so that no ready from
-  // a partition reaches a valid through the pipeline stall. A request taken
-  // while a later stage holds the pipeline is marked sent and not offered again.
+  // req_ready is the top's registered copy of the partition's ready, and a
+  // valid is a transfer that the partition always takes. A request sent
+  // while a later stage holds the pipeline is marked sent and not sent again.
   reg s2_sent;
 
   wire s2_request = s2_valid & (s2_kind == KIND_REQUEST);
@@ -265,7 +265,7 @@ module mc_request_pipe (
 
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_request
-      assign req_valid[c] = s2_offer & (s2_channel == c);
+      assign req_valid[c] = s2_offer & req_ready[c] & (s2_channel == c);
     end
   endgenerate
 

@@ -134,10 +134,10 @@ module mc_write_buffer (
     .rdata  (upper_rdata)
   );
 
-  // The half is offered from registers and the SRAM output alone, so that the
-  // partition's ready only decides the push. A beat write withdraws the offer,
-  // which is harmless because nothing was taken.
-  assign wd_valid = offer;
+  // A half is sent when it has been read from its SRAM and the registered
+  // ready allows it. A beat write withdraws the offer until the half has been
+  // read again.
+  assign wd_valid = push;
   assign wd_data = half_q ? upper_rdata : lower_rdata;
 
   always @(posedge clk) begin

@@ -778,6 +778,94 @@ module trachyte_mc (
     end
   endgenerate
 
+  // partition outputs, registered before any use
+  // The partitions drive them from flops, and the top uses only these copies,
+  // so no partition output reaches the pipeline advance, a gate enable or a
+  // wide register enable in the cycle that launches it.
+  wire [3:0]    req_ready_pin;
+  wire [3:0]    xlt_ready_pin;
+  wire [3:0]    wd_ready_pin;
+  wire [3:0]    rd_valid_pin;
+  wire [23:0]   rd_line_pin;
+  wire [3:0]    rd_half_pin;
+  wire [1023:0] rd_data_pin;
+  wire [3:0]    cpl_valid_pin;
+  wire [23:0]   cpl_slot_pin;
+  wire [3:0]    ch_up_pin;
+  wire [3:0]    cfg_ack_pin;
+  wire [3:0]    cfg_want_pin;
+
+  reg [3:0] req_ready_seen;
+  reg [3:0] xlt_ready_seen;
+  reg [3:0] wd_ready_seen;
+  reg [3:0] ch_up_seen;
+  reg [3:0] cfg_ack_seen;
+  reg [3:0] cfg_want_seen;
+
+  always @(posedge core_clk) begin
+    if (core_reset) begin
+      req_ready_seen <= 4'd0;
+      xlt_ready_seen <= 4'd0;
+      wd_ready_seen <= 4'd0;
+      ch_up_seen <= 4'd0;
+      cfg_ack_seen <= 4'd0;
+      cfg_want_seen <= 4'd0;
+    end else begin
+      req_ready_seen <= req_ready_pin;
+      xlt_ready_seen <= xlt_ready_pin;
+      wd_ready_seen <= wd_ready_pin;
+      ch_up_seen <= ch_up_pin;
+      cfg_ack_seen <= cfg_ack_pin;
+      cfg_want_seen <= cfg_want_pin;
+    end
+  end
+
+  assign req_ready = req_ready_seen;
+  assign xlt_ready = xlt_ready_seen;
+  assign wd_ready = wd_ready_seen;
+  assign ch_up = ch_up_seen;
+  assign cfg_ack = cfg_ack_seen;
+  assign cfg_want = cfg_want_seen;
+
+  // Read data and completions land on the column clock, which the column's
+  // outstanding reads and slots keep running while either can arrive
+  generate
+    for (n = 0; n < 4; n = n + 1) begin : g_return
+      reg         rd_valid_q;
+      reg [5:0]   rd_line_q;
+      reg         rd_half_q;
+      reg [255:0] rd_data_q;
+      reg         cpl_valid_q;
+      reg [5:0]   cpl_slot_q;
+
+      always @(posedge column_clk[n]) begin
+        if (core_reset) begin
+          rd_valid_q <= 1'b0;
+          cpl_valid_q <= 1'b0;
+        end else begin
+          rd_valid_q <= rd_valid_pin[n];
+          cpl_valid_q <= cpl_valid_pin[n];
+        end
+        rd_line_q <= rd_line_pin[6*n +: 6];
+        rd_half_q <= rd_half_pin[n];
+        rd_data_q <= rd_data_pin[256*n +: 256];
+        cpl_slot_q <= cpl_slot_pin[6*n +: 6];
+      end
+
+      assign rd_valid[n] = rd_valid_q;
+      assign rd_line[6*n +: 6] = rd_line_q;
+      assign rd_half[n] = rd_half_q;
+      assign rd_data[256*n +: 256] = rd_data_q;
+      assign cpl_valid[n] = cpl_valid_q;
+      assign cpl_slot[6*n +: 6] = cpl_slot_q;
+
+      always @(posedge core_clk) begin
+        if (!core_reset)
+          assert (!((rd_valid_pin[n] || cpl_valid_pin[n]) && !core_enable[5+n]));
+      end
+    end
+  endgenerate
+
   // channel partitions
   mc_channel u_ch0 (
     .core_clk         (core_clk),
@@ -788,35 +876,35 @@ module trachyte_mc (
     .scan_in          (scan_in[3:2]),
     .scan_out         (scan_out[3:2]),
     .req_valid        (req_valid[0]),
-    .req_ready        (req_ready[0]),
+    .req_ready        (req_ready_pin[0]),
     .req_op           (req_op),
     .req_slot         (req_slot),
     .req_line         (req_line),
     .req_addr         (req_addr),
     .xlt_valid        (xlt_valid[0]),
-    .xlt_ready        (xlt_ready[0]),
+    .xlt_ready        (xlt_ready_pin[0]),
     .xlt_kind         (xlt_kind),
     .xlt_slot         (xlt_slot),
     .xlt_key          (xlt_key),
     .xlt_page         (xlt_page),
     .wd_valid         (wd_valid[0]),
-    .wd_ready         (wd_ready[0]),
+    .wd_ready         (wd_ready_pin[0]),
     .wd_data          (wd_channel_data[255:0]),
-    .rd_valid         (rd_valid[0]),
+    .rd_valid         (rd_valid_pin[0]),
     .rd_ready         (rd_ready[0]),
-    .rd_line          (rd_line[5:0]),
-    .rd_half          (rd_half[0]),
-    .rd_data          (rd_data[255:0]),
-    .cpl_valid        (cpl_valid[0]),
+    .rd_line          (rd_line_pin[5:0]),
+    .rd_half          (rd_half_pin[0]),
+    .rd_data          (rd_data_pin[255:0]),
+    .cpl_valid        (cpl_valid_pin[0]),
     .cpl_ready        (cpl_ready[0]),
-    .cpl_slot         (cpl_slot[5:0]),
-    .ch_up            (ch_up[0]),
+    .cpl_slot         (cpl_slot_pin[5:0]),
+    .ch_up            (ch_up_pin[0]),
     .cfg_timing       (cfg_timing),
     .cfg_refresh      (cfg_refresh),
     .cfg_ref_phase    (cfg_ref_phase[15:0]),
     .cfg_load         (cfg_load[0]),
-    .cfg_ack          (cfg_ack[0]),
-    .cfg_want         (cfg_want[0]),
+    .cfg_ack          (cfg_ack_pin[0]),
+    .cfg_want         (cfg_want_pin[0]),
     .dfi_cmd_valid    (dfi0_cmd_valid),
     .dfi_cmd          (dfi0_cmd),
     .dfi_bg           (dfi0_bg),
@@ -839,35 +927,35 @@ module trachyte_mc (
     .scan_in          (scan_in[5:4]),
     .scan_out         (scan_out[5:4]),
     .req_valid        (req_valid[1]),
-    .req_ready        (req_ready[1]),
+    .req_ready        (req_ready_pin[1]),
     .req_op           (req_op),
     .req_slot         (req_slot),
     .req_line         (req_line),
     .req_addr         (req_addr),
     .xlt_valid        (xlt_valid[1]),
-    .xlt_ready        (xlt_ready[1]),
+    .xlt_ready        (xlt_ready_pin[1]),
     .xlt_kind         (xlt_kind),
     .xlt_slot         (xlt_slot),
     .xlt_key          (xlt_key),
     .xlt_page         (xlt_page),
     .wd_valid         (wd_valid[1]),
-    .wd_ready         (wd_ready[1]),
+    .wd_ready         (wd_ready_pin[1]),
     .wd_data          (wd_channel_data[511:256]),
-    .rd_valid         (rd_valid[1]),
+    .rd_valid         (rd_valid_pin[1]),
     .rd_ready         (rd_ready[1]),
-    .rd_line          (rd_line[11:6]),
-    .rd_half          (rd_half[1]),
-    .rd_data          (rd_data[511:256]),
-    .cpl_valid        (cpl_valid[1]),
+    .rd_line          (rd_line_pin[11:6]),
+    .rd_half          (rd_half_pin[1]),
+    .rd_data          (rd_data_pin[511:256]),
+    .cpl_valid        (cpl_valid_pin[1]),
     .cpl_ready        (cpl_ready[1]),
-    .cpl_slot         (cpl_slot[11:6]),
-    .ch_up            (ch_up[1]),
+    .cpl_slot         (cpl_slot_pin[11:6]),
+    .ch_up            (ch_up_pin[1]),
     .cfg_timing       (cfg_timing),
     .cfg_refresh      (cfg_refresh),
     .cfg_ref_phase    (cfg_ref_phase[31:16]),
     .cfg_load         (cfg_load[1]),
-    .cfg_ack          (cfg_ack[1]),
-    .cfg_want         (cfg_want[1]),
+    .cfg_ack          (cfg_ack_pin[1]),
+    .cfg_want         (cfg_want_pin[1]),
     .dfi_cmd_valid    (dfi1_cmd_valid),
     .dfi_cmd          (dfi1_cmd),
     .dfi_bg           (dfi1_bg),
@@ -890,35 +978,35 @@ module trachyte_mc (
     .scan_in          (scan_in[7:6]),
     .scan_out         (scan_out[7:6]),
     .req_valid        (req_valid[2]),
-    .req_ready        (req_ready[2]),
+    .req_ready        (req_ready_pin[2]),
     .req_op           (req_op),
     .req_slot         (req_slot),
     .req_line         (req_line),
     .req_addr         (req_addr),
     .xlt_valid        (xlt_valid[2]),
-    .xlt_ready        (xlt_ready[2]),
+    .xlt_ready        (xlt_ready_pin[2]),
     .xlt_kind         (xlt_kind),
     .xlt_slot         (xlt_slot),
     .xlt_key          (xlt_key),
     .xlt_page         (xlt_page),
     .wd_valid         (wd_valid[2]),
-    .wd_ready         (wd_ready[2]),
+    .wd_ready         (wd_ready_pin[2]),
     .wd_data          (wd_channel_data[767:512]),
-    .rd_valid         (rd_valid[2]),
+    .rd_valid         (rd_valid_pin[2]),
     .rd_ready         (rd_ready[2]),
-    .rd_line          (rd_line[17:12]),
-    .rd_half          (rd_half[2]),
-    .rd_data          (rd_data[767:512]),
-    .cpl_valid        (cpl_valid[2]),
+    .rd_line          (rd_line_pin[17:12]),
+    .rd_half          (rd_half_pin[2]),
+    .rd_data          (rd_data_pin[767:512]),
+    .cpl_valid        (cpl_valid_pin[2]),
     .cpl_ready        (cpl_ready[2]),
-    .cpl_slot         (cpl_slot[17:12]),
-    .ch_up            (ch_up[2]),
+    .cpl_slot         (cpl_slot_pin[17:12]),
+    .ch_up            (ch_up_pin[2]),
     .cfg_timing       (cfg_timing),
     .cfg_refresh      (cfg_refresh),
     .cfg_ref_phase    (cfg_ref_phase[47:32]),
     .cfg_load         (cfg_load[2]),
-    .cfg_ack          (cfg_ack[2]),
-    .cfg_want         (cfg_want[2]),
+    .cfg_ack          (cfg_ack_pin[2]),
+    .cfg_want         (cfg_want_pin[2]),
     .dfi_cmd_valid    (dfi2_cmd_valid),
     .dfi_cmd          (dfi2_cmd),
     .dfi_bg           (dfi2_bg),
@@ -941,35 +1029,35 @@ module trachyte_mc (
     .scan_in          (scan_in[9:8]),
     .scan_out         (scan_out[9:8]),
     .req_valid        (req_valid[3]),
-    .req_ready        (req_ready[3]),
+    .req_ready        (req_ready_pin[3]),
     .req_op           (req_op),
     .req_slot         (req_slot),
     .req_line         (req_line),
     .req_addr         (req_addr),
     .xlt_valid        (xlt_valid[3]),
-    .xlt_ready        (xlt_ready[3]),
+    .xlt_ready        (xlt_ready_pin[3]),
     .xlt_kind         (xlt_kind),
     .xlt_slot         (xlt_slot),
     .xlt_key          (xlt_key),
     .xlt_page         (xlt_page),
     .wd_valid         (wd_valid[3]),
-    .wd_ready         (wd_ready[3]),
+    .wd_ready         (wd_ready_pin[3]),
     .wd_data          (wd_channel_data[1023:768]),
-    .rd_valid         (rd_valid[3]),
+    .rd_valid         (rd_valid_pin[3]),
     .rd_ready         (rd_ready[3]),
-    .rd_line          (rd_line[23:18]),
-    .rd_half          (rd_half[3]),
-    .rd_data          (rd_data[1023:768]),
-    .cpl_valid        (cpl_valid[3]),
+    .rd_line          (rd_line_pin[23:18]),
+    .rd_half          (rd_half_pin[3]),
+    .rd_data          (rd_data_pin[1023:768]),
+    .cpl_valid        (cpl_valid_pin[3]),
     .cpl_ready        (cpl_ready[3]),
-    .cpl_slot         (cpl_slot[23:18]),
-    .ch_up            (ch_up[3]),
+    .cpl_slot         (cpl_slot_pin[23:18]),
+    .ch_up            (ch_up_pin[3]),
     .cfg_timing       (cfg_timing),
     .cfg_refresh      (cfg_refresh),
     .cfg_ref_phase    (cfg_ref_phase[63:48]),
     .cfg_load         (cfg_load[3]),
-    .cfg_ack          (cfg_ack[3]),
-    .cfg_want         (cfg_want[3]),
+    .cfg_ack          (cfg_ack_pin[3]),
+    .cfg_want         (cfg_want_pin[3]),
     .dfi_cmd_valid    (dfi3_cmd_valid),
     .dfi_cmd          (dfi3_cmd),
     .dfi_bg           (dfi3_bg),
