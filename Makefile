@@ -5,7 +5,7 @@ SIGNOFF := signoff run
 LEVELS := mc_channel trachyte_mc
 
 
-.PHONY: all ci bench early check-floorplan model formal signoff own-checks views clean
+.PHONY: all ci bench early early-mc_channel early-trachyte_mc check-floorplan model formal signoff own-checks views clean
 
 all: flow-mc_channel flow-trachyte_mc
 
@@ -30,8 +30,12 @@ coverage-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,coverage -j 3 --out build/ci/$*.coverage
 
 # Constraints and taps: the partition on its placed database, the top on its netlist
-early: build/mc_channel/5_gplace.odb build/trachyte_mc/1_synth.v
+early: early-mc_channel early-trachyte_mc
+
+early-mc_channel: build/mc_channel/5_gplace.odb
 	$(SIGNOFF) signoff/mc_channel.toml --early build/mc_channel/5_gplace.odb --out build/ci/mc_channel.early
+
+early-trachyte_mc: build/trachyte_mc/1_synth.v
 	$(SIGNOFF) signoff/trachyte_mc.toml --early build/trachyte_mc/1_synth.v --out build/ci/trachyte_mc.early
 
 check-floorplan: check-floorplan-mc_channel
@@ -43,10 +47,11 @@ design-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design -j 1 --out build/ci/$*.design
 
 # What CI runs on every landing: the bench, mutants and coverage beside the
-# flow, then the early checks on what the flow built
+# flow, and the early checks and the floorplan check as soon as the flow has
+# built what they read, while the mutants still run
 ci:
-	$(MAKE) --no-print-directory -j 6 bench-trachyte_mc design-mc_channel mutants-trachyte_mc coverage-trachyte_mc place-mc_channel synth-trachyte_mc
-	$(MAKE) --no-print-directory early check-floorplan
+	$(MAKE) --no-print-directory -j 8 bench-trachyte_mc design-mc_channel mutants-trachyte_mc coverage-trachyte_mc \
+	    early-mc_channel early-trachyte_mc check-floorplan
 
 # Every check at every level, partition first, then the project's own
 # simulations and target scripts. Every part runs, and the target fails at
