@@ -882,3 +882,25 @@ report, a review or a failing test, and name it. The partition is
 partitions in a row with 8 um channels and the buffer columns and port band
 above them give a die of 604.4 x 304.6 um, about 2:1.
 
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 29916a8
+     - ``cfg_load`` held off by ``cfg_reset``
+     - gate-level simulation from all ones (review row I-6)
+   * - f50887b
+     - registered partition boundary: input registers, a registered ready
+       with room for three transfers in flight, transfers out of the
+       partition from the FIFO output registers, ``ch_up`` and the
+       configuration handshake registered on both sides, and the top's own
+       copies of every partition output
+     - the top's slack report of runs t8 and t9 (-546.0 and -649.0 ps at SS),
+       whose failing paths all start at a partition's ``req_ready`` or
+       ``xlt_ready`` about 810 ps after its ``core_clk`` pin
