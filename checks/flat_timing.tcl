@@ -211,12 +211,21 @@ proc arrival {pin} { get_property $pin arrival_max_rise }
 
 proc in_partition {name} { regexp {^u_ch[0-3]/} $name }
 
+# In shift, scan_en is held at 1, and OpenSTA passes no clock edge through a
+# gate whose SE is 1, so gated registers would have no arrival. The arrivals
+# are read with scan_en free, which changes no delay on a clock path.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 if {$::clock_tree_built} {
     set top_arrivals {}
     set partition_arrivals {}
     foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
         set instance [get_cells -of_objects $pin]
         if {[string match fakeram* [get_property $instance ref_name]]} continue
+        # The divider flop that makes cfg_clk is part of the clock network
+        if {[string match *cfg_clk_q* [get_full_name $instance]]} continue
         if {[in_partition [get_full_name $pin]]} {
             lappend partition_arrivals [arrival $pin]
         } else {
@@ -263,6 +272,9 @@ if {$::clock_tree_built} {
     }
 } else {
     judge 0 "clock skew and trunk arrivals need a clock tree (ideal clocks)"
+}
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
 }
 
 report_checks -path_delay max -group_path_count 5 -format end
