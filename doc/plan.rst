@@ -551,6 +551,54 @@ channel clock.
      -
      - 100 ps
 
+The table below follows each segment through the runs, at SS. After the tree
+the figures use placement parasitics, routed ones the flow's extraction.
+Partition figures are from the partition's own ``core_clk`` or ``ch_clk`` pin.
+
+.. list-table:: Latency by segment
+   :header-rows: 1
+
+   * - Segment
+     - Target
+     - After the tree
+     - Routed
+   * - top: ``core_clk`` pin to the top's regional gates
+     - 190 ps, within 30 ps
+     - t8: spread 14.1 ps
+     - t8: 217.7 to 306.4 ps, t9: spread 61.4 ps
+   * - top: ``core_clk`` pin to each partition pin
+     - 190 ps less the partition's pin-to-gate latency
+     -
+     - t9: 298 to 348 ps
+   * - top: regional gate to leaf flops
+     - 130 ps
+     - t9: padded to the partitions' flops
+     -
+   * - top: ``core_clk`` flops
+     - 320 ps (limit 350 ps)
+     -
+     - t9: up to 751.5 ps
+   * - top: ``cfg_clk`` flops
+     - within 40 ps of ``core_clk`` flops (limit 420 ps)
+     -
+     - t9: up to 666.2 ps
+   * - partition: ``core_clk`` pin to its regional gates
+     - 20 to 40 ps
+     - p8: 73.4 ps
+     - p7: 82 ps
+   * - partition: regional gate to ``core_clk`` flops
+     - 130 ps
+     - p8: 216 to 261 ps
+     - p7: 251 to 281 ps
+   * - partition: ``core_clk`` pin to flops
+     - about 170 ps
+     - p8: 289.2 to 334.3 ps
+     - p7: 333 to 399.3 ps
+   * - partition: ``ch_clk`` pin to flops
+     - 450 ps, within 80 ps (limit 595 ps)
+     - p8: 389.0 to 429.5 ps
+     - p7: 401.9 to 509.2 ps
+
 Deriving the budget
 ~~~~~~~~~~~~~~~~~~~
 
