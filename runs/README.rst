@@ -23,6 +23,7 @@ violations.
      - DRC
      - Cells placed
      - Utilization
+     - Hold buffers
    * - p1
      - ``mc_channel``
      - 1eac007
@@ -35,6 +36,7 @@ violations.
      - not routed
      - 94,780
      - 60.0%
+     - none (placement)
    * - p2
      - ``mc_channel``
      - 1eac007
@@ -47,6 +49,7 @@ violations.
      - not routed
      - 70,040
      - see p3
+     - none (placement)
    * - p3
      - ``mc_channel``
      - e11cedb
@@ -59,6 +62,7 @@ violations.
      - not routed
      - 71,871
      - see ``doc/flow.rst``
+     - none (placement)
    * - t1
      - ``trachyte_mc``
      - 1eac007
@@ -71,6 +75,7 @@ violations.
      - not routed
      - 43,477 (synthesis)
      -
+     - none (placement)
 
    * - t2
      - ``trachyte_mc``
@@ -84,6 +89,7 @@ violations.
      - not routed
      - 57,769
      - see ``doc/flow.rst``
+     - none (placement)
    * - p4
      - ``mc_channel``
      - c46dda7 (same partition RTL as 9504371)
@@ -96,6 +102,7 @@ violations.
      - 42,347 after the first pass, 123 after the sixteenth, stopped
      - 84,629
      - 66.0% after the tree
+     - 9,301
    * - t3
      - ``trachyte_mc``
      - 2df18bc placed, 9504371 tree
@@ -108,6 +115,7 @@ violations.
      - not routed
      - 81,281
      - 67% of the core outside the macros
+     - 11,370
    * - t4
      - ``trachyte_mc``
      - 9504371, on the placement of t3
@@ -120,6 +128,7 @@ violations.
      - not routed
      - 75,843
      - 67% of the core outside the macros
+     - 5,871
    * - t5
      - ``trachyte_mc``
      - 9504371, netlist and partition views of t3
@@ -132,6 +141,7 @@ violations.
      - not routed
      - not counted
      - not measured
+     - not counted
    * - p5
      - ``mc_channel``
      - 9504371
@@ -144,6 +154,7 @@ violations.
      - 35,690 after the first pass, 0 after the seventeenth
      - 84,221 routed
      - 57.6% routed
+     - 7,676
    * - t6
      - ``trachyte_mc``
      - 9504371
@@ -156,6 +167,7 @@ violations.
      - 48,522 after the first pass, 3,421 after the fifth, stopped by the bound
      - 91,632 routed nets
      - 65% of the core outside the macros after the tree
+     - 11,891
    * - t7
      - ``trachyte_mc``
      - 29916a8
@@ -168,6 +180,7 @@ violations.
      - 53,187 after the first pass, 6,023 after the eighth, stopped by the bound
      - 93,892 routed nets
      - not counted
+     - 12,989
    * - t8
      - ``trachyte_mc``
      - 29916a8
@@ -180,6 +193,7 @@ violations.
      - 51,049 after the first pass, 9,655 after the eighth, stopped by the bound
      - 94,375 routed nets
      - not counted
+     - 13,778
    * - t9
      - ``trachyte_mc``
      - 29916a8
@@ -192,6 +206,7 @@ violations.
      - 38,526 after the first pass, 494 after the eighth (79 min), stopped by the bound
      - 92,680 extracted nets
      - not counted
+     - 10,561
    * - p6
      - ``mc_channel``
      - 9504371
@@ -204,6 +219,7 @@ violations.
      - not routed
      - not counted
      - 59.7% after the tree
+     - 14,792
    * - p7
      - ``mc_channel``
      - 9504371
@@ -216,6 +232,7 @@ violations.
      - 36,290 after the first pass, 0 after the tenth (67.9 min, eight threads)
      - not counted
      - 60% after the tree
+     - 17,900 (14,665 at the tree, 3,235 on the global routes)
    * - p7e
      - ``mc_channel``
      - 9504371
@@ -228,6 +245,7 @@ violations.
      - 0 after the stage's route (25 min, four threads)
      - 2,493 nets routed again
      - not counted
+     - 1,230 more on the routed database
 
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
