@@ -345,10 +345,21 @@ Request processing
 ------------------
 
 Requests are processed in order of acceptance at ``m2s_req``. Each request
-takes a tracker slot of its channel (``TRACKER_DEPTH``, 32), and a MemWr or
-MemRd also takes a write-buffer or read-return line of its channel (64 each).
-A request that finds no slot or line waits at the port, except a MemSpecRd,
-which is dropped and counted in ``SPEC_DROP_COUNT``.
+takes a tracker slot of its channel (``TRACKER_DEPTH``, 32 slots), and a MemWr
+or MemRd also takes a write-buffer or read-return line of its channel (64
+each). A request that finds no slot or line waits at the port, except a
+MemSpecRd, which is dropped and counted in ``SPEC_DROP_COUNT``.
+
+A slot is free again no later than 8 ``core_clk`` cycles after the command
+that completes its request is on the DFI (the RD or WR of a MemRd or MemWr,
+the ACT of a MemSpecRd). A MemSpecRd is dropped only if no slot of its channel
+is free when it leaves the port, and every request accepted before it has left
+the port by then. A channel issues at most one command a cycle, so a MemSpecRd
+can be dropped only while at least ``TRACKER_DEPTH`` - 8 requests to its
+channel are accepted and still without their command on the DFI, a MemSpecRd
+counting until its slot is free. For example, at depth 16 a MemSpecRd that
+arrives while 7 requests of its channel wait for their RD or WR is never
+dropped.
 
 MemRd
   The channel reads the line and the top returns a DRS with the data once both

@@ -110,9 +110,10 @@ these rules.
        than 16 channel cycles after its transfer. A channel counts as idle
        when it has nothing outstanding, took no request for 64 cycles and had
        no column command for 48 cycles. The read is not timed while another
-       channel may be short of slots or read-return lines (24 requests
-       holding slots, or 56 MemRds waiting for their DRS), because it can
-       then wait at the port behind a request to that channel.
+       channel may be short of slots or read-return lines
+       (``TRACKER_DEPTH`` - 8 requests holding slots, or 56 MemRds waiting
+       for their DRS), because it can then wait at the port behind a request
+       to that channel.
    * - Resets
      - From the second edge of a core reset until 256 cycles after its
        release, ``m2s_req_ready``, ``m2s_wd_ready``, ``remap_upd_ready``,
@@ -130,7 +131,8 @@ these rules.
        bound in random traffic, because the bench cannot see when a slot
        comes free, and is checked exactly in ``spec`` where every slot is
        known to be held. ``FLUSH_COUNT[N]`` is checked exactly there too,
-       for a channel reset that meets 32 held requests and no MemSpecRd.
+       for a channel reset that meets ``TRACKER_DEPTH`` held requests and
+       no MemSpecRd.
 
 Requests whose outcome the specification leaves free are accepted either
 way. A request accepted while a channel reset is near, or before ``STATUS``
@@ -151,6 +153,68 @@ document are in ``remap``, ``spec`` and ``order``. They are driven from the
 ports, so an offset "around an ACT or RD" is reached by sweeping the update or
 the second request over a range of cycles after the first request, not by
 aiming at the tracker cycle itself.
+
+Bounds set by the tracker depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench includes ``rtl/trachyte_defs.vh`` and takes every figure that
+depends on the number of slots from ``TRACKER_DEPTH``. It has been run at
+depths 16 and 32, and it fails at a depth outside the 16 to 48 that the plan
+allows.
+
+The bench counts a slot as held from the transfer of its MemRd or MemWr to the
+RD or WR on the DFI, and a MemSpecRd for 400 cycles after its transfer. The
+interface specification frees a slot within 8 cycles of the command that
+completes it, and a channel issues at most one command a cycle, so up to 8
+slots that the bench counts as free can still be held. A channel may
+therefore be out of slots once the bench counts ``TRACKER_DEPTH`` - 8 of them
+as held. A MemSpecRd accepted at that count or above raises the upper bound of
+``SPEC_DROP_COUNT`` by one, and the same count keeps the open-row latency from
+being timed on the other channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - Bound
+     - Depth 16
+     - Depth 32
+     - Derivation
+   * - Held slots at which a channel may be full
+     - 8
+     - 24
+     - ``TRACKER_DEPTH`` - 8, as above
+   * - Links of each line chain in ``remap``
+     - 16
+     - 32
+     - one MemWr and ``TRACKER_DEPTH`` - 1 MemRd, one per slot
+   * - MemWr and MemRd that first hold slots in ``spec``
+     - 8 and 4
+     - 16 and 8
+     - three quarters of the slots in all, with MemWr in half the slots
+       (never more than the 16 headers that may wait for their beats)
+   * - Slots left to the 24 row hits in ``spec``
+     - 4
+     - 8
+     - the last quarter
+   * - Second MemRd that leave one slot in ``spec``
+     - 3
+     - 7
+     - the last quarter less one
+   * - Rise of ``FLUSH_COUNT[N]`` in ``spec``
+     - 16
+     - 32
+     - ``TRACKER_DEPTH``, every slot held and none by a MemSpecRd
+   * - MemRd that reuse the slots, and MemSpecRd rounds, in ``spec``
+     - 40
+     - 40
+     - 40, or ``TRACKER_DEPTH`` + 8 where that is more
+
+The time limits did not change. The 1,000 cycles that each link of a chain
+may wait and the 500 cycles for each slot holder in ``spec`` are far above
+the one request a cycle at which the port takes them once the depth fits the
+sequence. At depths above 32 the 32 row misses of ``order`` no longer fill
+every slot.
 
 DDR5 timing
 -----------
@@ -276,15 +340,15 @@ Runs
        a MemSpecRd to a bank open on another row (the row must stay open),
        64 MemSpecRd to one channel and 64 spread, then 48 MemRd that need the
        slots back. Forty rounds of one MemSpecRd to each channel with 60 quiet
-       cycles after each, then 40 MemRd to every channel. Per channel, 16 MemWr
-       whose beats are held back and 8 MemRd of the same lines hold 24 slots
-       while 24 row hits, each to another page of one open row, pass through
-       the other eight. Seven more MemRd, each a second read of one of those
-       eight lines that must wait behind the first, leave one slot. A
-       MemSpecRd takes it, and a 32nd MemRd can only be accepted once the
-       MemSpecRd has given it back. 8 MemSpecRd must then raise
-       ``SPEC_DROP_COUNT`` by exactly 8, and a channel reset must raise
-       ``FLUSH_COUNT[N]`` by exactly 32.
+       cycles after each, then 40 MemRd to every channel. Per channel, MemWr
+       whose beats are held back and MemRd of the same lines hold three
+       quarters of the slots (8 and 4 at depth 16) while 24 row hits, each to
+       another page of one open row, pass through the rest. More MemRd, each
+       a second read of one of those lines that must wait behind the first,
+       leave one slot. A MemSpecRd takes it, and the last MemRd can only be
+       accepted once the MemSpecRd has given it back. 8 MemSpecRd must then
+       raise ``SPEC_DROP_COUNT`` by exactly 8, and a channel reset must raise
+       ``FLUSH_COUNT[N]`` by exactly ``TRACKER_DEPTH``.
      - DR-5, model cases
    * - ``errors``
      - Unmapped requests below, at the limit, in a disabled and in an empty
@@ -517,8 +581,9 @@ above. Three runs end with a step written for its survivors.
      - Step at the end of the run
    * - ``remap``
      - For page ``0x05A3C`` and then ``0x0A5C3``, a MemWr whose beat is held
-       back and 31 MemRd of the same line go to every channel, so one line
-       chain holds all 32 tracker slots. The page is remapped on every channel
+       back and ``TRACKER_DEPTH`` - 1 MemRd of the same line go to every
+       channel, so one line chain holds every tracker slot. The page is
+       remapped on every channel
        while the chain waits, the beat is let go, and the page is unmapped
        after the drain. Each link must wait for the one before it and use the
        new mapping. Between them the two pages set every bit of a 16-bit page
@@ -526,7 +591,7 @@ above. Three runs end with a step written for its survivors.
    * - ``order``
      - Refresh is turned off, a row is opened in each of the 32 banks of every
        channel, and then a MemRd to another row of each bank is sent. These
-       row misses take all 32 tracker slots, and only the picker can close
+       32 row misses fill every tracker slot, and only the picker can close
        their rows, so a slot that never asks for its PRE leaves its MemRd
        waiting. Both rounds must drain within 4,000 cycles, and refresh is
        turned on again.

@@ -6,6 +6,8 @@
 // tracked with busy flags, and associative arrays are read through if statements. Verilator 5.046
 // returned wrong values for initialised locals, null compares and ternary reads of associative
 // arrays in this code.
+`include "trachyte_defs.vh"
+
 package bench_model_pkg;
 
   localparam int OP_READ = 0;
@@ -57,6 +59,14 @@ package bench_model_pkg;
   localparam bit [31:0] REFRESH_RESET = 32'h0001_03CF;
 
   localparam realtime FOREVER = 1.0e15;
+
+  // Tracker slots of a channel. A slot is back at the port within 8 cycles of the command that
+  // completes its request, and a channel issues at most one command a cycle, so up to 8 slots
+  // that the bench already counts as free may still be on their way back. A channel may
+  // therefore be out of slots once it holds SLOTS_MAY_BE_FULL requests as the bench sees them.
+  localparam int TRACKER_SLOTS = `TRACKER_DEPTH;
+  localparam int SLOTS_RETURNING = 8;
+  localparam int SLOTS_MAY_BE_FULL = TRACKER_SLOTS - SLOTS_RETURNING;
 
   // clocks and time
   real core_period = 1.0;
@@ -614,7 +624,7 @@ package bench_model_pkg;
 
   // Requests leave the port in acceptance order, and one that finds no slot or line waits there,
   // so a read to an idle channel can wait behind a request to a full one. The margins of 8 cover
-  // the completions still crossing back to the pools after their RD, WR or DRS.
+  // the slots and lines still crossing back to the pools after their RD, WR or DRS.
   function automatic bit port_may_wait(int channel);
     int reads_held [4];
     for (int other = 0; other < 4; other++)
@@ -626,7 +636,7 @@ package bench_model_pkg;
         reads_held[record.channel]++;
     end
     for (int other = 0; other < 4; other++)
-      if (other != channel && (channel_occupancy(other) >= 24 || reads_held[other] >= 56))
+      if (other != channel && (channel_occupancy(other) >= SLOTS_MAY_BE_FULL || reads_held[other] >= 56))
         return 1;
     return 0;
   endfunction
@@ -730,7 +740,7 @@ package bench_model_pkg;
         last_write[location_key(where.channel, where.line)] = record;
       end
       OP_SPEC: begin
-        if (channel_occupancy(where.channel) >= 24)
+        if (channel_occupancy(where.channel) >= SLOTS_MAY_BE_FULL)
           count_spec_may_drop++;
         spec_queue[where.channel].push_back(record);
         while (spec_queue[where.channel].size() > 96)

@@ -333,7 +333,8 @@ module tb_tests (
     end
     if (spec_drop > count_spec_may_drop + unsure_total)
       fail($sformatf("SPEC_DROP_COUNT %0d, expected at most %0d", spec_drop, count_spec_may_drop + unsure_total));
-    note($sformatf("counters: unmapped %0d, spec drop %0d, opcode %0d", unmapped, spec_drop, opcode));
+    note($sformatf("counters: unmapped %0d, spec drop %0d (at most %0d), opcode %0d", unmapped, spec_drop,
+                   count_spec_may_drop + unsure_total, opcode));
   endtask
 
   task automatic finish_run();
@@ -658,6 +659,21 @@ module tb_tests (
   endtask
 
   // MemSpecRd
+
+  // Slot holders of spec_without_slots. A quarter of the slots is left to the row hits. Of the
+  // first holders, half the slots (no more than the 16 headers that may wait for their beats) are
+  // MemWr and the rest MemRd of the first of those lines. The later holders are second MemRd of
+  // those lines, which must wait behind the first. At depth 32 that is 16 MemWr and 8 MemRd,
+  // then 7 more MemRd and the 32nd.
+  localparam int HIT_SLOTS = TRACKER_SLOTS / 4;
+  localparam int FIRST_HOLDERS = TRACKER_SLOTS - HIT_SLOTS;
+  localparam int WRITE_HOLDERS = (TRACKER_SLOTS / 2 < 16) ? TRACKER_SLOTS / 2 : 16;
+  localparam int READ_HOLDERS = FIRST_HOLDERS - WRITE_HOLDERS;
+  localparam int READ_LINES = (READ_HOLDERS < WRITE_HOLDERS) ? READ_HOLDERS : WRITE_HOLDERS;
+
+  // 40 requests, or 8 more than there are slots
+  localparam int BEYOND_SLOTS = (TRACKER_SLOTS + 8 > 40) ? TRACKER_SLOTS + 8 : 40;
+
   task automatic spec_then_read(int channel, bit [26:0] local_line, bit expect_activate);
     stimulus_c item;
     realtime accepted_at;
@@ -706,7 +722,7 @@ module tb_tests (
       page = {13'd250, 8'd77};
       update_and_wait(2'd3, page, 1, 3'd6, fresh_spare());
       void'(issue(OP_SPEC, address_of(0, 3, {page, 6'd3})));
-      for (int i = 0; i < 40; i++)
+      for (int i = 0; i < BEYOND_SLOTS; i++)
         void'(issue(OP_READ, address_of(0, 3, {16'(400 + i % 3), 2'(i), 6'(i), 3'(i)})));
       drain();
     end
@@ -744,19 +760,19 @@ module tb_tests (
 
     // MemSpecRd one at a time on quiet ports, more than there are slots, then reads that need
     // every slot back
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < BEYOND_SLOTS; i++) begin
       for (int channel = 0; channel < 4; channel++)
         void'(issue(OP_SPEC, address_of(0, channel, {16'(800 + i), 2'(i), 6'(i), 3'(i + channel)})));
       cycles(60);
     end
     for (int channel = 0; channel < 4; channel++)
-      for (int i = 0; i < 40; i++)
+      for (int i = 0; i < BEYOND_SLOTS; i++)
         void'(issue(OP_READ, address_of(0, channel, {16'(random_below(2048)), 2'(random32()), 6'(random32()), 3'(random32())})));
     drain();
 
-    // With every slot held, MemSpecRd are dropped and counted. Sixteen MemWr wait for their beats
-    // and sixteen MemRd of eight of those lines wait behind them, so all 32 slots stay taken until
-    // a channel reset flushes them.
+    // With every slot held, MemSpecRd are dropped and counted. MemWr wait for their beats and
+    // MemRd of their lines wait behind them, so every slot stays taken until a channel reset
+    // flushes them.
     cycles(400);
     for (int channel = 0; channel < 4; channel++)
       spec_without_slots(channel);
@@ -766,11 +782,9 @@ module tb_tests (
       void'(issue(OP_SPEC, unmapped_address()));
   endtask
 
-  // Holders 0 to 15 are MemWr, 16 to 23 MemRd of the first eight lines, and 24 to 31 a second
-  // MemRd of each of those lines, which must wait behind the first.
   function automatic bit [26:0] holder_line(int i);
     int k;
-    k = (i < 24) ? i % 16 : i % 8;
+    k = (i < FIRST_HOLDERS) ? i % WRITE_HOLDERS : i % READ_LINES;
     return {16'(600 + k), 2'(k), 6'(k), 3'(k)};
   endfunction
 
@@ -792,39 +806,39 @@ module tb_tests (
     config_read(12'h204, drops_before);
     config_read(12'h220 + 12'(4 * channel), flushed_before);
 
-    // 16 MemWr wait for their beats and 8 MemRd of the same lines wait behind them
+    // MemWr wait for their beats and MemRd of the same lines wait behind them
     beats_withheld = 1;
-    for (int i = 0; i < 24; i++)
-      holders.push_back(issue(i < 16 ? OP_WRITE : OP_READ, address_of(0, channel, holder_line(i))));
+    for (int i = 0; i < FIRST_HOLDERS; i++)
+      holders.push_back(issue(i < WRITE_HOLDERS ? OP_WRITE : OP_READ, address_of(0, channel, holder_line(i))));
     foreach (holders[i])
       wait_accepted(holders[i], 500, "request that holds a slot");
 
-    // Row hits go through the eight free slots, each to another page of the open row, so a
-    // slot is taken again by another page and must not reuse the old translation.
+    // Row hits go through the free slots, each to another page of the open row, so a slot is
+    // taken again by another page and must not reuse the old translation.
     for (int i = 0; i < 24; i++) begin
       line = {16'd640, 2'd2, 3'(i), 3'(i / 8), i % 2 ? 3'd5 : 3'd1};
       void'(issue(OP_READ, address_of(0, channel, line)));
       cycles(4);
     end
     waited = 0;
-    while ((request_stimulus.size() != 0 || read_queue[channel].size() > 8) && waited < 1000) begin
+    while ((request_stimulus.size() != 0 || read_queue[channel].size() > READ_HOLDERS) && waited < 1000) begin
       @(posedge core_clk);
       waited++;
     end
-    if (read_queue[channel].size() > 8)
-      fail($sformatf("row hits to ch%0d not served beside 24 held slots", channel));
+    if (read_queue[channel].size() > READ_HOLDERS)
+      fail($sformatf("row hits to ch%0d not served beside %0d held slots", channel, FIRST_HOLDERS));
 
-    // seven more MemRd, one on each chain, leave one slot free
-    for (int i = 24; i < 31; i++)
+    // more MemRd, one on each of the first chains, leave one slot free
+    for (int i = FIRST_HOLDERS; i < TRACKER_SLOTS - 1; i++)
       holders.push_back(issue(OP_READ, address_of(0, channel, holder_line(i))));
     foreach (holders[i])
       wait_accepted(holders[i], 500, "request that holds a slot");
 
-    // A MemSpecRd takes the last slot. The 32nd holder can only be accepted once that slot is
+    // A MemSpecRd takes the last slot. The last holder can only be accepted once that slot is
     // free again, so the MemSpecRd has completed and a reset must not count it.
     item = issue(OP_SPEC, address_of(0, channel, {16'd720, 2'd3, 6'd9, 3'd5}));
     wait_accepted(item, 500, "MemSpecRd into the last slot");
-    last_holder = issue(OP_READ, address_of(0, channel, holder_line(31)));
+    last_holder = issue(OP_READ, address_of(0, channel, holder_line(TRACKER_SLOTS - 1)));
     wait_accepted(last_holder, 1000, "MemRd after the MemSpecRd freed its slot");
 
     for (int i = 0; i < 8; i++)
@@ -837,15 +851,15 @@ module tb_tests (
       fail($sformatf("SPEC_DROP_COUNT rose by %0d for 8 MemSpecRd to ch%0d with every slot held", drops_after - drops_before,
                      channel));
 
-    // flush of the 32 holders
+    // flush of the holders
     channel_reset(channel, channel_minimum(channel));
     beats_withheld = 0;
     wait_up(4'(1 << channel));
     drain();
     config_read(12'h220 + 12'(4 * channel), flushed_after);
-    if (flushed_after - flushed_before != 32)
-      fail($sformatf("FLUSH_COUNT[%0d] rose by %0d for a reset with 32 requests held and no MemSpecRd", channel,
-                     flushed_after - flushed_before));
+    if (flushed_after - flushed_before != TRACKER_SLOTS)
+      fail($sformatf("FLUSH_COUNT[%0d] rose by %0d for a reset with %0d requests held and no MemSpecRd", channel,
+                     flushed_after - flushed_before, TRACKER_SLOTS));
   endtask
 
   // error cases
@@ -1493,14 +1507,14 @@ module tb_tests (
 
   // tracker slots, row misses and the refresh phase
 
-  // A MemWr whose beat is held back and 31 MemRd of its line take all 32 tracker slots of each
+  // A MemWr whose beat is held back and MemRd of its line take every tracker slot of each
   // channel, one link of the chain per slot. The page is then remapped while the whole chain
   // waits, so every slot must compare its own original page and hold its place in the chain.
   task automatic chain_through_slots(bit [20:0] page);
     stimulus_c holders [$];
     beats_withheld = 1;
     for (int channel = 0; channel < 4; channel++)
-      for (int i = 0; i < 32; i++)
+      for (int i = 0; i < TRACKER_SLOTS; i++)
         holders.push_back(issue(i == 0 ? OP_WRITE : OP_READ, page_address(channel, page, 21)));
     foreach (holders[i])
       wait_accepted(holders[i], 1000, "request of a line chain");
@@ -1522,8 +1536,8 @@ module tb_tests (
   endtask
 
   // With refresh off only the picker can close a row. One row is opened in every bank, then a
-  // MemRd to another row of each bank takes all 32 tracker slots of the channel. A slot that never
-  // asks for its PRE leaves its MemRd waiting for good, so the drain has a short limit.
+  // MemRd to another row of each bank passes through every tracker slot of the channel. A slot
+  // that never asks for its PRE leaves its MemRd waiting for good, so the drain has a short limit.
   task automatic row_misses_in_every_slot();
     bit [31:0] refresh;
     int refreshes [4];
@@ -1608,6 +1622,9 @@ module tb_tests (
     for (int i = 0; i < test_name.len(); i++)
       name_hash = name_hash * 31 + test_name[i];
     random_seed(seed ^ name_hash);
+    note($sformatf("tracker depth %0d", TRACKER_SLOTS));
+    if (TRACKER_SLOTS < 16 || TRACKER_SLOTS > 48)
+      fail($sformatf("bench: tracker depth %0d is outside 16 to 48", TRACKER_SLOTS));
     // About twice each run's length, so a hang ends soon
     case (test_name)
       "errors":        watchdog_cycles = 10000;
