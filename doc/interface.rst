@@ -345,7 +345,7 @@ Request processing
 ------------------
 
 Requests are processed in order of acceptance at ``m2s_req``. Each request
-takes a tracker slot of its channel (``TRACKER_DEPTH``, 32 slots), and a MemWr
+takes a tracker slot of its channel (``TRACKER_DEPTH``, 16 slots), and a MemWr
 or MemRd also takes a write-buffer or read-return line of its channel (64
 each). A request that finds no slot or line waits at the port, except a
 MemSpecRd, which is dropped and counted in ``SPEC_DROP_COUNT``.

@@ -3,7 +3,7 @@
 `define TRACHYTE_DEFS_VH
 
 // tracker and buffer lines
-`define TRACKER_DEPTH 32
+`define TRACKER_DEPTH 16
 `define SLOT_BITS 6
 `define LINE_BITS 6
 
