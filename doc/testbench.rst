@@ -438,6 +438,11 @@ branches that the twelve runs reach together. The top's checks are in
 ``make ci`` (``mutants-trachyte_mc``, ``coverage-trachyte_mc``). The tables
 of this part are for the top's draw.
 
+Both draws were made at depth 32. Partition mutants 18, 28 and 17 and the
+top's hand-made change to entry 24 name tracker entries that do not exist at
+depth 16, so those rows describe the depth-32 design until the draws are made
+again. Top 19 was applied by hand again at depth 16 and is still caught.
+
 Some survivors needed more from a run. Each of these was applied by hand
 to a copy of the RTL, and the run below failed with it, with the message
 quoted. The twelve runs pass on the RTL. The draw's own mutant 19 still
@@ -455,10 +460,10 @@ mutant stays counted as a survivor.
      - Caught by
    * - top 19
      - Bit 3 of the slot is read as 0 when column 2 marks a MemSpecRd
-     - ``spec``. The MemSpecRd in the last free slot (24 or above) marks a
-       slot that a held request owns, and the reset counts it:
-       "FLUSH_COUNT[2] rose by 33 for a reset with 32 requests held and no
-       MemSpecRd".
+     - ``spec``. The MemSpecRd in the last free slot (one with bit 3 set)
+       marks a slot that a held request owns, and the reset counts it:
+       "FLUSH_COUNT[2] rose by 17 for a reset with 16 requests held and no
+       MemSpecRd" at depth 16 (33 and 32 at depth 32).
 
 One survivor fails runs of the bench when the change is made by hand in a
 copy of the RTL, although the draw counts it as a survivor. It fails the
