@@ -56,9 +56,9 @@ that full to the bench. At every drop the probe found the channel out of
 slots at P1. In ``mixed`` 61 of the 77 drops met all 16 slots held and 16 met
 15 held, with the 16th freed by a completion in the cycle before and not yet
 in the pool's prefetch register. In ``order`` the split was 15 and 14 of 29.
-From the command on the DFI to the completion at the slot pool took at most
-5.0 ns in all twelve runs, and no more than 4 completions of a channel were
-on their way at once.
+Away from resets, a completion took at most 5.0 ns from the command on the
+DFI to the slot pool in all twelve runs, and no more than 4 completions of a
+channel were on their way at once.
 
 The fix is in the bench and the specification. The interface specification
 now says that a slot is free again within 8 cycles of the command that
