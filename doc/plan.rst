@@ -903,9 +903,9 @@ ceiling.
      - 11,180
    * - ``TRACKER_DEPTH`` chosen
      - 32
-     - 32
+     - 32, then 16 after the freeze
 
-Depth 16 comes nearest 26,000 cells, but we keep 32. At depth 32 the
+Depth 16 comes nearest 26,000 cells, but we first kept 32. At depth 32 the
 workload reached only 58.5 bytes a cycle against the goal of 60 before the
 core port fix (61.66 since commit c46dda7), and a
 shallower tracker buffers less of a same-bank refresh (128 cycles of
@@ -915,6 +915,13 @@ for 9,880 flops), the tracker (17,134) and the picker (12,633). At the top
 the read-return tags in flops and the 512-bit port and DRS registers
 dominate. These sizes grow the partition to 144.2 x 137.4 um and the die to
 605.3 x 304.8 um (runs p3 and t2).
+
+The depth was set to 16 after the freeze, because the partition at 32 did
+not fit its planned size (65,162 cells at c46dda7) and 16 is the sizing
+rule's value. The workload gives 61.02 bytes a cycle at 16 (61.66 at 32),
+and the bench's slot-dependent bounds now follow the depth (run d1).
+With the registered boundary the partition synthesizes to 50,643 cells and
+14,166 flops at 16 (run p8).
 
 With the later timing fixes the partition synthesizes to 65,162 cells
 (c46dda7) and the top to 50,839 (e3a5e3b), most of the top's growth being the
@@ -943,6 +950,12 @@ Changes after the freeze
    * - 29916a8
      - ``cfg_load`` held off by ``cfg_reset``
      - gate-level simulation from all ones (review row I-6)
+   * - 4fd2561
+     - ``TRACKER_DEPTH`` 16, with the bench's slot-dependent bounds derived
+       from the depth (d0d92ca)
+     - the size row ``partition_cells`` (65,162 cells at depth 32) and the
+       sizing rule of the plan; run d1 shows the four runs that failed at 16
+       were bounds written for 32 slots
    * - f50887b
      - registered partition boundary: input registers, a registered ready
        with room for three transfers in flight, transfers out of the

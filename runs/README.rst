@@ -262,7 +262,9 @@ sign-off run), ``p7_partition_repair.rst`` (port buffers and hold repair at
 SS and FF, and run p7e, the repair stage on the routed database), ``t6_top_route.rst`` (the top routed on p5's outline, and its
 whole sign-off run) and ``t7_top_route.rst`` (the top on the fixed RTL and
 p7's partition), ``t8_top_grid_scan.rst`` (the denser grid, chains by leaf, and
-the top's whole sign-off run) and ``t9_top_channels.rst`` (blockages over the
-columns' pin channels). The layout pictures are ``mc_channel_place.png`` and
+the top's whole sign-off run), ``t9_top_channels.rst`` (blockages over the
+columns' pin channels), ``d1_depth16.rst`` (``TRACKER_DEPTH`` 16 and the
+bench's slot-dependent bounds) and ``b3_boundary.rst`` (the registered
+partition boundary, its bench and proof). The layout pictures are ``mc_channel_place.png`` and
 ``trachyte_mc_place.png`` (placed), ``mc_channel_route.png`` (routed, run
 p7) and ``trachyte_mc_route.png`` (routed, run t9).
