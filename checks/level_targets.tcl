@@ -11,8 +11,9 @@ require_file $sdc
 # Limits of the specification
 if {$level eq "mc_channel"} {
     set latency_limits {core_clk 595 ch_clk 595}
-    set gate_pattern {^u_(core|tracker|scheduler|dfi)_gate\.gate$}
-    set gate_count 4
+    # the core gate is split in two along its band by the tree stage
+    set gate_pattern {^u_(core|tracker|scheduler|dfi)_gate\.gate(_part[0-9]+)?$}
+    set gate_count 5
 } elseif {$level eq "trachyte_mc"} {
     set latency_limits {core_clk 350 cfg_clk 420}
     set gate_pattern {^u_gate_[a-z0-9]+\.gate$}

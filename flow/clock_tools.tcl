@@ -458,3 +458,50 @@ proc cluster_tree {net} {
     }
     return $level
 }
+
+# A regional gate whose leaves span a wide band is split into parts gates
+# of the same master, each clocking one stretch of the band along x. The
+# parts share the enable and test enable, and the first keeps the name.
+# Returns the names of the parts, west to east.
+proc split_gate {name parts} {
+    global block
+    set inst [$block findInst $name]
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set below [net_below [$iterm getInst]]
+        set weight [expr {$below eq "" ? 1 : max(1, [llength [leaves_below $below]])}]
+        lappend loads [concat [item_of $iterm] $weight]
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set total 0
+    foreach load $loads { incr total [lindex $load 3] }
+
+    set names [list $name]
+    set current $gated
+    set seen 0
+    set part 0
+    foreach load $loads {
+        set share [expr {($part + 1) * $total / $parts}]
+        if {$seen >= $share && $part < $parts - 1} {
+            incr part
+            set clone [odb::dbInst_create $block [$inst getMaster] ${name}_part$part]
+            foreach terminal {CLK ENA SE} {
+                set net [[$inst findITerm $terminal] getNet]
+                if {$net ne "NULL"} { [$clone findITerm $terminal] connect $net }
+            }
+            set current [odb::dbNet_create $block [$gated getName]_part$part]
+            $current setSigType CLOCK
+            [$clone findITerm GCLK] connect $current
+            lappend names [$clone getName]
+        }
+        if {$current ne $gated} {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $current
+        }
+        incr seen [lindex $load 3]
+    }
+    return $names
+}

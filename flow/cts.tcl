@@ -20,6 +20,19 @@ set pad_master [$db findMaster $cts_pad_buffer]
 set buffer_count 0
 set trunk_repeaters {}
 
+# Gates split along their band, with the parts joining the trunk list
+foreach {gate parts} $cts_gate_splits {
+    set names [split_gate $gate $parts]
+    puts "cts: $gate split into [join $names {, }]"
+    set trunks {}
+    foreach {clock gates} $cts_trunks {
+        set index [lsearch -exact $gates $gate]
+        if {$index >= 0} { set gates [lreplace $gates $index $index {*}$names] }
+        lappend trunks $clock $gates
+    }
+    set cts_trunks $trunks
+}
+
 # Regional gates sit in the middle of the leaves they clock
 foreach {clock gates} $cts_trunks {
     foreach gate $gates {

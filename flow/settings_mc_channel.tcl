@@ -6,7 +6,7 @@ set synth_abc_delay 700
 
 # Floorplan. The tree, hold and repair buffers added a quarter to the
 # scan netlist's area in run p4, which ended at 66% from a core sized for 62%.
-set floorplan_utilization 0.61
+set floorplan_utilization 0.62
 set floorplan_growth 1.25
 set floorplan_aspect 0.95
 set floorplan_margin 2.16
@@ -25,6 +25,7 @@ set place_signal_layers M2-M5
 set place_clock_layers M4-M5
 # The picker's age matrix overflowed M2 and M4 at 0.68 (run p5)
 set place_density 0.60
+set place_band_density 0.70
 set place_max_fanout 24
 set place_reweight_overflow 50
 set place_setup_margin 20
@@ -35,6 +36,9 @@ set cts_trunks {
     ch_clk {u_tracker_gate.gate u_scheduler_gate.gate u_dfi_gate.gate}
 }
 set cts_sources {core_clk core_clk ch_clk ch_clk}
+# The core side's 5,400 registers are more than one tree reaches in 130 ps,
+# so its gate is split into a west and an east part of the band
+set cts_gate_splits {u_core_gate.gate 2}
 set cts_blocks {}
 set cts_block_tap_offset 4
 set cts_buffer BUFx12_ASAP7_75t_L

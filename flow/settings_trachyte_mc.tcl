@@ -49,6 +49,7 @@ set cts_trunks {
     cfg_clk {u_gate_config.gate}
 }
 set cts_sources {core_clk core_clk cfg_clk u_cfg_divider.cfg_clk_buffer0}
+set cts_gate_splits {}
 set cts_blocks {core_clk {u_ch0/core_clk u_ch1/core_clk u_ch2/core_clk u_ch3/core_clk
     u_cfg_divider.cfg_clk_q$_DFF_P_/CLK u_cfg_divider.core_reset_q$_DFF_P_/CLK}}
 set cts_block_tap_offset 4
