@@ -273,8 +273,17 @@ proc need {net target} {
 proc pad_tree {net given} {
     global pad_delay
     set least [dict get $::needs [$net getName]]
-    set count [expr {int(($least - $given) / $pad_delay + 0.3)}]
-    if {$least < 1e9 && $count > 0} {
+    set count 0
+    if {$least < 1e9} {
+        set steps [expr {($least - $given) / $pad_delay + 0.3}]
+        if {$steps > 1000} {
+            puts [format "cts: %s would need %.0f pads (need %.1f ps, pad %.1f ps), left as it is" \
+                [$net getName] $steps $least $pad_delay]
+        } elseif {$steps >= 1} {
+            set count [expr {int($steps)}]
+        }
+    }
+    if {$count > 0} {
         if {[lsearch -exact $::regional_nets [$net getName]] >= 0} {
             pad_after $net $count
         } else {
