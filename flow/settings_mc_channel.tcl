@@ -41,17 +41,20 @@ set cts_sources {core_clk core_clk ch_clk ch_clk}
 set cts_gate_splits {u_core_gate.gate 2}
 set cts_blocks {}
 set cts_block_tap_offset 4
-set cts_buffer BUFx12_ASAP7_75t_L
-set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_buffer BUFx12f_ASAP7_75t_SL
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_pad_buffer BUFx2_ASAP7_75t_L
 set cts_pad_delay 20
 set cts_gate_sizes {8 ICGx2_ASAP7_75t_L 64 ICGx3_ASAP7_75t_L 100000 ICGx5_ASAP7_75t_L}
 set cts_trunk_step 80
 set cts_trunk_shared 0
 set cts_trunk_hubs {}
-set cts_tree_builder tool
-set cts_cluster_size 12
+set cts_tree_builder own
+set cts_cluster_size 16
+set cts_branch_size 8
+set cts_branch_diameter 60
+set cts_gate_clone_diameter 20
 set cts_cluster_diameter 20
 set cts_leaf_span 30
 set cts_hold_margin 15
