@@ -57,7 +57,7 @@ set cts_branch_diameter 60
 set cts_gate_clone_diameter 20
 set cts_cluster_diameter 20
 set cts_leaf_span 30
-set cts_hold_margin 15
+set cts_hold_margin 5
 set cts_setup_margin 10
 
 # Routing
