@@ -39,15 +39,55 @@ Clocks and resets
    * - ``cfg_phase``
      - out
      - High during every ``core_clk`` cycle that ends with a rising edge of the
-       internal ``cfg_clk``. Registered on ``core_clk``.
+       internal ``cfg_clk``, once the configuration block runs after a core
+       reset. Registered on ``core_clk``.
 
-``cfg_clk`` is ``core_clk`` divided by two inside the block. The divider is
-held while the core reset is asserted and ``cfg_clk`` rises on the first
-``core_clk`` rising edge after the core reset synchroniser releases, then on
-every second edge. The AXI4-Lite master samples and drives the ``axil_``
-ports on the ``core_clk`` edges that end a cycle in which ``cfg_phase`` is 1.
-A master that runs on its own divided clock must align it to ``cfg_phase``,
-because a master in the other phase would launch exactly on our capture edge.
+``cfg_clk`` is ``core_clk`` divided by two inside the block. The AXI4-Lite
+master samples and drives the ``axil_`` ports on the ``core_clk`` edges that
+end a cycle in which ``cfg_phase`` is 1. A master that runs on its own
+divided clock must align it to ``cfg_phase``, because a master in the other
+phase would launch exactly on our capture edge.
+
+cfg_clk and cfg_phase after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The divider is held while the core reset is asserted. We number the
+``core_clk`` rising edges after ``core_rst_n`` rises as 1, 2, 3 and so on.
+``cfg_clk`` first rises at edge 4 and then at every second edge. The
+``cfg_clk`` reset synchroniser releases at edge 6, so the configuration block
+and the AXI4-Lite port work from edge 8. ``cfg_phase`` first marks edge 10,
+and from then on it marks every ``cfg_clk`` rising edge. Each entry below is
+the value that a signal takes at the edge and holds until the next one.
+
+.. code-block:: text
+
+   core_clk edge          0   1   2   3   4   5   6   7   8   9  10  11  12
+   core_rst_n             0 / 1   1   1   1   1   1   1   1   1   1   1   1
+   core reset             1   1   1   0   0   0   0   0   0   0   0   0   0
+   cfg_clk                0   0   0   0   1   0   1   0   1   0   1   0   1
+   configuration reset    1   1   1   1   1   1   0   0   0   0   0   0   0
+   cfg_phase              0   0   0   0   0   0   0   0   0   1   0   1   0
+
+Here ``core_rst_n`` rises between edges 0 and 1, and "core reset" is the
+reset of the ``core_clk`` logic, one flop after its synchroniser. A release
+that comes close to an edge may be seen one edge later, which moves the
+whole table by one edge. A master should therefore take the phase from
+``cfg_phase`` rather than count edges.
+
+When ``core_rst_n`` falls, ``cfg_phase`` is 0 from the next ``core_clk``
+rising edge. ``cfg_clk`` can still rise once at that edge, and the cycle that
+ends there is marked as usual. Channel resets do not affect ``cfg_clk`` or
+``cfg_phase``.
+
+``cfg_phase`` comes straight from ``u_cfg_phase.cfg_phase_q``, a
+``core_clk`` register next to the pin on the west edge. Its output delay is
+400 ps in ``func`` and 4 ns in ``shift``, with a minimum of 0, counted from
+the mean ``core_clk`` arrival at the port registers, as on the CXL ports.
+The register takes the XOR of a toggle on the ``cfg_clk`` leaves, which
+flips at every ``cfg_clk`` rising edge from edge 8, and a ``core_clk`` copy
+of that toggle. Both ``core_clk`` registers are held while the configuration
+reset is asserted. None of them takes data from the divider's own
+registers, which the clock tree taps early on the ``core_clk`` trunk.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
