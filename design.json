@@ -5,6 +5,7 @@
     "rtl/mc_bank_state.v",
     "rtl/mc_cdc_fifo.v",
     "rtl/mc_cfg_divider.v",
+    "rtl/mc_cfg_phase.v",
     "rtl/mc_cfg_receive.v",
     "rtl/mc_channel.v",
     "rtl/mc_channel_reset.v",

@@ -48,6 +48,7 @@
     "files": [
       "rtl/mc_axil_slave.v",
       "rtl/mc_cfg_divider.v",
+      "rtl/mc_cfg_phase.v",
       "rtl/mc_channel_watch.v",
       "rtl/mc_config.v",
       "rtl/mc_cxl_port.v",

@@ -116,13 +116,21 @@ these rules.
    * - Resets
      - From the second edge of a core reset until 256 cycles after its
        release, ``m2s_req_ready``, ``m2s_wd_ready``, ``remap_upd_ready``,
-       ``s2m_drs_valid`` and ``s2m_ndr_valid`` are 0 and ``cfg_phase`` is 0.
+       ``s2m_drs_valid`` and ``s2m_ndr_valid`` are 0.
        ``m2s_req_ready`` and ``remap_upd_ready`` are back by 400 cycles.
        From the second edge of a channel reset every ``dfiN_`` output is 0.
    * - Senders
      - DRS, NDR, ``bvalid`` and ``rvalid`` hold valid and payload until taken.
-       ``bresp`` and ``rresp`` are always 0, and ``cfg_phase`` alternates from
-       8 cycles after a core reset.
+       ``bresp`` and ``rresp`` are always 0.
+   * - ``cfg_phase``
+     - 0 from the second edge of a core reset, like the ports above. After
+       the release it is checked in every cycle against the ``cfg_clk`` edges
+       that the interface specification gives (Clocks and resets): 1 exactly
+       in the cycles that end at edges 10, 12, 14 and so on after
+       ``core_rst_n`` rises, and 0 in all others. The bench does not reach
+       inside the design for ``cfg_clk``, so ``tb_axil_master`` ties the two
+       together: from the first marked edge, the slave's outputs may change
+       only at edges that ``cfg_phase`` marks.
    * - Registers
      - Reset values, read-back with byte strobes, unused addresses read 0,
        read-only registers ignore writes. The counters are compared with the

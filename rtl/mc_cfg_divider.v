@@ -1,10 +1,9 @@
-// cfg_clk divider and the cfg_phase pin register
+// cfg_clk divider
 module mc_cfg_divider (
   input  wire core_clk,
   input  wire reset_sync,
   output wire core_reset,
-  output wire cfg_clk,
-  output wire cfg_phase
+  output wire cfg_clk
 );
 
   // The core domain takes its reset one flop after the synchroniser, so the
@@ -13,16 +12,13 @@ module mc_cfg_divider (
   /* verilator lint_off SYNCASYNCNET */
   reg cfg_clk_q;
   /* verilator lint_on SYNCASYNCNET */
-  reg cfg_phase_q;
 
   always @(posedge core_clk) begin
     core_reset_q <= reset_sync;
     cfg_clk_q <= ~core_reset_q & ~cfg_clk_q;
-    cfg_phase_q <= ~reset_sync & (core_reset_q | cfg_clk_q);
   end
 
   assign core_reset = core_reset_q;
   assign cfg_clk = cfg_clk_q;
-  assign cfg_phase = cfg_phase_q;
 
 endmodule

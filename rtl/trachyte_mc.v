@@ -142,14 +142,20 @@ module trachyte_mc (
     .core_clk   (core_clk),
     .reset_sync (core_reset_sync),
     .core_reset (core_reset),
-    .cfg_clk    (cfg_clk),
-    .cfg_phase  (cfg_phase)
+    .cfg_clk    (cfg_clk)
   );
 
   mc_reset_sync u_cfg_reset_sync (
     .clk      (cfg_clk),
     .rst_n_in (core_rst_n),
     .rst_out  (cfg_reset)
+  );
+
+  mc_cfg_phase u_cfg_phase (
+    .core_clk  (core_clk),
+    .cfg_clk   (cfg_clk),
+    .cfg_reset (cfg_reset),
+    .cfg_phase (cfg_phase)
   );
 
   // channel up and flush

@@ -172,6 +172,26 @@ module tb_axil_master (
     end
   end
 
+  // The slave's outputs come from cfg_clk registers, which ties cfg_phase to
+  // the real cfg_clk: from the first marked edge after a core reset, they may
+  // change only on marked edges.
+  logic        marks_seen = 0;
+  logic        marked_before = 0;
+  logic [36:0] slave_before = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      marks_seen <= 0;
+    else begin
+      if (marks_seen && !marked_before && {axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid, axil_rdata} != slave_before)
+        fail("an AXI4-Lite output changed on a core_clk edge that cfg_phase did not mark");
+      if (cfg_phase)
+        marks_seen <= 1;
+    end
+    marked_before <= cfg_phase;
+    slave_before <= {axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid, axil_rdata};
+  end
+
   // apply the next values a fifth of a period after the edge
   always @(posedge core_clk) begin
     #(drive_delay);

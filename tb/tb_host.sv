@@ -43,8 +43,9 @@ module tb_host (
   logic   reset_before = 1;
   int     reset_edges = 0;
   longint released_cycle = -100000;
-  bit     phase_locked = 0;
-  logic   phase_before = 0;
+  longint since_release;
+  bit     cfg_rises;
+  bit     phase_expected;
   longint update_cycle = -10;
   longint gap_count = 0;
 
@@ -151,7 +152,6 @@ module tb_host (
       if (checking || reset_edges >= 4)
         checking <= 1;
       released_cycle <= core_cycle;
-      phase_locked = 0;
       request_busy = 0;
       beat_busy = 0;
       update_busy = 0;
@@ -168,14 +168,14 @@ module tb_host (
       if (core_cycle - released_cycle <= 256 && (m2s_req_ready || m2s_wd_ready || remap_upd_ready || s2m_drs_valid || s2m_ndr_valid))
         fail($sformatf("a port opened %0d cycles after the core reset, before the remap table was cleared", core_cycle - released_cycle));
 
-      // cfg_phase alternates once the divider runs
-      if (phase_locked && cfg_phase == phase_before)
-        fail("cfg_phase does not alternate");
-      if (cfg_phase)
-        phase_locked = 1;
-      if (!phase_locked && core_cycle - released_cycle == 8)
-        fail("cfg_phase not running 8 cycles after the core reset");
-      phase_before <= cfg_phase;
+      // cfg_phase in the cycle that this edge ends. Edge 1 is the first
+      // after core_rst_n rises, cfg_clk rises at edge 4 and every second edge
+      // on, and cfg_phase marks those edges from edge 10.
+      since_release = core_cycle - released_cycle;
+      cfg_rises = since_release >= 4 && since_release % 2 == 0;
+      phase_expected = cfg_rises && since_release >= 10;
+      if (cfg_phase !== phase_expected)
+        fail($sformatf("cfg_phase is %b before edge %0d after the core reset, expected %b", cfg_phase, since_release, phase_expected));
 
       // S2M senders hold valid and payload until taken
       if (drs_held && (!s2m_drs_valid || s2m_drs_tag != drs_tag_before || s2m_drs_data != drs_data_before || s2m_drs_poison != drs_poison_before))
