@@ -193,6 +193,10 @@ proc reaches_port {net name} {
     return 0
 }
 
+# Synchroniser stages and the cfg_clk divider's two registers stay out of
+# the chains
+set unscanned {stage1_q|stage2_q|cfg_clk_q|u_cfg_divider\.core_reset_q}
+
 set chained 0
 foreach {clock chain} $scan_chains {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -203,7 +207,7 @@ foreach {clock chain} $scan_chains {
     while {[set flop [scan_load $net]] ne ""} {
         incr length
         if {[clock_domain [[$flop findITerm CLK] getNet]] ne $clock} { lappend foreign [$flop getName] }
-        if {[regexp {stage1_q|stage2_q|cfg_clk_q} [$flop getName]]} { lappend synchronisers [$flop getName] }
+        if {[regexp $unscanned [$flop getName]]} { lappend synchronisers [$flop getName] }
         set last $flop
         set net [[$flop findITerm QN] getNet]
         if {$length > 100000} break
@@ -219,7 +223,7 @@ set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} { incr scan_flops }
-    if {[string match DFFHQN* $master] && ![regexp {stage1_q|stage2_q|cfg_clk_q} [$inst getName]]} {
+    if {[string match DFFHQN* $master] && ![regexp $unscanned [$inst getName]]} {
         lappend plain_flops [$inst getName]
     }
 }
