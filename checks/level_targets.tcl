@@ -170,6 +170,36 @@ judge [expr {$gated_share >= $gated_limit}] \
     [format "%d of %d flops behind a regional gate (%.1f%%, limit %.0f%%)" \
         $gated [llength $flops] $gated_share $gated_limit]
 
+# The flop that divides a generated clock (cfg_clk at the top) is part of the
+# clock network, not a leaf: the trunk taps it early on purpose, so it is
+# left out of the insertion and skew figures below. It is found from the
+# clock's source pin, back through buffers and inverters.
+proc source_flop {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    while {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set inst $driver
+    }
+    return [$inst getName]
+}
+set flop_names [lmap flop $flops { $flop getName }]
+set clock_network {}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    set source [lindex [get_property $clock sources] 0]
+    set flop [source_flop $source]
+    if {$flop in $flop_names} {
+        lappend clock_network $flop
+        judge 1 "$flop divides [get_name $clock], so it is left out of the insertion and skew figures as part of the clock network"
+    } else {
+        judge 0 "no flop divides [get_name $clock] behind [get_full_name $source], so its divider cannot be left out of the figures"
+    }
+}
+
 # Insertion delay and trunk arrivals, late edge at SS with the SDC's derates
 proc arrival {pin} { get_property $pin arrival_max_rise }
 
@@ -182,7 +212,7 @@ if {$::clock_tree_built} {
         set count 0
         foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {[[$inst getMaster] isBlock]} continue
+            if {[[$inst getMaster] isBlock] || [$inst getName] in $clock_network} continue
             incr count
             set time [arrival $pin]
             if {$time > $latest} {
