@@ -668,7 +668,13 @@ fail, because ideal clocks have no insertion delay to measure.
 The level check runs at SS in functional mode with the SDC's derates, so
 every arrival is the late one. Insertion delay is the latest rising arrival
 at a flop's clock pin, counted from the clock port (for ``cfg_clk`` from
-``core_clk`` through the divider). A regional gate is found by its instance
+``core_clk`` through the divider). The divider flop whose output is
+``cfg_clk`` (``cfg_clk_q``) is part of the clock network, tapped early on
+purpose, so it is left out of the insertion and skew figures. The check finds
+it from the source pin of the generated clock, back through buffers and
+inverters, and fails when no flop is found there. The divider's reset
+register ``core_reset_q`` is on the same tap but is counted, and it sets the
+early end of the ``core_clk`` skew. A regional gate is found by its instance
 name (``u_gate_*`` in the top, ``u_core_gate``, ``u_tracker_gate``,
 ``u_scheduler_gate`` and ``u_dfi_gate`` in the partition). A flop counts as
 gated when its clock pin traces back to one of them through buffers,
@@ -720,9 +726,11 @@ Open points
   1), where no blockage was laid. A partial blockage over the whole band,
   and more passes, are the next things to try.
 - The hold miss of ``cfg_phase_q`` (-289.8 ps routed in t9, -156.9 ps in
-  t8) is one path from the divider's registers on the early tap, which the
-  tree stage's hold repair shortened by only 48 ps in t9; it needs a delay
-  chain of its own or a register on the leaves in front of it.
+  t8) was one path from the divider's registers on the early tap, which the
+  tree stage's hold repair shortened by only 48 ps in t9. The register now
+  takes the XOR of a toggle on the ``cfg_clk`` leaves and a ``core_clk``
+  copy of it (``u_cfg_phase``), so it takes no data from the tap. No run
+  has been made with this RTL yet, so its routed hold is not known.
 - The top misses its setup by 430 ps after the tree and 475 ps routed
   (run t7). Every failing path starts at a partition's ``req_ready`` or
   ``xlt_ready`` and runs through the request pipe's ``advance`` (``s2_block``
@@ -745,10 +753,6 @@ Open points
   -1,447 ps against -30,701 ps in t7), but most links still take one hold
   buffer, and the gap between column 1's read buffer SRAMs is as full as
   before. The partition's chains get the same order at its next run.
-- ``cfg_phase_q`` hangs on the leaves since run t8, so it no longer sets
-  the top's port skew (317 ps in run t6). Its data now comes from the
-  divider's registers about 350 ps earlier on the trunk, and hold repair
-  at the tree left that one path at -156.5 ps.
 - The slew misses of both levels (166 pins at SS in p7, 807 in t6) are
   not repaired after routing.
 - Figures that involve the SRAMs rest on their typical-only views and are

@@ -39,9 +39,10 @@ set place_setup_margin 20
 # Clock tree. Each trunk runs from its source to the regional gates listed.
 # The core_clk trunk also ends at each partition's clock pin, and early at
 # the cfg_clk divider's own two registers, so that the divider's delay comes
-# before the cfg_clk trunk rather than after the core_clk leaves. The phase
-# register drives the cfg_phase port, so it hangs on the leaves with the
-# other port registers.
+# before the cfg_clk trunk rather than after the core_clk leaves. Nothing else
+# is tapped there: the cfg_phase register and its toggle's core_clk copy hang
+# on the core_clk leaves and the toggle on the cfg_clk leaves, because a path
+# from the early tap to a leaf sees the tap's lead as hold skew.
 set cts_trunks {
     core_clk {u_gate_port0.gate u_gate_port1.gate u_gate_port2.gate u_gate_port3.gate
               u_gate_remap.gate u_gate_column0.gate u_gate_column1.gate u_gate_column2.gate
