@@ -303,7 +303,9 @@ the same method.
        insertion figures.
      - config run (``cfg_phase`` against the ``cfg_clk`` edges after each
        reset), routed hold of the ``cfg_phase`` path
-     - open
+     - open: the RTL change (f30bc22) and its bench checks pass, and the
+       level check leaves the divider flop out of the figures; the routed
+       hold of the new path waits for the top's next run
 
 Review of the partition boundary
 --------------------------------

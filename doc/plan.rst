@@ -965,3 +965,9 @@ Changes after the freeze
      - the top's slack report of runs t8 and t9 (-546.0 and -649.0 ps at SS),
        whose failing paths all start at a partition's ``req_ready`` or
        ``xlt_ready`` about 810 ps after its ``core_clk`` pin
+   * - f30bc22
+     - ``cfg_phase`` from the XOR of a toggle on the ``cfg_clk`` leaves and
+       a ``core_clk`` copy of it, in ``mc_cfg_phase``
+     - hold of -289.8 ps at ``u_cfg_divider.cfg_phase_q`` in run t9, whose
+       data came straight from the divider flop on the early tap (review row
+       DR-18)
