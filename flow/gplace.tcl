@@ -21,11 +21,6 @@ if {$level eq "trachyte_mc"} {
 source $platform/setRC.tcl
 set_routing_layers -signal $place_signal_layers -clock $place_clock_layers
 
-# Regions of the level, found by query
-if {[file exists $flow_dir/regions_$level.tcl]} {
-    source $flow_dir/regions_$level.tcl
-}
-
 # One timing reweight at half overflow, instead of the default two, keeps
 # the stage inside the time CI allows
 global_placement -timing_driven -density $place_density \

@@ -25,7 +25,6 @@ set place_signal_layers M2-M5
 set place_clock_layers M4-M5
 # The picker's age matrix overflowed M2 and M4 at 0.68 (run p5)
 set place_density 0.60
-set place_band_density 0.70
 set place_max_fanout 24
 set place_reweight_overflow 50
 set place_setup_margin 20
