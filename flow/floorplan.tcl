@@ -38,7 +38,7 @@ if {$level eq "mc_channel"} {
     set partition_height [ord::dbu_to_microns [$partition getHeight]]
     set row_span [expr {$floorplan_column_gap + 2 * 46.8 + $floorplan_row_gap + $floorplan_port_band}]
     set core_width [expr {$site_width * ceil((4 * $partition_width + 3 * $floorplan_partition_gap) / $site_width)}]
-    set core_height [expr {$row_height * ceil(max($core_width / 2, $partition_height + $row_span) / $row_height)}]
+    set core_height [expr {$row_height * ceil(max($core_width / 2, $floorplan_port_strip + $partition_height + $row_span) / $row_height)}]
     puts [format "outline: partition %.2f x %.2f um, core %.2f x %.2f um" \
         $partition_width $partition_height $core_width $core_height]
 }

@@ -11,12 +11,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_max_fanout $place_max_fanout [current_design]
 
-# At the top, ports that run straight into the partition pin just above them
-# keep their bare stub. The partition buffers its own side, and no row
-# between the die edge and the partition could hold a buffer.
-if {$level eq "trachyte_mc"} {
-    set_dont_touch [get_nets {dfi* ch*_clk ch*_rst_n}]
-}
 
 source $platform/setRC.tcl
 set_routing_layers -signal $place_signal_layers -clock $place_clock_layers

@@ -10,6 +10,10 @@ set core [$block getCoreArea]
 set core_left [um [$core xMin]]
 set core_bottom [um [$core yMin]]
 
+# Partitions sit a strip above the south edge, whose rows hold the top's own
+# buffers on the DFI, channel clock and channel reset ports below them
+set partition_bottom [expr {$row_height * ceil(($core_bottom + $floorplan_port_strip) / $row_height)}]
+
 # Partitions
 set partition_width [um [[[ord::get_db] findMaster mc_channel] getWidth]]
 set partition_height [um [[[ord::get_db] findMaster mc_channel] getHeight]]
@@ -18,7 +22,7 @@ set partition_height [um [[[ord::get_db] findMaster mc_channel] getHeight]]
 # would then grow past the gap
 set x $core_left
 foreach channel {0 1 2 3} {
-    place_macro -macro_name u_ch$channel -location [list $x $core_bottom] -orientation R0
+    place_macro -macro_name u_ch$channel -location [list $x $partition_bottom] -orientation R0
     set right [um [[[$block findInst u_ch$channel] getBBox] xMax]]
     set x [expr {$site_width * floor(($right + $floorplan_partition_gap) / $site_width)}]
 }
@@ -64,7 +68,7 @@ set data_offset [expr {$data_sum / $data_count}]
 set column_width [expr {2 * $buffer_width + $floorplan_buffer_channel}]
 set remap_width [expr {4 * $way_width + 2 * $floorplan_way_channel + $floorplan_pair_gap}]
 set reach [expr {$remap_width / 2 + $floorplan_pair_gap + $column_width / 2}]
-set lowest_row [expr {$core_bottom + $partition_height + $floorplan_column_gap}]
+set lowest_row [expr {$partition_bottom + $partition_height + $floorplan_column_gap}]
 set upper_row [expr {$lowest_row + $buffer_height + $floorplan_row_gap}]
 set centres {}
 foreach column {0 1 2 3} {
@@ -101,8 +105,8 @@ foreach inst [$block getInsts] {
 for {set channel 0} {$channel < 3} {incr channel} {
     set left [[[$block findInst u_ch$channel] getBBox] xMax]
     set right [[[$block findInst u_ch[expr {$channel + 1}]] getBBox] xMin]
-    set blockage [odb::dbBlockage_create $block $left [ord::microns_to_dbu $core_bottom] \
-        $right [ord::microns_to_dbu [expr {$core_bottom + $partition_height}]]]
+    set blockage [odb::dbBlockage_create $block $left [ord::microns_to_dbu $partition_bottom] \
+        $right [ord::microns_to_dbu [expr {$partition_bottom + $partition_height}]]]
 }
 set row_gap_bottom [expr {$lowest_row + $buffer_height}]
 set row_gap_top $upper_row
@@ -120,7 +124,7 @@ $blockage setSoft
 # sites): one over the channel, from the read pair's foot to the top of the
 # write pair, and one over the band between the partition's edge and the
 # column. The global placement stage removes them once it has run.
-set partition_top [expr {$core_bottom + $partition_height}]
+set partition_top [expr {$partition_bottom + $partition_height}]
 foreach column {0 1 2 3} centre $centres {
     set left [expr {$centre - $floorplan_buffer_channel / 2}]
     set channel [list $left $lowest_row [expr {$left + $floorplan_buffer_channel}] [expr {$upper_row + $buffer_height}]]

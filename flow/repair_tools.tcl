@@ -3,16 +3,11 @@
 # adds, and scan_en free. scan_en stays free, as in placement, so that shift
 # paths get their repair too; it switches only between shift bursts, and is
 # a constant in each mode by case analysis, so its own paths to SE and to
-# the gates' test enables are repaired for neither setup nor hold. At the
-# top, ports that run straight into the partition pin just above them keep
-# their bare stub.
+# the gates' test enables are repaired for neither setup nor hold.
 proc repair_scope {} {
     global level
     restrict_cells
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
-    if {$level eq "trachyte_mc"} {
-        set_dont_touch [get_nets {dfi* ch*_clk ch*_rst_n}]
-    }
 }

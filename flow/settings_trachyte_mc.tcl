@@ -7,6 +7,8 @@ set synth_abc_delay 700
 # Floorplan
 set floorplan_margin 2.16
 set floorplan_partition_gap 8
+# Rows under the partitions for the port buffers, clear of the macro halo
+set floorplan_port_strip 4.32
 set floorplan_column_gap 20
 set floorplan_row_gap 8
 set floorplan_port_band 40
