@@ -96,6 +96,10 @@ runs/$1_place.png: build/$1/7_place.odb flow/image.tcl
 	@mkdir -p runs
 	$$(call flow_run,$1,8_image,$$(FLOW_OPENROAD) flow/image.tcl)
 
+runs/$1_units.png runs/$1_clock.png &: build/$1/8_cts.odb flow/unit_map.tcl flow/unit_picture.py
+	$$(call flow_run,$1,8_units,FLOW_IMAGE_STAGE=8_cts $$(FLOW_OPENROAD) flow/unit_map.tcl)
+	$$(PYTHON_EXE) flow/unit_picture.py $1
+
 runs/$1_route.png: build/$1/11_final.odb flow/image.tcl
 	$$(call flow_run,$1,11_image,FLOW_IMAGE_STAGE=11_final $$(FLOW_OPENROAD) flow/image.tcl)
 
@@ -108,7 +112,7 @@ synth-$1: build/$1/1_synth.v
 floorplan-$1: build/$1/4_pdn.odb
 gplace-$1: build/$1/5_gplace.odb
 place-$1: build/$1/7_place.odb build/$1/place_timing.txt runs/$1_place.png
-flow-$1: place-$1 build/$1/11_final.gds runs/$1_route.png
+flow-$1: place-$1 runs/$1_units.png build/$1/11_final.gds runs/$1_route.png
 check-floorplan-$1: build/$1/7_place.odb
 	FLOW_LEVEL=$1 $$(FLOW_OPENROAD) flow/check_floorplan.tcl
 
