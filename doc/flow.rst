@@ -237,32 +237,42 @@ The core is sized from the synthesized area. The scan swap, placement
 repair and the clock tree add cells after synthesis, and the core is sized so
 that the cells come to 62% after all of them:
 
-.. list-table:: Partition outline (run p5)
+.. list-table:: Partition outline (run p8)
    :header-rows: 1
 
    * - Item
      - Value
-   * - synthesized cell area
-     - 9,301 um2
-   * - scan swap (15,514 flops, DFFHQNx1 to SDFHx1)
-     - +1,142 um2
+   * - synthesized cell area (``TRACKER_DEPTH`` 16)
+     - 7,585 um2
+   * - scan swap (14,166 flops, DFFHQNx1 to SDFHx1)
+     - +1,033 um2
    * - repair, taps, clock tree and hold buffers (``floorplan_growth``)
      - x 1.25
    * - target utilization
-     - 61%
-   * - core area, (9,301 + 1,142) x 1.25 / 0.61
-     - 21,400 um2
+     - 62%
+   * - core area, (7,585 + 1,033) x 1.25 / 0.62
+     - 17,380 um2
    * - core, height/width 0.95, on the site grid
-     - 150.12 x 142.56 um
+     - 135.27 x 128.52 um
    * - die, with a 2.16 um margin for the pins
-     - 154.44 x 146.88 um
+     - 139.59 x 132.84 um
 
 Run p4 sized the core with a growth of 1.10 for 62% and ended at 66% after
-the tree and hold repair, and its detailed router did not converge. Run p5
-took the growth that p4 measured. Its tree and hold repair came out smaller
-than p4's, so the cells fill 57.3% of the core after the tree, under the
-62% that the requirements ask for (a miss in ``signoff/pending``). About
-19,700 um2 of core would give 62% with this tree.
+the tree and hold repair, and its detailed router did not converge. Runs p5
+and p7 took the growth that p4 measured, at 61%, and p7 ended at 61.2%
+routed. Run p8 has far fewer hold buffers (2,430 against 17,900 in p7), so
+its cells fill 56% of the core after the tree.
+
+A band of the core side along the north edge (the ``core_clk`` registers
+and gates, found by tracing the clock through its gates, in a fence at 70%
+density) was tried in run p8 and taken out again. Every word of the
+core-to-channel crossings then left the band towards its read multiplexer,
+and global routing overflowed all along the band's lower edge on M3 and M5.
+With the multiplexers inside the fence too, the legaliser could not place
+the port buffers and other cells outside the group that belong at the north
+pins, because a fence admits no other cell. Without the band the core side
+still sits along the north edge, pulled there by its pins (``runs/
+mc_channel_units.png``).
 
 Pins follow the data flow. The north edge carries the core side on M5, west
 to east: configuration, requests and translations, write data, then
@@ -498,9 +508,17 @@ of slew (run p4). ``flow/clock_split.tcl`` gives every leaf whose registers
 span more than 30 um a second buffer of the same master on the same parent
 net, beside the far half of the registers, so the tree's depth is unchanged.
 
-The top builds its trees itself (``cts_tree_builder own``), because the
-tree builder stacked three trees below each buffer column's gate, and the
-partition keeps the tree builder. At the top the ``core_clk`` root drops to
+Both levels build their trees themselves (``cts_tree_builder own``). The
+top does because the tree builder stacked three trees below each buffer
+column's gate. The partition does since run p8, where on one placement the
+own trees with SLVT buffers brought the ``core_clk`` registers from 289 to
+334 ps to 230 to 258 ps after the pin, the ``ch_clk`` registers from 389 to
+430 ps to 299 to 328 ps, and took 4,459 hold buffers against 5,707. The
+partition's core gate is split in two before the trunk is laid
+(``cts_gate_splits``): the second part, ``u_core_gate.gate_part1``, takes
+the loads east of the middle of the gate's leaves, weighted by the leaves
+behind each, with the same enable. The partition copies a gate from
+synthesis whose registers lie more than 20 um apart. At the top the ``core_clk`` root drops to
 a hub buffer on the median row of its gates, and legs that pass the same
 place share its repeater. Below each regional gate a buffer beside the gate
 drives the tree. Registers are split into clusters of at most 16 within
@@ -530,11 +548,15 @@ Timing repair follows with propagated clocks and the SDC read again, so that
 port budgets count from the mean arrival of the built tree. ``scan_en`` is
 left free as in placement, so that SI paths get their hold repair, but its
 own paths are false for setup and hold, since each mode holds it constant.
-Hold is repaired with a 15 ps margin, then setup with SLVT allowed, and
+Hold is repaired with a margin of 15 ps at the top and 5 ps at the
+partition, then setup with SLVT allowed, and
 detailed placement legalises the new cells. The repairing stages load the
 SS and FF libraries together (``kit_corners``), because hold repaired at SS
 alone left 8,835 endpoints failing at FF, by up to 31.5 ps, on the global
-routes of run p5.
+routes of run p5. At the partition a 15 ps margin gave 4,459 hold buffers
+on p8's tree, 2,600 of them on scan links and 1,753 of those between two
+registers on the same leaf net, where only the margin failed the link. With
+5 ps, the margin of the later stages, the same tree took 1,330.
 
 Routing
 -------
