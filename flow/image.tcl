@@ -8,4 +8,7 @@ if {[info exists ::env(FLOW_IMAGE_STAGE)]} {
     set picture route
 }
 read_db $out/$stage.odb
-save_image -web -width 800 runs/${level}_$picture.png
+
+# The routed picture is drawn smaller, since its wires make a large file
+set width [expr {$picture eq "route" ? 500 : 800}]
+save_image -web -width $width runs/${level}_$picture.png
