@@ -6,7 +6,8 @@
 // sees a write-side reset first hands out the words it already knows about.
 module mc_cdc_fifo #(
   parameter WIDTH = 8,
-  parameter DEPTH = 8
+  parameter DEPTH = 8,
+  parameter READER_ALWAYS_READY = 0
 ) (
   input  wire             wr_clk,
   input  wire             wr_rst_n,
@@ -257,7 +258,12 @@ module mc_cdc_fifo #(
   // The output register loads the word after the head on a pop, and the head
   // word while it is empty, so its address comes from registers and the pop
   // only drives the load enable.
-  wire                rd_pop = rd_valid_q && rd_ready;
+  // A reader that takes every word pops whenever the output register holds
+  // one, so the register loads in every cycle. That is written out as a
+  // constant, because a load enable that is only constant after flattening
+  // leaves synthesis a clock gate whose enable is tied high, and the timer
+  // passes no rising edge through such a gate.
+  wire                rd_pop = READER_ALWAYS_READY ? rd_valid_q : (rd_valid_q && rd_ready);
   wire                rd_serving = rd_in_open || rd_in_drain;
   wire                rd_serving_next = rd_open_next || rd_draining_next;
   wire [PTR_BITS-1:0] rd_ptr_bin_inc = rd_ptr_bin + 1'b1;
@@ -268,7 +274,7 @@ module mc_cdc_fifo #(
   wire                rd_empty_next = rd_pop ? rd_empty_after_pop : rd_empty_now;
   wire                rd_valid_next = rd_serving && rd_serving_next && !rd_empty_next && rd_enable;
   wire [ADDR_BITS-1:0] rd_fetch_addr = rd_valid_q ? rd_ptr_bin_inc[ADDR_BITS-1:0] : rd_ptr_bin[ADDR_BITS-1:0];
-  wire                 rd_load = rd_pop || !rd_valid_q;
+  wire                 rd_load = READER_ALWAYS_READY ? 1'b1 : (rd_pop || !rd_valid_q);
 
   always @(posedge rd_clk) begin
     rd_open <= rd_open_next;

@@ -442,8 +442,9 @@ module mc_channel (
   );
 
   mc_cdc_fifo #(
-    .WIDTH (`RD_MSG_BITS),
-    .DEPTH (`RD_FIFO_DEPTH)
+    .WIDTH               (`RD_MSG_BITS),
+    .DEPTH               (`RD_FIFO_DEPTH),
+    .READER_ALWAYS_READY (1)
   ) u_rd_fifo (
     .wr_clk    (dfi_clk),
     .wr_rst_n  (ch_rst_n),
@@ -465,8 +466,9 @@ module mc_channel (
   );
 
   mc_cdc_fifo #(
-    .WIDTH (`CPL_MSG_BITS),
-    .DEPTH (`CPL_FIFO_DEPTH)
+    .WIDTH               (`CPL_MSG_BITS),
+    .DEPTH               (`CPL_FIFO_DEPTH),
+    .READER_ALWAYS_READY (1)
   ) u_cpl_fifo (
     .wr_clk    (ch_clk),
     .wr_rst_n  (ch_rst_n),
