@@ -971,3 +971,9 @@ Changes after the freeze
      - hold of -289.8 ps at ``u_cfg_divider.cfg_phase_q`` in run t9, whose
        data came straight from the divider flop on the early tap (review row
        DR-18)
+   * - 91f400e
+     - the read-data and completion crossings load their output registers
+       in every cycle, without an enable (``READER_ALWAYS_READY``)
+     - signoff's slack check on run p8: -1,569 ps at SS on 226 endpoints
+       behind a clock gate whose enable synthesis left tied high, which the
+       flow's timer never saw
