@@ -140,6 +140,42 @@ that knows its reader is always ready, so that no enable is inferred, and a
 new run. The utilization is a miss from below: p8 took 2,430 hold buffers
 where p7 took 17,900, and the core was sized with p7's growth of 1.25.
 
-Not run on p8: the scan shift simulation and the four-state simulation on
-its netlist, and flat timing with a top (the top has not been taken past
-placement on this partition, run t10).
+Not run on p8: flat timing with a top, which has not been taken past
+placement on this partition (run t10).
+
+Sign-off
+--------
+
+The whole run on p8 (``signoff run signoff/mc_channel.toml -j 10 --record``,
+scripts and RTL of commit d9ae05f, 51 minutes beside the next run's flow)
+ended in SIGNOFF FAIL, with 23 checks passing, mutants, gatesim (24 of 24),
+lvs, drc, routing, grid, ir and crossings among them. Both failures say that
+a pending row is stale, and the rows went:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 940 s
+           fail pending/*: nothing fails under the pending row mc_channel:electrical: remove the row
+   FAIL  clocks       16 of 17 items passed, 2837 s
+           fail pending/*: nothing fails under the pending row mc_channel:clocks: remove the row
+   OPEN  slack        29 of 36 items passed, 944 s
+           fail setup/func/SS: -1.5692 ns (at least 0), u_rd_fifo.rd_valid_q$_DFF_P_/QN to u_rd_fifo.rd_data_q[168]$_DFFE_PP_/D; 226 of 29137 endpoints miss
+           fail hold/func/FF: -0.005007 ns (at least 0), u_rd_fifo.rd_data_q[14]$_DFFE_PP_/QN to u_core_port.lines_owed[3]$_SDFF_PP0_/SI; 1 of 29061 endpoints miss
+
+So the clock checks (port skew, leaf slew and the rest) and the electrical
+checks pass, where p7 missed them with a port skew of 58.3 ps, a leaf slew
+of 114.3 ps and 166 slew pins. The slack misses all sit on the 269
+registers that the flow could not time (see the own checks above): the
+signoff timer finds the rising edge behind the gate and the unrepaired read
+path from ``rd_valid_q`` through the read address to the 263-bit output
+register. Commit 91f400e removes the gate, and run p9 takes the same flow
+from synthesis with it.
+
+The scan shift simulation (``make sim-scan-mc_channel`` on p8's routed
+netlist) passes both chains:
+
+.. code-block:: text
+
+   scan: chain 0, clock 0 / 1, 5557 flops: 65 bits out (36 ones, 14 rises, 14 falls), 0 wrong: pass
+   scan: chain 1, clock 1 / 1, 8457 flops: 65 bits out (37 ones, 15 rises, 15 falls), 0 wrong: pass
+   SCAN PASS
