@@ -246,6 +246,32 @@ violations.
      - 2,493 nets routed again
      - not counted
      - 1,230 more on the routed database
+   * - p8
+     - ``mc_channel``
+     - f50887b at ``TRACKER_DEPTH`` 16
+     - GDS and views, whole sign-off run (clocks, electrical, routing, drc and lvs pass; slack open)
+     - +19.7 placed, +12.1 after the tree, +5.2 on the global routes after repair, -20.8 routed (flow's extraction), -1,569 in signoff on registers the flow could not time
+     - -84.1 routed (flow's extraction)
+     - +5.0 after the tree, +3.3 on the global routes, +5.0 after the routed-database repair; -5.0 at FF (signoff)
+     - +436.5 placed
+     - 0 after 2 extra iterations
+     - 22,961 after the first pass, 0 after the seventh (35.9 min, eight threads)
+     - 55,888
+     - 52% placed, 56.6% routed
+     - 2,510 (2,384 at the tree, 46 on the global routes, 80 on the routed database)
+   * - t10
+     - ``trachyte_mc``
+     - 2cb8670
+     - placement, on views of p8's tree
+     - -363.9 with ideal clocks
+     - -75,680
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - 68,891
+     - 66%
+     - none (placement)
 
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
@@ -264,7 +290,16 @@ whole sign-off run) and ``t7_top_route.rst`` (the top on the fixed RTL and
 p7's partition), ``t8_top_grid_scan.rst`` (the denser grid, chains by leaf, and
 the top's whole sign-off run), ``t9_top_channels.rst`` (blockages over the
 columns' pin channels), ``d1_depth16.rst`` (``TRACKER_DEPTH`` 16 and the
-bench's slot-dependent bounds) and ``b3_boundary.rst`` (the registered
-partition boundary, its bench and proof). The layout pictures are ``mc_channel_place.png`` and
-``trachyte_mc_place.png`` (placed), ``mc_channel_route.png`` (routed, run
-p7) and ``trachyte_mc_route.png`` (routed, run t9).
+bench's slot-dependent bounds), ``b3_boundary.rst`` (the registered
+partition boundary, its bench and proof), ``p8_partition_depth16.rst`` (the
+depth-16 partition to GDS and its whole sign-off run) and
+``t10_top_place.rst`` (the top placed on it). The layout pictures are ``mc_channel_place.png`` (placed, run p8) and
+``trachyte_mc_place.png`` (placed, run t8), ``mc_channel_route.png``
+(routed, run p8) and ``trachyte_mc_route.png`` (routed, run t9), and the
+pictures by unit, ``mc_channel_units.png`` and ``mc_channel_clock.png``
+(run p8 after the tree: core side red, tracker blue, bank state, picker
+and refresh green, channel side of the crossings and DFI port orange,
+reset and configuration purple, other cells grey; clock trunks red and
+regional gates blue) and ``trachyte_mc_units.png`` (run t10 placed: port
+band red, buffer columns blue, remap block purple, configuration green,
+macros and other cells grey).
