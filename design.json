@@ -96,6 +96,7 @@
     "top": "trachyte_tb",
     "files": [
       "tb/bench_model_pkg.sv",
+      "tb/bench_partition_pkg.sv",
       "tb/bench_stimulus_pkg.sv",
       "tb/tb_axil_master.sv",
       "tb/tb_dfi_responder.sv",
@@ -103,7 +104,9 @@
       "tb/tb_tests.sv",
       "tb/trachyte_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "seconds": 20,
     "plusargs": [
       "+test=workload",

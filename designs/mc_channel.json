@@ -66,6 +66,7 @@
       "rtl/mc_write_order.v",
       "rtl/trachyte_mc.v",
       "tb/bench_model_pkg.sv",
+      "tb/bench_partition_pkg.sv",
       "tb/bench_stimulus_pkg.sv",
       "tb/tb_axil_master.sv",
       "tb/tb_dfi_responder.sv",
@@ -74,7 +75,8 @@
       "tb/trachyte_tb.sv"
     ],
     "inc": [
-      "rtl"
+      "rtl",
+      "tb"
     ],
     "instance": "dut.u_ch0",
     "seconds": 20,

@@ -3,6 +3,7 @@
 // Traffic queues between the test sequences and the host driver.
 package bench_stimulus_pkg;
   import bench_model_pkg::*;
+  import bench_partition_pkg::*;
 
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
@@ -77,6 +78,7 @@ package bench_stimulus_pkg;
   endfunction
 
   function automatic void stimulus_accepted(stimulus_c item);
+    partition_request_seen(item.record);
     if (item.op == OP_SPEC || item.op == OP_RESERVED)
       tag_release(item.tag);
   endfunction

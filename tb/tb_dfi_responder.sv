@@ -20,6 +20,7 @@ module tb_dfi_responder #(
   output logic [255:0] dfi_rddata
 );
   import bench_model_pkg::*;
+  import bench_partition_pkg::*;
 
   localparam longint NEVER = -1_000_000;
 
@@ -168,9 +169,9 @@ module tb_dfi_responder #(
           logic [511:0] data;
           data = dram_read(CHANNEL, at_line);
           column_read(CHANNEL, at_line, launched, data);
-          read_due.push_back(cycle + READ_LATENCY);
+          read_due.push_back(cycle + READ_LATENCY + read_latency_extra[CHANNEL]);
           read_half.push_back(data[255:0]);
-          read_due.push_back(cycle + READ_LATENCY + 1);
+          read_due.push_back(cycle + READ_LATENCY + read_latency_extra[CHANNEL] + 1);
           read_half.push_back(data[511:256]);
         end
       end

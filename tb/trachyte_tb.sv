@@ -3,6 +3,7 @@
 // Self-checking top-level testbench of trachyte_mc.
 module trachyte_tb;
   import bench_model_pkg::*;
+  import bench_partition_pkg::*;
   import bench_stimulus_pkg::*;
 
   // clocks and resets
@@ -227,7 +228,8 @@ module trachyte_tb;
     );
   end
 
-  // Channel clocks sit within 1% of the core clock with their own phases, on whole picoseconds.
+  // Channel clocks sit within 1% of the core clock with their own phases, on whole picoseconds
+  // unless a run offsets them.
   real channel_ratio [4] = '{0.998, 1.002, 0.994, 1.006};
   real channel_phase [4] = '{0.111, 0.353, 0.617, 0.829};
   real core_half = 0.5;
@@ -243,6 +245,7 @@ module trachyte_tb;
     for (int channel = 0; channel < 4; channel++) begin
       channel_half[channel] = $floor(core_period * channel_ratio[channel] * 500.0 + 0.5) / 1000.0;
       channel_period[channel] = 2.0 * channel_half[channel];
+      clock_half[channel] = channel_half[channel];
     end
     fork
       forever begin
@@ -253,10 +256,13 @@ module trachyte_tb;
         fork
           automatic int index = channel;
           begin
+            automatic realtime edge_at;
             #(channel_phase[index] * core_period);
+            edge_at = $realtime;
             forever begin
               channel_clk[index] = ~channel_clk[index];
-              #(channel_half[index]);
+              edge_at = edge_at + clock_half[index];
+              #(edge_at - $realtime);
             end
           end
         join_none
