@@ -7,6 +7,7 @@ module tb_tests (
   output logic [3:0] channel_rst_n
 );
   import bench_model_pkg::*;
+  import bench_partition_pkg::*;
   import bench_stimulus_pkg::*;
 
   string       test_name = "workload";
@@ -345,6 +346,7 @@ module tb_tests (
     forget_dropped();
     note($sformatf("%0d DRS (%0d poisoned), %0d NDR, %0d updates, %0d open-row latency checks (worst %0.3f ns)",
                    drs_count, drs_poisoned, ndr_count, upd_count, latency_checks, latency_worst));
+    partition_verdict(test_name);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1591,6 +1593,8 @@ module tb_tests (
     wait_up(4'hF);
   endtask
 
+`include "tb_tests_boundary.svh"
+
   // watchdog
   always @(posedge core_clk)
     if (core_cycle > watchdog_cycles) begin
@@ -1615,6 +1619,8 @@ module tb_tests (
       "writes":        watchdog_cycles = 25000;
       "reset_channel": watchdog_cycles = 25000;
       "reset_core":    watchdog_cycles = 100000;
+      "boundary_reset": watchdog_cycles = 100000;
+      "boundary_drift": watchdog_cycles = 60000;
       default:         watchdog_cycles = 40000;
     endcase
     power_on();
@@ -1631,6 +1637,9 @@ module tb_tests (
       "reset_all":     run_reset_all();
       "config":        run_config();
       "order":         run_order();
+      "boundary_reset": run_boundary_reset();
+      "boundary_hold":  run_boundary_hold();
+      "boundary_drift": run_boundary_drift();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
