@@ -42,10 +42,10 @@ check-floorplan: check-floorplan-mc_channel
 design-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design -j 1 --out build/ci/$*.design
 
-# What CI runs on every landing: the bench, mutants and coverage beside the
-# flow, then the early checks on what the flow built
+# What CI runs on every landing: the bench, the boundary bench, mutants and
+# coverage beside the flow, then the early checks on what the flow built
 ci:
-	$(MAKE) --no-print-directory -j 6 bench-trachyte_mc design-mc_channel mutants-trachyte_mc coverage-trachyte_mc place-mc_channel synth-trachyte_mc
+	$(MAKE) --no-print-directory -j 7 bench-trachyte_mc sim-boundary design-mc_channel mutants-trachyte_mc coverage-trachyte_mc place-mc_channel synth-trachyte_mc
 	$(MAKE) --no-print-directory early check-floorplan
 
 # Every check at every level, partition first, then the project's own

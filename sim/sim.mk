@@ -1,5 +1,6 @@
-# Four-state reset simulation of the RTL and scan shift simulations of the
-# placed netlists: sim-four-state, sim-scan-mc_channel, sim-scan-trachyte_mc
+# Four-state reset simulation of the RTL, scan shift simulations of the
+# placed netlists and the partition boundary bench: sim-four-state,
+# sim-scan-mc_channel, sim-scan-trachyte_mc, sim-boundary
 
 SIM_IVERILOG := iverilog -g2012
 SIM_TIMEOUT := timeout 300
@@ -91,3 +92,38 @@ sim-scan-mc_channel: $(SIM_SCAN_NETLISTS_mc_channel) sim/scan_tb.v
 
 sim-scan-trachyte_mc: $(SIM_SCAN_NETLISTS_trachyte_mc) sim/scan_tb.v
 	$(call sim_scan,trachyte_mc)
+
+# Partition boundary bench
+# The testbench with probes inside the partitions (sim/boundary_tb.sv), over
+# every bench run of design.json and the three boundary runs. Signoff's bench
+# may not reach inside the design and holds twelve runs, so these checks live
+# here. SIM_RTL_REPLACE works as for the four-state simulation.
+SIM_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --output-groups 4 --output-split-cfuncs 1000
+SIM_BOUNDARY := $(SIM_BUILD)/boundary
+SIM_BOUNDARY_RUNS := $(shell sed -n 's/.*"+test=\([a-z_]*\)".*/\1/p' design.json) boundary_reset boundary_hold boundary_drift
+SIM_BOUNDARY_TB := tb/bench_model_pkg.sv tb/bench_partition_pkg.sv tb/bench_stimulus_pkg.sv tb/tb_axil_master.sv \
+    tb/tb_dfi_responder.sv tb/tb_host.sv tb/tb_tests.sv tb/trachyte_tb.sv sim/boundary_crossing_probe.sv sim/boundary_tb.sv
+
+.PHONY: sim-boundary
+sim-boundary:
+	@mkdir -p $(SIM_BOUNDARY)
+	@echo "sim: partition boundary bench, $(words $(SIM_BOUNDARY_RUNS)) runs"
+	@$(SIM_VERILATOR) --top-module boundary_tb -Irtl -Itb --Mdir $(SIM_BOUNDARY)/obj -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+	        $(SIM_RTL) models/*.v $(SIM_BOUNDARY_TB) > $(SIM_BOUNDARY)/build.log 2>&1 \
+	    || { grep '%Error' $(SIM_BOUNDARY)/build.log | head -20; echo "sim: partition boundary bench: FAIL (log $(SIM_BOUNDARY)/build.log)"; exit 1; }
+	@for run in $(SIM_BOUNDARY_RUNS); do echo $$run; done | xargs -P 4 -I{} sh -c \
+	    '$(SIM_TIMEOUT) $(SIM_BOUNDARY)/obj/Vboundary_tb +test={} +period_ns=1 > $(SIM_BOUNDARY)/{}.log 2>&1; true'
+	@status=0; \
+	for run in $(SIM_BOUNDARY_RUNS); do \
+	    log=$(SIM_BOUNDARY)/$$run.log; \
+	    bound=$$(grep -o 'translation bound: [0-9]* uncontended' $$log | grep -o '[0-9]*'); \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	        echo "boundary: $$run PASS, $${bound:-no} uncontended requests timed"; \
+	    else \
+	        grep 'BENCH FAIL\|%Error' $$log | head -5; \
+	        echo "boundary: $$run FAIL (log $$log)"; \
+	        status=1; \
+	    fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "BOUNDARY PASS"; else echo "BOUNDARY FAIL"; fi; \
+	exit $$status
