@@ -34,25 +34,33 @@ Structure
        data capture and read return
    * - ``tb/tb_tests.sv``
      - The runs and the resets
+   * - ``tb/bench_partition_pkg.sv``
+     - Channel clock ratios, the PHY's extra read latency, and the counts and
+       verdict of the partition boundary probes
+   * - ``tb/tb_tests_boundary.svh``
+     - The three partition boundary runs, included in ``tb_tests``
 
 ``core_clk`` runs at the period given by ``+period_ns``. The channel clocks
 run at 0.998, 1.002, 0.994 and 1.006 times that period, rounded to whole
 picoseconds, and start 0.111, 0.353, 0.617 and 0.829 of a period late, so
-their edges walk through every phase of ``core_clk`` during a run. Every
-reset is asserted at time 0 and released after 40 cycles at random
-picosecond offsets. ``scan_en`` and ``scan_in`` stay at 0.
+their edges walk through every phase of ``core_clk`` during a run. A run can
+move a channel clock to any ratio of ``core_clk`` with ``set_channel_ratio``.
+The generator keeps an exact edge time and rounds only each wait to the
+picosecond, so an offset far below the grid, such as 200 ppm, still walks the
+phase at the right rate. Every reset is asserted at time 0 and released after
+40 cycles at random picosecond offsets. ``scan_en`` and ``scan_in`` stay at 0.
 
 The bench samples every output at the clock edge and changes its inputs a
 fifth of a period after it, as a real sender would behind its clock-to-output
 delay. This matters for the ``axil_`` ports: ``cfg_clk`` comes from a flop, so
 in zero-delay simulation its edge follows every update made at the same
 ``core_clk`` edge, and inputs changed at the edge itself would be captured a
-cycle early. The two packages sort ahead of the modules, so ``tb/*.sv``
+cycle early. The three packages sort ahead of the modules, so ``tb/*.sv``
 compiles in the right order.
 
 The bench builds with Verilator from the repository root::
 
-    verilator --binary --timing -j 4 -Wno-fatal --top-module trachyte_tb -Irtl \
+    verilator --binary --timing -j 4 -Wno-fatal --top-module trachyte_tb -Irtl -Itb \
         rtl/*.v models/*.v tb/*.sv
 
 and each run is started as ``obj_dir/Vtrachyte_tb +test=NAME +period_ns=1``.
@@ -635,8 +643,9 @@ Limits
 ------
 
 The bench sees only the ports, so several plan rules are checked only through
-their effect. The 12-cycle translation bound shows only as the 16-cycle
-open-row read latency, and only on an idle channel. The one-channel-cycle
+their effect. Here the 12-cycle translation bound shows only as the 16-cycle
+open-row read latency, and only on an idle channel, and the partition boundary
+bench below times it directly. The one-channel-cycle
 marking of tracker entries by an update shows only as the 16-cycle bound on
 old mappings. Slot and line reuse shows only as correct data and tags.
 
@@ -655,6 +664,380 @@ must too.
 The open-row latency is timed only when the row is open at the transfer and no
 PRE, PREsb or REFsb touches the bank before the RD, so a refresh can skip a
 sample. The timed reads retry up to four times for that reason.
+
+Partition boundary bench
+------------------------
+
+Each partition's request, translation and write-data links carry transfers,
+and the partition's ready promises room for the three that can still be on
+their way when it falls (interface specification, Channel partition
+boundary). A broken promise, or a transfer sent into a crossing that a reset
+has closed, shows at the ports only much later as a lost completion or a
+hang, and often not at all. Signoff's bench may not reach inside the design
+and holds at most twelve runs, so we check the boundary in a second build of
+the same bench. Its top, ``boundary_tb`` in ``sim/boundary_tb.sv``, holds
+``trachyte_tb`` as ``bench``, one ``boundary_crossing_probe``
+(``sim/boundary_crossing_probe.sv``) on each of the twelve crossings into the
+partitions, and the translation timer.
+
+``make sim-boundary`` (``sim/sim.mk``) builds it into ``build/sim/boundary``,
+runs every run of ``design.json`` and the three boundary runs below, four at a
+time, and prints a line for each run and then ``BOUNDARY PASS`` or
+``BOUNDARY FAIL``. A build error, a time-out, or a run whose last line is not
+``BENCH PASS`` fails the target. CI runs it beside signoff's bench. The C++
+is compiled at ``-O0``, because the test sequences become one large file that
+takes a quarter of an hour at ``-O1`` and three minutes at ``-O0``. The
+fifteen runs then take about three minutes of CPU, a minute on four threads.
+``SIM_RTL_REPLACE`` runs a copy of some RTL files through the same bench, as
+for the four-state simulation. The boundary runs also build in signoff's
+bench, where they fail at their end because the probes are missing.
+
+Probes
+~~~~~~
+
+Every name is under ``bench.dut``, and ``N`` is the channel. Each probe
+samples at the ``core_clk`` edge, before the edge acts, so it sees the word
+that the edge writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Signals
+   * - Top's copies of the partition outputs
+     - ``req_ready_seen[N]``, ``xlt_ready_seen[N]``, ``wd_ready_seen[N]``,
+       ``ch_up_seen[N]``
+   * - Valids on the partition pins
+     - ``req_valid[N]``, ``xlt_valid[N]``, ``wd_valid[N]``
+   * - Top's flush pulse and core reset
+     - ``flush[N]``, ``core_reset``
+   * - Partition's ``ch_up`` register
+     - ``ch_up_pin[N]``
+   * - Input registers (a transfer pending)
+     - ``u_chN.u_core_port.req_in_valid``, ``xlt_in_valid``, ``wd_in_valid``
+   * - Ready registers
+     - ``u_chN.u_core_port.req_ready``, ``xlt_ready``, ``wd_ready``
+   * - Entries in use, as ready counts them
+     - ``u_chN.req_used``, ``xlt_used``, ``wd_used``
+   * - Write side open, and its room
+     - ``u_chN.core_active[2:0]``, ``u_chN.req_room``, ``xlt_room``,
+       ``wd_room``
+   * - Core-side gate enable
+     - ``u_chN.core_gate_enable``
+   * - True FIFO pointers
+     - ``wr_ptr_bin`` and ``rd_ptr_bin`` of ``u_chN.u_req_fifo``,
+       ``u_xlt_fifo`` and ``u_wd_fifo``
+   * - P1 outcome register
+     - ``u_pipe.a_valid``, ``a_pipe``, ``a_tag``, ``a_channel``, ``a_slot``
+   * - Tracker compare, on ``chN_clk``
+     - ``u_chN.u_tracker.translate``, ``xlt_slot``
+
+Crossing checks
+~~~~~~~~~~~~~~~
+
+Every probe makes these checks in every cycle of every run. A link is up once
+the partition's ``ch_up`` and the write side have been open for 4 cycles, and
+idle when no valid has been on its pins or in its input register for 16
+cycles. The idle checks also wait until the link has been up for 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - Not written while full
+     - A word in the input register goes into the FIFO at a gated edge, with
+       room and fewer than the depth held by the true pointers. A word that
+       meets a closed gate, or a write side that counts itself full, fails.
+   * - Drop followed by a flush
+     - A word that meets a write side closed by a reset is dropped. From 4
+       cycles before to 16 cycles after, the top must flush the channel or take
+       a core reset, or an accepted request has been lost.
+   * - Valid only with ready
+     - A valid on the pins only while the top's copy of that link's ready is
+       1, and never while ``ch_up_seen`` is 0.
+   * - Room never overstated
+     - While up, the entries counted are never fewer than the entries held.
+   * - Gate kept open
+     - While up, a ready of 0 keeps the core-side gate open, so that the
+       synchroniser of the read pointer, and with it ready, can move.
+   * - Ready after drain
+     - Up, idle and empty: the partition's ready and the top's copy are both 1.
+   * - Count settled
+     - Up, idle, and the gate has given the read pointer's synchroniser two
+       edges since the pointer last moved: free entries as ready counts them
+       (depth less used less pending), entries held and transfers in flight
+       add up to the depth.
+
+The count is checked only once it has settled because the synchroniser of the
+read pointer runs on the gated core clock. After a short burst that leaves
+ready at 1 the gate closes before the pops have come back, and the count stays
+high until the next transfer opens the gate. The specification allows that,
+because a stale count only errs towards less room, and a ready of 0 keeps the
+gate open until the count has moved.
+
+Translation bound
+~~~~~~~~~~~~~~~~~
+
+The translation of an uncontended request must reach its channel's tracker
+no more than 12 ``core_clk`` cycles after the request's transfer at
+``m2s_req``. The time runs from the core edge of the transfer to the
+``chN_clk`` edge at which the tracker registers its compare for the slot that
+P1 gave the request (T2 in the plan's stage table). The specification bounds
+the case in which nothing else contends and no request accepted earlier waits
+at the port for a slot or line. We count a request as uncontended when all of
+these hold:
+
+- It is a MemRd, MemWr or MemSpecRd that decodes to an enabled channel that
+  ``STATUS`` has shown up, with no reset of that channel or of the core in
+  the 500 cycles before it.
+- No other request is transferred at ``m2s_req`` from 16 cycles before it to
+  12 cycles after it, so the request pipeline and the channel's request and
+  translation crossings carry nothing else. A later request counts because it
+  can hold the pipeline while the translation is still in it.
+- No remap update is transferred in the same window, because an update stalls
+  the lookup and sends its messages through the translation crossings.
+- No request can be waiting at the port. No channel holds more than 8
+  requests or 48 MemRd waiting for their DRS, and fewer than 16 MemWr wait for
+  their beats.
+
+An uncontended request that takes no slot, or whose translation arrives late
+or not at all, fails the run. Every run prints how many requests it timed.
+``spec``, ``order``, ``remap``, ``backpressure`` and the boundary runs send
+requests through a quiet pipeline and fail if they time none. The other runs
+keep the port busy and only report their count.
+
+Every timed request took 8.985 to 9.997 ns, a cycle under the plan's table.
+In the RTL the crossing's output register is the register that the tracker
+compares from, so C3 and T1 of the table fall on one edge.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``boundary_reset``
+     - A stream of 8 MemWr and 8 MemRd into one channel, then a reset at its
+       minimum length, ``core_rst_n`` alone and then one ``chN_rst_n`` alone.
+       Each reset starts in a different cycle, from 4 cycles before the
+       stream's first transfer at the port to 44 cycles after it, and 50 to
+       950 ps into the cycle. The channel turns with each start. The stream
+       crosses the partition pins from 2 cycles after its first transfer to
+       about 35 after it (46 at the latest seen), and each ready falls during
+       it. After each release an access
+       is on the port in the first cycle that the port takes one. After a
+       channel reset that is the cycle after the release. After a core reset
+       range 0 and every channel are enabled again while the remap table is
+       cleared, and the access goes in the cycle the port opens. Then the
+       DR-16 case on each channel.
+     - DR-16, B-1
+   * - ``boundary_hold``
+     - Random traffic over every range to all four channels, and remap updates
+       to every channel, while channel 2 is held in reset for 10,000 cycles.
+       In every 1,000 cycles of the hold the port must take requests, DRS or
+       NDR must leave, and channels 0, 1 and 3 must each issue column
+       commands. The probes must watch channel 2's pins for at least 9,000
+       cycles of the hold. An access to channel 2 in the first cycle after the
+       release.
+     - B-3
+   * - ``boundary_drift``
+     - Every channel clock 200 ppm fast against ``core_clk`` (0.99980 ns),
+       then 200 ppm slow (1.00020 ns). At each, 2,048 MemWr with their beats
+       over the four-way range 0, 128 MemWr to one bank group of each channel
+       in turn, whose WRs are tCCD_L apart so that the write-data crossing
+       fills, and 384 MemWr into each channel alone. The streams pause every
+       128 to 256 writes so that the crossings go idle, and one MemRd then
+       goes through a quiet pipeline. Then 256 MemRd of the written lines.
+       Every crossing of every channel must have been seen settled and
+       drained.
+     - DR-17, B-1, B-4
+
+The DR-16 case of the design review is a core reset two channel cycles after a
+RD, released ten cycles later while the channel still waits for its discarded
+read. Ten cycles is below the minimum reset length, so the run holds the reset
+for 32 cycles. With the responder's usual read latency the read would then
+return during the reset, so the responder adds 400 channel cycles to that
+RD's latency (``read_latency_extra``). The read comes back about 420 cycles
+after the RD, well after the port has opened again at about 290. The run fails
+if ``STATUS`` shows the channel up when the access is taken, because the case
+would then not have been reached. The access must get exactly one DRS, and six
+MemRd then take the channel's first slots again.
+
+The offset clocks were measured in a copy of the run at 0.999800 and
+1.000200 ns over 10,000 edges of ``ch1_clk``.
+
+Results
+~~~~~~~
+
+Every run passes on commit 1594ed3, and the three boundary runs also pass with
+``+seed=2`` to ``+seed=5``. The probes saw at most 6 of 8 words in a request
+crossing, 5 of 8 in a translation crossing and 15 of 16 in a write-data
+crossing. In ``boundary_reset`` between 4 and 7 transfers on each link of each
+channel met a crossing that a reset had just closed, and a flush or a core
+reset followed every one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Requests timed
+     - Translation time
+   * - ``workload``
+     - 17 us
+     - 0
+     -
+   * - ``writes``
+     - 12 us
+     - 0
+     -
+   * - ``mixed``
+     - 15 us
+     - 0
+     -
+   * - ``remap``
+     - 11 us
+     - 17
+     - 9.029 to 9.927 ns
+   * - ``spec``
+     - 15 us
+     - 42
+     - 8.985 to 9.977 ns
+   * - ``errors``
+     - 4 us
+     - 0
+     -
+   * - ``backpressure``
+     - 15 us
+     - 10
+     - 9.023 to 9.771 ns
+   * - ``reset_channel``
+     - 13 us
+     - 0
+     -
+   * - ``reset_core``
+     - 32 us
+     - 2
+     - 9.087 to 9.673 ns
+   * - ``reset_all``
+     - 21 us
+     - 0
+     -
+   * - ``config``
+     - 12 us
+     - 0
+     -
+   * - ``order``
+     - 24 us
+     - 90
+     - 8.989 to 9.975 ns
+   * - ``boundary_reset``
+     - 41 us
+     - 3
+     - 9.025 to 9.397 ns
+   * - ``boundary_hold``
+     - 13 us
+     - 4
+     - 9.167 to 9.637 ns
+   * - ``boundary_drift``
+     - 55 us
+     - 14
+     - 9.102 to 9.997 ns
+
+The workload still gives 61.66 bytes a cycle of DRS and the write stream 63.94
+bytes a cycle, the figures from before the registered boundary. A four-way
+stream needs a quarter of each channel's link, well inside the 0.7 requests
+and 0.3 lines a cycle that one channel can take.
+
+A first version of ``boundary_reset`` failed with "NDR with tag 2799 and no
+MemWr outstanding" and "a port is open or an S2M valid is set during the core
+reset". Its reset could start exactly on a ``core_clk`` edge, where the bench
+counted the edge as the reset's first and the design took the reset an edge
+later. A copy with every start on an edge failed the same way with the same
+tag, and the starts now keep 50 ps clear of the edges.
+
+Faults
+~~~~~~
+
+Each check was seen to fail on a copy of the RTL with a deliberate fault,
+built through the same bench and run on the three boundary runs. The copies
+were not kept. The first failing line of one run is quoted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Fault
+     - Failing runs
+     - First failing line
+   * - The tracker takes a translation only after three cycles at the head
+       of its crossing (``mc_tracker``)
+     - all three
+     - ``boundary_drift``: "translation bound: uncontended MemRd tag d537 ...
+       reached the tracker of ch0 (slot 5) 12.897 ns after its transfer, more
+       than 12 cycles"
+   * - The top never flushes channel 0 (``mc_channel_watch``)
+     - ``boundary_reset``
+     - "ch0 request crossing: a transfer dropped at a closed crossing 16
+       cycles ago, and neither a flush nor a core reset followed"
+   * - The partition's readies follow the channel state a cycle after
+       ``ch_up`` (``mc_core_port``)
+     - ``boundary_reset``
+     - "ch0 request crossing: valid on the pins while the top's copy of ch_up
+       is 0"
+   * - The top's request valid is not ANDed with its ready copy
+       (``mc_request_pipe``)
+     - ``boundary_reset``, ``boundary_drift``
+     - ``boundary_drift``: "ch0 request crossing: valid on the pins while the
+       top's copy of ready is 0"
+   * - P5 no longer drops messages for a channel that the top sees down
+       (``mc_remap``)
+     - ``boundary_hold``
+     - "ch0 issued no column command in 1,000 cycles while ch2 was held in
+       reset"
+   * - ``wr_used`` takes the Gray read pointer as binary (``mc_cdc_fifo``)
+     - all three
+     - ``boundary_drift``: "ch0 request crossing idle: -6 free as counted, 0
+       held and 0 in flight against a depth of 8", ``boundary_hold``: "ch0
+       request crossing: 0 entries counted against 1 held"
+   * - A crossing without room no longer keeps the core-side gate open
+       (``mc_core_port``)
+     - all three
+     - ``boundary_drift``: "ch0 write-data crossing: ready is 0 while the
+       core-side gate is closed"
+   * - Room for one transfer in flight (``IN_FLIGHT`` 1 in ``mc_core_port``)
+     - all three
+     - ``boundary_drift``: "ch0 write-data crossing: a transfer reaches a full
+       FIFO (14 entries, 15 counted)", one line ahead of the RTL's own
+       overflow assertion
+   * - Room for two transfers in flight (``IN_FLIGHT`` 2)
+     - none
+     - No run puts three transfers in flight at the full mark. The request and
+       translation crossings never fill, because the tracker takes their words
+       as they arrive, and we have not found write traffic that sends a third
+       half before the top sees ready fall.
+
+Before the gate rule was checked on its own, the gate fault showed in
+``boundary_drift`` only as a hang that the scoreboard caught, with no idle
+check firing. The fault on the top's valid passes ``boundary_hold``, whose
+traffic seldom finds a ready at 0.
+
+Limits
+~~~~~~
+
+The probes name signals inside the design, so signoff's mutants, coverage and
+netlist runs do not see these checks. The translation bound is checked only
+where our rule calls a request uncontended, and the rule is conservative, so
+the runs with continuous traffic time no request. A room of two transfers in
+flight, one short of the specification's three, passes every run. The hold is
+on channel 2 alone, and the four channel clocks move together in
+``boundary_drift``.
 
 Four-state reset and scan shift simulations
 -------------------------------------------
