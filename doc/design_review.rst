@@ -276,9 +276,11 @@ the same method.
      - The registered ready carries the FIFO's own state (room, and both
        sides released, as seen in the partition). It never rises with the
        top's reset alone.
-     - reset runs with each reset at its minimum length in every cycle of the
-       ready loop and an access in the first cycle after release
-     - open
+     - boundary_reset in the partition boundary bench: each reset at its
+       minimum length in every cycle of a stream into a partition, an access
+       in the first cycle that the port takes one, and this case at the
+       minimum length
+     - closed: boundary_reset passes (commit 1594ed3)
    * - DR-17
      - A one-bit credit pulse per advance of the synchronised read pointer
        loses a credit when the pointer moves by two between core samples. A
@@ -287,10 +289,11 @@ the same method.
      - high
      - No credits. The ready compares pointers every cycle, so nothing can be
        lost (interface specification, Channel partition boundary).
-     - a write stream with each ``ch_clk`` 200 ppm fast and then slow,
-       checking free entries, occupancy and transfers in flight against the
-       depth whenever the crossing is idle
-     - open
+     - boundary_drift in the partition boundary bench: a write stream with
+       each ``ch_clk`` 200 ppm fast and then slow, checking free entries,
+       occupancy and transfers in flight against the depth whenever the
+       crossing is idle
+     - closed: boundary_drift passes (commit 1594ed3)
    * - DR-18
      - ``cfg_clk`` rises with core edges 0, 2 and 4. A flop on the
        ``cfg_clk`` leaves changes only on those edges, so it cannot mark the
@@ -336,7 +339,8 @@ path to a register in the same cycle.
        with no register after it, and names the three transfers that the room
        covers. The partition asserts that no transfer reaches a full FIFO.
      - crossing FIFO proof (the write side's count is never below the true
-       count), the partition's overflow assertions in every bench run
+       count), the partition's overflow assertions in every bench run, the
+       full-FIFO check of the partition boundary bench
      - open
    * - B-2
      - If the ready, ``ch_up`` and configuration handshake registers sit behind
@@ -362,8 +366,9 @@ path to a register in the same cycle.
        is 0, and the write buffer drops its lines, so the pipeline waits at
        most the one cycle between ``ready_seen`` and ``ch_up`` falling. The
        specification now says so.
-     - reset_channel, a channel held in reset under traffic to the others
-     - open
+     - reset_channel, boundary_hold (a channel held in reset for 10,000
+       cycles under traffic and updates to all four)
+     - closed: both pass (commit 1594ed3)
    * - B-4
      - The input register adds a cycle to the translation path. By the plan's
        stage table the registered compare is at edge 11, and 12 with the worst
@@ -371,8 +376,9 @@ path to a register in the same cycle.
      - medium
      - The stage table and the derivation are updated. The bound still holds,
        with no cycle in hand.
-     - translation latency assertion on every uncontended request
-     - open
+     - translation bound of the partition boundary bench on every
+       uncontended request
+     - closed: 8.985 to 9.997 ns in every run (commit 1594ed3)
    * - B-5
      - With 3 entries held for transfers in flight, a stream into one channel's
        request or translation FIFO runs at about 0.7 transfers a cycle, and
@@ -382,7 +388,8 @@ path to a register in the same cycle.
        channel. The specification gives the per-channel rates, and the workload
        and write stream are measured again.
      - workload, writes
-     - open
+     - closed: 61.66 and 63.94 bytes a cycle, as before the change (commit
+       1594ed3)
    * - B-6
      - The top's input registers add about 1,100 flops and the partition's
        about 620. The top already stood over its earlier size bar.
@@ -488,7 +495,7 @@ testbench runs, and changed the plan in the same way as the review findings.
        of run p7 and the top of run t7
 
 DR-10, DR-11, DR-14 and R2-6 wait for the clock tree and a whole sign-off
-run that passes, and DR-15 to DR-18 for the changes that they ask for.
+run that passes, and DR-15 and DR-18 for the changes that they ask for.
 
 A row is marked closed only when every run in its last column passes on the
 current design, and it goes back to open when a later change touches its
