@@ -46,9 +46,9 @@ Nothing is signed off, and each miss stands in `signoff/pending`.
 | Specification (`doc/interface.rst`), plan, review table | written; the partition boundary and its resets are specified in the interface specification and were reviewed before the RTL (`doc/design_review.rst`, B-1 to B-9) |
 | Protocol models (`make model`) | both pass; two picker faults found and fixed |
 | Crossing FIFO proof (`make formal`) | passes (abc pdr), with the property that the write side's count of entries in use is never below the true count, which the registered ready relies on; that property fails on a copy without the Gray-to-binary conversion (run b3) |
-| RTL, both levels, full size | frozen at 9504371, four changes since (above); bench 19 of 19 items at depth 16 on 91f400e, and at depth 32 on the bench of 4fd2561 (run d1) |
+| RTL, both levels, full size | frozen at 9504371, four changes since (above); bench 19 of 19 items at depth 16 on 91f400e, and at depth 32 on the bench of 4fd2561 (run d1); the partition boundary bench passes its fifteen runs, among them each reset in every cycle of the ready loop, a channel held in reset under traffic, and write streams with the channel clocks 200 ppm fast and slow, with the translation bound met on every uncontended request (8.985 to 9.997 ns) |
 | Workload throughput | 61.00 bytes a cycle at depth 16 with the registered boundary (bench of 91f400e), against the goal of 60; 61.66 at depth 32 |
-| Mutants | partition: pass in p8's whole run (survivors 2, 3 and 7 listed there); top: 23 of 30 on the frozen RTL (run t8), a new draw on 91f400e is in the runs table |
+| Mutants | partition: pass in p8's whole run (survivors 2, 3 and 7); top: 25 of 30 (83.3% against 85%) on a new draw of 91f400e, survivors 7, 13, 21, 27 and 28 without a better test yet; 23 of 30 on the frozen RTL (run t8) |
 | Coverage | passes in p8's whole run; in CI |
 | Four-state reset simulation (`make sim-four-state`) | passes at both levels on commit 97b179f |
 | Scan shift simulation (`make sim-scan-LEVEL`) | the routed partition of run p8 passes both chains (5,557 and 8,457 flops); the routed top of run t7 passed all ten chains on the frozen RTL |
@@ -119,9 +119,13 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run --only lock,design,bench` at the top, `--only
 lock,design` at the partition (whose bench is the top's, on the same
-sources), and the top's mutants and coverage, side by side with the
-partition flow through placement and the top's synthesis, then `signoff run
---early` at both levels and the floorplan check. A clean-checkout run of commit 31c78b2 passed in 27 minutes (1,628 s), beside a sign-off routing check and flat timing on the same machine, over the 20 minutes aimed at; the mutants are the longest part. Other targets: `make flow-LEVEL` (through the GDS),
-`make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make model`,
-`make formal`, `make sim-four-state`, `make sim-scan-LEVEL`,
-`make checks-LEVEL`, `make flat-timing` and `make signoff`.
+sources), the partition boundary bench (`make sim-boundary`, the bench with
+probes inside the partitions and three more runs), and the top's mutants and
+coverage, side by side with the partition flow through placement and the
+top's synthesis. `signoff run --early` at both levels and the floorplan check
+start as soon as the flow has built what they read. A clean-checkout run of commit 92db5e3 passed in 30 minutes (1,780 s) beside a partition detailed route on eight threads, over the 20 minutes aimed at; the top's mutants took 1,776 s of it.
+Other targets: `make flow-LEVEL` (through the GDS), `make place-LEVEL`,
+`make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make model`,
+`make formal`, `make sim-four-state`, `make sim-boundary`,
+`make sim-scan-LEVEL`, `make checks-LEVEL`, `make flat-timing` and
+`make signoff`.
