@@ -728,54 +728,47 @@ their first runs are run c1 of the runs table.
 Open points
 -----------
 
-- Hold repair at SS and FF in one session is slow here. At the tree it
-  took about 20 minutes a level where SS alone took three, and on the top's
-  global routes it had not finished its first pass after an hour, nor
-  after 27 minutes at SS alone (run t7, 945 endpoints to repair). The top
-  therefore repairs hold at the tree only, and its routed top missed hold
-  at SS on 883 endpoints (-147.9 ps, run t6). Both attempts ran with
-  parasitics from the global routes, which the repair must update after
-  every buffer it adds.
-- The repair stage on the routed database runs at the partition only
-  (see Routing). At the top its global route of the changed nets did not
-  converge in a trial on t7, and at the partition it costs setup on the
-  nets that it routes again (p7e).
-- The top's detailed route left its violations in column 1's channel and
-  the band under it in runs t6 to t8 (9,655 in t8). The partial blockages
-  of run t9 took them to 494 after the same eight passes; those left lie
-  in the band between the partitions' top edges and the lowest SRAM row
-  outside the columns (under the remap block, and between columns 0 and
-  1), where no blockage was laid. A partial blockage over the whole band,
-  and more passes, are the next things to try.
-- The hold miss of ``cfg_phase_q`` (-289.8 ps routed in t9, -156.9 ps in
-  t8) was one path from the divider's registers on the early tap, which the
-  tree stage's hold repair shortened by only 48 ps in t9. The register now
-  takes the XOR of a toggle on the ``cfg_clk`` leaves and a ``core_clk``
-  copy of it (``u_cfg_phase``), so it takes no data from the tap. No run
-  has been made with this RTL yet, so its routed hold is not known.
-- The top misses its setup by 430 ps after the tree and 475 ps routed
-  (run t7). Every failing path starts at a partition's ``req_ready`` or
-  ``xlt_ready`` and runs through the request pipe's ``advance`` (``s2_block``
-  and ``remap_block``) to the P1 and P2 registers, the remap SRAMs' enables,
-  the write buffers' SRAM data, the DRS data registers and the enables of
-  the gates from synthesis on those registers. The partition's view gives
-  about 820 ps from its ``core_clk`` pin to the ready outputs at SS, and the
-  top's cone adds about 700 ps across the die, so no placement or tree
-  change closes it. The fix belongs in the RTL: a ready that the top can
-  read from a register near the pipe, with room for the one transfer that
-  it cannot stop. That changes the partition interface and needs a review
-  first.
-- The top's insertion delay (761 ps) is far over 350 ps, because the trees
-  below the gates are balanced to the partitions' flops.
-- The partition's utilization is under 62% (61.2% routed in run p7), and
-  its routed ``ch_clk`` skew is 107.3 ps (run p7), from leaves of the
-  tracker entries routed on M2 and M3.
-- The chains are stitched again by leaf after the tree (run t8), which
-  ended the scan hold misses between regions (hold TNS after the tree
-  -1,447 ps against -30,701 ps in t7), but most links still take one hold
-  buffer, and the gap between column 1's read buffer SRAMs is as full as
-  before. The partition's chains get the same order at its next run.
-- The slew misses of both levels (166 pins at SS in p7, 807 in t6) are
-  not repaired after routing.
+- A clock gate that synthesis gives a register bank whose enable is only
+  constant after flattening has its enable tied high, and OpenSTA passes no
+  rising edge through it, so the flow neither times nor repairs the
+  registers behind it. This hid the read path of the read-data crossing in
+  run p8 (-1,569 ps in signoff). Commit 91f400e removes the two cases that
+  the partition had. A check in the flow that fails on any gate whose
+  enable the timer sees as constant would catch the next one.
+- The partition's routed utilization is under 62% (56.6% in p8), because
+  p8 took far fewer hold buffers than the growth factor of 1.25 allows for.
+  The core can shrink by about a tenth, which also brings the die towards
+  the area goal (177,894 um2 in t10 against 170,000 um2).
+- The core side's band along the north edge was taken out after run p8
+  (see Partition floorplan). A fence admits no other cell, and the port
+  buffers and the crossing words' read multiplexers both belong at its
+  edge, so a band needs a region type that the placer treats as a guide, or
+  the multiplexers and port buffers in its group.
+- The partition's ``core_clk`` registers land 294 to 319 ps after its pin
+  after the tree, against about 170 ps in the plan. With the band they
+  landed at 230 to 258 ps. The top's trunk cannot reach the partition pins
+  that much earlier, so the cross-level skew of 100 ps needs a shorter
+  partition tree.
+- The top has not run past placement on the new RTL (t10). Its partitions'
+  DFI inputs miss against the partition's views once the top buffers its
+  own DFI ports, because the partition's constraints still give the whole
+  450 ps of the DFI input delay to the outside; the partition's budget has
+  to leave room for the top's buffer. The channel clocks still need a buffer
+  of the top's own, and the divider's ``core_reset_q`` still sits on the
+  early tap and drives the reset of every top register.
+- Hold repair at SS and FF in one session is slow at the top: on its
+  global routes it had not finished its first pass after an hour (run t7),
+  so the top repairs hold at the tree only.
+- The repair stage on the routed database runs at the partition only. At
+  the top its global route of the changed nets did not converge in a trial
+  on t7.
+- The top's detailed route left 494 violations in run t9, in the band
+  between the partitions' top edges and the lowest SRAM row outside the
+  columns, where no partial blockage was laid.
+- The top's setup misses of runs t7 to t9 all started at a partition's
+  ready output. The registered boundary (commit f50887b) removes that path,
+  and its effect on the routed top is not yet known.
+- The top's insertion delay (751.5 ps in t9) is far over 350 ps, because
+  the trees below the gates are balanced to the partitions' flops.
 - Figures that involve the SRAMs rest on their typical-only views and are
   estimates.
