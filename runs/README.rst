@@ -259,6 +259,19 @@ violations.
      - 55,888
      - 52% placed, 56.6% routed
      - 2,510 (2,384 at the tree, 46 on the global routes, 80 on the routed database)
+   * - p9
+     - ``mc_channel``
+     - 91f400e
+     - GDS and views, whole sign-off run (slack open at SS, clocks not yet finished when recorded)
+     - +27.2 placed, +10.4 after the tree, +4.3 on the global routes after repair, -12.9 routed (flow's extraction), -12.4 in signoff at SS on 7 endpoints
+     - -55.3 routed (flow's extraction)
+     - +5.0 after the tree, +2.5 on the global routes, +5.0 after the routed-database repair; passes at every corner in signoff
+     - +478.9 placed
+     - 0 after 1 extra iteration
+     - 23,487 after the first pass, 0 after the seventh
+     - 56,113
+     - 52% placed, 57.3% routed
+     - 2,652 (2,527 at the tree, 74 on the global routes, 51 on the routed database)
    * - t10
      - ``trachyte_mc``
      - 2cb8670
@@ -292,12 +305,13 @@ the top's whole sign-off run), ``t9_top_channels.rst`` (blockages over the
 columns' pin channels), ``d1_depth16.rst`` (``TRACKER_DEPTH`` 16 and the
 bench's slot-dependent bounds), ``b3_boundary.rst`` (the registered
 partition boundary, its bench and proof), ``p8_partition_depth16.rst`` (the
-depth-16 partition to GDS and its whole sign-off run) and
-``t10_top_place.rst`` (the top placed on it). The layout pictures are ``mc_channel_place.png`` (placed, run p8) and
+depth-16 partition to GDS and its whole sign-off run),
+``p9_partition_fifo.rst`` (the same on the crossing FIFO fix) and
+``t10_top_place.rst`` (the top placed on p8's partition). The layout pictures are ``mc_channel_place.png`` (placed, run p9) and
 ``trachyte_mc_place.png`` (placed, run t8), ``mc_channel_route.png``
-(routed, run p8) and ``trachyte_mc_route.png`` (routed, run t9), and the
+(routed, run p9) and ``trachyte_mc_route.png`` (routed, run t9), and the
 pictures by unit, ``mc_channel_units.png`` and ``mc_channel_clock.png``
-(run p8 after the tree: core side red, tracker blue, bank state, picker
+(run p9 after the tree: core side red, tracker blue, bank state, picker
 and refresh green, channel side of the crossings and DFI port orange,
 reset and configuration purple, other cells grey; clock trunks red and
 regional gates blue) and ``trachyte_mc_units.png`` (run t10 placed: port
