@@ -262,7 +262,7 @@ violations.
    * - p9
      - ``mc_channel``
      - 91f400e
-     - GDS and views, whole sign-off run (slack open at SS, clocks not yet finished when recorded)
+     - GDS and views, whole sign-off run (24 checks pass; slack open at SS; crossings failed on two stale names of the configuration, fixed since)
      - +27.2 placed, +10.4 after the tree, +4.3 on the global routes after repair, -12.9 routed (flow's extraction), -12.4 in signoff at SS on 7 endpoints
      - -55.3 routed (flow's extraction)
      - +5.0 after the tree, +2.5 on the global routes, +5.0 after the routed-database repair; passes at every corner in signoff

@@ -72,8 +72,10 @@ Sign-off
 --------
 
 The whole run on p9 (``signoff run signoff/mc_channel.toml -j 12 --record``,
-commit 5ead75d) runs beside this record. Its slack check leaves one miss, at
-SS only, on seven endpoints in the picker, and hold passes at every corner:
+commit 5ead75d, 59 minutes) ended in SIGNOFF FAIL with 24 checks passing,
+clocks, electrical, IR drop, power, mutants, gatesim (24 of 24), routing,
+DRC and LVS among them. Its slack check leaves one miss, at SS only, on
+seven endpoints in the picker, and hold passes at every corner:
 
 .. code-block:: text
 
@@ -94,5 +96,8 @@ two copies stay apart, so the names matched nothing. Without them (commit
    signoff run signoff/mc_channel.toml --only lock,crossings -j 2
    PASS  crossings    7 of 7 items passed, 120 s
 
-The pictures of the partition in ``runs/`` (placed, by unit, clock trunks and
+The setup miss is the picker's command row, the path that p7 missed by
+139.1 ps, now 12.4 ps short at SS. Setup repair on the routed database is
+the next step, since the repair stage repairs hold and slew only. The
+pictures of the partition in ``runs/`` (placed, by unit, clock trunks and
 routed) are p9's.

@@ -37,9 +37,9 @@ flow on 91f400e, which removes that gate: lvs, equiv, placement, grid, bench, pa
 electrical, corners, coverage, routing, drc and gate-level simulation pass,
 slack is open on 7 endpoints at SS by 12.4 ps, and crossings failed on two
 names in our configuration that no longer match (fixed in 62e0e11, after which
-the check alone passes). Its remaining checks (IR drop, power, clocks,
-exceptions, constraints, mutants and RTL) had not finished when these
-figures were written; in p8 they all passed.
+the check alone passes). Its other checks pass too (IR drop, power, clocks,
+exceptions, constraints, mutants and RTL among them): SIGNOFF FAIL with 24
+checks passing, crossings failed on the stale names and slack open.
 
 The top has been taken only to placement on the new RTL (run t10,
 `runs/t10_top_place.rst`). Its routed figures below come from runs t8 and t9
@@ -60,7 +60,7 @@ Nothing is signed off, and each miss stands in `signoff/pending`.
 | Own target checks (`make checks-LEVEL`, `make flat-timing`) | routed partition of p9: SLVT, gated share (89.6%), insertion (core_clk 322.0 ps, ch_clk 347.9 ps), skew (core_clk 33.8 ps, ch_clk 35.7 ps) and trunk spreads pass; utilization 57.3% misses. Flat timing now measures shift too (it read an infinite skew there before); on p7 and t9 at SS it reads 527.0 ps of skew in both modes (miss). The top's checks were last run on t9 |
 | Partition flow | runs p8 and p9: 139.59 x 132.84 um, own clock trees with SLVT buffers and the core gate split in two, 2,652 hold buffers in p9 (p7: 17,900), 0 routing violations after seven passes, and the repair stage on the routed database closing hold without costing setup |
 | Top flow | run t10: placement on p8's views, 68,891 cells placed, a strip of rows under the partitions for the top's own DFI port buffers; routed runs t8 and t9 on the frozen RTL (`runs/t9_top_channels.rst`) |
-| GDS, whole sign-off run | partition: p9 (whole run: slack open at SS by 12.4 ps, crossings fixed in the configuration since, the checks finished so far pass); top: t8 on the frozen RTL (SIGNOFF OPEN, `runs/t8_top_grid_scan.rst`) |
+| GDS, whole sign-off run | partition: p9 at commit 5ead75d (SIGNOFF FAIL: 24 checks pass, slack open at SS by 12.4 ps on 7 endpoints, crossings failed on two stale names of our configuration and pass alone since 62e0e11); top: t8 on the frozen RTL (SIGNOFF OPEN, `runs/t8_top_grid_scan.rst`) |
 
 ## Targets and measured results
 
