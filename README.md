@@ -28,18 +28,17 @@ the RTL of 91f400e all twelve bench runs pass at depth 16, and both
 four-state reset simulations pass.
 
 The partition at depth 16 is routed without violations, streamed to GDS
-and through a whole `signoff run` twice. Run p8 (RTL of f50887b,
+and taken through a whole `signoff run` twice. Run p8 (RTL of f50887b,
 `runs/p8_partition_depth16.rst`) passed clocks and electrical, which p7 had
 missed, and showed 226 registers behind a clock gate that synthesis had left
-with its enable tied high, so the flow's own timer never timed them
-(-1,569 ps in signoff). Run p9 (`runs/p9_partition_fifo.rst`) is the same
-flow on 91f400e, which removes that gate: lvs, equiv, placement, grid, bench, parasitics,
-electrical, corners, coverage, routing, drc and gate-level simulation pass,
-slack is open on 7 endpoints at SS by 12.4 ps, and crossings failed on two
-names in our configuration that no longer match (fixed in 62e0e11, after which
-the check alone passes). Its other checks pass too (IR drop, power, clocks,
-exceptions, constraints, mutants and RTL among them): SIGNOFF FAIL with 24
-checks passing, crossings failed on the stale names and slack open.
+with its enable tied high, so that the flow's own timer never timed them
+(-1,569 ps in signoff). Run p9 (`runs/p9_partition_fifo.rst`, commit
+5ead75d) is the same flow on 91f400e, which removes that gate. Its whole run
+ends in SIGNOFF FAIL with 24 checks passing (clocks, electrical, routing,
+DRC, LVS, IR drop, mutants and gate-level simulation among them). Slack is
+open by 12.4 ps at SS on 7 endpoints in the picker, and crossings failed on
+two names in our configuration that no longer matched, fixed in 62e0e11,
+after which that check alone passes on the same database.
 
 The top has been taken only to placement on the new RTL (run t10,
 `runs/t10_top_place.rst`). Its routed figures below come from runs t8 and t9
