@@ -177,3 +177,267 @@ of each partition and read data enters its east half. PHY N must be placed
 directly south of ``u_chN``, so that its DFI wires stay short and cross no
 other channel. The west pins start 4 um above the partitions and end 4 um
 below the north edge. Every port has a buffer of its own beside its pin.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow corner
+(SS, 100 C). The top's grid (``flow/pdn_trachyte_mc.tcl``) ends in a mesh
+on M8 and M9 over the whole die, and its supply pins are the M9 stripes of
+that mesh. The partitions' supply pins are their own M5 straps, which the
+top's M6 straps cross.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Extent
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - between the macros, up to the SRAMs' north and south edges
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - whole die, over the partitions and SRAMs
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - whole die
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - whole die, 27 stripes a net
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - whole die, 52 stripes a net, the supply pins
+
+On M8 and M9 a ``VDD`` stripe and a ``VSS`` stripe lie 1.0 um apart. In
+t12's grid the M9 stripes run from y = 2.15 to 295.93 um, with ``VSS`` at
+x = 6.76 + 10.8 k um and ``VDD`` at x = 9.36 + 10.8 k um (left edges,
+k = 0 to 51). The grid takes about a tenth of M6 and of M7 (run t8).
+
+The static IR-drop limit is 3% of the supply per rail (18.9 mV at 0.63 V).
+The drops of the two levels add, so the limit is shared as 2.0% for the
+top and 1.0% for the partition. Sign-off computes the drop at SS with the
+workload's activity and adds 3 mW to each SRAM's own Liberty power (the
+``[power]`` table of ``signoff/trachyte_mc.limits.toml``). That table names
+no feed points, so sign-off feeds each net at its block pins on their
+highest layer. Every M9 stripe of the top is therefore a feed point along
+its whole length. The chip must bring ``VDD`` and ``VSS`` to every M9
+stripe, and its own drop up to those stripes is outside the block's
+figure. A sparser set of bumps than that has not been analysed.
+
+.. list-table:: Static IR drop (sign-off)
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - top
+     - 2.0% (12.6 mV)
+     - 1.09% (6.89 mV)
+     - 1.13% (7.12 mV)
+     - t8
+   * - partition
+     - 1.0% (6.3 mV)
+     - 0.29% (1.84 mV), worse rail
+     -
+     - p10
+
+Run t8 had the current grid on the larger die of run t7 (59 M9 stripes a
+net). The drop has not been computed on the current outline, because no
+routed top exists for it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+     - Group
+   * - ``core_clk``
+     - pin, north edge at x = 290.1 um
+     - 1.0 GHz
+     - 100 MHz
+     - core
+   * - ``cfg_clk``
+     - ``core_clk`` divided by 2 inside the block, defined on
+       ``u_cfg_divider.cfg_clk_buffer0/Y``
+     - 500 MHz
+     - 50 MHz
+     - core, synchronous to ``core_clk``
+   * - ``ch0_clk`` to ``ch3_clk``
+     - pins, south edge under ``u_chN``, the DFI clock of PHY N
+     - 1.0 GHz
+     - 100 MHz
+     - one group each
+   * - ``phy0_clk`` to ``phy3_clk``
+     - virtual, ``chN_clk`` as it reaches partition N's registers
+     - 1.0 GHz
+     - 100 MHz
+     - with ``chN_clk``
+
+The channel clocks are asynchronous to ``core_clk`` and to each other.
+Every crossing between groups lies inside the block. The SDCs have no
+``set_clock_groups``. Instead they bound each crossing path with
+``set_max_delay 1000 -ignore_clock_latency`` and remove its hold check:
+synchroniser first stages, FIFO words into the read side's register, the
+configuration fields into the partitions and the resets. A chip that times
+the block through its Liberty view can declare the groups asynchronous. A
+chip that times the block flat must keep the block's exceptions and leave
+the groups undeclared, because an asynchronous group would turn those
+bounded paths into false paths.
+
+The SDCs put no source latency on the clock pins, so each edge is ideal
+at its pin and every latency below counts from the pin. Uncertainty is
+30 ps for setup and 10 ps for hold on every clock in both modes. Cell and
+net delays are derated by 5% early and late, and SRAM delays by 10%. The
+chip's jitter and skew up to the block's pins are outside these margins.
+
+.. list-table:: Insertion delay at SS
+   :header-rows: 1
+
+   * - From
+     - To
+     - Measured
+     - Run
+     - Limit
+   * - ``core_clk`` pin
+     - top ``core_clk`` flops
+     - 540.8 to 631.8 ps after the tree (estimate), up to 751.5 ps routed
+     - t12, t9
+     - 350 ps
+   * - ``core_clk`` pin
+     - top ``cfg_clk`` flops
+     - 575.8 to 601.0 ps after the tree (estimate), up to 666.2 ps routed
+     - t12, t9
+     - 420 ps
+   * - ``core_clk`` pin
+     - partitions' ``core_clk`` pins
+     - 270.1 to 289.2 ps after the tree (estimate)
+     - t12
+     -
+   * - partition ``core_clk`` pin
+     - its ``core_clk`` flops
+     - 258.4 to 300.4 ps routed
+     - p10
+     - 595 ps
+   * - ``chN_clk`` pin
+     - partition N's ``ch_clk`` pin
+     - 52.0 ps after the tree (estimate)
+     - t12
+     -
+   * - partition ``ch_clk`` pin
+     - its ``ch_clk`` flops
+     - 305.6 to 351.4 ps routed
+     - p10
+     - 595 ps
+
+Added up, a partition's ``core_clk`` flops land about 530 to 590 ps after
+the block's ``core_clk`` pin and its channel flops about 360 to 400 ps
+after ``chN_clk``. The top's own target check on t12's tree, which
+estimates clock wires on M5 rather than M6, reads up to 697.1 ps at a
+``core_clk`` flop. The top misses its 350 ps limit by a wide
+margin (design plan, Clock plan), so these figures will move.
+
+The port budgets below count from the block's own port registers, so the
+chip's clock must reach each clock pin early by the block's insertion delay
+to those registers. The chip's registers that talk to the block then see
+the same edge as the block's. For ``core_clk`` the mean arrival at the
+registers was 625 ps after t12's tree (estimate), against the 320 ps that
+the plan aims at. For the channel clocks the SDC assumes 340 ps as the
+source latency of ``phyN_clk``. That is about 45 ps for the top's root
+buffer and tap on each channel clock plus the partition's mean ``ch_clk``
+latency (288.0 ps after its tree in p10, 293.0 ps routed in p9). The PHY's
+DFI clock should therefore reach ``chN_clk`` about 340 ps ahead of the
+PHY's own DFI registers.
+
+Sign-off also holds the port registers of each clock within 50 ps of each
+other. The partition passes (16 ps on ``ch_clk`` in p10), and the top
+missed it in t8 (144.9 ps at SS).
+
+Port timing
+-----------
+
+Each budget is the part of the cycle used outside the block. It is set as
+input or output delay against the mean clock arrival at the block's port
+registers (``at_mean_arrival`` in the SDC), and the minimum is 0 on every
+port. Every port is registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``m2s_req_``, ``m2s_wd_``, ``s2m_drs_``, ``s2m_ndr_``
+     - ``core_clk``
+     - 400 ps
+     - 4.0 ns
+   * - ``cfg_phase``
+     - ``core_clk``
+     - 400 ps
+     - 4.0 ns
+   * - ``remap_upd_``
+     - ``core_clk``
+     - 500 ps
+     - 4.0 ns
+   * - ``axil_``
+     - ``cfg_clk``
+     - 1.0 ns
+     - 8.0 ns
+   * - ``dfiN_``
+     - ``phyN_clk``
+     - 450 ps
+     - 4.0 ns
+   * - ``scan_en``
+     - ``core_clk``
+     - 400 ps
+     - held at 1
+   * - ``scan_in``, ``scan_out`` of chains 0, 2, 4, 6, 8
+     - ``core_clk``
+     - 400 ps
+     - 4.0 ns
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - ``cfg_clk``
+     - 400 ps
+     - 8.0 ns
+   * - ``scan_in``, ``scan_out`` of chain 3 + 2N
+     - ``phyN_clk``
+     - 400 ps
+     - 4.0 ns
+   * - ``core_rst_n``, ``chN_rst_n``
+     - ``core_clk``, ``phyN_clk``
+     - 0, path bounded to 1.0 ns, no hold check
+     - as ``func``
+
+In ``shift`` every budget is 40% of its clock's period. ``scan_en`` is 0 in
+``func`` and 1 in ``shift`` by case analysis. The ``dfiN_wrdata_mask``
+outputs are always 0 and are held constant by case analysis on the
+partition pins that drive them.
+
+Every input is characterised with a ``BUFx2_ASAP7_75t_R`` driving it and
+every output with a 5 fF load, in both modes. The chip must drive no
+weaker and load no heavier.
