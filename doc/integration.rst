@@ -441,3 +441,133 @@ partition pins that drive them.
 Every input is characterised with a ``BUFx2_ASAP7_75t_R`` driving it and
 every output with a 5 fF load, in both modes. The chip must drive no
 weaker and load no heavier.
+
+Resets
+------
+
+``core_rst_n`` and ``ch0_rst_n`` to ``ch3_rst_n`` are active low, asserted
+asynchronously and released through two-flop synchronisers in every domain
+that they reach. The chip needs no timing between a reset and any clock,
+and no order between the resets. Each reset must be held low for at least
+32 cycles of its own clock (32 ns in ``func``), alone or with the others
+and in any phase of any clock (interface specification, Minimum reset
+length).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Seen at the ports
+   * - ``core_rst_n``
+     - the top, the core side of every partition, and the ``cfg_clk``
+       divider, which is held
+     - takes hold at the second ``core_clk`` edge after it falls.
+       ``m2s_req_ready``, ``m2s_wd_ready``, ``remap_upd_ready``,
+       ``s2m_drs_valid`` and ``s2m_ndr_valid`` are 0 from the third edge
+       until the remap table has been cleared, 256 ``core_clk`` cycles
+       after the release
+   * - ``chN_rst_n``
+     - channel N's DFI side (tracker, bank state, picker, refresh timer)
+     - ``dfiN_`` outputs are 0 and ``dfiN_rddata_valid`` is ignored.
+       Accepted requests of channel N complete with a poisoned DRS or an
+       NDR and are counted in ``FLUSH_COUNT[N]``
+
+The PHY and the DRAM of channel N must be reset with ``chN_rst_n``,
+because DRAM commands in progress are abandoned. A channel is up once both
+sides of its crossings are out of reset and it has loaded its
+configuration, and ``STATUS`` shows each channel and the end of the remap
+table's clearing. A request to a channel that is not up completes at once
+as an error (a MemRd gets a poisoned DRS), so software should wait for the
+channel's ``STATUS`` bit before it sends traffic.
+
+During scan shift ``core_rst_n`` must stay high, because the ``cfg_clk``
+divider is held while it is low and chain 1 would stop. The registers at
+the partition boundary are ordinary scan flops and hold shifted data when
+``scan_en`` falls, so both resets must be asserted for their minimum length
+in ``func`` after shift and before any transfer (interface specification,
+Resets at the boundary).
+
+cfg_phase and the AXI4-Lite master
+----------------------------------
+
+The AXI4-Lite slave runs on ``cfg_clk``, which the block makes by dividing
+``core_clk`` by two. The chip sees only ``core_clk``, so the block gives the
+phase on ``cfg_phase``. It is 1 during every ``core_clk`` cycle that ends
+with a rising edge of ``cfg_clk``. The master samples and drives the
+``axil_`` ports on the ``core_clk`` edges that end such a cycle, and on no
+other edge.
+
+A master on ``core_clk`` can use ``cfg_phase`` directly as the enable of
+its AXI registers, both those that drive ``axil_`` inputs and those that
+capture ``axil_`` outputs. Each transfer then has two ``core_clk`` cycles
+from launch to capture, which the chip's constraints may state as a
+multicycle path of 2 for setup and 1 for hold. A master on its own divided
+clock must align its divider to ``cfg_phase``, because in the other phase
+it would launch exactly on the block's capture edge.
+
+``cfg_phase`` comes straight from ``u_cfg_phase.cfg_phase_q``, a
+``core_clk`` register beside its pin on the west edge, with the output
+budget of the CXL ports. Counting the ``core_clk`` rising edges after
+``core_rst_n`` rises as 1, 2, 3 and so on, ``cfg_clk`` first rises at edge
+4, the AXI4-Lite port works from edge 8 and ``cfg_phase`` first marks edge
+10. A release close to an edge can move all of this by one edge, so the
+master must take the phase from ``cfg_phase`` rather than count edges
+(interface specification, cfg_clk and cfg_phase after a core reset). When
+``core_rst_n`` falls, ``cfg_phase`` is 0 from the next edge. Channel resets
+affect neither ``cfg_clk`` nor ``cfg_phase``.
+
+The write response of a configuration write that changes a field loaded
+into the channels is held until every channel that is out of reset has
+loaded it (interface specification, AXI4-Lite registers). A channel held in
+reset never holds it back.
+
+Scan
+----
+
+The block has ten scan chains, one per clock domain and level, so no chain
+crosses clocks. In ``shift`` ``scan_en`` is 1, which also opens every
+regional clock gate through its test enable, and every clock pin runs at
+100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Level
+     - Clock
+     - Pins
+     - Flops
+   * - 0
+     - top
+     - ``core_clk``
+     - ``scan_in[0]``, ``scan_out[0]``, west edge
+     - 12,709 (t7)
+   * - 1
+     - top
+     - ``cfg_clk``
+     - ``scan_in[1]``, ``scan_out[1]``, west edge
+     - 612 (t7)
+   * - 2 + 2N
+     - ``u_chN``
+     - ``core_clk``
+     - ``scan_in[2+2N]``, ``scan_out[2+2N]``, south edge under ``u_chN``
+     - 5,557 (p10)
+   * - 3 + 2N
+     - ``u_chN``
+     - ``chN_clk``
+     - ``scan_in[3+2N]``, ``scan_out[3+2N]``, south edge under ``u_chN``
+     - 8,457 (p10)
+
+Run t7 was on the frozen RTL. No committed record gives the top's chain
+lengths on the current RTL, and the netlist view holds the chains as they
+are built. The scan shift simulation passed on both chains of p10's routed
+partition and on all ten chains of t7's routed top.
+
+The synchronisers, the reset synchronisers and the ``cfg_clk`` divider are
+not scanned. The divider keeps dividing in shift, so chain 1 advances once
+every two ``core_clk`` cycles and the patterns must allow for it. The ASAP7
+scan flop (``SDFH``) has only an inverted output, so every flop inverts
+the data it shifts. A chain with an odd number of flops, such as chain 0
+of t7 and both chains of each partition in p10, returns its data
+inverted.
