@@ -571,3 +571,127 @@ scan flop (``SDFH``) has only an inverted output, so every flop inverts
 the data it shifts. A chain with an odd number of flops, such as chain 0
 of t7 and both chains of each partition in p10, returns its data
 inverted.
+
+Views
+-----
+
+No view is kept in the repository. ``make views`` builds them from each
+level's final database (``build/L/11_final.odb`` with its netlist and
+SPEF) into ``build/views/L/``, for L = ``mc_channel`` and ``trachyte_mc``,
+and reads each file back once with the tool named below. No routed top
+exists yet for the current RTL, so the top's views need a complete run of
+the flow first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Read with
+   * - ``L.gds``
+     - layout. The top's holds the partition's layout, and the SRAMs are
+       empty cells
+     - KLayout
+   * - ``L.lef``
+     - outline, signal pins, obstructions and supply pins (M9 at the top,
+       M5 in the partition)
+     - OpenROAD ``read_lef``
+   * - ``L_ss.lib``, ``L_tt.lib``, ``L_ff.lib``
+     - timing model at each corner
+     - OpenSTA or OpenROAD ``read_liberty``
+   * - ``L.v``
+     - routed netlist with the scan chains. The top's instantiates
+       ``mc_channel`` four times
+     - ``read_verilog``, ``link_design``
+   * - ``L.spef``
+     - parasitics of the level from one extraction. ASAP7 has one set of
+       extraction rules, so the file serves every corner
+     - ``read_spef``
+   * - ``L.func.sdc``, ``L.shift.sdc``
+     - constraints of each mode
+     - ``read_sdc``
+   * - ``MANIFEST.txt``
+     - size and hash of every file above
+     -
+
+Two things in the SDCs matter when they are read outside the flow. They
+source the sign-off tool's ``/opt/signoff/sdc.tcl``, which provides
+``at_mean_arrival`` in OpenROAD and OpenSTA, so that file must be present.
+They set propagated clocks only when ``::clock_tree_built`` is 1, so set it
+before ``read_sdc`` on routed views, or the clocks stay ideal and the port
+budgets count from an ideal edge. The partition's Liberty views are written
+in ``func`` from its routed database with its clock tree and SPEF, one
+session per corner (``flow/abstract.tcl``), so every arc holds the
+partition's own clock latency.
+
+To place the block in a chip (OpenROAD):
+
+.. code-block:: tcl
+
+   set platform $::env(FLOW_HOME)/platforms/asap7
+   read_lef $platform/lef/asap7_tech_1x_201209.lef
+   foreach vt {R L SL} {
+       read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+   }
+   read_lef build/views/trachyte_mc/trachyte_mc.lef
+   read_liberty build/views/trachyte_mc/trachyte_mc_ss.lib
+
+To time the top's netlist at SS with the partition from its Liberty view
+(OpenSTA or OpenROAD):
+
+.. code-block:: tcl
+
+   # ASAP7 cells and SRAMs of the corner, as flow/kit.tcl reads them
+   set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+   foreach vt {RVT LVT SLVT} {
+       foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz
+                      SIMPLE_*_211120.lib.gz SEQ_*_220123.lib} {
+           read_liberty $nldm/asap7sc7p5t_[string map [list * ${vt}_SS_nldm] $group]
+       }
+   }
+   read_liberty $nldm/fakeram7_64x256.lib
+   read_liberty $nldm/fakeram_256x64.lib
+
+   read_liberty build/views/mc_channel/mc_channel_ss.lib
+   read_verilog build/views/trachyte_mc/trachyte_mc.v
+   link_design trachyte_mc
+   read_spef build/views/trachyte_mc/trachyte_mc.spef
+   set ::clock_tree_built 1
+   read_sdc build/views/trachyte_mc/trachyte_mc.func.sdc
+   report_checks -path_delay min_max
+
+To time both levels flat, read ``mc_channel.v`` in place of its Liberty
+view and each copy's parasitics with ``read_spef -path u_chN``. The
+partition's own exceptions must then be applied to each copy, as
+``checks/flat_timing.tcl`` does.
+
+To view the layout:
+
+.. code-block:: text
+
+   klayout -l $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp build/views/trachyte_mc/trachyte_mc.gds
+
+Estimates
+---------
+
+The SRAMs are the kit's ``fakeram7_64x256`` (buffers) and
+``fakeram_256x64`` (remap ways). Each has one Liberty view, at the typical
+corner, and no layout. The flow reads that view at SS and FF alike, and the
+SDCs derate SRAM delays by 10% early and late where every other cell gets
+5%. Every timing figure on a path into or out of an SRAM, at SS and at FF,
+is therefore an estimate. The GDS holds each SRAM as an empty cell, so the
+block's DRC and LVS see the SRAMs only through their LEF pins and
+obstructions, and the chip must merge and check real SRAM layouts. For IR
+drop, sign-off adds 3 mW to each SRAM's Liberty power (about 5.8 mW a SRAM
+in all, run t8), so both IR-drop figures are estimates as well. The bench
+and the sign-off checks that simulate use our behavioural models of the
+two SRAMs (``models/``).
+
+Three other groups of figures in these notes are estimates:
+
+- Figures after the clock tree and before routing (runs t11 and t12) use
+  placement parasitics.
+- The 340 ps source latency of ``phyN_clk`` comes from the partition's runs
+  and the top's tree estimate, not from a routed top.
+- The top's routed figures (runs t8 and t9) are on the frozen RTL and the
+  partition of run p7, not on the current design.
