@@ -58,7 +58,7 @@ synthesis showed the partition about twice its first estimate.
 Each buffer column sits above its own partition and spans about 86.5 um
 (two 33.25 um SRAMs on either side of a 20 um channel). In t12 the columns
 start at x = 46.4, 161.8, 357.2 and 472.5 um. The remap block lies between
-columns 1 and 2, from x = 254.3 to 351.2 um, at the centre of the die.
+columns 1 and 2, from x = 254.3 to 351.2 um, near the centre of the die.
 
 .. list-table:: Partition placement (``flow/macros_trachyte_mc.tcl``)
    :header-rows: 1
@@ -117,9 +117,9 @@ Pad layer above them.
 Pins
 ----
 
-The block has 3,641 signal pins: 1,131 on the north edge (M5), 2,332 on the
-south edge (M5) and 178 on the west edge (M4). Each pin is a 0.024 x
-0.084 um shape on the die boundary in t12's floorplan. Within each group
+The block has 3,641 signal pins in run t12: 1,131 on the north edge (M5),
+2,332 on the south edge (M5) and 178 on the west edge (M4). Each pin is a
+0.024 x 0.084 um shape on the die boundary. Within each group
 below, a bus runs in ascending bit order, west to east or south to north.
 
 .. list-table::
@@ -166,7 +166,8 @@ below, a bus runs in ascending bit order, west to east or south to north.
        write response, read address and read data channels, then
        ``cfg_phase``, ``remap_upd_valid``, ``remap_upd_ready``,
        ``remap_upd_data``
-     - y = 138.2 to 294.1 um, 0.876 um apart, ``cfg_phase`` at 235.8 um
+     - between y = 138.2 and 294.1 um, 0.876 um apart, ``cfg_phase`` at
+       235.8 um
 
 The north pins are spread evenly over the edge less 3 um at each corner,
 one every 0.494 um or about every tenth M5 track. Each ``dfiN_``,
@@ -187,7 +188,7 @@ on M8 and M9 over the whole die, and its supply pins are the M9 stripes of
 that mesh. The partitions' supply pins are their own M5 straps, which the
 top's M6 straps cross.
 
-.. list-table:: Top grid
+.. list-table:: Top grid (stripe counts of run t12)
    :header-rows: 1
 
    * - Layer
@@ -447,8 +448,9 @@ Resets
 
 ``core_rst_n`` and ``ch0_rst_n`` to ``ch3_rst_n`` are active low, asserted
 asynchronously and released through two-flop synchronisers in every domain
-that they reach. The chip needs no timing between a reset and any clock,
-and no order between the resets. Each reset must be held low for at least
+that they reach. The chip need not align a release with any clock,
+because it passes through the synchronisers, and the resets need no order
+among themselves. Each reset must be held low for at least
 32 cycles of its own clock (32 ns in ``func``), alone or with the others
 and in any phase of any clock (interface specification, Minimum reset
 length).
@@ -477,9 +479,10 @@ The PHY and the DRAM of channel N must be reset with ``chN_rst_n``,
 because DRAM commands in progress are abandoned. A channel is up once both
 sides of its crossings are out of reset and it has loaded its
 configuration, and ``STATUS`` shows each channel and the end of the remap
-table's clearing. A request to a channel that is not up completes at once
-as an error (a MemRd gets a poisoned DRS), so software should wait for the
-channel's ``STATUS`` bit before it sends traffic.
+table's clearing. A request to a channel that is disabled in ``CH_ENABLE``
+or not up completes at once as an error (a MemRd gets a poisoned DRS), so
+software should enable the channel and wait for its ``STATUS`` bit before
+it sends traffic.
 
 During scan shift ``core_rst_n`` must stay high, because the ``cfg_clk``
 divider is held while it is low and chain 1 would stop. The registers at
@@ -507,8 +510,7 @@ clock must align its divider to ``cfg_phase``, because in the other phase
 it would launch exactly on the block's capture edge.
 
 ``cfg_phase`` comes straight from ``u_cfg_phase.cfg_phase_q``, a
-``core_clk`` register beside its pin on the west edge, with the output
-budget of the CXL ports. Counting the ``core_clk`` rising edges after
+``core_clk`` register beside its pin on the west edge. Counting the ``core_clk`` rising edges after
 ``core_rst_n`` rises as 1, 2, 3 and so on, ``cfg_clk`` first rises at edge
 4, the AXI4-Lite port works from edge 8 and ``cfg_phase`` first marks edge
 10. A release close to an edge can move all of this by one edge, so the
