@@ -11,9 +11,8 @@ channel's tracker checks the translation when it arrives and replays the
 request if the row was wrong.
 
 The behaviour at the ports and registers is specified in the interface
-specification (``doc/interface.rst``). This document covers how we build it.
-Sizes, areas and clock latencies below are estimates until synthesis and
-layout replace them.
+specification. This document covers how we build it. Sizes and latencies
+that runs have measured name their run, and the rest are estimates.
 
 Levels, modes and names
 -----------------------
@@ -231,8 +230,8 @@ Channel partition
 
 The partition holds the clock crossings, the speculative tracker, the state
 of 32 banks, the open-page picker and the DFI port. All core-side ports are on
-the north edge, where the top's buses arrive, and the DFI port is on the south
-edge.
+the north edge, where the top's buses arrive, the DFI port is on the south
+edge and the scan ports are on the west edge.
 
 .. list-table:: ``mc_channel`` ports
    :header-rows: 1
@@ -256,7 +255,7 @@ edge.
      - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - 5
      - chain 0 ``core_clk``, chain 1 ``ch_clk``
-     - north
+     - west
    * - request
      - ``req_valid``, ``req_ready``, ``req_op[1:0]``, ``req_slot[5:0]``,
        ``req_line[5:0]``, ``req_addr[26:0]``
@@ -684,25 +683,27 @@ Floorplan
 ---------
 
 The outline is about 2:1. The four partitions sit in a row along the south
-edge, 8 um apart, ``u_ch0`` to ``u_ch3`` from west to east, each with its DFI
-pins facing its PHY. Above each partition is its buffer column, the remap
-block sits between columns 1 and 2 at the centre, the CXL port band runs
-along the north edge and the AXI4-Lite block, configuration registers and
-update port sit at the west end.
+edge, ``u_ch0`` to ``u_ch3`` from west to east, each with its DFI pins facing
+its PHY and at most 8 um from its neighbour. Above each partition is its
+buffer column, the remap block sits between columns 1 and 2 at the centre,
+the CXL port band runs along the north edge and the AXI4-Lite block,
+configuration registers and update port sit at the west end.
 
 Partition size
 ~~~~~~~~~~~~~~
 
-At 26,000 cells the partition holds about 13,000 flops. The crossings alone
-store 6,976 bits (see the crossing table). As scan flops (``SDFHx1``, 1.35 x
-0.27 um = 0.36 um2) the flops take about 4,700 um2. The other 13,000 cells
-at about 0.12 um2 add 1,600 um2, and clock buffers, gates and repair about
-300 um2, which gives about 6,600 um2 of cells. At 62% utilization that needs
-6,600 / 0.62 = 10,650 um2, about 105 x 100 um. The exact width is set from
-the synthesized area, since 105 x 100 um at 6,600 um2 is 63%.
+The partition's core is sized from its synthesized area, so that the cells
+come to 62% once the scan flops, taps, clock tree and repair buffers are in.
+At ``TRACKER_DEPTH`` 16 the netlist holds 7,582 um2 of cells and the scan
+flops add 1,033 um2 (run p10). The tree, hold buffers and repair then add
+about 15%, which run p9 measured. That needs
+(7,582 + 1,033) x 1.15 / 0.62 = 15,980 um2 of core, or 129.71 x 123.39 um
+at a height-to-width ratio of 0.95 on the site grid. A margin of 2.16 um on
+every side for the pins makes the partition 134.03 x 127.71 um. Run p10
+ended at 61.8% routed.
 
 Inside the partition the DFI logic lies along the south edge and the
-crossings and tracker along the north edge.
+crossings' core side along the north edge, with the tracker between them.
 
 SRAMs
 ~~~~~
@@ -724,33 +725,40 @@ SRAMs
      - 5,618 um2
 
 Both SRAMs have every signal pin on their west edge (M4) and block M1 to M4.
-A buffer column is four 64x256 SRAMs in two rows of two, 66.5 x 93.6 um. The
-left SRAM of each row is mirrored, so both pin edges face a central channel
-of about 10 um that holds the column's buffer control. The remap block is two
-rows of four 256x64 SRAMs in mirrored pairs, about 67 um of SRAM plus two
-channels, or about 80 um wide and 84 um high. The 512-bit buses cross the
-SRAMs on M5 to M7.
+A buffer column is two pairs of 64x256 SRAMs, the read-return pair 20 um
+above its partition and the write pair 8 um above that. In each pair the
+left SRAM is mirrored, so both pin edges face a 20 um channel that holds the
+column's buffer control. A column is therefore 86.5 um wide and 101.6 um
+high. The remap block has ways 0 to 3 on the lower SRAM row and 4 to 7 on
+the upper one, as mirrored pairs around 12 um channels with 6 um between
+the pairs, which makes it 96.88 um wide. The 512-bit buses cross the SRAMs
+on M5 to M7.
 
 Die size
 ~~~~~~~~
 
-Width. Four partitions and three 8 um channels take 4 x 105 + 3 x 8 = 444 um,
-and with margins at both ends the die is about 460 um wide. In the SRAM band,
-four columns of about 76.5 um and the 80 um remap block take 386 um, leaving
-about 75 um for the west-end block and the gaps. A column centred on its
-partition leaves only about 36 um between columns 1 and 2, so columns 1 and 2
-are moved outward by about 25 um to make room for the remap block.
+Width. Four partitions and three 8 um channels take
+4 x 134.03 + 3 x 8 = 560.11 um, which is 560.14 um on the site grid. With
+the 2.16 um margins the die is 564.46 um wide. Each partition is placed on a
+0.432 um grid, which holds both the site and the M5 track pitch, so the
+channels come to 7.668 um. In the SRAM band the four columns and the remap
+block take 443 um. Each column's channel sits over the mean position of its
+partition's ``wd_data`` and ``rd_data`` pins, about 65% of the way across
+the partition, and columns 1 and 2 move apart by the same amount to make
+room for the remap block.
 
-Height. The partition takes 100 um and a buffer column 93.6 um. The port band
-along the north edge, the channel above the partitions where the buses turn
-into the partition pins, and the SRAM halos take the remaining 36 um, for
-about 230 um.
+Height. The die is the larger of half its width (280.07 um) and the stack
+from south to north: a 4.32 um strip of rows for the top's port buffers,
+the partition (127.71 um), a 20 um gap, two SRAM rows of 46.8 um with 8 um
+between them, and a 40 um port band. The stack is 293.63 um, so it sets the
+height, which is 293.76 um on the row grid and 298.08 um with the margins.
 
-The die is then 460 x 230 um = 105,800 um2. The partitions take 42,000 um2,
-so the top has about 64,000 um2, of which the 24 SRAMs take about 30,500 um2.
-The top's 16,000 cells need only about 4,100 um2 at the partition's average
-cell area. The top's size is set by its SRAMs, the partitions and the
-512-bit buses, not by its cells.
+The die is then 564.46 x 298.08 um = 168,254 um2 (runs t11 and t12), about
+1.9:1, against the goal of at most 170,000 um2. The partitions take
+68,467 um2 and the 24 SRAMs 30,516 um2, which leaves about 65,600 um2 of
+core for the top's cells. They fill 67% of it after placement (t12). The
+top's size is set by its SRAMs, the partitions and the 512-bit buses rather
+than by its cells.
 
 Pins
 ~~~~
@@ -759,37 +767,49 @@ Pins
    :header-rows: 1
 
    * - Level
-     - Edge
+     - Edge, layer
      - Ports
      - Pins
    * - top
-     - north
+     - north, M5
      - ``m2s_req_`` (66), ``m2s_wd_`` (514), ``s2m_drs_`` (531),
        ``s2m_ndr_`` (18), ``core_clk``, ``core_rst_n``
      - 1,131
    * - top
-     - south
-     - ``dfiN_`` (577), ``chN_clk``, ``chN_rst_n``, under partition N
-     - 4 x 579 = 2,316
+     - south, M5
+     - ``dfiN_`` (577), ``chN_clk``, ``chN_rst_n`` under partition N, and
+       the four scan ports of chains 2 + 2N and 3 + 2N under its south-west
+       corner
+     - 4 x 583 = 2,332
    * - top
-     - west
+     - west, M4
      - ``remap_upd_`` (66), ``axil_`` (106), ``cfg_phase``, ``scan_en``,
-       ``scan_in`` (10), ``scan_out`` (10)
-     - 194
+       ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 178
    * - partition
-     - north
-     - core side, configuration, scan, ``core_clk``, ``core_rst_n``
-     - 798
+     - north, M5
+     - core side, configuration, ``core_clk``, ``core_rst_n``
+     - 793
    * - partition
-     - south
+     - south, M5
      - DFI port, ``ch_clk``, ``ch_rst_n``
      - 579
+   * - partition
+     - west, M4
+     - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 5
 
-``core_clk`` and ``core_rst_n`` sit at the centre of the north edge. The
-partition north edge is the densest, with 798 pins on about 100 um or one per
-0.13 um. We spread them over M3 and M5, about 400 pins a layer, which puts a
-pin on every fifth M5 track (48 nm pitch). The top's south edge carries 579
-pins under each partition on M5 and M7.
+Each group is spread evenly along its edge, 3 um clear of the corners. At
+the top, ``core_clk`` and ``core_rst_n`` sit in the middle of the north
+edge, between the request ports and the response ports. The partition's
+north edge is the densest, with 793 pins on 128 um, one every 0.161 um or
+3.4 M5 tracks (48 nm pitch). Its ``core_clk`` pin lies between
+the write data and the read data, 86.9 um from its west edge. Every
+``dfiN_``, ``chN_clk`` and ``chN_rst_n`` pin of the top sits at the x of the
+matching pin of partition N, so the partition's south pitch of 0.221 um
+carries through to the die edge. The scan ports of partition N's two chains
+lie 0.5 to 2.0 um east of its west edge, so that no chain crosses the die
+from the west edge.
 
 Power plan
 ----------
