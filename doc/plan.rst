@@ -822,23 +822,49 @@ Power plan
      - Grid
      - IR-drop share
    * - partition
-     - M1 to M5
-     - M1 and M2 rails, M5 straps that carry the supply pins
+     - M2 to M5
+     - M1 and M2 rails, M5 straps at 5.4 um that are the supply pins
      - 1.0% (6.3 mV at 0.63 V)
    * - top
-     - M1 to M7
-     - M1 and M2 rails, M5 straps, M6 straps across the partitions, M8 and
-       M9 mesh fed from bump points
+     - M2 to M7
+     - M1 and M2 rails, M5 straps between the macros, M6 straps at 5.4 um
+       and M7 straps at 10.8 um over everything, M8 and M9 mesh at 10.8 um
+       whose M9 stripes are the supply pins
      - 2.0% (12.6 mV)
 
 The static IR-drop limit of 3% per rail (18.9 mV at the SS supply of 0.63 V)
 is split between the levels because their drops add. The top takes the larger
-share because its mesh carries every partition's current from the bumps, while
-a partition's straps only span 100 um. Each SRAM counts as 3 mW, which is 4.8
+share because its mesh carries every partition's current, while a
+partition's straps only span 134 um. Each SRAM counts as 3 mW, which is 4.8
 mA at 0.63 V. A buffer column draws about 19 mA and the remap block about 38
-mA at the die centre. Some bump feed points are therefore placed over the
-remap block. The SRAM supply pins are horizontal M4 stripes, which the top's
-M5 straps cross.
+mA at the die centre. The mesh is uniform over the whole die, and no feed
+point is placed for the remap block. The sign-off configuration names no
+feed points either, so sign-off feeds each net at every M9 stripe along its
+whole length, and the chip must bring the supply to every stripe. The SRAM
+supply pins are horizontal M4 stripes, which M5 straps of their own cross.
+The top's M6 straps land on the partitions' M5 straps.
+
+.. list-table:: Static IR drop (sign-off, SS)
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - top
+     - 2.0%
+     - 1.09%
+     - 1.13%
+     - t8 (frozen RTL, the grid of today on t7's larger die)
+   * - partition
+     - 1.0%
+     - 0.29% on the worse rail
+     -
+     - p10
+
+No routed top exists on the current outline, so the top's drop has not been
+computed on it.
 
 SLVT cells are kept to at most 28% of the cells at each level. RVT is the
 default.
