@@ -485,39 +485,53 @@ Clock plan
 ----------
 
 Every clock has a planned trunk from its pin to one regional gate per region.
-A regional gate is an ``mc_clock_gate``, mapped onto ``ICGx1_ASAP7_75t_R``,
-with ``scan_en`` on its test enable. SRAM clock pins hang on their region's
-gated tree. At least 85% of the flops at each level sit behind a regional
-gate. The flops that do not are the enable registers, the synchronisers, the
-reset synchronisers and the ``cfg_clk`` divider.
+A regional gate is an ``mc_clock_gate`` with ``scan_en`` on its test enable.
+Synthesis maps it onto ``ICGx1_ASAP7_75t_R``, and the tree stage sizes it by
+the leaves below it to the LVT ``ICGx2`` (up to 8), ``ICGx3`` (up to 64) or
+``ICGx5``. SRAM clock pins hang on their region's gated tree. At least 85% of
+the flops at each level sit behind a regional gate. The flops that do not
+are the enable registers, the synchronisers, the reset synchronisers and the
+``cfg_clk`` divider.
+
+Where placement spreads a gate's registers over more than about 100 um, the
+tree stage splits the gate along x into parts that share its enable and test
+enable, each beside its own registers, so that the long run is on the trunk
+rather than below the gate (Implementation flow, Clock trunks).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Region
-     - Gates
+     - Gates in the RTL
+     - Parts after the split
    * - ``core_clk``
-     - CXL port band, four sections of about 110 um
+     - CXL port band, four sections
      - 4
+     - 9 (2, 2, 4, 1)
    * - ``core_clk``
      - remap block
      - 1
+     - 3
    * - ``core_clk``
      - buffer columns 0 to 3
      - 4
+     - 11 (2, 2, 3, 4)
    * - ``core_clk``
      - core side of each partition
      - 1 per partition
+     - 2 per partition
    * - ``cfg_clk``
      - configuration block
+     - 1
      - 1
    * - ``chN_clk``
      - tracker, scheduler (bank state and picker), DFI port
      - 3 per partition
+     - 3 per partition
 
-That makes 13 gates on ``core_clk``, one on ``cfg_clk`` and three on each
-channel clock.
+That makes 13 gates on ``core_clk`` (31 parts), one on ``cfg_clk`` and three
+on each channel clock.
 
 .. list-table:: Latency budget (SS, with OCV, from the top clock pin)
    :header-rows: 1
@@ -540,8 +554,11 @@ channel clock.
    * - SRAM clock pins
      - about 270 ps
      -
-   * - partition flops, any clock
+   * - partition ``core_clk`` flops
      - 330 ps
+     - 595 ps
+   * - partition ``ch_clk`` flops, from the ``chN_clk`` pin
+     - 450 ps, within 80 ps
      - 595 ps
    * - skew within the top or a partition
      -
@@ -550,74 +567,29 @@ channel clock.
      -
      - 100 ps
 
-The table below follows each segment through the runs, at SS. After the tree
-the figures use placement parasitics, routed ones the flow's extraction.
-Partition figures are from the partition's own ``core_clk`` or ``ch_clk`` pin.
-
-.. list-table:: Latency by segment
-   :header-rows: 1
-
-   * - Segment
-     - Target
-     - After the tree
-     - Routed
-   * - top: ``core_clk`` pin to the top's regional gates
-     - 190 ps, within 30 ps
-     - t11a: 208.2 to 234.6 ps; t11c (partitions in the balance):
-       313.5 to 329.6 ps
-     - t8: 217.7 to 306.4 ps, t9: spread 61.4 ps
-   * - top: ``core_clk`` pin to each partition pin
-     - 190 ps less the partition's pin-to-gate latency
-     - t11c: 272.2 to 295.4 ps
-     - t9: 298 to 348 ps
-   * - top: regional gate to leaf flops
-     - 130 ps
-     - t11a: 200 to 300 ps, padded to the latest subtree
-     -
-   * - top: ``core_clk`` flops
-     - 320 ps (limit 350 ps)
-     - t11a: 410.3 to 553.2 ps; t11c: 547.9 to 679.3 ps
-     - t9: up to 751.5 ps
-   * - top: ``cfg_clk`` flops
-     - within 40 ps of ``core_clk`` flops (limit 420 ps)
-     - t11c: 576.5 to 600.4 ps
-     - t9: up to 666.2 ps
-   * - partition: ``core_clk`` pin to its regional gates
-     - 20 to 40 ps
-     - p8: 73.4 ps; p10: 42.3 ps
-     - p7: 82 ps; p10: 40.0 ps
-   * - partition: regional gate to ``core_clk`` flops
-     - 130 ps
-     - p8: 216 to 261 ps; p10: 226 to 255 ps
-     - p7: 251 to 281 ps; p10: 218 to 260 ps
-   * - partition: ``core_clk`` pin to flops
-     - about 170 ps
-     - p8: 289.2 to 334.3 ps; p10: 268.3 to 297.2 ps
-     - p7: 333 to 399.3 ps; p10: 258.4 to 300.4 ps
-   * - partition: ``ch_clk`` pin to flops
-     - 450 ps, within 80 ps (limit 595 ps)
-     - p8: 389.0 to 429.5 ps; p10: 312.4 to 335.6 ps
-     - p7: 401.9 to 509.2 ps; p10: 305.6 to 351.4 ps
-
-The partition's trees take 220 to 260 ps below their gates, not the 130 ps
-planned, and its pin-to-flop latency is therefore about 290 ps. The top's
-trunk needs about 270 ps to reach the pins of the outer partitions from the
-pin at the north centre (run t11c). With the partitions' gates balanced
-against the top's, every ``core_clk`` flop of both levels then lands at
-about 550 to 630 ps. The two levels stay within the 100 ps allowed between
-them, but the top's 350 ps limit is out of reach until both the partition's
-trees and the trunk are shortened (DR-15).
+The measured arrival of every trunk end and tree against this budget is
+tabled in the flow document (Implementation flow, Clock trunks), from run
+p10 for the partition, run t12 for the top after its tree, and run t9 for
+the routed top on the frozen RTL. In short, the partition's gates see the
+edge 42 ps after its pin as planned, but its trees take 226 to 255 ps below
+them rather than 130 ps, so its ``core_clk`` flops land 268 to 297 ps after
+the pin (p10). The top's trunk reaches the partitions' pins at 270 to
+289 ps and its own gate parts at 312 to 326 ps, and its trees take a
+further 223 to 319 ps, so the top's ``core_clk`` flops land at 541 to
+632 ps (t12, estimate). The two levels stay within the 100 ps allowed
+between them, but the top's 350 ps limit is out of reach until both the
+partition's trees and the trunk are shortened (DR-15).
 
 Deriving the budget
 ~~~~~~~~~~~~~~~~~~~
 
 The farthest ``core_clk`` gates are the partition core sides at the two ends
-of the die. A partition clock pin is about 300 um of route from the pin at
-the north centre. We give the trunk 190 ps and pad the nearer gates to land
-within 30 ps of it. A single gate for the whole
-440 um port band would leave its end registers about 215 um from the gate,
-with 180 to 200 ps of leaf delay at SS. Cut into four sections, no flop is
-more than about 60 um from its gate and 130 ps covers the leaf. The top
+of the die. In t12's floorplan the partitions' ``core_clk`` pins are 223 um
+(``u_ch1``) to 389 um (``u_ch3``) of Manhattan route from the pin at the
+north centre. We give the trunk 190 ps and pad the nearer gates to land
+within 30 ps of it. A single gate for the whole 560 um port band would leave
+its end registers about 280 um from the gate. Cut into four sections, no
+flop is more than about 70 um from its gate and 130 ps covers the leaf. The top
 ``core_clk`` flops then arrive at 190 + 130 = 320 ps, 30 ps inside the 350 ps
 limit.
 
@@ -635,12 +607,14 @@ routed partition. The core-side gate then sees the edge at 190 ps like every
 other gate. We allow the partition 330 ps, 10 ps more than the top flops,
 for that pin-to-gate path until the routed figure is known. This keeps the
 top-to-partition skew near 10 ps against 100 ps and leaves 265 ps of the
-595 ps limit. The channel clocks enter next to their partition. Their
-trees are short and stay inside the same 330 ps.
+595 ps limit. The channel clocks enter next to their partition, so they
+need no trunk at the top, and their trees have the 450 ps of the table.
 
 The SRAM clock pins are placed about 50 ps ahead of the flops of their region.
 This moves 50 ps from the setup of the SRAM inputs to their hold, and gives
-the SRAM read path 50 ps more.
+the SRAM read path 50 ps more. The tree stage does this by joining each SRAM
+one stage above the registers' leaf buffers. Three stages of lead gave more
+hold misses after the balance (11,098 endpoints against 9,962, run t12b).
 
 Gate enables
 ~~~~~~~~~~~~
