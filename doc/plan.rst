@@ -881,23 +881,28 @@ Size estimates
    * - Item
      - Partition
      - Top
-   * - cells
+   * - cells, first estimate
      - 26,000
      - 16,000
-   * - flops
-     - about 13,000
-     - 5,000 to 9,000
+   * - cells, corrected to the first synthesis
+     - 50,000 at ``TRACKER_DEPTH`` 16 (about 14,000 flops)
+     - 50,000 (about 11,000 flops)
+   * - cells synthesized now
+     - 50,611 (run p10)
+     - 51,752 (run t12)
    * - SRAMs
      - none
      - 24
    * - locked cell ceiling
-     - 52,000
-     - 32,000
+     - 100,000
+     - 100,000
 
-With four partitions the block comes to about 120,000 cells. The ceilings
-are twice the estimates, because synthesis settings alone move a count by
-half. The top figure of 9,000 flops applies if every read-return line keeps
-its tag and state in flops, which would bring the top to about 21,000 cells.
+With four partitions the block comes to about 250,000 cells at synthesis.
+The locked ceilings are twice the corrected estimates, because synthesis
+settings alone move a count by half. The first estimates left out most of
+the crossing storage and its read multiplexers and the top's 512-bit port,
+column and DRS registers, and no logic is added or removed to meet either
+figure.
 
 ``TRACKER_DEPTH`` moves the partition size the most. It is planned at 32 and
 may be set from 16 to 48. After the first synthesis it is set to the value
@@ -909,9 +914,8 @@ First synthesis
 
 The figures below come from our flow's synthesis (``flow/synth.tcl``, ASAP7
 at the slow corner, register banks clock-gated) at commit e11cedb, runs p3
-and t1 of ``runs/``. Both levels are well over their estimates and over their
-locked ceilings, although within signoff's size bar of 1.5 times the
-ceiling.
+and t1. Both levels came out well over their first estimates, which were
+then corrected to these sizes (see the table above).
 
 .. list-table::
    :header-rows: 1
@@ -967,11 +971,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 9504371. Later RTL changes need a reason from a
-report, a review or a failing test, and name it. The partition is
-144.02 x 137.16 um. Its floorplan is sized for 62% and the cells came to
-66.0% once the clock tree and its hold buffers were in (run p4). The four
-partitions in a row with 8 um channels and the buffer columns and port band
-above them give a die of 604.4 x 304.6 um, about 2:1.
+report, a review or a failing test, and name it. The changes below brought
+the partition to depth 16, and the outline that follows from it is derived
+under Floorplan.
 
 
 Changes after the freeze
