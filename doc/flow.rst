@@ -5,9 +5,13 @@ The flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by
 make through ``flow/flow.mk``. Each stage reads the previous checkpoint,
 does one job and writes ``build/LEVEL/N_STAGE.odb``, so a change reruns only
 the stages after it. The ASAP7 platform files are read where ORFS installs
-them and nothing of the kit is copied. Every OpenROAD run is pinned to four
-threads. Figures below name their run in the runs table (``runs/README.rst``):
-p3 is the partition and t2 the top, both on the RTL of commit e11cedb.
+them and nothing of the kit is copied. Every OpenROAD stage is pinned to a
+fixed thread count, because runs repeat exactly only at a fixed count: four,
+except the detailed route and the repair stage on the routed database (eight
+at the partition, twelve at the top). Figures below name their run in the
+runs table. The current ones are p10 for the partition (RTL of 91f400e,
+signed off) and t11 and t12 for the top on p10's partition. Routed figures
+of the top still come from t8 and t9, on the frozen RTL and p7's partition.
 
 Stages
 ------
@@ -18,7 +22,7 @@ Stages
    * - Stage
      - Script
      - Checkpoint
-     - Partition runtime (run p3)
+     - Partition runtime (run p3 unless named)
    * - synthesis
      - ``flow/synth.tcl`` (Yosys)
      - ``1_synth.v``, ``synth_stat.txt``
@@ -51,17 +55,41 @@ Stages
      - ``flow/report_timing.tcl``, ``flow/image.tcl``
      - ``place_timing.txt``, ``runs/LEVEL_place.png``
      - 110 s
+   * - clock trunks and trees, balance, chains again, repair
+     - ``flow/cts.tcl``, ``flow/clock_tools.tcl``, ``flow/clock_balance.tcl``
+     - ``8_tree.odb``, ``cts_latency.txt``, ``8_cts.odb``
+     -
+   * - global route and repair
+     - ``flow/groute.tcl``
+     - ``9_groute.odb``
+     -
+   * - detailed route
+     - ``flow/route.tcl``
+     - ``10_route.odb``, ``route_drc.rpt``
+     - 59 min in run p10 (eight threads)
+   * - repair on the routed database
+     - ``flow/eco.tcl``
+     - ``10_eco.odb``
+     -
+   * - fill, netlists, extraction, GDS, picture
+     - ``flow/final.tcl``, ``flow/gds.py``, ``flow/image.tcl``
+     - ``11_final.odb``, ``11_final.v``, ``11_final.spef``, ``11_final.gds``
+     -
    * - partition views for the top
      - ``flow/abstract.tcl``
      - ``mc_channel.lef``, ``mc_channel_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - 52 s a corner
 
 The make targets are ``synth-LEVEL``, ``floorplan-LEVEL`` (through the
-power grid), ``gplace-LEVEL``, ``place-LEVEL`` and ``flow-LEVEL`` (through
-placement), with ``mc_channel`` and ``trachyte_mc`` as levels.
-``check-floorplan-LEVEL`` runs ``flow/check_floorplan.tcl`` on the placed
-database. The partition path that CI runs, through global placement, took
-about eight minutes in run p3 (475 s) on four threads of a shared machine.
+power grid), ``gplace-LEVEL``, ``place-LEVEL`` (with the placed timing and
+picture), ``cts-LEVEL``, ``groute-LEVEL``, ``route-LEVEL``, ``eco-LEVEL``
+and ``flow-LEVEL`` (through the GDS and the routed picture), with
+``mc_channel`` and ``trachyte_mc`` as levels, and ``abstract-mc_channel``
+for the partition's views. ``check-floorplan-LEVEL`` runs
+``flow/check_floorplan.tcl`` on the placed database. Runtimes without a
+figure were not recorded. The partition path that CI runs, through global
+placement, took about eight minutes in run p3 (475 s) on four threads of a
+shared machine.
 
 A stage is rerun when the content of its inputs changes, not their dates.
 Each stage has a digest file under ``build/LEVEL/digest`` holding a hash of
