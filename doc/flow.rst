@@ -269,7 +269,7 @@ that the cells come to 62% after all of them:
    * - Item
      - Value
    * - synthesized cell area (``TRACKER_DEPTH`` 16)
-     - 7,585 um2
+     - 7,582 um2
    * - scan swap (14,166 flops, DFFHQNx1 to SDFHx1)
      - +1,033 um2
    * - repair, taps, clock tree and hold buffers (``floorplan_growth``)
@@ -283,12 +283,9 @@ that the cells come to 62% after all of them:
    * - die, with a 2.16 um margin for the pins
      - 134.03 x 127.71 um
 
-Run p4 sized the core with a growth of 1.10 for 62% and ended at 66% after
-the tree and hold repair, and its detailed router did not converge. Runs p5
-and p7 took the growth that p4 measured, at 61%, and p7 ended at 61.2%
-routed. Run p8 has far fewer hold buffers (2,430 against 17,900 in p7), so
-its cells fill 56% of the core after the tree, and p9 ended at 57.3%
-routed. Run p10 took p9's growth of 1.15 and ended at 61.8%.
+The growth of 1.15 is what the tree, the repairs and the hold buffers added
+in run p9, which was sized with 1.25 and ended at 57.3% routed. Run p10
+ended at 61.8%.
 
 A band of the core side along the north edge (the ``core_clk`` registers
 and gates, found by tracing the clock through its gates, in a fence at 70%
@@ -324,16 +321,16 @@ which land on the M5 pins.
 
 The top has the same rails and M5 straps between its macros, M6 straps at
 5.4 um and M7 at 10.8 um over everything, and an M8 and M9 mesh (1.6 um
-wide, 10.8 um pitch) carrying the supply pins where the bumps will land.
-The core's M5 straps run up to the SRAMs' north and south edges. With M6 at
-10.8 um, M7 at 21.6 um and the mesh at 50 um, run t6 dropped 7.3% on VDD
-and 9.3% on VSS at the remap SRAMs against 2%. Most of it was the path
-from the mesh down to the SRAMs' M4 pins, so we doubled M6 and M7 and
-brought the mesh to the M7 pitch. An own static analysis on run t7's
-placement (SRAMs at 5.8 mW, supplies on the M9 pins) gave 8.3% and 7.8%
-for the old grid and 1.4% and 1.5% for the new one, and signoff's own
-check passes run t8 at 1.09% and 1.13%. M8 and M9 carry no
-signals, and M6 and M7 give up another 5% of their tracks. M6 to
+wide, 10.8 um pitch) over the whole die, whose M9 stripes are the supply
+pins. The mesh is uniform, and no feed point is placed for any block.
+Sign-off feeds each net at every M9 stripe along its length, because its
+configuration names no feed points. The core's M5 straps run up to the
+SRAMs' north and south edges. With M6 at 10.8 um, M7 at 21.6 um and the
+mesh at 50 um, run t6 dropped 7.3% on VDD and 9.3% on VSS at the remap
+SRAMs against 2%, most of it on the way from the mesh down to the SRAMs' M4
+pins, which is why M6 and M7 are this dense. Signoff's own check passes the
+current grid at 1.09% and 1.13% (run t8, on t7's larger die). M8 and M9
+carry no signals, and the grid takes about a tenth of M6 and M7. M6 to
 M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um, because
 pdngen's default arrays break the deck's cut spacing. The SRAMs' M4 rails
 are reached by M5 straps of a macro grid. Each supply net is checked by
@@ -373,26 +370,36 @@ change, and ``scan_chains.txt`` is written again with the new order.
 .. list-table:: Chains
    :header-rows: 1
 
-   * - Level (run)
+   * - Level
      - Chain
      - Clock
      - Flops
-   * - ``mc_channel`` (p3)
+     - Run
+   * - ``mc_channel``
      - 0
      - ``core_clk``
-     - 5,300
-   * - ``mc_channel`` (p3)
+     - 5,557
+     - p10 (RTL of 91f400e)
+   * - ``mc_channel``
      - 1
      - ``ch_clk``
-     - 10,214
-   * - ``trachyte_mc`` (t2)
+     - 8,457
+     - p10
+   * - ``trachyte_mc``
      - 0
      - ``core_clk``
-     - 10,568
-   * - ``trachyte_mc`` (t2)
+     - 12,709
+     - t7 (frozen RTL with 29916a8)
+   * - ``trachyte_mc``
      - 1
      - ``cfg_clk``
      - 612
+     - t7
+
+No committed record gives the top's chain lengths on the current RTL. Runs
+t11 and t12 stitched them, but their ``scan_chains.txt`` is not kept, and
+the top's flops grew with the registered partition boundary (t10), so
+t7's figures are not those of the current top.
 
 SDFH has only QN, and each flop stores the inverse of SI, so a chain inverts
 once per flop. An even chain passes its data straight through and an odd
