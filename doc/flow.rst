@@ -409,61 +409,64 @@ the top are the partitions' own and pass through the top unchanged.
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.68 (0.70 at the
-top), with one timing reweight at half overflow instead of the default two,
-which keeps the CI path under ten minutes. The flow sets a fanout limit of
-24, so that repair builds buffer trees for ``scan_en``, resets and wide
-selects rather than chains. At the top, the nets from the DFI, clock and
-reset pins into the partition pins just above them are kept as bare stubs,
-because no row between the die edge and a partition could hold a buffer.
-Repair then fixes slew and capacitance in RVT and LVT, and setup repair with
-a 20 ps margin may also use SLVT. Detailed placement and mirroring follow.
+Global placement is timing driven at a target density of 0.60 in the
+partition, where the picker's age matrix overflowed M2 and M4 at 0.68 (run
+p5), and 0.70 at the top. It makes one timing reweight at half overflow
+instead of the default two, which keeps the CI path under ten minutes. The
+flow sets a fanout limit of 24, so that repair builds buffer trees for
+``scan_en``, resets and wide selects rather than chains.
+
+``buffer_ports`` then puts a buffer of its own beside every port that
+switches, because sign-off fails a port that meets logic directly. At the
+top that includes the DFI and channel reset ports, which run to the
+partition pins just above them. Their buffers sit on the rows of a 4.32 um
+strip between the south edge and the partitions
+(``floorplan_port_strip``). Clock ports are left to the tree stage, which
+puts a root buffer at each of them, and the ``dfiN_wrdata_mask`` outputs,
+which are constant, stay plain wires to the partition pins (t10). Repair
+then fixes slew and capacitance in RVT and LVT, and setup repair with a
+20 ps margin may also use SLVT. Detailed placement and mirroring follow.
 
 Timing is reported at the slow corner (SS, 0.63 V, 100 C) with the sign-off
 SDCs, ideal clocks and placement parasitics. OpenSTA passes no clock through
 an ICG whose SE is held at 1, so the shift report leaves ``scan_en`` free and
 times D and SI paths alike at the shift period. The top is timed with the
-partitions' slow-corner views from the placed partition.
+slow-corner view of the routed partition (p10's final views in t12). Hold
+is not repaired before the clock tree, and the placed hold of these runs is
+not recorded.
 
-.. list-table:: After placement (runs p3 and t2)
+.. list-table:: After placement
    :header-rows: 1
 
-   * - Level
+   * - Level (run)
      - Mode
      - WNS (ps)
      - TNS (ps)
-     - Hold WNS (ps)
-   * - ``mc_channel``
+   * - ``mc_channel`` (p10)
      - ``func``
-     - -8.2
-     - -29
-     - -6.8
-   * - ``mc_channel``
-     - ``shift``
-     - 479.8
+     - +17.7
      - 0
-     - -6.8
-   * - ``trachyte_mc``
-     - ``func``
-     - -132.0
-     - -90,179
-     - -8.6
-   * - ``trachyte_mc``
+   * - ``mc_channel`` (p10)
      - ``shift``
-     - -24.2
-     - -34
-     - -8.6
+     - +448.4
+     - 0
+   * - ``trachyte_mc`` (t12)
+     - ``func``
+     - -69.6
+     - -3,076.8
+   * - ``trachyte_mc`` (t12)
+     - ``shift``
+     - +219.2
+     - 0
 
 The target is no worse than -50 ps, which the partition meets and the top
-misses in functional mode. SLVT came to 4.5% of the partition's cells and
-2.9% of the top's. In the partition the worst paths are the read side of the
-wide crossing FIFOs, whose next read address depends on ``rd_ready`` in the
-same cycle and then selects one of 16 (write data) or 8 (read data) words of
-256 bits, and the tracker's queue count. In the top they are the DRS data
-registers of port section 3, the scan input of partition 3, which comes from
-the west edge about 450 um away, and the configuration fields into partition
-3 (``shift`` shows only this bound, since shift paths have 10 ns). Hold is
-not repaired before the clock tree.
+misses in functional mode. The worst placed endpoints of t12 are not
+recorded. In t11, placed the same way on the partition's tree views, they
+were the partitions' DFI inputs, which read pessimistic with ideal clocks
+at the top (see the open points), then the port band's ``req_ready_q``
+(-49.5 ps) and the status counters' 32-bit increments (-40.2 ps). SLVT is
+1.8% of the partition's cells routed (p10) and was 3.9% of the top's routed
+in t9.
 
 Top floorplan
 -------------
