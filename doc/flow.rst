@@ -471,10 +471,18 @@ in t9.
 Top floorplan
 -------------
 
-The four partitions sit in a row on the south edge, 8 um apart, and fix the
-width of the core (4 x 154.44 + 3 x 8 = 641.8 um with the partition of run
-p5). The height is half the width, or more if the partitions, the two SRAM
-rows and a 40 um port band need it, which gives a core of 641.79 x 321.03 um.
+``flow/floorplan.tcl`` reads the partition's outline from its abstract.
+The four partitions in a row with 8 um between them fix the width of the
+core, and the height is half the width or the stack of the port strip, the
+partition, the 20 um gap, the two SRAM rows and the 40 um port band,
+whichever is larger. On p10's partition (134.03 x 127.71 um) the stack wins,
+and the core is 560.14 x 293.76 um and the die 564.46 x 298.08 um
+(168,254 um2, runs t11 and t12). The derivation is in the design plan
+(Floorplan, Die size). ``flow/macros_trachyte_mc.tcl`` places each partition
+8 um after its western neighbour's edge, rounded down to a 0.432 um grid that
+holds both the sites and the 0.048 um track pitch to which ``place_macro``
+rounds up, so the channels are 7.668 um. Run t12 was floorplanned before
+that rounding and has channels of 8.004 um.
 
 Above each partition sits its buffer column. The read buffer pair is on the
 lower row, 20 um above the partition, and the write buffer pair 8 um above
@@ -509,12 +517,14 @@ where t9 had no blockage. Since run t11 the cap covers the whole band.
 
 The CXL buses run along the north edge in four sections, each carrying a
 quarter of the write data and of the DRS data, with requests, tags and
-``core_clk`` in the middle. Each ``dfiN_`` pin sits straight under the
-matching pin of partition N, so the stub to the PHY is a short M5 wire. The
-two scan chains of each partition enter and leave under its south-west
-corner (in run t10 the chain inputs ran up to 450 um from the west edge).
-The update port, AXI4-Lite, ``cfg_phase`` and the top's own scan chains
-come in from the west, above partition 0.
+``core_clk`` in the middle. Each ``dfiN_``, ``chN_clk`` and ``chN_rst_n``
+pin sits straight under the matching pin of partition N on M5, and reaches
+it through the top's buffer in the strip (the clock through the tree
+stage's root buffer and tap). The two scan chains of each partition enter
+and leave on the south edge under its south-west corner, 0.5 to 2.0 um east
+of its west edge (in run t10, from the west edge, the chain inputs ran up
+to 450 um). The update port, AXI4-Lite, ``cfg_phase`` and the top's own
+scan chains come in from the west on M4, above partition 0.
 
 Clock trees
 -----------
