@@ -526,117 +526,262 @@ of its west edge (in run t10, from the west edge, the chain inputs ran up
 to 450 um). The update port, AXI4-Lite, ``cfg_phase`` and the top's own
 scan chains come in from the west on M4, above partition 0.
 
-Clock trees
------------
+Clock trunks
+------------
 
 ``flow/cts.tcl`` builds each clock in three parts: a trunk that the script
-places, the trees below the regional gates that the tree builder makes, and
-pads that balance the subtrees. The procedures are in
-``flow/clock_tools.tcl`` and the balancing in ``flow/clock_balance.tcl``.
-``cts_trunks`` in the settings lists the regional gates of each clock, and
-``cts_sources`` where each clock starts (the ``core_clk`` and ``ch_clk``
-pins, and at the top the buffer after the ``cfg_clk`` divider).
+places from the clock's source to its regional gates, the trees below the
+gates, which the script also builds (``cts_tree_builder own`` at both
+levels), and pads that balance the trunk ends and the subtrees
+(``flow/clock_balance.tcl``). The procedures are in
+``flow/clock_tools.tcl``. In the settings, ``cts_trunks`` lists the regional
+gates of each clock, ``cts_sources`` the pin or cell where it starts, and
+``cts_blocks`` the further trunk ends: the partitions' clock pins and, at
+the top, the ``cfg_clk`` divider flop.
 
-First every regional gate is moved to the centre of the registers it clocks.
-A root buffer then sits at the clock's source and drives one leg to each
-gate, with a repeater every 80 um. Each leg ends in a tap buffer beside its
-gate. The tap drives the gate and a free-running branch of its own, so the
-enable registers, the synchronisers and the gates that synthesis put outside
-the regional ones hang on the tap of the nearest gate. At the top, each
-partition's ``core_clk`` pin is also a trunk end, with its tap buffer just
-above the pin, because the partition has its own tree behind the pin. Each
-channel clock gets a root buffer at its port and a tap below its
-partition's ``ch_clk`` pin, so that no clock port runs straight into a
-partition.
+Every trunk is laid the same way:
 
-The partition's ``core_clk`` gates are the exception
-(``cts_gates_at_source``). They stand beside the ``core_clk`` pin and its
-root buffer drives them directly, so the partition's gates see the edge
-about 40 ps after its pin, as the clock plan asks. Their trees then begin
-with the run from the pin to the core side's registers. On run p10's
-placement this took the ``core_clk`` registers from 280 to 309 ps to 268 to
-297 ps after the pin and the hold buffers of the tree stage from 2,093 to
-1,785.
+1. Each gate named in ``cts_gate_splits`` is split into parts along x. The
+   loads of the gate's output are sorted by x and cut into runs of equal
+   weight, where a load weighs as many leaves as it has behind it. Every
+   part is a copy of the gate with its enable and test enable, named
+   ``GATE_partK`` from west to east.
+2. Each gate part moves to the centre of the leaves it clocks. For a clock
+   in ``cts_gates_at_source`` the gates stand instead in a row 2 um from the
+   source, 2 um apart.
+3. A root buffer sits at the source. From it one leg runs to each gate,
+   first along x and then along y, with a repeater every ``cts_trunk_step``
+   (80 um) of its length, and ends in a tap buffer at the gate. For a clock
+   in ``cts_trunk_hubs`` the root first drops straight to a hub buffer on
+   the median row of the gates, with repeaters on the way, and every leg
+   starts at the hub. With
+   ``cts_trunk_shared`` a repeater at the same place on the same net serves
+   every leg that passes it, so the hub drives a few legs rather than one
+   per gate. Gates at the source get no leg and no tap, and the root drives
+   them directly.
+4. The tap drives the gate's clock pin and a free-running branch buffer.
+   Every other load of the clock (enable registers, synchronisers, reset
+   synchronisers, gates from synthesis outside the regional ones) joins the
+   branch of the nearest gate, and the branch buffer moves to the centre of
+   its loads.
+5. Each pin in ``cts_blocks`` gets a leg of its own. It ends in a block tap
+   ``cts_block_tap_offset`` (4 um) outside a partition's pin, above a pin on
+   the partition's upper half and below one on its lower half, or 4 um
+   above the pin of a register.
 
-At the top, eight of the ten regional gates are split along x
-(``cts_gate_splits``, 24 parts in all), because placement spreads their
-registers over 150 to 400 um and the trees below single gates took 200 to
-300 ps (run t11). The trunk's repeaters stay 80 um apart: at 150 um the hub
-drove a dozen spans of that length alone, and one stage took 186 ps. The
-top's clock nets above the leaves are routed on M6 and M7, whose
-resistance (12 ohm/um) the tree stage uses for its estimate
-(``cts_wire_layer``).
+The root is ``BUFx24_ASAP7_75t_SL``. Hub, repeaters, taps, block taps and
+branch buffers are ``BUFx12f_ASAP7_75t_SL`` (``cts_buffer``). Every clock
+gate, regional or from synthesis, is sized by the leaves below it to
+``ICGx2`` (up to 8), ``ICGx3`` (up to 64) or ``ICGx5``, all LVT.
 
-Every gate is sized by its load (``ICGx2`` up to 8 loads, ``ICGx3`` up to
-64, ``ICGx5`` above), and where a net clocks both gates and registers, the
-registers move to a leaf buffer of their own. The tree builder then gets the
-list of nets below the trunk, so that it leaves the trunk as placed. It
-builds each listed net on its own, with clusters of at most 12 sinks within
-20 um and no dummy loads, from LVT ``BUFx8`` and ``BUFx12``, and with clock
-wires estimated on M5. The builder still left some leaves of small gates
-driving registers up to 60 um apart, and global routing keeps only non-leaf
-clock nets on the clock layers, so such a leaf ran on M2 and M3 with 370 ps
-of slew (run p4). ``flow/clock_split.tcl`` gives every leaf whose registers
-span more than 30 um a second buffer of the same master on the same parent
-net, beside the far half of the registers, so the tree's depth is unchanged.
+.. list-table:: Trunks as built
+   :header-rows: 1
 
-Both levels build their trees themselves (``cts_tree_builder own``). The
-top does because the tree builder stacked three trees below each buffer
-column's gate. The partition does since run p8, where on one placement the
-own trees with SLVT buffers brought the ``core_clk`` registers from 289 to
-334 ps to 230 to 258 ps after the pin, the ``ch_clk`` registers from 389 to
-430 ps to 299 to 328 ps, and took 4,459 hold buffers against 5,707. The
-partition's core gate is split in two before the trunk is laid
-(``cts_gate_splits``): the second part, ``u_core_gate.gate_part1``, takes
-the loads east of the middle of the gate's leaves, weighted by the leaves
-behind each, with the same enable. The partition copies a gate from
-synthesis whose registers lie more than 20 um apart. At the top the ``core_clk`` root drops to
-a hub buffer on the median row of its gates, and legs that pass the same
-place share its repeater. Below each regional gate a buffer beside the gate
-drives the tree. Registers are split into clusters of at most 16 within
-20 um by halving the group along its wider side, and each cluster gets an
-SLVT ``BUFx8``. Clusters, gates from synthesis and SRAMs are then grouped by
-8 under SLVT ``BUFx12f`` branches, level by level, with a span of 60 um
-that doubles at each level up. A gate from synthesis is moved to the centre
-of its registers. It joins the level that matches the depth of its own tree,
-so a gate of 16 registers stands where a cluster buffer would. Where its
-registers lie more than 60 um apart, the gate is copied for each group, and
-the copies share the enable and ``SE``. For example, one gate in column 0
-clocks 535 registers spread over 320 um of the die's width, and it became
-several copies. SRAMs join one level early.
+   * - Level, clock
+     - Source
+     - Hub and legs
+     - Ends
+   * - partition ``core_clk``
+     - ``core_clk`` pin, north edge, 86.9 um from the west corner
+     - none, the root drives both gate parts (``cts_gates_at_source``)
+     - ``u_core_gate.gate`` split in 2, each part with its branch
+   * - partition ``ch_clk``
+     - ``ch_clk`` pin, south edge, 74.1 um from the west corner
+     - one leg a gate, repeaters every 80 um
+     - taps at ``u_tracker_gate.gate``, ``u_scheduler_gate.gate`` and
+       ``u_dfi_gate.gate``, not split
+   * - top ``core_clk``
+     - ``core_clk`` pin, north edge at x = 290.1 um
+     - hub straight below the pin on the median row of the gate parts,
+       shared legs, repeaters every 80 um
+     - taps at the 23 parts of the nine gates (``u_gate_port0`` to ``3``
+       in 2, 2, 4 and 1, ``u_gate_remap`` in 3, ``u_gate_column0`` to
+       ``3`` in 2, 2, 3 and 4), block taps above the four partitions'
+       ``core_clk`` pins, and a tap beside the divider flop
+       ``u_cfg_divider.cfg_clk_q``
+   * - top ``cfg_clk``
+     - ``u_cfg_divider.cfg_clk_buffer0``, the source of the generated clock
+     - one leg, repeaters every 80 um
+     - tap at ``u_gate_config.gate``, not split
+   * - top ``ch0_clk`` to ``ch3_clk``
+     - ``chN_clk`` pin, south edge under partition N
+     - none, the root and the tap stand side by side
+     - block tap below ``u_chN/ch_clk``, so that no clock port runs
+       straight into a partition
 
-The builder does not balance one listed net against another. A gated
-subtree therefore ends later than the free branch beside it, by the gate's
-delay and the depth of its own tree. ``clock_balance.tcl`` first pads the
-taps of each clock until its gates' arrivals agree. At the top a
-partition's ``core_clk`` pin counts there as a gate that sees the edge the
-partition's pin-to-gate latency later (``cts_block_latency``, 42 ps from run
-p10), so the partitions' gates land with the top's. It then takes the latest
-mean register arrival among the subtrees of a clock as the target and pads
-each subtree at its root, a gate's CLK or a buffer's input, by the least
-delay that it and every subtree below it still need. Pads are LVT
-``BUFx2``, and their delay is measured after each of three rounds.
-``build/LEVEL/cts_latency.txt`` is the report of the trunk arrival at each
-regional gate and the spread of the registers behind it.
+The divider flop's tap is the early tap of the clock plan. It is not a
+trunk end of the balance below, so its delay comes before the ``cfg_clk``
+trunk rather than after the ``core_clk`` leaves. The gates are split because
+placement spreads their registers over 150 to 400 um, and the trees below
+single gates took 200 to 300 ps (run t11). The repeaters stay 80 um apart
+because at 150 um the hub drove a dozen spans of that length alone, one
+stage took 186 ps and partition 0's pin was reached at 341 ps against
+181 ps at partition 1's (t11).
 
-Timing repair follows with propagated clocks and the SDC read again, so that
-port budgets count from the mean arrival of the built tree. At the top the
-SDC is read once more after the balance (``cts_reread_constraints``), since
-the pads move the register that the port budgets count from; the partition's
-run p10 read it before the balance only. Hold repair at the top may fill
-40% of the cells with buffers (``cts_hold_buffer_percent``): at the default
-it stopped at 16,169 (run t12). ``scan_en`` is
-left free as in placement, so that SI paths get their hold repair, but its
-own paths are false for setup and hold, since each mode holds it constant.
-Hold is repaired with a margin of 15 ps at the top and 5 ps at the
-partition, then setup with SLVT allowed, and
-detailed placement legalises the new cells. The repairing stages load the
-SS and FF libraries together (``kit_corners``), because hold repaired at SS
-alone left 8,835 endpoints failing at FF, by up to 31.5 ps, on the global
-routes of run p5. At the partition a 15 ps margin gave 4,459 hold buffers
-on p8's tree, 2,600 of them on scan links and 1,753 of those between two
-registers on the same leaf net, where only the margin failed the link. With
-5 ps, the margin of the later stages, the same tree took 1,330.
+The tree stage estimates clock wires with the resistance of
+``cts_wire_layer`` rather than the platform's 51 ohm/um: M5 in the partition
+(about 19 ohm/um) and M6 at the top (12 ohm/um). The router keeps clock
+nets above the leaves (trunk, branches and the gates' outputs) on
+``route_clock_layers``, M4 and M5 in the partition and M6 and M7 at the
+top, so the routed trunk keeps the arrivals that were estimated. Leaf nets
+take the signal layers.
+
+Trees below the gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Below each regional gate a ``BUFx12f_ASAP7_75t_SL`` beside the gate drives
+the tree. Registers are split into clusters of at most 16 within 20 um by
+halving the group along its wider side, and each cluster gets an SLVT
+``BUFx8``. Clusters, gates from synthesis and SRAMs are then grouped by 8
+under SLVT ``BUFx12f`` branches, level by level, with a span of 60 um that
+doubles at each level up. A gate from synthesis moves to the centre of its
+registers and joins the level that matches the depth of its own tree, so a
+gate of 16 registers stands where a cluster buffer would. Where its
+registers lie further apart than ``cts_gate_clone_diameter`` (20 um in the
+partition, 60 um at the top), the gate is copied for each group, and the
+copies share the enable and ``SE``. SRAMs join one level early
+(``cts_macro_depth`` 1), so that their clock pins lead their region's
+registers by one stage. The free-running branches get trees the same way.
+
+The script keeps a second path for OpenROAD's own tree builder, followed by
+``flow/clock_split.tcl``, which splits leaves wider than ``cts_leaf_span``.
+Neither level uses it. The top left it because it stacked three trees below
+each buffer column's gate, and the partition since run p8, where on one
+placement the own trees with SLVT buffers brought the ``core_clk``
+registers from 289 to 334 ps to 230 to 258 ps after the pin and took 4,459
+hold buffers against 5,707.
+
+Balance
+~~~~~~~
+
+The trees are built net by net, so a gated subtree ends later than the free
+branch beside it by the gate's delay and the depth of its own tree.
+``flow/clock_balance.tcl`` first pads the trunk ends of each clock to the
+latest of them, in two rounds, with the pads in front of each end's tap. At
+the top a partition's ``core_clk`` pin counts there as a gate that sees the
+edge ``cts_block_latency`` later (42 ps, the partition's pin-to-gate latency
+in run p10), so the partitions' gates land with the top's. It then takes
+the latest mean register arrival among all subtrees of a clock as the
+target and pads each subtree at its root, a gate's clock pin or a buffer's
+input, by the least delay that it and every subtree below it still need. A
+regional gate's own subtree is padded after the gate, so that the gate
+keeps its trunk arrival. Pads are LVT ``BUFx2``, whose delay is taken as
+20 ps until the first pads are measured, and measured again after each of
+the three rounds.
+
+Latency report
+~~~~~~~~~~~~~~
+
+After the balance the stage writes ``build/LEVEL/cts_latency.txt``, at SS
+with placement parasitics and the clock wires estimated as above, so its
+figures are estimates. It has one line per regional gate part with its
+clock, the trunk arrival at its clock pin (``trunk_ps``, from the clock's
+source pin, and for ``cfg_clk`` from the ``core_clk`` pin through the
+divider), and the earliest and latest arrival at the registers and SRAM
+clock pins below it (``leaves_min``, ``leaves_max``). At the top one line
+follows for each partition clock pin with its arrival. The divider flop is
+not listed. The report of runs p10 and t12 is excerpted in
+``runs/cts_latency_excerpts.rst``. The stage's log also holds OpenROAD's
+``report_clock_skew`` and ``report_clock_latency`` after the balance.
+
+.. list-table:: Clock targets against measured arrivals (SS, with OCV)
+   :header-rows: 1
+
+   * - Segment
+     - Target
+     - After the tree (estimate)
+     - Routed
+   * - partition: ``core_clk`` pin to its gates
+     - 20 to 40 ps, within 30 ps
+     - p10: 42.3 and 42.4 ps
+     - p10: 40.0 ps, spread 0.1 ps
+   * - partition: ``core_clk`` gate to flops
+     - 130 ps
+     - p10: 226 to 255 ps
+     - p10: 218 to 260 ps
+   * - partition: ``core_clk`` pin to flops
+     - about 170 ps (limit 595 ps)
+     - p10: 268.3 to 297.2 ps
+     - p10: 258.4 to 300.4 ps
+   * - partition: ``ch_clk`` pin to its gates
+     - within 30 ps
+     - p10: 105.4 to 118.5 ps
+     - p10: spread 13.7 ps
+   * - partition: ``ch_clk`` pin to flops
+     - 450 ps, within 80 ps (limit 595 ps)
+     - p10: 312.4 to 335.6 ps
+     - p10: 305.6 to 351.4 ps
+   * - top: ``core_clk`` pin to the top's gates
+     - 190 ps, within 30 ps
+     - t12: 312.1 to 326.2 ps over 23 parts
+     - t9: 241.1 to 302.5 ps over nine gates
+   * - top: ``core_clk`` pin to the partitions' ``core_clk`` pins
+     - 190 ps less the partition's 42 ps
+     - t12: 270.1 to 289.2 ps
+     - t9: 348 ps at ``u_ch3``
+   * - every ``core_clk`` gate part of both levels
+     - within 30 ps
+     - t12 with p10's 42 ps: 312.1 to 331.2 ps
+     - p7 and t9, flat: spread 159.9 ps over the 13 gates
+   * - top: ``core_clk`` gate to flops
+     - 130 ps
+     - t12: 223 to 319 ps
+     -
+   * - top: ``core_clk`` flops
+     - 320 ps (limit 350 ps)
+     - t12: 540.8 to 631.8 ps
+     - t9: up to 751.5 ps
+   * - top: ``cfg_clk`` gate
+     -
+     - t12: 407.6 ps
+     -
+   * - top: ``cfg_clk`` flops
+     - within 40 ps of the ``core_clk`` flops (limit 420 ps)
+     - t12: 575.8 to 601.0 ps
+     - t9: up to 666.2 ps
+   * - partitions' ``core_clk`` flops from the top's pin
+     - within 100 ps of the top's
+     - t12 and p10 added: 538.4 to 586.4 ps
+     - p7 and t9, flat: 527.0 ps of skew
+   * - ``chN_clk`` pin to partition N's ``ch_clk`` pin
+     -
+     - t12: 52.0 ps
+     -
+   * - ``chN_clk`` pin to partition N's flops
+     - 450 ps, within 80 ps (limit 595 ps)
+     - t12 and p10 added: 364.4 to 387.6 ps
+     -
+   * - SRAM clock pins
+     - about 50 ps ahead of their region's flops
+     - not reported apart from the registers
+     -
+
+The partition's routed figures are from its own target check on the final
+layout (run p10). The top's routed figures are from t9 and the flat run of
+p7 and t9, on the frozen RTL with p7's partition and before the gates were
+split, because no routed top exists on the current RTL.
+
+Repair at the tree
+~~~~~~~~~~~~~~~~~~
+
+After the balance the scan chains are stitched again by leaf (see Scan
+chains), and timing is repaired with propagated clocks. The SDC is read
+again once the tree is built, so that port budgets count from the mean
+arrival of the built tree, and at the top once more after the balance
+(``cts_reread_constraints``), since the pads move the register that the
+port budgets count from. Hold repair at the top may fill 40% of the cells
+with buffers (``cts_hold_buffer_percent``), because at the default it
+stopped at 16,169 (run t12). ``scan_en`` is left free as in placement, so
+that SI paths get their hold repair, but its own paths are false for setup
+and hold, since each mode holds it constant. Hold is repaired with a margin
+of 15 ps at the top and 5 ps in the partition, then setup with a margin of
+10 ps and SLVT allowed, and detailed placement legalises the new cells. The
+repairing stages load the SS and FF libraries together (``kit_corners``),
+because hold repaired at SS alone left 8,835 endpoints failing at FF, by up
+to 31.5 ps, on the global routes of run p5. In the partition a 15 ps margin
+gave 4,459 hold buffers on p8's tree, 2,600 of them on scan links and 1,753
+of those between two registers on the same leaf net, where only the margin
+failed the link. With 5 ps the same tree took 1,330.
 
 Routing
 -------
