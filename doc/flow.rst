@@ -801,12 +801,13 @@ GRT-0228 inside it), and the moved and new cells are routed again
 incrementally. At the top, setup repair works on the worst 20% of the
 failing endpoints.
 
-``flow/route.tcl`` runs the detailed router for at most 24 passes on
-eight threads at the partition, so that a run that does not converge still
-ends with a database and its violations in ``route_drc.rpt``. The top runs
-at most eight passes on twelve threads (five in run t6, whose first pass
-alone took 40 minutes on eight threads and 18 on twelve); it is left with
-the violations that those passes do not clear. It writes ``10_route.odb``. ASAP7 has
+``flow/route.tcl`` runs the detailed router up to pass ``route_end_iter``
+(the passes count from 0), so that a run that does not converge still ends
+with a database and its violations in ``route_drc.rpt``. The partition stops
+after pass 24 on eight threads, and run p10 reached 0 violations after
+seven passes. The top stops after eight passes on twelve threads (run t6's
+first pass took 40 minutes on eight threads and 18 on twelve) and keeps the
+violations that those passes do not clear. It writes ``10_route.odb``. ASAP7 has
 no antenna rules, so no diodes are inserted and ``check_antennas`` has
 nothing to find.
 
@@ -823,23 +824,12 @@ then the detailed router in a session of its own, which is started again,
 up to three times, when it stops on a pin without an access point
 (DRT-1231), after that pin's net has lost its wires too. It writes
 ``10_eco.odb``. In run p10 it took the partition from -28.6 ps to +0.6 ps
-of setup at SS. At the top it was off until run t12: a trial on run t7
-added 592 slew and 6,450 hold buffers, whose global route went into extra
-iterations for overflow, and no routed result came within the session. The
-global route of the changed nets now stops at ``eco_congestion_iterations``
-and leaves what overflow is left to the detailed router.
-
-On run p7 (run p7e, ``runs/p7_partition_repair.rst``), the stage added
-1,249 cells, routed 2,493 nets again and ended with no routing violation
-(25 minutes of detailed routing on four threads). signoff's slack check
-then passed hold at every corner (p7: -12.7 ps at FF), but setup at SS
-fell from -139.1 ps to -196.8 ps (504 endpoints), and slew misses at SS
-fell from 166 pins to 85 while the worst rose from 463 ps to 667 ps. Both
-worst figures sit on one net that was routed again, the 23-load output of
-``wire31497``. The global route of the changed nets does not count the
-wires already there, which may send such a net round the crowded areas;
-its length was not measured. A second round, with setup and slew repaired
-on the new extraction, is the next step.
+of setup at SS. It is on at the top as well, but no top has reached it: run
+t12 was stopped in the detailed route. A trial on run t7 added 592 slew and
+6,450 hold buffers, whose global route went into extra iterations for
+overflow, so the global route of the changed nets stops at
+``eco_congestion_iterations`` (10 at the top, 100 in the partition) and
+leaves what overflow is left to the detailed router.
 
 ``flow/final.tcl`` fills the empty sites with ``FILLER`` cells and writes
 ``11_final.odb``, the DEF and both netlists before extraction, which drops the
@@ -866,14 +856,19 @@ grid at or below M5, every chain traced from ``scan_in[k]`` to
 ``scan_out[k]`` with only its own clock's flops and no synchroniser, and
 every scannable flop on a chain. The utilization window is the 62% target
 after the tree, less the 14% that the tree, hold repair at SS and FF and
-timing repair added after placement in run p6, give or take three points
-(it was 59 to 65% while the flow expected 3% after placement). At the top, ``flow/check_floorplan_top.tcl``
-adds each channel's pins under its own partition, the partitions upright,
-every SRAM pair facing one channel, rows clear of the macro halos, and the
-keep-outs. Both placed levels of runs p3 and t2 pass. A copy of the partition
-with ``dfi_cmd[0]`` moved to the north edge and settings that route signals
-to M7 fails both items and exits with 1, and a copy of the top with remap way
-1 mirrored fails the pair item.
+timing repair added after placement in run p6, give or take three points.
+Run p10 placed at 57%. At the top, ``flow/check_floorplan_top.tcl`` adds
+each channel's pins under its own partition, the partitions upright, every
+SRAM pair facing one channel, rows clear of the macro halos, and the
+keep-outs. CI runs the partition's check, which passed on the clean-checkout
+run of commit e5284c2. The top's check is not in CI and passed on run t2,
+the last run that records it. Its pin-side item still expects every
+``scan_*`` pin on the west edge, while the pin script now puts the 16 scan
+pins of chains 2 to 9 on the south edge, so by reading the two scripts the
+item fails on the current floorplan. It has not been run to confirm this. A copy of the partition with ``dfi_cmd[0]``
+moved to the north edge and settings that route signals to M7 fails both
+items and exits with 1, and a copy of the top with remap way 1 mirrored
+fails the pair item.
 
 Checks beyond sign-off
 ----------------------
@@ -906,8 +901,8 @@ on a miss, or on an input that it cannot read.
    * - ``flat-timing``
      - ``checks/flat_timing.tcl`` (OpenSTA)
      - setup and hold in each mode at SS and FF, ``core_clk`` skew between
-       top and partition flops (100 ps), trunk spread over all 26 regional
-       gates
+       top and partition flops (100 ps), trunk spread of each clock over all
+       44 regional gate parts (24 at the top, 5 in each partition)
 
 By default the scripts read the final databases, ``build/LEVEL/11_final.odb``
 with its netlist and SPEF (one SPEF for every corner). ``CHECKS_STAGE`` names an earlier checkpoint (for
@@ -928,7 +923,8 @@ inverters, and fails when no flop is found there. The divider's reset
 register ``core_reset_q`` is on the same tap but is counted, and it sets the
 early end of the ``core_clk`` skew. A regional gate is found by its instance
 name (``u_gate_*`` in the top, ``u_core_gate``, ``u_tracker_gate``,
-``u_scheduler_gate`` and ``u_dfi_gate`` in the partition). A flop counts as
+``u_scheduler_gate`` and ``u_dfi_gate`` in the partition), together with
+the parts that the tree stage split from it (``_partK``). A flop counts as
 gated when its clock pin traces back to one of them through buffers,
 inverters and the bank gates from synthesis. The SLVT share counts cells
 whose master ends in ``_SL``, over all standard cells but taps, fillers and
