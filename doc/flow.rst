@@ -973,12 +973,12 @@ Open points
   in run p10, against about 170 ps in the plan: its gates stand 40 ps after
   the pin as planned, but the trees below them take 220 to 260 ps, not
   130 ps. With the band of run p8 they landed at 230 to 258 ps.
-- The top's trunk needs about 270 ps to reach the outer partitions' pins
-  from the pin at the north centre (t11c). With the partitions' gates
+- The top's trunk reaches the partitions' pins at 270 to 289 ps and its
+  own gate parts at 312 to 326 ps (t12). With the partitions' gates
   balanced against the top's, every ``core_clk`` flop of both levels lands
-  at about 550 to 630 ps, within the 100 ps allowed between the levels but
+  at about 540 to 630 ps, within the 100 ps allowed between the levels but
   far over the top's 350 ps. The trees below the top's split gates still
-  take about 300 ps, because the balance pads every subtree to the latest
+  take 223 to 319 ps, because the balance pads every subtree to the latest
   one, which a few gate parts with widely spread registers set.
 - Most of the buffer columns' logic is placed north of the upper SRAM row,
   in and under the port band, rather than between each column's SRAM pairs
@@ -999,7 +999,20 @@ Open points
   divider, so the tree stage repairs misses that signoff, one corner at a
   time, does not see.
 - The top's setup misses of runs t7 to t9 all started at a partition's
-  ready output. The registered boundary (commit f50887b) removes that path,
-  and its effect on the routed top is not yet known.
+  ready output, which the registered boundary (commit f50887b) removes. On
+  t12's tree the worst paths instead end at the enables of gates from
+  synthesis in the port band (-316.0 ps), starting at ``s2m_drs_ready``,
+  whose budget counts from the mean register arrival of 625 ps. No routed
+  top exists on the current RTL.
+- The partition gives the whole 450 ps of the DFI budget to the outside,
+  although the DFI ports now pass the top's port buffers on their way to
+  the die edge, so the partition's DFI budget leaves the top no room for
+  them (t10).
+- Run t12's partitions are 8.004 um apart, over the 8 um limit. The
+  floorplan now places them on a 0.432 um grid (7.668 um), which has not
+  been through a run yet.
+- The top's floorplan check expects every scan pin on the west edge (see
+  Floorplan check), so its pin-side item must follow the pin script before
+  it can pass.
 - Figures that involve the SRAMs rest on their typical-only views and are
   estimates.
