@@ -300,9 +300,10 @@ mc_channel_units.png``).
 
 Pins follow the data flow. The north edge carries the core side on M5, west
 to east: configuration, requests and translations, write data, then
-``core_clk`` and ``core_rst_n`` in the middle, read data and completions.
-The south edge carries the DFI on M5: command fields, write data and mask,
-``ch_clk`` and ``ch_rst_n``, read data. Write data thus runs straight down
+``core_rst_n`` and ``core_clk`` (86.9 um from the west corner), read data
+and completions. The south edge carries the DFI on M5: command fields,
+write data and mask, ``ch_rst_n`` and ``ch_clk`` (74.1 um from the west
+corner), read data. Write data thus runs straight down
 the left half of the partition and read data straight up the right half.
 Scan ports are on the west edge on M4. ``flow/pin_tools.tcl`` spreads each
 ordered list of ports evenly along its edge.
