@@ -571,7 +571,8 @@ The measured arrival of every trunk end and tree against this budget is
 tabled in the flow document (Implementation flow, Clock trunks), from run
 p10 for the partition, run t12 for the top after its tree, and run t9 for
 the routed top on the frozen RTL. In short, the partition's gates see the
-edge 42 ps after its pin as planned, but its trees take 226 to 255 ps below
+edge 42 ps after its pin, at the end of the planned 20 to 40 ps, but its
+trees take 226 to 255 ps below
 them rather than 130 ps, so its ``core_clk`` flops land 268 to 297 ps after
 the pin (p10). The top's trunk reaches the partitions' pins at 270 to
 289 ps and its own gate parts at 312 to 326 ps, and its trees take a
