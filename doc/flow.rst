@@ -555,11 +555,10 @@ Every trunk is laid the same way:
    (80 um) of its length, and ends in a tap buffer at the gate. For a clock
    in ``cts_trunk_hubs`` the root first drops straight to a hub buffer on
    the median row of the gates, with repeaters on the way, and every leg
-   starts at the hub. With
-   ``cts_trunk_shared`` a repeater at the same place on the same net serves
-   every leg that passes it, so the hub drives a few legs rather than one
-   per gate. Gates at the source get no leg and no tap, and the root drives
-   them directly.
+   starts at the hub. With ``cts_trunk_shared`` a repeater at the same
+   place on the same net serves every leg that passes it, so the hub drives
+   a few legs rather than one per gate. Gates at the source get no leg and
+   no tap, and the root drives them directly.
 4. The tap drives the gate's clock pin and a free-running branch buffer.
    Every other load of the clock (enable registers, synchronisers, reset
    synchronisers, gates from synthesis outside the regional ones) joins the
