@@ -113,8 +113,8 @@ if {$level eq "mc_channel"} {
 } else {
     set sides {
         {m2s_* s2m_* core_clk core_rst_n} north
-        {remap_upd_* axil_* cfg_phase scan_*} west
-        {dfi* ch*_clk ch*_rst_n} south
+        {remap_upd_* axil_* cfg_phase scan_en scan_in\[[01]\] scan_out\[[01]\]} west
+        {dfi* ch*_clk ch*_rst_n scan_in\[[2-9]\] scan_out\[[2-9]\]} south
     }
 }
 foreach {patterns side} $sides {
