@@ -111,7 +111,7 @@ if {$step eq "netlist"} {
         if {[llength $unresolved]} { error "cells without a model: [lsort $unresolved]" }
         set physical 0
         dict for {name count} $boxes { incr physical $count }
-        format "linked %s, %d instances, %d ports, every cell resolved but %d fillers and tap cells (no Liberty in the kit)" \
+        format "linked %s, %d instances, %d ports, every cell has a model but %d fillers and tap cells (none in the kit)" \
             $level $cells [llength [get_ports *]] $physical
     }]
 

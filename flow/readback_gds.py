@@ -21,13 +21,13 @@ def fail(reason):
     sys.exit(1)
 
 
-# The level routes up to the last of its signal layers, and every metal from
-# M1 to that one must carry shapes
+# Every metal from M1 to the level's last signal layer must carry shapes, and
+# the top cell its own routing on each signal layer
 with open(os.path.join("flow", f"settings_{level}.tcl")) as settings:
-    found = re.search(r"^set route_signal_layers M\d+-M(\d+)", settings.read(), re.MULTILINE)
+    found = re.search(r"^set route_signal_layers M(\d+)-M(\d+)", settings.read(), re.MULTILINE)
 if not found:
     fail(f"no route_signal_layers in flow/settings_{level}.tcl")
-top_metal = int(found.group(1))
+low_metal, top_metal = int(found.group(1)), int(found.group(2))
 
 layout = db.Layout()
 try:
@@ -58,6 +58,8 @@ for name, (number, datatype) in metals.items():
     if int(name[1:]) <= top_metal and not reached:
         fail(f"no shapes on {name} ({number}/{datatype})")
     own = top.shapes(index).size() if index is not None else 0
+    if low_metal <= int(name[1:]) <= top_metal and own == 0:
+        fail(f"no routing of the top cell on {name} ({number}/{datatype})")
     counts.append(f"{name} {own}")
 facts.append(f"shapes on M1 to M{top_metal}, top cell's own shapes: {', '.join(counts)}")
 
