@@ -10,6 +10,7 @@ LEVELS := mc_channel trachyte_mc
 all: flow-mc_channel flow-trachyte_mc
 
 include flow/flow.mk
+include flow/views.mk
 -include model/model.mk
 -include formal/formal.mk
 -include sim/sim.mk
@@ -68,9 +69,10 @@ own-checks:
 	$(MAKE) --no-print-directory -k sim-four-state sim-scan-mc_channel sim-scan-trachyte_mc \
 	    checks-mc_channel checks-trachyte_mc flat-timing
 
-# Hand-off views: GDS, netlists, DEF and SPEF of both levels, and the
-# partition's LEF and Liberty
-views: flow-mc_channel flow-trachyte_mc abstract-mc_channel
+# Hand-off views of both levels from the databases that make signoff judges:
+# GDS, abstract LEF, Liberty per corner, netlist, SPEF and the constraints of
+# each mode, each read back once, with a manifest in build/views/LEVEL
+views: $(foreach level,$(VIEWS_LEVELS),build/views/$(level)/MANIFEST.txt)
 
 clean:
 	rm -rf build/*
