@@ -12,6 +12,8 @@ views_names = $1.gds $1.lef $(foreach corner,$(VIEWS_CORNERS),$1_$(corner).lib) 
 # The top links its partitions to the partition's slow view
 VIEWS_PARTITION_trachyte_mc := mc_channel
 VIEWS_PARTITION_LIB_trachyte_mc := build/views/mc_channel/mc_channel_ss.lib
+VIEWS_MODEL_SCRIPT_mc_channel := flow/abstract.tcl
+VIEWS_MODEL_SCRIPT_trachyte_mc := flow/views.tcl
 
 # The top's own abstract and timing models, written like the partition's
 # in flow/abstract.tcl
@@ -65,6 +67,9 @@ define views_readback
 endef
 
 # Size, hash and source of every view
+views_top_notes = echo; \
+    echo "The SRAMs are empty cells in $(views_level).gds, because the kit has no layout of them."; \
+    echo "The partitions link to $(notdir $(VIEWS_PARTITION_LIB_$(views_level))) in the netlist read-back.";
 define views_manifest
 @level=$(views_level); \
     { \
@@ -80,8 +85,8 @@ define views_manifest
         case $$view in \
             *.gds) source="build/$$level/11_final.gds, streamed by flow/gds.py from 11_final.def$(if \
                 $(VIEWS_PARTITION_$(views_level)), and build/$(VIEWS_PARTITION_$(views_level))/11_final.gds)" ;; \
-            *.lef) source="11_final.odb, write_abstract_lef" ;; \
-            *.lib) source="11_final.odb and 11_final.spef, write_timing_model" ;; \
+            *.lef) source="11_final.odb, write_abstract_lef in $(VIEWS_MODEL_SCRIPT_$(views_level))" ;; \
+            *.lib) source="11_final.odb and 11_final.spef, write_timing_model in $(VIEWS_MODEL_SCRIPT_$(views_level))" ;; \
             *.v) source="build/$$level/11_final.v, written from 11_final.odb" ;; \
             *.spef) source="build/$$level/11_final.spef, extracted from 11_final.odb" ;; \
             *.sdc) source="constraints/$$view" ;; \
@@ -98,6 +103,7 @@ define views_manifest
     echo "and its SPEF, with propagated clocks and no driving cell on the inputs."; \
     echo; \
     echo "$$level.v contains the fillers and tap cells, which have no Liberty in the kit."; \
+    $(if $(VIEWS_PARTITION_$(views_level)),$(views_top_notes)) \
     echo; \
     echo "The constraints source /opt/signoff/sdc.tcl for the port budgets against the"; \
     echo "mean clock arrival, and propagate the clocks when ::clock_tree_built is 1."; \
