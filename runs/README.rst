@@ -314,13 +314,13 @@ violations.
    * - t12
      - ``trachyte_mc``
      - 91f400e
-     - detailed route, on p10's final views (see the record)
-     - -69.6 placed with ideal clocks, -316.0 after the tree, -301.5 on the global routes after repair
-     - -3,076.8 placed, -13,147 on the global routes
-     - -50.3 after the tree, -40.5 on the global routes
+     - final layout without the routed-database repair, whole sign-off run with ``--release``, on p10's final views (see the record)
+     - -69.6 placed with ideal clocks, -316.0 after the tree, -301.5 on the global routes after repair, -303.4 routed (flow's extraction)
+     - -3,076.8 placed, -13,147 on the global routes, -25,156 routed
+     - -50.3 after the tree, -40.5 on the global routes, -17.5 routed at SS
      - +219.2 placed
      - 0 after 9 extra iterations
-     - see the record
+     - 46,949 after the first pass, 139 after the eighth (119 min, ten threads)
      - 68,609
      - 67% placed, 68% after the tree
      - 17,826 at the tree

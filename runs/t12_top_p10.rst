@@ -87,18 +87,185 @@ over 150 to 400 um, and why its gates had to be split.
 Detailed route
 --------------
 
-The detailed route (``flow/route.tcl`` on twelve threads, started at
-09:01) counted 46,949 violations after its first pass and 10,562 after the
-second, each pass about 27 minutes of routing after pin access and track
-assignment. Run t9 had 38,526 after its first pass and 494 after its eighth.
-The route was stopped near the end of the session, so t12 has no routed
-database, and the repair stage on the routed database, the final report and
-the top's whole sign-off run were not run on it.
+A first detailed route (twelve threads) was stopped at the end of its
+session after two passes. The route was started again from t12's global
+routes with the same scripts on ten threads, beside the other runs of the
+session, and ended after its eight passes in 7,156 s:
 
-Not run
--------
+.. list-table::
+   :header-rows: 1
 
-Routing to completion, the repair stage on the routed database (now on at
-the top), extraction, the own checks on a routed top, flat timing, the scan
-shift simulation and the top's whole sign-off run. The floorplan fix of
-commit 00bbf8b (channels of 7.668 um) came after t12's floorplan.
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 46,949
+     - 10,562
+     - 8,661
+     - 1,022
+     - 328
+     - 223
+     - 182
+     - 139
+
+Run t9 left 494 after the same eight passes. Of t12's 139, 111 lie in one
+40 um square (x = 200 to 240 um, y = 240 to 280 um), in the port band just
+above the write pair of column 1, which holds about 5,000 cells against 4,060
+in the square west of it. Its largest group of named cells is column 1's
+read buffer line logic (679 cells), and most of the rest are buffers. By kind the 139 are 60 end-of-line keep-outs, 36
+shorts, 16 end-of-line spacings, 13 metal spacings and 14 cut spacings, on
+M2 to M6.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 139.
+   [INFO ANT-0002] Found 0 net violations.
+
+Final layout
+------------
+
+The final stage (fill, netlist, extraction) was run on the routed database
+without the repair stage, because the repair stage's own route of the
+changed nets had not ended when the top's whole sign-off run had to start
+to finish within the session. Its figures at SS, on the flow's extraction:
+
+.. code-block:: text
+
+   worst slack max -303.39
+   worst slack min -17.47
+   tns max -25155.63
+
+The repair stage ran beside it on a copy of the routed database (see
+below); its result is not in the final layout that sign-off read.
+
+Own checks on the final layout
+------------------------------
+
+``make checks-trachyte_mc`` on t12's final layout (extracted, propagated
+clocks, SS):
+
+.. code-block:: text
+
+   pass  SLVT 3303 of 91632 cells (3.6%, limit 28%)
+   FAIL  channel u_ch0 to u_ch1 8.00 um (limit 8 um)
+   pass  14189 of 14241 flops behind a regional gate (99.6%, limit 85%)
+   FAIL  core_clk insertion delay 696.6 ps at g_column[3].u_read_buffer.out_data_q[254]$_DFFE_PP_/CLK (limit 350 ps, 13625 flops)
+   FAIL  core_clk skew 136.3 ps, u_port.head_q[12]$_DFFE_PP_/CLK at 560.3 ps to g_column[3].u_read_buffer.out_data_q[254]$_DFFE_PP_/CLK (limit 80 ps)
+   FAIL  cfg_clk insertion delay 619.5 ps at u_config.timing_q[2][10]$_SDFFCE_PN0P_/CLK (limit 420 ps, 615 flops)
+   pass  cfg_clk skew 39.3 ps (limit 80 ps)
+   FAIL  core_clk trunk spread 47.2 ps over 23 gates (limit 30 ps)
+   trachyte_mc targets: 7 failed
+
+The three channel items fail on t12's floorplan (8.004 um, shown rounded),
+which commit 00bbf8b corrects. Against the routed top of t9 (frozen RTL,
+p7's partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed figure
+     - t9
+     - t12
+   * - ``core_clk`` insertion, top flops
+     - 751.5 ps
+     - 696.6 ps
+   * - ``core_clk`` skew within the top
+     - 557.1 ps
+     - 136.3 ps
+   * - ``cfg_clk`` insertion
+     - 666.2 ps
+     - 619.5 ps
+   * - trunk spread at the top's gates
+     - 61.4 ps over 9 gates
+     - 47.2 ps over 23 gate parts (301.5 to 348.7 ps)
+   * - detailed route violations after eight passes
+     - 494
+     - 139
+
+Flat timing
+-----------
+
+``make flat-timing`` on t12's and p10's final netlists and SPEF
+(``checks/flat_timing.tcl``, one sta session a mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - setup WNS (TNS)
+     - hold WNS (TNS)
+     - ``core_clk`` skew, top against partition flops
+     - trunk spread over the 31 ``core_clk`` gates of both levels
+   * - func, SS
+     - -303.4 ps (-59,127 ps)
+     - -17.5 ps (-774 ps)
+     - 186.5 ps (top 560.3 to 696.6 ps, partitions 510.1 to 588.0 ps)
+     - 56.7 ps
+   * - func, FF
+     - +83.1 ps
+     - -76.8 ps (-67,559 ps)
+     - 124.6 ps
+     - 38.0 ps
+   * - shift, SS
+     - -204.1 ps (-5,214 ps)
+     - +1.0 ps
+     - 186.5 ps
+     - 56.7 ps
+
+Every item of each session fails where the table shows a miss (limits 0 ps,
+100 ps of skew, 30 ps of spread); the channel clocks' spreads (13.7 ps at
+SS) pass. Hold at FF is the repair stage's work, which the final layout
+lacks.
+
+Hand-off views
+--------------
+
+``make views`` built and read back both levels' views from p10's and
+t12's final databases (``build/views/LEVEL/MANIFEST.txt``). The top's
+timing models were written one corner per session. Its views:
+
+.. code-block:: text
+
+   trachyte_mc.gds               338475946  build/trachyte_mc/11_final.gds, streamed by flow/gds.py from 11_final.def and build/mc_channel/11_final.gds
+   trachyte_mc.lef                  588810  11_final.odb, write_abstract_lef in flow/views.tcl
+   trachyte_mc_ss.lib              2879882  11_final.odb and 11_final.spef, write_timing_model in flow/views.tcl
+   trachyte_mc.v                  62893934  build/trachyte_mc/11_final.v, written from 11_final.odb
+   trachyte_mc.spef              220721535  build/trachyte_mc/11_final.spef, extracted from 11_final.odb
+
+Repair stage on the routed database
+-----------------------------------
+
+``flow/eco.tcl`` (on at the top since t12's scripts) ran on t12's routed
+database beside the final stage. Its figures, at SS and FF on the routed
+wires extracted in a session of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before repair
+     - after repair (before the route of the changed nets)
+   * - setup
+     - -303.4 ps (TNS -24,421 ps)
+     - -134.2 ps, by resizing and swapping only
+   * - hold
+     - -38.0 ps on 697 endpoints
+     - +5.0 ps, with 810 hold buffers
+   * - slew and capacitance pins
+     - 849 and 3
+     - 352 and 0, with 405 buffers on 574 nets
+
+It added 1,215 cells and had 3,779 nets to route again. Its first route
+of those nets stopped on two pins without an access point (DRT-1231, at
+``g_column[1].u_read_buffer.line_tag[9][15]`` and
+``g_return[1].cpl_valid_q``), whose nets then lost their wires as the stage
+provides. The second route counted 27,531 violations at 80% of its first
+pass after 21 minutes, and was stopped there to leave the memory (14 GB) to
+the top's whole sign-off run. So the repair's figures above are before
+routing, and no repaired top exists yet.
