@@ -32,3 +32,35 @@ Top
 The top's release run is on t12's final layout, which was taken from the
 routed database without the repair stage (see the run record of t12). Its
 verdict is given below once the run has ended.
+
+Gate-level simulation at the top
+--------------------------------
+
+The top's release run (main at 5a7728f) failed its gate-level simulation,
+0 of 24 items, on t12's synthesized and final netlists. Every run passed
+from the all-ones power-up state and from seed1, and failed from seed2 and
+seed3 in the first core_clk cycle:
+
+.. code-block:: text
+
+   [1000] %Error: mc_core_port.v:194: Assertion failed in trachyte_tb.dut.u_u_ch1.u_core_port: 'assert' failed.
+
+The check says that no input word is taken while the core port's gate is
+closed, out of reset. The bench set ``core_rst_n`` and the channel resets
+to 0 at time 0. From a power-up value of 0 that is no falling edge, so the
+partitions' reset synchronisers (``always @(posedge clk or negedge
+rst_n_in)``) kept their random power-up state until the first clock edge,
+and the check read that state as out of reset while the port's registers
+held random words. The partition's own gate-level simulation runs its
+netlist, which has no such check, and the top's run t8 came before the
+check was written.
+
+The bench now drives its resets high at time 0 and low 1 ps later, before
+the first clock edge. ``signoff run signoff/trachyte_mc.toml --only
+lock,design,gatesim`` with that bench on the same netlists:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 693 s
+
+The design and the check are unchanged.

@@ -15,7 +15,15 @@ module tb_tests (
   longint      watchdog_cycles = 60000;
   bit          powered = 0;
 
+  // The resets fall just after time 0 rather than start low. A flop with an
+  // asynchronous reset acts only on the falling edge, and a simulator that
+  // gives the reset a random power-up value of 0 has none, so the partition
+  // left its reset synchronisers in their power-up state until the first
+  // clock edge and its checks read that state as out of reset.
   initial begin
+    core_rst_n = 1;
+    channel_rst_n = '1;
+    #0.001;
     core_rst_n = 0;
     channel_rst_n = 0;
   end
