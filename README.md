@@ -26,7 +26,7 @@ in the release record when it ends. Its clock latency, skew, setup and
 routing misses stand in `signoff/pending` with their causes. The release
 run's gate-level simulation failed every run at two of its three random
 power-up states, on the bench's reset at time 0; with the bench's resets
-falling just after time 0 (commit below) the same check passes all 24
+falling just after time 0 (commit 945c2a7) the same check passes all 24
 items on t12's netlists.
 
 The hand-off views of both levels (`make views`) are built and read back
