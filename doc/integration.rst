@@ -8,12 +8,12 @@ the south edge and the management processor on the west edge. The east edge
 has no pins. The behaviour at the ports is given in the interface
 specification, and the floorplan and clocking in the design plan.
 
-The partition is signed off (run p10). The top is not. Its latest run, t12,
-was floorplanned, placed and given its clock tree on p10's partition, and
-its detailed route was stopped unfinished, so no routed top exists for the
-current RTL. The top's routed figures below come from runs t8 and t9, on
-the frozen RTL and p7's partition. Figures after the clock tree and before
-routing use placement parasitics and are estimates.
+The partition is signed off (run p10). The top is not. Its latest run,
+t12, was routed on p10's partition and left 139 routing violations, and its
+final layout was written without the repair stage on the routed database.
+The top's routed figures below come from t12 unless another run is named.
+Figures after the clock tree and before routing use placement parasitics
+and are estimates.
 
 Outline and floorplan
 ---------------------
@@ -326,13 +326,13 @@ chip's jitter and skew up to the block's pins are outside these margins.
      - Limit
    * - ``core_clk`` pin
      - top ``core_clk`` flops
-     - 540.8 to 631.8 ps after the tree (estimate), up to 751.5 ps routed
-     - t12, t9
+     - 540.8 to 631.8 ps after the tree (estimate), 560.3 to 696.6 ps routed
+     - t12
      - 350 ps
    * - ``core_clk`` pin
      - top ``cfg_clk`` flops
-     - 575.8 to 601.0 ps after the tree (estimate), up to 666.2 ps routed
-     - t12, t9
+     - 575.8 to 601.0 ps after the tree (estimate), 580.2 to 619.5 ps routed
+     - t12
      - 420 ps
    * - ``core_clk`` pin
      - partitions' ``core_clk`` pins
@@ -357,10 +357,10 @@ chip's jitter and skew up to the block's pins are outside these margins.
 
 Added up, a partition's ``core_clk`` flops land about 530 to 590 ps after
 the block's ``core_clk`` pin and its channel flops about 360 to 400 ps
-after ``chN_clk``. The top's own target check on t12's tree, which
-estimates clock wires on M5 rather than M6, reads up to 697.1 ps at a
-``core_clk`` flop. The top misses its 350 ps limit by a wide
-margin (design plan, Clock plan), so these figures will move.
+after ``chN_clk``. In flat timing of t12 and p10 at SS the partitions'
+``core_clk`` flops land at 510.1 to 588.0 ps and the top's at 560.3 to
+696.6 ps. The top misses its 350 ps limit by a wide margin (design plan,
+Clock plan), so these figures will move.
 
 The port budgets below count from the block's own port registers, so the
 chip's clock must reach each clock pin early by the block's insertion delay
@@ -695,5 +695,6 @@ Three other groups of figures in these notes are estimates:
   placement parasitics.
 - The 340 ps source latency of ``phyN_clk`` comes from the partition's runs
   and the top's tree estimate, not from a routed top.
-- The top's routed figures (runs t8 and t9) are on the frozen RTL and the
-  partition of run p7, not on the current design.
+- The top's routed figures of run t12 come from a layout without the
+  repair stage on the routed database, and its IR-drop figures (run t8) from
+  the frozen RTL on a larger die.
