@@ -10,8 +10,8 @@ fixed thread count, because runs repeat exactly only at a fixed count: four,
 except the detailed route and the repair stage on the routed database (eight
 at the partition, twelve at the top). Figures below name their run in the
 runs table. The current ones are p10 for the partition (RTL of 91f400e,
-signed off) and t11 and t12 for the top on p10's partition. Routed figures
-of the top still come from t8 and t9, on the frozen RTL and p7's partition.
+signed off) and t11 and t12 for the top on p10's partition. Run t12 is
+the top's first routed run on the current RTL.
 
 Stages
 ------
@@ -714,7 +714,7 @@ not listed. The report of runs p10 and t12 is excerpted in
    * - top: ``core_clk`` pin to the top's gates
      - 190 ps, within 30 ps
      - t12: 312.1 to 326.2 ps over 23 parts
-     - t9: 241.1 to 302.5 ps over nine gates
+     - t12: 301.5 to 348.7 ps over 23 parts
    * - top: ``core_clk`` pin to the partitions' ``core_clk`` pins
      - 190 ps less the partition's 42 ps
      - t12: 270.1 to 289.2 ps
@@ -722,7 +722,7 @@ not listed. The report of runs p10 and t12 is excerpted in
    * - every ``core_clk`` gate part of both levels
      - within 30 ps
      - t12 with p10's 42 ps: 312.1 to 331.2 ps
-     - p7 and t9, flat: spread 159.9 ps over the 13 gates
+     - p10 and t12, flat: spread 56.7 ps over the 31 gates
    * - top: ``core_clk`` gate to flops
      - 130 ps
      - t12: 223 to 319 ps
@@ -730,7 +730,7 @@ not listed. The report of runs p10 and t12 is excerpted in
    * - top: ``core_clk`` flops
      - 320 ps (limit 350 ps)
      - t12: 540.8 to 631.8 ps
-     - t9: up to 751.5 ps
+     - t12: 560.3 to 696.6 ps
    * - top: ``cfg_clk`` gate
      -
      - t12: 407.6 ps
@@ -738,11 +738,11 @@ not listed. The report of runs p10 and t12 is excerpted in
    * - top: ``cfg_clk`` flops
      - within 40 ps of the ``core_clk`` flops (limit 420 ps)
      - t12: 575.8 to 601.0 ps
-     - t9: up to 666.2 ps
+     - t12: 580.2 to 619.5 ps
    * - partitions' ``core_clk`` flops from the top's pin
      - within 100 ps of the top's
      - t12 and p10 added: 538.4 to 586.4 ps
-     - p7 and t9, flat: 527.0 ps of skew
+     - p10 and t12, flat: 510.1 to 588.0 ps, 186.5 ps of skew to the top's
    * - ``chN_clk`` pin to partition N's ``ch_clk`` pin
      -
      - t12: 52.0 ps
@@ -757,9 +757,8 @@ not listed. The report of runs p10 and t12 is excerpted in
      -
 
 The partition's routed figures are from its own target check on the final
-layout (run p10). The top's routed figures are from t9 and the flat run of
-p7 and t9, on the frozen RTL with p7's partition and before the gates were
-split, because no routed top exists on the current RTL.
+layout (run p10), the top's from its own target check and flat timing on
+t12's final layout, which has no repair stage on the routed database.
 
 Repair at the tree
 ~~~~~~~~~~~~~~~~~~
@@ -861,11 +860,12 @@ Run p10 placed at 57%. At the top, ``flow/check_floorplan_top.tcl`` adds
 each channel's pins under its own partition, the partitions upright, every
 SRAM pair facing one channel, rows clear of the macro halos, and the
 keep-outs. CI runs the partition's check, which passed on the clean-checkout
-run of commit e5284c2. The top's check is not in CI and passed on run t2,
-the last run that records it. Its pin-side item still expects every
-``scan_*`` pin on the west edge, while the pin script now puts the 16 scan
-pins of chains 2 to 9 on the south edge, so by reading the two scripts the
-item fails on the current floorplan. It has not been run to confirm this. A copy of the partition with ``dfi_cmd[0]``
+run of commit e5284c2. The top's check is not in CI. It expects the scan
+pins of chains 0 and 1 on the west edge and those of chains 2 to 9 on the
+south edge, under their partitions, and passes every item on run t13's
+placement (chains of 13,622 and 613 flops). Before that change its
+pin-side item read every ``scan_*`` pin on the west edge and failed there
+with 16 pins elsewhere. A copy of the partition with ``dfi_cmd[0]``
 moved to the north edge and settings that route signals to M7 fails both
 items and exits with 1, and a copy of the top with remap way 1 mirrored
 fails the pair item.
@@ -1002,17 +1002,23 @@ Open points
   ready output, which the registered boundary (commit f50887b) removes. On
   t12's tree the worst paths instead end at the enables of gates from
   synthesis in the port band (-316.0 ps), starting at ``s2m_drs_ready``,
-  whose budget counts from the mean register arrival of 625 ps. No routed
-  top exists on the current RTL.
+  whose budget counts from the mean register arrival of 625 ps. Routed
+  (t12, flow's extraction) they still fail by 303.4 ps, and the max_delay of
+  ``core_rst_n`` to partition 0's reset synchroniser by 289.4 ps, because
+  its input delay also counts from the mean register arrival.
+- The top's detailed route left 139 violations in t12, 111 of them in one
+  40 um square of the port band above column 1 (x = 200 to 240 um,
+  y = 240 to 280 um).
+- The top's repair stage on the routed database took t12's setup from
+  -303.4 ps to -134.2 ps and hold from -38.0 ps to +5.0 ps before its route
+  of the changed nets, which was stopped at 27,531 violations in its first
+  pass.
 - The partition gives the whole 450 ps of the DFI budget to the outside,
   although the DFI ports now pass the top's port buffers on their way to
   the die edge, so the partition's DFI budget leaves the top no room for
   them (t10).
 - Run t12's partitions are 8.004 um apart, over the 8 um limit. The
-  floorplan now places them on a 0.432 um grid (7.668 um), which has not
-  been through a run yet.
-- The top's floorplan check expects every scan pin on the west edge (see
-  Floorplan check), so its pin-side item must follow the pin script before
-  it can pass.
+  floorplan now places them on a 0.432 um grid, 7.668 um apart in run
+  t13's placement, which has not been routed.
 - Figures that involve the SRAMs rest on their typical-only views and are
   estimates.
