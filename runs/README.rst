@@ -324,6 +324,19 @@ violations.
      - 68,609
      - 67% placed, 68% after the tree
      - 17,826 at the tree
+   * - t13
+     - ``trachyte_mc``
+     - 91f400e
+     - detailed route, stopped in its second pass; partitions on the 0.432 um grid
+     - -68.3 placed with ideal clocks, -319.4 after the tree, -303.0 on the global routes after repair
+     - -3,183.8 placed, -28,237 on the global routes
+     - -108.5 after the tree, -91.1 on the global routes
+     - not run
+     - 0 after 10 extra iterations
+     - 47,475 after the first pass
+     - not counted
+     - 68% after the tree
+     - 12,754 at the tree
 
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
@@ -359,4 +372,6 @@ regional gates blue) and ``trachyte_mc_units.png`` and
 ``trachyte_mc_clock.png`` (run t12 after the tree: port band red, buffer
 columns blue, remap block purple, configuration green, macros and other
 cells grey; trunks red, regional gates blue). Records of this round:
-``p10_partition_sized.rst``, ``t11_top_tree.rst`` and ``t12_top_p10.rst``.
+``p10_partition_sized.rst``, ``t11_top_tree.rst``, ``t12_top_p10.rst``,
+``t13_top_grid.rst``, ``release_1.0.rst``, ``cts_latency_excerpts.rst`` and
+``state_history.rst`` (the README's state before release 1.0).

@@ -1,0 +1,50 @@
+Run t13: the top on the partitions' new grid
+============================================
+
+Run t13 takes the top through the flow of commit 6659497, whose only change
+from t12's scripts is the partitions' placement on a 0.432 um grid (commit
+00bbf8b). It reads the same synthesis and p10's views. The run was stopped
+in its detailed route to leave the cores to t12's repair stage and the
+release runs, so it has no routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t12
+     - t13
+   * - channels between partitions
+     - 8.004 um
+     - 7.668 um
+   * - placed, func, SS, ideal clocks
+     - -69.6 ps
+     - -68.3 ps (TNS -3,183.8 ps)
+   * - trunk at the top's 23 ``core_clk`` gate parts (estimate)
+     - 312.1 to 326.2 ps
+     - 325.7 to 345.6 ps
+   * - trunk at the partitions' ``core_clk`` pins (estimate)
+     - 270.1 to 289.2 ps
+     - 288.4 to 301.0 ps
+   * - hold endpoints before repair, hold buffers at the tree
+     - 9,962, 17,826
+     - 10,180, 12,754
+   * - after the tree (estimate, SS)
+     - -316.0 ps setup, -50.3 ps hold
+     - -319.4 ps setup, -108.5 ps hold
+   * - global route, after repair
+     - -301.5 ps setup, -40.5 ps hold, no overflow
+     - -303.0 ps setup, -91.1 ps hold, no overflow after 10 extra iterations
+   * - detailed route, violations after the first pass
+     - 46,949
+     - 47,475 (stopped in the second pass)
+
+The tree stage's hold repair stopped earlier than t12's (RSZ-0064, unable to
+repair all hold checks within margin) and left -108.5 ps at
+``u_axil.r_data_q[27]``, a ``cfg_clk`` register, with 5,072 fewer buffers.
+The top repairs hold again on the routed database, so this is not judged
+here. The floorplan check passes every item on t13's placement, among them
+the new pin-side items for the scan ports (see the flow document, Floorplan
+check).
+
+Not run: the rest of the detailed route, the repair stage on the routed
+database, the final layout and every routed check.
