@@ -3,13 +3,16 @@ Release 1.0
 
 Release 1.0 is the partition of run p10 and the top of run t12. It is not
 signed off: the partition passes its release run, and the top does not.
+CI (``.ci/run``) passed on a clean clone of 3cfa3af in 3,196 s, beside
+both release runs.
 
 Partition
 ---------
 
-``signoff run signoff/mc_channel.toml --release -j 4`` on main at commit
-5a7728f, with p10's final layout (RTL of 91f400e, flow scripts of cbfc8a0),
-took 88 minutes and ended:
+``signoff run signoff/mc_channel.toml --release -j 4`` with p10's final
+layout (RTL of 91f400e, flow scripts of cbfc8a0) ran twice: on main at
+5a7728f, and again on 3cfa3af, whose bench drives the resets as described
+below. Both took about 90 minutes and ended the same way:
 
 .. code-block:: text
 
@@ -21,17 +24,42 @@ took 88 minutes and ended:
    SIGNOFF PASS mc_channel: 27 passed; not applicable: frozen, macros,
    antenna, rebuilt, levels, goals, faults
 
-Its figures: setup +0.6 ps and hold +3.8 ps at SS, 50,611 cells
-synthesized, a die of 17,117 um2, 15.0 mW at SS. The release bars add the
-record check to p10's whole run, which now passes on every one of its 17
-figures.
+The lines above are from the first run; the second passed gate-level
+simulation in 24 of 24 items. Its figures: setup +0.6 ps and hold +3.8 ps at
+SS, 50,611 cells synthesized, a die of 17,117 um2, 15.0 mW at SS. The
+release bars add the record check to p10's whole run, and it passes on all
+17 figures.
 
 Top
 ---
 
-The top's release run is on t12's final layout, which was taken from the
-routed database without the repair stage (see the run record of t12). Its
-verdict is given below once the run has ended.
+``signoff run signoff/trachyte_mc.toml --release -j 8`` on main at 5a7728f
+reads t12's final layout, written from the routed database without the
+repair stage (see the run record of t12). Its checks so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, coverage, equiv, mutants, grid, crossings, placement, rtl, power, parasitics, corners
+     - pass
+   * - gatesim
+     - 0 of 24 (see below; passes with the bench of 945c2a7)
+   * - lvs
+     - 19 shorts, at the routing violations
+   * - drc
+     - 5 of 8 rules fail, 15 markers near (232, 266), (215, 157) and (410, 161) um
+   * - electrical
+     - 849 slew pins at SS (worst 565.6 ps), 111 at TT, 59 at FF; 3 capacitance pins (99.6 fF against 92.2 fF)
+   * - slack
+     - setup -303.4 ps at SS (637 endpoints), -13.3 ps at TT; hold -17.5 ps at SS, -14.2 ps at TT, -22.0 ps at FF (240 endpoints); recovery -8.4 ps on ``core_rst_n``
+
+Against the top's last whole run (t8, frozen RTL and p7's partition), setup
+at SS went from -546.0 ps on 1,448 endpoints to -303.4 ps on 637, hold at
+SS from -156.9 ps to -17.5 ps, slew pins at SS from 1,007 to 849, shorts
+from 219 to 19 and failing DRC rules from 16 to 5. The release verdict can
+only be FAIL, because the release bars allow nothing open.
 
 Gate-level simulation at the top
 --------------------------------

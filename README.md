@@ -19,18 +19,16 @@ partition `mc_channel`, which is hardened once.
 
 Release 1.0 (`runs/release_1.0.rst`) is not signed off. The partition
 `mc_channel` is: run p10's layout passes `signoff run --release` (SIGNOFF
-PASS, 27 checks, main at 5a7728f). The top `trachyte_mc` is not. Run t12
-routed it on p10's views to 139 violations, and its whole release run on
-that layout, without the repair stage on the routed database, is recorded
-in the release record when it ends. Its clock latency, skew, setup and
-routing misses stand in `signoff/pending` with their causes. The release
-run's gate-level simulation failed every run at two of its three random
-power-up states, on the bench's reset at time 0; with the bench's resets
-falling just after time 0 (commit 945c2a7) the same check passes all 24
-items on t12's netlists.
+PASS, 27 checks) on main at 5a7728f and again at 3cfa3af. The top
+`trachyte_mc` is not. Run t12 routed it on p10's views to 139 violations,
+and its release run on that layout, without the repair stage on the routed
+database, fails slack, electrical, DRC, LVS and gate-level simulation among
+the checks that have ended; the record gives each figure. The gate-level
+simulation failed on the bench's reset at time 0 and passes with the bench
+of 945c2a7. Every top miss stands in `signoff/pending` with its cause.
 
 The hand-off views of both levels (`make views`) are built and read back
-from p10's and t12's final databases.
+from p10's and t12's final databases. CI passed on a clean clone of 3cfa3af.
 
 ## Targets and measured results
 
@@ -59,7 +57,9 @@ the partitions' grid (00bbf8b).
 | Trunk arrivals at the top's gates | within 30 ps | 47.2 ps over 23 gate parts, routed (miss) | t12 |
 | Top static IR drop | 2% a rail | 1.09% and 1.13% (signoff) | t8 |
 | Top routing | no violation | 139 violations after eight passes, 111 of them in one 40 um square of the port band (miss) | t12 |
-| Top setup and hold, routed | 0 ps | setup -303.4 ps, hold -17.5 ps at SS, flow's extraction, without the repair stage (miss) | t12 |
+| Top setup and hold, routed | 0 ps | setup -303.4 ps at SS (637 endpoints), hold -17.5 ps at SS and -22.0 ps at FF, signoff, without the repair stage (miss) | t12 |
+| Top slew and capacitance | 320 ps, Liberty limits | 849 slew pins at SS (worst 565.6 ps), 3 capacitance pins, signoff (miss) | t12 |
+| Top DRC and LVS | no violation | 5 of 8 DRC rules fail (15 markers), 19 shorts, signoff (miss) | t12 |
 | Flat timing across the levels, func | 0 ps, 100 ps of skew | SS: setup -303.4 ps, hold -17.5 ps, skew 186.5 ps; FF: hold -76.8 ps, skew 124.6 ps (miss) | p10 and t12 |
 | Top mutants | 85% | 26 of 30 (86.7%) | b4, 91f400e |
 
