@@ -217,6 +217,11 @@ Flat timing
      - +1.0 ps
      - 186.5 ps
      - 56.7 ps
+   * - shift, FF
+     - +225.0 ps
+     - -3.4 ps (-92.6 ps)
+     - 124.6 ps
+     - 38.0 ps
 
 Every item of each session fails where the table shows a miss (limits 0 ps,
 100 ps of skew, 30 ps of spread); the channel clocks' spreads (13.7 ps at
@@ -237,6 +242,19 @@ timing models were written one corner per session. Its views:
    trachyte_mc_ss.lib              2879882  11_final.odb and 11_final.spef, write_timing_model in flow/views.tcl
    trachyte_mc.v                  62893934  build/trachyte_mc/11_final.v, written from 11_final.odb
    trachyte_mc.spef              220721535  build/trachyte_mc/11_final.spef, extracted from 11_final.odb
+
+Scan shift
+----------
+
+``make sim-scan-trachyte_mc`` on t12's final netlist with p10's (Icarus,
+the kit's cell models): all ten chains shift 65 bits out with none wrong.
+
+.. code-block:: text
+
+   scan: chain 0, clock 0 / 1, 13622 flops: 65 bits out (29 ones, 14 rises, 14 falls), 0 wrong: pass
+   scan: chain 1, clock 0 / 2, 613 flops: 65 bits out (37 ones, 15 rises, 15 falls), 0 wrong: pass
+   scan: chain 3, clock 1 / 1, 8457 flops: 65 bits out (30 ones, 17 rises, 17 falls), 0 wrong: pass
+   SCAN PASS
 
 Repair stage on the routed database
 -----------------------------------
@@ -269,3 +287,10 @@ provides. The second route counted 27,531 violations at 80% of its first
 pass after 21 minutes, and was stopped there to leave the memory (14 GB) to
 the top's whole sign-off run. So the repair's figures above are before
 routing, and no repaired top exists yet.
+
+Not run
+-------
+
+The route of the repair stage's changed nets (stopped), so no repaired top
+exists, and the top's whole run with ``--record``, so ``runs/signoff.csv``
+still holds the top's figures of an earlier run.

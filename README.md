@@ -70,6 +70,8 @@ Closed:
 - Bench, mutants and coverage of both levels, the crossing FIFO proof and
   the protocol models.
 - Hand-off views of both levels, each read back (`make views`).
+- Scan shift of all ten chains on t12's routed netlists (`make
+  sim-scan-trachyte_mc`), and the floorplan check on t13's placement.
 
 Open, each with its row in `signoff/pending`:
 - `top_insertion_delay`, `top_clock_skew`, `top_trunk_spread`: the
