@@ -35,7 +35,7 @@ Top
 
 ``signoff run signoff/trachyte_mc.toml --release -j 8`` on main at 5a7728f
 reads t12's final layout, written from the routed database without the
-repair stage (see the run record of t12). Its checks so far:
+repair stage (see the run record of t12). Its checks so far (routing, levels, goals and record had not ended when this was written):
 
 .. list-table::
    :header-rows: 1
@@ -54,11 +54,16 @@ repair stage (see the run record of t12). Its checks so far:
      - 849 slew pins at SS (worst 565.6 ps), 111 at TT, 59 at FF; 3 capacitance pins (99.6 fF against 92.2 fF)
    * - slack
      - setup -303.4 ps at SS (637 endpoints), -13.3 ps at TT; hold -17.5 ps at SS, -14.2 ps at TT, -22.0 ps at FF (240 endpoints); recovery -8.4 ps on ``core_rst_n``
+   * - clocks
+     - port skew 72.8 ps at SS on 65 of 1,796 port registers, 51.8 ps at TT (limit 50 ps)
+   * - macros, exceptions, constrained, sdc, ir
+     - pass (ir on the 52 M9 pin shapes of each rail)
 
 Against the top's last whole run (t8, frozen RTL and p7's partition), setup
 at SS went from -546.0 ps on 1,448 endpoints to -303.4 ps on 637, hold at
 SS from -156.9 ps to -17.5 ps, slew pins at SS from 1,007 to 849, shorts
-from 219 to 19 and failing DRC rules from 16 to 5. The release verdict can
+from 219 to 19, failing DRC rules from 16 to 5 and port skew at SS from
+144.9 ps to 72.8 ps. The release verdict can
 only be FAIL, because the release bars allow nothing open.
 
 Gate-level simulation at the top

@@ -22,8 +22,8 @@ Release 1.0 (`runs/release_1.0.rst`) is not signed off. The partition
 PASS, 27 checks) on main at 5a7728f and again at 3cfa3af. The top
 `trachyte_mc` is not. Run t12 routed it on p10's views to 139 violations,
 and its release run on that layout, without the repair stage on the routed
-database, fails slack, electrical, DRC, LVS and gate-level simulation among
-the checks that have ended; the record gives each figure. The gate-level
+database, fails slack, clocks, electrical, DRC, LVS and gate-level
+simulation among the checks that have ended; the record gives each figure. The gate-level
 simulation failed on the bench's reset at time 0 and passes with the bench
 of 945c2a7. Every top miss stands in `signoff/pending` with its cause.
 
@@ -55,7 +55,8 @@ the partitions' grid (00bbf8b).
 | Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 696.6 ps and 619.5 ps routed (miss) | t12 |
 | Skew within the top | 80 ps | core_clk 136.3 ps (miss), cfg_clk 39.3 ps, routed | t12 |
 | Trunk arrivals at the top's gates | within 30 ps | 47.2 ps over 23 gate parts, routed (miss) | t12 |
-| Top static IR drop | 2% a rail | 1.09% and 1.13% (signoff) | t8 |
+| Top static IR drop | 2% a rail | passes on both rails (signoff release run) | t12 |
+| Top port skew | 50 ps | 72.8 ps at SS, 51.8 ps at TT (miss, signoff) | t12 |
 | Top routing | no violation | 139 violations after eight passes, 111 of them in one 40 um square of the port band (miss) | t12 |
 | Top setup and hold, routed | 0 ps | setup -303.4 ps at SS (637 endpoints), hold -17.5 ps at SS and -22.0 ps at FF, signoff, without the repair stage (miss) | t12 |
 | Top slew and capacitance | 320 ps, Liberty limits | 849 slew pins at SS (worst 565.6 ps), 3 capacitance pins, signoff (miss) | t12 |
