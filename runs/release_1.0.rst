@@ -57,7 +57,7 @@ repair stage (see the run record of t12). Its checks so far (routing, levels, go
    * - clocks
      - port skew 72.8 ps at SS on 65 of 1,796 port registers, 51.8 ps at TT (limit 50 ps)
    * - macros, exceptions, constrained, sdc, ir
-     - pass (ir on the 52 M9 pin shapes of each rail)
+     - pass (ir: 1.24% on VDD and 1.42% on VSS over the 52 M9 pin shapes of each rail)
 
 Against the top's last whole run (t8, frozen RTL and p7's partition), setup
 at SS went from -546.0 ps on 1,448 endpoints to -303.4 ps on 637, hold at

@@ -55,7 +55,7 @@ the partitions' grid (00bbf8b).
 | Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 696.6 ps and 619.5 ps routed (miss) | t12 |
 | Skew within the top | 80 ps | core_clk 136.3 ps (miss), cfg_clk 39.3 ps, routed | t12 |
 | Trunk arrivals at the top's gates | within 30 ps | 47.2 ps over 23 gate parts, routed (miss) | t12 |
-| Top static IR drop | 2% a rail | passes on both rails (signoff release run) | t12 |
+| Top static IR drop | 2% a rail | 1.24% on VDD, 1.42% on VSS (signoff release run) | t12 |
 | Top port skew | 50 ps | 72.8 ps at SS, 51.8 ps at TT (miss, signoff) | t12 |
 | Top routing | no violation | 139 violations after eight passes, 111 of them in one 40 um square of the port band (miss) | t12 |
 | Top setup and hold, routed | 0 ps | setup -303.4 ps at SS (637 endpoints), hold -17.5 ps at SS and -22.0 ps at FF, signoff, without the repair stage (miss) | t12 |
