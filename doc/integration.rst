@@ -253,18 +253,18 @@ figure. A sparser set of bumps than that has not been analysed.
      - Run
    * - top
      - 2.0% (12.6 mV)
-     - 1.09% (6.89 mV)
-     - 1.13% (7.12 mV)
-     - t8
+     - 1.24% (7.79 mV)
+     - 1.42% (8.96 mV)
+     - t12
    * - partition
      - 1.0% (6.3 mV)
      - 0.29% (1.84 mV), worse rail
      -
      - p10
 
-Run t8 had the current grid on the larger die of run t7 (59 M9 stripes a
-net). The drop has not been computed on the current outline, because no
-routed top exists for it.
+The top's figures come from the release run on t12's final layout, fed
+over the 52 M9 pin shapes of each rail. Run t8 read 1.09% and 1.13% with
+the same grid on the larger die of run t7 (59 M9 stripes a net).
 
 Clocks
 ------

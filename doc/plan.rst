@@ -829,9 +829,9 @@ The top's M6 straps land on the partitions' M5 straps.
      - Run
    * - top
      - 2.0%
-     - 1.09%
-     - 1.13%
-     - t8 (frozen RTL, the grid of today on t7's larger die)
+     - 1.24%
+     - 1.42%
+     - t12 (release run); t8 read 1.09% and 1.13% on t7's larger die
    * - partition
      - 1.0%
      - 0.29% on the worse rail
