@@ -35,7 +35,15 @@ Top
 
 ``signoff run signoff/trachyte_mc.toml --release -j 8`` on main at 5a7728f
 reads t12's final layout, written from the routed database without the
-repair stage (see the run record of t12). Its checks so far (routing, levels, goals and record had not ended when this was written):
+repair stage (see the run record of t12). It took 188 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL trachyte_mc (not signed off): 21 passed; failed: gatesim,
+   routing, drc, lvs, slack, clocks, electrical, levels, record; not
+   applicable: frozen, antenna, rebuilt, faults
+
+By check:
 
 .. list-table::
    :header-rows: 1
@@ -58,13 +66,26 @@ repair stage (see the run record of t12). Its checks so far (routing, levels, go
      - port skew 72.8 ps at SS on 65 of 1,796 port registers, 51.8 ps at TT (limit 50 ps)
    * - macros, exceptions, constrained, sdc, ir
      - pass (ir: 1.24% on VDD and 1.42% on VSS over the 52 M9 pin shapes of each rail)
+   * - routing
+     - 26 of 29 items fail, on the 139 violations of the detailed route
+   * - goals
+     - pass (die 168,250 um2 against 170,000 um2)
+   * - levels
+     - fails: the run found no partition run in its own build folder (see below)
+   * - record
+     - 8 of 17 figures differ from ``runs/signoff.csv``, which holds an earlier whole run's
 
 Against the top's last whole run (t8, frozen RTL and p7's partition), setup
 at SS went from -546.0 ps on 1,448 endpoints to -303.4 ps on 637, hold at
 SS from -156.9 ps to -17.5 ps, slew pins at SS from 1,007 to 849, shorts
 from 219 to 19, failing DRC rules from 16 to 5 and port skew at SS from
-144.9 ps to 72.8 ps. The release verdict can
-only be FAIL, because the release bars allow nothing open.
+144.9 ps to 72.8 ps.
+
+The levels check wants the partition's own passing run of the same GDS
+under ``build/signoff``, which ``make signoff`` writes before the top's run.
+This run's build folder had none. With the partition's release run of
+3cfa3af copied there, ``--only levels`` passes its item for ``mc_channel``
+and fails only on the pending row left for it, which is removed.
 
 Gate-level simulation at the top
 --------------------------------

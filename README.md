@@ -21,11 +21,13 @@ Release 1.0 (`runs/release_1.0.rst`) is not signed off. The partition
 `mc_channel` is: run p10's layout passes `signoff run --release` (SIGNOFF
 PASS, 27 checks) on main at 5a7728f and again at 3cfa3af. The top
 `trachyte_mc` is not. Run t12 routed it on p10's views to 139 violations,
-and its release run on that layout, without the repair stage on the routed
-database, fails slack, clocks, electrical, DRC, LVS and gate-level
-simulation among the checks that have ended; the record gives each figure. The gate-level
-simulation failed on the bench's reset at time 0 and passes with the bench
-of 945c2a7. Every top miss stands in `signoff/pending` with its cause.
+and its release run on that layout (main at 5a7728f), without the repair
+stage on the routed database, ends in SIGNOFF FAIL: 21 checks pass (the
+die-area goal among them), and gatesim, routing, DRC, LVS, slack, clocks,
+electrical, levels and record fail. The gate-level simulation failed on the
+bench's reset at time 0 and passes with the bench of 945c2a7, and levels
+passes once the partition's run is in the same build folder, as `make
+signoff` puts it. Every top miss stands in `signoff/pending` with its cause.
 
 The hand-off views of both levels (`make views`) are built and read back
 from p10's and t12's final databases. CI passed on a clean clone of 3cfa3af.
@@ -43,7 +45,7 @@ the partitions' grid (00bbf8b).
 | DRS throughput, workload | at least 60 bytes a cycle | 61.00 | bench, 91f400e |
 | Partition cells | 100,000 ceiling | 50,611 synthesized, 62,330 routed | p10, 91f400e |
 | Top cells | 100,000 ceiling | 51,752 synthesized, 68,609 placed | t12, 91f400e |
-| Die area (goal) | at most 170,000 um2 | 168,254 um2 (564.46 x 298.08 um) in the floorplan | t12 |
+| Die area (goal) | at most 170,000 um2 | 168,254 um2 (564.46 x 298.08 um), goal passes in signoff | t12 |
 | Channels between partitions | at most 8 um | 7.668 um placed (t13, floorplan of 00bbf8b); 8.004 um in t12 (miss) | t13, t12 |
 | Partition utilization | 62% | 61.8% routed (miss, from below) | p10 |
 | Partition setup and hold, SS to FF, both modes | 0 ps | +0.6 ps and +3.8 ps at SS (signoff) | p10 |
@@ -83,8 +85,10 @@ Open, each with its row in `signoff/pending`:
   the port band, and hold at FF without the repair stage.
 - `top_routing`, `trachyte_mc:routing`, `trachyte_mc:drc`, `trachyte_mc:lvs`:
   139 violations, most in one square of the port band above column 1.
-- `trachyte_mc:electrical`, `trachyte_mc:clocks`, `flat_timing`,
-  `trachyte_mc:levels`.
+- `trachyte_mc:electrical`, `trachyte_mc:clocks`, `flat_timing`: slew and
+  hold at FF without the repair stage, port skew 72.8 ps.
+- `trachyte_mc:record`: `runs/signoff.csv` holds an earlier top run's
+  figures until a whole run records t12's or its successor's.
 - `partition_utilization`: 61.8% against 62% (own check).
 
 ## Tools
