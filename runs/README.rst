@@ -327,13 +327,13 @@ violations.
    * - t13
      - ``trachyte_mc``
      - 91f400e
-     - detailed route, stopped in its second pass; partitions on the 0.432 um grid
+     - detailed route; partitions on the 0.432 um grid
      - -68.3 placed with ideal clocks, -319.4 after the tree, -303.0 on the global routes after repair
      - -3,183.8 placed, -28,237 on the global routes
      - -108.5 after the tree, -91.1 on the global routes
      - not run
      - 0 after 10 extra iterations
-     - 47,475 after the first pass
+     - 47,475 after the first pass, 23 after the eighth (57 min, twelve threads)
      - not counted
      - 68% after the tree
      - 12,754 at the tree

@@ -3,9 +3,10 @@ Run t13: the top on the partitions' new grid
 
 Run t13 takes the top through the flow of commit 6659497, whose only change
 from t12's scripts is the partitions' placement on a 0.432 um grid (commit
-00bbf8b). It reads the same synthesis and p10's views. The run was stopped
-in its detailed route to leave the cores to t12's repair stage and the
-release runs, so it has no routed database.
+00bbf8b). It reads the same synthesis and p10's views. Its first detailed
+route was stopped in its second pass to leave the cores to t12's repair
+stage and the release runs. Started again from the global routes once the
+release runs had ended, it routed to 23 violations.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +35,9 @@ release runs, so it has no routed database.
    * - global route, after repair
      - -301.5 ps setup, -40.5 ps hold, no overflow
      - -303.0 ps setup, -91.1 ps hold, no overflow after 10 extra iterations
-   * - detailed route, violations after the first pass
-     - 46,949
-     - 47,475 (stopped in the second pass)
+   * - detailed route, violations after each pass
+     - 46,949, 10,562, 8,661, 1,022, 328, 223, 182, 139
+     - 47,475, 11,172, 8,692, 821, 282, 102, 39, 23 (57 minutes on twelve threads)
 
 The tree stage's hold repair stopped earlier than t12's (RSZ-0064, unable to
 repair all hold checks within margin) and left -108.5 ps at
@@ -46,5 +47,10 @@ here. The floorplan check passes every item on t13's placement, among them
 the new pin-side items for the scan ports (see the flow document, Floorplan
 check).
 
-Not run: the rest of the detailed route, the repair stage on the routed
-database, the final layout and every routed check.
+The 23 are 9 end-of-line keep-outs, 8 shorts, 3 end-of-line spacings and
+three cut and metal spacings, in the port band (8 near x = 360 to 400 um and
+8 near x = 200 to 240 um, y = 240 to 280 um) and in the band above the
+partitions.
+
+Not run: the repair stage on the routed database had started when the
+session ended; the final layout and every routed check.

@@ -59,7 +59,7 @@ the partitions' grid (00bbf8b).
 | Trunk arrivals at the top's gates | within 30 ps | 47.2 ps over 23 gate parts, routed (miss) | t12 |
 | Top static IR drop | 2% a rail | 1.24% on VDD, 1.42% on VSS (signoff release run) | t12 |
 | Top port skew | 50 ps | 72.8 ps at SS, 51.8 ps at TT (miss, signoff) | t12 |
-| Top routing | no violation | 139 violations after eight passes, 111 of them in one 40 um square of the port band (miss) | t12 |
+| Top routing | no violation | 139 violations after eight passes, 111 of them in one 40 um square of the port band (miss); 23 in t13 | t12, t13 |
 | Top setup and hold, routed | 0 ps | setup -303.4 ps at SS (637 endpoints), hold -17.5 ps at SS and -22.0 ps at FF, signoff, without the repair stage (miss) | t12 |
 | Top slew and capacitance | 320 ps, Liberty limits | 849 slew pins at SS (worst 565.6 ps), 3 capacitance pins, signoff (miss) | t12 |
 | Top DRC and LVS | no violation | 5 of 8 DRC rules fail (15 markers), 19 shorts, signoff (miss) | t12 |
