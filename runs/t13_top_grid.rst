@@ -5,8 +5,9 @@ Run t13 takes the top through the flow of commit 6659497, whose only change
 from t12's scripts is the partitions' placement on a 0.432 um grid (commit
 00bbf8b). It reads the same synthesis and p10's views. Its first detailed
 route was stopped in its second pass to leave the cores to t12's repair
-stage and the release runs. Started again from the global routes once the
-release runs had ended, it routed to 23 violations.
+stage and the release runs. Started again from the global routes while the
+top's release run was in its last, single-threaded checks, it routed to 23
+violations.
 
 .. list-table::
    :header-rows: 1
