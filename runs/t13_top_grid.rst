@@ -53,5 +53,29 @@ three cut and metal spacings, in the port band (8 near x = 360 to 400 um and
 8 near x = 200 to 240 um, y = 240 to 280 um) and in the band above the
 partitions.
 
-Not run: the repair stage on the routed database had started when the
-session ended; the final layout and every routed check.
+The repair stage on the routed database then read, at SS and FF on the
+extracted routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before repair
+     - after repair (before the route of the changed nets)
+   * - setup
+     - -319.6 ps (TNS -70,929 ps)
+     - -219.6 ps (TNS -7,457 ps), by resizing and swapping only
+   * - hold
+     - -109.5 ps
+     - +5.0 ps, with 5,059 hold buffers
+   * - slew and capacitance pins
+     - 770 and 1
+     - 278 and 0, with 357 buffers on 501 nets
+
+It added 5,416 cells and had 11,900 nets to route again; that route counted
+5,266 violations at 10% of its first pass when the session ended. The
+tree stage's earlier stop in hold repair (above) is why t13 needs about six
+times t12's hold buffers here.
+
+Not run: the rest of the repair stage's route, the final layout and every
+routed check.
