@@ -74,8 +74,8 @@ extracted routes:
 
 It added 5,416 cells and had 11,900 nets to route again; that route counted
 5,266 violations at 10% of its first pass when the session ended. The
-tree stage's earlier stop in hold repair (above) is why t13 needs about six
-times t12's hold buffers here.
+tree stage's earlier stop in hold repair (above) left more to this stage:
+5,059 hold buffers against t12's 810.
 
 Not run: the rest of the repair stage's route, the final layout and every
 routed check.
