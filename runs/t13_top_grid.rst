@@ -73,7 +73,8 @@ extracted routes:
      - 278 and 0, with 357 buffers on 501 nets
 
 It added 5,416 cells and had 11,900 nets to route again; that route counted
-5,266 violations at 10% of its first pass when the session ended. The
+5,266 violations at 10% of its first pass, where it was stopped so that
+the session could end with no run going. The
 tree stage's earlier stop in hold repair (above) left more to this stage:
 5,059 hold buffers against t12's 810.
 
