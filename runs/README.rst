@@ -327,16 +327,16 @@ violations.
    * - t13
      - ``trachyte_mc``
      - 91f400e
-     - detailed route; partitions on the 0.432 um grid
-     - -68.3 placed with ideal clocks, -319.4 after the tree, -303.0 on the global routes after repair
-     - -3,183.8 placed, -28,237 on the global routes
-     - -108.5 after the tree, -91.1 on the global routes
-     - not run
+     - final layout after the repair stage on the routed database, whole sign-off run with ``--release`` (release 1.0, see the record); partitions on the 0.432 um grid
+     - -68.3 placed with ideal clocks, -319.4 after the tree, -303.0 on the global routes after repair, -319.6 routed, -219.6 after the repair stage before its route, -555.4 final (signoff)
+     - -3,183.8 placed, -28,237 on the global routes, -65,112 final (flow's extraction)
+     - -108.5 after the tree, -91.1 on the global routes, -109.5 routed, -27.0 final at SS (signoff)
+     - +239.1 at FF, -127.2 at SS (flat timing, final)
      - 0 after 10 extra iterations
-     - 47,475 after the first pass, 23 after the eighth (57 min, twelve threads)
-     - not counted
-     - 68% after the tree
-     - 12,754 at the tree
+     - 23 after the eighth pass; 0 after the repair stage's route (57 min, twelve threads)
+     - 91,984 final (signoff)
+     - 68% after the tree, 67.9% final (signoff)
+     - 12,754 at the tree, 5,059 in the repair stage
 
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
@@ -363,7 +363,7 @@ depth-16 partition to GDS and its whole sign-off run),
 ``b4_mutants.rst`` (the survivors of the top's new draw, the gate checks,
 and a mutants check cut from 2,104 s to 1,347 s). The layout pictures are ``mc_channel_place.png`` (placed, run p10) and
 ``trachyte_mc_place.png`` (placed, run t12), ``mc_channel_route.png``
-(routed, run p10) and ``trachyte_mc_route.png`` (routed, run t9), and the
+(routed, run p10) and ``trachyte_mc_route.png`` (final layout, run t13), and the
 pictures by unit, ``mc_channel_units.png`` and ``mc_channel_clock.png``
 (run p10 after the tree: core side red, tracker blue, bank state, picker
 and refresh green, channel side of the crossings and DFI port orange,

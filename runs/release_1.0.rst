@@ -1,10 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 is the partition of run p10 and the top of run t12. It is not
-signed off: the partition passes its release run, and the top does not.
-CI (``.ci/run``) passed on a clean clone of 3cfa3af in 3,196 s, beside
-both release runs.
+Release 1.0 is the partition of run p10 and the top of run t13, on commit
+3bc42f7 (RTL of 91f400e, flow scripts of 3bc42f7, bench of 945c2a7). It is
+not signed off: the partition passes its release run, and the top does not.
+Its hand-off views (``make views``) are built from p10's and t13's final
+databases and read back, nine views a level. t13 replaces t12 as the top of
+the release because it comes from the committed scripts with the repair
+stage on the routed database, and its layout passes routing, DRC and LVS;
+its setup is worse than t12's (below). CI (``.ci/run``) passed on a clean
+clone of 3cfa3af, whose flow, RTL and bench equal 3bc42f7's.
 
 Partition
 ---------
@@ -30,8 +35,59 @@ SS, 50,611 cells synthesized, a die of 17,117 um2, 15.0 mW at SS. The
 release bars add the record check to p10's whole run, and it passes on all
 17 figures.
 
-Top
----
+Top, run t13
+------------
+
+``signoff run signoff/trachyte_mc.toml --release -j 8`` on commit 3bc42f7
+reads t13's final layout, written after the repair stage on the routed
+database and its route of the changed nets (see the run record of t13).
+The partition's release run of 3cfa3af was copied into the same build
+folder, as ``make signoff`` would write it. It took about 135 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL trachyte_mc (not signed off): 23 passed; failed: routing,
+   drc, lvs, slack, clocks, electrical, record; not applicable: frozen,
+   antenna, rebuilt, faults
+
+By check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, coverage, crossings, placement, gatesim, equiv, grid, rtl, mutants, parasitics, corners, macros, exceptions, constrained, sdc, power, ir, levels, goals
+     - pass (gatesim 24 of 24; levels on the partition's passing run; goals: die 168,255 um2 against 170,000 um2; ir 1.22% on VDD and 1.15% on VSS)
+   * - routing, drc, lvs
+     - every measured item passes (0 router violations, 0 DRC markers on the deck's 342 windows, no short or open); each fails only on its pending row, under which nothing fails any more, and the release bars count a pending row as open. The rows are removed.
+   * - slack
+     - setup -555.4 ps at SS (555 of 36,689 endpoints), -282.2 ps at TT (44), -126.4 ps at FF (3), all at ``u_port.g_section[1].drs_data_q[52]``; hold -27.0 ps at SS (13 endpoints, ``u_pipe.a_tag[0]`` into column 1's ``line_tag``), -9.4 ps at TT (10), -25.1 ps at FF (20, ``g_return[1].rd_data_q[90]`` into a read-buffer SRAM); shift the same for hold
+   * - clocks
+     - port skew 101.6 ps at SS on 443 of 1,796 port registers, 71.2 ps at TT on 227, 52.8 ps at FF on 27 (limit 50 ps)
+   * - electrical
+     - 352 slew pins at SS (worst 619.6 ps at ``place9367/A``), 112 at TT, 101 at FF; no capacitance pin
+   * - record
+     - 16 of 17 figures agree with ``runs/signoff.csv``; ``timed_endpoints`` reads 76,886 against 73,214 (see below)
+
+A run with ``--only bench,size,placement,routing,power,slack,exceptions
+--record -j 4`` beside it wrote 14 of t13's figures to ``runs/signoff.csv``,
+before the release run's record check read the file; ``timed_endpoints`` is
+not among them, and a further ``--only constrained --record`` run renews it
+(see the run record of t13).
+
+Against t12's release run (below): routing violations 139 to 0, LVS shorts
+19 to 0, failing DRC rules 5 to 0, capacitance pins 3 to 0, slew pins at SS
+849 to 352, hold at SS -17.5 ps on 114 endpoints to -27.0 ps on 13, hold at
+FF -22.0 ps on 240 to -25.1 ps on 20, recovery -8.4 ps to passing; setup at
+SS -303.4 ps on 637 endpoints to -555.4 ps on 555, and port skew at SS
+72.8 ps to 101.6 ps. The setup loss comes from the repair stage's route of
+the nets that it changed, and the port skew from t13's routed clock (run
+record of t13).
+
+The first cut, top of run t12
+-----------------------------
+
 
 ``signoff run signoff/trachyte_mc.toml --release -j 8`` on main at 5a7728f
 reads t12's final layout, written from the routed database without the

@@ -14,18 +14,18 @@ mc_channel,setup_slack_ns,0.000604
 mc_channel,synth_cells,50611
 mc_channel,timed_endpoints,59698
 mc_channel,wire_length_um,419089
-trachyte_mc,bench_drs_bytes_per_cycle,61.66
+trachyte_mc,bench_drs_bytes_per_cycle,61
 trachyte_mc,bench_write_bytes_per_cycle,63.94
-trachyte_mc,cell_area_um2,12006.9
-trachyte_mc,core_area_um2,206034
-trachyte_mc,die_area_um2,210212
+trachyte_mc,cell_area_um2,12594.7
+trachyte_mc,core_area_um2,164547
+trachyte_mc,die_area_um2,168255
 trachyte_mc,excepted_endpoints,2512
 trachyte_mc,exceptions,12
-trachyte_mc,hold_slack_ns,-0.15692
+trachyte_mc,hold_slack_ns,-0.027038
 trachyte_mc,max_delays_ns,1
 trachyte_mc,period_ns,1
-trachyte_mc,power_mw,226.622
-trachyte_mc,setup_slack_ns,-0.545967
-trachyte_mc,synth_cells,50905
+trachyte_mc,power_mw,234.83
+trachyte_mc,setup_slack_ns,-0.555401
+trachyte_mc,synth_cells,51724
 trachyte_mc,timed_endpoints,73214
-trachyte_mc,wire_length_um,1.83722e+06
+trachyte_mc,wire_length_um,1.82209e+06
