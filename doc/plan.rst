@@ -98,6 +98,18 @@ buffer act on it a cycle later. Each pool offers P1 its next two free entries,
 and P1 takes the second one for a channel that it allocated from in the
 previous cycle. A channel can still take a request in every cycle.
 
+P1's pop decision reaches back into every column, so what a column offers
+comes from registers. Each pool's availability is its registered count. The
+write buffer keeps two registers of its own, ``full_q`` and
+``full_step_q``, loaded from its next head and tail, in place of comparing
+the two pointers in P1's cycle: in the top's signoff slack report of run
+t12 that compare was the first 210 ps of the worst path (-303.4 ps at SS,
+from ``g_column[3].u_write_buffer.head_q[1]`` to the enable of the gate
+that clocks the port's head register). The proof in
+``formal/mc_write_buffer.sby`` shows that the two registers equal the
+compare in every cycle after reset, and the buffer's own check says so in
+every simulation.
+
 .. list-table::
    :header-rows: 1
 

@@ -6,6 +6,16 @@ FLOW_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
 FLOW_ROUTE_THREADS_mc_channel := 8
 FLOW_ROUTE_THREADS_trachyte_mc := 12
 FLOW_RTL := $(sort $(wildcard rtl/*.v rtl/*.vh))
+# Modules that only the top instantiates. The partition's synthesis reads
+# every file but elaborates from mc_channel, so a change to one of these
+# does not rebuild the partition. A new file counts for both levels until it
+# is listed here.
+FLOW_RTL_TOP_ONLY := $(addprefix rtl/,trachyte_mc.v mc_axil_slave.v mc_cfg_divider.v mc_cfg_phase.v \
+    mc_channel_watch.v mc_config.v mc_cxl_port.v mc_drs_arbiter.v mc_free_pool.v mc_gate_enables.v \
+    mc_hdm_decode.v mc_read_buffer.v mc_remap.v mc_request_pipe.v mc_slot_alloc.v mc_sram_256x64.v \
+    mc_sram_64x256.v mc_status_counters.v mc_write_buffer.v mc_write_order.v)
+FLOW_RTL_mc_channel := $(filter-out $(FLOW_RTL_TOP_ONLY),$(FLOW_RTL))
+FLOW_RTL_trachyte_mc := $(FLOW_RTL)
 FLOW_KIT := flow/kit.tcl
 
 # $(call flow_digest,LEVEL,STAGE,PREFIX,FILES) names a file that holds a hash
@@ -29,7 +39,7 @@ endef
 
 define flow_level
 
-build/$1/1_synth.v: $$(call flow_digest,$1,synth,synth,$$(FLOW_RTL) flow/synth.tcl flow/clock_gate_map.v)
+build/$1/1_synth.v: $$(call flow_digest,$1,synth,synth,$$(FLOW_RTL_$1) flow/synth.tcl flow/clock_gate_map.v)
 	$$(call flow_run,$1,1_synth,yosys -c flow/synth.tcl)
 
 build/$1/2_floorplan.odb: build/$1/1_synth.v $$(FLOW_VIEWS_$1) $$(call flow_digest,$1,floorplan,floorplan,$$(FLOW_KIT) flow/floorplan.tcl \

@@ -1,4 +1,5 @@
-# Proof of the crossing FIFO, run from the repository root
+# Proofs of the crossing FIFO and of the write buffer's availability
+# registers, run from the repository root
 
 FORMAL_DIR ?= build/formal
 
@@ -8,3 +9,6 @@ formal:
 	sby -f formal/mc_cdc_fifo.sby --prefix $(FORMAL_DIR)/mc_cdc_fifo prove cover
 	grep -q '^PASS ' $(FORMAL_DIR)/mc_cdc_fifo_prove/status
 	grep -q '^PASS ' $(FORMAL_DIR)/mc_cdc_fifo_cover/status
+	sby -f formal/mc_write_buffer.sby --prefix $(FORMAL_DIR)/mc_write_buffer prove cover
+	grep -q '^PASS ' $(FORMAL_DIR)/mc_write_buffer_prove/status
+	grep -q '^PASS ' $(FORMAL_DIR)/mc_write_buffer_cover/status

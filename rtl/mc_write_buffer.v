@@ -45,9 +45,32 @@ module mc_write_buffer (
   wire       full = (head_q[6] != tail_q[6]) & (head_q[5:0] == tail_q[5:0]);
   wire       full_step = (head_step[6] != tail_q[6]) & (head_step[5:0] == tail_q[5:0]);
 
-  assign available = ~full;
+  // P1 reads the two availability bits from registers of their own, loaded
+  // from the next head and tail, so that the pointer compare stays out of
+  // P1's pop decision (the top's slack report of run t12: the compare was
+  // the first 210 ps of its worst path). full_q and full_step_q equal full
+  // and full_step in every cycle; the checks below and the proof in
+  // formal/mc_write_buffer_props.sv hold them to it.
+  reg        full_q;
+  reg        full_step_q;
+  wire       line_done;
+  wire [6:0] head_next = alloc ? head_step : head_q;
+  wire [6:0] tail_next = tail_q + {6'd0, line_done};
+  wire [6:0] head_next_step = head_next + 7'd1;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      full_q <= 1'b0;
+      full_step_q <= 1'b0;
+    end else begin
+      full_q <= (head_next[6] != tail_next[6]) & (head_next[5:0] == tail_next[5:0]);
+      full_step_q <= (head_next_step[6] != tail_next[6]) & (head_next_step[5:0] == tail_next[5:0]);
+    end
+  end
+
+  assign available = ~full_q;
   assign next_line = head_q[5:0];
-  assign second_available = ~full & ~full_step;
+  assign second_available = ~full_q & ~full_step_q;
   assign second_line = head_step[5:0];
 
   // head and beat target
@@ -62,7 +85,7 @@ module mc_write_buffer (
   wire read_upper = stream & ~upper_loaded_q & ~write & (half_q | lower_loaded_q);
   wire offer = stream & (half_q ? upper_loaded_q : lower_loaded_q);
   wire push = offer & wd_ready;
-  wire line_done = (push & half_q) | tail_drop;
+  assign line_done = (push & half_q) | tail_drop;
 
   // line masks
   reg [63:0] alloc_mask;
@@ -87,8 +110,8 @@ module mc_write_buffer (
       present_q <= 64'd0;
       dropped_q <= 64'd0;
     end else begin
-      head_q <= alloc ? head_step : head_q;
-      tail_q <= tail_q + {6'd0, line_done};
+      head_q <= head_next;
+      tail_q <= tail_next;
       beat_ptr_q <= beat_ptr_q + {5'd0, beat};
       used_q <= (used_q | alloc_mask) & ~done_mask;
       present_q <= (present_q | beat_mask) & ~done_mask;
@@ -164,6 +187,7 @@ module mc_write_buffer (
     if (checks_armed && !reset) begin
       assert (!beat || (used_q[beat_ptr_q] && !present_q[beat_ptr_q]));
       assert (!alloc || !full);
+      full_registers: assert (full_q == full && full_step_q == full_step);
     end
   end
 
