@@ -337,6 +337,19 @@ violations.
      - not counted
      - 68% after the tree
      - 12,754 at the tree
+   * - t14
+     - ``trachyte_mc``
+     - 9a19c62
+     - global routes; write buffer's availability registers
+     - -69.5 placed with ideal clocks (-15.7 in ``core_clk``), -306.0 after the tree, -254.0 on the global routes after repair
+     - -3,132.8 placed, -14,962 on the global routes
+     - -82.3 after the tree, -120.6 on the global routes
+     - +225.5 placed
+     - 0
+     - not routed
+     - not counted
+     - 67% placed, 68% after the tree
+     - 14,014 at the tree
 
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
@@ -373,5 +386,5 @@ regional gates blue) and ``trachyte_mc_units.png`` and
 columns blue, remap block purple, configuration green, macros and other
 cells grey; trunks red, regional gates blue). Records of this round:
 ``p10_partition_sized.rst``, ``t11_top_tree.rst``, ``t12_top_p10.rst``,
-``t13_top_grid.rst``, ``release_1.0.rst``, ``cts_latency_excerpts.rst`` and
+``t13_top_grid.rst``, ``t14_top_write_buffer.rst``, ``release_1.0.rst``, ``cts_latency_excerpts.rst`` and
 ``state_history.rst`` (the README's state before release 1.0).
