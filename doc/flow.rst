@@ -823,12 +823,19 @@ then the detailed router in a session of its own, which is started again,
 up to three times, when it stops on a pin without an access point
 (DRT-1231), after that pin's net has lost its wires too. It writes
 ``10_eco.odb``. In run p10 it took the partition from -28.6 ps to +0.6 ps
-of setup at SS. It is on at the top as well, but no top has reached it: run
-t12 was stopped in the detailed route. A trial on run t7 added 592 slew and
-6,450 hold buffers, whose global route went into extra iterations for
-overflow, so the global route of the changed nets stops at
-``eco_congestion_iterations`` (10 at the top, 100 in the partition) and
-leaves what overflow is left to the detailed router.
+of setup at SS. A trial on run t7 added 592 slew and 6,450 hold buffers,
+whose global route went into extra iterations for overflow, so the global
+route of the changed nets stops at ``eco_congestion_iterations`` (10 at the
+top, 100 in the partition) and leaves what overflow is left to the detailed
+router. At the top, run t13 is the first to pass through it: hold -109.5 to
++5.0 ps with 5,059 buffers, slew pins 770 to 278, setup -319.6 to -219.6 ps
+before its route; its route of 11,900 nets ended at 0 violations in 57
+minutes, but the final layout reads -555.4 ps of setup. The stage judges
+its changes on the extraction of the routed database, in which every net
+that it creates, around a new buffer or a hold buffer, has no wire; routed,
+such nets slowed the worst path by 336 ps (a ``BUFx2`` of the slew repair
+drives 46.5 fF). The stage does not yet estimate the nets that it creates;
+that is open (run record of t13).
 
 ``flow/final.tcl`` fills the empty sites with ``FILLER`` cells and writes
 ``11_final.odb``, the DEF and both netlists before extraction, which drops the

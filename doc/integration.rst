@@ -8,12 +8,14 @@ the south edge and the management processor on the west edge. The east edge
 has no pins. The behaviour at the ports is given in the interface
 specification, and the floorplan and clocking in the design plan.
 
-The partition is signed off (run p10). The top is not. Its latest run,
-t12, was routed on p10's partition and left 139 routing violations, and its
-final layout was written without the repair stage on the routed database.
-The top's routed figures below come from t12 unless another run is named.
-Figures after the clock tree and before routing use placement parasitics
-and are estimates.
+The partition is signed off (run p10). The top is not. The released top,
+run t13, was routed on p10's partition with the committed flow, including
+the repair stage on the routed database; its final layout passes routing,
+DRC and LVS in signoff and misses setup, hold, slew and port skew (release
+record). Figures below name their run: t13 where it was measured, and
+otherwise the earlier run t12 on the same RTL and partition, whose
+floorplan differs only in the partitions' grid. Figures after the clock
+tree and before routing use placement parasitics and are estimates.
 
 Outline and floorplan
 ---------------------
@@ -80,11 +82,10 @@ columns 1 and 2, from x = 254.3 to 351.2 um, near the centre of the die.
      - R0
 
 Each partition starts 8 um after its western neighbour, rounded down to a
-0.432 um grid, so the channels between partitions are 7.668 um. Run t12 was
-floorplanned before that rounding was added and has its partitions at
-x = 2.160, 144.192, 286.224 and 428.256 um, 8.004 um apart. The DFI pins
-follow the partitions, so a PHY placed against t12's layout must move with
-the next run.
+0.432 um grid, so the channels between partitions are 7.668 um, as in the
+released layout (run t13). Run t12 was floorplanned before that rounding
+was added and has its partitions at x = 2.160, 144.192, 286.224 and
+428.256 um, 8.004 um apart. The DFI pins follow the partitions.
 
 .. list-table:: Layers
    :header-rows: 1
@@ -253,6 +254,11 @@ figure. A sparser set of bumps than that has not been analysed.
      - Run
    * - top
      - 2.0% (12.6 mV)
+     - 1.22% (7.69 mV)
+     - 1.15% (7.23 mV)
+     - t13
+   * - top
+     - 2.0% (12.6 mV)
      - 1.24% (7.79 mV)
      - 1.42% (8.96 mV)
      - t12
@@ -262,8 +268,8 @@ figure. A sparser set of bumps than that has not been analysed.
      -
      - p10
 
-The top's figures come from the release run on t12's final layout, fed
-over the 52 M9 pin shapes of each rail. Run t8 read 1.09% and 1.13% with
+The top's figures come from the release runs on t13's and t12's final
+layouts, fed over the 52 M9 pin shapes of each rail. Run t8 read 1.09% and 1.13% with
 the same grid on the larger die of run t7 (59 M9 stripes a net).
 
 Clocks
@@ -326,13 +332,13 @@ chip's jitter and skew up to the block's pins are outside these margins.
      - Limit
    * - ``core_clk`` pin
      - top ``core_clk`` flops
-     - 540.8 to 631.8 ps after the tree (estimate), 560.3 to 696.6 ps routed
-     - t12
+     - 540.8 to 631.8 ps after the tree (estimate), 560.3 to 696.6 ps routed (t12); 562.0 to 792.1 ps in the final layout (t13)
+     - t12, t13
      - 350 ps
    * - ``core_clk`` pin
      - top ``cfg_clk`` flops
-     - 575.8 to 601.0 ps after the tree (estimate), 580.2 to 619.5 ps routed
-     - t12
+     - 575.8 to 601.0 ps after the tree (estimate), 580.2 to 619.5 ps routed (t12); 620.7 to 651.9 ps in the final layout (t13)
+     - t12, t13
      - 420 ps
    * - ``core_clk`` pin
      - partitions' ``core_clk`` pins
@@ -696,5 +702,6 @@ Three other groups of figures in these notes are estimates:
 - The 340 ps source latency of ``phyN_clk`` comes from the partition's runs
   and the top's tree estimate, not from a routed top.
 - The top's routed figures of run t12 come from a layout without the
-  repair stage on the routed database, and its IR-drop figures (run t8) from
-  the frozen RTL on a larger die.
+  repair stage on the routed database. Those of run t13 come after that
+  stage, whose route of the nets that it changed cost setup (release
+  record).

@@ -328,8 +328,8 @@ violations.
      - ``trachyte_mc``
      - 91f400e
      - final layout after the repair stage on the routed database, whole sign-off run with ``--release`` (release 1.0, see the record); partitions on the 0.432 um grid
-     - -68.3 placed with ideal clocks, -319.4 after the tree, -303.0 on the global routes after repair, -319.6 routed, -219.6 after the repair stage before its route, -555.4 final (signoff)
-     - -3,183.8 placed, -28,237 on the global routes, -65,112 final (flow's extraction)
+     - -69.5 placed with ideal clocks, -319.4 after the tree, -303.0 on the global routes after repair, -319.6 routed, -219.6 after the repair stage before its route, -555.4 final (signoff)
+     - -3,647.1 placed, -28,237 on the global routes, -65,112 final (flow's extraction)
      - -108.5 after the tree, -91.1 on the global routes, -109.5 routed, -27.0 final at SS (signoff)
      - +239.1 at FF, -127.2 at SS (flat timing, final)
      - 0 after 10 extra iterations

@@ -20,7 +20,7 @@ violations.
      - 7.668 um
    * - placed, func, SS, ideal clocks
      - -69.6 ps
-     - -68.3 ps (TNS -3,183.8 ps)
+     - -69.5 ps (TNS -3,647.1 ps), from the stage's ``place_timing.txt``; an earlier version of this record gave -68.3 ps (TNS -3,183.8 ps), which that report does not hold
    * - trunk at the top's 23 ``core_clk`` gate parts (estimate)
      - 312.1 to 326.2 ps
      - 325.7 to 345.6 ps

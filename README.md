@@ -13,82 +13,93 @@ The top level `trachyte_mc` holds 24 SRAMs (the remap table and the
 per-channel write and read-return buffers) and four copies of the channel
 partition `mc_channel`, which is hardened once.
 
-![Routed top level, run t12: partitions on the south edge, buffer columns and the remap block above them, under the M8 and M9 supply mesh](runs/trachyte_mc_route.png)
+![Final top level, run t13: partitions on the south edge, buffer columns and the remap block above them, under the M8 and M9 supply mesh](runs/trachyte_mc_route.png)
 
 ## Release state
 
-Release 1.0 (`runs/release_1.0.rst`) is not signed off. The partition
+Release 1.0 (`runs/release_1.0.rst`) is the partition of run p10 and the
+top of run t13 on commit 3bc42f7, and it is not signed off. The partition
 `mc_channel` is: run p10's layout passes `signoff run --release` (SIGNOFF
-PASS, 27 checks) on main at 5a7728f and again at 3cfa3af. The top
-`trachyte_mc` is not. Run t12 routed it on p10's views to 139 violations,
-and its release run on that layout (main at 5a7728f), without the repair
-stage on the routed database, ends in SIGNOFF FAIL: 21 checks pass (the
-die-area goal among them), and gatesim, routing, DRC, LVS, slack, clocks,
-electrical, levels and record fail. The gate-level simulation failed on the
-bench's reset at time 0 and passes with the bench of 945c2a7, and levels
-passes once the partition's run is in the same build folder, as `make
-signoff` puts it. Every top miss stands in `signoff/pending` with its cause.
+PASS, 27 checks) on 5a7728f and again on 3cfa3af. The top `trachyte_mc` is
+not. Its release run on t13's final layout (3bc42f7, with the repair stage
+on the routed database) ends in SIGNOFF FAIL with 23 checks passing; routing,
+DRC and LVS pass every measured item (0 router violations, 0 DRC markers,
+no short) and fail only on their pending rows, which are now removed; slack
+(setup -555.4 ps at SS), clocks (port skew 101.6 ps), electrical (352 slew
+pins) and record (one figure) fail. Every top miss stands in
+`signoff/pending` with its cause. The hand-off views of both levels (`make
+views`) are built and read back from p10's and t13's final databases.
 
-The hand-off views of both levels (`make views`) are built and read back
-from p10's and t12's final databases. CI passed on a clean clone of 3cfa3af.
+Since the release, main changes the top's RTL in one place: the write
+buffer offers its availability from registers (9a19c62, with a proof in
+`formal/`). Run t14 takes that top to the global routes, where setup goes
+from -303.0 ps (t13) to -254.0 ps and its TNS halves; it has not been
+routed. The new RTL gives the top a new draw of mutants, 25 of 30 caught
+against a bar of 85%, which stands open in `signoff/pending`.
 
 ## Targets and measured results
 
-Each run has a record in `runs/` and a row in `runs/README.rst`. Top figures
-of t8 and t9 are on the frozen RTL (9504371 with 29916a8) and p7's
-partition; everything else is on the RTL of 91f400e. Run t12's layout comes
-from the flow scripts of 0e87f28, which differ from later commits only in
-the partitions' grid (00bbf8b).
+Each run has a record in `runs/` and a row in `runs/README.rst`. Partition
+figures are on the RTL of 91f400e; top figures of t13 on 91f400e with the
+flow scripts of 3bc42f7, and of t14 on 9a19c62.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| DRS throughput, workload | at least 60 bytes a cycle | 61.00 | bench, 91f400e |
+| DRS throughput, workload | at least 60 bytes a cycle | 61.00 (also on 9a19c62) | bench, 91f400e |
 | Partition cells | 100,000 ceiling | 50,611 synthesized, 62,330 routed | p10, 91f400e |
-| Top cells | 100,000 ceiling | 51,752 synthesized, 68,609 placed | t12, 91f400e |
-| Die area (goal) | at most 170,000 um2 | 168,254 um2 (564.46 x 298.08 um), goal passes in signoff | t12 |
-| Channels between partitions | at most 8 um | 7.668 um placed (t13, floorplan of 00bbf8b); 8.004 um in t12 (miss) | t13, t12 |
+| Top cells | 100,000 ceiling | 51,724 synthesized, 91,984 placed in the final layout | t13, 3bc42f7 |
+| Die area (goal) | at most 170,000 um2 | 168,255 um2 (564.46 x 298.08 um), goal passes in signoff | t13 |
+| Channels between partitions | at most 8 um | 7.67 um | t13 |
 | Partition utilization | 62% | 61.8% routed (miss, from below) | p10 |
 | Partition setup and hold, SS to FF, both modes | 0 ps | +0.6 ps and +3.8 ps at SS (signoff) | p10 |
 | Partition insertion delay | 595 ps | core_clk 300.4 ps, ch_clk 351.4 ps routed | p10 |
 | Skew within the partition | 80 ps | core_clk 42.1 ps, ch_clk 45.8 ps routed | p10 |
 | Partition port skew | 50 ps | 15.9 ps (signoff) | p10 |
 | Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | pass (signoff); IR 0.29% | p10 |
-| Top placed setup, func | no worse than -50 ps before the tree | -69.6 ps with ideal clocks (miss); -68.3 ps in t13 | t12, t13 |
-| Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 696.6 ps and 619.5 ps routed (miss) | t12 |
-| Skew within the top | 80 ps | core_clk 136.3 ps (miss), cfg_clk 39.3 ps, routed | t12 |
-| Trunk arrivals at the top's gates | within 30 ps | 47.2 ps over 23 gate parts, routed (miss) | t12 |
-| Top static IR drop | 2% a rail | 1.24% on VDD, 1.42% on VSS (signoff release run) | t12 |
-| Top port skew | 50 ps | 72.8 ps at SS, 51.8 ps at TT (miss, signoff) | t12 |
-| Top routing | no violation | 139 violations after eight passes, 111 of them in one 40 um square of the port band (miss); 23 in t13 | t12, t13 |
-| Top setup and hold, routed | 0 ps | setup -303.4 ps at SS (637 endpoints), hold -17.5 ps at SS and -22.0 ps at FF, signoff, without the repair stage (miss) | t12 |
-| Top slew and capacitance | 320 ps, Liberty limits | 849 slew pins at SS (worst 565.6 ps), 3 capacitance pins, signoff (miss) | t12 |
-| Top DRC and LVS | no violation | 5 of 8 DRC rules fail (15 markers), 19 shorts, signoff (miss) | t12 |
-| Flat timing across the levels, func | 0 ps, 100 ps of skew | SS: setup -303.4 ps, hold -17.5 ps, skew 186.5 ps; FF: hold -76.8 ps, skew 124.6 ps (miss) | p10 and t12 |
-| Top mutants | 85% | 26 of 30 (86.7%) | b4, 91f400e |
+| Top placed setup, func | no worse than -50 ps before the tree | -69.5 ps with ideal clocks, on the DFI input budget (miss); -15.7 ps in the core_clk group in t14 | t13, t14 |
+| Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62) (miss) | t13, t14 |
+| Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 792.1 ps and 651.9 ps in the final layout (miss) | t13 |
+| Skew within the top | 80 ps | core_clk 230.2 ps (miss), cfg_clk 31.2 ps | t13 |
+| Trunk arrivals at the top's gates | within 30 ps | 111.2 ps over 23 gate parts (miss) | t13 |
+| Top static IR drop | 2% a rail | 1.22% on VDD, 1.15% on VSS (signoff release run) | t13 |
+| Top port skew | 50 ps | 101.6 ps at SS, 71.2 ps at TT, 52.8 ps at FF (miss, signoff) | t13 |
+| Top routing, DRC, LVS | no violation | 0 router violations, 0 DRC markers, no short or open (signoff) | t13 |
+| Top setup and hold, final layout | 0 ps | setup -555.4 ps at SS (555 endpoints), hold -27.0 ps at SS and -25.1 ps at FF (signoff) (miss) | t13 |
+| Top slew and capacitance | 320 ps, Liberty limits | 352 slew pins at SS (worst 619.6 ps), no capacitance pin (signoff) (miss) | t13 |
+| Flat timing across the levels, func | 0 ps, 100 ps of skew | SS: setup -555.4 ps, hold -27.0 ps, skew 239.6 ps; FF: hold -76.8 ps, skew 199.1 ps (miss) | p10 and t13 |
+| Scan shift, all ten chains | every bit | pass on the final netlists | t13 |
+| Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the new draw of 9a19c62 (miss) | b4, t14 |
 
 ## Closed and open
 
 Closed:
 - The partition: SIGNOFF PASS in its release run, 27 checks (p10).
-- Bench, mutants and coverage of both levels, the crossing FIFO proof and
-  the protocol models.
+- The top's routing, DRC and LVS on t13's final layout, and its gate-level
+  simulation, levels, IR drop and die-area goal (release run).
+- Bench and coverage of both levels, the partition's mutants, the crossing
+  FIFO proof, the write buffer's proof and the protocol models.
 - Hand-off views of both levels, each read back (`make views`).
-- Scan shift of all ten chains on t12's routed netlists (`make
+- Scan shift of all ten chains on t13's final netlists (`make
   sim-scan-trachyte_mc`), and the floorplan check on t13's placement.
 
 Open, each with its row in `signoff/pending`:
-- `top_insertion_delay`, `top_clock_skew`, `top_trunk_spread`: the
-  partition's `core_clk` reaches its flops about 300 ps after its pin and
-  the top's trunk reaches the outer partitions' pins at about 270 ps, so the
-  top's 350 ps limit is out of reach with this floorplan and partition.
-- `top_cts_setup`, `trachyte_mc:slack`: enables of gates from synthesis in
-  the port band, and hold at FF without the repair stage.
-- `top_routing`, `trachyte_mc:routing`, `trachyte_mc:drc`, `trachyte_mc:lvs`:
-  139 violations, most in one square of the port band above column 1.
-- `trachyte_mc:electrical`, `trachyte_mc:clocks`, `flat_timing`: slew and
-  hold at FF without the repair stage, port skew 72.8 ps.
-- `trachyte_mc:record`: `runs/signoff.csv` holds an earlier top run's
-  figures until a whole run records t12's or its successor's.
+- `top_insertion_delay`, `top_clock_skew`, `top_trunk_spread`,
+  `trachyte_mc:clocks`: the partition's `core_clk` reaches its flops about
+  300 ps after its pin and the top's trunk reaches the outer partitions'
+  pins at about 300 ps, so the top's 350 ps limit is out of reach with this
+  floorplan and partition; t13's routed trunk also came out later than its
+  estimate, which widened skew, trunk spread and port skew.
+- `top_cts_setup`, `trachyte_mc:slack`: the pipe's advance crosses the die in
+  P1's cycle (the write buffer's compare is now out of it, run t14), and
+  the repair stage's own route made the nets that it created slow (setup
+  -219.6 ps before that route, -555.4 ps after it).
+- `trachyte_mc:electrical`, `flat_timing`: slew after the repair stage, hold
+  at FF on the DFI outputs, whose virtual PHY clocks keep the SS latency at
+  every corner.
+- `trachyte_mc:record`: one figure (`timed_endpoints`) of t13 not yet
+  recorded.
+- `trachyte_mc:mutants:all`: the new draw's survivors 6 and 8 need tests
+  that show them at the ports.
 - `partition_utilization`: 61.8% against 62% (own check).
 
 ## Tools
@@ -105,9 +116,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the bench, the partition boundary bench, the top's mutants and
-coverage, the early sign-off checks and the floorplan check, beside the
-partition flow through placement.
+It runs the bench, the partition boundary bench, the proofs, the top's
+mutants and coverage, the early sign-off checks and the floorplan check,
+beside the partition flow through placement.
 
 | Command | What it does |
 |---|---|
@@ -115,7 +126,7 @@ partition flow through placement.
 | `make signoff` | whole `signoff run` of both levels, then the own checks |
 | `make views` | the hand-off views of both levels in `build/views/LEVEL`, each read back |
 | `make own-checks` | scan shift and four-state simulations, target checks, flat timing |
-| `make model`, `make formal` | protocol models, crossing FIFO proof |
+| `make model`, `make formal` | protocol models, proofs of the crossing FIFO and of the write buffer's availability registers |
 
 The repository's folders: `rtl/` (Verilog of both levels), `models/` (SRAM
 models), `tb/` (testbench), `model/` and `formal/`, `constraints/` (SDC per
