@@ -28,7 +28,9 @@ no short) and fail only on their pending rows, which are now removed; slack
 (setup -555.4 ps at SS), clocks (port skew 101.6 ps), electrical (352 slew
 pins) and record (one figure) fail. Every top miss stands in
 `signoff/pending` with its cause. The hand-off views of both levels (`make
-views`) are built and read back from p10's and t13's final databases.
+views`) are built and read back from p10's and t13's final databases. CI
+(`.ci/run`) passed on a clean clone of 124edb5 in 13 minutes; later
+commits change documents, records and `signoff/pending` only.
 
 Since the release, main changes the top's RTL in one place: the write
 buffer offers its availability from registers (9a19c62, with a proof in
