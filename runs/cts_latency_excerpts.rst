@@ -1,5 +1,5 @@
-Tree latency reports of runs p10 and t12
-========================================
+Tree latency reports of runs p10, t12 and t13
+============================================
 
 The tree stage writes ``build/LEVEL/cts_latency.txt`` after it has balanced
 the trunks and subtrees (flow document, Clock trunks). The figures are in ps
@@ -70,3 +70,50 @@ the partitions' pins at 270.1 to 289.2 ps, which with the partition's 42 ps
 from pin to gate puts every ``core_clk`` gate of both levels at 312.1 to
 331.2 ps. The leaves of the top land at 540.8 to 631.8 ps, against the
 320 ps of the design plan.
+
+Top, run t13 (released)
+-----------------------
+
+``build/trachyte_mc/cts_latency.txt`` of run t13, the top of release 1.0,
+on the same partition with the committed floorplan. Of its 33 lines, those
+of ``ch1_clk`` to ``ch3_clk`` (52.0 ps each, like ``ch0_clk``) are left out.
+
+.. code-block:: text
+
+   gate                         clock        trunk_ps   leaves_min   leaves_max
+   u_gate_port0.gate            core_clk        332.2        619.3        634.8
+   u_gate_port0.gate_part1      core_clk        325.7        622.5        637.5
+   u_gate_port1.gate            core_clk        334.7        619.2        639.9
+   u_gate_port1.gate_part1      core_clk        337.4        616.8        637.4
+   u_gate_port2.gate            core_clk        339.5        625.0        634.9
+   u_gate_port2.gate_part1      core_clk        332.3        619.4        637.3
+   u_gate_port2.gate_part2      core_clk        338.7        616.0        635.3
+   u_gate_port2.gate_part3      core_clk        336.9        618.6        638.8
+   u_gate_port3.gate            core_clk        339.7        619.9        631.4
+   u_gate_remap.gate            core_clk        328.2        617.9        638.7
+   u_gate_remap.gate_part1      core_clk        345.3        625.0        625.0
+   u_gate_remap.gate_part2      core_clk        337.1        525.3        676.6
+   u_gate_column0.gate          core_clk        328.3        592.5        637.8
+   u_gate_column0.gate_part1    core_clk        339.1        617.5        642.7
+   u_gate_column1.gate          core_clk        335.1        586.1        638.3
+   u_gate_column1.gate_part1    core_clk        333.2        562.3        639.8
+   u_gate_column2.gate          core_clk        345.4        617.0        638.2
+   u_gate_column2.gate_part1    core_clk        336.3        617.8        638.4
+   u_gate_column2.gate_part2    core_clk        345.6        564.7        637.7
+   u_gate_column3.gate          core_clk        334.9        619.3        639.2
+   u_gate_column3.gate_part1    core_clk        345.5        626.4        637.7
+   u_gate_column3.gate_part2    core_clk        341.5        620.6        634.7
+   u_gate_column3.gate_part3    core_clk        331.8        584.8        636.1
+   u_gate_config.gate           cfg_clk         443.7        605.8        626.0
+   u_ch0/core_clk               core_clk        295.9            -            -
+   u_ch1/core_clk               core_clk        296.5            -            -
+   u_ch2/core_clk               core_clk        288.4            -            -
+   u_ch3/core_clk               core_clk        301.0            -            -
+   u_ch0/ch_clk                 ch0_clk          52.0            -            -
+
+The top's 23 ``core_clk`` gate parts see the edge at 325.7 to 345.6 ps and
+the partitions' pins at 288.4 to 301.0 ps (330.4 to 343.0 ps at their gates with the
+partition's 42 ps). The leaves of the top land at 525.3 to 676.6 ps. Routed,
+the gate parts see the edge at 305.0 to 416.2 ps and the top's
+``core_clk`` registers at 562.0 to 792.1 ps (own checks on the final
+layout, run record of t13).
