@@ -590,8 +590,13 @@ the pin (p10). The top's trunk reaches the partitions' pins at 270 to
 289 ps and its own gate parts at 312 to 326 ps, and its trees take a
 further 223 to 319 ps, so the top's ``core_clk`` flops land at 541 to
 632 ps (t12, estimate). The two levels stay within the 100 ps allowed
-between them, but the top's 350 ps limit is out of reach until both the
-partition's trees and the trunk are shortened (DR-15).
+between them in that estimate, but the top's 350 ps limit is out of reach
+until both the partition's trees and the trunk are shortened (DR-15). Run
+t13, the top of release 1.0, lands its gate parts at 325.7 to 345.6 ps and
+its leaves at 525.3 to 676.6 ps after the tree (estimate); routed, the gate
+parts see the edge at 305.0 to 416.2 ps and the top's ``core_clk`` flops at
+562.0 to 792.1 ps, 239.6 ps apart from the partitions' flops in flat timing
+(run record of t13).
 
 Deriving the budget
 ~~~~~~~~~~~~~~~~~~~
@@ -740,7 +745,7 @@ the partition (127.71 um), a 20 um gap, two SRAM rows of 46.8 um with 8 um
 between them, and a 40 um port band. The stack is 293.63 um, so it sets the
 height, which is 293.76 um on the row grid and 298.08 um with the margins.
 
-The die is then 564.46 x 298.08 um = 168,254 um2 (runs t11 and t12), about
+The die is then 564.46 x 298.08 um = 168,254 um2 (runs t11, t12 and t13), about
 1.9:1, against the goal of at most 170,000 um2. The partitions take
 68,467 um2 and the 24 SRAMs 30,516 um2, which leaves about 65,600 um2 of
 core for the top's cells. They fill 67% of it after placement (t12). The
@@ -841,9 +846,9 @@ The top's M6 straps land on the partitions' M5 straps.
      - Run
    * - top
      - 2.0%
-     - 1.24%
-     - 1.42%
-     - t12 (release run); t8 read 1.09% and 1.13% on t7's larger die
+     - 1.22%
+     - 1.15%
+     - t13 (release run); t12 read 1.24% and 1.42%, t8 1.09% and 1.13% on t7's larger die
    * - partition
      - 1.0%
      - 0.29% on the worse rail
@@ -902,7 +907,7 @@ Size estimates
      - 50,000 (about 11,000 flops)
    * - cells synthesized now
      - 50,611 (run p10)
-     - 51,752 (run t12)
+     - 51,724 (run t13, the release); 52,118 with the write buffer's availability registers (run t14)
    * - SRAMs
      - none
      - 24
