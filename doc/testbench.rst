@@ -469,6 +469,25 @@ numbers below are signoff's. The last mutants run caught 26 of the 30 mutants
 drawn over all modules (86.7%, bar 85%) and 17 of the 20 in control logic
 (85%, bar 70%), with mutant 27 answered by a new step.
 
+The RTL of commit 9a19c62 (the write buffer's availability registers) gives
+the top a new draw: 25 of 30 caught over all modules (83.3%, below the bar,
+open in ``signoff/pending``) and 17 of 20 in control logic. Its survivors are
+6, 8, 13, 21 and 28. Mutant 6 is the same change as mutant 7 below (bit 0 of
+column 3's second prefetched line index in the pool's busy flag), and
+``boundary_gates`` fails on a copy of ``mc_free_pool.v`` with it, in every
+instance: "gate column0 closed for at most 0 cycles in a row while idle
+(round 1)", with the same line for the other columns and the port gates.
+Mutants 13, 21 and 28 are those below. Mutant 8 is new: in column 0's write
+buffer, bit 5 of the allocation mask is read as 1 where it is ORed into the
+used flags, so line 5 counts as used in every cycle but the one after its
+line leaves. Used flags are read only for the line at the tail, which is
+used whenever it has data, and in a flush, which may then mark the unused
+line 5 dropped; the next allocation of line 5 clears that mark. No
+difference at the buffer's outputs was found this way, and a proof that the
+buffer and the mutant give the same outputs under the buffer's own checks on
+its callers (``abc pdr``) had not ended after 20 minutes, so the mutant is
+undecided, neither caught nor shown equivalent.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 38 52
