@@ -79,9 +79,19 @@ source $platform/setRC.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
 # ASAP7 has one set of extraction rules for every corner, so one SPEF serves
-# both
-foreach lib_corner $kit_corners {
-    read_spef -corner $lib_corner $out/10_eco_route.spef
+# both. With eco_parasitics "placement" the repair works on parasitics
+# estimated from placement instead, as the placement and tree stages do, so
+# that a net it creates is estimated like every other net rather than seen
+# without a wire (run t13: the nets that the repair created on the
+# extraction cost up to 336 ps once routed).
+if {![info exists eco_parasitics]} { set eco_parasitics extracted }
+if {$eco_parasitics eq "placement"} {
+    set_wire_rc -clock -layer $cts_wire_layer
+    estimate_parasitics -placement
+} else {
+    foreach lib_corner $kit_corners {
+        read_spef -corner $lib_corner $out/10_eco_route.spef
+    }
 }
 report_worst_slack -max
 report_worst_slack -min

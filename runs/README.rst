@@ -337,6 +337,19 @@ violations.
      - 91,984 final (signoff)
      - 68% after the tree, 67.9% final (signoff)
      - 12,754 at the tree, 5,059 in the repair stage
+   * - t13e
+     - ``trachyte_mc``
+     - 91f400e
+     - t13's routed database through the repair stage on parasitics estimated from placement, final layout (experiment, see the record)
+     - -309.1 before repair (estimate), -272.7 after it, -354.8 final (flow's extraction)
+     - -69,683 final
+     - -101.9 before repair (estimate), +5.0 after it, -16.3 final at SS
+     - not run
+     - 0
+     - 19 after the eighth pass of the repair stage's route (eight threads)
+     - not counted
+     - not counted
+     - 3,484 cells added in the repair stage
    * - t14
      - ``trachyte_mc``
      - 9a19c62
@@ -386,5 +399,5 @@ regional gates blue) and ``trachyte_mc_units.png`` and
 columns blue, remap block purple, configuration green, macros and other
 cells grey; trunks red, regional gates blue). Records of this round:
 ``p10_partition_sized.rst``, ``t11_top_tree.rst``, ``t12_top_p10.rst``,
-``t13_top_grid.rst``, ``t14_top_write_buffer.rst``, ``release_1.0.rst``, ``cts_latency_excerpts.rst`` and
+``t13_top_grid.rst``, ``t13e_top_eco_estimates.rst``, ``t14_top_write_buffer.rst``, ``release_1.0.rst``, ``cts_latency_excerpts.rst`` and
 ``state_history.rst`` (the README's state before release 1.0).
