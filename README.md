@@ -94,7 +94,9 @@ Open, each with its row in `signoff/pending`:
 - `top_cts_setup`, `trachyte_mc:slack`: the pipe's advance crosses the die in
   P1's cycle (the write buffer's compare is now out of it, run t14), and
   the repair stage's own route made the nets that it created slow (setup
-  -219.6 ps before that route, -555.4 ps after it).
+  -219.6 ps before that route, -555.4 ps after it). Repairing on
+  placement estimates instead (run t13e, an experiment) ended at -354.8 ps
+  with 19 routing violations left, so the flow keeps the extraction.
 - `trachyte_mc:electrical`, `flat_timing`: slew after the repair stage, hold
   at FF on the DFI outputs, whose virtual PHY clocks keep the SS latency at
   every corner.
