@@ -27,5 +27,5 @@ trachyte_mc,period_ns,1
 trachyte_mc,power_mw,234.83
 trachyte_mc,setup_slack_ns,-0.555401
 trachyte_mc,synth_cells,51724
-trachyte_mc,timed_endpoints,73214
+trachyte_mc,timed_endpoints,76886
 trachyte_mc,wire_length_um,1.82209e+06
