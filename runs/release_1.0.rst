@@ -73,8 +73,9 @@ By check:
 A run with ``--only bench,size,placement,routing,power,slack,exceptions
 --record -j 4`` beside it wrote 14 of t13's figures to ``runs/signoff.csv``,
 before the release run's record check read the file; ``timed_endpoints`` is
-not among them, and a further ``--only constrained --record`` run renews it
-(see the run record of t13).
+not among them; a further ``--only constrained --record`` run wrote it
+(76,886), so ``runs/signoff.csv`` now holds all 17 of t13's figures and the
+pending row of the record check is removed.
 
 Against t12's release run (below): routing violations 139 to 0, LVS shorts
 19 to 0, failing DRC rules 5 to 0, capacitance pins 3 to 0, slew pins at SS

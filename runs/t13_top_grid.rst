@@ -202,7 +202,8 @@ record fails on ``timed_endpoints`` alone.
 bench,size,placement,routing,power,slack,exceptions --record -j 4`` wrote 14
 figures of t13 to ``runs/signoff.csv`` (die 168,255 um2, setup -555.4 ps,
 hold -27.0 ps, 234.8 mW, 1,822,086 um of wire). ``timed_endpoints`` comes
-from another check and is renewed by ``--only constrained --record``.
+from another check: ``--only constrained --record`` wrote it (76,886; the
+constrained check passed 19 of 19 items there).
 
 Scan shift on t13's final netlists (``make sim-scan-trachyte_mc``) passes
 all ten chains, and ``make views`` builds and reads back the nine views of

@@ -26,7 +26,7 @@ on the routed database) ends in SIGNOFF FAIL with 23 checks passing; routing,
 DRC and LVS pass every measured item (0 router violations, 0 DRC markers,
 no short) and fail only on their pending rows, which are now removed; slack
 (setup -555.4 ps at SS), clocks (port skew 101.6 ps), electrical (352 slew
-pins) and record (one figure) fail. Every top miss stands in
+pins) and record (one figure, since recorded) fail. Every top miss stands in
 `signoff/pending` with its cause. The hand-off views of both levels (`make
 views`) are built and read back from p10's and t13's final databases. CI
 (`.ci/run`) passed on a clean clone of 124edb5 in 13 minutes; later
@@ -100,8 +100,6 @@ Open, each with its row in `signoff/pending`:
 - `trachyte_mc:electrical`, `flat_timing`: slew after the repair stage, hold
   at FF on the DFI outputs, whose virtual PHY clocks keep the SS latency at
   every corner.
-- `trachyte_mc:record`: one figure (`timed_endpoints`) of t13 not yet
-  recorded.
 - `trachyte_mc:mutants:all`: the new draw's survivors 6 and 8 need tests
   that show them at the ports.
 - `partition_utilization`: 61.8% against 62% (own check).
