@@ -29,7 +29,7 @@ no short) and fail only on their pending rows, which are now removed; slack
 pins) and record (one figure, since recorded) fail. Every top miss stands in
 `signoff/pending` with its cause. The hand-off views of both levels (`make
 views`) are built and read back from p10's and t13's final databases. CI
-(`.ci/run`) passed on a clean clone of 124edb5 in 13 minutes; later
+(`.ci/run`) passed on a clean clone of b4830ff in 13 minutes; later
 commits change documents, records and `signoff/pending` only.
 
 Since the release, main changes the top's RTL in one place: the write
