@@ -1,4 +1,5 @@
-# Slew, setup and hold repair on the routed database, at SS and FF on extracted parasitics.
+# Slew, setup and hold repair on the routed database, at SS and FF on the
+# extracted parasitics, with the nets that the repair changes estimated.
 # A level whose eco_repair setting is 0 passes its routed database on as it is.
 set level $::env(FLOW_LEVEL)
 source [file dirname [info script]]/settings_$level.tcl
@@ -79,16 +80,19 @@ source $platform/setRC.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
 # ASAP7 has one set of extraction rules for every corner, so one SPEF serves
-# both. With eco_parasitics "placement" the repair works on parasitics
-# estimated from placement instead, as the placement and tree stages do, so
-# that a net it creates is estimated like every other net rather than seen
-# without a wire (run t13: the nets that the repair created on the
-# extraction cost up to 336 ps once routed).
-if {![info exists eco_parasitics]} { set eco_parasitics extracted }
-if {$eco_parasitics eq "placement"} {
+# both. With eco_parasitics "hybrid" (the default) every net is first
+# estimated from placement and then given its extracted parasitics, so that
+# the nets that the repair creates or changes are estimated again from
+# placement while every other net keeps its extraction. With "extracted" the
+# extraction alone is read, and a net that the repair creates has no wire
+# (run t13: such nets cost up to 336 ps once routed). With "placement" every
+# net is estimated (run t13e).
+if {![info exists eco_parasitics]} { set eco_parasitics hybrid }
+if {$eco_parasitics in {hybrid placement}} {
     set_wire_rc -clock -layer $cts_wire_layer
     estimate_parasitics -placement
-} else {
+}
+if {$eco_parasitics in {hybrid extracted}} {
     foreach lib_corner $kit_corners {
         read_spef -corner $lib_corner $out/10_eco_route.spef
     }
@@ -120,14 +124,19 @@ source $flow_dir/repair_tools.tcl
 repair_scope
 remove_fillers
 
-# Nothing is estimated here, so the resizer warns (EST-0027) and works on
-# the extracted parasitics. A net that it changes has no wire until the next
-# extraction, so setup repair only resizes and swaps cells and pins: a new
-# buffer's nets would count as wireless. Hold repair keeps setup slack where
-# it is (no -allow_setup_violations).
+# On the extraction alone nothing is estimated, so the resizer warns
+# (EST-0027), and a net that it creates has no wire until the next
+# extraction: setup repair then only resizes and swaps cells and pins. With
+# the estimates under the extraction it may also buffer and clone. Hold
+# repair keeps setup slack where it is (no -allow_setup_violations).
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+if {$eco_parasitics eq "extracted"} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+} else {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+        -skip_buffer_removal
+}
 report_worst_slack -max
 repair_timing -hold -hold_margin $eco_hold_margin
 report_worst_slack -max

@@ -1,5 +1,5 @@
-# Proofs of the crossing FIFO and of the write buffer's availability
-# registers, run from the repository root
+# Proofs of the crossing FIFO, of the write buffer's availability registers
+# and of P1's decode register, run from the repository root
 
 FORMAL_DIR ?= build/formal
 
@@ -12,3 +12,6 @@ formal:
 	sby -f formal/mc_write_buffer.sby --prefix $(FORMAL_DIR)/mc_write_buffer prove cover
 	grep -q '^PASS ' $(FORMAL_DIR)/mc_write_buffer_prove/status
 	grep -q '^PASS ' $(FORMAL_DIR)/mc_write_buffer_cover/status
+	sby -f formal/mc_head_decode.sby --prefix $(FORMAL_DIR)/mc_head_decode prove cover
+	grep -q '^PASS ' $(FORMAL_DIR)/mc_head_decode_prove/status
+	grep -q '^PASS ' $(FORMAL_DIR)/mc_head_decode_cover/status

@@ -37,6 +37,7 @@ module mc_cxl_port (
   output wire [1:0]   p0_opcode,
   output wire [45:6]  p0_addr,
   output wire [15:0]  p0_tag,
+  output wire [45:6]  p0_next_addr,    // address that the head loads when it is free
   input  wire         p0_pop,
 
   // write data towards the buffers
@@ -114,6 +115,7 @@ module mc_cxl_port (
   assign p0_opcode = head_q[57:56];
   assign p0_addr = head_q[55:16];
   assign p0_tag = head_q[15:0];
+  assign p0_next_addr = skid_valid_q ? skid_q[55:16] : m2s_req_addr;
   assign req_ready_early = req_ready_q;
 
   // write data pin register
