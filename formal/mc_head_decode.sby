@@ -1,7 +1,7 @@
-# Proof that P1's decode register equals the decode of the port head's
-# address under the ranges of the edge before, in every cycle after reset,
-# and a cover run that shows a request taken by the head in a cycle in which
-# the head is popped
+# Proof that P1's range compare register equals the compare of the port
+# head's address under the bases and limits of the edge before, in every
+# cycle after reset, and a cover run that shows a request taken by the head
+# in a cycle in which the head is popped
 [tasks]
 prove
 cover

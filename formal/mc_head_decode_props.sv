@@ -1,7 +1,8 @@
-// Proof harness for P1's decode register: the request port and the request
-// pipe on one clock, every other input free. The check decode_registers in
-// the pipe (the decode register equals the decode of the port head's address
-// under the ranges that stood before the last edge) stays an assertion.
+// Proof harness for P1's range compare register: the request port and the
+// request pipe on one clock, every other input free. The check
+// compare_registers in the pipe (the register equals the compare of the port
+// head's address under the bases and limits that stood before the last edge)
+// stays an assertion.
 `include "trachyte_defs.vh"
 
 module mc_head_decode_props (

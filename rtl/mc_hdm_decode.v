@@ -1,10 +1,12 @@
-// HDM decode of one request. Every range is decoded in parallel from precomputed
-// limits and the lowest hit is selected last, so the range compare is the only
-// long path. The way index and the set index are plain address bits.
+// HDM decode of one request. Every range is decoded in parallel and the
+// lowest hit is selected last. The compare of the address window against each
+// range's base and limit comes in from mc_range_compare, which P1 registers.
+// The way index and the set index are plain address bits.
 module mc_hdm_decode (
   input  wire [45:6]  addr,
   input  wire [71:0]  range_base,     // 18 bits a range
-  input  wire [75:0]  range_limit,    // base + size, 19 bits a range
+  input  wire [3:0]   range_above,    // window at or above the base
+  input  wire [3:0]   range_below,    // window below the limit
   input  wire [3:0]   range_valid,    // enabled and size not 0
   input  wire [7:0]   range_ways,     // 0: 1 way, 1: 2 ways, 2 and 3: 4 ways
   input  wire [31:0]  range_target,   // channel of ways 0 to 3, 8 bits a range
@@ -26,11 +28,10 @@ module mc_hdm_decode (
   generate
     for (r = 0; r < 4; r = r + 1) begin : g_range
       wire [17:0] base  = range_base[18*r +: 18];
-      wire [18:0] limit = range_limit[19*r +: 19];
       wire [1:0]  ways  = range_ways[2*r +: 2];
       wire [7:0]  target = range_target[8*r +: 8];
 
-      assign range_hit[r] = range_valid[r] & (window >= base) & ({1'b0, window} < limit);
+      assign range_hit[r] = range_valid[r] & range_above[r] & range_below[r];
 
       // interleave way and channel
       wire [1:0] way = (ways == 2'd0) ? 2'd0 :
@@ -65,5 +66,27 @@ module mc_hdm_decode (
                     | ({27{first_hit[1]}} & range_local[1])
                     | ({27{first_hit[2]}} & range_local[2])
                     | ({27{first_hit[3]}} & range_local[3]);
+
+endmodule
+
+// Compare of a request's address window against each range's base and limit
+// (base + size, one bit wider)
+module mc_range_compare (
+  input  wire [45:6]  addr,
+  input  wire [71:0]  range_base,     // 18 bits a range
+  input  wire [75:0]  range_limit,    // 19 bits a range
+  output wire [3:0]   range_above,
+  output wire [3:0]   range_below
+);
+
+  wire [17:0] window = addr[45:28];
+
+  genvar r;
+  generate
+    for (r = 0; r < 4; r = r + 1) begin : g_range
+      assign range_above[r] = window >= range_base[18*r +: 18];
+      assign range_below[r] = {1'b0, window} < range_limit[19*r +: 19];
+    end
+  endgenerate
 
 endmodule

@@ -4,11 +4,10 @@
 // request into its channel's request FIFO, and a full FIFO holds the pipeline.
 // The pools see an allocation from the P1 outcome register, a cycle late, so
 // for a channel allocated in the previous cycle P1 takes the second entry.
-// The range compare of the head is registered: the decode register loads the
-// decode of the address that the port head loads, or of the head itself while
-// the head stays, so P1's pop and enter decisions start from flops. A range
-// write therefore reaches P1's decision one cycle later than the head's
-// other fields.
+// The compare of the head's address against the ranges' bases and limits is
+// registered beside the port head, so P1's pop and enter decisions start
+// after the compare. A write of a range's base or size therefore reaches
+// P1's decision one cycle later than before.
 `include "trachyte_defs.vh"
 
 module mc_request_pipe (
@@ -97,73 +96,63 @@ module mc_request_pipe (
   localparam KIND_REQUEST = 2'd0;
 
   // decode
-  // The head's own decode gives the local address, a data path into the P1
-  // register. The decode register gives the range outcome that the pop and
-  // enter decisions use.
-  wire [7:0]  head_range_channel;
-  wire [3:0]  head_first_hit;
-  wire        head_hit;
-  wire [1:0]  head_channel;
+  // The range compare register holds the compare of the head's address
+  // window against every range's base and limit. It loads the compare of the
+  // address that the port head loads when the head is free, and of the head
+  // itself while the head stays, so that the compare leaves P1's pop and
+  // enter decisions and the pin path ends at the compare.
+  wire [3:0] next_above;
+  wire [3:0] next_below;
+  wire [3:0] head_above;
+  wire [3:0] head_below;
+
+  mc_range_compare u_next_compare (
+    .addr        (p0_next_addr),
+    .range_base  (range_base),
+    .range_limit (range_limit),
+    .range_above (next_above),
+    .range_below (next_below)
+  );
+
+  mc_range_compare u_head_compare (
+    .addr        (p0_addr),
+    .range_base  (range_base),
+    .range_limit (range_limit),
+    .range_above (head_above),
+    .range_below (head_below)
+  );
+
+  reg  [3:0] above_q;
+  reg  [3:0] below_q;
+
+  wire head_free = ~p0_valid | p0_pop;
+
+  always @(posedge head_clk) begin
+    above_q <= head_free ? next_above : head_above;
+    below_q <= head_free ? next_below : head_below;
+  end
+
+  wire [7:0]  range_channel;
+  wire [3:0]  first_hit;
+  wire        hit;
+  wire [1:0]  channel;
   wire [26:0] local_addr;
 
   mc_hdm_decode u_decode (
     .addr          (p0_addr),
     .range_base    (range_base),
-    .range_limit   (range_limit),
+    .range_above   (above_q),
+    .range_below   (below_q),
     .range_valid   (range_valid),
     .range_ways    (range_ways),
     .range_target  (range_target),
     .range_dpa     (range_dpa),
-    .range_channel (head_range_channel),
-    .first_hit     (head_first_hit),
-    .hit           (head_hit),
-    .channel       (head_channel),
+    .range_channel (range_channel),
+    .first_hit     (first_hit),
+    .hit           (hit),
+    .channel       (channel),
     .local_addr    (local_addr)
   );
-
-  wire [7:0]  next_range_channel;
-  wire [3:0]  next_first_hit;
-  wire        next_hit;
-  wire [1:0]  next_channel;
-
-  mc_hdm_decode u_next_decode (
-    .addr          (p0_next_addr),
-    .range_base    (range_base),
-    .range_limit   (range_limit),
-    .range_valid   (range_valid),
-    .range_ways    (range_ways),
-    .range_target  (range_target),
-    .range_dpa     (range_dpa),
-    .range_channel (next_range_channel),
-    .first_hit     (next_first_hit),
-    .hit           (next_hit),
-    .channel       (next_channel),
-    .local_addr    ()
-  );
-
-  // decode register
-  // The port head loads p0_next_addr whenever it is free, so this register
-  // follows it on the head's clock with the same condition.
-  reg  [7:0]  range_channel;
-  reg  [3:0]  first_hit;
-  reg         hit;
-  reg  [1:0]  channel;
-
-  wire head_free = ~p0_valid | p0_pop;
-
-  always @(posedge head_clk) begin
-    if (head_free) begin
-      range_channel <= next_range_channel;
-      first_hit <= next_first_hit;
-      hit <= next_hit;
-      channel <= next_channel;
-    end else begin
-      range_channel <= head_range_channel;
-      first_hit <= head_first_hit;
-      hit <= head_hit;
-      channel <= head_channel;
-    end
-  end
 
   wire is_read = p0_opcode == 2'd0;
   wire is_write = p0_opcode == 2'd1;
@@ -328,39 +317,26 @@ module mc_request_pipe (
   assign req_line = s2_line;
   assign req_addr = s2_addr;
 
-  // The check decode_registers: after every edge of the head's clock, the
-  // decode register holds the decode of the head's address under the ranges
-  // that stood before that edge. The checks start after four edges in a row
-  // with the reset held, so that the power-up state cannot fire them. The
-  // copy of the ranges and the third decode serve the check alone; synthesis
-  // drops them with the assertion.
-  reg [1:0]   reset_run = 2'd0;
-  reg         checks_armed = 1'b0;
-  reg [71:0]  seen_base;
-  reg [75:0]  seen_limit;
-  reg [3:0]   seen_valid;
-  reg [7:0]   seen_ways;
-  reg [31:0]  seen_target;
-  reg [19:0]  seen_dpa;
+  // The check compare_registers: after every edge of the head's clock, the
+  // range compare register holds the compare of the head's address under
+  // the bases and limits that stood before that edge. The checks start after
+  // four edges in a row with the reset held, so that the power-up state
+  // cannot fire them. The copies of the bases and limits and the third
+  // compare serve the check alone; synthesis drops them with the assertion.
+  reg [1:0]  reset_run = 2'd0;
+  reg        checks_armed = 1'b0;
+  reg [71:0] seen_base;
+  reg [75:0] seen_limit;
 
-  wire [7:0]  seen_range_channel;
-  wire [3:0]  seen_first_hit;
-  wire        seen_hit;
-  wire [1:0]  seen_channel;
+  wire [3:0] seen_above;
+  wire [3:0] seen_below;
 
-  mc_hdm_decode u_seen_decode (
-    .addr          (p0_addr),
-    .range_base    (seen_base),
-    .range_limit   (seen_limit),
-    .range_valid   (seen_valid),
-    .range_ways    (seen_ways),
-    .range_target  (seen_target),
-    .range_dpa     (seen_dpa),
-    .range_channel (seen_range_channel),
-    .first_hit     (seen_first_hit),
-    .hit           (seen_hit),
-    .channel       (seen_channel),
-    .local_addr    ()
+  mc_range_compare u_seen_compare (
+    .addr        (p0_addr),
+    .range_base  (seen_base),
+    .range_limit (seen_limit),
+    .range_above (seen_above),
+    .range_below (seen_below)
   );
 
   always @(posedge head_clk) begin
@@ -369,13 +345,8 @@ module mc_request_pipe (
       checks_armed <= 1'b1;
     seen_base <= range_base;
     seen_limit <= range_limit;
-    seen_valid <= range_valid;
-    seen_ways <= range_ways;
-    seen_target <= range_target;
-    seen_dpa <= range_dpa;
     if (checks_armed && !reset) begin
-      decode_registers: assert ({range_channel, first_hit, hit, channel} ==
-                                {seen_range_channel, seen_first_hit, seen_hit, seen_channel});
+      compare_registers: assert (above_q == seen_above && below_q == seen_below);
     end
   end
 
