@@ -13,10 +13,32 @@ create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
 # Each channel's DFI budget counts from its partition's registers, as in the
 # partition's own constraints. The top has no register on a channel clock,
 # so a virtual clock per channel stands for the clock at those registers:
-# the channel clock delayed by the top's root buffer and tap (about 45 ps)
-# and the partition's mean ch_clk latency (288.0 ps after its tree at SS in
-# run p10, 293.0 ps routed in run p9, from the view's clock_means.txt).
-set partition_channel_latency 340
+# the channel clock delayed by the top's legs to the partition pins and the
+# partition's mean ch_clk latency, at each corner. The legs read 46.8, 35.2
+# and 29.1 ps at SS, TT and FF on the final top of run t13 (signoff's timing
+# reports), and the partition's mean 303.4, 232.6 and 194.0 ps on the final
+# partition of run p10 (checks/clock_means.tcl). A session with one corner
+# named (signoff's SIGNOFF_CORNER, flat timing's FLAT_CORNER, a flow stage's
+# FLOW_CORNER) takes that corner's sum; a flow session that repairs at
+# several corners takes the slow one, and so sees hold at FF against the
+# slow latency, as before.
+set partition_channel_latencies {SS 350 TT 268 FF 223}
+set latency_corner SS
+foreach name {SIGNOFF_CORNER FLAT_CORNER FLOW_CORNER} {
+    if {[info exists ::$name]} {
+        set latency_corner [string toupper [set ::$name]]
+        break
+    }
+    if {[info exists ::env($name)]} {
+        set latency_corner [string toupper $::env($name)]
+        break
+    }
+}
+if {[info exists ::kit_corners] && [llength $::kit_corners] > 1} { set latency_corner SS }
+if {![dict exists $partition_channel_latencies $latency_corner]} {
+    error "no partition channel latency for corner $latency_corner"
+}
+set partition_channel_latency [dict get $partition_channel_latencies $latency_corner]
 foreach channel {0 1 2 3} {
     create_clock -name phy${channel}_clk -period 10000
     set_clock_latency -source $partition_channel_latency [get_clocks phy${channel}_clk]
