@@ -110,6 +110,25 @@ that clocks the port's head register). The proof in
 compare in every cycle after reset, and the buffer's own check says so in
 every simulation.
 
+The range compare of the head's address leaves P1's cycle too. On the
+global routes of run t14 the compare of ``u_port.head_q`` against the
+ranges' bases and limits was the first 500 ps of the worst path (-254.0 ps,
+to the gate of the P1 register). A register beside the port head,
+``above_q`` and ``below_q`` in the pipe, holds the compare of each range: it
+loads the compare of the address that the head loads (the skid entry or the
+pins) when the head is free, and of the head itself while the head stays, so
+that a write of a range's base or size reaches P1 one cycle later than
+before, which the interface allows (a range change gives a request in flight
+the old or the new decode). The way, channel and channel-local address stay
+in P1; they follow from address bits and the compare. Registering the whole
+decode was tried first and put it on the pin path (-367.7 ps after placement,
+from ``m2s_req_addr`` through the compare and channel select), since the
+CXL inputs arrive 400 ps into the cycle. The proof in
+``formal/mc_head_decode.sby`` shows that the register equals the compare of
+the head under the bases and limits of the edge before, in every cycle
+after reset, and the pipe's check ``compare_registers`` says so in every
+simulation.
+
 .. list-table::
    :header-rows: 1
 
@@ -118,7 +137,8 @@ every simulation.
      - Work
    * - 0
      - P0
-     - port registers capture the request and its write data
+     - port registers capture the request and its write data, and the
+       compare of its address against each range's base and limit
    * - 1
      - P1
      - HDM decode (range, way, channel, channel-local address), slot and

@@ -124,6 +124,15 @@ source $flow_dir/repair_tools.tcl
 repair_scope
 remove_fillers
 
+# The regional clock trees balanced on the extraction first, where the
+# level asks for it (flow/clock_rebalance.tcl)
+if {[info exists eco_clock_balance] && $eco_clock_balance} {
+    source $flow_dir/clock_rebalance.tcl
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+
 # On the extraction alone nothing is estimated, so the resizer warns
 # (EST-0027), and a net that it creates has no wire until the next
 # extraction: setup repair then only resizes and swaps cells and pins. With

@@ -90,3 +90,9 @@ set eco_hold_margin 5
 set eco_setup_margin 5
 set eco_access_retries 3
 set eco_congestion_iterations 100
+# The partition of release 1.0 (run p10) was repaired on the extraction
+# alone, and keeps that, so that its signed-off database is what the
+# committed scripts rebuild. The top repairs with estimates under the
+# extraction (flow/eco.tcl).
+set eco_parasitics extracted
+set eco_clock_balance 0

@@ -154,3 +154,7 @@ set eco_hold_margin 5
 set eco_setup_margin 5
 set eco_access_retries 3
 set eco_congestion_iterations 10
+# The regional core_clk trees are balanced again on the routed clock nets
+# before the repair (flow/clock_rebalance.tcl)
+set eco_clock_balance 1
+set eco_clock_balance_clocks {core_clk}
