@@ -115,19 +115,25 @@ global routes of run t14 the compare of ``u_port.head_q`` against the
 ranges' bases and limits was the first 500 ps of the worst path (-254.0 ps,
 to the gate of the P1 register). A register beside the port head,
 ``above_q`` and ``below_q`` in the pipe, holds the compare of each range: it
-loads the compare of the address that the head loads (the skid entry or the
-pins) when the head is free, and of the head itself while the head stays, so
-that a write of a range's base or size reaches P1 one cycle later than
-before, which the interface allows (a range change gives a request in flight
-the old or the new decode). The way, channel and channel-local address stay
-in P1; they follow from address bits and the compare. Registering the whole
-decode was tried first and put it on the pin path (-367.7 ps after placement,
-from ``m2s_req_addr`` through the compare and channel select), since the
-CXL inputs arrive 400 ps into the cycle. The proof in
-``formal/mc_head_decode.sby`` shows that the register equals the compare of
-the head under the bases and limits of the edge before, in every cycle
-after reset, and the pipe's check ``compare_registers`` says so in every
-simulation.
+loads the compare of the address that the head loads (the skid entry, or the
+pins when the skid is empty) when the head is free, and of the head itself
+while the head stays. The pins are compared before the skid select, because
+the CXL inputs arrive 400 ps into the cycle, and P1 decodes with copies of
+the ranges registered on the free-running clock beside the port, so that
+the compare sits by the pins rather than by the configuration registers in
+the west. A range write therefore reaches P1 two cycles after its register
+changes, every field of the range together, and a cycle before its write
+response leaves the AXI4-Lite port; the interface allows a request in flight
+the old or the new decode. The way, channel and channel-local address stay
+in P1; they follow from address bits and the compare. Two earlier forms were
+judged after placement and dropped: the whole decode registered (-367.7 ps,
+from ``m2s_req_addr`` through the skid select, the compare and the channel
+select) and the compare registered behind the skid select with the ranges
+read in the west (-101.9 ps, with 158 ps and 126 ps of wire between the pins,
+the select and the compare). The proof in ``formal/mc_head_decode.sby``
+shows that the register equals the compare of the head under the range
+copies of the edge before, in every cycle after reset, and the pipe's check
+``compare_registers`` says so in every simulation.
 
 .. list-table::
    :header-rows: 1

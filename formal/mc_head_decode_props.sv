@@ -2,7 +2,8 @@
 // request pipe on one clock, every other input free. The check
 // compare_registers in the pipe (the register equals the compare of the port
 // head's address under the bases and limits that stood before the last edge)
-// stays an assertion.
+// stays an assertion. The free-running clock, the head's and the pipe's
+// clocks are one here; the top's head clock is gated from the same root.
 `include "trachyte_defs.vh"
 
 module mc_head_decode_props (
@@ -48,7 +49,8 @@ module mc_head_decode_props (
   wire [1:0]  p0_opcode;
   wire [45:6] p0_addr;
   wire [15:0] p0_tag;
-  wire [45:6] p0_next_addr;
+  wire        p0_skid_valid;
+  wire [45:6] p0_skid_addr;
   wire        p0_pop;
 
   mc_cxl_port u_port (
@@ -75,7 +77,8 @@ module mc_head_decode_props (
     .p0_opcode        (p0_opcode),
     .p0_addr          (p0_addr),
     .p0_tag           (p0_tag),
-    .p0_next_addr     (p0_next_addr),
+    .p0_skid_valid    (p0_skid_valid),
+    .p0_skid_addr     (p0_skid_addr),
     .p0_pop           (p0_pop),
     .wd_ready_next    (1'b1),
     .wd_capture       (),
@@ -93,6 +96,7 @@ module mc_head_decode_props (
   );
 
   mc_request_pipe u_pipe (
+    .core_clk               (clk),
     .head_clk               (clk),
     .port_clk               (clk),
     .remap_clk              (clk),
@@ -104,7 +108,9 @@ module mc_head_decode_props (
     .p0_opcode              (p0_opcode),
     .p0_addr                (p0_addr),
     .p0_tag                 (p0_tag),
-    .p0_next_addr           (p0_next_addr),
+    .p0_skid_valid          (p0_skid_valid),
+    .p0_skid_addr           (p0_skid_addr),
+    .pin_addr               (m2s_req_addr),
     .p0_pop                 (p0_pop),
     .range_base             (range_base),
     .range_limit            (range_limit),

@@ -37,7 +37,8 @@ module mc_cxl_port (
   output wire [1:0]   p0_opcode,
   output wire [45:6]  p0_addr,
   output wire [15:0]  p0_tag,
-  output wire [45:6]  p0_next_addr,    // address that the head loads when it is free
+  output wire         p0_skid_valid,   // the head loads the skid entry when it is free,
+  output wire [45:6]  p0_skid_addr,    // and the pins when the skid is empty
   input  wire         p0_pop,
 
   // write data towards the buffers
@@ -115,7 +116,8 @@ module mc_cxl_port (
   assign p0_opcode = head_q[57:56];
   assign p0_addr = head_q[55:16];
   assign p0_tag = head_q[15:0];
-  assign p0_next_addr = skid_valid_q ? skid_q[55:16] : m2s_req_addr;
+  assign p0_skid_valid = skid_valid_q;
+  assign p0_skid_addr = skid_q[55:16];
   assign req_ready_early = req_ready_q;
 
   // write data pin register

@@ -6,11 +6,13 @@
 // for a channel allocated in the previous cycle P1 takes the second entry.
 // The compare of the head's address against the ranges' bases and limits is
 // registered beside the port head, so P1's pop and enter decisions start
-// after the compare. A write of a range's base or size therefore reaches
-// P1's decision one cycle later than before.
+// after the compare. P1 decodes with copies of the ranges on the
+// free-running clock, so a range write reaches P1's decision two cycles
+// after its register changes.
 `include "trachyte_defs.vh"
 
 module mc_request_pipe (
+  input  wire                    core_clk,
   input  wire                    head_clk,
   input  wire                    port_clk,
   input  wire                    remap_clk,
@@ -24,7 +26,9 @@ module mc_request_pipe (
   input  wire [1:0]              p0_opcode,
   input  wire [45:6]             p0_addr,
   input  wire [15:0]             p0_tag,
-  input  wire [45:6]             p0_next_addr,
+  input  wire                    p0_skid_valid,
+  input  wire [45:6]             p0_skid_addr,
+  input  wire [45:6]             pin_addr,
   output wire                    p0_pop,
 
   // decoder ranges
@@ -95,29 +99,63 @@ module mc_request_pipe (
 
   localparam KIND_REQUEST = 2'd0;
 
+  // range copies
+  // P1 decodes with copies of the ranges registered on the free-running
+  // clock, so that the compare can sit beside the port's pins rather than
+  // beside the configuration registers. A range write reaches P1 two cycles
+  // after its register changes, and every field of a range takes the same
+  // two cycles, so each request sees one range set whole.
+  reg [71:0] copy_base;
+  reg [75:0] copy_limit;
+  reg [3:0]  copy_valid;
+  reg [7:0]  copy_ways;
+  reg [31:0] copy_target;
+  reg [19:0] copy_dpa;
+
+  always @(posedge core_clk) begin
+    copy_base <= range_base;
+    copy_limit <= range_limit;
+    copy_valid <= range_valid;
+    copy_ways <= range_ways;
+    copy_target <= range_target;
+    copy_dpa <= range_dpa;
+  end
+
   // decode
   // The range compare register holds the compare of the head's address
   // window against every range's base and limit. It loads the compare of the
-  // address that the port head loads when the head is free, and of the head
-  // itself while the head stays, so that the compare leaves P1's pop and
-  // enter decisions and the pin path ends at the compare.
-  wire [3:0] next_above;
-  wire [3:0] next_below;
+  // address that the port head loads when the head is free (the skid entry,
+  // or the pins when the skid is empty), and of the head itself while the
+  // head stays, so that the compare leaves P1's pop and enter decisions. The
+  // pins are compared before the skid select, since they arrive late in the
+  // cycle.
+  wire [3:0] pin_above;
+  wire [3:0] pin_below;
+  wire [3:0] skid_above;
+  wire [3:0] skid_below;
   wire [3:0] head_above;
   wire [3:0] head_below;
 
-  mc_range_compare u_next_compare (
-    .addr        (p0_next_addr),
-    .range_base  (range_base),
-    .range_limit (range_limit),
-    .range_above (next_above),
-    .range_below (next_below)
+  mc_range_compare u_pin_compare (
+    .addr        (pin_addr),
+    .range_base  (copy_base),
+    .range_limit (copy_limit),
+    .range_above (pin_above),
+    .range_below (pin_below)
+  );
+
+  mc_range_compare u_skid_compare (
+    .addr        (p0_skid_addr),
+    .range_base  (copy_base),
+    .range_limit (copy_limit),
+    .range_above (skid_above),
+    .range_below (skid_below)
   );
 
   mc_range_compare u_head_compare (
     .addr        (p0_addr),
-    .range_base  (range_base),
-    .range_limit (range_limit),
+    .range_base  (copy_base),
+    .range_limit (copy_limit),
     .range_above (head_above),
     .range_below (head_below)
   );
@@ -128,8 +166,13 @@ module mc_request_pipe (
   wire head_free = ~p0_valid | p0_pop;
 
   always @(posedge head_clk) begin
-    above_q <= head_free ? next_above : head_above;
-    below_q <= head_free ? next_below : head_below;
+    if (head_free) begin
+      above_q <= p0_skid_valid ? skid_above : pin_above;
+      below_q <= p0_skid_valid ? skid_below : pin_below;
+    end else begin
+      above_q <= head_above;
+      below_q <= head_below;
+    end
   end
 
   wire [7:0]  range_channel;
@@ -140,13 +183,13 @@ module mc_request_pipe (
 
   mc_hdm_decode u_decode (
     .addr          (p0_addr),
-    .range_base    (range_base),
+    .range_base    (copy_base),
     .range_above   (above_q),
     .range_below   (below_q),
-    .range_valid   (range_valid),
-    .range_ways    (range_ways),
-    .range_target  (range_target),
-    .range_dpa     (range_dpa),
+    .range_valid   (copy_valid),
+    .range_ways    (copy_ways),
+    .range_target  (copy_target),
+    .range_dpa     (copy_dpa),
     .range_channel (range_channel),
     .first_hit     (first_hit),
     .hit           (hit),
@@ -319,9 +362,9 @@ module mc_request_pipe (
 
   // The check compare_registers: after every edge of the head's clock, the
   // range compare register holds the compare of the head's address under
-  // the bases and limits that stood before that edge. The checks start after
+  // the range copies that stood before that edge. The checks start after
   // four edges in a row with the reset held, so that the power-up state
-  // cannot fire them. The copies of the bases and limits and the third
+  // cannot fire them. The copies of the bases and limits and the fourth
   // compare serve the check alone; synthesis drops them with the assertion.
   reg [1:0]  reset_run = 2'd0;
   reg        checks_armed = 1'b0;
@@ -343,8 +386,8 @@ module mc_request_pipe (
     reset_run <= reset ? reset_run + {1'b0, ~&reset_run} : 2'd0;
     if (&reset_run)
       checks_armed <= 1'b1;
-    seen_base <= range_base;
-    seen_limit <= range_limit;
+    seen_base <= copy_base;
+    seen_limit <= copy_limit;
     if (checks_armed && !reset) begin
       compare_registers: assert (above_q == seen_above && below_q == seen_below);
     end

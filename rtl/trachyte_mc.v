@@ -378,7 +378,8 @@ module trachyte_mc (
   wire [1:0]   p0_opcode;
   wire [45:6]  p0_addr;
   wire [15:0]  p0_tag;
-  wire [45:6]  p0_next_addr;
+  wire         p0_skid_valid;
+  wire [45:6]  p0_skid_addr;
   wire         p0_pop;
   wire         wd_ready_next;
   wire         wd_capture;
@@ -418,7 +419,8 @@ module trachyte_mc (
     .p0_opcode        (p0_opcode),
     .p0_addr          (p0_addr),
     .p0_tag           (p0_tag),
-    .p0_next_addr     (p0_next_addr),
+    .p0_skid_valid    (p0_skid_valid),
+    .p0_skid_addr     (p0_skid_addr),
     .p0_pop           (p0_pop),
     .wd_ready_next    (wd_ready_next),
     .wd_capture       (wd_capture),
@@ -488,6 +490,7 @@ module trachyte_mc (
   wire [26:0]             req_addr;
 
   mc_request_pipe u_pipe (
+    .core_clk               (core_clk),
     .head_clk               (port_clk[1]),
     .port_clk               (port_clk[2]),
     .remap_clk              (remap_clk),
@@ -499,7 +502,9 @@ module trachyte_mc (
     .p0_opcode              (p0_opcode),
     .p0_addr                (p0_addr),
     .p0_tag                 (p0_tag),
-    .p0_next_addr           (p0_next_addr),
+    .p0_skid_valid          (p0_skid_valid),
+    .p0_skid_addr           (p0_skid_addr),
+    .pin_addr               (m2s_req_addr[45:6]),
     .p0_pop                 (p0_pop),
     .range_base             (range_base),
     .range_limit            (range_limit),
