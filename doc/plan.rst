@@ -119,12 +119,13 @@ loads the compare of the address that the head loads (the skid entry, or the
 pins when the skid is empty) when the head is free, and of the head itself
 while the head stays. The pins are compared before the skid select, because
 the CXL inputs arrive 400 ps into the cycle, and P1 decodes with copies of
-the ranges registered on the free-running clock beside the port, so that
+the ranges registered on the free-running cfg_clk beside the port, so that
 the compare sits by the pins rather than by the configuration registers in
-the west. A range write therefore reaches P1 two cycles after its register
-changes, every field of the range together, and a cycle before its write
-response leaves the AXI4-Lite port; the interface allows a request in flight
-the old or the new decode. The way, channel and channel-local address stay
+the west. A range write therefore reaches P1 one cfg_clk cycle after its
+register changes, every field of the range together, with the edge at which
+its write response rises; the interface allows a request in flight the old
+or the new decode. (Copies on core_clk were tried first: the register path
+from the cfg_clk ranges missed hold by 151 ps after the tree.) The way, channel and channel-local address stay
 in P1; they follow from address bits and the compare. Two earlier forms were
 judged after placement and dropped: the whole decode registered (-367.7 ps,
 from ``m2s_req_addr`` through the skid select, the compare and the channel

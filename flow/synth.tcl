@@ -56,8 +56,14 @@ yosys rename -wire {t:$_*DFF*}
 
 # Clock gates for every register bank that shares an enable, in place of
 # the enable muxes that ASAP7's enable-less flops would need. SE is tied low
-# here and joined to scan_en in the scan stage.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# here and joined to scan_en in the scan stage. The level's synth_ungated
+# selections keep their enable muxes: registers whose enable comes from a
+# late input or from P1's decision, where a gate's early clock and its
+# enable setup cost more than the mux.
+if {![info exists synth_ungated]} { set synth_ungated {} }
+set gated [list *]
+foreach selection $synth_ungated { lappend gated $selection %d }
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4 {*}$gated
 
 # Flops on DFFHQN, which has a scan twin
 dfflibmap -liberty $flop_lib -dont_use DFFHQx4* -dont_use DFFLQ*

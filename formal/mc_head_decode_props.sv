@@ -2,8 +2,9 @@
 // request pipe on one clock, every other input free. The check
 // compare_registers in the pipe (the register equals the compare of the port
 // head's address under the bases and limits that stood before the last edge)
-// stays an assertion. The free-running clock, the head's and the pipe's
-// clocks are one here; the top's head clock is gated from the same root.
+// stays an assertion. The range copies' clock, the head's and the pipe's
+// clocks are one here; in the top the copies run on cfg_clk and the head on
+// a gated core_clk, which the check does not depend on.
 `include "trachyte_defs.vh"
 
 module mc_head_decode_props (
@@ -96,7 +97,7 @@ module mc_head_decode_props (
   );
 
   mc_request_pipe u_pipe (
-    .core_clk               (clk),
+    .range_clk              (clk),
     .head_clk               (clk),
     .port_clk               (clk),
     .remap_clk              (clk),

@@ -6,13 +6,12 @@
 // for a channel allocated in the previous cycle P1 takes the second entry.
 // The compare of the head's address against the ranges' bases and limits is
 // registered beside the port head, so P1's pop and enter decisions start
-// after the compare. P1 decodes with copies of the ranges on the
-// free-running clock, so a range write reaches P1's decision two cycles
-// after its register changes.
+// after the compare. P1 decodes with copies of the ranges, so a range write
+// reaches P1's decision one cfg_clk cycle after its register changes.
 `include "trachyte_defs.vh"
 
 module mc_request_pipe (
-  input  wire                    core_clk,
+  input  wire                    range_clk,
   input  wire                    head_clk,
   input  wire                    port_clk,
   input  wire                    remap_clk,
@@ -100,11 +99,12 @@ module mc_request_pipe (
   localparam KIND_REQUEST = 2'd0;
 
   // range copies
-  // P1 decodes with copies of the ranges registered on the free-running
-  // clock, so that the compare can sit beside the port's pins rather than
-  // beside the configuration registers. A range write reaches P1 two cycles
-  // after its register changes, and every field of a range takes the same
-  // two cycles, so each request sees one range set whole.
+  // P1 decodes with copies of the ranges, registered on the free-running
+  // cfg_clk as the ranges themselves are, so that the compare can sit beside
+  // the port's pins rather than beside the configuration registers. A range
+  // write reaches the copies one cfg_clk cycle after its register changes,
+  // with the edge at which its write response rises, every field of the
+  // range together, so each request sees one range set whole.
   reg [71:0] copy_base;
   reg [75:0] copy_limit;
   reg [3:0]  copy_valid;
@@ -112,7 +112,7 @@ module mc_request_pipe (
   reg [31:0] copy_target;
   reg [19:0] copy_dpa;
 
-  always @(posedge core_clk) begin
+  always @(posedge range_clk) begin
     copy_base <= range_base;
     copy_limit <= range_limit;
     copy_valid <= range_valid;

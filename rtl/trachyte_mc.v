@@ -490,7 +490,7 @@ module trachyte_mc (
   wire [26:0]             req_addr;
 
   mc_request_pipe u_pipe (
-    .core_clk               (core_clk),
+    .range_clk              (cfg_clk),
     .head_clk               (port_clk[1]),
     .port_clk               (port_clk[2]),
     .remap_clk              (remap_clk),
