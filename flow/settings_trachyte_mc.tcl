@@ -10,7 +10,7 @@ set synth_abc_delay 700
 # remap_upd_valid. After the tree of a try of run t15 their gates' enables
 # were the worst endpoints (-224.1 ps at the DRS data register's gate, whose
 # clock led its registers by 150 ps and whose enable setup was 160 ps).
-set synth_ungated {mc_cxl_port/* mc_request_pipe/* mc_remap/*update_*}
+set synth_ungated {mc_cxl_port*/* mc_request_pipe*/* mc_remap*/*update_*}
 
 # Floorplan
 set floorplan_margin 2.16

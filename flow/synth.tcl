@@ -61,8 +61,14 @@ yosys rename -wire {t:$_*DFF*}
 # late input or from P1's decision, where a gate's early clock and its
 # enable setup cost more than the mux.
 if {![info exists synth_ungated]} { set synth_ungated {} }
+# Each selection names module instances by a pattern, since read_slang names
+# a module after its instance (mc_cxl_port$trachyte_mc.u_port), and must
+# match some register, so that a pattern that matches nothing fails here.
 set gated [list *]
-foreach selection $synth_ungated { lappend gated $selection %d }
+foreach selection $synth_ungated {
+    select -assert-any {*}$selection {t:$_*DFF*} %i
+    lappend gated $selection %d
+}
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4 {*}$gated
 
 # Flops on DFFHQN, which has a scan twin
