@@ -118,7 +118,25 @@ is replaced by ``ICGx1_ASAP7_75t_R`` (``flow/clock_gate_map.v``), with SE on
 ``test_enable``. Yosys's ``clockgate`` then puts an ``ICGx1`` in front of
 every bank of four or more registers that share an enable, in place of the
 enable muxes that the enable-less ASAP7 flops would need. Their SE is tied
-low in synthesis and joined to ``scan_en`` in the scan stage. Logic is
+low in synthesis and joined to ``scan_en`` in the scan stage. The level's
+``synth_ungated`` selections keep their enable muxes (``dffunmap -ce-only``
+before ``clockgate``, which passes over any module that is only partly
+selected): at the top, the CXL port's head and skid registers, P1's
+registers and the remap update register, whose enables come from inputs 400
+to 500 ps into the cycle or from P1's pop and enter decisions. After the tree
+of a try of run t15 the enables of their gates and of the port's wide data
+registers were the worst endpoints (-224.1 ps at the DRS data register's
+gate: ``s2m_drs_ready`` through an ``AND2x6`` driving 162.9 fF, an enable
+setup of 160.2 ps, and a gate clock 150 ps ahead of its registers). The wide
+data registers keep their gates, because with enable muxes on them as well
+another try placed at -282.0 ps (TNS -386,189 ps), its enable nets of 512
+loads and more buffered into chains. The selections name modules by instance
+pattern (``mc_cxl_port*/*head_q*``), since read_slang names each module
+after its instance, and each must match a register: a pattern that matches
+none stops synthesis (seen on ``mc_cxl_portX*/*``). The top then has 384
+gates from synthesis in place of 390 and 53,724 cells in place of 53,398.
+The partition has no such selection, and its netlist is unchanged
+(compared). Logic is
 mapped by ABC at the slow corner onto RVT and LVT with a 700 ps delay
 target, without the platform's narrow ``xp`` cells. SLVT is left to setup
 repair in placement.

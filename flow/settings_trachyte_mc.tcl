@@ -4,13 +4,17 @@
 # Synthesis
 set synth_abc_delay 700
 # Registers that keep enable muxes in place of gates from synthesis: the CXL
-# port's pin registers, whose enables come from inputs 400 ps into the cycle
-# (s2m_drs_ready, m2s_wd_valid, m2s_req_valid), P1's registers, enabled by
-# its pop and enter decisions, and the remap update register behind
-# remap_upd_valid. After the tree of a try of run t15 their gates' enables
-# were the worst endpoints (-224.1 ps at the DRS data register's gate, whose
-# clock led its registers by 150 ps and whose enable setup was 160 ps).
-set synth_ungated {mc_cxl_port*/* mc_request_pipe*/* mc_remap*/*update_*}
+# port's head and skid registers, whose enables come from m2s_req_valid 400
+# ps into the cycle and from P1's pop, P1's registers, enabled by its pop and
+# enter decisions, and the remap update register behind remap_upd_valid.
+# After the tree of a try of run t15 the gates of these and of the port's
+# wide data registers were the worst endpoints (-224.1 ps at the DRS data
+# register's gate, whose clock led its registers by 150 ps and whose enable
+# setup was 160 ps). The wide data registers keep their gates: with enable
+# muxes on them too, the placed top read -282.0 ps and a TNS of -386,189 ps
+# (another try of t15), its enable nets of 512 loads and more buffered into
+# chains.
+set synth_ungated {mc_cxl_port*/*head_q* mc_cxl_port*/*skid_q* mc_request_pipe*/* mc_remap*/*update_*}
 
 # Floorplan
 set floorplan_margin 2.16

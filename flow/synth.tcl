@@ -56,20 +56,21 @@ yosys rename -wire {t:$_*DFF*}
 
 # Clock gates for every register bank that shares an enable, in place of
 # the enable muxes that ASAP7's enable-less flops would need. SE is tied low
-# here and joined to scan_en in the scan stage. The level's synth_ungated
-# selections keep their enable muxes: registers whose enable comes from a
+# here and joined to scan_en in the scan stage. The registers that the
+# level's synth_ungated selections name keep their enable muxes instead
+# (dffunmap -ce-only before clockgate, since clockgate passes over every
+# module that is only partly selected): registers whose enable comes from a
 # late input or from P1's decision, where a gate's early clock and its
-# enable setup cost more than the mux.
+# enable setup cost more than the mux. The selections name modules by
+# instance pattern (mc_cxl_port*/...), since read_slang names each module
+# after its instance, and each must match a register: a pattern that
+# matches none stops synthesis here.
 if {![info exists synth_ungated]} { set synth_ungated {} }
-# Each selection names module instances by a pattern, since read_slang names
-# a module after its instance (mc_cxl_port$trachyte_mc.u_port), and must
-# match some register, so that a pattern that matches nothing fails here.
-set gated [list *]
 foreach selection $synth_ungated {
-    select -assert-any {*}$selection {t:$_*DFF*} %i
-    lappend gated $selection %d
+    select -assert-any $selection {t:$_*DFF*} %i
+    dffunmap -ce-only $selection {t:$_*DFF*} %i
 }
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4 {*}$gated
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # Flops on DFFHQN, which has a scan twin
 dfflibmap -liberty $flop_lib -dont_use DFFHQx4* -dont_use DFFLQ*
