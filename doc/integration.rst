@@ -373,12 +373,15 @@ chip's clock must reach each clock pin early by the block's insertion delay
 to those registers. The chip's registers that talk to the block then see
 the same edge as the block's. For ``core_clk`` the mean arrival at the
 registers was 625 ps after t12's tree (estimate), against the 320 ps that
-the plan aims at. For the channel clocks the SDC assumes 340 ps as the
-source latency of ``phyN_clk``. That is about 45 ps for the top's root
-buffer and tap on each channel clock plus the partition's mean ``ch_clk``
-latency (288.0 ps after its tree in p10, 293.0 ps routed in p9). The PHY's
-DFI clock should therefore reach ``chN_clk`` about 340 ps ahead of the
-PHY's own DFI registers.
+the plan aims at. For the channel clocks the SDC gives ``phyN_clk`` a source latency for each
+corner: 350 ps at SS, 268 ps at TT and 223 ps at FF. Each is the top's legs
+from ``chN_clk`` to the partition pin (46.8, 35.2 and 29.1 ps on t13's final
+top) plus the partition's mean ``ch_clk`` latency (303.4, 232.6 and 194.0 ps
+on p10's final partition, ``checks/clock_means.tcl``). The SDC takes the
+figure of the corner that its session names (``SIGNOFF_CORNER``,
+``FLAT_CORNER`` or ``FLOW_CORNER``), and the slow one in a session with
+several corners. The PHY's DFI clock should therefore reach ``chN_clk``
+that much ahead of the PHY's own DFI registers at each corner.
 
 Sign-off also holds the port registers of each clock within 50 ps of each
 other. The partition passes (16 ps on ``ch_clk`` in p10), and the top
@@ -699,8 +702,8 @@ Three other groups of figures in these notes are estimates:
 
 - Figures after the clock tree and before routing (runs t11 and t12) use
   placement parasitics.
-- The 340 ps source latency of ``phyN_clk`` comes from the partition's runs
-  and the top's tree estimate, not from a routed top.
+- The source latencies of ``phyN_clk`` come from p10's routed partition and
+  t13's routed top; a later top run has legs of its own.
 - The top's routed figures of run t12 come from a layout without the
   repair stage on the routed database. Those of run t13 come after that
   stage, whose route of the nets that it changed cost setup (release
