@@ -363,6 +363,32 @@ violations.
      - not counted
      - 67% placed, 68% after the tree
      - 14,014 at the tree
+   * - t13h
+     - ``trachyte_mc``
+     - 91f400e
+     - t13's routed database through the repair stage on the extraction over placement estimates, final layout (experiment, see the record)
+     - -319.6 before repair, -284.0 after it (estimate for the new nets), -412.0 final (flow's extraction)
+     - -84,550 final
+     - -109.5 before repair, -13.2 after it, -1.7 final at SS
+     - not run
+     - 6 after 10 extra iterations (the changed nets)
+     - 2 after the eighth pass of the repair stage's route (six threads)
+     - not counted
+     - not counted
+     - 5,158 cells added in the repair stage
+   * - t15
+     - ``trachyte_mc``
+     - c7f9f02
+     - global routes (route, repair stage and final layout running); P1's range compare registered, enable muxes on the port's head and skid, P1 and the remap update register, virtual PHY clocks per corner
+     - -79.5 placed with ideal clocks (the DFI input budget), -112.3 after the tree, -160.5 on the global routes after repair
+     - -10,164.3 placed, -4,650 after the tree, -13,314 on the global routes
+     - -98.0 placed, -63.9 after the tree, -58.4 on the global routes
+     - +226.3 placed
+     - 0
+     - not yet routed
+     - not counted
+     - not counted
+     - 16,756 at the tree
 
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
@@ -399,5 +425,5 @@ regional gates blue) and ``trachyte_mc_units.png`` and
 columns blue, remap block purple, configuration green, macros and other
 cells grey; trunks red, regional gates blue). Records of this round:
 ``p10_partition_sized.rst``, ``t11_top_tree.rst``, ``t12_top_p10.rst``,
-``t13_top_grid.rst``, ``t13e_top_eco_estimates.rst``, ``t14_top_write_buffer.rst``, ``release_1.0.rst``, ``cts_latency_excerpts.rst`` and
+``t13_top_grid.rst``, ``t13e_top_eco_estimates.rst``, ``t13h_top_eco_hybrid.rst``, ``t14_top_write_buffer.rst``, ``t15_top_p1_compare.rst``, ``release_1.0.rst``, ``cts_latency_excerpts.rst`` and
 ``state_history.rst`` (the README's state before release 1.0).

@@ -65,3 +65,42 @@ head each compared against range copies on ``cfg_clk`` beside the port, and
 the pin registers, P1's registers and the remap update register with their
 enable muxes (374 gates from synthesis in place of 390, 56,656 synthesized
 cells in place of 52,118 in t14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t14
+     - t15
+   * - synthesized cells, gates from synthesis
+     - 52,118, 390 gates
+     - 53,724, 384 gates
+   * - placed, func, SS, ideal clocks (all groups; the DFI input budget
+       with the virtual PHY clocks at 350 ps where t14 had 340 ps)
+     - -69.5 ps (TNS -3,132.8 ps)
+     - -79.5 ps (TNS -10,164.3 ps), the pins' compare at -78.3 ps
+   * - after the tree (estimate, SS)
+     - -306.0 ps setup, -82.3 ps hold, 14,014 hold buffers
+     - -112.3 ps setup (TNS -4,650 ps), -63.9 ps hold, 16,756 hold buffers
+   * - regional gates' trunk arrivals and leaves after the tree
+       (``cts_latency.txt``)
+     - trunk 346.8 to 364.6 ps, leaves 561.0 to 721.6 ps
+     - trunk 311.5 to 328.5 ps, leaves 498.2 to 628.3 ps
+   * - global routes, before and after repair
+     - -254.0 ps after repair (TNS -14,962 ps), -120.6 ps hold
+     - -265.4 ps before repair, -160.5 ps after it (TNS -13,314 ps),
+       -58.4 ps hold, no overflow
+
+After the tree the worst endpoints are no longer the pipe's advance and the
+gates on the pin registers. Most hold buffers at the tree go to ``cfg_clk``
+registers (the worst before repair is ``u_config.load_q[1]`` at -138.0 ps),
+which the tree stage times at SS and FF in one session, where the divided
+clock takes the slow corner's latency up to its divider at FF as well; the
+range copies added 212 such registers.
+
+On the global routes the worst endpoints are the port's DRS data register
+in section 3, from column 0's read buffer (-160.5 ps at
+``u_port.g_section[3].drs_data_q[47]``): the launch clock arrives at 628.5
+ps and the capture clock at 512.1 ps, and the data take 1,009 ps to cross
+from the west column to the east section through the arbiter's grant, the
+select and three long nets (140.8, 165.4 and 113.6 ps).

@@ -32,18 +32,25 @@ views`) are built and read back from p10's and t13's final databases. CI
 (`.ci/run`) passed on a clean clone of b4830ff in 13 minutes; later
 commits change documents, records and `signoff/pending` only.
 
-Since the release, main changes the top's RTL in one place: the write
-buffer offers its availability from registers (9a19c62, with a proof in
-`formal/`). Run t14 takes that top to the global routes, where setup goes
-from -303.0 ps (t13) to -254.0 ps and its TNS halves; it has not been
-routed. The new RTL gives the top a new draw of mutants, 25 of 30 caught
-against a bar of 85%, which stands open in `signoff/pending`.
+Since the release, main changes the top's RTL in two places, each with a
+proof in `formal/`: the write buffer offers its availability from registers
+(9a19c62, run t14), and P1's compare of the head's address against the HDM
+ranges comes from a register beside the port head (run t15). The flow
+changes in three: synthesis keeps enable muxes on the port's head and skid
+registers, P1's registers and the remap update register; the virtual PHY
+clocks take each corner's latency; and the repair stage on the routed
+database reads the extraction over placement estimates and first balances
+the regional clock trees on the routed clock nets. Run t15 on all of it
+reaches the global routes at -160.5 ps of setup (t13 -303.0 ps, t14 -254.0
+ps); its route, repair stage and final layout are the next steps, and no
+signoff run has been made on it. The top's mutants, 25 of 30 against a bar of
+85%, stand open in `signoff/pending`.
 
 ## Targets and measured results
 
 Each run has a record in `runs/` and a row in `runs/README.rst`. Partition
 figures are on the RTL of 91f400e; top figures of t13 on 91f400e with the
-flow scripts of 3bc42f7, and of t14 on 9a19c62.
+flow scripts of 3bc42f7, of t14 on 9a19c62, and of t15 on c7f9f02.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -59,7 +66,8 @@ flow scripts of 3bc42f7, and of t14 on 9a19c62.
 | Partition port skew | 50 ps | 15.9 ps (signoff) | p10 |
 | Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | pass (signoff); IR 0.29% | p10 |
 | Top placed setup, func | no worse than -50 ps before the tree | -69.5 ps with ideal clocks, on the DFI input budget (miss); -15.7 ps in the core_clk group in t14 | t13, t14 |
-| Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62) (miss) | t13, t14 |
+| Top setup after the tree | 0 ps | -319.4 ps (t13), -306.0 ps (t14), -112.3 ps (t15) (miss) | t13, t14, t15 |
+| Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62), -160.5 ps (t15, c7f9f02) (miss) | t13, t14, t15 |
 | Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 792.1 ps and 651.9 ps in the final layout (miss) | t13 |
 | Skew within the top | 80 ps | core_clk 230.2 ps (miss), cfg_clk 31.2 ps | t13 |
 | Trunk arrivals at the top's gates | within 30 ps | 111.2 ps over 23 gate parts (miss) | t13 |
@@ -79,7 +87,8 @@ Closed:
 - The top's routing, DRC and LVS on t13's final layout, and its gate-level
   simulation, levels, IR drop and die-area goal (release run).
 - Bench and coverage of both levels, the partition's mutants, the crossing
-  FIFO proof, the write buffer's proof and the protocol models.
+  FIFO proof, the write buffer's proof, the proof of P1's range compare
+  register and the protocol models.
 - Hand-off views of both levels, each read back (`make views`).
 - Scan shift of all ten chains on t13's final netlists (`make
   sim-scan-trachyte_mc`), and the floorplan check on t13's placement.
@@ -91,15 +100,19 @@ Open, each with its row in `signoff/pending`:
   pins at about 300 ps, so the top's 350 ps limit is out of reach with this
   floorplan and partition; t13's routed trunk also came out later than its
   estimate, which widened skew, trunk spread and port skew.
-- `top_cts_setup`, `trachyte_mc:slack`: the pipe's advance crosses the die in
-  P1's cycle (the write buffer's compare is now out of it, run t14), and
-  the repair stage's own route made the nets that it created slow (setup
-  -219.6 ps before that route, -555.4 ps after it). Repairing on
-  placement estimates instead (run t13e, an experiment) ended at -354.8 ps
-  with 19 routing violations left, so the flow keeps the extraction.
-- `trachyte_mc:electrical`, `flat_timing`: slew after the repair stage, hold
-  at FF on the DFI outputs, whose virtual PHY clocks keep the SS latency at
-  every corner.
+- `top_cts_setup`, `trachyte_mc:slack`: the top misses setup, now by
+  112.3 ps after the tree and 160.5 ps on the global routes (run t15),
+  where P1's advance no longer leads; the worst paths carry the read
+  buffers' DRS lines across the die into the port's DRS data register, with
+  the launching column's clock 116 ps later than the port section's. t13's
+  final layout misses by 555.4 ps, after a repair stage that judged its own
+  new nets without wires; the stage now estimates them (run t13h on t13's
+  routed database: -412.0 ps final) and balances the regional trees on the
+  routed clock nets first (probe on t13: gate spread 178.1 to 44.0 ps).
+- `trachyte_mc:electrical`, `flat_timing`: slew after the repair stage, and
+  hold at FF on the DFI outputs in t13's flat timing, when the virtual PHY
+  clocks kept the SS latency at every corner; they now take each corner's
+  (350, 268 and 223 ps), which flat timing has not yet been run on.
 - `trachyte_mc:mutants:all`: the new draw's survivors 6 and 8 need tests
   that show them at the ports.
 - `partition_utilization`: 61.8% against 62% (own check).
@@ -128,7 +141,7 @@ beside the partition flow through placement.
 | `make signoff` | whole `signoff run` of both levels, then the own checks |
 | `make views` | the hand-off views of both levels in `build/views/LEVEL`, each read back |
 | `make own-checks` | scan shift and four-state simulations, target checks, flat timing |
-| `make model`, `make formal` | protocol models, proofs of the crossing FIFO and of the write buffer's availability registers |
+| `make model`, `make formal` | protocol models, proofs of the crossing FIFO, of the write buffer's availability registers and of P1's range compare register |
 
 The repository's folders: `rtl/` (Verilog of both levels), `models/` (SRAM
 models), `tb/` (testbench), `model/` and `formal/`, `constraints/` (SDC per
