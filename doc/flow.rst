@@ -829,31 +829,49 @@ no antenna rules, so no diodes are inserted and ``check_antennas`` has
 nothing to find.
 
 ``flow/eco.tcl`` repairs the routed database where ``eco_repair`` is 1
-(both levels). It extracts the routed wires in a session of its own,
-reads that SPEF at SS and FF, repairs slew, then setup by resizing and
-swapping cells and pins only (a new buffer's nets would have no extracted
-wires in that session), then hold to a margin of 5 ps without giving up
-setup, and legalises only the new and resized cells
-(every other cell is locked meanwhile). Each net whose pins changed, or
-that reaches a new, resized or moved cell, loses its wires and is routed
-again: global route on those nets with the stage's capacity held back,
-then the detailed router in a session of its own, which is started again,
-up to three times, when it stops on a pin without an access point
-(DRT-1231), after that pin's net has lost its wires too. It writes
-``10_eco.odb``. In run p10 it took the partition from -28.6 ps to +0.6 ps
-of setup at SS. A trial on run t7 added 592 slew and 6,450 hold buffers,
-whose global route went into extra iterations for overflow, so the global
-route of the changed nets stops at ``eco_congestion_iterations`` (10 at the
-top, 100 in the partition) and leaves what overflow is left to the detailed
-router. At the top, run t13 is the first to pass through it: hold -109.5 to
-+5.0 ps with 5,059 buffers, slew pins 770 to 278, setup -319.6 to -219.6 ps
-before its route; its route of 11,900 nets ended at 0 violations in 57
-minutes, but the final layout reads -555.4 ps of setup. The stage judges
-its changes on the extraction of the routed database, in which every net
-that it creates, around a new buffer or a hold buffer, has no wire; routed,
-such nets slowed the worst path by 336 ps (a ``BUFx2`` of the slew repair
-drives 46.5 fF). The stage does not yet estimate the nets that it creates;
-that is open (run record of t13).
+(both levels). It extracts the routed wires in a session of its own and
+reads the parasitics as ``eco_parasitics`` says. At the top (``hybrid``,
+the default) every net is first estimated from placement and then given its
+extracted parasitics at SS and FF, so that a net that the repair creates or
+changes is estimated again while every other net keeps its extraction; the
+partition keeps ``extracted``, the extraction alone, with which run p10 was
+repaired (``placement``, every net estimated, was run t13e). Where
+``eco_clock_balance`` is 1 (the top), ``flow/clock_rebalance.tcl`` then
+balances the regional ``core_clk`` trees on the routed clock nets: each
+regional gate's mean leaf arrival is moved towards one target by whole pads,
+added after an early gate and removed from the pad chains that only a late
+gate hangs on (after its output first, then ahead of its tap); the target is
+the midpoint of the gates' means, or the lowest mean that the latest gate
+can reach if that is later, and ``eco_clock_balance.txt`` lists each gate's
+mean and change. The stage then repairs slew, then setup (with the
+extraction alone by resizing and swapping cells and pins only, since a new
+buffer's nets would have no wires there; over estimates also by buffering
+and cloning), then hold to a margin of 5 ps without giving up setup, and
+legalises only the new and resized cells (every other cell is locked
+meanwhile). Each net whose pins changed, or that reaches a new, resized or
+moved cell, loses its wires and is routed again: global route on those nets
+with the stage's capacity held back, then the detailed router in a session
+of its own, which is started again, up to three times, when it stops on a
+pin without an access point (DRT-1231), after that pin's net has lost its
+wires too. It writes ``10_eco.odb``. In run p10 it took the partition from
+-28.6 ps to +0.6 ps of setup at SS. A trial on run t7 added 592 slew and
+6,450 hold buffers, whose global route went into extra iterations for
+overflow, so the global route of the changed nets stops at
+``eco_congestion_iterations`` (10 at the top, 100 in the partition) and
+leaves what overflow is left to the detailed router.
+
+At the top, run t13 was the first to pass through the stage, on the
+extraction alone: hold -109.5 to +5.0 ps with 5,059 buffers, slew pins 770
+to 278, setup -319.6 to -219.6 ps before its route, 0 violations after it,
+but -555.4 ps on the final layout, because the nets that the stage created
+had no wire when it judged them (a ``BUFx2`` of its slew repair drives 46.5
+fF once routed). On the same routed database, the extraction over estimates
+(run t13h) read -284.0 ps after repair and -412.0 ps on the final layout,
+with 229 ps of that path in the skew between column 1's and the port
+band's trees, which had spread from within about 25 ps after the tree to
+178.1 ps between regional gates once routed. The routed clock balance,
+probed on that database before any repair, brought the gates' means to
+within 44.0 ps and setup from -319.6 to -222.8 ps (the record of run t13h).
 
 ``flow/final.tcl`` fills the empty sites with ``FILLER`` cells and writes
 ``11_final.odb``, the DEF and both netlists before extraction, which drops the
