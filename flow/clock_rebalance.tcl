@@ -62,17 +62,19 @@ proc removable_pads {gate} {
     return $pads
 }
 
-# A pad leaves the tree: its loads move to its input net
+# A pad leaves the tree through the resizer, so that the parasitics of the
+# nets it joins are estimated again; edits made straight in the database
+# left the estimator with nets it had not updated, and the next repair
+# stopped on EST-0104 (run t15). remove_buffers strips every buffer of the
+# design when its argument is empty or matches nothing, so the name is
+# checked first.
 proc remove_pad {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        $iterm disconnect
-        $iterm connect $input
+    global block
+    set name [$inst getName]
+    if {$name eq "" || [$block findInst $name] eq "NULL" || ![is_pad $inst]} {
+        error "eco: no pad named '$name' to remove"
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    remove_buffers $name
 }
 
 set eco_clock_pads 0
