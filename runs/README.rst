@@ -414,14 +414,14 @@ depth-16 partition to GDS and its whole sign-off run),
 ``t10_top_place.rst`` (the top placed on p8's partition) and
 ``b4_mutants.rst`` (the survivors of the top's new draw, the gate checks,
 and a mutants check cut from 2,104 s to 1,347 s). The layout pictures are ``mc_channel_place.png`` (placed, run p10) and
-``trachyte_mc_place.png`` (placed, run t12), ``mc_channel_route.png``
+``trachyte_mc_place.png`` (placed, run t15), ``mc_channel_route.png``
 (routed, run p10) and ``trachyte_mc_route.png`` (final layout, run t13), and the
 pictures by unit, ``mc_channel_units.png`` and ``mc_channel_clock.png``
 (run p10 after the tree: core side red, tracker blue, bank state, picker
 and refresh green, channel side of the crossings and DFI port orange,
 reset and configuration purple, other cells grey; clock trunks red and
 regional gates blue) and ``trachyte_mc_units.png`` and
-``trachyte_mc_clock.png`` (run t12 after the tree: port band red, buffer
+``trachyte_mc_clock.png`` (run t15 after the tree: port band red, buffer
 columns blue, remap block purple, configuration green, macros and other
 cells grey; trunks red, regional gates blue). Records of this round:
 ``p10_partition_sized.rst``, ``t11_top_tree.rst``, ``t12_top_p10.rst``,

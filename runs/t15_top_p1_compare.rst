@@ -104,3 +104,25 @@ in section 3, from column 0's read buffer (-160.5 ps at
 ps and the capture clock at 512.1 ps, and the data take 1,009 ps to cross
 from the west column to the east section through the arbiter's grant, the
 select and three long nets (140.8, 165.4 and 113.6 ps).
+
+Route and the repair stage
+--------------------------
+
+The detailed route (twelve threads, 58 minutes) ended its eight passes at
+51 violations (47,848, 10,650, 8,036, 631, 203, 117, 52, 51). The repair
+stage then read the routed top at -204.2 ps of setup, -80.8 ps of hold,
+TNS -44,872 ps and 800 slew pins (extraction over estimates; t13's routed
+top read -319.6 ps and -109.5 ps). Its first try stopped on EST-0104 before
+any repair: the routed clock balance had removed pads by editing the
+database, which left the estimator with nets that it had not updated; pads
+now leave through ``remove_buffers``.
+
+The routed clock balance (``eco_clock_balance.txt``) found the 23 regional
+gates' means from 590.1 ps (``u_gate_port3.gate``) to 689.4 ps
+(``u_gate_port1.gate``), and moved them towards 645.2 ps by 15 pads added
+and 11 removed (pads of 22.1 ps on the extraction): setup -204.2 to -171.5
+ps, TNS -44,872 to -27,533 ps, hold -80.8 to -79.8 ps. The repair then took
+setup to -130.9 ps (TNS -4,218 ps, worst at the pins' compare
+``u_pipe.above_q[2]``), hold to +5.0 ps and slew pins to 163, with 374 slew
+buffers, 75 setup buffers, 13 clones, 331 resized cells and 261 hold
+buffers; 2,253 cells were added and 5,350 nets routed again.
