@@ -379,17 +379,16 @@ violations.
    * - t15
      - ``trachyte_mc``
      - c7f9f02
-     - global routes (route, repair stage and final layout running); P1's range compare registered, enable muxes on the port's head and skid, P1 and the remap update register, virtual PHY clocks per corner
-     - -79.5 placed with ideal clocks (the DFI input budget), -112.3 after the tree, -160.5 on the global routes after repair
-     - -10,164.3 placed, -4,650 after the tree, -13,314 on the global routes
-     - -98.0 placed, -63.9 after the tree, -58.4 on the global routes
-     - +226.3 placed
+     - final layout (flow scripts of 574e341; no signoff run); P1's range compare registered, enable muxes on the port's head and skid, P1 and the remap update register, virtual PHY clocks per corner, repair stage on the extraction over estimates with the routed clock balance
+     - -79.5 placed with ideal clocks (the DFI input budget), -112.3 after the tree, -160.5 on the global routes after repair, -204.2 routed, -171.5 after the routed clock balance, -130.9 after the repair stage before its route, -262.1 final (flow's extraction); flat timing -305.8
+     - -10,164.3 placed, -4,650 after the tree, -13,314 on the global routes, -44,872 routed, -43,887 final
+     - -98.0 placed, -63.9 after the tree, -58.4 on the global routes, -80.8 routed, +6.4 final at SS; flat timing -20.4 at SS, -32.7 at FF
+     - +226.3 placed; -142.6 at SS in flat timing (final)
      - 0
-     - not yet routed
-     - not counted
-     - not counted
-     - 16,756 at the tree
-
+     - 51 after the eighth pass; 0 after the repair stage's route (77 min with one DRT-1231 restart, twelve threads)
+     - 94,653 final
+     - 68% after the tree
+     - 16,756 at the tree, 261 in the repair stage
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
 first bench runs and the RTL faults they found), ``t2_top_place.rst`` (the top's DRS path
@@ -415,7 +414,7 @@ depth-16 partition to GDS and its whole sign-off run),
 ``b4_mutants.rst`` (the survivors of the top's new draw, the gate checks,
 and a mutants check cut from 2,104 s to 1,347 s). The layout pictures are ``mc_channel_place.png`` (placed, run p10) and
 ``trachyte_mc_place.png`` (placed, run t15), ``mc_channel_route.png``
-(routed, run p10) and ``trachyte_mc_route.png`` (final layout, run t13), and the
+(routed, run p10) and ``trachyte_mc_route.png`` (final layout, run t15), and the
 pictures by unit, ``mc_channel_units.png`` and ``mc_channel_clock.png``
 (run p10 after the tree: core side red, tracker blue, bank state, picker
 and refresh green, channel side of the crossings and DFI port orange,

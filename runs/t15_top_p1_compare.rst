@@ -126,3 +126,51 @@ setup to -130.9 ps (TNS -4,218 ps, worst at the pins' compare
 ``u_pipe.above_q[2]``), hold to +5.0 ps and slew pins to 163, with 374 slew
 buffers, 75 setup buffers, 13 clones, 331 resized cells and 261 hold
 buffers; 2,253 cells were added and 5,350 nets routed again.
+
+The route of the changed nets stopped once on a pin without an access point
+(DRT-1231, ``g_column[3].u_read_buffer.out_data_q[199]``'s SE, in its third
+pass), lost that net's wires and was started again; it ended at 0
+violations (36,672, 2,083, then after the restart 36,690, 2,097, 1,180, 51,
+8, 8, 0). The stage took 77 minutes on twelve threads.
+
+Final layout
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, the flow's extraction, ``flow/final.tcl``)
+     - t13
+     - t13h
+     - t15
+   * - setup
+     - -555.4 ps (signoff; the flow read the same endpoint)
+     - -412.0 ps
+     - -262.1 ps
+   * - TNS
+     - -65,112 ps
+     - -84,550 ps
+     - -43,887 ps
+   * - hold
+     - -27.0 ps (signoff)
+     - -1.7 ps
+     - +6.4 ps
+   * - placed cells
+     - 91,984
+     - not counted
+     - 94,653
+
+The repair stage's own route cost 131 ps again (-130.9 ps before it, -262.1
+ps after it). The worst endpoints are once more the port's DRS data register
+in section 3, launched from column 0's read buffer: the launch clock arrives
+at 645.6 ps and the capture clock at 539.1 ps, because the leaves below the
+port section's gate spread over about 100 ps although the gates' means were
+balanced, and the data take 1,067 ps across the die, through the arbiter's
+grant fanned out to the select (a ``BUFx4f`` driving 44.7 fF for 177.2 ps),
+the select itself (202.1 ps on its slew) and two long nets (140.1 and 128.4
+ps). These are the two causes left at the top: skew below a regional gate,
+which the routed balance does not reach, and a DRS crossing that has no
+register between the columns and the port band.
+
+Not run on t15: a signoff run (the session's time ran out), the views,
+scan shift, and the FF and TT corners other than in flat timing.

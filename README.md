@@ -13,7 +13,7 @@ The top level `trachyte_mc` holds 24 SRAMs (the remap table and the
 per-channel write and read-return buffers) and four copies of the channel
 partition `mc_channel`, which is hardened once.
 
-![Final top level, run t13: partitions on the south edge, buffer columns and the remap block above them, under the M8 and M9 supply mesh](runs/trachyte_mc_route.png)
+![Final top level, run t15: partitions on the south edge, buffer columns and the remap block above them, under the M8 and M9 supply mesh](runs/trachyte_mc_route.png)
 
 ## Release state
 
@@ -41,22 +41,28 @@ registers, P1's registers and the remap update register; the virtual PHY
 clocks take each corner's latency; and the repair stage on the routed
 database reads the extraction over placement estimates and first balances
 the regional clock trees on the routed clock nets. Run t15 on all of it
-reaches the global routes at -160.5 ps of setup (t13 -303.0 ps, t14 -254.0
-ps); its route, repair stage and final layout are the next steps, and no
-signoff run has been made on it. The top's mutants, 25 of 30 against a bar of
-85%, stand open in `signoff/pending`.
+(commit 574e341) reaches a final layout with 0 routing violations at -262.1
+ps of setup and +6.4 ps of hold at SS on the flow's extraction (t13: -555.4
+and -27.0 ps in signoff); flat timing reads -305.8 ps at SS and a hold miss
+of -32.7 ps at FF. No signoff run has been made on t15, so release 1.0
+stays t13. CI (`.ci/run`) passed on a clean clone of 574e341 in 13 minutes;
+later commits change documents, records and `signoff/pending` only. The
+top's mutants, 25 of 30 against a bar of 85%, stand open in
+`signoff/pending`.
 
 ## Targets and measured results
 
 Each run has a record in `runs/` and a row in `runs/README.rst`. Partition
 figures are on the RTL of 91f400e; top figures of t13 on 91f400e with the
-flow scripts of 3bc42f7, of t14 on 9a19c62, and of t15 on c7f9f02.
+flow scripts of 3bc42f7, of t14 on 9a19c62, and of t15 on c7f9f02's RTL
+with the flow scripts of 574e341 (the flow's own extraction and the own
+checks; t15 has had no signoff run).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | DRS throughput, workload | at least 60 bytes a cycle | 61.00 (also on 9a19c62) | bench, 91f400e |
 | Partition cells | 100,000 ceiling | 50,611 synthesized, 62,330 routed | p10, 91f400e |
-| Top cells | 100,000 ceiling | 51,724 synthesized, 91,984 placed in the final layout | t13, 3bc42f7 |
+| Top cells | 100,000 ceiling | 51,724 synthesized, 91,984 placed in the final layout (t13); 53,724 and 94,653 (t15) | t13, t15 |
 | Die area (goal) | at most 170,000 um2 | 168,255 um2 (564.46 x 298.08 um), goal passes in signoff | t13 |
 | Channels between partitions | at most 8 um | 7.67 um | t13 |
 | Partition utilization | 62% | 61.8% routed (miss, from below) | p10 |
@@ -68,17 +74,17 @@ flow scripts of 3bc42f7, of t14 on 9a19c62, and of t15 on c7f9f02.
 | Top placed setup, func | no worse than -50 ps before the tree | -69.5 ps with ideal clocks, on the DFI input budget (miss); -15.7 ps in the core_clk group in t14 | t13, t14 |
 | Top setup after the tree | 0 ps | -319.4 ps (t13), -306.0 ps (t14), -112.3 ps (t15) (miss) | t13, t14, t15 |
 | Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62), -160.5 ps (t15, c7f9f02) (miss) | t13, t14, t15 |
-| Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 792.1 ps and 651.9 ps in the final layout (miss) | t13 |
-| Skew within the top | 80 ps | core_clk 230.2 ps (miss), cfg_clk 31.2 ps | t13 |
-| Trunk arrivals at the top's gates | within 30 ps | 111.2 ps over 23 gate parts (miss) | t13 |
+| Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 792.1 ps and 651.9 ps (t13), 717.2 ps and 678.3 ps (t15) in the final layout (miss) | t13, t15 |
+| Skew within the top | 80 ps | core_clk 230.2 ps (t13), 112.0 ps (t15) (miss); cfg_clk 31.2 ps (t13), 37.4 ps (t15) | t13, t15 |
+| Trunk arrivals at the top's gates | within 30 ps | 111.2 ps (t13), 96.0 ps (t15) over 23 gate parts routed (miss); 17.0 ps after t15's tree | t13, t15 |
 | Top static IR drop | 2% a rail | 1.22% on VDD, 1.15% on VSS (signoff release run) | t13 |
 | Top port skew | 50 ps | 101.6 ps at SS, 71.2 ps at TT, 52.8 ps at FF (miss, signoff) | t13 |
 | Top routing, DRC, LVS | no violation | 0 router violations, 0 DRC markers, no short or open (signoff) | t13 |
-| Top setup and hold, final layout | 0 ps | setup -555.4 ps at SS (555 endpoints), hold -27.0 ps at SS and -25.1 ps at FF (signoff) (miss) | t13 |
+| Top setup and hold, final layout | 0 ps | setup -555.4 ps at SS (555 endpoints), hold -27.0 ps at SS and -25.1 ps at FF (signoff, t13); setup -262.1 ps, hold +6.4 ps at SS (flow's extraction, t15) (miss) | t13, t15 |
 | Top slew and capacitance | 320 ps, Liberty limits | 352 slew pins at SS (worst 619.6 ps), no capacitance pin (signoff) (miss) | t13 |
-| Flat timing across the levels, func | 0 ps, 100 ps of skew | SS: setup -555.4 ps, hold -27.0 ps, skew 239.6 ps; FF: hold -76.8 ps, skew 199.1 ps (miss) | p10 and t13 |
+| Flat timing across the levels, func | 0 ps, 100 ps of skew | t13: SS setup -555.4 ps, hold -27.0 ps, skew 239.6 ps; FF hold -76.8 ps. t15: SS setup -305.8 ps, hold -20.4 ps, skew 190.5 ps; FF setup +28.6 ps, hold -32.7 ps, skew 125.4 ps (miss) | p10 with t13, t15 |
 | Scan shift, all ten chains | every bit | pass on the final netlists | t13 |
-| Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the new draw of 9a19c62 (miss) | b4, t14 |
+| Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the draws of 9a19c62 and c7f9f02 (miss) | b4, t14, t15 |
 
 ## Closed and open
 
@@ -98,21 +104,25 @@ Open, each with its row in `signoff/pending`:
   `trachyte_mc:clocks`: the partition's `core_clk` reaches its flops about
   300 ps after its pin and the top's trunk reaches the outer partitions'
   pins at about 300 ps, so the top's 350 ps limit is out of reach with this
-  floorplan and partition; t13's routed trunk also came out later than its
-  estimate, which widened skew, trunk spread and port skew.
-- `top_cts_setup`, `trachyte_mc:slack`: the top misses setup, now by
-  112.3 ps after the tree and 160.5 ps on the global routes (run t15),
-  where P1's advance no longer leads; the worst paths carry the read
-  buffers' DRS lines across the die into the port's DRS data register, with
-  the launching column's clock 116 ps later than the port section's. t13's
-  final layout misses by 555.4 ps, after a repair stage that judged its own
-  new nets without wires; the stage now estimates them (run t13h on t13's
-  routed database: -412.0 ps final) and balances the regional trees on the
-  routed clock nets first (probe on t13: gate spread 178.1 to 44.0 ps).
-- `trachyte_mc:electrical`, `flat_timing`: slew after the repair stage, and
-  hold at FF on the DFI outputs in t13's flat timing, when the virtual PHY
-  clocks kept the SS latency at every corner; they now take each corner's
-  (350, 268 and 223 ps), which flat timing has not yet been run on.
+  floorplan and partition; the routed trunk comes out later than its
+  estimate (t15: 17.0 ps of spread after the tree, 96.0 ps routed), and the
+  repair stage's routed balance evens the gates' means but not the leaves
+  below them (t15: skew 112.0 ps, against 230.2 ps in t13).
+- `top_cts_setup`, `trachyte_mc:slack`: the top misses setup by 112.3 ps
+  after the tree, 160.5 ps on the global routes and 262.1 ps on the final
+  layout of run t15 (t13: 319.4, 303.0 and 555.4 ps), where P1's advance
+  no longer leads. The worst paths carry the read buffers' DRS lines across
+  the die into the port's DRS data register: the crossing has no register
+  between the columns and the port band (1,067 ps of data), and the leaves
+  below a port section's gate are clocked about 100 ps before the column's.
+  The repair stage's own route still costs about 130 ps (t15: -130.9 ps
+  before it, -262.1 ps after).
+- `trachyte_mc:electrical`, `trachyte_mc:clocks`: t13's release figures
+  (352 slew pins, port skew 101.6 ps); t15 has not been through signoff.
+- `flat_timing`: t15 at SS -305.8 ps setup, -20.4 ps hold, 190.5 ps of
+  skew across the levels; at FF -32.7 ps hold (a partition's scan input and
+  the port's write data register). The DFI outputs no longer miss hold at
+  FF now that the virtual PHY clocks take each corner's latency.
 - `trachyte_mc:mutants:all`: the new draw's survivors 6 and 8 need tests
   that show them at the ports.
 - `partition_utilization`: 61.8% against 62% (own check).
