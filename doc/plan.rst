@@ -623,7 +623,12 @@ t13, the top of release 1.0, lands its gate parts at 325.7 to 345.6 ps and
 its leaves at 525.3 to 676.6 ps after the tree (estimate); routed, the gate
 parts see the edge at 305.0 to 416.2 ps and the top's ``core_clk`` flops at
 562.0 to 792.1 ps, 239.6 ps apart from the partitions' flops in flat timing
-(run record of t13).
+(run record of t13). Run t15 lands its gate parts at 311.5 to 328.5 ps and
+its leaves at 498.2 to 628.3 ps after the tree (estimate); routed and after
+the repair stage's balance of the regional trees, the gate parts see the
+edge at 304.8 to 400.8 ps and the top's ``core_clk`` flops at 605.2 to
+717.2 ps, 190.5 ps apart from the partitions' flops in flat timing at SS
+(run record of t15).
 
 Deriving the budget
 ~~~~~~~~~~~~~~~~~~~
@@ -934,7 +939,7 @@ Size estimates
      - 50,000 (about 11,000 flops)
    * - cells synthesized now
      - 50,611 (run p10)
-     - 51,724 (run t13, the release); 52,118 with the write buffer's availability registers (run t14)
+     - 51,724 (run t13, the release); 52,118 with the write buffer's availability registers (run t14); 53,724 with P1's range compare register and the ungated pin registers (run t15)
    * - SRAMs
      - none
      - 24
