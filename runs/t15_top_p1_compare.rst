@@ -172,5 +172,14 @@ ps). These are the two causes left at the top: skew below a regional gate,
 which the routed balance does not reach, and a DRS crossing that has no
 register between the columns and the port band.
 
-Not run on t15: a signoff run (the session's time ran out), the views,
-scan shift, and the FF and TT corners other than in flat timing.
+``signoff run signoff/trachyte_mc.toml --only slack,clocks,electrical -j 8``
+on the final layout (its slack and electrical checks took 33 minutes):
+slack OPEN, 36 of 42 items pass: setup -262.1 ps at SS on 599 of 37,102
+endpoints, -74.6 ps at TT on 21, +28.6 ps at FF; hold +3.9 ps at SS and
+-14.0 ps at FF on 5 endpoints (``u_port.g_section[2].write_data_q[17]`` into
+column 1's write-buffer SRAM); recovery -23.6 ps at SS from ``core_rst_n``
+to the ``cfg_clk`` reset synchroniser. Electrical OPEN, 7 of 13: 284 pins over
+the 320 ps slew limit at SS (worst 474.9 ps at ``_75233_/B1``), 41 at TT, 40
+at FF. The clocks check had not finished when this record was written.
+
+Not run on t15: a whole signoff run, the views and scan shift.

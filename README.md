@@ -44,8 +44,11 @@ the regional clock trees on the routed clock nets. Run t15 on all of it
 (commit 574e341) reaches a final layout with 0 routing violations at -262.1
 ps of setup and +6.4 ps of hold at SS on the flow's extraction (t13: -555.4
 and -27.0 ps in signoff); flat timing reads -305.8 ps at SS and a hold miss
-of -32.7 ps at FF. No signoff run has been made on t15, so release 1.0
-stays t13. CI (`.ci/run`) passed on a clean clone of 574e341 in 13 minutes;
+of -32.7 ps at FF. A `signoff run --only slack,clocks,electrical` on t15
+confirms -262.1 ps at SS (599 endpoints), -74.6 ps at TT and a hold miss of
+14.0 ps at FF on 5 endpoints, with 284 slew pins at SS; its clocks check had
+not finished when this was written. No whole signoff run has been made on
+t15, so release 1.0 stays t13. CI (`.ci/run`) passed on a clean clone of 574e341 in 13 minutes;
 later commits change documents, records and `signoff/pending` only. The
 top's mutants, 25 of 30 against a bar of 85%, stand open in
 `signoff/pending`.
@@ -80,8 +83,8 @@ checks; t15 has had no signoff run).
 | Top static IR drop | 2% a rail | 1.22% on VDD, 1.15% on VSS (signoff release run) | t13 |
 | Top port skew | 50 ps | 101.6 ps at SS, 71.2 ps at TT, 52.8 ps at FF (miss, signoff) | t13 |
 | Top routing, DRC, LVS | no violation | 0 router violations, 0 DRC markers, no short or open (signoff) | t13 |
-| Top setup and hold, final layout | 0 ps | setup -555.4 ps at SS (555 endpoints), hold -27.0 ps at SS and -25.1 ps at FF (signoff, t13); setup -262.1 ps, hold +6.4 ps at SS (flow's extraction, t15) (miss) | t13, t15 |
-| Top slew and capacitance | 320 ps, Liberty limits | 352 slew pins at SS (worst 619.6 ps), no capacitance pin (signoff) (miss) | t13 |
+| Top setup and hold, final layout | 0 ps | setup -555.4 ps at SS (555 endpoints), hold -27.0 ps at SS and -25.1 ps at FF (signoff, t13); setup -262.1 ps at SS (599 endpoints), -74.6 ps at TT, hold -14.0 ps at FF (signoff --only slack, t15) (miss) | t13, t15 |
+| Top slew and capacitance | 320 ps, Liberty limits | 352 slew pins at SS (worst 619.6 ps), no capacitance pin (signoff, t13); 284 slew pins at SS (worst 474.9 ps), 41 at TT, 40 at FF (signoff --only electrical, t15) (miss) | t13, t15 |
 | Flat timing across the levels, func | 0 ps, 100 ps of skew | t13: SS setup -555.4 ps, hold -27.0 ps, skew 239.6 ps; FF hold -76.8 ps. t15: SS setup -305.8 ps, hold -20.4 ps, skew 190.5 ps; FF setup +28.6 ps, hold -32.7 ps, skew 125.4 ps (miss) | p10 with t13, t15 |
 | Scan shift, all ten chains | every bit | pass on the final netlists | t13 |
 | Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the draws of 9a19c62 and c7f9f02 (miss) | b4, t14, t15 |
@@ -118,7 +121,8 @@ Open, each with its row in `signoff/pending`:
   The repair stage's own route still costs about 130 ps (t15: -130.9 ps
   before it, -262.1 ps after).
 - `trachyte_mc:electrical`, `trachyte_mc:clocks`: t13's release figures
-  (352 slew pins, port skew 101.6 ps); t15 has not been through signoff.
+  (352 slew pins, port skew 101.6 ps); t15 has 284 slew pins at SS
+  (signoff --only); its port skew was not measured by the time of writing.
 - `flat_timing`: t15 at SS -305.8 ps setup, -20.4 ps hold, 190.5 ps of
   skew across the levels; at FF -32.7 ps hold (a partition's scan input and
   the port's write data register). The DFI outputs no longer miss hold at
