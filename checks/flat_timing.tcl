@@ -197,6 +197,23 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 judge [expr {$unclocked == 0}] "every register clock pin has a clock ($unclocked without)"
 
+# A clock pin can name its clock while no edge reaches it, as behind a gate
+# held shut by a constant, so each flop's data pin must also be timed. In
+# shift that is SI of each scan flop, in func D.
+set data_pin [expr {$mode eq "shift" ? "SI" : "D"}]
+set flops 0
+set untimed {}
+foreach register [all_registers -edge_triggered] {
+    set pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == $data_pin"]
+    if {[llength $pin] != 1} continue
+    incr flops
+    if {[get_property $pin slack_max] eq "INF" || [get_property $pin slack_min] eq "INF"} {
+        lappend untimed [get_full_name $pin]
+    }
+}
+judge [expr {$flops > 0 && [llength $untimed] == 0}] \
+    "every $data_pin of $flops flops has setup and hold checks ([llength $untimed] without[expr {[llength $untimed] ? ", such as [lindex $untimed 0]" : ""}])"
+
 set setup_wns [ps [sta::worst_slack_cmd max]]
 set setup_tns [ps [sta::total_negative_slack_cmd max]]
 set hold_wns [ps [sta::worst_slack_cmd min]]
@@ -210,13 +227,6 @@ judge [expr {$hold_wns >= 0}] [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wns 
 proc arrival {pin} { get_property $pin arrival_max_rise }
 
 proc in_partition {name} { regexp {^u_ch[0-3]/} $name }
-
-# In shift, scan_en is held at 1, and OpenSTA passes no clock edge through a
-# gate whose SE is 1, so gated registers would have no arrival. The arrivals
-# are read with scan_en free, which changes no delay on a clock path.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
 
 if {$::clock_tree_built} {
     set top_arrivals {}
@@ -273,10 +283,6 @@ if {$::clock_tree_built} {
 } else {
     judge 0 "clock skew and trunk arrivals need a clock tree (ideal clocks)"
 }
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-}
-
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}

@@ -10,8 +10,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# Shift: every scan flop takes SI and every regional gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Shift: every scan flop takes SI. The case goes on the flops' SE pins and
+# not on scan_en, because an ICG whose SE is held at 1 passes no clock edge
+# in OpenSTA, which would leave every gated flop untimed. scan_en itself is
+# timed as an input, and opens every gate. The synthesized netlist has no
+# scan flops yet, so it gets no case.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # Variation
 set_timing_derate -early -cell_delay 0.95
@@ -56,6 +63,12 @@ set_input_delay {*}$channel -max 4000 $dfi_inputs
 set_input_delay {*}$channel -min 0 $dfi_inputs
 set_output_delay {*}$channel -max 4000 $dfi_outputs
 set_output_delay {*}$channel -min 0 $dfi_outputs
+
+# scan_en reaches the gates and flops of both clocks
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$channel -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$channel -min 0 -add_delay [get_ports scan_en]
 
 # Configuration fields and resets carry no share of a cycle. The fields are
 # held by the load handshake and the resets are asynchronous, so each path

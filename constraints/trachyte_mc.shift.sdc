@@ -50,8 +50,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# Shift: every scan flop takes SI and every regional gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Shift: every scan flop takes SI. The case goes on the flops' SE pins and
+# not on scan_en, because an ICG whose SE is held at 1 passes no clock edge
+# in OpenSTA, which would leave every gated flop untimed. scan_en itself is
+# timed as an input, and opens every gate. The synthesized netlist has no
+# scan flops yet, so it gets no case.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # The DFI byte masks are always 0, and each partition ties them low, so its
 # timing view has no arc to them. The constant is stated on the partition
@@ -79,7 +86,7 @@ set core_inputs [get_ports {
     m2s_req_valid m2s_req_opcode[*] m2s_req_addr[*] m2s_req_tag[*]
     m2s_wd_valid m2s_wd_data[*] s2m_drs_ready s2m_ndr_ready
     remap_upd_valid remap_upd_data[*]
-    scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]
+    scan_en scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]
 }]
 set core_outputs [get_ports {
     m2s_req_ready m2s_wd_ready

@@ -4,12 +4,6 @@ set mode $::env(FLOW_MODE)
 read_db $out/7_place.odb
 read_sdc constraints/$level.$mode.sdc
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# would leave every gated flop untimed in shift. scan_en is left free there
-# instead, so that D and SI paths are both timed at the shift period.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
 source $platform/setRC.tcl
 set_routing_layers -signal $place_signal_layers -clock $place_clock_layers
 estimate_parasitics -placement
