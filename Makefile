@@ -48,12 +48,12 @@ design-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design -j 1 --out build/ci/$*.design
 
 # What CI runs on every landing: the bench, the boundary bench, the proofs,
-# mutants and coverage beside the flow, and the early checks and the
-# floorplan check as soon as the flow has built what they read, while the
-# mutants still run
+# the synchroniser inputs, mutants and coverage beside the flow, and the
+# early checks and the floorplan check as soon as the flow has built what
+# they read, while the mutants still run
 ci:
 	$(MAKE) --no-print-directory -j 9 bench-trachyte_mc sim-boundary design-mc_channel mutants-trachyte_mc \
-	    coverage-trachyte_mc formal early-mc_channel early-trachyte_mc check-floorplan
+	    coverage-trachyte_mc formal check-sync-inputs early-mc_channel early-trachyte_mc check-floorplan
 
 # Every check at every level, partition first, then the project's own
 # simulations and target scripts. Every part runs, and the target fails at

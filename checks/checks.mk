@@ -1,6 +1,6 @@
 # Targets that signoff does not measure: checks-mc_channel, checks-trachyte_mc
 # and flat-timing. Each reads the databases of CHECKS_STAGE (the final ones by
-# default) from CHECKS_FROM.
+# default) from CHECKS_FROM. check-sync-inputs reads the RTL.
 
 SHELL := /bin/bash
 CHECKS_STAGE ?= 11_final
@@ -40,7 +40,7 @@ FLAT_SDC_mc_channel ?= constraints/mc_channel.MODE.sdc
 FLAT_SPEF_trachyte_mc ?= $(call flat_spef,trachyte_mc)
 FLAT_SPEF_mc_channel ?= $(call flat_spef,mc_channel)
 
-.PHONY: checks checks-mc_channel checks-trachyte_mc flat-timing flat-views
+.PHONY: checks checks-mc_channel checks-trachyte_mc flat-timing flat-views check-sync-inputs
 
 checks: checks-mc_channel checks-trachyte_mc flat-timing
 
@@ -80,5 +80,20 @@ flat-timing: $(if $(filter 11_final,$(CHECKS_STAGE)),,flat-views)
 	            $(CHECKS_STA) checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	        grep -E '^(pass|FAIL|figure|ERROR|Error)|flat timing' $$log || { echo "no result in $$log"; failed=1; }; \
 	    done; \
+	done; \
+	exit $$failed
+
+# Synchroniser inputs in the RTL of both levels, the top with its partitions
+# flat, so that the partition pins' drivers are seen too
+check-sync-inputs:
+	@mkdir -p $(CHECKS_OUT)/sync
+	@failed=0; \
+	for level in mc_channel trachyte_mc; do \
+	    log=$(CHECKS_OUT)/sync/$$level.log; \
+	    echo "sync inputs: $$level"; \
+	    SYNC_LEVEL=$$level SYNC_OUT=$(CHECKS_OUT)/sync timeout 600 yosys -q -l $$log -c checks/sync_inputs.tcl \
+	        > $(CHECKS_OUT)/sync/$$level.txt 2>&1 || failed=1; \
+	    grep -E '^(FAIL|note|sync inputs)' $(CHECKS_OUT)/sync/$$level.txt \
+	        || { tail -20 $$log; echo "no result in $$log"; failed=1; }; \
 	done; \
 	exit $$failed
