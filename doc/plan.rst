@@ -456,6 +456,19 @@ comes back as ``cfg_ack``. The top then drops ``cfg_load`` and the channel
 drops its acknowledge. A channel in reset pulls ``cfg_ack`` and ``cfg_want``
 low, and the top gives up that channel's load at once.
 
+The channel state (link, configuration, run, drain) reaches ``core_clk`` as
+its two register bits, and the core side decodes ``ch_up`` and ``cfg_want``
+from the synchronised copy. The states are Gray coded (00, 01, 11, 10 in that
+order), and a reset in run passes through drain, so each edge changes at most
+one bit and the core side sees the old or the new state. A decode taken before
+the synchroniser could pass through run or configuration for a moment when
+both bits change. We therefore feed every synchroniser straight from a
+register of the other clock or from a pin, and ``make check-sync-inputs``
+holds the RTL of both levels to that. The one gate that it allows is the
+top's ``cfg_load``, which is ``load_q`` gated by the ``cfg_clk`` reset. At
+most one of these two registers changes at an edge, so the strobe cannot
+glitch.
+
 The write-data FIFO is 16 deep to cover the DFI write latency. A WR may
 issue once its whole line is in the FIFO beyond the lines owed to earlier WRs,
 and the FIFO is popped at the DFI write-data time (WR plus WRLAT).

@@ -1,8 +1,9 @@
 // Reset and release control of one channel partition. The channel side steps
 // through link, configuration, run and drain. After a core reset alone it holds
 // its crossings closed until every column command it issued has finished, then
-// asks for a configuration load before it runs again. The core side derives
-// ch_up, cfg_want and cfg_ack, and both sides register the regional gate enables.
+// asks for a configuration load before it runs again. The core side decodes
+// ch_up and cfg_want from the synchronised state, and both sides register the
+// regional gate enables.
 module mc_channel_reset (
   input  wire core_clk,
   input  wire core_reset,
@@ -34,17 +35,24 @@ module mc_channel_reset (
   output reg  dfi_gate_enable
 );
 
-  localparam [1:0] LINK = 2'd0;
-  localparam [1:0] CONFIG = 2'd1;
-  localparam [1:0] RUN = 2'd2;
-  localparam [1:0] DRAIN = 2'd3;
+  // The state bits cross into core_clk as they are, so the states are Gray
+  // coded, every transition (a reset in RUN included) changes one bit, and
+  // synthesis must keep the encoding. The core side then sees either the old
+  // or the new state, never a third.
+  localparam [1:0] LINK = 2'b00;
+  localparam [1:0] CONFIG = 2'b01;
+  localparam [1:0] RUN = 2'b11;
+  localparam [1:0] DRAIN = 2'b10;
 
   // channel state
+  (* fsm_encoding = "none" *)
   reg [1:0] state;
 
   always @(posedge ch_clk) begin
     if (ch_reset) begin
-      state <= LINK;
+      // a reset in RUN passes through DRAIN, one edge later than from the
+      // other states, which the two-edge release of ch_reset always covers
+      state <= (state == RUN) ? DRAIN : LINK;
     end else begin
       case (state)
         LINK: begin
@@ -72,18 +80,34 @@ module mc_channel_reset (
   assign run = (state == RUN);
   assign hold = (state == DRAIN);
 
+  // The one-bit rule is checked from the third edge in reset on, when the
+  // state and its last value are known. The counter starts at 0, and
+  // synthesis drops it and the last state with the assertion.
+  reg [1:0] state_last;
+  reg [1:0] state_reset_run = 2'd0;
+
+  always @(posedge ch_clk) begin
+    state_last <= state;
+    if (ch_reset && state_reset_run != 2'd3)
+      state_reset_run <= state_reset_run + 2'd1;
+    if (state_reset_run == 2'd3)
+      assert ((state ^ state_last) != 2'b11);
+  end
+
   // core view
-  wire run_seen;
-  wire want_seen;
-  wire ack_seen;
+  wire [1:0] state_seen;
+  wire       ack_seen;
 
   mc_sync #(
     .WIDTH (3)
   ) u_state_sync (
     .clk (core_clk),
-    .d   ({run, state == CONFIG, cfg_ack_ch}),
-    .q   ({run_seen, want_seen, ack_seen})
+    .d   ({state, cfg_ack_ch}),
+    .q   ({state_seen, ack_seen})
   );
+
+  wire run_seen = (state_seen == RUN);
+  wire want_seen = (state_seen == CONFIG);
 
   // The pin registers fall at the first core edge that sees either reset.
   // The crossings' ready and output registers use the same next value, so

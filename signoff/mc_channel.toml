@@ -77,14 +77,23 @@ reason = "the configuration load strobe is a level held by the load handshake, t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.ack", "u_reset.state",
-    "u_cpl_fifo.rd_flush_ack", "u_cpl_fifo.rd_flush_req", "u_cpl_fifo.rd_ptr_gray", "u_cpl_fifo.wr_flush_req", "u_cpl_fifo.wr_ptr_gray",
+from = ["u_reset.state"]
+reason = "the channel state is Gray coded, so that each transition (a reset in RUN too) changes one bit. Both bits go straight from the state register through two flops into core_clk and are decoded there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.ack"]
+reason = "the configuration acknowledge is a level of the four-phase load handshake, held until cfg_load falls, and goes straight from its register through two flops into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cpl_fifo.rd_flush_ack", "u_cpl_fifo.rd_flush_req", "u_cpl_fifo.rd_ptr_gray", "u_cpl_fifo.wr_flush_req", "u_cpl_fifo.wr_ptr_gray",
     "u_rd_fifo.rd_flush_ack", "u_rd_fifo.rd_flush_req", "u_rd_fifo.rd_ptr_gray", "u_rd_fifo.wr_flush_req", "u_rd_fifo.wr_ptr_gray",
     "u_req_fifo.rd_flush_ack", "u_req_fifo.rd_flush_req", "u_req_fifo.rd_ptr_bin[3]", "u_req_fifo.rd_ptr_gray", "u_req_fifo.wr_flush_req", "u_req_fifo.wr_ptr_gray",
     "u_token_fifo.rd_flush_ack", "u_token_fifo.rd_flush_req", "u_token_fifo.rd_ptr_bin[3]", "u_token_fifo.rd_ptr_gray", "u_token_fifo.wr_flush_req", "u_token_fifo.wr_ptr_gray",
     "u_wd_fifo.rd_flush_ack", "u_wd_fifo.rd_flush_req", "u_wd_fifo.rd_ptr_bin[4]", "u_wd_fifo.rd_ptr_gray", "u_wd_fifo.wr_flush_req", "u_wd_fifo.wr_ptr_gray",
     "u_xlt_fifo.rd_flush_ack", "u_xlt_fifo.rd_flush_req", "u_xlt_fifo.rd_ptr_bin[3]", "u_xlt_fifo.rd_ptr_gray", "u_xlt_fifo.wr_flush_req", "u_xlt_fifo.wr_ptr_gray"]
-reason = "Gray pointers, flush handshakes and the reset state of the crossing FIFOs, each through two flops; synthesis merged the top Gray bit of the request, token, write-data and translation pointers with the equal binary bit, so that bit goes by its binary name (the read-data and completion pointers keep both since their readers take every word)"
+reason = "Gray pointers and the four-phase flush handshake of the crossing FIFOs, each straight from its register through two flops. Synthesis merged the top Gray bit of the request, token, write-data and translation read pointers with the equal binary bit, so that bit goes by its binary name (the read-data and completion pointers keep both, since their readers take every word)"
 
 [[crossing]]
 scheme = "qualified"
