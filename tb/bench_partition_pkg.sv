@@ -18,7 +18,8 @@ package bench_partition_pkg;
     channel_period[channel] = 2.0 * clock_half[channel];
   endfunction
 
-  // cycles the PHY adds to its read latency, per channel
+  // PHY read latency in channel cycles, and what each channel adds to it
+  int read_latency = 18;
   int read_latency_extra [4] = '{0, 0, 0, 0};
 
   // Set by the probe bench. The boundary runs need it, and the other runs only report

@@ -2,8 +2,7 @@
 
 // PHY and DDR5 subchannel behind one DFI port: checks every command against the programmed timing and returns read data.
 module tb_dfi_responder #(
-  parameter int CHANNEL = 0,
-  parameter int READ_LATENCY = 18
+  parameter int CHANNEL = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -169,9 +168,9 @@ module tb_dfi_responder #(
           logic [511:0] data;
           data = dram_read(CHANNEL, at_line);
           column_read(CHANNEL, at_line, launched, data);
-          read_due.push_back(cycle + READ_LATENCY + read_latency_extra[CHANNEL]);
+          read_due.push_back(cycle + read_latency + read_latency_extra[CHANNEL]);
           read_half.push_back(data[255:0]);
-          read_due.push_back(cycle + READ_LATENCY + read_latency_extra[CHANNEL] + 1);
+          read_due.push_back(cycle + read_latency + read_latency_extra[CHANNEL] + 1);
           read_half.push_back(data[511:256]);
         end
       end
