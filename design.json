@@ -121,7 +121,8 @@
       "+test=reset_core",
       "+test=reset_all",
       "+test=config",
-      "+test=order"
+      "+test=order",
+      "+test=return_order"
     ],
     "timescale": "1ns/1ps"
   },

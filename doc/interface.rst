@@ -403,7 +403,12 @@ dropped.
 
 MemRd
   The channel reads the line and the top returns a DRS with the data once both
-  halves have arrived. DRS messages of different tags may leave in any order.
+  halves have arrived. DRS messages of different tags may leave in any order,
+  but the read-return buffer serves its complete lines in turn. Once the PHY
+  has returned the second half of a MemRd's data, at most 68 DRS of other
+  MemRd to the same channel are sent before its own. The buffer lets at most
+  64 go ahead of a complete line, and the read data take up to 7
+  ``core_clk`` cycles to reach it, in which a channel sends at most 4 DRS.
 
 MemWr
   The beat is written into the write-buffer line, and the NDR is sent once

@@ -76,13 +76,34 @@ module mc_read_buffer (
   endgenerate
 
   // next line to stage
-  // The search over the pending lines is registered and used a cycle later.
-  // Picks are at least two cycles apart, so the line it names has not been
-  // picked since, unless a flush returned it to pending.
-  wire       pending_found;
-  wire [5:0] pending_first;
-  reg        candidate_q;
-  reg  [5:0] candidate_line_q;
+  // The search goes round the lines from above the last one picked, so a
+  // complete line waits for at most one pick of each other line. It is
+  // registered and used a cycle later. Picks are at least two cycles apart,
+  // so the line it names has not been picked since, unless a flush returned
+  // it to pending.
+  reg  [5:0]  last_line_q;
+  wire [63:0] above_last;
+  wire        above_found;
+  wire [5:0]  above_first;
+  wire        pending_found;
+  wire [5:0]  pending_first;
+  reg         candidate_q;
+  reg  [5:0]  candidate_line_q;
+
+  generate
+    for (i = 0; i < 64; i = i + 1) begin : g_above
+      assign above_last[i] = pending_q[i] & (last_line_q < i);
+    end
+  endgenerate
+
+  mc_first_set #(
+    .WIDTH      (64),
+    .INDEX_BITS (6)
+  ) u_first_above (
+    .bits  (above_last),
+    .found (above_found),
+    .index (above_first)
+  );
 
   mc_first_set #(
     .WIDTH      (64),
@@ -99,7 +120,15 @@ module mc_read_buffer (
     end else begin
       candidate_q <= pending_found;
     end
-    candidate_line_q <= pending_first;
+    candidate_line_q <= above_found ? above_first : pending_first;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      last_line_q <= 6'd63;
+    end else if (pick) begin
+      last_line_q <= pick_line;
+    end
   end
 
   assign pick_line = candidate_line_q;

@@ -400,6 +400,121 @@ module tb_tests (
                    core_cycle - start));
   endtask
 
+  // sequential read stream over range 0, one MemRd offered per cycle
+  longint streamed_line = 0;
+  bit streaming = 0;
+  stimulus_c streamed [$];
+
+  task automatic start_stream();
+    streaming = 1;
+    fork
+      while (streaming) begin
+        while (request_stimulus.size() < 4)
+          streamed.push_back(issue(OP_READ, range_address(0, streamed_line++)));
+        @(posedge core_clk);
+      end
+    join_none
+  endtask
+
+  // read-return order
+  // A read whose data is back from the PHY may see at most RETURN_AHEAD DRS
+  // of other reads of its channel before its own, 64 from the read-return
+  // buffer and 4 more while its data cross to the core side.
+  localparam int RETURN_AHEAD = 68;
+
+  task automatic return_stream(int length, int ready_percent);
+    request_c watched [$];
+    longint seen_ahead [$];
+    bit reported [$];
+    longint answered [4];
+    longint worst_ahead [4];
+    longint worst_wait;
+    longint started;
+    int checked;
+    started = core_cycle;
+    worst_wait = 0;
+    checked = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      answered[channel] = 0;
+      worst_ahead[channel] = 0;
+    end
+    streamed.delete();
+    start_stream();
+
+    while (core_cycle - started < length || watched.size() != 0 || streamed.size() != 0) begin
+      @(posedge core_clk);
+      if (core_cycle - started >= length) begin
+        streaming = 0;
+        drs_mode = SINK_ALWAYS;
+      end
+      else
+        drs_mode = (random_below(100) < ready_percent) ? SINK_ALWAYS : SINK_NEVER;
+      if (core_cycle - started > length + 20000) begin
+        fail($sformatf("read-return order: %0d reads still without DRS 20000 cycles after the stream", watched.size()));
+        break;
+      end
+
+      while (streamed.size() != 0 && streamed[0].accepted) begin
+        watched.push_back(streamed[0].record);
+        seen_ahead.push_back(-1);
+        reported.push_back(0);
+        void'(streamed.pop_front());
+      end
+
+      for (int i = watched.size() - 1; i >= 0; i--) begin
+        request_c record;
+        int channel;
+        longint ahead;
+        record = watched[i];
+        channel = record.channel;
+        if (seen_ahead[i] < 0 && record.column_done &&
+            $realtime >= record.column_at + (read_latency + 3) * channel_period[channel])
+          seen_ahead[i] = answered[channel];
+        ahead = answered[channel] - seen_ahead[i];
+        if (read_by_tag.exists(record.tag)) begin
+          if (seen_ahead[i] >= 0 && ahead > RETURN_AHEAD && !reported[i]) begin
+            fail($sformatf("%s: %0d DRS of channel %0d sent since its data returned, and still none for it (accepted %0d cycles ago)",
+                           record.describe(), ahead, channel, core_cycle - record.accepted_cycle));
+            reported[i] = 1;
+          end
+          continue;
+        end
+
+        // answered
+        if (seen_ahead[i] < 0)
+          fail($sformatf("%s: DRS before its data returned", record.describe()));
+        else begin
+          if (ahead > RETURN_AHEAD && !reported[i])
+            fail($sformatf("%s: DRS after %0d DRS of channel %0d that were sent since its data returned",
+                           record.describe(), ahead, channel));
+          if (ahead > worst_ahead[channel])
+            worst_ahead[channel] = ahead;
+        end
+        if (core_cycle - record.accepted_cycle > worst_wait)
+          worst_wait = core_cycle - record.accepted_cycle;
+        answered[channel]++;
+        checked++;
+        watched.delete(i);
+        seen_ahead.delete(i);
+        reported.delete(i);
+      end
+    end
+    streaming = 0;
+    drs_mode = SINK_ALWAYS;
+    note($sformatf("read-return order, DRS ready %0d%%: %0d MemRd, at most %0d, %0d, %0d and %0d DRS of the channel ahead (bound %0d)",
+                   ready_percent, checked, worst_ahead[0], worst_ahead[1], worst_ahead[2], worst_ahead[3], RETURN_AHEAD));
+    note($sformatf("read-return order, DRS ready %0d%%: worst %0d cycles from transfer to DRS", ready_percent, worst_wait));
+  endtask
+
+  task automatic run_return_order();
+    standard_map();
+    read_latency = 12;
+    idle_noise = 0;
+    return_stream(20000, 60);
+    drain();
+    return_stream(12000, 100);
+  endtask
+
   // write stream and read-back
   task automatic run_writes();
     longint first;
@@ -1681,6 +1796,7 @@ module tb_tests (
       "errors":        watchdog_cycles = 10000;
       "remap":         watchdog_cycles = 25000;
       "writes":        watchdog_cycles = 25000;
+      "return_order":  watchdog_cycles = 80000;
       "reset_channel": watchdog_cycles = 25000;
       "reset_core":    watchdog_cycles = 100000;
       "boundary_reset": watchdog_cycles = 100000;
@@ -1690,7 +1806,7 @@ module tb_tests (
     power_on();
     case (test_name)
       "workload", "writes", "mixed", "remap", "spec", "errors", "backpressure", "reset_channel", "reset_core",
-      "reset_all", "config", "order", "boundary_reset", "boundary_hold", "boundary_drift", "boundary_gates":
+      "reset_all", "config", "order", "return_order", "boundary_reset", "boundary_hold", "boundary_drift", "boundary_gates":
         powered = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1722,6 +1838,7 @@ module tb_tests (
   `BENCH_RUN(reset_all)
   `BENCH_RUN(config)
   `BENCH_RUN(order)
+  `BENCH_RUN(return_order)
   `BENCH_RUN(boundary_reset)
   `BENCH_RUN(boundary_hold)
   `BENCH_RUN(boundary_drift)
