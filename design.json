@@ -122,7 +122,8 @@
       "+test=reset_all",
       "+test=config",
       "+test=order",
-      "+test=return_order"
+      "+test=return_order",
+      "+test=read_latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -487,7 +487,7 @@ One request and one write beat can be accepted per ``core_clk`` cycle, and
 one DRS and one NDR can be sent per cycle. A read stream of one 64-byte MemRd
 per cycle, interleaved four ways, with DRS always ready, must deliver at least
 60 bytes of DRS data per cycle over a window that covers four refresh
-intervals.
+intervals, with a PHY read latency of up to 48 channel cycles.
 
 AXI4-Lite registers
 -------------------

@@ -263,7 +263,7 @@ module mc_channel (
   wire [4:0]               wd_used;
   // verilator lint_off UNUSEDSIGNAL
   wire [3:0]               token_used;
-  wire [4:0]               rd_used;
+  wire [$clog2(`RD_FIFO_DEPTH):0] rd_used;
   wire [3:0]               cpl_used;
   // verilator lint_on UNUSEDSIGNAL
   wire [5:0]               core_active;

@@ -33,7 +33,7 @@
 `define REQ_FIFO_DEPTH 8
 `define XLT_FIFO_DEPTH 8
 `define WD_FIFO_DEPTH 16
-`define RD_FIFO_DEPTH 16
+`define RD_FIFO_DEPTH 32
 `define CPL_FIFO_DEPTH 8
 
 // DFI commands

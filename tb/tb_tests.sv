@@ -373,6 +373,8 @@ module tb_tests (
     real figure;
     window = 16000;
     line = 0;
+    if (!$value$plusargs("read_latency=%d", read_latency))
+      read_latency = 48;
     for (int channel = 0; channel < 4; channel++)
       config_write(12'h120 + 12'(4 * channel), 32'(channel * 244));
     standard_map();
@@ -396,6 +398,7 @@ module tb_tests (
     figure = real'(drs_bytes - bytes_before) / real'(core_cycle - start);
     feeding = 0;
     $display("FIGURE drs_bytes_per_cycle %0.2f", figure);
+    note($sformatf("PHY read latency %0d channel cycles", read_latency));
     note($sformatf("%0d MemRd accepted, %0d DRS bytes over %0d cycles", request_accepted_count, drs_bytes - bytes_before,
                    core_cycle - start));
   endtask
@@ -513,6 +516,29 @@ module tb_tests (
     return_stream(20000, 60);
     drain();
     return_stream(12000, 100);
+  endtask
+
+  // DRS figure at a PHY read latency of 24 channel cycles
+  task automatic run_read_latency();
+    longint start;
+    longint unsigned bytes_before;
+    real figure;
+    standard_map();
+    read_latency = 24;
+    drs_mode = SINK_ALWAYS;
+    idle_noise = 0;
+    start_stream();
+    while (first_drs_cycle < 0)
+      @(posedge core_clk);
+    cycles(1000);
+    start = core_cycle;
+    bytes_before = drs_bytes;
+    cycles(8000);
+    figure = real'(drs_bytes - bytes_before) / real'(core_cycle - start);
+    streaming = 0;
+    note($sformatf("PHY read latency %0d: %0.2f DRS bytes per cycle over %0d cycles", read_latency, figure, core_cycle - start));
+    if (figure < 60.0)
+      fail($sformatf("read stream at a PHY read latency of %0d delivers %0.2f DRS bytes per cycle, under 60", read_latency, figure));
   endtask
 
   // write stream and read-back
@@ -1806,7 +1832,7 @@ module tb_tests (
     power_on();
     case (test_name)
       "workload", "writes", "mixed", "remap", "spec", "errors", "backpressure", "reset_channel", "reset_core",
-      "reset_all", "config", "order", "return_order", "boundary_reset", "boundary_hold", "boundary_drift", "boundary_gates":
+      "reset_all", "config", "order", "return_order", "read_latency", "boundary_reset", "boundary_hold", "boundary_drift", "boundary_gates":
         powered = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1839,6 +1865,7 @@ module tb_tests (
   `BENCH_RUN(config)
   `BENCH_RUN(order)
   `BENCH_RUN(return_order)
+  `BENCH_RUN(read_latency)
   `BENCH_RUN(boundary_reset)
   `BENCH_RUN(boundary_hold)
   `BENCH_RUN(boundary_drift)
