@@ -121,7 +121,9 @@
       "+test=reset_core",
       "+test=reset_all",
       "+test=config",
-      "+test=order"
+      "+test=order",
+      "+test=return_order",
+      "+test=read_latency"
     ],
     "timescale": "1ns/1ps"
   },

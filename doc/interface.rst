@@ -403,7 +403,12 @@ dropped.
 
 MemRd
   The channel reads the line and the top returns a DRS with the data once both
-  halves have arrived. DRS messages of different tags may leave in any order.
+  halves have arrived. DRS messages of different tags may leave in any order,
+  but the read-return buffer serves its complete lines in turn. Once the PHY
+  has returned the second half of a MemRd's data, at most 68 DRS of other
+  MemRd to the same channel are sent before its own. The buffer lets at most
+  64 go ahead of a complete line, and the read data take up to 7
+  ``core_clk`` cycles to reach it, in which a channel sends at most 4 DRS.
 
 MemWr
   The beat is written into the write-buffer line, and the NDR is sent once
@@ -482,7 +487,7 @@ One request and one write beat can be accepted per ``core_clk`` cycle, and
 one DRS and one NDR can be sent per cycle. A read stream of one 64-byte MemRd
 per cycle, interleaved four ways, with DRS always ready, must deliver at least
 60 bytes of DRS data per cycle over a window that covers four refresh
-intervals.
+intervals, with a PHY read latency of up to 48 channel cycles.
 
 AXI4-Lite registers
 -------------------
