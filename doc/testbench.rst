@@ -162,8 +162,15 @@ way. A request accepted while a channel reset is near, or before ``STATUS``
 has shown its channel up, may be poisoned or served. A write that a reset may
 have dropped may be missing from the DFI, and a read of its line may see the
 old data or the new. A request accepted within eight cycles of an update to
-its page may use either mapping. The counters are then checked against
-bounds: ``CH_DOWN_COUNT[N]`` is at least the count of requests refused for
+its page may use either mapping. A request that is still waiting for its RD,
+WR or DRS when a range register changes, or that is accepted before the
+write's response, may take the decode of the ranges before the write or
+after it. It waits on the queue of every channel that one of its decodes
+names, the first RD or WR that serves it settles which decode it took, and a
+poisoned DRS shows that it was unmapped. Any other line fails as a misplaced
+RD or WR. The counters are then checked against
+bounds: ``UNMAPPED_COUNT`` lies between the requests unmapped for certain and
+those plus the ones that may be unmapped, ``CH_DOWN_COUNT[N]`` is at least the count of requests refused for
 certain, ``CH_DOWN_COUNT[N] + FLUSH_COUNT[N]`` lies between that count plus
 the poisoned uncertain MemRds and that count plus every uncertain request,
 and ``FLUSH_COUNT[N]`` is 0 when channel N was not reset.
@@ -376,8 +383,14 @@ Runs
    * - ``errors``
      - Unmapped requests below, at the limit, in a disabled and in an empty
        range. Overlapping ranges. A disabled channel. The reserved opcode.
-       Writes to read-only and unused registers. Exact counters.
-     - error cases
+       Writes to read-only and unused registers. Exact counters. Last, a
+       stream of one MemRd or MemWr a cycle, each to its own line at
+       ``addr[45:28]`` = 0x10 of range 1 (base 0x10, size 5, two ways,
+       ``DPA_BASE`` 1), while ``RANGE_BASE[1]`` is written 12 times with 0x11
+       and back to 0x10, and ``RANGE_CTRL[1]`` six times to ways on channels
+       2 and 3 with ``DPA_BASE`` 2 and back. Each request must get the old or
+       the new decode.
+     - error cases, range writes
    * - ``backpressure``
      - Long DRS stalls under 600 reads and NDR stalls under 400 writes
        with late beats over all ranges. For each range in turn, NDR held back

@@ -169,7 +169,17 @@ package bench_model_pkg;
   bit [31:0] timing_reg [4];
   bit [31:0] refresh_reg = REFRESH_RESET;
   bit [31:0] ref_phase_reg [4];
-  realtime   decode_changed_at = 0;
+
+  // Range sets replaced by a write, each kept until that write's response. A request accepted
+  // before then may still be decoded under it.
+  class range_set_c;
+    bit [31:0] base [4];
+    bit [31:0] size [4];
+    bit [31:0] ctrl [4];
+    realtime   kept_until;
+  endclass
+
+  range_set_c replaced_sets [$];
 
   int  timing_active [4][TIMING_FIELDS];
   int  timing_previous [4][TIMING_FIELDS];
@@ -256,7 +266,7 @@ package bench_model_pkg;
     timing_reg[2] = TIMING2_RESET;
     timing_reg[3] = TIMING3_RESET;
     refresh_reg = REFRESH_RESET;
-    decode_changed_at = $realtime;
+    replaced_sets.delete();
   endfunction
 
   // register map
@@ -310,6 +320,7 @@ package bench_model_pkg;
     bit [11:0] word;
     bit [31:0] value;
     bit [31:0] mask;
+    range_set_c previous;
     word = {address[11:2], 2'b00};
     value = register_value(word);
     mask = register_mask(word);
@@ -320,14 +331,20 @@ package bench_model_pkg;
     if (mask == 0)
       return;
     if (word == 12'h004) channel_enable = value[3:0];
-    if (word >= 12'h010 && word < 12'h050) begin
+    if (word >= 12'h010 && word < 12'h050 && value != register_value(word)) begin
+      previous = new();
+      previous.base = range_base;
+      previous.size = range_size;
+      previous.ctrl = range_ctrl;
+      previous.kept_until = FOREVER;
+      replaced_sets.push_back(previous);
       case (word[3:0])
         4'h0: range_base[range_index(word)] = value;
         4'h4: range_size[range_index(word)] = value;
         4'h8: range_ctrl[range_index(word)] = value;
         default: ;
       endcase
-      decode_changed_at = $realtime;
+      decode_changing();
     end
     if (word >= 12'h100 && word <= 12'h10C) timing_reg[word[3:2]] = value;
     if (word == 12'h110) refresh_reg = value;
@@ -343,6 +360,11 @@ package bench_model_pkg;
   } decode_t;
 
   function automatic decode_t decode(bit [45:0] address);
+    return decode_with(range_base, range_size, range_ctrl, address);
+  endfunction
+
+  function automatic decode_t decode_with(bit [31:0] base_reg [4], bit [31:0] size_reg [4], bit [31:0] ctrl_reg [4],
+                                          bit [45:0] address);
     decode_t result;
     bit [39:0] offset;
     bit [39:0] local_line;
@@ -357,9 +379,9 @@ package bench_model_pkg;
     for (int r = 0; r < 4; r++) begin
       bit [18:0] base;
       bit [18:0] limit;
-      base = {1'b0, range_base[r][17:0]};
-      limit = base + {1'b0, range_size[r][17:0]};
-      if (range_ctrl[r][0] && range_size[r][17:0] != 0 && {1'b0, upper} >= base && {1'b0, upper} < limit) begin
+      base = {1'b0, base_reg[r][17:0]};
+      limit = base + {1'b0, size_reg[r][17:0]};
+      if (ctrl_reg[r][0] && size_reg[r][17:0] != 0 && {1'b0, upper} >= base && {1'b0, upper} < limit) begin
         result.hit = 1;
         result.range = r;
         break;
@@ -367,8 +389,8 @@ package bench_model_pkg;
     end
     if (!result.hit)
       return result;
-    offset = address[45:6] - {range_base[result.range][17:0], 22'd0};
-    ways = (range_ctrl[result.range][2:1] == 0) ? 1 : (range_ctrl[result.range][2:1] == 1) ? 2 : 4;
+    offset = address[45:6] - {base_reg[result.range][17:0], 22'd0};
+    ways = (ctrl_reg[result.range][2:1] == 0) ? 1 : (ctrl_reg[result.range][2:1] == 1) ? 2 : 4;
     case (ways)
       1: begin
         way = 0;
@@ -383,8 +405,8 @@ package bench_model_pkg;
         local_line = {offset[39:4], offset[1:0]};
       end
     endcase
-    result.channel = range_ctrl[result.range][4 + 2*way +: 2];
-    result.line = local_line[26:0] + {range_ctrl[result.range][20:16], 22'd0};
+    result.channel = ctrl_reg[result.range][4 + 2*way +: 2];
+    result.line = local_line[26:0] + {ctrl_reg[result.range][20:16], 22'd0};
     return result;
   endfunction
 
@@ -432,6 +454,12 @@ package bench_model_pkg;
     int          outcome;
     int          channel;
     bit [26:0]   line;
+    int          choice_channel [$];
+    bit [26:0]   choice_line [$];
+    bit          may_unmap;
+    bit          loose_order;
+    int          candidate_channel [$];
+    bit [26:0]   candidate_origin [$];
     bit [26:0]   candidate_line [$];
     realtime     candidate_until [$];
     logic [511:0] data;
@@ -440,6 +468,7 @@ package bench_model_pkg;
     bit          may_poison;
     bit          may_drop;
     bit          unsure_counted;
+    bit          unsure_in [4];
     bit          beat_done;
     longint      beat_cycle;
     bit          column_done;
@@ -462,12 +491,15 @@ package bench_model_pkg;
       outcome = OUT_NORMAL;
       channel = 0;
       line = 0;
+      may_unmap = 0;
+      loose_order = 0;
       data = 0;
       previous_write = null;
       must_poison = 0;
       may_poison = 0;
       may_drop = 0;
       unsure_counted = 0;
+      unsure_in = '{0, 0, 0, 0};
       beat_done = 0;
       beat_cycle = 0;
       column_done = 0;
@@ -492,10 +524,10 @@ package bench_model_pkg;
       return $sformatf("%s tag %h addr %h (%s)", kind, tag, address, location_text(channel, line));
     endfunction
 
-    function bit fits(bit [26:0] at_line, realtime launched_at, output bit expired);
+    function bit fits(int at_channel, bit [26:0] at_line, realtime launched_at, output bit expired);
       expired = 0;
       foreach (candidate_line[i])
-        if (candidate_line[i] == at_line) begin
+        if (candidate_channel[i] == at_channel && candidate_line[i] == at_line) begin
           if (launched_at <= candidate_until[i] + 0.001)
             return 1;
           expired = 1;
@@ -503,17 +535,59 @@ package bench_model_pkg;
       return 0;
     endfunction
 
-    function void add_candidate(bit [20:0] page, realtime expiry);
+    // the line of a decoded location under one page mapping
+    function void add_candidate(int at_channel, bit [26:0] origin, bit [20:0] page, realtime expiry);
       bit [26:0] at_line;
-      at_line = {page, line[5:0]};
+      at_line = {page, origin[5:0]};
       foreach (candidate_line[i])
-        if (candidate_line[i] == at_line) begin
+        if (candidate_channel[i] == at_channel && candidate_line[i] == at_line) begin
           if (candidate_until[i] < expiry)
             candidate_until[i] = expiry;
           return;
         end
+      candidate_channel.push_back(at_channel);
+      candidate_origin.push_back(origin);
       candidate_line.push_back(at_line);
       candidate_until.push_back(expiry);
+    endfunction
+
+    // An update of a page limits the old mapping of every location on it.
+    function void remapped(int at_channel, bit [20:0] page, bit [20:0] new_page, realtime expiry);
+      bit [26:0] origins [$];
+      foreach (candidate_line[i])
+        if (candidate_channel[i] == at_channel && candidate_origin[i][26:6] == page && candidate_until[i] > expiry)
+          candidate_until[i] = expiry;
+      foreach (choice_line[i])
+        if (choice_channel[i] == at_channel && choice_line[i][26:6] == page)
+          origins.push_back(choice_line[i]);
+      foreach (origins[i])
+        add_candidate(at_channel, origins[i], new_page, FOREVER);
+    endfunction
+
+    function bit uses_page(int at_channel, bit [20:0] page);
+      foreach (choice_line[i])
+        if (choice_channel[i] == at_channel && choice_line[i][26:6] == page)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit uses_channel(int at_channel);
+      foreach (choice_channel[i])
+        if (choice_channel[i] == at_channel)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit has_choice(int at_channel, bit [26:0] at_line);
+      foreach (choice_line[i])
+        if (choice_channel[i] == at_channel && choice_line[i] == at_line)
+          return 1;
+      return 0;
+    endfunction
+
+    // more than one decode is still open
+    function bit split();
+      return choice_line.size() + int'(may_unmap) > 1;
     endfunction
   endclass
 
@@ -576,6 +650,8 @@ package bench_model_pkg;
 
   // counters
   int unsigned count_unmapped = 0;
+  int unsigned count_unmapped_maybe = 0;
+  int unsigned decodes_widened = 0;
   int unsigned count_opcode = 0;
   int unsigned count_down [4];
   int unsigned count_unsure [4];
@@ -591,18 +667,25 @@ package bench_model_pkg;
   int unsigned ndr_count = 0;
   int unsigned upd_count = 0;
 
+  // once for each channel that the request may use
   function automatic void count_unsure_once(request_c record);
-    if (!record.unsure_counted) begin
-      record.unsure_counted = 1;
-      count_unsure[record.channel]++;
-    end
+    int channels [$];
+    channels = record.choice_channel;
+    if (channels.size() == 0)
+      channels.push_back(record.channel);
+    record.unsure_counted = 1;
+    foreach (channels[i])
+      if (!record.unsure_in[channels[i]]) begin
+        record.unsure_in[channels[i]] = 1;
+        count_unsure[channels[i]]++;
+      end
   endfunction
 
   function automatic int channel_occupancy(int channel);
     int busy;
     busy = read_queue[channel].size();
     foreach (write_queue[channel][i])
-      if (!write_queue[channel][i].may_drop)
+      if (!write_queue[channel][i].may_drop || write_queue[channel][i].loose_order)
         busy++;
     foreach (spec_queue[channel][i])
       if ($realtime - spec_queue[channel][i].accepted_at < 400.0 * core_period)
@@ -641,11 +724,202 @@ package bench_model_pkg;
     return 0;
   endfunction
 
+  // channel of a request that gets neither refused nor unsure
+  function automatic bit channel_sure(int channel);
+    if (enable_writing || $realtime - enable_changed_at < 8.0 * core_period)
+      return 0;
+    return channel_enable[channel] && !channel_in_reset[channel] && channel_state[channel] == CH_UP;
+  endfunction
+
+  // A decoded location under the page mapping now and under any mapping replaced in the last eight
+  // cycles.
+  function automatic void add_choice(request_c record, int channel, bit [26:0] line);
+    bit [20:0] page;
+    page = line[26:6];
+    record.choice_channel.push_back(channel);
+    record.choice_line.push_back(line);
+    record.add_candidate(channel, line, remap_lookup(channel, page), FOREVER);
+    foreach (recent_changes[i])
+      if (recent_changes[i].channel == channel && recent_changes[i].page == page &&
+          recent_changes[i].changed_at >= $realtime - 8.0 * core_period)
+        record.add_candidate(channel, line, recent_changes[i].old_page,
+                             recent_changes[i].changed_at + 16.0 * channel_period[channel]);
+  endfunction
+
+  // channel queues in acceptance order
+  function automatic void queue_on(request_c record, int channel);
+    int at;
+    case (record.op)
+      OP_READ: begin
+        foreach (read_queue[channel][i])
+          if (read_queue[channel][i] == record)
+            return;
+        at = read_queue[channel].size();
+        while (at > 0 && read_queue[channel][at - 1].seq > record.seq)
+          at--;
+        read_queue[channel].insert(at, record);
+      end
+      OP_WRITE: begin
+        foreach (write_queue[channel][i])
+          if (write_queue[channel][i] == record)
+            return;
+        at = write_queue[channel].size();
+        while (at > 0 && write_queue[channel][at - 1].seq > record.seq)
+          at--;
+        write_queue[channel].insert(at, record);
+      end
+      OP_SPEC: begin
+        spec_queue[channel].push_back(record);
+        while (spec_queue[channel].size() > 96)
+          void'(spec_queue[channel].pop_front());
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void unqueue(request_c record, int channel);
+    if (record.op == OP_READ) begin
+      foreach (read_queue[channel][i])
+        if (read_queue[channel][i] == record) begin
+          read_queue[channel].delete(i);
+          return;
+        end
+    end
+    if (record.op == OP_WRITE) begin
+      foreach (write_queue[channel][i])
+        if (write_queue[channel][i] == record) begin
+          write_queue[channel].delete(i);
+          return;
+        end
+    end
+  endfunction
+
+  function automatic bit queued_on(request_c record, int channel);
+    foreach (write_queue[channel][i])
+      if (write_queue[channel][i] == record)
+        return 1;
+    foreach (read_queue[channel][i])
+      if (read_queue[channel][i] == record)
+        return 1;
+    return 0;
+  endfunction
+
+  // A range write leaves a request in flight the old or the new decode. The request then waits
+  // on the channel queue of every decode it may take, and may be unmapped if one of them hits no
+  // range. The first RD or WR that serves it settles which decode it took, and a poisoned DRS or
+  // a missing WR the unmapped one.
+  function automatic void widen(request_c record, decode_t where);
+    bit new_unmap;
+    bit new_choice;
+    new_unmap = !where.hit && record.outcome != OUT_UNMAPPED && !record.may_unmap;
+    new_choice = where.hit && !record.has_choice(where.channel, where.line) &&
+                 !(record.outcome == OUT_DOWN && where.channel == record.channel && where.line == record.line);
+    if (!new_unmap && !new_choice)
+      return;
+
+    // refused or unmapped for certain until now
+    if (record.outcome == OUT_UNMAPPED) begin
+      record.outcome = OUT_NORMAL;
+      record.must_poison = 0;
+      record.may_unmap = 1;
+      count_unmapped--;
+      count_unmapped_maybe++;
+    end
+    else if (record.outcome == OUT_DOWN) begin
+      count_down[record.channel]--;
+      record.outcome = OUT_UNSURE;
+      record.must_poison = 0;
+      record.may_poison = 1;
+      record.may_drop = 1;
+      add_choice(record, record.channel, record.line);
+      queue_on(record, record.channel);
+      count_unsure_once(record);
+    end
+
+    if (new_unmap) begin
+      record.may_unmap = 1;
+      count_unmapped_maybe++;
+    end
+    if (new_choice) begin
+      add_choice(record, where.channel, where.line);
+      queue_on(record, where.channel);
+      if (record.choice_line.size() == 1) begin
+        record.channel = where.channel;
+        record.line = where.line;
+      end
+      if (!channel_sure(where.channel)) begin
+        record.outcome = OUT_UNSURE;
+        record.may_poison = 1;
+        record.may_drop = 1;
+        count_unsure_once(record);
+      end
+      if (record.op == OP_SPEC && channel_occupancy(where.channel) >= SLOTS_MAY_BE_FULL)
+        count_spec_may_drop++;
+      channel_request_at[where.channel] = $realtime;
+    end
+
+    if (record.split()) begin
+      if (!record.loose_order)
+        decodes_widened++;
+      record.loose_order = 1;
+      record.previous_write = null;
+      record.latency_check = 0;
+      if (record.op == OP_WRITE && record.may_unmap)
+        record.may_drop = 1;
+    end
+  endfunction
+
+  // the decode that an RD or WR at this location shows
+  function automatic void settle_decode(request_c record, int channel, bit [26:0] at_line);
+    int kept_channel [$];
+    bit [26:0] kept_line [$];
+    if (!record.split())
+      return;
+    for (int other = 0; other < 4; other++)
+      if (other != channel)
+        unqueue(record, other);
+    if (record.may_unmap) begin
+      record.may_unmap = 0;
+      count_unmapped_maybe--;
+    end
+    foreach (record.candidate_line[i])
+      if (record.candidate_channel[i] == channel && record.candidate_line[i] == at_line)
+        record.line = record.candidate_origin[i];
+    record.channel = channel;
+    foreach (record.choice_line[i])
+      if (record.choice_channel[i] == channel) begin
+        kept_channel.push_back(channel);
+        kept_line.push_back(record.choice_line[i]);
+      end
+    record.choice_channel = kept_channel;
+    record.choice_line = kept_line;
+  endfunction
+
+  // Every request not served yet may still be decoded under the ranges just written.
+  function automatic void decode_changing();
+    foreach (read_by_tag[tag]) begin
+      request_c record;
+      record = read_by_tag[tag];
+      if (!record.column_done)
+        widen(record, decode(record.address));
+    end
+    foreach (ndr_queue[i])
+      if (!ndr_queue[i].column_done)
+        widen(ndr_queue[i], decode(ndr_queue[i].address));
+  endfunction
+
+  // Range sets replaced before a write's response no longer decode requests accepted after it.
+  function automatic void range_write_done();
+    foreach (replaced_sets[i])
+      if (replaced_sets[i].kept_until == FOREVER)
+        replaced_sets[i].kept_until = $realtime;
+  endfunction
+
   // request accepted at m2s_req
   function automatic request_c accept_request(int op, bit [45:0] address, bit [15:0] tag, logic [511:0] data);
     request_c record;
     decode_t where;
-    bit [20:0] page;
+    bit open;
     record = new();
     record.seq = next_seq++;
     record.op = op;
@@ -668,7 +942,26 @@ package bench_model_pkg;
       return record;
     end
 
+    // ranges as written, and the sets that a write not yet answered replaced
     where = decode(address);
+    open = 0;
+    while (replaced_sets.size() != 0 && replaced_sets[0].kept_until < $realtime - 0.001)
+      void'(replaced_sets.pop_front());
+    foreach (replaced_sets[i]) begin
+      decode_t other;
+      other = decode_with(replaced_sets[i].base, replaced_sets[i].size, replaced_sets[i].ctrl, address);
+      if (other.hit != where.hit || (other.hit && (other.channel != where.channel || other.line != where.line)))
+        open = 1;
+    end
+    if (open) begin
+      if (op == OP_READ)
+        read_by_tag[tag] = record;
+      widen(record, where);
+      foreach (replaced_sets[i])
+        widen(record, decode_with(replaced_sets[i].base, replaced_sets[i].size, replaced_sets[i].ctrl, address));
+      return record;
+    end
+
     if (!where.hit) begin
       record.outcome = OUT_UNMAPPED;
       count_unmapped++;
@@ -702,19 +995,12 @@ package bench_model_pkg;
       return record;
     end
 
+    add_choice(record, where.channel, where.line);
     if (record.outcome == OUT_UNSURE) begin
       count_unsure_once(record);
       record.may_poison = 1;
       record.may_drop = 1;
     end
-
-    // candidate pages: the mapping now and any mapping replaced in the last eight cycles
-    page = where.line[26:6];
-    record.add_candidate(remap_lookup(where.channel, page), FOREVER);
-    foreach (recent_changes[i])
-      if (recent_changes[i].channel == where.channel && recent_changes[i].page == page &&
-          recent_changes[i].changed_at >= $realtime - 8.0 * core_period)
-        record.add_candidate(recent_changes[i].old_page, recent_changes[i].changed_at + 16.0 * channel_period[where.channel]);
 
     case (op)
       OP_READ: begin
@@ -779,17 +1065,26 @@ package bench_model_pkg;
       drs_poisoned++;
       if (data != 0)
         fail($sformatf("poisoned DRS for %s carries non-zero data", record.describe()));
+      for (int channel = 0; channel < 4; channel++)
+        unqueue(record, channel);
+
+      // A poisoned DRS shows a request that may be unmapped to be unmapped, unless its channel
+      // may also have refused it. It then counts towards no bound.
+      if (record.may_unmap && !record.must_poison) begin
+        if (!record.may_poison) begin
+          record.may_unmap = 0;
+          count_unmapped_maybe--;
+          count_unmapped++;
+        end
+        return;
+      end
       if (!record.must_poison && !record.may_poison)
         fail($sformatf("poisoned DRS for %s, which should have read the DRAM", record.describe()));
       else if (!record.must_poison) begin
         count_unsure_once(record);
-        count_poisoned_unsure[record.channel]++;
+        if (record.choice_line.size() <= 1)
+          count_poisoned_unsure[record.channel]++;
       end
-      foreach (read_queue[record.channel][i])
-        if (read_queue[record.channel][i] == record) begin
-          read_queue[record.channel].delete(i);
-          break;
-        end
       return;
     end
     if (record.must_poison) begin
@@ -844,23 +1139,16 @@ package bench_model_pkg;
     foreach (read_queue[channel][i]) begin
       request_c record;
       record = read_queue[channel][i];
-      if (record.line[26:6] == page) begin
-        foreach (record.candidate_until[c])
-          if (record.candidate_until[c] > expiry)
-            record.candidate_until[c] = expiry;
-        record.add_candidate(new_page, FOREVER);
+      if (record.uses_page(channel, page)) begin
+        record.remapped(channel, page, new_page, expiry);
         record.latency_check = 0;
       end
     end
     foreach (write_queue[channel][i]) begin
       request_c record;
       record = write_queue[channel][i];
-      if (record.line[26:6] == page) begin
-        foreach (record.candidate_until[c])
-          if (record.candidate_until[c] > expiry)
-            record.candidate_until[c] = expiry;
-        record.add_candidate(new_page, FOREVER);
-      end
+      if (record.uses_page(channel, page))
+        record.remapped(channel, page, new_page, expiry);
     end
   endfunction
 
@@ -928,7 +1216,7 @@ package bench_model_pkg;
 
     read_count[channel]++;
     foreach (read_queue[channel][i]) begin
-      if (read_queue[channel][i].fits(at_line, launched_at, expired)) begin
+      if (read_queue[channel][i].fits(channel, at_line, launched_at, expired)) begin
         record = read_queue[channel][i];
         read_queue[channel].delete(i);
         break;
@@ -938,7 +1226,7 @@ package bench_model_pkg;
     end
     if (record == null) begin
       foreach (lost_reads[channel][i])
-        if (lost_reads[channel][i].fits(at_line, launched_at, expired) && launched_at <= lost_reads[channel][i].lost_until) begin
+        if (lost_reads[channel][i].fits(channel, at_line, launched_at, expired) && launched_at <= lost_reads[channel][i].lost_until) begin
           lost_reads[channel].delete(i);
           return;
         end
@@ -950,6 +1238,7 @@ package bench_model_pkg;
       return;
     end
 
+    settle_decode(record, channel, at_line);
     record.column_done = 1;
     record.column_at = launched_at;
     record.column_line = at_line;
@@ -966,7 +1255,7 @@ package bench_model_pkg;
         if (earlier.column_line == at_line && writer != earlier.seq)
           fail($sformatf("RD for %s misses the earlier %s", record.describe(), earlier.describe()));
       end
-      else if (!earlier.may_drop)
+      else if (!earlier.may_drop && !earlier.loose_order)
         fail($sformatf("RD for %s issued before the earlier %s reached the DRAM", record.describe(), earlier.describe()));
     end
 
@@ -994,12 +1283,12 @@ package bench_model_pkg;
       request_c record;
       bit place;
       record = write_queue[channel][i];
-      place = record.fits(at_line, launched_at, expired);
+      place = record.fits(channel, at_line, launched_at, expired);
       if (place && record.data === data) begin
         found = i;
         break;
       end
-      if (!record.may_drop) begin
+      if (!record.may_drop && !record.loose_order) begin
         if (place)
           fail($sformatf("WR data at %s differs from %s", location_text(channel, at_line), record.describe()));
         else if (expired)
@@ -1021,11 +1310,25 @@ package bench_model_pkg;
     begin
       request_c record;
       record = write_queue[channel][found];
+      settle_decode(record, channel, at_line);
       record.column_done = 1;
       record.column_at = launched_at;
       record.column_line = at_line;
       dram_writer[key] = record.seq;
       count_passing(channel, at_line, record.seq);
+
+      // An older MemWr passed over here must have gone to another channel or nowhere.
+      for (int i = 0; i < found; i++) begin
+        request_c passed;
+        bit elsewhere;
+        passed = write_queue[channel][i];
+        elsewhere = 0;
+        for (int other = 0; other < 4; other++)
+          if (other != channel && queued_on(passed, other))
+            elsewhere = 1;
+        if (!passed.may_drop && !elsewhere)
+          fail($sformatf("WR at %s for %s overtakes %s", location_text(channel, at_line), record.describe(), passed.describe()));
+      end
       for (int i = 0; i <= found; i++)
         void'(write_queue[channel].pop_front());
     end
@@ -1062,7 +1365,7 @@ package bench_model_pkg;
     foreach (read_by_tag[tag]) begin
       request_c record;
       record = read_by_tag[tag];
-      if (record.channel == channel && (record.outcome == OUT_NORMAL || record.outcome == OUT_UNSURE)) begin
+      if (record.uses_channel(channel) && (record.outcome == OUT_NORMAL || record.outcome == OUT_UNSURE)) begin
         record.may_poison = 1;
         record.latency_check = 0;
         count_unsure_once(record);
@@ -1108,6 +1411,7 @@ package bench_model_pkg;
     ndr_queue.delete();
     header_queue.delete();
     count_unmapped = 0;
+    count_unmapped_maybe = 0;
     count_opcode = 0;
     count_spec_may_drop = 0;
     for (int channel = 0; channel < 4; channel++)

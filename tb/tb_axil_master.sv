@@ -127,6 +127,8 @@ module tb_axil_master (
         else begin
           if (register_loaded(current.address))
             timing_end_load();
+          if (current.address[11:2] >= 10'h004 && current.address[11:2] < 10'h014)
+            range_write_done();
           if (current.address[11:2] == 10'h001) begin
             enable_writing = 0;
             enable_changed_at = $realtime;

@@ -322,8 +322,10 @@ module tb_tests (
     config_read(12'h200, unmapped);
     config_read(12'h204, spec_drop);
     config_read(12'h208, opcode);
-    if (unmapped != count_unmapped)
+    if (count_unmapped_maybe == 0 && unmapped != count_unmapped)
       fail($sformatf("UNMAPPED_COUNT %0d, expected %0d", unmapped, count_unmapped));
+    if (count_unmapped_maybe != 0 && (unmapped < count_unmapped || unmapped > count_unmapped + count_unmapped_maybe))
+      fail($sformatf("UNMAPPED_COUNT %0d, expected %0d to %0d", unmapped, count_unmapped, count_unmapped + count_unmapped_maybe));
     if (opcode != count_opcode)
       fail($sformatf("OPCODE_COUNT %0d, expected %0d", opcode, count_opcode));
     for (int channel = 0; channel < 4; channel++) begin
@@ -932,6 +934,59 @@ module tb_tests (
     config_expect(12'h20C, 0);
     config_expect(12'h7F0, 0);
     check_counters();
+
+    range_rewrite();
+  endtask
+
+  // A range rewritten under a stream of requests to it. Range 1 covers addr[45:28] from 0x10 to
+  // 0x14 and the stream goes to 0x10, so each base of 0x11 takes the stream out of the range and
+  // each base of 0x10 puts it back. Every other round also moves the range's ways to channels 2
+  // and 3 and its DPA_BASE to 2, and back. Every request in flight must get the old or the new
+  // decode.
+  task automatic range_rewrite();
+    longint line;
+    bit [31:0] ctrl_home;
+    bit [31:0] ctrl_moved;
+    program_range(0, 18'h0_0000, 18'd16, 2, 8'b11_10_01_00, 5'd0);
+    program_range(1, 18'h0_0010, 18'd5, 1, 8'b11_10_01_00, 5'd1);
+    ctrl_home = range_ctrl[1];
+    ctrl_moved = {11'd0, 5'd2, 4'd0, 8'b01_00_11_10, 1'b0, 2'd1, 1'b1};
+    config_write(12'h004, 32'h0000_000F);
+    wait_up(4'hF);
+    cycles(16);
+    drs_mode = SINK_ALWAYS;
+    ndr_mode = SINK_ALWAYS;
+    idle_noise = 0;
+
+    line = random_below(4096) * 1024;
+    feeding = 1;
+    fork
+      while (feeding) begin
+        while (request_stimulus.size() < 4) begin
+          void'(issue(random_below(2) ? OP_WRITE : OP_READ, {18'h0_0010, 22'(line), 6'(random32())}));
+          line++;
+        end
+        @(posedge core_clk);
+      end
+    join_none
+
+    cycles(300);
+    for (int round = 0; round < 12; round++) begin
+      config_write(12'h020, 32'h11);
+      cycles(60 + random_below(120));
+      config_write(12'h020, 32'h10);
+      cycles(150 + random_below(150));
+      if (round % 2 == 1) begin
+        config_write(12'h028, ctrl_moved);
+        cycles(100 + random_below(100));
+        config_write(12'h028, ctrl_home);
+        cycles(100 + random_below(100));
+      end
+    end
+    feeding = 0;
+    drain();
+    note($sformatf("%0d requests had more than one decode open, UNMAPPED_COUNT expected from %0d to %0d", decodes_widened,
+                   count_unmapped, count_unmapped + count_unmapped_maybe));
   endtask
 
   // back-pressure and late write data
@@ -1678,7 +1733,7 @@ module tb_tests (
       fail($sformatf("bench: tracker depth %0d is outside 16 to 48", TRACKER_SLOTS));
     // About twice each run's length, so a hang ends soon
     case (test_name)
-      "errors":        watchdog_cycles = 10000;
+      "errors":        watchdog_cycles = 20000;
       "remap":         watchdog_cycles = 25000;
       "writes":        watchdog_cycles = 25000;
       "reset_channel": watchdog_cycles = 25000;
