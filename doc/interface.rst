@@ -608,10 +608,10 @@ never blocks the port.
 
 Counters are 32 bits, wrap, and are cleared only by the core reset. Changing
 a range or ``CH_ENABLE`` while requests to it are in flight gives each of them
-either the old or the new decode (the order is free). A range write reaches
-the decode one cfg_clk cycle after its register changes, every field of the
-range together, with the edge at which its write response rises on the
-AXI4-Lite port: a request sent after the response sees the new range.
+either the old or the new decode (the order is free). Each request is decoded
+whole under one of the two, so its hit, line offset, ways, targets and
+``DPA_BASE`` all come from the same range set. A request sent after the write
+response sees the new range.
 
 DDR5 timing
 -----------

@@ -121,12 +121,21 @@ while the head stays. The pins are compared before the skid select, because
 the CXL inputs arrive 400 ps into the cycle, and P1 decodes with copies of
 the ranges registered on the free-running cfg_clk beside the port, so that
 the compare sits by the pins rather than by the configuration registers in
-the west. A range write therefore reaches P1 one cfg_clk cycle after its
-register changes, every field of the range together, with the edge at which
-its write response rises; the interface allows a request in flight the old
-or the new decode. (Copies on core_clk were tried first: the register path
-from the cfg_clk ranges missed hold by 151 ps after the tree.) The way, channel and channel-local address stay
-in P1; they follow from address bits and the compare. Two earlier forms were
+the west. A range write reaches the copies one cfg_clk cycle after its
+register changes, with the edge at which its write response rises. (Copies
+on core_clk were tried first: the register path from the cfg_clk ranges
+missed hold by 151 ps after the tree.) The way, channel and channel-local
+address stay in P1; they follow from address bits, the compare and the
+decode set, a register of the bases, enables, ways, targets and DPA_BASE
+that loads from the copies at the same edge as the compare register. P1
+therefore decodes each request under the range set that its compare saw,
+and a range write takes effect in P1 one core_clk cycle after the copies
+change. The decode must not read those fields from the copies directly. In
+the cycle after a change the compare register still holds the old range's
+compare, and the new base would give a request that the old range hits
+another address's line. Note that the decode set, like the copies on core_clk
+above, loads straight from cfg_clk flops, so its hold rests on padding from
+the repair stage. Two earlier forms were
 judged after placement and dropped: the whole decode registered (-367.7 ps,
 from ``m2s_req_addr`` through the skid select, the compare and the channel
 select) and the compare registered behind the skid select with the ranges
@@ -134,7 +143,10 @@ read in the west (-101.9 ps, with 158 ps and 126 ps of wire between the pins,
 the select and the compare). The proof in ``formal/mc_head_decode.sby``
 shows that the register equals the compare of the head under the range
 copies of the edge before, in every cycle after reset, and the pipe's check
-``compare_registers`` says so in every simulation.
+``compare_registers`` says so in every simulation. The same proof holds P1's
+whole decode of the head (hit, range, channel and channel-local address) to
+the decode under one range set, the copies of the edge before or the copies
+now.
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +156,9 @@ copies of the edge before, in every cycle after reset, and the pipe's check
      - Work
    * - 0
      - P0
-     - port registers capture the request and its write data, and the
-       compare of its address against each range's base and limit
+     - port registers capture the request and its write data, the
+       compare of its address against each range's base and limit, and the
+       decode set
    * - 1
      - P1
      - HDM decode (range, way, channel, channel-local address), slot and

@@ -1,7 +1,8 @@
 // HDM decode of one request. Every range is decoded in parallel and the
 // lowest hit is selected last. The compare of the address window against each
-// range's base and limit comes in from mc_range_compare, which P1 registers.
-// The way index and the set index are plain address bits.
+// range's base and limit comes in from mc_range_compare, which P1 registers,
+// and every range input must come from the set that the compare was made
+// against. The way index and the set index are plain address bits.
 module mc_hdm_decode (
   input  wire [45:6]  addr,
   input  wire [71:0]  range_base,     // 18 bits a range

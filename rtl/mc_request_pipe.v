@@ -6,8 +6,8 @@
 // for a channel allocated in the previous cycle P1 takes the second entry.
 // The compare of the head's address against the ranges' bases and limits is
 // registered beside the port head, so P1's pop and enter decisions start
-// after the compare. P1 decodes with copies of the ranges, so a range write
-// reaches P1's decision one cfg_clk cycle after its register changes.
+// after the compare. P1 decodes with copies of the ranges, and the rest of
+// the decode takes the range set that the compare register saw.
 `include "trachyte_defs.vh"
 
 module mc_request_pipe (
@@ -104,7 +104,7 @@ module mc_request_pipe (
   // the port's pins rather than beside the configuration registers. A range
   // write reaches the copies one cfg_clk cycle after its register changes,
   // with the edge at which its write response rises, every field of the
-  // range together, so each request sees one range set whole.
+  // range together.
   reg [71:0] copy_base;
   reg [75:0] copy_limit;
   reg [3:0]  copy_valid;
@@ -175,6 +175,27 @@ module mc_request_pipe (
     end
   end
 
+  // decode set
+  // The rest of the decode takes its range fields from registers loaded at
+  // the same edge and from the same copies as the compare register, so each
+  // request is decoded under one range set. Taken straight from the copies,
+  // the fields would pair the compare of the old range with the base of the
+  // new one in the cycle after the copies change, and a request that the
+  // old range hits would get another address's line.
+  reg [71:0] decode_base;
+  reg [3:0]  decode_valid;
+  reg [7:0]  decode_ways;
+  reg [31:0] decode_target;
+  reg [19:0] decode_dpa;
+
+  always @(posedge head_clk) begin
+    decode_base <= copy_base;
+    decode_valid <= copy_valid;
+    decode_ways <= copy_ways;
+    decode_target <= copy_target;
+    decode_dpa <= copy_dpa;
+  end
+
   wire [7:0]  range_channel;
   wire [3:0]  first_hit;
   wire        hit;
@@ -183,13 +204,13 @@ module mc_request_pipe (
 
   mc_hdm_decode u_decode (
     .addr          (p0_addr),
-    .range_base    (copy_base),
+    .range_base    (decode_base),
     .range_above   (above_q),
     .range_below   (below_q),
-    .range_valid   (copy_valid),
-    .range_ways    (copy_ways),
-    .range_target  (copy_target),
-    .range_dpa     (copy_dpa),
+    .range_valid   (decode_valid),
+    .range_ways    (decode_ways),
+    .range_target  (decode_target),
+    .range_dpa     (decode_dpa),
     .range_channel (range_channel),
     .first_hit     (first_hit),
     .hit           (hit),
