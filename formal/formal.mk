@@ -1,5 +1,5 @@
 # Proofs of the crossing FIFO, of the write buffer's availability registers
-# and of P1's decode register, run from the repository root
+# and of P1's decode, run from the repository root
 
 FORMAL_DIR ?= build/formal
 

@@ -1,7 +1,8 @@
-# Proof that P1's range compare register equals the compare of the port
-# head's address under the bases and limits of the edge before, in every
-# cycle after reset, and a cover run that shows a request taken by the head
-# in a cycle in which the head is popped
+# Proof that P1 decodes the port head under one range set, the copies that
+# its compare register saw, and that the compare register equals the compare
+# of the head under the copies of the edge before, in every cycle after
+# reset. The cover run shows a request taken by the head in a cycle in which
+# the head is popped.
 [tasks]
 prove
 cover

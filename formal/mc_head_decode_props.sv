@@ -1,10 +1,13 @@
-// Proof harness for P1's range compare register: the request port and the
-// request pipe on one clock, every other input free. The check
-// compare_registers in the pipe (the register equals the compare of the port
-// head's address under the bases and limits that stood before the last edge)
-// stays an assertion. The range copies' clock, the head's and the pipe's
-// clocks are one here; in the top the copies run on cfg_clk and the head on
-// a gated core_clk, which the check does not depend on.
+// Proof harness for P1's decode: the request port and the request pipe on
+// one clock, every other input free. The pipe's own check compare_registers
+// stays an assertion. decode_sets holds the whole decode of the port head
+// (hit, range, channel and channel-local address) to the decode under one
+// range set, the copies of the edge before or the copies now, and
+// decode_inputs says which: every input of the decode comes from the copies of
+// the edge before, the set that the compare register saw. Without
+// decode_inputs the induction step takes minutes. The copies' clock, the
+// head's and the pipe's clocks are one here, so a copy can change at any
+// edge; in the top the copies run on cfg_clk and the head on a gated core_clk.
 `include "trachyte_defs.vh"
 
 module mc_head_decode_props (
@@ -168,9 +171,96 @@ module mc_head_decode_props (
     .req_addr               ()
   );
 
-  // a request that the head takes while the head is popped, so that the
-  // decode register loads from the port's pin in a cycle of traffic, after
-  // four reset edges in a row, which is when the pipe's check starts
+  // reference decodes of the head under the copies of the edge before and under
+  // the copies now
+  reg [71:0] seen_base;
+  reg [75:0] seen_limit;
+  reg [3:0]  seen_valid;
+  reg [7:0]  seen_ways;
+  reg [31:0] seen_target;
+  reg [19:0] seen_dpa;
+
+  always @(posedge clk) begin
+    seen_base <= u_pipe.copy_base;
+    seen_limit <= u_pipe.copy_limit;
+    seen_valid <= u_pipe.copy_valid;
+    seen_ways <= u_pipe.copy_ways;
+    seen_target <= u_pipe.copy_target;
+    seen_dpa <= u_pipe.copy_dpa;
+  end
+
+  wire [3:0]  old_above;
+  wire [3:0]  old_below;
+  wire [7:0]  old_range_channel;
+  wire [3:0]  old_first_hit;
+  wire        old_hit;
+  wire [1:0]  old_channel;
+  wire [26:0] old_local;
+
+  mc_range_compare u_old_compare (
+    .addr        (p0_addr),
+    .range_base  (seen_base),
+    .range_limit (seen_limit),
+    .range_above (old_above),
+    .range_below (old_below)
+  );
+
+  mc_hdm_decode u_old_decode (
+    .addr          (p0_addr),
+    .range_base    (seen_base),
+    .range_above   (old_above),
+    .range_below   (old_below),
+    .range_valid   (seen_valid),
+    .range_ways    (seen_ways),
+    .range_target  (seen_target),
+    .range_dpa     (seen_dpa),
+    .range_channel (old_range_channel),
+    .first_hit     (old_first_hit),
+    .hit           (old_hit),
+    .channel       (old_channel),
+    .local_addr    (old_local)
+  );
+
+  wire [3:0]  new_above;
+  wire [3:0]  new_below;
+  wire [7:0]  new_range_channel;
+  wire [3:0]  new_first_hit;
+  wire        new_hit;
+  wire [1:0]  new_channel;
+  wire [26:0] new_local;
+
+  mc_range_compare u_new_compare (
+    .addr        (p0_addr),
+    .range_base  (u_pipe.copy_base),
+    .range_limit (u_pipe.copy_limit),
+    .range_above (new_above),
+    .range_below (new_below)
+  );
+
+  mc_hdm_decode u_new_decode (
+    .addr          (p0_addr),
+    .range_base    (u_pipe.copy_base),
+    .range_above   (new_above),
+    .range_below   (new_below),
+    .range_valid   (u_pipe.copy_valid),
+    .range_ways    (u_pipe.copy_ways),
+    .range_target  (u_pipe.copy_target),
+    .range_dpa     (u_pipe.copy_dpa),
+    .range_channel (new_range_channel),
+    .first_hit     (new_first_hit),
+    .hit           (new_hit),
+    .channel       (new_channel),
+    .local_addr    (new_local)
+  );
+
+  wire [41:0] pipe_decode = {u_pipe.range_channel, u_pipe.first_hit, u_pipe.hit, u_pipe.channel, u_pipe.local_addr};
+  wire [41:0] old_decode = {old_range_channel, old_first_hit, old_hit, old_channel, old_local};
+  wire [41:0] new_decode = {new_range_channel, new_first_hit, new_hit, new_channel, new_local};
+
+  // The check and the cover start after four reset edges in a row, as the
+  // pipe's check does. The cover wants a request that the head takes while
+  // the head is popped, so that the compare register loads from the port's
+  // pins in a cycle of traffic.
   reg [2:0] reset_edges = 3'd0;
 
   always @(posedge clk) begin
@@ -178,8 +268,14 @@ module mc_head_decode_props (
       reset_edges <= (reset_edges == 3'd4) ? 3'd4 : reset_edges + 3'd1;
     else if (reset_edges != 3'd4)
       reset_edges <= 3'd0;
-    if (reset_edges == 3'd4 && !reset)
+    if (reset_edges == 3'd4 && !reset) begin
+      decode_inputs: assert (u_pipe.u_decode.addr == p0_addr && u_pipe.u_decode.range_base == seen_base &&
+                             u_pipe.u_decode.range_above == old_above && u_pipe.u_decode.range_below == old_below &&
+                             u_pipe.u_decode.range_valid == seen_valid && u_pipe.u_decode.range_ways == seen_ways &&
+                             u_pipe.u_decode.range_target == seen_target && u_pipe.u_decode.range_dpa == seen_dpa);
+      decode_sets: assert (pipe_decode == old_decode || pipe_decode == new_decode);
       cover (p0_valid && p0_pop && m2s_req_valid && u_port.req_ready_q);
+    end
   end
 
 endmodule
