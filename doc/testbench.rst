@@ -1051,7 +1051,7 @@ reset followed every one.
      - 42
      - 9.035 to 9.969 ns
    * - ``errors``
-     - 3 us
+     - 10 us
      - 0
      -
    * - ``backpressure``
