@@ -1,6 +1,8 @@
 // Round robin over the four channels' staged DRS lines and the queue of
-// poisoned completions from P1. The grant depends on registers only, so the
-// DRS pin register just needs its own load enable.
+// poisoned completions from P1. The grant depends on registers only. The
+// granted line goes into a relay register, which splits the trip from the
+// buffer columns to the DRS pin register into two cycles, and the relay
+// refills in the cycle that the pin register takes it.
 module mc_drs_arbiter (
   input  wire          clk,
   input  wire          reset,
@@ -19,9 +21,9 @@ module mc_drs_arbiter (
 
   // DRS pin register
   output wire          offer,
-  output reg  [15:0]   offer_tag,
+  output wire [15:0]   offer_tag,
   output wire          offer_poison,
-  output reg  [511:0]  offer_data,
+  output wire [511:0]  offer_data,
   input  wire          load,
 
   output wire          busy
@@ -66,10 +68,18 @@ module mc_drs_arbiter (
 
   wire [4:0] grant = (|high) ? high_first : any_first;
 
-  assign offer = |request;
-  assign stage_take = {4{load}} & grant[3:0];
+  // relay register
+  reg         relay_valid_q;
+  reg  [15:0] relay_tag_q;
+  reg         relay_poison_q;
+  reg [511:0] relay_data_q;
 
-  wire queue_take = load & grant[4];
+  wire fill = ~relay_valid_q | load;
+  wire any_request = |request;
+
+  assign stage_take = {4{fill}} & grant[3:0];
+
+  wire queue_take = fill & grant[4];
 
   always @(posedge clk) begin
     if (reset) begin
@@ -77,7 +87,7 @@ module mc_drs_arbiter (
       queue_write_q <= 4'd0;
       queue_read_q <= 4'd0;
     end else begin
-      if (load & offer) begin
+      if (fill & any_request) begin
         above_q <= {|grant[3:0], |grant[2:0], |grant[1:0], grant[0], 1'b0};
       end
       queue_write_q <= queue_write_q + {3'd0, poison_push};
@@ -87,19 +97,40 @@ module mc_drs_arbiter (
 
   // payload, all zero when poisoned
   integer channel;
+  reg [15:0]  grant_tag;
+  reg [511:0] grant_data;
 
   always @* begin
-    offer_tag = {16{grant[4]}} & queue_tag[queue_read_q[2:0]];
-    offer_data = 512'd0;
+    grant_tag = {16{grant[4]}} & queue_tag[queue_read_q[2:0]];
+    grant_data = 512'd0;
     for (channel = 0; channel < 4; channel = channel + 1) begin
-      offer_tag = offer_tag | ({16{grant[channel]}} & stage_tag[16*channel +: 16]);
-      offer_data = offer_data | ({512{grant[channel] & ~stage_poison[channel]}} & stage_data[512*channel +: 512]);
+      grant_tag = grant_tag | ({16{grant[channel]}} & stage_tag[16*channel +: 16]);
+      grant_data = grant_data | ({512{grant[channel] & ~stage_poison[channel]}} & stage_data[512*channel +: 512]);
     end
   end
 
-  assign offer_poison = grant[4] | |(grant[3:0] & stage_poison);
+  always @(posedge clk) begin
+    if (reset) begin
+      relay_valid_q <= 1'b0;
+    end else if (fill) begin
+      relay_valid_q <= any_request;
+    end
+  end
 
-  assign busy = queue_offer;
+  always @(posedge clk) begin
+    if (fill & any_request) begin
+      relay_tag_q <= grant_tag;
+      relay_poison_q <= grant[4] | |(grant[3:0] & stage_poison);
+      relay_data_q <= grant_data;
+    end
+  end
+
+  assign offer = relay_valid_q;
+  assign offer_tag = relay_tag_q;
+  assign offer_poison = relay_poison_q;
+  assign offer_data = relay_data_q;
+
+  assign busy = queue_offer | relay_valid_q;
 
   // The checks start after four edges in a row with the reset held, so that
   // neither the power-up state nor a reset synchroniser that powers up at 0
