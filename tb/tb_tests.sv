@@ -1654,6 +1654,70 @@ module tb_tests (
     wait_up(4'hF);
   endtask
 
+  // DFI write data at the least write latencies, the next one, a mid one and the largest. One
+  // MemWr to each channel, then six in a row to each channel over its bank groups, and every
+  // line read back. The responder checks each half against WRLAT and against the MemWr.
+  task automatic run_write_latency();
+    bit [7:0] latencies [5];
+    latencies = '{8'd1, 8'd0, 8'd2, 8'd128, 8'd255};
+    standard_map();
+    config_write(12'h108, {TIMING2_RESET[31:16], 8'd26, 8'd26});
+    foreach (latencies[i]) begin
+      bit [45:0] lines [$];
+      config_write(12'h10C, {TIMING3_RESET[31:16], latencies[i], TIMING3_RESET[7:0]});
+      cycles(500);
+      note($sformatf("WRLAT %0d", latencies[i]));
+
+      for (int channel = 0; channel < 4; channel++)
+        lines.push_back(address_of(0, channel, {16'(200 + i), 2'd1, 6'(channel), 3'd2}));
+      foreach (lines[k])
+        void'(issue(OP_WRITE, lines[k]));
+      drain();
+
+      for (int channel = 0; channel < 4; channel++)
+        for (int k = 0; k < 6; k++) begin
+          lines.push_back(address_of(0, channel, {16'(220 + i), 2'd0, 6'(k), 3'(k)}));
+          void'(issue(OP_WRITE, lines[lines.size() - 1]));
+        end
+      drain();
+
+      foreach (lines[k])
+        void'(issue(OP_READ, lines[k]));
+      drain();
+    end
+    config_write(12'h10C, TIMING3_RESET);
+    config_write(12'h108, TIMING2_RESET);
+    cycles(500);
+  endtask
+
+  // Two requests to two rows of one bank in consecutive cycles, with tRCD at or above tRAS. The
+  // older one's ACT must be followed by its column command before the younger one's PRE closes
+  // the row. The drain limit is short because a channel that trades ACT and PRE never finishes.
+  task automatic long_trcd_pair(int first_op, int second_op);
+    void'(issue(first_op, address_of(0, 3, {16'h580, 2'd2, 6'd0, 3'd5})));
+    void'(issue(second_op, address_of(0, 3, {16'h360, 2'd2, 6'd0, 3'd5})));
+    drain(3000);
+  endtask
+
+  task automatic run_long_trcd();
+    int rcd [6];
+    int ras [6];
+    rcd = '{33, 40, 64, 32, 24, 130};
+    ras = '{32, 32, 32, 32, 8, 5};
+    standard_map();
+    foreach (rcd[i]) begin
+      config_write(12'h100, {TIMING0_RESET[31:24], 8'(ras[i]), TIMING0_RESET[15:8], 8'(rcd[i])});
+      cycles(500);
+      note($sformatf("tRCD %0d, tRAS %0d", rcd[i], ras[i]));
+      long_trcd_pair(OP_READ, OP_READ);
+      long_trcd_pair(OP_READ, OP_WRITE);
+      long_trcd_pair(OP_WRITE, OP_READ);
+      long_trcd_pair(OP_WRITE, OP_WRITE);
+    end
+    config_write(12'h100, TIMING0_RESET);
+    cycles(500);
+  endtask
+
 `include "tb_tests_boundary.svh"
 
   // watchdog
@@ -1685,12 +1749,15 @@ module tb_tests (
       "reset_core":    watchdog_cycles = 100000;
       "boundary_reset": watchdog_cycles = 100000;
       "boundary_drift": watchdog_cycles = 60000;
+      "write_latency": watchdog_cycles = 15000;
+      "long_trcd":     watchdog_cycles = 25000;
       default:         watchdog_cycles = 40000;
     endcase
     power_on();
     case (test_name)
       "workload", "writes", "mixed", "remap", "spec", "errors", "backpressure", "reset_channel", "reset_core",
-      "reset_all", "config", "order", "boundary_reset", "boundary_hold", "boundary_drift", "boundary_gates":
+      "reset_all", "config", "order", "boundary_reset", "boundary_hold", "boundary_drift", "boundary_gates",
+      "write_latency", "long_trcd":
         powered = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1726,6 +1793,8 @@ module tb_tests (
   `BENCH_RUN(boundary_hold)
   `BENCH_RUN(boundary_drift)
   `BENCH_RUN(boundary_gates)
+  `BENCH_RUN(write_latency)
+  `BENCH_RUN(long_trcd)
 
 `undef BENCH_RUN
 
