@@ -30,7 +30,7 @@ module mc_dfi_port #(
   output wire                   wd_pop,
   input  wire [255:0]           wd_data,
 
-  output reg                    dfi_wrdata_en,
+  output wire                   dfi_wrdata_en,
   output reg  [255:0]           dfi_wrdata,
 
   output wire                   writes_owed,
@@ -98,19 +98,41 @@ module mc_dfi_port #(
   end
 
   // write data schedule
-  // A WR on the DFI in cycle c has its lower half popped in cycle
-  // c + WRLAT - 1, so it is on dfi_wrdata in cycle c + WRLAT.
+  // The lower half of the next line waits in the output register, taken from
+  // the crossing as soon as the register is free. A WR in cycle c presents it
+  // in cycle c + WRLAT and pops the upper half in that cycle. At WRLAT 0 the
+  // enable is decoded from the command register itself, because no earlier
+  // cycle knows of the WR. Only WRs at WRLAT 2 and above need the due queue,
+  // which holds the cycle before the lower half is presented.
   reg [7:0]            now;
   reg [7:0]            write_due [0:WRITE_DEPTH-1];
   reg [WRITE_BITS-1:0] write_head;
   reg [WRITE_BITS-1:0] write_tail;
   reg [WRITE_BITS:0]   write_count;
-  reg                  second_half;
+  reg [WRITE_BITS:0]   writes_unsent;
+  reg                  lower_staged;
+  reg                  lower_en;
+  reg                  upper_en;
 
-  wire write_pending = (write_count != 0);
-  wire first_half = write_pending & ~second_half & (now == write_due[write_head]);
+  wire latency_zero = (write_latency == 8'd0);
+  wire latency_one = (write_latency == 8'd1);
+  wire write_queued = cmd_write & ~latency_zero & ~latency_one;
+  wire queue_pending = (write_count != 0);
+  wire queue_due = queue_pending & (now == write_due[write_head]);
+  wire lower_next = queue_due | (cmd_write & latency_one);
+  wire lower_now = lower_en | (cmd_write & latency_zero);
+  wire write_pending = (writes_unsent != 0);
+  wire lines_owed = write_pending | cmd_write;
 
-  assign wd_pop = first_half | second_half;
+  // A staged half of a line with no WR yet is dropped once the channel stops,
+  // because a core reset flushes the rest of that line from the crossing. The
+  // WR in the command register may still be one picked in the last cycle of
+  // the run.
+  wire stage = ~lower_now & ~lower_staged & wd_valid & (run | lines_owed);
+  wire stage_drop = ~run & ~lines_owed;
+
+  assign wd_pop = lower_now | stage;
+  assign dfi_wrdata_en = lower_en | upper_en | (cmd_write & latency_zero);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -118,22 +140,29 @@ module mc_dfi_port #(
       write_head <= {WRITE_BITS{1'b0}};
       write_tail <= {WRITE_BITS{1'b0}};
       write_count <= {(WRITE_BITS+1){1'b0}};
-      second_half <= 1'b0;
-      dfi_wrdata_en <= 1'b0;
+      writes_unsent <= {(WRITE_BITS+1){1'b0}};
+      lower_staged <= 1'b0;
+      lower_en <= 1'b0;
+      upper_en <= 1'b0;
     end else begin
       now <= now + 8'd1;
-      if (cmd_write)
+      if (write_queued)
         write_tail <= write_tail + 1'b1;
-      if (second_half)
+      if (queue_due)
         write_head <= write_head + 1'b1;
-      write_count <= write_count + {{WRITE_BITS{1'b0}}, cmd_write} - {{WRITE_BITS{1'b0}}, second_half};
-      second_half <= first_half;
-      dfi_wrdata_en <= wd_pop;
+      write_count <= write_count + {{WRITE_BITS{1'b0}}, write_queued} - {{WRITE_BITS{1'b0}}, queue_due};
+      writes_unsent <= writes_unsent + {{WRITE_BITS{1'b0}}, cmd_write} - {{WRITE_BITS{1'b0}}, lower_now};
+      if (stage)
+        lower_staged <= 1'b1;
+      else if (lower_now || stage_drop)
+        lower_staged <= 1'b0;
+      lower_en <= lower_next;
+      upper_en <= lower_now;
     end
   end
 
   always @(posedge clk) begin
-    if (cmd_write)
+    if (write_queued)
       write_due[write_tail] <= now + write_latency - 8'd1;
     if (wd_pop)
       dfi_wrdata <= wd_data;
@@ -155,9 +184,13 @@ module mc_dfi_port #(
       if (rd_push)
         assert (rd_room);
       if (wd_pop)
-        assert (wd_valid && write_pending);
+        assert (wd_valid);
+      if (lower_now)
+        assert (lower_staged);
+      if (lower_next)
+        assert (!lower_now);
       if (cmd_write)
-        assert (write_count != WRITE_FULL);
+        assert (writes_unsent != WRITE_FULL);
       if (cmd_read)
         assert (return_count != RETURN_FULL);
     end
@@ -165,6 +198,6 @@ module mc_dfi_port #(
 
   assign writes_owed = write_pending;
   assign idle = ~return_pending & ~write_pending;
-  assign busy = read_valid | return_pending | write_pending | dfi_wrdata_en;
+  assign busy = read_valid | return_pending | write_pending | lower_en | upper_en | (wd_valid & ~lower_staged);
 
 endmodule
