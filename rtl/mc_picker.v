@@ -236,10 +236,14 @@ module mc_picker #(
       wire       held = |(pass_limit & earlier);
       wire       column = live & resolved & row_hit[e] & ready & in_order[e] & ~held;
 
+      // A PRE also waits for the bank's tRCD. With tRCD above tRAS, the row
+      // would otherwise close before the request that opened it could take
+      // its column command, and two requests to one bank would trade ACT and
+      // PRE for good. Once tRCD is out, that column command beats the PRE.
       assign read_next[e] = column & ~is_write[e] & ~is_spec[e] & read_ok[group];
       assign write_next[e] = column & is_write[e] & write_ok[group] & ~opens_here;
       assign act_next[e] = live & ~row_open[e] & ready & ~opens_here & act_ok[group] & (~is_spec[e] | (resolved & spec_room));
-      assign pre_next[e] = live & resolved & ~is_spec[e] & row_open[e] & ~row_hit[e] & pre_ready & in_order[e];
+      assign pre_next[e] = live & resolved & ~is_spec[e] & row_open[e] & ~row_hit[e] & ready & pre_ready & in_order[e];
       assign drop_next[e] = live & resolved & is_spec[e] & (row_open[e] | refresh_here);
       assign bank_taken[e] = last_bank;
     end
