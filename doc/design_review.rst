@@ -447,9 +447,11 @@ testbench runs, and changed the plan in the same way as the review findings.
        channel to 0.146 lines a cycle against the 0.234 that 60 bytes a cycle
        needs.
      - high
-     - The read-data crossing is 16 deep.
-     - workload
-     - closed: the workload gives 61.66 bytes a cycle with the 16-deep crossing (commit c46dda7 on)
+     - The read-data crossing is 32 deep, for a PHY read latency up to 48
+       channel cycles.
+     - workload (at a PHY read latency of 48)
+     - closed: 16 entries gave 52.9 bytes a cycle at a read latency of 24; 32
+       give 61.3 at 48 (bench)
    * - I-2
      - The picker's stage 2 checked only channel-wide gaps against the last
        command, so a bank's ready bit was stale for one cycle. A RD followed

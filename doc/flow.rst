@@ -265,8 +265,10 @@ CI runs ``signoff run --early`` on the partition's global placement and on
 the top's synthesized netlist, and both passed on the clean-checkout run of
 commit e5284c2.
 
-``scan_en`` is 0 in functional mode and 1 in shift mode by case analysis.
-The flow lifts that case in placement, so that the shift paths into SI are
+``scan_en`` is 0 in functional mode by case analysis. In shift mode the case
+is on the SE pins of the scan flops instead, and ``scan_en`` is timed as an
+input, because an ICG whose SE is held at 1 passes no clock edge in OpenSTA
+and its flops would go untimed. The flow lifts the functional case in placement, so that the shift paths into SI are
 timed and can get their hold repair. ``scan_en`` switches only between shift
 bursts, so its own setup is left out there. The SDCs set propagated clocks
 once ``::clock_tree_built`` is 1, which a later clock tree stage sets before
@@ -447,9 +449,9 @@ then fixes slew and capacitance in RVT and LVT, and setup repair with a
 20 ps margin may also use SLVT. Detailed placement and mirroring follow.
 
 Timing is reported at the slow corner (SS, 0.63 V, 100 C) with the sign-off
-SDCs, ideal clocks and placement parasitics. OpenSTA passes no clock through
-an ICG whose SE is held at 1, so the shift report leaves ``scan_en`` free and
-times D and SI paths alike at the shift period. The top is timed with the
+SDCs, ideal clocks and placement parasitics. The shift report holds SE of the
+scan flops at 1 and times SI paths at the shift period, with every regional
+gate passing its clock. The top is timed with the
 slow-corner view of the routed partition (p10's final views in t12). Hold
 is not repaired before the clock tree, and the placed hold of these runs is
 not recorded.

@@ -38,7 +38,10 @@ includes its locked limits file (``signoff/trachyte_mc.limits.toml``,
 ``signoff/mc_channel.limits.toml``) unchanged.
 
 There are two modes. In ``func`` the clocks run at their full rate. In
-``shift`` the port ``scan_en`` is 1 and every clock pin runs at 100 MHz.
+``shift`` the port ``scan_en`` is 1 and every clock pin runs at 100 MHz. The
+shift constraints hold SE of every scan flop at 1 by case analysis and time
+``scan_en`` as an input, because OpenSTA passes no clock edge through an ICG
+whose SE is held at 1.
 
 Clocks and resets
 -----------------
@@ -446,8 +449,8 @@ synchronisers.
      - channel to core
      - line, half, data
      - 263
-     - 16
-     - 4,208
+     - 32
+     - 8,416
    * - completion
      - channel to core
      - slot
@@ -483,8 +486,20 @@ most one of these two registers changes at an edge, so the strobe cannot
 glitch.
 
 The write-data FIFO is 16 deep to cover the DFI write latency. A WR may
-issue once its whole line is in the FIFO beyond the lines owed to earlier WRs,
-and the FIFO is popped at the DFI write-data time (WR plus WRLAT).
+issue once its whole line is in the FIFO beyond the lines owed to earlier WRs.
+The DFI port takes the lower half of the next line into its output register
+as soon as that register is free, presents it at WR plus WRLAT and pops the
+upper half then. At WRLAT 0 no earlier cycle knows of the WR, so
+``dfi_wrdata_en`` is decoded from the command register in the WR's own cycle.
+
+The read-data FIFO is 32 deep. A channel issues a RD only while the FIFO has
+room for both halves of every RD in flight, and a half's credit returns once
+the core side has taken it and its token has crossed back. The credit loop is
+therefore the PHY's read latency plus both crossings. At the 0.234 lines a
+cycle that each channel carries for 60 bytes a cycle, 16 entries allow a loop
+of about 34 cycles, which a DDR5-8000 PHY exceeds, and 32 allow about 68. The
+bench holds 60 bytes a cycle with 32 entries up to a read latency of 48
+channel cycles.
 
 Tracker and picker
 ~~~~~~~~~~~~~~~~~~
