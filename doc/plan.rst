@@ -268,8 +268,14 @@ only while it is empty, so that ``s2m_drs_ready`` does not reach its 512 load
 enables. A column still sends at most one line every two cycles, and four
 columns cover one DRS per cycle. The search for the next complete line to read
 is also registered, so a line waits one cycle in the buffer before its SRAM
-read. Together the two registers add two cycles to the latency of every DRS
-that leaves a buffer column.
+read. It goes round the buffer from the line after the last one read, so a
+complete line waits for at most one read of each other line. The selected
+line then goes into a relay register between the multiplexer and the DRS pin
+register, because the trip from a column to the north edge took 1,067 ps of
+data at SS in one cycle (run t15). The relay refills in the cycle that the pin
+register takes its line, so one DRS a cycle still leaves. Together the three
+registers add three cycles to the latency of every DRS that leaves a buffer
+column.
 
 Early completion
 ~~~~~~~~~~~~~~~~
