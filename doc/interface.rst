@@ -124,13 +124,17 @@ What each reset does
   Clears channel N's DFI side: tracker, bank state, picker, refresh timer and
   the channel side of its crossings. DRAM commands in progress are abandoned
   (the PHY and the DRAM are reset with it). Once the core side sees the reset,
-  the top completes every accepted MemRd of channel N that has not sent its
-  DRS with a poisoned DRS, sends the NDR of every accepted MemWr of channel N
-  once its write data beat has arrived (and drops the data), frees every slot
-  and line of channel N, and counts each of these requests in
-  ``FLUSH_COUNT[N]``. Until the channel is back up, new requests to it
-  complete at P1 as described under error cases. Other channels are not
-  affected. The ``dfiN_`` outputs are 0 while ``chN_rst_n`` is asserted and
+  the top completes with a poisoned DRS every outstanding MemRd of channel N
+  that has passed P1 and has no DRS on ``s2m_drs_`` yet. A DRS already offered
+  on ``s2m_drs_`` keeps its data. The top also sends the NDR of every
+  outstanding MemWr of channel N that has passed P1 once its write data beat
+  has arrived (and drops the data), and frees every slot and line of the
+  channel. ``FLUSH_COUNT[N]`` counts each MemRd that the flush poisons, each
+  MemWr whose line it drops from the write buffer and each MemSpecRd whose
+  slot it frees. Until the channel is back up, requests to it that reach P1
+  complete there as described under error cases. Other channels are not
+  affected. The ``dfiN_`` outputs are 0 from the fall of ``chN_rst_n``,
+  without waiting for a ``chN_clk`` edge, for as long as it is asserted, and
   ``dfiN_rddata_valid`` is ignored.
 
 A channel is *up* when both sides of its crossings are out of reset, the
@@ -231,7 +235,8 @@ beat arrives. A beat that arrives before its header waits at the port
 The host must not reuse a tag while a request with that tag is outstanding.
 Every MemRd gets exactly one DRS and every MemWr exactly one NDR. A MemSpecRd
 never gets an S2M message, and neither does a request with the reserved
-opcode.
+opcode. The tag of either is not used, and is not outstanding after its
+transfer.
 
 .. list-table:: Remap update (``remap_upd_``, west)
    :header-rows: 1
@@ -384,11 +389,13 @@ outstanding.
 Request processing
 ------------------
 
-Requests are processed in order of acceptance at ``m2s_req``. Each request
-takes a tracker slot of its channel (``TRACKER_DEPTH``, 16 slots), and a MemWr
-or MemRd also takes a write-buffer or read-return line of its channel (64
-each). A request that finds no slot or line waits at the port, except a
-MemSpecRd, which is dropped and counted in ``SPEC_DROP_COUNT``.
+Requests are processed in order of acceptance at ``m2s_req``. A request takes
+its decode and its channel's state when it leaves the port at P1, at most one
+request after its transfer at ``m2s_req``. Each request takes a tracker slot
+of its channel (``TRACKER_DEPTH``, 16 slots), and a MemWr or MemRd also takes
+a write-buffer or read-return line of its channel (64 each). A request that
+finds no slot or line waits at the port, except a MemSpecRd, which is dropped
+and counted in ``SPEC_DROP_COUNT``.
 
 A slot is free again no later than 8 ``core_clk`` cycles after the command
 that completes its request is on the DFI (the RD or WR of a MemRd or MemWr,
@@ -418,7 +425,7 @@ MemSpecRd
   another row. It never issues a column command.
 
 Reserved opcode
-  Dropped and counted in ``OPCODE_COUNT``.
+  Dropped and counted in ``OPCODE_COUNT`` alone, whatever its address.
 
 Same line, same page, same bank, same slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,7 +443,8 @@ Same line, same page, same bank, same slot
   waiting request has been served.
 - A slot or line is reused only after the request that held it has completed
   (slot: column command issued, or the MemSpecRd's ACT decided; read-return
-  line: DRS sent; write-buffer line: data sent to the channel or dropped).
+  line: its DRS in the ``s2m_drs_`` output register; write-buffer line: data
+  sent to the channel or dropped).
 
 Error cases
 ~~~~~~~~~~~
@@ -503,13 +511,13 @@ AXI4-Lite registers
    * - ``axil_rvalid``, ``axil_rready``, ``axil_rdata[31:0]``, ``axil_rresp[1:0]``
      - Read data, always OKAY
 
-Addresses are word aligned (bits 1:0 ignored). Unused addresses read 0 and
-ignore writes. One write and one read are handled at a time. The write
-response of a write that changes a field loaded into the channels (``TIMING0``
-to ``REF_PHASE3``) is held until every channel that is out of reset has loaded
-it. A channel that enters reset during the load is dropped from the wait, and
-loads the current values after it is released, so a channel held in reset
-never blocks the port.
+Addresses are word aligned (bits 1:0 ignored). Unused addresses, and bits
+outside the listed fields, read 0 and ignore writes. One write and one read
+are handled at a time. The write response of a write that changes a field
+loaded into the channels (``TIMING0`` to ``REF_PHASE3``) is held until every
+channel that is out of reset has loaded it. A channel that enters reset during
+the load is dropped from the wait, and loads the current values after it is
+released, so a channel held in reset never blocks the port.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -584,7 +592,7 @@ never blocks the port.
      - ``UNMAPPED_COUNT``
      - RO
      - 0
-     - requests that hit no range
+     - MemRd, MemWr and MemSpecRd that hit no range
    * - 0x204
      - ``SPEC_DROP_COUNT``
      - RO
