@@ -31,8 +31,10 @@ Clocks and resets
        and ``cfg_clk`` logic of the top and the core side of every channel.
    * - ``ch0_clk`` .. ``ch3_clk``
      - in
-     - DFI clock of channel N, 1.0 GHz, asynchronous to ``core_clk`` and to
-       each other.
+     - DFI clock of channel N, asynchronous to ``core_clk`` and to each
+       other. Each channel clock may run at any frequency from 400 MHz to
+       1.0 GHz, in any ratio to ``core_clk``. The latency and throughput
+       figures hold at 1.0 GHz.
    * - ``ch0_rst_n`` .. ``ch3_rst_n``
      - in
      - Reset of channel N's DFI side, active low, asserted asynchronously.
@@ -587,7 +589,8 @@ released, so a channel held in reset never blocks the port.
      - ``REF_PHASE[N]``
      - RW
      - 0
-     - [15:0] start value of channel N's refresh timer
+     - [15:0] delay of channel N's first REFsb after a reset of the channel,
+       in channel cycles (see DDR5 timing)
    * - 0x200
      - ``UNMAPPED_COUNT``
      - RO
@@ -624,12 +627,15 @@ AXI4-Lite port: a request sent after the response sees the new range.
 DDR5 timing
 -----------
 
-Every timing field is in channel cycles (1 ns, four DRAM clocks at
+Every timing field is in channel cycles (four DRAM clocks, 1 ns at
 DDR5-8000). The reset values are the DDR5-8000 figures of the DDR5 SDRAM
 standard (JESD79-5, speed bins and timing parameters), rounded up to whole
 channel cycles. The channel keeps every gap in this table between the
-commands it issues, and refreshes each bank at least once every four
-tREFIsb. Other DDR5 timings are the PHY's and the DRAM's.
+commands it issues. Gaps that start at a WR (tWTR_S, tWTR_L, tWR) include the
+write latency and the burst, so each must be at least WRLAT + 2. Every value
+must meet JESD79-5 for the attached DRAM. WRLAT may change only while no WR
+of the channel is waiting for its data. Other DDR5 timings are the PHY's and
+the DRAM's.
 
 .. list-table::
    :header-rows: 1
@@ -699,6 +705,14 @@ tREFIsb. Other DDR5 timings are the PHY's and the DRAM's.
      - next REFsb
      - channel
      - 975
+
+Refresh takes the four bank indexes in turn. While refresh is enabled, each
+REFsb follows the one before it by exactly tREFIsb, and each bank is
+refreshed once every four tREFIsb. The timer restarts from tREFIsb at every
+REFsb, so a changed tREFIsb first sets the gap after the next REFsb. After a
+reset of the channel, the first REFsb is issued REF_PHASE + 3 cycles after
+the channel's first configuration load, but no sooner than 9 cycles after it,
+the length of the refresh sequence. A core reset does not restart the timer.
 
 Channel partition boundary
 --------------------------
