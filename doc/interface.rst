@@ -408,7 +408,9 @@ can be dropped only while at least ``TRACKER_DEPTH`` - 8 requests to its
 channel are accepted and still without their command on the DFI, a MemSpecRd
 counting until its slot is free. For example, at depth 16 a MemSpecRd that
 arrives while 7 requests of its channel wait for their RD or WR is never
-dropped.
+dropped. A MemSpecRd frees its slot within tRFCsb + 2 tFAW + 8 ``core_clk``
+cycles of its translation reaching the tracker (145 cycles with the reset
+values).
 
 MemRd
   The channel reads the line and the top returns a DRS with the data once both
@@ -437,7 +439,8 @@ Same line, same page, same bank, same slot
   of the last MemWr to that line accepted before it, and a MemWr accepted
   after a MemRd is not seen by that MemRd. MemSpecRd is outside this order.
 - Writes to one channel reach the DRAM in acceptance order. Reads may pass
-  writes except on the same line.
+  writes except on the same line. A read waits while writes to its channel
+  keep it behind tWTR, and its latency under writes is not bounded.
 - Requests to different lines of one bank may issue in any order. The picker
   issues row hits first and otherwise the oldest ready request, but a request
   waiting for another row of its bank is passed by at most 16 younger column
@@ -491,8 +494,8 @@ behind a request to a full channel waits with it.
 One request and one write beat can be accepted per ``core_clk`` cycle, and
 one DRS and one NDR can be sent per cycle. A read stream of one 64-byte MemRd
 per cycle, interleaved four ways, with DRS always ready, must deliver at least
-60 bytes of DRS data per cycle over a window that covers four refresh
-intervals.
+60 bytes of DRS data per cycle, averaged over a stream of at least 16,000
+core cycles, which covers four tREFI of 3.9 us.
 
 AXI4-Lite registers
 -------------------
