@@ -31,8 +31,10 @@ Clocks and resets
        and ``cfg_clk`` logic of the top and the core side of every channel.
    * - ``ch0_clk`` .. ``ch3_clk``
      - in
-     - DFI clock of channel N, 1.0 GHz, asynchronous to ``core_clk`` and to
-       each other.
+     - DFI clock of channel N, asynchronous to ``core_clk`` and to each
+       other. Each channel clock may run at any frequency from 400 MHz to
+       1.0 GHz, in any ratio to ``core_clk``. The latency and throughput
+       figures hold at 1.0 GHz.
    * - ``ch0_rst_n`` .. ``ch3_rst_n``
      - in
      - Reset of channel N's DFI side, active low, asserted asynchronously.
@@ -124,13 +126,17 @@ What each reset does
   Clears channel N's DFI side: tracker, bank state, picker, refresh timer and
   the channel side of its crossings. DRAM commands in progress are abandoned
   (the PHY and the DRAM are reset with it). Once the core side sees the reset,
-  the top completes every accepted MemRd of channel N that has not sent its
-  DRS with a poisoned DRS, sends the NDR of every accepted MemWr of channel N
-  once its write data beat has arrived (and drops the data), frees every slot
-  and line of channel N, and counts each of these requests in
-  ``FLUSH_COUNT[N]``. Until the channel is back up, new requests to it
-  complete at P1 as described under error cases. Other channels are not
-  affected. The ``dfiN_`` outputs are 0 while ``chN_rst_n`` is asserted and
+  the top completes with a poisoned DRS every outstanding MemRd of channel N
+  that has passed P1 and has no DRS on ``s2m_drs_`` yet. A DRS already offered
+  on ``s2m_drs_`` keeps its data. The top also sends the NDR of every
+  outstanding MemWr of channel N that has passed P1 once its write data beat
+  has arrived (and drops the data), and frees every slot and line of the
+  channel. ``FLUSH_COUNT[N]`` counts each MemRd that the flush poisons, each
+  MemWr whose line it drops from the write buffer and each MemSpecRd whose
+  slot it frees. Until the channel is back up, requests to it that reach P1
+  complete there as described under error cases. Other channels are not
+  affected. The ``dfiN_`` outputs are 0 from the fall of ``chN_rst_n``,
+  without waiting for a ``chN_clk`` edge, for as long as it is asserted, and
   ``dfiN_rddata_valid`` is ignored.
 
 A channel is *up* when both sides of its crossings are out of reset, the
@@ -231,7 +237,8 @@ beat arrives. A beat that arrives before its header waits at the port
 The host must not reuse a tag while a request with that tag is outstanding.
 Every MemRd gets exactly one DRS and every MemWr exactly one NDR. A MemSpecRd
 never gets an S2M message, and neither does a request with the reserved
-opcode.
+opcode. The tag of either is not used, and is not outstanding after its
+transfer.
 
 .. list-table:: Remap update (``remap_upd_``, west)
    :header-rows: 1
@@ -384,11 +391,13 @@ outstanding.
 Request processing
 ------------------
 
-Requests are processed in order of acceptance at ``m2s_req``. Each request
-takes a tracker slot of its channel (``TRACKER_DEPTH``, 16 slots), and a MemWr
-or MemRd also takes a write-buffer or read-return line of its channel (64
-each). A request that finds no slot or line waits at the port, except a
-MemSpecRd, which is dropped and counted in ``SPEC_DROP_COUNT``.
+Requests are processed in order of acceptance at ``m2s_req``. A request takes
+its decode and its channel's state when it leaves the port at P1, at most one
+request after its transfer at ``m2s_req``. Each request takes a tracker slot
+of its channel (``TRACKER_DEPTH``, 16 slots), and a MemWr or MemRd also takes
+a write-buffer or read-return line of its channel (64 each). A request that
+finds no slot or line waits at the port, except a MemSpecRd, which is dropped
+and counted in ``SPEC_DROP_COUNT``.
 
 A slot is free again no later than 8 ``core_clk`` cycles after the command
 that completes its request is on the DFI (the RD or WR of a MemRd or MemWr,
@@ -399,7 +408,9 @@ can be dropped only while at least ``TRACKER_DEPTH`` - 8 requests to its
 channel are accepted and still without their command on the DFI, a MemSpecRd
 counting until its slot is free. For example, at depth 16 a MemSpecRd that
 arrives while 7 requests of its channel wait for their RD or WR is never
-dropped.
+dropped. A MemSpecRd frees its slot within tRFCsb + 2 tFAW + 8 ``core_clk``
+cycles of its translation reaching the tracker (145 cycles with the reset
+values).
 
 MemRd
   The channel reads the line and the top returns a DRS with the data once both
@@ -423,7 +434,7 @@ MemSpecRd
   another row. It never issues a column command.
 
 Reserved opcode
-  Dropped and counted in ``OPCODE_COUNT``.
+  Dropped and counted in ``OPCODE_COUNT`` alone, whatever its address.
 
 Same line, same page, same bank, same slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,7 +444,8 @@ Same line, same page, same bank, same slot
   of the last MemWr to that line accepted before it, and a MemWr accepted
   after a MemRd is not seen by that MemRd. MemSpecRd is outside this order.
 - Writes to one channel reach the DRAM in acceptance order. Reads may pass
-  writes except on the same line.
+  writes except on the same line. A read waits while writes to its channel
+  keep it behind tWTR, and its latency under writes is not bounded.
 - Requests to different lines of one bank may issue in any order. The picker
   issues row hits first and otherwise the oldest ready request, but a request
   waiting for another row of its bank is passed by at most 16 younger column
@@ -441,7 +453,8 @@ Same line, same page, same bank, same slot
   waiting request has been served.
 - A slot or line is reused only after the request that held it has completed
   (slot: column command issued, or the MemSpecRd's ACT decided; read-return
-  line: DRS sent; write-buffer line: data sent to the channel or dropped).
+  line: its DRS in the ``s2m_drs_`` output register; write-buffer line: data
+  sent to the channel or dropped).
 
 Error cases
 ~~~~~~~~~~~
@@ -486,8 +499,9 @@ behind a request to a full channel waits with it.
 One request and one write beat can be accepted per ``core_clk`` cycle, and
 one DRS and one NDR can be sent per cycle. A read stream of one 64-byte MemRd
 per cycle, interleaved four ways, with DRS always ready, must deliver at least
-60 bytes of DRS data per cycle over a window that covers four refresh
-intervals, with a PHY read latency of up to 48 channel cycles.
+60 bytes of DRS data per cycle, averaged over a stream of at least 16,000
+core cycles, which covers four tREFI of 3.9 us, with a PHY read latency of up
+to 48 channel cycles.
 
 AXI4-Lite registers
 -------------------
@@ -508,13 +522,13 @@ AXI4-Lite registers
    * - ``axil_rvalid``, ``axil_rready``, ``axil_rdata[31:0]``, ``axil_rresp[1:0]``
      - Read data, always OKAY
 
-Addresses are word aligned (bits 1:0 ignored). Unused addresses read 0 and
-ignore writes. One write and one read are handled at a time. The write
-response of a write that changes a field loaded into the channels (``TIMING0``
-to ``REF_PHASE3``) is held until every channel that is out of reset has loaded
-it. A channel that enters reset during the load is dropped from the wait, and
-loads the current values after it is released, so a channel held in reset
-never blocks the port.
+Addresses are word aligned (bits 1:0 ignored). Unused addresses, and bits
+outside the listed fields, read 0 and ignore writes. One write and one read
+are handled at a time. The write response of a write that changes a field
+loaded into the channels (``TIMING0`` to ``REF_PHASE3``) is held until every
+channel that is out of reset has loaded it. A channel that enters reset during
+the load is dropped from the wait, and loads the current values after it is
+released, so a channel held in reset never blocks the port.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -584,12 +598,13 @@ never blocks the port.
      - ``REF_PHASE[N]``
      - RW
      - 0
-     - [15:0] start value of channel N's refresh timer
+     - [15:0] delay of channel N's first REFsb after a reset of the channel,
+       in channel cycles (see DDR5 timing)
    * - 0x200
      - ``UNMAPPED_COUNT``
      - RO
      - 0
-     - requests that hit no range
+     - MemRd, MemWr and MemSpecRd that hit no range
    * - 0x204
      - ``SPEC_DROP_COUNT``
      - RO
@@ -621,12 +636,15 @@ response sees the new range.
 DDR5 timing
 -----------
 
-Every timing field is in channel cycles (1 ns, four DRAM clocks at
+Every timing field is in channel cycles (four DRAM clocks, 1 ns at
 DDR5-8000). The reset values are the DDR5-8000 figures of the DDR5 SDRAM
 standard (JESD79-5, speed bins and timing parameters), rounded up to whole
 channel cycles. The channel keeps every gap in this table between the
-commands it issues, and refreshes each bank at least once every four
-tREFIsb. Other DDR5 timings are the PHY's and the DRAM's.
+commands it issues. Gaps that start at a WR (tWTR_S, tWTR_L, tWR) include the
+write latency and the burst, so each must be at least WRLAT + 2. Every value
+must meet JESD79-5 for the attached DRAM. WRLAT may change only while no WR
+of the channel is waiting for its data. Other DDR5 timings are the PHY's and
+the DRAM's.
 
 .. list-table::
    :header-rows: 1
@@ -696,6 +714,14 @@ tREFIsb. Other DDR5 timings are the PHY's and the DRAM's.
      - next REFsb
      - channel
      - 975
+
+Refresh takes the four bank indexes in turn. While refresh is enabled, each
+REFsb follows the one before it by exactly tREFIsb, and each bank is
+refreshed once every four tREFIsb. The timer restarts from tREFIsb at every
+REFsb, so a changed tREFIsb first sets the gap after the next REFsb. After a
+reset of the channel, the first REFsb is issued REF_PHASE + 3 cycles after
+the channel's first configuration load, but no sooner than 9 cycles after it,
+the length of the refresh sequence. A core reset does not restart the timer.
 
 Channel partition boundary
 --------------------------
