@@ -32,8 +32,8 @@ Clocks and resets
    * - ``ch0_clk`` .. ``ch3_clk``
      - in
      - DFI clock of channel N, asynchronous to ``core_clk`` and to each
-       other. Each channel clock may run at any frequency from 400 MHz to
-       1.0 GHz, in any ratio to ``core_clk``. The latency and throughput
+       other. Each channel clock may run at any frequency up to 1.0 GHz, in
+       any ratio to ``core_clk``. The latency and throughput
        figures hold at 1.0 GHz.
    * - ``ch0_rst_n`` .. ``ch3_rst_n``
      - in
@@ -727,7 +727,9 @@ Channel partition boundary
 --------------------------
 
 The top and each ``mc_channel`` meet at registers on both sides. Every
-partition output is driven by a flop beside its pin, and every partition input
+partition output is driven by a flop beside its pin, except that the DFI
+outputs pass the channel reset's mask, and ``dfi_wrdata_en`` at WRLAT 0 is
+decoded from the command register. Every partition input
 goes into a flop near its pin (the configuration fields, which are
 quasi-static, are captured when a load is seen). The top registers every
 partition output before it uses it, so no partition output reaches the top's
