@@ -221,6 +221,18 @@ package bench_model_pkg;
     return active;
   endfunction
 
+  // A deadline, such as four tREFIsb from a REFsb, takes the larger of the two over the same
+  // window, because the channel counts it from whichever value was in force when it started.
+  function automatic int timing_longest(int channel, int field);
+    int active;
+    int previous;
+    active = timing_active[channel][field];
+    previous = timing_previous[channel][field];
+    if (timing_moving[channel] || $realtime < timing_settled_at[channel] + 400.0)
+      return (previous > active) ? previous : active;
+    return active;
+  endfunction
+
   function automatic bit refresh_enabled();
     return refresh_reg[16];
   endfunction

@@ -88,7 +88,7 @@ module tb_dfi_responder #(
     last_refresh = NEVER;
     for (int bank = 0; bank < 4; bank++) begin
       refreshed_at[bank] = NEVER;
-      refresh_due[bank] = cycle + 5 * timing(CHANNEL, T_REFISB) + 300;
+      refresh_due[bank] = cycle + 5 * timing_longest(CHANNEL, T_REFISB) + 300;
     end
   endfunction
 
@@ -211,7 +211,7 @@ module tb_dfi_responder #(
           fail($sformatf("%s while refresh is disabled", what));
         last_refresh = cycle;
         refreshed_at[bank] = cycle;
-        refresh_due[bank] = cycle + 4 * timing(CHANNEL, T_REFISB);
+        refresh_due[bank] = cycle + 4 * timing_longest(CHANNEL, T_REFISB);
         refresh_epoch[CHANNEL]++;
       end
       default:
@@ -286,7 +286,7 @@ module tb_dfi_responder #(
           if (cycle > refresh_due[bank]) begin
             fail($sformatf("ch%0d: bank %0d not refreshed for %0d cycles", CHANNEL, bank,
                            refreshed_at[bank] == NEVER ? cycle : cycle - refreshed_at[bank]));
-            refresh_due[bank] = cycle + 4 * timing(CHANNEL, T_REFISB);
+            refresh_due[bank] = cycle + 4 * timing_longest(CHANNEL, T_REFISB);
           end
 
       // read halves in issue order
