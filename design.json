@@ -121,9 +121,7 @@
       "+test=reset_core",
       "+test=reset_all",
       "+test=config",
-      "+test=order",
-      "+test=return_order",
-      "+test=read_latency"
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

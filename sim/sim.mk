@@ -95,14 +95,12 @@ sim-scan-trachyte_mc: $(SIM_SCAN_NETLISTS_trachyte_mc) sim/scan_tb.v
 
 # Partition boundary bench
 # The testbench with probes inside the partitions (sim/boundary_tb.sv), over
-# every bench run of design.json, the four boundary runs and the DFI timing
-# runs (write_latency, long_trcd). Signoff's bench may not reach inside the
-# design and holds twelve runs, so these checks live here. SIM_RTL_REPLACE
-# works as for the four-state simulation.
+# every bench run of design.json and the four boundary runs. Signoff's bench
+# may not reach inside the design and holds twelve runs, so these checks live
+# here. SIM_RTL_REPLACE works as for the four-state simulation.
 SIM_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --output-groups 4 --output-split-cfuncs 1000
 SIM_BOUNDARY := $(SIM_BUILD)/boundary
-SIM_BOUNDARY_RUNS := $(shell sed -n 's/.*"+test=\([a-z_]*\)".*/\1/p' design.json) boundary_reset boundary_hold boundary_drift boundary_gates \
-    write_latency long_trcd
+SIM_BOUNDARY_RUNS := $(shell sed -n 's/.*"+test=\([a-z_]*\)".*/\1/p' design.json) boundary_reset boundary_hold boundary_drift boundary_gates
 SIM_BOUNDARY_TB := tb/bench_model_pkg.sv tb/bench_partition_pkg.sv tb/bench_stimulus_pkg.sv tb/tb_axil_master.sv \
     tb/tb_dfi_responder.sv tb/tb_host.sv tb/tb_tests.sv tb/trachyte_tb.sv sim/boundary_crossing_probe.sv sim/boundary_gate_probe.sv \
     sim/boundary_tb.sv

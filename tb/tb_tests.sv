@@ -403,6 +403,9 @@ module tb_tests (
     note($sformatf("PHY read latency %0d channel cycles", read_latency));
     note($sformatf("%0d MemRd accepted, %0d DRS bytes over %0d cycles", request_accepted_count, drs_bytes - bytes_before,
                    core_cycle - start));
+    if (figure < 60.0)
+      fail($sformatf("read stream at a PHY read latency of %0d delivers %0.2f DRS bytes per cycle, under 60", read_latency,
+                     figure));
   endtask
 
   // sequential read stream over range 0, one MemRd offered per cycle
@@ -509,38 +512,6 @@ module tb_tests (
     note($sformatf("read-return order, DRS ready %0d%%: %0d MemRd, at most %0d, %0d, %0d and %0d DRS of the channel ahead (bound %0d)",
                    ready_percent, checked, worst_ahead[0], worst_ahead[1], worst_ahead[2], worst_ahead[3], RETURN_AHEAD));
     note($sformatf("read-return order, DRS ready %0d%%: worst %0d cycles from transfer to DRS", ready_percent, worst_wait));
-  endtask
-
-  task automatic run_return_order();
-    standard_map();
-    read_latency = 12;
-    idle_noise = 0;
-    return_stream(20000, 60);
-    drain();
-    return_stream(12000, 100);
-  endtask
-
-  // DRS figure at a PHY read latency of 24 channel cycles
-  task automatic run_read_latency();
-    longint start;
-    longint unsigned bytes_before;
-    real figure;
-    standard_map();
-    read_latency = 24;
-    drs_mode = SINK_ALWAYS;
-    idle_noise = 0;
-    start_stream();
-    while (first_drs_cycle < 0)
-      @(posedge core_clk);
-    cycles(1000);
-    start = core_cycle;
-    bytes_before = drs_bytes;
-    cycles(8000);
-    figure = real'(drs_bytes - bytes_before) / real'(core_cycle - start);
-    streaming = 0;
-    note($sformatf("PHY read latency %0d: %0.2f DRS bytes per cycle over %0d cycles", read_latency, figure, core_cycle - start));
-    if (figure < 60.0)
-      fail($sformatf("read stream at a PHY read latency of %0d delivers %0.2f DRS bytes per cycle, under 60", read_latency, figure));
   endtask
 
   // write stream and read-back
@@ -1194,6 +1165,16 @@ module tb_tests (
       void'(issue(OP_READ, range_address(0, hot_offset(0)), 0, random_below(4)));
       void'(issue(OP_WRITE, range_address(0, hot_offset(0)), -1, random_below(3)));
     end
+
+    // read-return order, DRS ready in 60% of cycles and then always
+    // The responder returns its reads in issue order, so its latency changes only once no read
+    // is in flight.
+    drain();
+    read_latency = 12;
+    idle_noise = 0;
+    return_stream(20000, 60);
+    drain();
+    return_stream(12000, 100);
   endtask
 
   // channel resets
@@ -1643,6 +1624,13 @@ module tb_tests (
     cycles(500);
     start_feeding();
     cycles(800);
+
+    // least and largest write latencies, then tRCD above tRAS
+    feeding = 0;
+    drain();
+    drs_mode = SINK_ALWAYS;
+    write_latencies();
+    long_trcd();
   endtask
 
   // same-line order and row hits across bank groups
@@ -1853,10 +1841,9 @@ module tb_tests (
   // DFI write data at the least write latencies, the next one, a mid one and the largest. One
   // MemWr to each channel, then six in a row to each channel over its bank groups, and every
   // line read back. The responder checks each half against WRLAT and against the MemWr.
-  task automatic run_write_latency();
+  task automatic write_latencies();
     bit [7:0] latencies [5];
     latencies = '{8'd1, 8'd0, 8'd2, 8'd128, 8'd255};
-    standard_map();
     config_write(12'h108, {TIMING2_RESET[31:16], 8'd26, 8'd26});
     foreach (latencies[i]) begin
       bit [45:0] lines [$];
@@ -1895,12 +1882,11 @@ module tb_tests (
     drain(3000);
   endtask
 
-  task automatic run_long_trcd();
+  task automatic long_trcd();
     int rcd [6];
     int ras [6];
     rcd = '{33, 40, 64, 32, 24, 130};
     ras = '{32, 32, 32, 32, 8, 5};
-    standard_map();
     foreach (rcd[i]) begin
       config_write(12'h100, {TIMING0_RESET[31:24], 8'(ras[i]), TIMING0_RESET[15:8], 8'(rcd[i])});
       cycles(500);
@@ -1939,22 +1925,20 @@ module tb_tests (
     // About twice each run's length, so a hang ends soon
     case (test_name)
       "errors":        watchdog_cycles = 20000;
+      "backpressure":  watchdog_cycles = 100000;
+      "config":        watchdog_cycles = 60000;
       "remap":         watchdog_cycles = 25000;
       "writes":        watchdog_cycles = 25000;
-      "return_order":  watchdog_cycles = 80000;
       "reset_channel": watchdog_cycles = 25000;
       "reset_core":    watchdog_cycles = 100000;
       "boundary_reset": watchdog_cycles = 100000;
       "boundary_drift": watchdog_cycles = 60000;
-      "write_latency": watchdog_cycles = 15000;
-      "long_trcd":     watchdog_cycles = 25000;
       default:         watchdog_cycles = 40000;
     endcase
     power_on();
     case (test_name)
       "workload", "writes", "mixed", "remap", "spec", "errors", "backpressure", "reset_channel", "reset_core",
-      "reset_all", "config", "order", "return_order", "read_latency", "boundary_reset", "boundary_hold", "boundary_drift",
-      "boundary_gates", "write_latency", "long_trcd":
+      "reset_all", "config", "order", "boundary_reset", "boundary_hold", "boundary_drift", "boundary_gates":
         powered = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1986,14 +1970,10 @@ module tb_tests (
   `BENCH_RUN(reset_all)
   `BENCH_RUN(config)
   `BENCH_RUN(order)
-  `BENCH_RUN(return_order)
-  `BENCH_RUN(read_latency)
   `BENCH_RUN(boundary_reset)
   `BENCH_RUN(boundary_hold)
   `BENCH_RUN(boundary_drift)
   `BENCH_RUN(boundary_gates)
-  `BENCH_RUN(write_latency)
-  `BENCH_RUN(long_trcd)
 
 `undef BENCH_RUN
 
