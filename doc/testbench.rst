@@ -252,11 +252,13 @@ DDR5 timing
 The responder holds the channel to the timing registers as the bench
 programmed them. During a load, and for 400 ns after the write response, the
 smaller of the old and new value of each field applies, because a channel may
-time a gap from the value it had at the first command of the pair. The reset
-values are checked against DDR5-8000 figures typed in from the DDR5 SDRAM
-standard (JESD79-5, speed bins and timing parameters) at tCK 0.25 ns, with
-CL 56 and CWL 54 for BL16, rounded up to whole channel cycles of four DRAM
-clocks.
+time a gap from the value it had at the first command of the pair. The
+refresh deadline of four tREFIsb is a longest gap and takes the larger value
+over the same window, because the channel times each interval from the
+tREFIsb in force at the REFsb that starts it. The reset values are checked
+against DDR5-8000 figures typed in from the DDR5 SDRAM standard (JESD79-5,
+speed bins and timing parameters) at tCK 0.25 ns, with CL 56 and CWL 54 for
+BL16, rounded up to whole channel cycles of four DRAM clocks.
 
 .. list-table::
    :header-rows: 1
@@ -322,9 +324,14 @@ tRTW is not a single figure of the standard. It depends on the read and write
 preambles and postambles that the PHY programs, and we take the
 specification's 4 cycles as given.
 
-The responder returns the two halves of every RD 18 and 19 channel cycles
-after the edge at which it saw the RD, in issue order. Read data is dropped
-when the channel enters reset, and write data owed to WRs is forgotten.
+The responder returns the two halves of every RD L and L + 1 channel cycles
+after the edge at which it saw the RD, in issue order. The PHY read latency L
+is 18 channel cycles unless a run sets another. ``workload`` runs at 48, the
+largest latency for which the interface specification gives the DRS figure,
+and the read-return streams at the end of ``backpressure`` run at 12. Because
+reads come back in issue order, a run changes L only while no read is in
+flight. Read data is dropped when the channel enters reset, and write data
+owed to WRs is forgotten.
 
 Runs
 ----
@@ -338,8 +345,9 @@ Runs
      - Covers
    * - ``workload``
      - 64-byte MemRd at one per cycle, sequential over a 4-way range, DRS
-       always ready, REF_PHASE set to 0, 244, 488 and 732. Measures the DRS
-       figure.
+       always ready, REF_PHASE set to 0, 244, 488 and 732, and a PHY read
+       latency of 48 channel cycles. Measures the DRS figure and fails under
+       60 bytes a cycle.
      - throughput, DR-6, DR-7
    * - ``writes``
      - 2,048 sequential MemWr at one per cycle, then 768 random MemWr with
@@ -397,8 +405,13 @@ Runs
        for 300 cycles under 40 MemWr through it. A MemRd right behind a MemWr
        whose beat is 0 to 8 cycles late must still meet the 16-cycle open-row
        latency. 17 MemWr with beats held back: exactly 16 accepted. Beats
-       offered ahead of their headers.
-     - DR-9, DR-6
+       offered ahead of their headers. Last, with a PHY read latency of 12,
+       one MemRd offered in every cycle to sequential lines of range 0, for
+       20,000 cycles with ``s2m_drs_ready`` high in 60% of the cycles at
+       random and then for 12,000 cycles with it always high. A MemRd fails
+       once more than 68 DRS of its channel have been sent since the PHY
+       returned its data.
+     - DR-9, DR-6, read-return order
    * - ``reset_channel``
      - For each channel, 64 MemRd with DRS held back, so that every
        read-return line is used, then a quiet reset at minimum length after
@@ -439,7 +452,15 @@ Runs
        timing writes during traffic then a channel reset, two more then
        another channel reset, writes while channel 3 is held in reset (must
        answer within 400 cycles), and WRLAT and tREFIsb changed while quiet.
-     - DR-13, R2-5, R2-6
+       Then, from the reset timing and with DRS always ready, WRLAT 1, 0, 2,
+       128 and 255 with tWTR_S and tWTR_L at 26. At each, one MemWr to every
+       channel, six in a row to each channel over its bank groups, and every
+       line read back. Last, tRCD and tRAS at (33, 32), (40, 32), (64, 32),
+       (32, 32), (24, 8) and (130, 5). At each, a MemRd or MemWr and then
+       another to a second row of the same bank of channel 3 in the next
+       cycle, all four pairs of the two, and each pair must drain within
+       3,000 cycles.
+     - DR-13, R2-5, R2-6, write latency, tRCD above tRAS
    * - ``order``
      - Write, read, write sequences on one line with late beats. Rows open in
        all bank groups, then row hits alternating bank groups, with writes.
@@ -461,9 +482,12 @@ Throughput figure
 window of 16,000 core cycles, which covers four tREFIsb of every channel
 (4 x 975 channel cycles is about 3,900 ns). Requests keep coming at one per
 cycle to the end of the window, and the figure is printed as
-``FIGURE drs_bytes_per_cycle``. The run fails if the window is shorter than
-four refresh intervals. This run also gives the activity for power, with
-traffic on all four channels.
+``FIGURE drs_bytes_per_cycle``. The responder returns each read 48 channel
+cycles after its RD, the largest PHY read latency for which the interface
+specification asks for 60 bytes a cycle, and the run fails below that figure
+or if the window is shorter than four refresh intervals. ``+read_latency=L``
+measures the figure at another latency. This run also gives the activity for
+power, with traffic on all four channels.
 
 Mutants and coverage
 --------------------
@@ -1021,7 +1045,9 @@ which opens around a refresh), and most for the whole window. The probes saw at 
 crossing, 5 of 8 in a translation crossing and 15 of 16 in a write-data
 crossing. In ``boundary_reset`` between 4 and 7 transfers on each link of each
 channel met a crossing that a reset had just closed, and a flush or a core
-reset followed every one.
+reset followed every one. The rows of ``backpressure`` and ``config`` come
+from commit cafb82a, which added the read-return streams to the first and the
+write latency and tRCD steps to the second. All sixteen runs pass there.
 
 .. list-table::
    :header-rows: 1
@@ -1055,9 +1081,9 @@ reset followed every one.
      - 0
      -
    * - ``backpressure``
-     - 16 us
-     - 10
-     - 9.227 to 9.837 ns
+     - 48 us
+     - 9
+     - 9.111 to 9.871 ns
    * - ``reset_channel``
      - 13 us
      - 0
@@ -1071,7 +1097,7 @@ reset followed every one.
      - 0
      -
    * - ``config``
-     - 12 us
+     - 30 us
      - 0
      -
    * - ``order``
