@@ -412,7 +412,9 @@ depth-16 partition to GDS and its whole sign-off run),
 ``p9_partition_fifo.rst`` (the same on the crossing FIFO fix),
 ``t10_top_place.rst`` (the top placed on p8's partition) and
 ``b4_mutants.rst`` (the survivors of the top's new draw, the gate checks,
-and a mutants check cut from 2,104 s to 1,347 s). The layout pictures are ``mc_channel_place.png`` (placed, run p10) and
+and a mutants check cut from 2,104 s to 1,347 s), and ``b5_repairs.rst``
+(seven repairs to the RTL and the shift constraints, each with the test that
+failed before it). The layout pictures are ``mc_channel_place.png`` (placed, run p10) and
 ``trachyte_mc_place.png`` (placed, run t15), ``mc_channel_route.png``
 (routed, run p10) and ``trachyte_mc_route.png`` (final layout, run t15), and the
 pictures by unit, ``mc_channel_units.png`` and ``mc_channel_clock.png``
