@@ -125,6 +125,17 @@ module scan_tb;
     end
   endgenerate
 
+  // scan_en steady through the shift
+  // The shift constraints take no path from scan_en, which holds only while
+  // it stays 1 for as long as the chains shift.
+  reg scan_enable_moved = 1'b0;
+
+  always @(scan_enable)
+    if (shifting) begin
+      scan_enable_moved = 1'b1;
+      $display("scan: scan_en changed to %b at %0t during the shift", scan_enable, $time);
+    end
+
   // Verdict, with a time limit in case a clock never reaches a chain
   integer longest = 0;
   integer index;
@@ -138,7 +149,7 @@ module scan_tb;
     join_any
     if (!(&chain_done))
       $display("scan: chains %b did not finish", ~chain_done);
-    if ((&chain_done) && chain_failed == 0)
+    if ((&chain_done) && chain_failed == 0 && !scan_enable_moved)
       $display("SCAN PASS");
     else
       $display("SCAN FAIL");
