@@ -469,6 +469,7 @@ package bench_model_pkg;
     bit          may_drop;
     bit          unsure_counted;
     bit          unsure_in [4];
+    bit          held_at_port;
     bit          beat_done;
     longint      beat_cycle;
     bit          column_done;
@@ -500,6 +501,7 @@ package bench_model_pkg;
       may_drop = 0;
       unsure_counted = 0;
       unsure_in = '{0, 0, 0, 0};
+      held_at_port = 0;
       beat_done = 0;
       beat_cycle = 0;
       column_done = 0;
@@ -593,6 +595,10 @@ package bench_model_pkg;
 
   int unsigned next_seq = 1;
 
+  // Requests on the port's head and skid registers, oldest first. A request takes its decode and
+  // its channel's state only when it leaves for P1, and the port never holds more than two.
+  request_c port_held [$];
+
   request_c read_by_tag [int];
   request_c ndr_queue [$];
   request_c header_queue [$];
@@ -605,6 +611,7 @@ package bench_model_pkg;
   // DRAM contents, written only by checked WR data
   logic [511:0] dram_data [longint];
   int unsigned  dram_writer [longint];
+  request_c     dram_reader [longint];
 
   function automatic logic [511:0] dram_read(int channel, bit [26:0] line);
     logic [511:0] value;
@@ -804,6 +811,18 @@ package bench_model_pkg;
     return 0;
   endfunction
 
+  // A request counted as refused by its channel that may yet reach the DRAM
+  function automatic void refused_may_pass(request_c record);
+    count_down[record.channel]--;
+    record.outcome = OUT_UNSURE;
+    record.must_poison = 0;
+    record.may_poison = 1;
+    record.may_drop = 1;
+    add_choice(record, record.channel, record.line);
+    queue_on(record, record.channel);
+    count_unsure_once(record);
+  endfunction
+
   // A range write leaves a request in flight the old or the new decode. The request then waits
   // on the channel queue of every decode it may take, and may be unmapped if one of them hits no
   // range. The first RD or WR that serves it settles which decode it took, and a poisoned DRS or
@@ -825,16 +844,8 @@ package bench_model_pkg;
       count_unmapped--;
       count_unmapped_maybe++;
     end
-    else if (record.outcome == OUT_DOWN) begin
-      count_down[record.channel]--;
-      record.outcome = OUT_UNSURE;
-      record.must_poison = 0;
-      record.may_poison = 1;
-      record.may_drop = 1;
-      add_choice(record, record.channel, record.line);
-      queue_on(record, record.channel);
-      count_unsure_once(record);
-    end
+    else if (record.outcome == OUT_DOWN)
+      refused_may_pass(record);
 
     if (new_unmap) begin
       record.may_unmap = 1;
@@ -928,6 +939,9 @@ package bench_model_pkg;
     record.data = data;
     record.accepted_at = $realtime;
     record.accepted_cycle = core_cycle;
+    port_held.push_back(record);
+    if (port_held.size() > 2)
+      void'(port_held.pop_front());
 
     if (op == OP_WRITE) begin
       header_queue.push_back(record);
@@ -1187,6 +1201,64 @@ package bench_model_pkg;
       mapping_changed(channel, page, new_key_before, remap_lookup(channel, page));
   endfunction
 
+  // A request accepted while its channel was in reset may still be at the port when the channel
+  // comes back up, and then finds it up at P1. It joins the channel's queues in its place and is
+  // checked like any other request if it reaches the DRAM.
+  function automatic void reopen_held(int channel);
+    foreach (port_held[i]) begin
+      request_c record;
+      bit waiting;
+      record = port_held[i];
+      waiting = record.op == OP_SPEC;
+      if (record.op == OP_READ && read_by_tag.exists(record.tag)) begin
+        request_c owner;
+        owner = read_by_tag[record.tag];
+        waiting = owner == record;
+      end
+      foreach (ndr_queue[j])
+        if (ndr_queue[j] == record)
+          waiting = 1;
+      if (waiting && record.outcome == OUT_DOWN && record.channel == channel && channel_enable[channel]) begin
+        longint key;
+        refused_may_pass(record);
+        record.held_at_port = 1;
+        key = location_key(channel, record.line);
+        if (record.op == OP_READ && last_write.exists(key)) begin
+          request_c earlier;
+          earlier = last_write[key];
+          if (earlier.seq < record.seq)
+            record.previous_write = earlier;
+        end
+        channel_request_at[channel] = $realtime;
+      end
+    end
+  endfunction
+
+  // A MemWr held at the port that way becomes the write that later reads of its line must
+  // return only once it has reached the DRAM, because until then it may still be refused.
+  function automatic void held_write_done(request_c record);
+    longint key;
+    key = location_key(record.channel, record.line);
+    if (!last_write.exists(key))
+      last_write[key] = record;
+    else begin
+      request_c latest;
+      latest = last_write[key];
+      if (latest.seq < record.seq)
+        last_write[key] = record;
+    end
+    foreach (read_queue[record.channel][i]) begin
+      request_c reader;
+      reader = read_queue[record.channel][i];
+      if (reader.seq > record.seq && reader.line == record.line && !reader.loose_order) begin
+        if (reader.previous_write == null)
+          reader.previous_write = record;
+        else if (reader.previous_write.seq < record.seq)
+          reader.previous_write = record;
+      end
+    end
+  endfunction
+
   // column commands seen by a responder
 
   // A column command passes every older MemRd that still waits for the same bank.
@@ -1244,6 +1316,7 @@ package bench_model_pkg;
     record.column_line = at_line;
     record.read_data = data;
     count_passing(channel, at_line, record.seq);
+    dram_reader[key] = record;
 
     // line order at the DRAM
     if (writer > record.seq)
@@ -1317,6 +1390,16 @@ package bench_model_pkg;
       dram_writer[key] = record.seq;
       count_passing(channel, at_line, record.seq);
 
+      // line order at the DRAM
+      if (dram_reader.exists(key)) begin
+        request_c reader;
+        reader = dram_reader[key];
+        if (reader.seq > record.seq && reader.address[45:6] == record.address[45:6] && reader.column_at < launched_at)
+          fail($sformatf("WR for %s reaches the DRAM after the RD of the later %s", record.describe(), reader.describe()));
+      end
+      if (record.held_at_port)
+        held_write_done(record);
+
       // An older MemWr passed over here must have gone to another channel or nowhere.
       for (int i = 0; i < found; i++) begin
         request_c passed;
@@ -1385,6 +1468,7 @@ package bench_model_pkg;
     channel_state[channel] = CH_UNSURE;
     channel_event_at[channel] = $realtime;
     timing_channel_fresh(channel);
+    reopen_held(channel);
   endfunction
 
   // Applied after the host has taken the transfers of the first edge that follows the
@@ -1410,6 +1494,7 @@ package bench_model_pkg;
     read_by_tag.delete();
     ndr_queue.delete();
     header_queue.delete();
+    port_held.delete();
     count_unmapped = 0;
     count_unmapped_maybe = 0;
     count_opcode = 0;
