@@ -639,6 +639,7 @@ package bench_model_pkg;
   bit [15:0] bank_row [4][8][4];
   int        bank_epoch [4][8][4];
   int        refresh_epoch [4];
+  realtime   refresh_seen_at [4][4];
   realtime   last_column_at [4] = '{-1000.0, -1000.0, -1000.0, -1000.0};
   int        activate_count [4];
   int        read_count [4];
@@ -1584,6 +1585,8 @@ package bench_model_pkg;
       count_poisoned_unsure[channel] = 0;
       flush_possible[channel] = 0;
       refresh_epoch[channel] = 0;
+      for (int bank = 0; bank < 4; bank++)
+        refresh_seen_at[channel][bank] = -1000.0;
       activate_count[channel] = 0;
       read_count[channel] = 0;
       write_count[channel] = 0;

@@ -198,6 +198,7 @@ module tb_dfi_responder #(
         for (int group = 0; group < 8; group++)
           close_bank(group, bank, what);
         refresh_epoch[CHANNEL]++;
+        refresh_seen_at[CHANNEL][bank] = $realtime;
       end
       CMD_REFSB: begin
         what = $sformatf("REFsb ch%0d ba%0d", CHANNEL, bank);
@@ -213,6 +214,7 @@ module tb_dfi_responder #(
         refreshed_at[bank] = cycle;
         refresh_due[bank] = cycle + 4 * timing(CHANNEL, T_REFISB);
         refresh_epoch[CHANNEL]++;
+        refresh_seen_at[CHANNEL][bank] = $realtime;
       end
       default:
         fail($sformatf("ch%0d: DFI command code %0d is not defined", CHANNEL, code));

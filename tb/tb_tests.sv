@@ -828,19 +828,31 @@ module tb_tests (
   // 40 requests, or 8 more than there are slots
   localparam int BEYOND_SLOTS = (TRACKER_SLOTS + 8 > 40) ? TRACKER_SLOTS + 8 : 40;
 
+  // The translation reaches the tracker within 12 cycles and the slot is free within tRFCsb + 2 tFAW
+  // + 8 cycles after that, so the ACT must be on the DFI by then. The cycle counts hold at 1.0 GHz,
+  // so they are taken in the slower clock. A refresh of the bank that starts meanwhile may drop the
+  // MemSpecRd instead.
   task automatic spec_then_read(int channel, bit [26:0] local_line, bit expect_activate);
     stimulus_c item;
     realtime accepted_at;
-    int refreshes;
+    realtime deadline;
+    real slower;
     bit [26:0] translated;
-    refreshes = refresh_epoch[channel];
     translated = {remap_lookup(channel, local_line[26:6]), local_line[5:0]};
     item = issue(OP_SPEC, address_of(0, channel, local_line));
     wait_accepted(item, 200, "MemSpecRd");
-    accepted_at = $realtime;
+    accepted_at = item.record.accepted_at;
+    slower = (channel_period[channel] > core_period) ? channel_period[channel] : core_period;
+    deadline = accepted_at + 20.0 * slower + (timing(channel, T_RFCSB) + 2 * timing(channel, T_FAW) + 1) * channel_period[channel];
     cycles(60);
-    if (expect_activate && !activated_since(channel, translated, accepted_at) && refresh_epoch[channel] == refreshes)
-      fail($sformatf("MemSpecRd to %s opened no row", location_text(channel, translated)));
+    while (expect_activate && !activated_since(channel, translated, accepted_at) && $realtime + core_period < deadline)
+      @(posedge core_clk);
+    if (expect_activate && !activated_since(channel, translated, accepted_at) && $realtime < deadline)
+      #(deadline - $realtime);
+    if (expect_activate && !activated_since(channel, translated, accepted_at) &&
+        refresh_seen_at[channel][translated[10:9]] < accepted_at)
+      fail($sformatf("MemSpecRd to %s opened no row within %0.3f ns", location_text(channel, translated),
+                     deadline - accepted_at));
     void'(issue(OP_READ, address_of(0, channel, local_line)));
     cycles(80);
   endtask
