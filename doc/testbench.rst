@@ -119,7 +119,8 @@ these rules.
      - WRs come in acceptance order per channel, each at a location of its
        MemWr's mapping. The data comes with ``dfi_wrdata_en`` exactly WRLAT and
        WRLAT + 1 cycles after the WR, equals the MemWr's beat, and has mask 0.
-       No write data comes without a WR.
+       No write data comes without a WR, and no WR comes after the RD of a
+       MemRd to the same line accepted after its MemWr.
    * - Latency
      - A MemRd to an open row of an idle channel has its RD on the DFI no more
        than 16 channel cycles after its transfer. A channel counts as idle
@@ -159,7 +160,11 @@ these rules.
 
 Requests whose outcome the specification leaves free are accepted either
 way. A request accepted while a channel reset is near, or before ``STATUS``
-has shown its channel up, may be poisoned or served. A write that a reset may
+has shown its channel up, may be poisoned or served. So may a request
+accepted during a reset of its channel that can still be on the port's head
+or skid register when the reset ends, which the bench takes to be the last
+two accepted that have no DRS or NDR yet. A request served that way is
+checked for data and order like any other. A write that a reset may
 have dropped may be missing from the DFI, and a read of its line may see the
 old data or the new. A request accepted within eight cycles of an update to
 its page may use either mapping. A request that is still waiting for its RD,
@@ -365,7 +370,9 @@ Runs
      - DR-4, DR-3, model cases
    * - ``spec``
      - MemSpecRd then MemRd with the row closed, open and remapped on every
-       channel (an ACT of the translated row is required), timed open-row
+       channel (an ACT of the translated row is required within tRFCsb +
+       2 tFAW + 20 cycles of the transfer, unless a refresh of its bank
+       index starts in that time), timed open-row
        reads, a remapped MemSpecRd followed by 40 MemRd that reuse every slot,
        a MemSpecRd to a bank open on another row (the row must stay open),
        64 MemSpecRd to one channel and 64 spread, then 48 MemRd that need the
