@@ -715,9 +715,16 @@ the DRAM's.
      - channel
      - 975
 
-Refresh takes the four bank indexes in turn. While refresh is enabled, each
-REFsb follows the one before it by exactly tREFIsb, and each bank is
-refreshed once every four tREFIsb. The timer restarts from tREFIsb at every
+Refresh takes the four bank indexes in turn, one REFsb every tREFIsb while
+refresh is enabled. A REFsb can be up to N cycles late, and the next one
+follows tREFIsb after it, so a bank can wait four tREFIsb plus four times that
+delay. N is 1 when tRTP and tRP are both 3 or less and 0 otherwise, so it is 0
+with the reset values. This holds while tREFIsb is at least
+max(tWR, tRAS, tRTP) + tRP + 15 and at least a quarter of tRFCsb, which the
+reset tREFIsb meets whatever the other fields hold. A load that changes tRP,
+tRTP, tRAS or tWR while the channel holds requests can delay the next REFsb
+by up to max(tWR, tRAS, tRTP) + tRP cycles, with each field taken at the
+larger of its old and new values. The timer restarts from tREFIsb at every
 REFsb, so a changed tREFIsb first sets the gap after the next REFsb. After a
 reset of the channel, the first REFsb is issued REF_PHASE + 3 cycles after
 the channel's first configuration load, but no sooner than 9 cycles after it,
