@@ -1,8 +1,9 @@
 // Round robin over the four channels' staged DRS lines and the queue of
 // poisoned completions from P1. The grant depends on registers only. The
-// granted line goes into a relay register, which splits the trip from the
-// buffer columns to the DRS pin register into two cycles, and the relay
-// refills in the cycle that the pin register takes it.
+// granted line goes into a two-entry relay, which splits the trip from the
+// buffer columns to the DRS pin register into two cycles. The relay takes a
+// line whenever it held fewer than two, so neither the grant nor the relay's
+// load enables wait for s2m_drs_ready, and one DRS a cycle still leaves.
 module mc_drs_arbiter (
   input  wire          clk,
   input  wire          reset,
@@ -68,18 +69,22 @@ module mc_drs_arbiter (
 
   wire [4:0] grant = (|high) ? high_first : any_first;
 
-  // relay register
-  reg         relay_valid_q;
-  reg  [15:0] relay_tag_q;
-  reg         relay_poison_q;
-  reg [511:0] relay_data_q;
+  // relay
+  reg  [1:0]   relay_count_q;
+  reg          relay_write_q;
+  reg          relay_read_q;
+  reg  [15:0]  relay_tag_q [0:1];
+  reg  [1:0]   relay_poison_q;
+  reg  [511:0] relay_data_q [0:1];
 
-  wire fill = ~relay_valid_q | load;
-  wire any_request = |request;
+  wire relay_room = (relay_count_q != 2'd2);
+  wire relay_offer = (relay_count_q != 2'd0);
+  wire fill = relay_room & (|request);
+  wire drain = load & relay_offer;
 
-  assign stage_take = {4{fill}} & grant[3:0];
+  assign stage_take = {4{relay_room}} & grant[3:0];
 
-  wire queue_take = fill & grant[4];
+  wire queue_take = relay_room & grant[4];
 
   always @(posedge clk) begin
     if (reset) begin
@@ -87,7 +92,7 @@ module mc_drs_arbiter (
       queue_write_q <= 4'd0;
       queue_read_q <= 4'd0;
     end else begin
-      if (fill & any_request) begin
+      if (fill) begin
         above_q <= {|grant[3:0], |grant[2:0], |grant[1:0], grant[0], 1'b0};
       end
       queue_write_q <= queue_write_q + {3'd0, poison_push};
@@ -111,26 +116,34 @@ module mc_drs_arbiter (
 
   always @(posedge clk) begin
     if (reset) begin
-      relay_valid_q <= 1'b0;
-    end else if (fill) begin
-      relay_valid_q <= any_request;
+      relay_count_q <= 2'd0;
+      relay_write_q <= 1'b0;
+      relay_read_q <= 1'b0;
+    end else begin
+      relay_count_q <= relay_count_q + {1'b0, fill} - {1'b0, drain};
+      relay_write_q <= relay_write_q ^ fill;
+      relay_read_q <= relay_read_q ^ drain;
     end
   end
+
+  integer entry;
 
   always @(posedge clk) begin
-    if (fill & any_request) begin
-      relay_tag_q <= grant_tag;
-      relay_poison_q <= grant[4] | |(grant[3:0] & stage_poison);
-      relay_data_q <= grant_data;
+    for (entry = 0; entry < 2; entry = entry + 1) begin
+      if (fill && relay_write_q == entry) begin
+        relay_tag_q[entry] <= grant_tag;
+        relay_poison_q[entry] <= grant[4] | |(grant[3:0] & stage_poison);
+        relay_data_q[entry] <= grant_data;
+      end
     end
   end
 
-  assign offer = relay_valid_q;
-  assign offer_tag = relay_tag_q;
-  assign offer_poison = relay_poison_q;
-  assign offer_data = relay_data_q;
+  assign offer = relay_offer;
+  assign offer_tag = relay_tag_q[relay_read_q];
+  assign offer_poison = relay_poison_q[relay_read_q];
+  assign offer_data = relay_data_q[relay_read_q];
 
-  assign busy = queue_offer | relay_valid_q;
+  assign busy = queue_offer | relay_offer;
 
   // The checks start after four edges in a row with the reset held, so that
   // neither the power-up state nor a reset synchroniser that powers up at 0

@@ -1,8 +1,8 @@
 `include "trachyte_defs.vh"
 
 // Same-bank refresh. The timer starts at REF_PHASE and restarts from tREFIsb
-// at every REFsb, so refreshes stay exactly tREFIsb apart and bank b steps 0 to
-// 3. Ahead of each REFsb the bank index first takes no more ACT or WR, then no
+// at every REFsb, so refreshes are tREFIsb apart unless one comes late, and
+// bank b steps 0 to 3. Ahead of each REFsb the bank index first takes no more ACT or WR, then no
 // more commands at all, is closed with one PREsb and refreshed when the timer
 // runs out.
 module mc_refresh (
