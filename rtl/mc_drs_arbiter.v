@@ -2,7 +2,7 @@
 // poisoned completions from P1. The grant depends on registers only. The
 // granted line goes into a two-entry relay, which splits the trip from the
 // buffer columns to the DRS pin register into two cycles. The relay takes a
-// line whenever it held fewer than two, so neither the grant nor the relay's
+// line whenever it holds fewer than two, so neither the grant nor the relay's
 // load enables wait for s2m_drs_ready, and one DRS a cycle still leaves.
 module mc_drs_arbiter (
   input  wire          clk,
@@ -126,11 +126,13 @@ module mc_drs_arbiter (
     end
   end
 
+  // The free entry loads whether or not a line is granted, so that its
+  // 529 load enables come from the count and pointer registers alone.
   integer entry;
 
   always @(posedge clk) begin
     for (entry = 0; entry < 2; entry = entry + 1) begin
-      if (fill && relay_write_q == entry) begin
+      if (relay_room && relay_write_q == entry) begin
         relay_tag_q[entry] <= grant_tag;
         relay_poison_q[entry] <= grant[4] | |(grant[3:0] & stage_poison);
         relay_data_q[entry] <= grant_data;
