@@ -389,6 +389,32 @@ violations.
      - 94,653 final
      - 68% after the tree
      - 16,756 at the tree, 261 in the repair stage
+   * - p11
+     - ``mc_channel``
+     - 125b17d (the same partition RTL as dbe9039 but for a comment)
+     - GDS; whole sign-off run in ``p11_partition_repairs.rst``; the seven repairs, read-data crossing 32 deep
+     - +11.8 placed, +11.8 after the tree, -22.3 on the global routes and +0.3 after repair, -25.4 routed and +7.9 after the routed-database repair, +5.0 final (flow's extraction)
+     - 0 placed
+     - +4.5 after the tree, +2.0 on the global routes, -8.9 routed, +5.4 final
+     - +384.5 placed (every scan flop timed)
+     - 0 after 2 extra iterations
+     - 22,171 after the first pass, 0 after the seventh (61 min, eight threads); 0 after the repair stage's route (one DRT-1231 restart)
+     - 76,156 final (61,256 synthesized)
+     - 62.3% routed
+     - 2,530 (2,196 at the tree, 157 on the global routes, 177 on the routed database)
+   * - t16e
+     - ``trachyte_mc``
+     - 39a6942 and dbe9039
+     - placement and tree only, on views of p11 after its tree (an estimate, not routed): the repairs, the DRS relay, die 625.37 x 315.09 um
+     - -174.9 placed with ideal clocks (the DFI input budget; core_clk group -101.5 at the port's skid register); after the tree -433.2 with a one-entry relay, -271.0 with two entries (the relay's load enables, mended in dbe9039)
+     - -12,913 placed
+     - -163.4 after the tree (flow's session of SS and FF)
+     - +318.7 placed
+     - not routed
+     - not routed
+     - 73,783 placed
+     -
+     - 14,047 at the tree (two-entry relay), 13,134 with one entry
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
 first bench runs and the RTL faults they found), ``t2_top_place.rst`` (the top's DRS path

@@ -1,0 +1,87 @@
+Run p11: the partition on the repaired RTL
+==========================================
+
+Run p11 lays out ``mc_channel`` again on the RTL with the repairs of run b5:
+the read-data crossing is 32 deep, the DFI port presents write data at WR
+plus WRLAT for every WRLAT, a PRE waits for tRCD, and the channel state
+crosses as Gray-coded register bits. The flow scripts are those of p10, and
+the shift constraints now hold SE of the scan flops at 1 instead of
+``scan_en``. The run used commit 125b17d, whose partition RTL equals that of
+dbe9039 but for a comment in ``mc_refresh.v``.
+
+The crossing adds 16 words of 263 bits, so the synthesized netlist grew from
+50,611 to 61,256 cells (9,413 um2, 57% of it in flops), and the core, sized
+as before for 62% after a growth of 1.15, went from 129.71 x 123.39 um to
+145.15 x 137.97 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p10
+     - p11
+   * - cells synthesized
+     - 50,611
+     - 61,256
+   * - placed, func and shift, SS, ideal clocks
+     - +17.7 ps, +448.4 ps
+     - +11.8 ps, +384.5 ps
+   * - after the tree, setup and hold
+     - +10.9 ps, +5.0 ps
+     - +11.8 ps, +4.5 ps (2,196 hold buffers)
+   * - global routes, after repair
+     - +4.5 ps, +1.5 ps
+     - +0.3 ps, +2.0 ps (157 hold buffers), no overflow
+   * - detailed route, eight threads
+     - 0 violations after seven passes, 59 minutes
+     - 22,171, 3,696, 2,764, 92, 2, 1, then 0 after seven passes, 61 minutes
+   * - routed, flow's extraction at SS
+     - -28.6 ps setup, +1.0 ps hold
+     - -25.4 ps setup, -8.9 ps hold
+   * - repair stage on the routed database
+     - +0.6 ps setup, +5.3 ps hold
+     - +7.9 ps setup, +5.0 ps hold (177 hold buffers, 5 buffers on 3 nets),
+       route 557, 24, then 0 violations after one DRT-1231 restart
+   * - final, flow's extraction at SS
+     - +0.6 ps, +5.3 ps
+     - +5.0 ps, +5.4 ps
+   * - cells routed, utilization
+     - 62,330, 61.8%
+     - 76,156, 62.3%
+
+The repair stage's route stopped once on a pin without an access point and
+was run again with those nets' wires removed, as the stage does:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_rd_fifo.storage\[0\]\[233\]$_DFFE_PP_/D does not have access point
+
+The whole flow took 142 minutes, 61 of them in detailed routing and 46 in
+the repair stage.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   checks/level_targets.tcl on the routed p11 (flow's SPEF)
+   pass  SLVT 996 of 76156 cells (1.3%, limit 28%)
+   pass  utilization 62.3% (12443 um2 of cells on 19958 um2 of core outside macros), target 62.0%
+   pass  16986 of 18468 flops behind a regional gate (92.0%, limit 85%)
+   pass  core_clk insertion delay 307.2 ps at u_cpl_fifo.rd_ptr_bin[0]$_SDFFE_PP0P_/CLK (limit 595 ps, 5657 flops)
+   pass  core_clk skew 38.0 ps, u_wd_fifo.storage[2][28]$_DFFE_PP_/CLK at 269.2 ps to u_cpl_fifo.rd_ptr_bin[0]$_SDFFE_PP0P_/CLK (limit 80 ps)
+   pass  ch_clk insertion delay 355.9 ps at u_rd_fifo.storage[30][76]$_DFFE_PP_/CLK (limit 595 ps, 12811 flops)
+   pass  ch_clk skew 45.3 ps, u_wd_fifo.rd_data_q[67]$_DFFE_PP_/CLK at 310.6 ps to u_rd_fifo.storage[30][76]$_DFFE_PP_/CLK (limit 80 ps)
+   pass  ch_clk trunk spread 4.9 ps over 3 gates (limit 30 ps)
+   pass  core_clk trunk spread 0.0 ps over 2 gates (limit 30 ps)
+   mc_channel targets: all passed
+
+SCAN_RESULT
+
+Sign-off
+--------
+
+SIGNOFF_RESULT
+
+Not run on p11: flat timing with the top (the top has not been laid out on
+this RTL) and the hand-off views (``make views``).
