@@ -1159,6 +1159,7 @@ module tb_tests (
                      request_accepted_count - accepted_before));
     beats_withheld = 0;
     drain();
+    return_below_last();
 
     // beats offered ahead of their headers
     for (int i = 0; i < 200; i++) begin
@@ -1175,6 +1176,49 @@ module tb_tests (
     return_stream(20000, 60);
     drain();
     return_stream(12000, 100);
+  endtask
+
+  // Read data that returns below the last read-return line picked, with nothing pending above it.
+  // Read-return lines are handed out lowest first. With DRS held, 44 MemRd to channel 0 take
+  // lines 0 to 43, a MemRd behind a MemWr whose beat is held takes line 44, and four more take
+  // lines 45 to 48. Once DRS is let go, the search goes up to line 48 while line 44 still waits
+  // for its data, so the line must be found when the search starts again from the bottom.
+  // Reads of channel 1 fill the DRS path first, so that no line of channel 0 leaves the buffer
+  // and is handed out again while DRS is held.
+  task automatic return_below_last();
+    stimulus_c reads [$];
+    stimulus_c late;
+    bit [45:0] shared;
+    int waited;
+    drs_mode = SINK_NEVER;
+    for (int i = 0; i < 4; i++)
+      void'(issue(OP_READ, address_of(0, 1, {16'd210, 2'd1, 6'd0, 3'(i)})));
+    cycles(200);
+    for (int i = 0; i < 44; i++)
+      reads.push_back(issue(OP_READ, address_of(0, 0, {16'd210, 2'd1, 6'(i / 8), 3'(i % 8)})));
+    foreach (reads[i])
+      wait_accepted(reads[i], 1000, "MemRd with DRS held");
+    beats_withheld = 1;
+    shared = address_of(0, 0, {16'd211, 2'd1, 6'd0, 3'd0});
+    void'(issue(OP_WRITE, shared));
+    late = issue(OP_READ, shared);
+    for (int i = 1; i <= 4; i++)
+      reads.push_back(issue(OP_READ, address_of(0, 0, {16'd211, 2'd1, 6'd0, 3'(i)})));
+    wait_accepted(reads[reads.size() - 1], 500, "MemRd behind a held beat");
+    cycles(300);
+    drs_mode = SINK_ALWAYS;
+    cycles(300);
+    beats_withheld = 0;
+
+    waited = 0;
+    while (read_by_tag.exists(late.tag) && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (read_by_tag.exists(late.tag))
+      fail($sformatf("%s: no DRS 1000 cycles after its beat, with no other read of the channel pending",
+                     late.record.describe()));
+    drain();
   endtask
 
   // channel resets
