@@ -404,8 +404,12 @@ Runs
        with late beats over all ranges. For each range in turn, NDR held back
        for 300 cycles under 40 MemWr through it. A MemRd right behind a MemWr
        whose beat is 0 to 8 cycles late must still meet the 16-cycle open-row
-       latency. 17 MemWr with beats held back: exactly 16 accepted. Beats
-       offered ahead of their headers. Last, with a PHY read latency of 12,
+       latency. 17 MemWr with beats held back: exactly 16 accepted. With DRS
+       held, MemRd fill read-return lines 0 to 48 of channel 0, line 44 going
+       to a MemRd behind a MemWr whose beat is held. Its data then returns
+       below the last line picked with none pending above, and its DRS must
+       come within 1,000 cycles of the beat. Beats offered ahead of their
+       headers. Last, with a PHY read latency of 12,
        one MemRd offered in every cycle to sequential lines of range 0, for
        20,000 cycles with ``s2m_drs_ready`` high in 60% of the cycles at
        random and then for 12,000 cycles with it always high. A MemRd fails
@@ -525,6 +529,24 @@ buffer and the mutant give the same outputs under the buffer's own checks on
 its callers (``abc pdr``) had not ended after 20 minutes, so the mutant is
 undecided, neither caught nor shown equivalent.
 
+The RTL of commit 4bff41e, whose read-return buffer searches round the
+buffer from above the last line picked, gives the top another draw. Its
+survivors were 6, 8, 12, 13, 20 and 28 (24 of 30). Mutant 12 is the only new
+one, and a new step of ``backpressure`` catches it (table below). With
+that step the draw catches 25 of 30 over all modules (83.3%, still below the
+bar and open in ``signoff/pending``) and 16 of 20 in control logic (80%).
+Mutant 6 is mutant 7 of the gate table below, mutants 13 and 28 are those of
+that table, mutant 20 is mutant 21 of the table after it, and mutant 8 is the
+write buffer's used flag above. For mutant 8 the buffer was also set beside its
+mutant in a copy, with the buffer's checks on its callers as assumptions and
+the relation between the two copies' used, present and dropped flags as
+helper assertions. k-induction (``smtbmc z3``, depth 4) then shows the same
+outputs, and the same SRAM pins outside reset, in about a minute. Without
+those assumptions a beat into line 5 before line 5 is allocated tells the two
+apart, and no sequence at the ports sends one, because the top pairs each
+beat with an allocated MemWr line. Signoff's own proof runs on the whole top
+with 20 s of CPU and ends without a verdict.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 38 52
@@ -543,6 +565,16 @@ undecided, neither caught nor shown equivalent.
        MemRd". A translation is left behind only when one is written in the
        last cycle or two before the reset takes hold, which two of the four
        resets achieve.
+   * - 12
+     - Bit 23 of level 2 of column 0's lowest-first read-return search is
+       inverted. That bit tells node 11 whether lines 44 and 45 or lines 46
+       and 47 hold the first pending line.
+     - ``backpressure``, its step on a line below the last one picked. The
+       search is used only when no pending line lies above the last line
+       picked, and names line 46 for line 44, so the line is never picked:
+       "MemRd tag 016a addr 0100069a000a (ch0 bg0 ba1 row 00d3 col 0): no
+       DRS 1000 cycles after its beat, with no other read of the channel
+       pending"
 
 Four survivors only hold a regional clock gate open. The registers behind a
 gate keep their values while it is closed, so a gate that stays open changes
@@ -1045,9 +1077,11 @@ which opens around a refresh), and most for the whole window. The probes saw at 
 crossing, 5 of 8 in a translation crossing and 15 of 16 in a write-data
 crossing. In ``boundary_reset`` between 4 and 7 transfers on each link of each
 channel met a crossing that a reset had just closed, and a flush or a core
-reset followed every one. The rows of ``backpressure`` and ``config`` come
-from commit cafb82a, which added the read-return streams to the first and the
-write latency and tRCD steps to the second. All sixteen runs pass there.
+reset followed every one. The row of ``config`` comes from commit cafb82a,
+which added the write latency and tRCD steps to it, and all sixteen runs pass
+there. The row of ``backpressure`` comes from commit 088fca0, which added the
+step on a read-return line below the last one picked, and all sixteen runs
+pass there too.
 
 .. list-table::
    :header-rows: 1
@@ -1081,7 +1115,7 @@ write latency and tRCD steps to the second. All sixteen runs pass there.
      - 0
      -
    * - ``backpressure``
-     - 48 us
+     - 49 us
      - 9
      - 9.111 to 9.871 ns
    * - ``reset_channel``
