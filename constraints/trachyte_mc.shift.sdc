@@ -53,14 +53,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift: every scan flop takes SI and every regional gate is open. The case
 # goes on the flops' SE pins and not on scan_en, because an ICG whose SE is
 # held at 1 passes no clock edge in OpenSTA, which would leave every gated
-# flop untimed. scan_en is 1 for the whole of shift, so the false path below
-# states for the gates what the case states for the flops. The synthesized
-# netlist has no scan flops yet, so it gets no case.
+# flop untimed. scan_en itself is timed as an input and opens every gate.
+# The synthesized netlist has no scan flops yet, so it gets no case.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops] > 0} {
     set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 }
-set_false_path -from [get_ports scan_en]
 
 # The DFI byte masks are always 0, and each partition ties them low, so its
 # timing view has no arc to them. The constant is stated on the partition

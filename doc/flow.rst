@@ -270,7 +270,8 @@ is on the SE pins of the scan flops instead, and ``scan_en`` is timed as an
 input, because an ICG whose SE is held at 1 passes no clock edge in OpenSTA
 and its flops would go untimed. The flow lifts the functional case in placement, so that the shift paths into SI are
 timed and can get their hold repair. ``scan_en`` switches only between shift
-bursts, so its own setup is left out there. The SDCs set propagated clocks
+bursts, so its own paths are bounded there to half a shift cycle (5 ns),
+which leaves room in the shift budget. The SDCs set propagated clocks
 once ``::clock_tree_built`` is 1, which a later clock tree stage sets before
 it reads them again. The partition's timing view is written with
 ``::timing_model_view`` set, which leaves out the driving cell, because

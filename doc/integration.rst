@@ -444,10 +444,10 @@ port. Every port is registered next to its pin.
      - as ``func``
 
 In ``shift`` every budget is 40% of its clock's period. ``scan_en`` is 0 in
-``func`` by case analysis. In ``shift`` it is an input on ``core_clk`` (and
-on ``ch_clk`` in the partition), and the SE pins of the scan flops are held at
-1 by case analysis, because an ICG whose SE is held at 1 passes no clock edge
-in static timing. The ``dfiN_wrdata_mask``
+``func`` by case analysis. In ``shift`` the SE pins of the scan flops are
+held at 1 by case analysis, because an ICG whose SE is held at 1 passes no
+clock edge in static timing, and ``scan_en`` is an input on ``core_clk``
+(and on ``ch_clk`` in the partition) with the shift budget of 40%. The ``dfiN_wrdata_mask``
 outputs are always 0 and are held constant by case analysis on the
 partition pins that drive them.
 

@@ -6,9 +6,10 @@ read_sdc constraints/$level.func.sdc
 
 # scan_en stays free here, so that the shift paths are timed and repaired
 # along with the functional ones. It switches only between shift bursts, so
-# its own setup is left to the shift mode.
+# its own paths get a bound of half a shift cycle rather than the functional
+# budget, which leaves the shift mode's 40% input budget room.
 unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+set_max_delay 5000 -from [get_ports scan_en]
 set_max_fanout $place_max_fanout [current_design]
 
 

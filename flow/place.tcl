@@ -4,7 +4,7 @@ read_db $out/6_stitch.odb
 restrict_cells
 read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+set_max_delay 5000 -from [get_ports scan_en]
 set_max_fanout $place_max_fanout [current_design]
 
 

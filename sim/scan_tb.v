@@ -126,8 +126,6 @@ module scan_tb;
   endgenerate
 
   // scan_en steady through the shift
-  // The shift constraints take no path from scan_en, which holds only while
-  // it stays 1 for as long as the chains shift.
   reg scan_enable_moved = 1'b0;
 
   always @(scan_enable)
