@@ -76,12 +76,67 @@ Own checks
    pass  core_clk trunk spread 0.0 ps over 2 gates (limit 30 ps)
    mc_channel targets: all passed
 
-SCAN_RESULT
+The scan shift simulation of the routed netlist (``make sim-scan-mc_channel``)
+passes on both chains (5,561 and 12,723 flops). With ``scan_en`` moved by
+0.1 ns between two clock edges during the shift, in a copy of the bench on
+p11's database after the tree, the chains still passed and the run ended in
+SCAN FAIL on the new check that ``scan_en`` stays 1 while the chains shift.
 
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The whole run (``signoff run signoff/mc_channel.toml -j 8 --record``, 60
+minutes beside other runs) was made on commit dbe9039, whose shift
+constraints still held a false path from ``scan_en``. It passed 25 checks
+and failed one:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  constrained  17 of 19 items passed
+         fail crossings/shift: core_clk to ch_clk: no bound on the paths to _61373_/SE, _61373__clone1/SE and 1316 more; ...
+         fail inputs: 1 inputs are cut in every mode (give an asynchronous one a set_max_delay): scan_en
+   SIGNOFF FAIL mc_channel (not signed off): 25 passed; failed: constrained
+
+Its worst slacks, from the timing reports of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +5.0 ps (``u_tracker.queue_count[2]``)
+     - +13.4 ps
+   * - func, TT
+     - +262.2 ps
+     - +9.4 ps
+   * - func, FF
+     - +314.9 ps
+     - +5.0 ps (SI of ``u_dfi_port.return_line[4][0]``)
+   * - shift, SS to FF
+     - +188.5 ps (a bounded configuration path)
+     - +5.0 ps at FF
+
+The shift hold figures now cover every scan flop. The crossing waivers for the
+Gray-coded channel state passed. The constrained check is answered by the
+shift constraints of commit 5af39c4, which time ``scan_en`` as an input. On
+p11 they give a shift setup miss, read with sta on the final netlist and
+SPEF at SS:
+
+.. code-block:: text
+
+   _83178__clone6/SE (ICGx5_ASAP7_75t_L) 10153.19 10483.53 -330.34 (VIOLATED)
+
+because the flow took ``scan_en``'s setup out of placement and repair and
+left a buffer chain of about 8 ns on it. The flow now bounds those paths to
+5 ns, so the partition has to be laid out again before it can pass.
 
 Not run on p11: flat timing with the top (the top has not been laid out on
 this RTL) and the hand-off views (``make views``).

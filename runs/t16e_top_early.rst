@@ -77,3 +77,10 @@ the flow's session of SS and FF; in a session of SS alone the worst was
 -67.9 ps, on P1's new decode-set registers, which load from the ``cfg_clk``
 range copies while ``cfg_clk`` leaves ran about 95 ps ahead of ``core_clk``
 leaves (545 to 569 ps against 636 to 713 ps).
+
+Placed again on commit 5af39c4, whose flow bounds the paths from ``scan_en``
+to 5 ns and whose shift constraints time ``scan_en`` as an input, the top
+read +352.3 ps in shift (the gates' SE at about 1.4 ns from the pin) and
+-174.9 ps in func, with -50.1 ps in the core_clk group (a write-buffer SRAM's
+data input, then the port's skid register at -30.0 ps). CI's early signoff
+checks pass on its synthesized netlist (exceptions, constrained, sdc).
