@@ -127,8 +127,9 @@ What each reset does
   the channel side of its crossings. DRAM commands in progress are abandoned
   (the PHY and the DRAM are reset with it). Once the core side sees the reset,
   the top completes with a poisoned DRS every outstanding MemRd of channel N
-  that has passed P1 and has no DRS on ``s2m_drs_`` yet. A DRS already offered
-  on ``s2m_drs_`` keeps its data. The top also sends the NDR of every
+  that has passed P1 and whose DRS is still in its read-return buffer. A DRS
+  that has left the buffer for the DRS relay or is offered on ``s2m_drs_``
+  keeps its data. The top also sends the NDR of every
   outstanding MemWr of channel N that has passed P1 once its write data beat
   has arrived (and drops the data), and frees every slot and line of the
   channel. ``FLUSH_COUNT[N]`` counts each MemRd that the flush poisons, each
@@ -239,6 +240,10 @@ Every MemRd gets exactly one DRS and every MemWr exactly one NDR. A MemSpecRd
 never gets an S2M message, and neither does a request with the reserved
 opcode. The tag of either is not used, and is not outstanding after its
 transfer.
+
+A DRS leaves its channel's read-return buffer for a relay of two lines and
+then for the ``s2m_drs_`` output register, so up to three DRS wait beyond the
+buffers while ``s2m_drs_ready`` is low.
 
 .. list-table:: Remap update (``remap_upd_``, west)
    :header-rows: 1
@@ -453,7 +458,8 @@ Same line, same page, same bank, same slot
   waiting request has been served.
 - A slot or line is reused only after the request that held it has completed
   (slot: column command issued, or the MemSpecRd's ACT decided; read-return
-  line: its DRS in the ``s2m_drs_`` output register; write-buffer line: data
+  line: its DRS taken into the DRS relay ahead of the ``s2m_drs_`` output
+  register; write-buffer line: data
   sent to the channel or dropped).
 
 Error cases
