@@ -140,3 +140,9 @@ left a buffer chain of about 8 ns on it. The flow now bounds those paths to
 
 Not run on p11: flat timing with the top (the top has not been laid out on
 this RTL) and the hand-off views (``make views``).
+
+A run of the partition on commit e3f08cd, whose flow bounds the paths from
+``scan_en`` to 5 ns, was taken to its tree (-1.1 ps setup, +5.0 ps hold
+after the tree). Under the current shift constraints its ``scan_en`` paths
+then meet shift setup by 2,083.6 ps at SS (placement parasitics), against the
+330.3 ps miss of p11's routed netlist. It was not routed.

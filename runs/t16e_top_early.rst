@@ -84,3 +84,19 @@ read +352.3 ps in shift (the gates' SE at about 1.4 ns from the pin) and
 -174.9 ps in func, with -50.1 ps in the core_clk group (a write-buffer SRAM's
 data input, then the port's skid register at -30.0 ps). CI's early signoff
 checks pass on its synthesized netlist (exceptions, constrained, sdc).
+
+The tree stage on that placement (the relay's free entry loading on room
+alone) ended at -232.3 ps of setup and -181.4 ps of hold in the flow's
+session of SS and FF. In a session of SS alone, the DRS data paths from the
+relay into the port's DRS register now meet setup (+21.7 ps at
+``u_port.g_section[2].drs_data_q[43]``), and the worst path is the port's own
+load enable from ``s2m_drs_ready`` into the gates of that register, whose
+clock arrives 180 ps before the register's leaves:
+
+.. code-block:: text
+
+   Startpoint: s2m_drs_ready (input port clocked by core_clk)
+   Endpoint: _85232__clone1 (rising clock gating-check end-point clocked by core_clk)
+      18  138.75   80.59   60.03 1213.66 v _85226_/Y (AND2x6_ASAP7_75t_SL)
+                 1125.55  379.23 1592.89 v _85232__clone1/ENA (ICGx5_ASAP7_75t_L)
+                                 -285.35   slack (VIOLATED)
