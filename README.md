@@ -148,8 +148,9 @@ Open, each with its row in `signoff/pending` where signoff judges it:
   after the tree, 160.5 ps on the global routes and 262.1 ps on the final
   layout of run t15. Its worst paths carried the read buffers' DRS lines
   across the die into the port's DRS data register with no register between;
-  the two-entry relay now splits that trip, but has not been laid out in its
-  mended form. The repair stage's own route still cost about 130 ps in t15.
+  the two-entry relay now splits that trip, and after t16e's tree (an
+  estimate on p11's views, -232.3 ps) those paths meet and the port's own DRS
+  load enable from `s2m_drs_ready` leads. The repair stage's own route still cost about 130 ps in t15.
 - `trachyte_mc:electrical`, `trachyte_mc:clocks`: t13's release figures
   (352 slew pins, port skew 101.6 ps); t15 had 284 slew pins at SS.
 - `flat_timing`: t15 at SS -305.8 ps setup, -20.4 ps hold, 190.5 ps of
