@@ -128,8 +128,8 @@ What each reset does
   (the PHY and the DRAM are reset with it). Once the core side sees the reset,
   the top completes with a poisoned DRS every outstanding MemRd of channel N
   that has passed P1 and whose DRS is still in its read-return buffer. A DRS
-  that has left the buffer for the DRS relay or is offered on ``s2m_drs_``
-  keeps its data. The top also sends the NDR of every
+  that has left the buffer for the DRS relay or the ``s2m_drs_`` output
+  register keeps its data. The top also sends the NDR of every
   outstanding MemWr of channel N that has passed P1 once its write data beat
   has arrived (and drops the data), and frees every slot and line of the
   channel. ``FLUSH_COUNT[N]`` counts each MemRd that the flush poisons, each
@@ -242,8 +242,8 @@ opcode. The tag of either is not used, and is not outstanding after its
 transfer.
 
 A DRS leaves its channel's read-return buffer for a relay of two lines and
-then for the ``s2m_drs_`` output register, so up to three DRS wait beyond the
-buffers while ``s2m_drs_ready`` is low.
+then for the ``s2m_drs_`` output register of two entries, so up to four DRS
+wait beyond the buffers while ``s2m_drs_ready`` is low.
 
 .. list-table:: Remap update (``remap_upd_``, west)
    :header-rows: 1

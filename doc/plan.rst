@@ -272,10 +272,16 @@ read. It goes round the buffer from the line after the last one read, so a
 complete line waits for at most one read of each other line. The selected
 line then goes into a relay register between the multiplexer and the DRS pin
 register, because the trip from a column to the north edge took 1,067 ps of
-data at SS in one cycle (run t15). The relay refills in the cycle that the pin
-register takes its line, so one DRS a cycle still leaves. Together the three
-registers add three cycles to the latency of every DRS that leaves a buffer
-column.
+data at SS in one cycle (run t15). The relay takes a line whenever it holds
+fewer than two, so one DRS a cycle still leaves. The DRS pin register has two
+entries, loaded and offered in turn, and an entry loads only while it is
+empty. ``s2m_drs_ready`` then reaches only the entries' valid bits, the two
+pointers and the select of the output multiplexer, and none of the 529 load
+enables: with a single pin register loading on ``~valid | s2m_drs_ready``,
+that input drove the enables of gates whose clock ran 180 ps ahead of their
+registers and missed setup by 285.4 ps after the tree (run t16e). Together
+the three registers add three cycles to the latency of every DRS that leaves
+a buffer column.
 
 Early completion
 ~~~~~~~~~~~~~~~~

@@ -132,38 +132,57 @@ module mc_cxl_port (
   assign m2s_wd_ready = wd_ready_q;
   assign wd_capture = beat_arrive;
 
-  // DRS output register
-  reg        drs_valid_q;
-  reg [15:0] drs_tag_q;
-  reg        drs_poison_q;
+  // DRS output register: two entries, filled and emptied in turn. An entry
+  // loads only while it is empty, so that s2m_drs_ready reaches the valid and
+  // pointer registers and the output multiplexer select, but none of the 529
+  // load enables of the entries. The entry taken frees in the cycle after it
+  // was taken and loads again in the next, while the other entry is offered,
+  // so one DRS a cycle still leaves.
+  reg [1:0]  drs_valid_q;
+  reg        drs_in_q;             // entry that the next offer loads
+  reg        drs_out_q;            // entry offered on s2m_drs_
+  reg [15:0] drs_tag_q [0:1];
+  reg [1:0]  drs_poison_q;
 
-  assign drs_load = ~drs_valid_q | s2m_drs_ready;
+  wire drs_taken = drs_valid_q[drs_out_q] & s2m_drs_ready;
+  wire drs_fill = drs_load & drs_offer;
+
+  assign drs_load = ~drs_valid_q[drs_in_q];
 
   always @(posedge response_clk) begin
     if (reset) begin
-      drs_valid_q <= 1'b0;
-    end else if (drs_load) begin
-      drs_valid_q <= drs_offer;
+      drs_valid_q <= 2'b00;
+      drs_in_q <= 1'b0;
+      drs_out_q <= 1'b0;
+    end else begin
+      drs_valid_q <= (drs_valid_q | ({1'b0, drs_fill} << drs_in_q))
+                   & ~({1'b0, drs_taken} << drs_out_q);
+      drs_in_q <= drs_in_q ^ drs_fill;
+      drs_out_q <= drs_out_q ^ drs_taken;
     end
   end
+
+  integer drs_entry;
 
   always @(posedge response_clk) begin
-    if (drs_load & drs_offer) begin
-      drs_tag_q <= drs_offer_tag;
-      drs_poison_q <= drs_offer_poison;
+    for (drs_entry = 0; drs_entry < 2; drs_entry = drs_entry + 1) begin
+      if (drs_fill && drs_in_q == drs_entry) begin
+        drs_tag_q[drs_entry] <= drs_offer_tag;
+        drs_poison_q[drs_entry] <= drs_offer_poison;
+      end
     end
   end
 
-  assign s2m_drs_valid = drs_valid_q;
-  assign s2m_drs_tag = drs_tag_q;
-  assign s2m_drs_poison = drs_poison_q;
+  assign s2m_drs_valid = drs_valid_q[drs_out_q];
+  assign s2m_drs_tag = drs_tag_q[drs_out_q];
+  assign s2m_drs_poison = drs_poison_q[drs_out_q];
 
   // data sections
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_section
       reg [127:0] write_data_q;
-      reg [127:0] drs_data_q;
+      reg [127:0] drs_data_q [0:1];
 
       always @(posedge section_clk[k]) begin
         if (wd_capture) begin
@@ -172,13 +191,16 @@ module mc_cxl_port (
       end
 
       always @(posedge section_clk[k]) begin
-        if (drs_load & drs_offer) begin
-          drs_data_q <= drs_offer_data[128*k +: 128];
+        if (drs_fill & ~drs_in_q) begin
+          drs_data_q[0] <= drs_offer_data[128*k +: 128];
+        end
+        if (drs_fill & drs_in_q) begin
+          drs_data_q[1] <= drs_offer_data[128*k +: 128];
         end
       end
 
       assign wd_data[128*k +: 128] = write_data_q;
-      assign s2m_drs_data[128*k +: 128] = drs_data_q;
+      assign s2m_drs_data[128*k +: 128] = drs_out_q ? drs_data_q[1] : drs_data_q[0];
     end
   endgenerate
 
@@ -205,6 +227,6 @@ module mc_cxl_port (
   assign s2m_ndr_valid = ndr_valid_q;
   assign s2m_ndr_tag = ndr_tag_q;
 
-  assign busy = head_valid_q | skid_valid_q | drs_valid_q | ndr_valid_q;
+  assign busy = head_valid_q | skid_valid_q | (|drs_valid_q) | ndr_valid_q;
 
 endmodule
