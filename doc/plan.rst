@@ -269,19 +269,21 @@ enables. A column still sends at most one line every two cycles, and four
 columns cover one DRS per cycle. The search for the next complete line to read
 is also registered, so a line waits one cycle in the buffer before its SRAM
 read. It goes round the buffer from the line after the last one read, so a
-complete line waits for at most one read of each other line. The selected
-line then goes into a relay register between the multiplexer and the DRS pin
+complete line waits for at most one read of each other line. The selected line
+then goes into a relay register between the multiplexer and the DRS pin
 register, because the trip from a column to the north edge took 1,067 ps of
 data at SS in one cycle (run t15). The relay takes a line whenever it holds
 fewer than two, so one DRS a cycle still leaves. The DRS pin register has two
 entries, loaded and offered in turn, and an entry loads only while it is
-empty. ``s2m_drs_ready`` then reaches only the entries' valid bits, the two
+empty. ``s2m_drs_ready`` then reaches only the entries' valid bits, the
 pointers and the select of the output multiplexer, and none of the 529 load
-enables: with a single pin register loading on ``~valid | s2m_drs_ready``,
-that input drove the enables of gates whose clock ran 180 ps ahead of their
-registers and missed setup by 285.4 ps after the tree (run t16e). Together
-the three registers add three cycles to the latency of every DRS that leaves
-a buffer column.
+enables. Each half section of 64 bits keeps its own copy of the pointer to the
+offered entry, since one select net across the port band took 444 ps through
+five buffers (run t16, placed). With a single pin register loading on ``~valid
+| s2m_drs_ready``, that input drove the enables of gates whose clock ran 180
+ps ahead of their registers and missed setup by 285.4 ps after the tree (run
+t16e). Together the three registers add three cycles to the latency of every
+DRS that leaves a buffer column.
 
 Early completion
 ~~~~~~~~~~~~~~~~

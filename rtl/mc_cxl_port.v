@@ -178,11 +178,16 @@ module mc_cxl_port (
   assign s2m_drs_poison = drs_poison_q[drs_out_q];
 
   // data sections
+  // Each half section has its own copy of the offered entry's pointer, which
+  // selects its 64 output multiplexers, so that no select net spans the port
+  // band.
   genvar k;
+  genvar h;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_section
       reg [127:0] write_data_q;
       reg [127:0] drs_data_q [0:1];
+      reg [1:0]   out_q;
 
       always @(posedge section_clk[k]) begin
         if (wd_capture) begin
@@ -199,8 +204,20 @@ module mc_cxl_port (
         end
       end
 
+      always @(posedge section_clk[k]) begin
+        if (reset) begin
+          out_q <= 2'b00;
+        end else begin
+          out_q <= out_q ^ {2{drs_taken}};
+        end
+      end
+
       assign wd_data[128*k +: 128] = write_data_q;
-      assign s2m_drs_data[128*k +: 128] = drs_out_q ? drs_data_q[1] : drs_data_q[0];
+
+      for (h = 0; h < 2; h = h + 1) begin : g_half
+        assign s2m_drs_data[128*k + 64*h +: 64] =
+          out_q[h] ? drs_data_q[1][64*h +: 64] : drs_data_q[0][64*h +: 64];
+      end
     end
   endgenerate
 
