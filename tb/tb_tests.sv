@@ -1191,12 +1191,14 @@ module tb_tests (
   endtask
 
   // Read data that returns below the last read-return line picked, with nothing pending above it.
-  // Read-return lines are handed out lowest first. With DRS held, 44 MemRd to channel 0 take
-  // lines 0 to 43, a MemRd behind a MemWr whose beat is held takes line 44, and four more take
-  // lines 45 to 48. Once DRS is let go, the search goes up to line 48 while line 44 still waits
-  // for its data, so the line must be found when the search starts again from the bottom.
-  // Reads of channel 1 fill the DRS path first, so that no line of channel 0 leaves the buffer
-  // and is handed out again while DRS is held.
+  // Read-return lines are handed out lowest first. Reads of channel 1 fill the DRS path first, so
+  // that no line of channel 0 leaves the buffer and is handed out again while DRS is held. Two
+  // MemRd to channel 0 then take lines 0 and 1, and their data fill the buffer's SRAM stage and
+  // output register, so that no other line is picked while DRS is held: a line picked then ahead
+  // of a lower one whose data came back later would leave that lower line to be picked last.
+  // 42 MemRd take lines 2 to 43, a MemRd behind a MemWr whose beat is held takes line 44, and four
+  // more take lines 45 to 48. Once DRS is let go, the search goes up to line 48 while line 44 still
+  // waits for its data, so the line must be found when the search starts again from the bottom.
   task automatic return_below_last();
     stimulus_c reads [$];
     stimulus_c late;
@@ -1206,7 +1208,10 @@ module tb_tests (
     for (int i = 0; i < 4; i++)
       void'(issue(OP_READ, address_of(0, 1, {16'd210, 2'd1, 6'd0, 3'(i)})));
     cycles(200);
-    for (int i = 0; i < 44; i++)
+    for (int i = 0; i < 2; i++)
+      reads.push_back(issue(OP_READ, address_of(0, 0, {16'd209, 2'd1, 6'd0, 3'(i)})));
+    cycles(200);
+    for (int i = 0; i < 42; i++)
       reads.push_back(issue(OP_READ, address_of(0, 0, {16'd210, 2'd1, 6'(i / 8), 3'(i % 8)})));
     foreach (reads[i])
       wait_accepted(reads[i], 1000, "MemRd with DRS held");
