@@ -412,8 +412,9 @@ Runs
        for 300 cycles under 40 MemWr through it. A MemRd right behind a MemWr
        whose beat is 0 to 8 cycles late must still meet the 16-cycle open-row
        latency. 17 MemWr with beats held back: exactly 16 accepted. With DRS
-       held, MemRd fill read-return lines 0 to 48 of channel 0, line 44 going
-       to a MemRd behind a MemWr whose beat is held. Its data then returns
+       held, two MemRd of channel 0 take read-return lines 0 and 1 and fill
+       the buffer's SRAM stage and output register, then MemRd fill lines 2
+       to 48, line 44 going to a MemRd behind a MemWr whose beat is held. Its data then returns
        below the last line picked with none pending above, and its DRS must
        come within 1,000 cycles of the beat. Beats offered ahead of their
        headers. Last, with a PHY read latency of 12,
@@ -553,6 +554,31 @@ those assumptions a beat into line 5 before line 5 is allocated tells the two
 apart, and no sequence at the ports sends one, because the top pairs each
 beat with an allocated MemWr line. Signoff's own proof runs on the whole top
 with 20 s of CPU and ends without a verdict.
+
+The draw on commit 5af39c4 left mutant 7 as a survivor: ``lower_valid_q``
+of a read-return buffer set at every half of read data instead of the lower
+half only. The flag feeds only the buffer's busy output, which wakes its
+column's gate and, a cycle later, the port band's gates, so no port shows
+it. Applied by hand to a copy of the RTL in every column, with the two
+assertions of the buffer that read the flag removed (signoff's mutants run
+without assertions), ``boundary_gates`` fails ("gate column0 closed for at
+most 0 cycles in a row while idle (round 0)", and the same line for the
+other columns and the port gates) and ``workload`` passes.
+
+The draw on commit e748690 (CI), whose DRS pin register holds two entries,
+catches 23 of 30 over all modules and 17 of 20 in control logic: mutant 12
+survived again. The step on a line below the last one picked relied on
+lines 0 to 43 being picked in order once DRS was let go. With DRS held,
+column 0 had picked lines 0 and 2 into its SRAM stage and output register
+while line 1's data was still on its way, so after the release the search
+went up to line 48 and then back to line 1, and line 44's data found line
+1 as the last line picked and was found by the search from above. The step
+now sends two MemRd first, whose lines fill the stage and the output
+register before the other reads are sent, so that no line is picked while
+DRS is held. On a copy of the RTL with mutant 12 in column 0's pending
+search alone the step fails ("MemRd tag dc0f addr 0100069a0027 (ch0 bg0 ba1
+row 00d3 col 0): no DRS 1000 cycles after its beat, with no other read of
+the channel pending"), and the bench passes on the RTL (commit a4cfa13).
 
 .. list-table::
    :header-rows: 1

@@ -415,6 +415,32 @@ violations.
      - 73,783 placed
      -
      - 14,047 at the tree (two-entry relay), 13,134 with one entry
+   * - p12
+     - ``mc_channel``
+     - e3f08cd (the partition RTL, constraints and flow of a4cfa13)
+     - GDS; whole sign-off run in ``p12_partition_scan_bound.rst``; the flow bounds ``scan_en`` to 5 ns
+     - +21.9 placed, -1.1 after the tree, -47.3 on the global routes and +5.6 after repair, -14.9 routed and +7.3 after the routed-database repair, +6.1 final (flow's extraction); +6.1 at SS in signoff
+     - 0 placed
+     - +5.0 after the tree, +1.3 on the global routes, -1.5 routed, +5.7 final; +3.9 at TT and FF in signoff
+     - +478.1 placed; +174.1 at SS in signoff
+     - 0
+     - 31,229 after the first pass, 0 after the sixth (65 min, eight threads); 0 after the repair stage's route (two DRT-1231 restarts)
+     - 76,176 final (61,256 synthesized)
+     - 62.4% routed
+     - 2,558 (2,080 at the tree, 346 on the global routes, 132 on the routed database)
+   * - t16
+     - ``trachyte_mc``
+     - 2b7d81a
+     - placement, tree and global routes only, on views of p12's global-route database (an estimate, not routed): the two-entry DRS pin register
+     - -80.0 placed with ideal clocks (the DFI input budget; core_clk group -63.2 at a write-buffer SRAM's data input, ``s2m_drs_data`` -27.8); -170.3 after the tree at SS alone (gate enables with 1.3 to 1.8 ns slews); -380.2 on the global routes, -146.0 after repair
+     - -10,193 placed
+     - -47.9 after the tree at SS alone; -147.7 on the global routes after repair (flow's session of SS and FF)
+     - +335.6 placed
+     - 0
+     - not routed
+     - 75,961 placed
+     - 67% after the tree
+     - 13,820 at the tree
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
 first bench runs and the RTL faults they found), ``t2_top_place.rst`` (the top's DRS path
@@ -440,11 +466,15 @@ depth-16 partition to GDS and its whole sign-off run),
 ``b4_mutants.rst`` (the survivors of the top's new draw, the gate checks,
 and a mutants check cut from 2,104 s to 1,347 s), and ``b5_repairs.rst``
 (seven repairs to the RTL and the shift constraints, each with the test that
-failed before it). The layout pictures are ``mc_channel_place.png`` (placed, run p10) and
+failed before it), ``p11_partition_repairs.rst`` and ``t16e_top_early.rst``
+(the partition and an early top on those repairs), ``p12_partition_scan_bound.rst``
+(the partition with its ``scan_en`` paths bounded, and its whole sign-off run)
+and ``t16_top_drs_register.rst`` (an early top on the two-entry DRS pin
+register). The layout pictures are ``mc_channel_place.png`` (placed, run p12) and
 ``trachyte_mc_place.png`` (placed, run t15), ``mc_channel_route.png``
-(routed, run p10) and ``trachyte_mc_route.png`` (final layout, run t15), and the
+(routed, run p12) and ``trachyte_mc_route.png`` (final layout, run t15), and the
 pictures by unit, ``mc_channel_units.png`` and ``mc_channel_clock.png``
-(run p10 after the tree: core side red, tracker blue, bank state, picker
+(run p12 after the tree: core side red, tracker blue, bank state, picker
 and refresh green, channel side of the crossings and DFI port orange,
 reset and configuration purple, other cells grey; clock trunks red and
 regional gates blue) and ``trachyte_mc_units.png`` and

@@ -1,19 +1,19 @@
 name,figure,value
 mc_channel,bench_drs_bytes_per_cycle,61.31
 mc_channel,bench_write_bytes_per_cycle,63.94
-mc_channel,cell_area_um2,12390.9
+mc_channel,cell_area_um2,12391.8
 mc_channel,core_area_um2,19957.7
 mc_channel,die_area_um2,21197.3
-mc_channel,excepted_endpoints,5225
-mc_channel,exceptions,19
-mc_channel,hold_slack_ns,0.005005
+mc_channel,excepted_endpoints,3552
+mc_channel,exceptions,18
+mc_channel,hold_slack_ns,0.00389
 mc_channel,max_delays_ns,1
 mc_channel,period_ns,1
-mc_channel,power_mw,20.2253
-mc_channel,setup_slack_ns,0.005005
+mc_channel,power_mw,20.0934
+mc_channel,setup_slack_ns,0.006122
 mc_channel,synth_cells,61256
-mc_channel,timed_endpoints,78002
-mc_channel,wire_length_um,527166
+mc_channel,timed_endpoints,79705
+mc_channel,wire_length_um,531417
 trachyte_mc,bench_drs_bytes_per_cycle,61
 trachyte_mc,bench_write_bytes_per_cycle,63.94
 trachyte_mc,cell_area_um2,12594.7

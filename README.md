@@ -46,49 +46,52 @@ the read-return buffer searches round its lines, the read-data crossing is 32
 deep for a PHY read latency of up to 48 cycles, the DFI port drives write data
 at WRLAT 0 and 1, a PRE waits for tRCD, the channel state crosses as
 Gray-coded register bits, and the shift constraints time every scan flop. A
-two-entry relay now sits between the DRS arbiter and the port's DRS register
-(run t16e). The partition is laid out again on this RTL as run p11
-(`runs/p11_partition_repairs.rst`): its setup and hold pass at every corner in
-both modes (+5.0 ps of setup and +5.0 ps of hold at the worst) and its whole
-signoff run passes 25 checks, but fails the constrained check on a false path
-from `scan_en` in the shift constraints of that run. The constraints that
-replace it time `scan_en` as an input, which p11's unbounded `scan_en` buffer
-chain misses by 330.3 ps; the flow now bounds that chain, and the partition
-must be laid out again. The top has not been laid out on this RTL. Its early
-run t16e, placed and treed against views of p11 after its tree, reads -271.0
-ps after the tree on the first form of the relay, whose load enables were then
-mended (dbe9039), and its outline grows to 625.37 x 315.09 um (197,048 um2)
-with the larger partition, over the 170,000 um2 goal. CI (`.ci/run`) passed on
-a clean clone of 5af39c4 in 19 minutes; later commits change documents,
-records and `signoff/pending` only.
+two-entry relay now sits between the DRS arbiter and the port, and the port's
+DRS pin register has two entries that load only while empty, so that
+`s2m_drs_ready` reaches no load enable of the wide DRS registers (runs t16e
+and t16).
+
+The partition is laid out on this RTL as run p12
+(`runs/p12_partition_scan_bound.rst`), with the flow now bounding the paths
+from `scan_en`: its whole signoff run on commit a4cfa13 passes every check
+but one item, which asks to remove the `mc_channel:slack` pending row now that
+slack passes (removed since): setup +6.1 ps and hold +3.9 ps at the worst of
+both modes and three corners. Its own target checks and scan shift pass, and
+its hand-off views are written and read back (`make views`, partition only).
+The top has not been laid out to the end on this RTL and p12: its early runs
+t16e and t16 stop at the tree and the global routes, and t16 reads -146.0 ps
+of setup on the global routes, where the DRS arbiter's grant fans out to the
+data multiplexers of the four columns; the outline grows to 625.37 x 315.09
+um (197,048 um2) with the larger partition, over the 170,000 um2 goal. CI
+(`.ci/run`) passed on a clean clone of e748690 in 21 minutes.
 
 ## Targets and measured results
 
 Each run has a record in `runs/` and a row in `runs/README.rst`. Partition
-figures are of run p11 on commit 125b17d (whose partition RTL is that of main
-but for a comment, while the flow has since bounded `scan_en`) and its
-signoff run on dbe9039; top figures of t13 on
-91f400e with the flow scripts of 3bc42f7, of t14 on 9a19c62, and of t15 on
+figures are of run p12 on commit e3f08cd (whose partition RTL, constraints and
+flow are those of main) and its whole signoff run on a4cfa13; top figures of
+t13 on 91f400e with the flow scripts of 3bc42f7, of t14 on 9a19c62, of t15 on
 c7f9f02's RTL with the flow scripts of 574e341 (the flow's own extraction and
-the own checks; t15 has had no signoff run). No top has been laid out on the
-partition of p11 or the repaired RTL; t16e is an estimate to the tree.
+the own checks; t15 has had no whole signoff run), and of the early runs t16e
+and t16 (estimates on views of the partition before routing). No top has been
+laid out to the end on the partition of p12 or the repaired RTL.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | DRS throughput, workload | at least 60 bytes a cycle | 61.31 at a PHY read latency of 48 channel cycles (61.00 at 18 before the read-data crossing went to 32) | bench, 5f061d7 |
-| Partition cells | 100,000 ceiling | 61,256 synthesized, 76,156 routed (p10: 50,611 and 62,330) | p11 |
+| Partition cells | 100,000 ceiling | 61,256 synthesized, 76,176 routed (p10: 50,611 and 62,330) | p12 |
 | Top cells | 100,000 ceiling | 51,724 synthesized, 91,984 placed in the final layout (t13); 53,724 and 94,653 (t15) | t13, t15 |
-| Die area (goal) | at most 170,000 um2 | 168,255 um2 (564.46 x 298.08 um), goal passes in signoff (t13); 197,048 um2 (625.37 x 315.09 um) on p11's partition (miss) | t13, t16e |
+| Die area (goal) | at most 170,000 um2 | 168,255 um2 (564.46 x 298.08 um), goal passes in signoff (t13); 197,048 um2 (625.37 x 315.09 um) on the partition of p11 and p12 (miss) | t13, t16e, t16 |
 | Channels between partitions | at most 8 um | 7.67 um | t13 |
-| Partition utilization | 62% | 62.3% routed (own check) | p11 |
-| Partition setup and hold, SS to FF, both modes | 0 ps | +5.0 ps setup and +5.0 ps hold (signoff, shift constraints of dbe9039); shift setup -330.3 ps at SS under the current shift constraints (sta, miss) | p11 |
-| Partition insertion delay | 595 ps | core_clk 307.2 ps, ch_clk 355.9 ps routed | p11 |
-| Skew within the partition | 80 ps | core_clk 38.0 ps, ch_clk 45.3 ps routed | p11 |
-| Partition port skew | 50 ps | clocks check passes (signoff) | p11 |
-| Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | routing, DRC, LVS, grid and IR drop pass (signoff) | p11 |
+| Partition utilization | 62% | 62.4% routed (own check) | p12 |
+| Partition setup and hold, SS to FF, both modes | 0 ps | +6.1 ps setup (func, SS) and +3.9 ps hold (TT and FF); shift setup +174.1 ps at SS (signoff) | p12 |
+| Partition insertion delay | 595 ps | core_clk 322.3 ps, ch_clk 354.0 ps routed | p12 |
+| Skew within the partition | 80 ps | core_clk 40.2 ps, ch_clk 43.5 ps routed | p12 |
+| Partition port skew | 50 ps | clocks check passes (signoff) | p12 |
+| Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | routing, DRC, LVS, grid and IR drop pass (signoff) | p12 |
 | Top placed setup, func | no worse than -50 ps before the tree | -69.5 ps with ideal clocks, on the DFI input budget (miss); -15.7 ps in the core_clk group in t14 | t13, t14 |
-| Top setup after the tree | 0 ps | -319.4 ps (t13), -306.0 ps (t14), -112.3 ps (t15), -271.0 ps (t16e, estimate on a relay since mended) (miss) | t13, t14, t15, t16e |
-| Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62), -160.5 ps (t15, c7f9f02) (miss) | t13, t14, t15 |
+| Top setup after the tree | 0 ps | -319.4 ps (t13), -306.0 ps (t14), -112.3 ps (t15), -271.0 ps (t16e, estimate on a relay since mended), -170.3 ps at SS alone (t16, estimate) (miss) | t13, t14, t15, t16e, t16 |
+| Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62), -160.5 ps (t15, c7f9f02), -146.0 ps (t16, 2b7d81a, estimate on p12's global-route views) (miss) | t13, t14, t15, t16 |
 | Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 792.1 ps and 651.9 ps (t13), 717.2 ps and 678.3 ps (t15) in the final layout (miss) | t13, t15 |
 | Skew within the top | 80 ps | core_clk 230.2 ps (t13), 112.0 ps (t15) (miss); cfg_clk 31.2 ps (t13), 37.4 ps (t15) | t13, t15 |
 | Trunk arrivals at the top's gates | within 30 ps | 111.2 ps (t13), 96.0 ps (t15) over 23 gate parts routed (miss); 17.0 ps after t15's tree | t13, t15 |
@@ -98,14 +101,17 @@ partition of p11 or the repaired RTL; t16e is an estimate to the tree.
 | Top setup and hold, final layout | 0 ps | setup -555.4 ps at SS (555 endpoints), hold -27.0 ps at SS and -25.1 ps at FF (signoff, t13); setup -262.1 ps at SS (599 endpoints), -74.6 ps at TT, hold -14.0 ps at FF (signoff --only slack, t15) (miss) | t13, t15 |
 | Top slew and capacitance | 320 ps, Liberty limits | 352 slew pins at SS (worst 619.6 ps), no capacitance pin (signoff, t13); 284 slew pins at SS (worst 474.9 ps), 41 at TT, 40 at FF (signoff --only electrical, t15) (miss) | t13, t15 |
 | Flat timing across the levels, func | 0 ps, 100 ps of skew | t13: SS setup -555.4 ps, hold -27.0 ps, skew 239.6 ps; FF hold -76.8 ps. t15: SS setup -305.8 ps, hold -20.4 ps, skew 190.5 ps; FF setup +28.6 ps, hold -32.7 ps, skew 125.4 ps (miss) | p10 with t13, t15 |
-| Scan shift, all ten chains | every bit | pass on the final netlists (t13); the partition's two chains pass on p11 | t13, p11 |
-| Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the draws of 9a19c62, c7f9f02 and 4bff41e; 24 of 30 (80%) on the draw of 5af39c4 (miss) | b4, t14, t15, CI |
+| Scan shift, all ten chains | every bit | pass on the final netlists (t13); the partition's two chains pass on p12 | t13, p12 |
+| Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the draws of 9a19c62, c7f9f02 and 4bff41e; 24 of 30 (80%) on 5af39c4; 23 of 30 (76.7%) on e748690 (miss) | b4, t14, t15, CI |
 
 ## Closed and open
 
 Closed:
-- The partition on the repaired RTL (p11): every signoff check but
-  constrained (25 of 26), own target checks and scan shift; release 1.0's
+- The partition on the repaired RTL (p12): 25 of the 26 checks of its whole
+  signoff run pass, and slack fails only to ask that its pending row
+  `mc_channel:slack` be removed, which it now is (setup +6.1 ps, hold +3.9
+  ps); own target checks, scan shift of both chains (`make
+  sim-scan-mc_channel`) and its hand-off views, read back. Release 1.0's
   partition p10 passed in full.
 - The seven repairs of `runs/b5_repairs.rst`, each with a bench sequence (or,
   for the channel state crossing, `make check-sync-inputs`) that failed
@@ -113,29 +119,29 @@ Closed:
   interface specification's statements of when a request takes its decode,
   the read-return bound, the largest PHY read latency, legal timing values,
   refresh, channel clocks and the flush.
+- The DRS pin register of two entries (`s2m_drs_ready` reaches no load
+  enable of the wide DRS registers), with the bench passing and 61.31 bytes
+  of DRS a cycle.
 - The top's routing, DRC and LVS on t13's final layout, and its gate-level
   simulation, levels, IR drop and die-area goal (release run of t13).
 - Bench and coverage of both levels, the partition's mutants, the crossing
   FIFO proof, the write buffer's proof, the proof of P1's head decode and the
   protocol models.
 - Hand-off views of both levels, each read back (`make views`), on p10 and
-  t13; not yet on p11.
+  t13, and of the partition on p12.
 - Scan shift of all ten chains on t13's final netlists, and of the
-  partition's two chains on p11 (`make sim-scan-mc_channel`).
+  partition's two chains on p12.
 
 Open, each with its row in `signoff/pending` where signoff judges it:
-- `mc_channel:slack`: p11 misses shift setup by 330.3 ps at SS under the
-  current shift constraints, on its unbounded `scan_en` buffer chain; the
-  flow now bounds it, and the partition is to be laid out again (then also
-  its whole signoff run and views).
-- The top on the repaired RTL and p11's partition has not been laid out, so
-  every top figure below is of t13 or t15, on older RTL and an older
-  partition, and flat timing has not been run on p11.
-- Die area goal (no row yet, since signoff has not read a top outline of
-  this size): the 32-deep read-data crossing grows the partition's
-  core to 145.15 x 137.97 um at 62% utilization, and the outline of four such
-  partitions in a row is 197,048 um2 (t16e floorplan) against the goal of
-  170,000 um2.
+- The whole signoff run of p12 has not been repeated without the
+  `mc_channel:slack` row, so the partition is not yet SIGNOFF PASS on it.
+- The top on the repaired RTL and p12's partition has not been laid out to
+  the end, so every final top figure below is of t13 or t15, on older RTL
+  and an older partition, and flat timing has not been run on p12.
+- `trachyte_mc:goals`: the 32-deep read-data crossing grows the
+  partition's core to 145.15 x 137.97 um at 62% utilization, and the outline
+  of four such partitions in a row is 197,048 um2 (floorplans of t16e and
+  t16) against the goal of 170,000 um2.
 - `top_insertion_delay`, `top_clock_skew`, `top_trunk_spread`,
   `trachyte_mc:clocks`: the partition's `core_clk` reaches its flops about
   300 ps after its pin and the top's trunk reaches the outer partitions'
@@ -146,22 +152,26 @@ Open, each with its row in `signoff/pending` where signoff judges it:
   below them (t15: skew 112.0 ps, against 230.2 ps in t13).
 - `top_cts_setup`, `trachyte_mc:slack`: the top missed setup by 112.3 ps
   after the tree, 160.5 ps on the global routes and 262.1 ps on the final
-  layout of run t15. Its worst paths carried the read buffers' DRS lines
-  across the die into the port's DRS data register with no register between;
-  the two-entry relay now splits that trip, and after t16e's tree (an
-  estimate on p11's views, -232.3 ps) those paths meet and the port's own DRS
-  load enable from `s2m_drs_ready` leads. The repair stage's own route still cost about 130 ps in t15.
+  layout of run t15. The relay and the two-entry DRS pin register took the
+  DRS lines and `s2m_drs_ready` off its worst paths; on t16's global routes
+  (an estimate) the worst, -146.0 ps, is the DRS arbiter's grant fanning out
+  to the data multiplexers of the four columns into the relay, then P1's
+  range compare and the write-buffer SRAMs' data inputs. After the tree the
+  enables of clock gates that the tree stage moved beside their leaves carry
+  slews of over 1 ns until the global-route stage's `repair_design`.
 - `trachyte_mc:electrical`, `trachyte_mc:clocks`: t13's release figures
   (352 slew pins, port skew 101.6 ps); t15 had 284 slew pins at SS.
 - `flat_timing`: t15 at SS -305.8 ps setup, -20.4 ps hold, 190.5 ps of
   skew across the levels; at FF -32.7 ps hold. Flat timing now also fails
   when a flop's data pin has no setup or hold check.
-- `trachyte_mc:mutants:all`: 24 of 30 on the draw of 5af39c4 (CI). Survivor
-  7 holds a read-return column's lower-half flag set and still needs a test.
-  On the draw of 4bff41e (25 of 30) no survivor changed a port: 6, 13 and 28 only hold regional gates open, 20 drops a
-  term that the picker's count of ready write lines always covers, and 8
-  changes no output of the write buffer under its callers' checks (a
-  k-induction run on a copy of the buffer, outside the repository).
+- `trachyte_mc:mutants:all`: 23 of 30 on the draw of e748690 (CI). Survivor
+  12 is caught on a copy of the RTL by the amended `backpressure` step
+  (a4cfa13), which no signoff draw has run yet; survivors 6, 7, 13 and 28
+  only hold regional gates open and fail `boundary_gates` on copies of the
+  RTL; 20 drops a term that the picker's count of ready write lines always
+  covers, and 8 changes no output of the write buffer under its callers'
+  checks (a k-induction run on a copy of the buffer, outside the
+  repository).
 
 ## Tools
 
