@@ -72,3 +72,41 @@ Own checks
    pass  ch_clk trunk spread 9.2 ps over 3 gates (limit 30 ps)
    pass  core_clk trunk spread 1.4 ps over 2 gates (limit 30 ps)
    mc_channel targets: all passed
+
+The scan shift simulation of the routed netlist (``make
+sim-scan-mc_channel``) passes on both chains (5,561 and 12,723 flops), and
+the hand-off views of the partition (``make build/views/mc_channel/MANIFEST.txt``)
+are written and read back.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/mc_channel.toml -j 8 --record``, 56
+minutes beside the top's flow) was made on commit a4cfa13, whose
+``signoff/pending`` still held the row ``mc_channel:slack`` for p11's shift
+setup miss:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 658 s
+         fail pending/*: nothing fails under the pending row mc_channel:slack: remove the row
+   SIGNOFF FAIL mc_channel (not signed off): 25 passed; failed: slack; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Every other check passed (lock, design, size, structure, crossings,
+placement, lvs, equiv, electrical, parasitics, corners, grid, coverage,
+power, bench, routing, exceptions, clocks, constrained, sdc, drc, ir,
+gatesim, mutants, rtl). The row is removed in commit cf30930. Worst slacks
+from the run's timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF
+     - Hold SS, TT, FF
+   * - func
+     - +6.1, +183.8, +252.5 ps
+     - +5.0, +3.9, +3.9 ps
+   * - shift
+     - +174.1, +401.8, +523.4 ps
+     - +5.0, +3.9, +3.9 ps
