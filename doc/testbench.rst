@@ -579,6 +579,9 @@ DRS is held. On a copy of the RTL with mutant 12 in column 0's pending
 search alone the step fails ("MemRd tag dc0f addr 0100069a0027 (ch0 bg0 ba1
 row 00d3 col 0): no DRS 1000 cycles after its beat, with no other read of
 the channel pending"), and the bench passes on the RTL (commit a4cfa13).
+CI's draw on commit b487333, with that step, catches 24 of 30 over all
+modules (mutant 12 by ``backpressure``) and 17 of 20 in control logic; its
+survivors are 6, 7, 8, 13, 20 and 28.
 
 .. list-table::
    :header-rows: 1

@@ -63,7 +63,7 @@ t16e and t16 stop at the tree and the global routes, and t16 reads -146.0 ps
 of setup on the global routes, where the DRS arbiter's grant fans out to the
 data multiplexers of the four columns; the outline grows to 625.37 x 315.09
 um (197,048 um2) with the larger partition, over the 170,000 um2 goal. CI
-(`.ci/run`) passed on a clean clone of e748690 in 21 minutes.
+(`.ci/run`) passed on a clean clone of b487333 in 19 minutes.
 
 ## Targets and measured results
 
@@ -102,7 +102,7 @@ laid out to the end on the partition of p12 or the repaired RTL.
 | Top slew and capacitance | 320 ps, Liberty limits | 352 slew pins at SS (worst 619.6 ps), no capacitance pin (signoff, t13); 284 slew pins at SS (worst 474.9 ps), 41 at TT, 40 at FF (signoff --only electrical, t15) (miss) | t13, t15 |
 | Flat timing across the levels, func | 0 ps, 100 ps of skew | t13: SS setup -555.4 ps, hold -27.0 ps, skew 239.6 ps; FF hold -76.8 ps. t15: SS setup -305.8 ps, hold -20.4 ps, skew 190.5 ps; FF setup +28.6 ps, hold -32.7 ps, skew 125.4 ps (miss) | p10 with t13, t15 |
 | Scan shift, all ten chains | every bit | pass on the final netlists (t13); the partition's two chains pass on p12 | t13, p12 |
-| Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the draws of 9a19c62, c7f9f02 and 4bff41e; 24 of 30 (80%) on 5af39c4; 23 of 30 (76.7%) on e748690 (miss) | b4, t14, t15, CI |
+| Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the draws of 9a19c62, c7f9f02 and 4bff41e; 24 of 30 (80%) on 5af39c4; 23 of 30 (76.7%) on e748690; 24 of 30 (80%) on b487333 (miss) | b4, t14, t15, CI |
 
 ## Closed and open
 
@@ -164,14 +164,14 @@ Open, each with its row in `signoff/pending` where signoff judges it:
 - `flat_timing`: t15 at SS -305.8 ps setup, -20.4 ps hold, 190.5 ps of
   skew across the levels; at FF -32.7 ps hold. Flat timing now also fails
   when a flop's data pin has no setup or hold check.
-- `trachyte_mc:mutants:all`: 23 of 30 on the draw of e748690 (CI). Survivor
-  12 is caught on a copy of the RTL by the amended `backpressure` step
-  (a4cfa13), which no signoff draw has run yet; survivors 6, 7, 13 and 28
-  only hold regional gates open and fail `boundary_gates` on copies of the
-  RTL; 20 drops a term that the picker's count of ready write lines always
-  covers, and 8 changes no output of the write buffer under its callers'
-  checks (a k-induction run on a copy of the buffer, outside the
-  repository).
+- `trachyte_mc:mutants:all`: 24 of 30 on the draw of b487333 (CI).
+  Survivor 12 of the draw on e748690 is caught since the `backpressure`
+  step on a line below the last one picked fills the buffer's stage first.
+  Survivors 6, 7, 13 and 28 only hold regional gates open and fail
+  `boundary_gates` on copies of the RTL; 20 drops a term that the picker's
+  count of ready write lines always covers, and 8 changes no output of the
+  write buffer under its callers' checks (a k-induction run on a copy of the
+  buffer, outside the repository).
 
 ## Tools
 
