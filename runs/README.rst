@@ -441,6 +441,19 @@ violations.
      - 75,961 placed
      - 67% after the tree
      - 13,820 at the tree
+   * - t17
+     - ``trachyte_mc``
+     - a4cfa13 (the RTL of e748690)
+     - global routes, then detailed routing and the repair stage (see ``t17_top_p12.rst``), on the routed views of p12; die 625.37 x 315.09 um
+     - -90.0 placed with ideal clocks (the DFI input budget; core_clk group -33.5); -311.8 after the tree at SS alone (gate enables before the global-route stage's ``repair_design``); -572.2 on the global routes, -251.0 after repair (the DRS arbiter's grant into the relay)
+     - -7,635 placed
+     - -5.2 placed before repair; -135.8 after the tree at SS alone (P1's decode-set registers from the ``cfg_clk`` copies); -242.8 on the global routes (SS and FF session, left to the repair stage)
+     - +312.5 placed
+     - 0
+     - see ``t17_top_p12.rst``
+     - 75,968 placed
+     - 67% after the tree
+     - 14,357 at the tree
 Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
 first bench runs and the RTL faults they found), ``t2_top_place.rst`` (the top's DRS path
@@ -469,16 +482,16 @@ and a mutants check cut from 2,104 s to 1,347 s), and ``b5_repairs.rst``
 failed before it), ``p11_partition_repairs.rst`` and ``t16e_top_early.rst``
 (the partition and an early top on those repairs), ``p12_partition_scan_bound.rst``
 (the partition with its ``scan_en`` paths bounded, and its whole sign-off run)
-and ``t16_top_drs_register.rst`` (an early top on the two-entry DRS pin
-register). The layout pictures are ``mc_channel_place.png`` (placed, run p12) and
-``trachyte_mc_place.png`` (placed, run t15), ``mc_channel_route.png``
+``t16_top_drs_register.rst`` (an early top on the two-entry DRS pin
+register) and ``t17_top_p12.rst`` (the top on p12's routed views). The layout pictures are ``mc_channel_place.png`` (placed, run p12) and
+``trachyte_mc_place.png`` (placed, run t17), ``mc_channel_route.png``
 (routed, run p12) and ``trachyte_mc_route.png`` (final layout, run t15), and the
 pictures by unit, ``mc_channel_units.png`` and ``mc_channel_clock.png``
 (run p12 after the tree: core side red, tracker blue, bank state, picker
 and refresh green, channel side of the crossings and DFI port orange,
 reset and configuration purple, other cells grey; clock trunks red and
 regional gates blue) and ``trachyte_mc_units.png`` and
-``trachyte_mc_clock.png`` (run t15 after the tree: port band red, buffer
+``trachyte_mc_clock.png`` (run t17 after the tree: port band red, buffer
 columns blue, remap block purple, configuration green, macros and other
 cells grey; trunks red, regional gates blue). Records of this round:
 ``p10_partition_sized.rst``, ``t11_top_tree.rst``, ``t12_top_p10.rst``,

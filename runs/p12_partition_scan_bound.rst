@@ -110,3 +110,12 @@ from the run's timing reports:
    * - shift
      - +174.1, +401.8, +523.4 ps
      - +5.0, +3.9, +3.9 ps
+
+With the row removed, the whole run was repeated on commit b487333
+(``signoff run signoff/mc_channel.toml -j 4 --record``, 108 minutes beside
+the top's flow):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2050 s
+   SIGNOFF PASS mc_channel: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record

@@ -56,20 +56,28 @@ The partition is laid out on this RTL as run p12
 from `scan_en`: its whole signoff run on commit a4cfa13 passes every check
 but one item, which asks to remove the `mc_channel:slack` pending row now that
 slack passes (removed since): setup +6.1 ps and hold +3.9 ps at the worst of
-both modes and three corners. Its own target checks and scan shift pass, and
-its hand-off views are written and read back (`make views`, partition only).
-The top has not been laid out to the end on this RTL and p12: its early runs
-t16e and t16 stop at the tree and the global routes, and t16 reads -146.0 ps
-of setup on the global routes, where the DRS arbiter's grant fans out to the
-data multiplexers of the four columns; the outline grows to 625.37 x 315.09
-um (197,048 um2) with the larger partition, over the 170,000 um2 goal. CI
-(`.ci/run`) passed on a clean clone of b487333 in 19 minutes.
+both modes and three corners. Run again on commit b487333, without that row,
+it ends in SIGNOFF PASS (26 checks). Its own target checks and scan shift
+pass, and its hand-off views are written and read back (partition only).
+
+The top has not been laid out to the end on this RTL and p12. Its early runs
+t16e and t16 stop at the tree and the global routes; run t17
+(`runs/t17_top_p12.rst`), on p12's routed views, reads -251.0 ps of setup on
+the global routes, where the DRS arbiter's grant fans out to the data
+multiplexers of the four columns into the relay. Its detailed route had
+ended its first pass at 45,444 violations when this was written; its
+repair stage, final layout, views and signoff are still to come. The outline grows
+to 625.37 x 315.09 um (197,048 um2) with the larger partition, over the
+170,000 um2 goal. CI (`.ci/run`) passed on a clean clone of b487333 in 19
+minutes; later commits change documents, records, pictures and
+`signoff/pending` only.
 
 ## Targets and measured results
 
 Each run has a record in `runs/` and a row in `runs/README.rst`. Partition
 figures are of run p12 on commit e3f08cd (whose partition RTL, constraints and
-flow are those of main) and its whole signoff run on a4cfa13; top figures of
+flow are those of main) and its whole signoff runs on a4cfa13 and b487333
+(SIGNOFF PASS); top figures of
 t13 on 91f400e with the flow scripts of 3bc42f7, of t14 on 9a19c62, of t15 on
 c7f9f02's RTL with the flow scripts of 574e341 (the flow's own extraction and
 the own checks; t15 has had no whole signoff run), and of the early runs t16e
@@ -80,7 +88,7 @@ laid out to the end on the partition of p12 or the repaired RTL.
 |---|---|---|---|
 | DRS throughput, workload | at least 60 bytes a cycle | 61.31 at a PHY read latency of 48 channel cycles (61.00 at 18 before the read-data crossing went to 32) | bench, 5f061d7 |
 | Partition cells | 100,000 ceiling | 61,256 synthesized, 76,176 routed (p10: 50,611 and 62,330) | p12 |
-| Top cells | 100,000 ceiling | 51,724 synthesized, 91,984 placed in the final layout (t13); 53,724 and 94,653 (t15) | t13, t15 |
+| Top cells | 100,000 ceiling | 51,724 synthesized, 91,984 placed in the final layout (t13); 53,724 and 94,653 (t15); 58,325 synthesized and 75,968 placed before the tree (t17) | t13, t15, t17 |
 | Die area (goal) | at most 170,000 um2 | 168,255 um2 (564.46 x 298.08 um), goal passes in signoff (t13); 197,048 um2 (625.37 x 315.09 um) on the partition of p11 and p12 (miss) | t13, t16e, t16 |
 | Channels between partitions | at most 8 um | 7.67 um | t13 |
 | Partition utilization | 62% | 62.4% routed (own check) | p12 |
@@ -90,8 +98,8 @@ laid out to the end on the partition of p12 or the repaired RTL.
 | Partition port skew | 50 ps | clocks check passes (signoff) | p12 |
 | Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | routing, DRC, LVS, grid and IR drop pass (signoff) | p12 |
 | Top placed setup, func | no worse than -50 ps before the tree | -69.5 ps with ideal clocks, on the DFI input budget (miss); -15.7 ps in the core_clk group in t14 | t13, t14 |
-| Top setup after the tree | 0 ps | -319.4 ps (t13), -306.0 ps (t14), -112.3 ps (t15), -271.0 ps (t16e, estimate on a relay since mended), -170.3 ps at SS alone (t16, estimate) (miss) | t13, t14, t15, t16e, t16 |
-| Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62), -160.5 ps (t15, c7f9f02), -146.0 ps (t16, 2b7d81a, estimate on p12's global-route views) (miss) | t13, t14, t15, t16 |
+| Top setup after the tree | 0 ps | -319.4 ps (t13), -306.0 ps (t14), -112.3 ps (t15), -271.0 ps (t16e, estimate on a relay since mended), -170.3 ps at SS alone (t16, estimate), -311.8 ps at SS alone (t17, a gate enable before the global-route stage's slew repair) (miss) | t13, t14, t15, t16e, t16, t17 |
+| Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62), -160.5 ps (t15, c7f9f02), -146.0 ps (t16, 2b7d81a, estimate on p12's global-route views), -251.0 ps (t17, a4cfa13, on p12's routed views) (miss) | t13, t14, t15, t16, t17 |
 | Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 792.1 ps and 651.9 ps (t13), 717.2 ps and 678.3 ps (t15) in the final layout (miss) | t13, t15 |
 | Skew within the top | 80 ps | core_clk 230.2 ps (t13), 112.0 ps (t15) (miss); cfg_clk 31.2 ps (t13), 37.4 ps (t15) | t13, t15 |
 | Trunk arrivals at the top's gates | within 30 ps | 111.2 ps (t13), 96.0 ps (t15) over 23 gate parts routed (miss); 17.0 ps after t15's tree | t13, t15 |
@@ -107,10 +115,9 @@ laid out to the end on the partition of p12 or the repaired RTL.
 ## Closed and open
 
 Closed:
-- The partition on the repaired RTL (p12): 25 of the 26 checks of its whole
-  signoff run pass, and slack fails only to ask that its pending row
-  `mc_channel:slack` be removed, which it now is (setup +6.1 ps, hold +3.9
-  ps); own target checks, scan shift of both chains (`make
+- The partition on the repaired RTL (p12): SIGNOFF PASS of its whole
+  signoff run on b487333 (26 checks; setup +6.1 ps, hold +3.9 ps); own
+  target checks, scan shift of both chains (`make
   sim-scan-mc_channel`) and its hand-off views, read back. Release 1.0's
   partition p10 passed in full.
 - The seven repairs of `runs/b5_repairs.rst`, each with a bench sequence (or,
@@ -133,15 +140,13 @@ Closed:
   partition's two chains on p12.
 
 Open, each with its row in `signoff/pending` where signoff judges it:
-- The whole signoff run of p12 has not been repeated without the
-  `mc_channel:slack` row, so the partition is not yet SIGNOFF PASS on it.
-- The top on the repaired RTL and p12's partition has not been laid out to
-  the end, so every final top figure below is of t13 or t15, on older RTL
-  and an older partition, and flat timing has not been run on p12.
+- The top on the repaired RTL and p12's partition (run t17) has not been
+  laid out to the end, so every final top figure below is of t13 or t15, on
+  older RTL and an older partition, and flat timing has not been run on p12.
 - `trachyte_mc:goals`: the 32-deep read-data crossing grows the
   partition's core to 145.15 x 137.97 um at 62% utilization, and the outline
-  of four such partitions in a row is 197,048 um2 (floorplans of t16e and
-  t16) against the goal of 170,000 um2.
+  of four such partitions in a row is 197,048 um2 (floorplans of t16e, t16
+  and t17) against the goal of 170,000 um2.
 - `top_insertion_delay`, `top_clock_skew`, `top_trunk_spread`,
   `trachyte_mc:clocks`: the partition's `core_clk` reaches its flops about
   300 ps after its pin and the top's trunk reaches the outer partitions'
@@ -153,8 +158,8 @@ Open, each with its row in `signoff/pending` where signoff judges it:
 - `top_cts_setup`, `trachyte_mc:slack`: the top missed setup by 112.3 ps
   after the tree, 160.5 ps on the global routes and 262.1 ps on the final
   layout of run t15. The relay and the two-entry DRS pin register took the
-  DRS lines and `s2m_drs_ready` off its worst paths; on t16's global routes
-  (an estimate) the worst, -146.0 ps, is the DRS arbiter's grant fanning out
+  DRS lines and `s2m_drs_ready` off its worst paths; on t17's global routes
+  the worst, -251.0 ps (t16, an estimate: -146.0 ps), is the DRS arbiter's grant fanning out
   to the data multiplexers of the four columns into the relay, then P1's
   range compare and the write-buffer SRAMs' data inputs. After the tree the
   enables of clock gates that the tree stage moved beside their leaves carry
