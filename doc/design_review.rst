@@ -527,9 +527,11 @@ working cases through the RTL and a small cycle model of the channel.
        closes one channel edge before ``run`` falls, and a returning half
        meets no room. The half belongs to the reset core side.
      - low
-     - None. The DFI port asserts room on every push.
+     - The interface specification sets the lowest channel clock at
+       400 MHz, which excludes the 25 MHz case. The DFI port asserts room on
+       every push.
      - every bench run; a four-entry crossing fails ``workload`` (b6)
-     - open (the 25 MHz case)
+     - closed by the 400 MHz limit
    * - R4-2
      - Under the new line cut a sequential MemWr stream meets the refreshed
        bank index within 32 lines at every REFsb. Writes reach the DRAM in

@@ -32,9 +32,9 @@ Clocks and resets
    * - ``ch0_clk`` .. ``ch3_clk``
      - in
      - DFI clock of channel N, asynchronous to ``core_clk`` and to each
-       other. Each channel clock may run at any frequency up to that of
-       ``core_clk`` (1.0 GHz), in any ratio to it. The latency and throughput
-       figures hold at 1.0 GHz.
+       other. Each channel clock may run at any frequency from 400 MHz to
+       that of ``core_clk`` (1.0 GHz). The latency and throughput figures
+       hold at 1.0 GHz.
    * - ``ch0_rst_n`` .. ``ch3_rst_n``
      - in
      - Reset of channel N's DFI side, active low, asserted asynchronously.
@@ -461,8 +461,9 @@ Same line, same page, same bank, same slot
   waiting for another row of its bank is passed by at most 16 younger column
   commands to that bank. The bank then takes no more row hits until the
   waiting request has been served. A PRE for a request to another row waits
-  while an older request hits the open row, so a row opened for a request is
-  not closed before that request's column command.
+  while an older MemRd that does not wait for an earlier request to its line,
+  or the oldest MemWr once its data has reached the channel, hits the open
+  row.
 - A slot or line is reused only after the request that held it has completed
   (slot: column command issued, or the MemSpecRd's ACT decided; read-return
   line: its DRS taken into the DRS relay ahead of the ``s2m_drs_`` output

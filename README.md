@@ -53,7 +53,9 @@ and t16).
 
 Three more faults were then repaired (`runs/b6_repairs.rst`), each with a
 test that failed before its repair at tracker depths 16 and 48: a PRE now
-waits while an older request hits the open row of its bank; the channel
+waits while an older MemRd that does not wait for an earlier request to
+its line, or the oldest MemWr once its data has reached the channel, hits
+the open row of its bank; the channel
 line is cut into bank group, bank, column and row in that order, so that a
 same-bank refresh holds a quarter of a sequential stream rather than all of
 it and the DRS figure holds with the channels' refreshes apart; and the
@@ -176,9 +178,7 @@ Open, each with its row in `signoff/pending` where signoff judges it:
 - Not mended, found by review (`runs/b6_repairs.rst`): a MemWr without its
   beat can still take an ACT, so a host that holds a beat until a later
   MemRd of the channel completes can stall that MemRd (the interface
-  specification forbids that host behaviour); with a channel clock near
-  25 MHz a 32 ns core reset can make a returning half meet a closed
-  read-data crossing (the half is lost with the reset in any case).
+  specification forbids that host behaviour).
 - `top_insertion_delay`, `top_clock_skew`, `top_trunk_spread`,
   `trachyte_mc:clocks`: the partition's `core_clk` reaches its flops about
   300 ps after its pin and the top's trunk reaches the outer partitions'
