@@ -124,6 +124,20 @@ source $flow_dir/repair_tools.tcl
 repair_scope
 remove_fillers
 
+# With eco_incremental set, the global router loads the routed nets before
+# the repair, and routes the changed nets again at the end in the same
+# session. Without it, the partition's setup repair stopped on a signal 11
+# in its first cell swap (run p14, twice, with either parasitics setting):
+# the resizer's swap reached the global router's database callback with
+# nets that the router had not loaded.
+if {![info exists eco_incremental]} { set eco_incremental 0 }
+if {$eco_incremental} {
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+}
+
 # The regional clock trees balanced on the extraction first, where the
 # level asks for it (flow/clock_rebalance.tcl)
 if {[info exists eco_clock_balance] && $eco_clock_balance} {
@@ -201,11 +215,15 @@ puts "eco: $added cells added, [dict size $changed] nets to route again"
 # at eco_congestion_iterations and leaves what overflow is left to the
 # detailed router. The incremental mode had not finished the same nets after
 # an hour.
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+if {$eco_incremental} {
+    global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+} else {
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $eco_congestion_iterations -allow_congestion \
+        -congestion_report_file $out/congestion_eco.rpt -verbose
 }
-global_route -congestion_iterations $eco_congestion_iterations -allow_congestion \
-    -congestion_report_file $out/congestion_eco.rpt -verbose
 write_db $out/10_eco_placed.odb
 
 for {set attempt 0} {[catch {run_step route}]} {incr attempt} {

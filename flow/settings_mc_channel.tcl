@@ -94,9 +94,11 @@ set eco_hold_margin 5
 set eco_setup_margin 5
 set eco_access_retries 3
 set eco_congestion_iterations 100
-# Estimates under the extraction, as at the top (flow/eco.tcl). On the
-# extraction alone, run p14's setup repair stopped on a signal 11 in its
-# first cell swap (the global router's database callback), twice; the
-# partition of release 1.0 (run p10) was repaired on the extraction alone.
-set eco_parasitics hybrid
+# The partition of release 1.0 (run p10) was repaired on the extraction
+# alone, and keeps that, so that its signed-off database is what the
+# committed scripts rebuild. The top repairs with estimates under the
+# extraction (flow/eco.tcl). The global router loads the routed nets ahead
+# of the repair (eco_incremental).
+set eco_parasitics extracted
+set eco_incremental 1
 set eco_clock_balance 0
