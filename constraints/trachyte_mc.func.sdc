@@ -15,13 +15,13 @@ create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
 # the channel clock delayed by the top's legs to the partition pins and the
 # partition's mean ch_clk latency, at each corner. The legs read 46.8, 35.2
 # and 29.1 ps at SS, TT and FF on the final top of run t13 (signoff's timing
-# reports), and the partition's mean 303.4, 232.6 and 194.0 ps on the final
-# partition of run p10 (checks/clock_means.tcl). A session with one corner
+# reports), and the partition's mean 309.0, 236.3 and 196.6 ps on the final
+# partition of run p14 (checks/clock_means.tcl). A session with one corner
 # named (signoff's SIGNOFF_CORNER, flat timing's FLAT_CORNER, a flow stage's
 # FLOW_CORNER) takes that corner's sum; a flow session that repairs at
 # several corners takes the slow one, and so sees hold at FF against the
 # slow latency, as before.
-set partition_channel_latencies {SS 350 TT 268 FF 223}
+set partition_channel_latencies {SS 356 TT 272 FF 226}
 set latency_corner SS
 foreach name {SIGNOFF_CORNER FLAT_CORNER FLOW_CORNER} {
     if {[info exists ::$name]} {

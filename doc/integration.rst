@@ -374,10 +374,10 @@ to those registers. The chip's registers that talk to the block then see
 the same edge as the block's. For ``core_clk`` the mean arrival at the
 registers was 625 ps after t12's tree (estimate), against the 320 ps that
 the plan aims at. For the channel clocks the SDC gives ``phyN_clk`` a source latency for each
-corner: 350 ps at SS, 268 ps at TT and 223 ps at FF. Each is the top's legs
+corner: 356 ps at SS, 272 ps at TT and 226 ps at FF. Each is the top's legs
 from ``chN_clk`` to the partition pin (46.8, 35.2 and 29.1 ps on t13's final
-top) plus the partition's mean ``ch_clk`` latency (303.4, 232.6 and 194.0 ps
-on p10's final partition, ``checks/clock_means.tcl``). The SDC takes the
+top) plus the partition's mean ``ch_clk`` latency (309.0, 236.3 and 196.6 ps
+on p14's final partition, ``checks/clock_means.tcl``). The SDC takes the
 figure of the corner that its session names (``SIGNOFF_CORNER``,
 ``FLAT_CORNER`` or ``FLOW_CORNER``), and the slow one in a session with
 several corners. The PHY's DFI clock should therefore reach ``chN_clk``
