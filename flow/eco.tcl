@@ -161,7 +161,25 @@ if {$eco_parasitics eq "extracted"} {
         -skip_buffer_removal
 }
 report_worst_slack -max
+# Input ports: signoff measures their hold against the early arrival at
+# the register that it finds nearest its mean, on its own extraction. For
+# p14 that register's early arrival stood 17.6 ps below the one that the
+# flow's session picked, and signoff found 131 input paths up to 7.2 ps
+# short that the flow read at +10 ps and more. eco_port_hold_margin lowers
+# the listed groups' minimum input delay by that much for the hold repair
+# alone; each group is the name of the SDC's reference variable and of its
+# port list.
+if {[info exists eco_port_hold_margin]} {
+    foreach {reference ports} $eco_port_hold_groups {
+        set_input_delay {*}[set ::$reference] -min [expr {-$eco_port_hold_margin}] [set ::$ports]
+    }
+}
 repair_timing -hold -hold_margin $eco_hold_margin
+if {[info exists eco_port_hold_margin]} {
+    foreach {reference ports} $eco_port_hold_groups {
+        set_input_delay {*}[set ::$reference] -min 0 [set ::$ports]
+    }
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

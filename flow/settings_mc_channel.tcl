@@ -101,4 +101,6 @@ set eco_congestion_iterations 100
 # of the repair (eco_incremental).
 set eco_parasitics extracted
 set eco_incremental 1
+set eco_port_hold_margin 25
+set eco_port_hold_groups {core core_inputs channel dfi_inputs}
 set eco_clock_balance 0
