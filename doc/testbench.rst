@@ -740,7 +740,9 @@ above. Three runs end with a step written for its survivors.
        32 row misses fill every tracker slot, and only the picker can close
        their rows, so a slot that never asks for its PRE leaves its MemRd
        waiting. Both rounds must drain within 4,000 cycles, and refresh is
-       turned on again.
+       turned on again. Then, with refresh off once more, three steps on
+       channel 0 put requests into chosen tracker slots (picker steps
+       below).
    * - ``reset_channel``
      - ``REF_PHASE[N]`` is set to 600 + 40 N and each channel is reset once
        more at minimum length, with no traffic. The refresh timer starts from
@@ -841,6 +843,162 @@ The steps add little run time, because each is a few thousand cycles.
      - 11.08 us
 
 Together that is about 0.4 s of Verilator run time.
+
+The draw on commit a6d3dff (signoff's run on p14) catches 25 of 30 over all
+modules (83.3%, bar 85%) and 17 of 20 in control logic, with one mutant of
+each set proved equivalent by signoff. Its survivors are 2, 3, 7, 23 and 30,
+and 94, 102 and 103 in control logic. Mutants 2 and 3 are the changes of the
+same numbers above, control mutant 94 is control mutant 102 above, and
+control mutant 102 is control mutant 104 above. Mutants 23, 94 and 103 each
+change what the picker does for one tracker entry, so ``order`` now ends with
+three steps that place requests in chosen slots of channel 0.
+
+The slot numbers come from the RTL, not from the specification. A reset of
+a channel empties its slot pool, and the pool then hands out the lowest free
+slot, so while no request of a burst has completed, the nth request to the
+channel takes slot n - 1. Each step therefore starts with a drain and a
+reset of channel 0 at minimum length, and sends its requests one a cycle.
+The checks come from the picker rules of the interface specification
+(Request processing, under "Same line, same page, same bank, same slot") and
+hold for any slot. A probe on a copy of the RTL printed the slot of every
+request that reached channel 0's tracker, and the requests took the slots
+below at depths 16 and 48. The same probe timed every channel from the end of
+its reset to its run state.
+
+.. list-table:: Picker steps
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Step
+     - Requests, in slot order
+     - Check
+   * - Older row hit
+     - A MemRd opens row 0x64A of bank 2 in bank group 5 (slot 0), eight
+       MemRd go to bank 0 of the same group (slots 1 to 8), a second MemRd
+       reads row 0x64A (slot 9), five MemRd go to bank group 2 (slots 10 to
+       14), and a MemRd to row 0x64B of the first bank comes last (slot 15).
+       The eight reads go first and hold the slot 9 read back by tCCD_L, so
+       its RD comes 61 cycles after the ACT, 29 cycles past tRAS.
+     - Row 0x64A is opened exactly once. The last MemRd's PRE must wait for
+       the older MemRd that hits the open row, and nothing else keeps it
+       back once tRAS has passed.
+   * - Held writes
+     - With every beat held back, 14 MemWr to row 0x668 of bank 1 in bank
+       group 3 (slots 0 to 13), then 24 MemRd to other columns of that row.
+     - Every MemRd has its RD within 1,000 cycles, while the beats are still
+       held. A write to the open row waits for no other row, so the pass
+       limit does not apply to it.
+   * - Hits beside a waiting miss
+     - tRAS is set to 200. A MemRd opens a row of bank 1 in bank group 0
+       (slot 0), three MemRd open and read a row of bank 1 in bank group 1
+       (slots 1 to 3), a MemRd to another row of the first bank waits for
+       its PRE (slot 4), and 20 more row hits go to the second bank.
+     - Every row hit has its RD before the waiting MemRd. The waiting
+       request's pass limit counts only column commands to its own bank.
+
+Refresh stays off through the three steps, so that no PREsb closes their
+rows, and tRAS goes back to its reset value after the last one. The mutants
+were applied by hand to a copy of the RTL, in channel 0 only, and built with
+``--no-assert``, because signoff's mutated partition carries no assertions.
+The runs were made with ``+verilator+seed+1 +verilator+rand+reset+1``, as
+signoff makes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 23
+     - In the bank compare of entries 9 and 15, bit 2 of entry 9's bank (the
+       top bit of its bank group) is inverted, so the two entries never
+       count as one bank
+     - Caught by ``order``, older row hit step, at depths 16 and 48. The
+       slot 15 MemRd closes the row under the slot 9 read, which has to
+       open it again (depth 16): "row 064a of ch0 bg5 ba2 opened 2 times:
+       a younger MemRd to another row closed it ahead of MemRd tag e0a9
+       addr 010032503464 (ch0 bg5 ba2 row 064a col 1)"
+   * - 94 (control set)
+     - Entry 4 treats every command to its bank index as one to its own bank
+     - Caught by ``order``, hits beside a waiting miss step, at depths 16
+       and 48. Entry 4 counts the hits to the other bank group as passes and
+       after 15 of them holds every younger column command until its own RD
+       (depth 16): "row hit MemRd tag 0ca0 addr 010033e24868 (ch0 bg1 ba1
+       row 067c col 18) served after MemRd tag 2930 addr 010033980833 (ch0
+       bg0 ba1 row 0673 col 0), which waited for tRAS in another bank"
+   * - 103 (control set)
+     - Entry 13 counts younger column commands to its bank as passes even
+       when it is a row hit
+     - Caught by ``order``, held writes step, at depths 16 and 48. The slot
+       13 MemWr counts the reads as passes and holds the rest after 15
+       (depth 16): "15 of 24 row hits to ch0 served in 1000 cycles beside
+       14 MemWr to the open row with their beats held"
+   * - 2
+     - Bank 19 reloads its PRE gap counter with tWR at its own PRE
+     - No run can see it, for the reason given above. The command register
+       names bank 19 only while it holds a command to that bank, so the
+       change acts only at the PRE. It keeps the scheduler gate open for about
+       46 cycles after such a PRE, and ``boundary_gates``, whose windows hold
+       no PRE, passes.
+   * - 3
+     - The scheduler gate's linger count never falls
+     - No run can see it, as above. ``boundary_gates`` fails: "gate
+       ch0_scheduler closed for at most 0 cycles in a row while idle (round
+       0)", and the same in the other three windows.
+   * - 7
+     - The core port's busy output is held at 1, so channel 0's core-side
+       gate never closes
+     - No run can see it. The registers behind a gate keep their values
+       while it is closed, so a gate that stays open changes no output.
+       ``boundary_gates`` fails: "gate ch0_core closed for at most 0 cycles
+       in a row while idle (round 0)", and the same in the other three
+       windows.
+   * - 30
+     - Bit 4 of the row that the tracker looks up for an arriving request
+       reads as 1
+     - No run can see it. That lookup sets the entry's row-hit bit only until
+       the entry's translation arrives, which sets the bit again from the
+       translated row. Every use of the bit in the picker waits for the
+       translation except the pass count, and that counts only column
+       commands of younger entries. None can come first, because
+       translations reach the tracker in request order and a column command
+       needs its entry's translation. The other order, a translation ahead
+       of its request, is the uncovered line of ``mc_tracker.v`` above.
+   * - 102 (control set)
+     - The read gap counter of bank group 4 resets to 8, not 0
+     - No run can see it. The counter is down to 1 seven cycles after a
+       channel reset, and the probe above saw no channel enter its run
+       state sooner than 13 channel cycles after its reset in the twelve
+       runs, before any request has crossed.
+
+All twelve runs pass with each of mutants 2, 3, 7, 30 and 102. Counted from
+these runs, the three steps bring the draw to 26 of 30 over all modules
+(86.7%) and 19 of 20 in control logic. The netlist that signoff mutated for
+this draw was also built into the bench by hand. ``order`` passes on it with
+no mutant selected and fails with each of 23, 94 and 103, in the same
+steps as above. Signoff's mutants check itself has not been run on the new steps.
+
+The steps add about 2 us to ``order``, most of it in the three channel
+resets and their drains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated time before
+     - Simulated time after
+     - Verilator run time before and after (``-O0``)
+   * - ``order``
+     - 24.58 us
+     - 26.54 us
+     - 6.2 s, 6.5 s
+
+The twelve runs pass at depth 16 (workload 63.07 bytes a cycle, writes
+55.82) and at depth 48 (63.88 and 59.04) with these steps, and the other
+eleven runs take the same time as before. ``order`` also passes with
+``+seed=2`` to 4 at depth 16, and in the boundary bench with 88 requests
+timed.
 
 Limits
 ------

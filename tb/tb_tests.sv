@@ -1788,6 +1788,7 @@ module tb_tests (
       for (int channel = 0; channel < 4; channel++)
         prompt_timed_read(channel, {16'(33 + round), 2'd1, 6'd3, 3'(round + 2)});
     row_misses_in_every_slot();
+    picker_rules_in_slots();
   endtask
 
   task automatic row_hits_pass(int channel, bit [15:0] row, int older_hits);
@@ -1884,6 +1885,116 @@ module tb_tests (
       drain(4000);
     end
     config_write(12'h110, refresh);
+  endtask
+
+  // picker rules aimed at tracker slots
+
+  // A reset of the channel empties its slot pool. Requests then take slots 0, 1, 2 and so on for as
+  // long as none of them completes, which a burst of a few tens of cycles ensures.
+  task automatic empty_slot_pool(int channel);
+    drain();
+    channel_reset(channel, channel_minimum(channel));
+    wait_up(4'(1 << channel));
+  endtask
+
+  function automatic int activations_since(int channel, int bank_group, int bank, bit [15:0] row, realtime since);
+    int count;
+    count = 0;
+    foreach (activate_log[channel][i])
+      if (activate_log[channel][i].at >= since && activate_log[channel][i].bank_group == bank_group &&
+          activate_log[channel][i].bank == bank && activate_log[channel][i].row == row)
+        count++;
+    return count;
+  endfunction
+
+  // An older MemRd to the open row keeps a younger MemRd to another row of the bank from closing
+  // it. Eight reads to bank 0 of the same group go ahead of the older one and hold its RD back by
+  // tCCD_L for about 40 cycles, well past the row's tRAS, so only that rule keeps the row open. The
+  // pair sits in slots 9 and 15, with reads to another group between them.
+  task automatic hit_before_younger_miss(int channel);
+    stimulus_c older_hit;
+    realtime started;
+    int opened;
+    empty_slot_pool(channel);
+    started = $realtime;
+    void'(issue(OP_READ, address_of(0, channel, {16'd1610, 2'd2, 6'd0, 3'd5})));
+    for (int i = 0; i < 8; i++)
+      void'(issue(OP_READ, address_of(0, channel, {16'd1620, 2'd0, 6'(i), 3'd5})));
+    older_hit = issue(OP_READ, address_of(0, channel, {16'd1610, 2'd2, 6'd1, 3'd5}));
+    for (int i = 0; i < 5; i++)
+      void'(issue(OP_READ, address_of(0, channel, {16'd1630, 2'd3, 6'(i), 3'd2})));
+    void'(issue(OP_READ, address_of(0, channel, {16'd1611, 2'd2, 6'd0, 3'd5})));
+    drain(4000);
+    opened = activations_since(channel, 5, 2, 16'd1610, started);
+    if (opened != 1)
+      fail($sformatf("row %h of ch%0d bg5 ba2 opened %0d times: a younger MemRd to another row closed it ahead of %s",
+                     16'd1610, channel, opened, older_hit.record.describe()));
+  endtask
+
+  // MemWr whose beats are held back take slots 0 to 13, all on one row, and MemRd to other columns
+  // of that row then pass them. A write to the open row does not wait for another row, so the pass
+  // limit does not apply and every read must be served while the beats are still held.
+  task automatic reads_pass_held_writes(int channel);
+    stimulus_c reads [$];
+    int waited;
+    int served;
+    empty_slot_pool(channel);
+    beats_withheld = 1;
+    for (int i = 0; i < 14; i++)
+      void'(issue(OP_WRITE, address_of(0, channel, {16'd1640, 2'd1, 6'(i), 3'd3})));
+    for (int i = 0; i < 24; i++)
+      reads.push_back(issue(OP_READ, address_of(0, channel, {16'd1640, 2'd1, 6'(20 + i), 3'd3})));
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      served = 0;
+      foreach (reads[i])
+        if (reads[i].accepted && reads[i].record.column_done)
+          served++;
+    end while (served < reads.size() && waited < 1000);
+    if (served < reads.size())
+      fail($sformatf("%0d of %0d row hits to ch%0d served in %0d cycles beside 14 MemWr to the open row with their beats held",
+                     served, reads.size(), channel, waited));
+    beats_withheld = 0;
+    drain(4000);
+  endtask
+
+  // With tRAS at 200, a MemRd to another row of bank 1 in group 0 waits in slot 4 for its PRE while
+  // row hits to bank 1 of group 1 go by. The pass limit counts only column commands to the waiting
+  // request's own bank, so the hits must all be served ahead of it.
+  task automatic hits_beside_waiting_miss(int channel);
+    stimulus_c waiting;
+    stimulus_c hits [$];
+    config_write(12'h100, {TIMING0_RESET[31:24], 8'd200, TIMING0_RESET[15:0]});
+    empty_slot_pool(channel);
+    void'(issue(OP_READ, address_of(0, channel, {16'd1650, 2'd1, 6'd0, 3'd0})));
+    for (int i = 0; i < 3; i++)
+      hits.push_back(issue(OP_READ, address_of(0, channel, {16'd1660, 2'd1, 6'(i), 3'd1})));
+    waiting = issue(OP_READ, address_of(0, channel, {16'd1651, 2'd1, 6'd0, 3'd0}));
+    for (int i = 3; i < 23; i++)
+      hits.push_back(issue(OP_READ, address_of(0, channel, {16'd1660, 2'd1, 6'(i), 3'd1})));
+    drain(4000);
+    foreach (hits[i])
+      if (hits[i].accepted && waiting.accepted && waiting.record.column_done &&
+          hits[i].record.column_at > waiting.record.column_at) begin
+        fail($sformatf("row hit %s served after %s, which waited for tRAS in another bank", hits[i].record.describe(),
+                       waiting.record.describe()));
+        break;
+      end
+    config_write(12'h100, TIMING0_RESET);
+  endtask
+
+  // Refresh is off so that no PREsb closes the rows of these steps.
+  task automatic picker_rules_in_slots();
+    bit [31:0] refresh;
+    refresh = refresh_reg;
+    config_write(12'h110, refresh & ~32'h0001_0000);
+    hit_before_younger_miss(0);
+    reads_pass_held_writes(0);
+    hits_beside_waiting_miss(0);
+    config_write(12'h110, refresh);
+    cycles(500);
   endtask
 
   // A channel reset restarts the refresh timer from REF_PHASE, which the channel loads only after
