@@ -897,7 +897,15 @@ its reset to its run state.
        request's pass limit counts only column commands to its own bank.
 
 Refresh stays off through the three steps, so that no PREsb closes their
-rows, and tRAS goes back to its reset value after the last one. The mutants
+rows, and tRAS goes back to its reset value after the last one.
+
+Note that once a waiting request has been passed 15 times, the picker holds
+the column commands of every younger request of the channel, not only those
+to its bank, so the third step sends no hits to the waiting request's own
+bank. In a copy of the step that also sent 20 hits to the open row of that
+bank, the hits to the other bank group stopped after the 15th pass and
+came again only after the waiting MemRd's RD, with 146 cycles between two of
+their RDs. The specification bounds neither wait, so no step checks it. The mutants
 were applied by hand to a copy of the RTL, in channel 0 only, and built with
 ``--no-assert``, because signoff's mutated partition carries no assertions.
 The runs were made with ``+verilator+seed+1 +verilator+rand+reset+1``, as
