@@ -852,7 +852,10 @@ extraction alone by resizing and swapping cells and pins only, since a new
 buffer's nets would have no wires there; over estimates also by buffering
 and cloning), then hold to a margin of 5 ps without giving up setup, and
 legalises only the new and resized cells (every other cell is locked
-meanwhile). Each net whose pins changed, or that reaches a new, resized or
+meanwhile). In the partition the hold repair also sees the core and DFI
+inputs' minimum input delays 25 ps lower (``eco_port_hold_margin``), because
+signoff counts them from another reference register than the flow picks,
+and in run p14 found input paths 7.2 ps short that the flow read at +10 ps. Each net whose pins changed, or that reaches a new, resized or
 moved cell, loses its wires and is routed again: global route on those nets
 with the stage's capacity held back, then the detailed router in a session
 of its own, which is started again, up to three times, when it stops on a
@@ -861,8 +864,13 @@ wires too. It writes ``10_eco.odb``. In run p10 it took the partition from
 -28.6 ps to +0.6 ps of setup at SS. A trial on run t7 added 592 slew and
 6,450 hold buffers, whose global route went into extra iterations for
 overflow, so the global route of the changed nets stops at
-``eco_congestion_iterations`` (10 at the top, 100 in the partition) and
-leaves what overflow is left to the detailed router.
+``eco_congestion_iterations`` (10 at the top) and leaves what overflow is
+left to the detailed router. Where ``eco_incremental`` is 1 (the partition),
+the global router loads the routed nets with ``global_route
+-start_incremental`` before the repair and routes the changed nets with
+``global_route -end_incremental`` in its place. Without it, run p14's setup
+repair stopped on a signal 11 in its first cell swap, inside the global
+router's database callback, on the extraction alone and over estimates alike.
 
 At the top, run t13 was the first to pass through the stage, on the
 extraction alone: hold -109.5 to +5.0 ps with 5,059 buffers, slew pins 770

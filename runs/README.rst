@@ -470,16 +470,29 @@ violations.
    * - p14
      - ``mc_channel``
      - a6d3dff
-     - detailed route; the repair stage crashed (signal 11), no final layout (``p13_partition_b6.rst``)
-     - +21.6 placed, -47.3 on the global routes and -4.8 after repair, -24.0 routed
+     - GDS (repair stage of 4e75f36, global router loaded ahead of the repair) and a whole sign-off run on 1c5903f (SIGNOFF FAIL: hold on input ports, mutants) (``p14_partition.rst``)
+     - +21.6 placed, +10.8 after the tree, -47.3 on the global routes and -4.8 after repair, -24.0 routed, +6.4 in the repair's view, +0.6 final (signoff +0.6)
      - 0 placed
-     - -8.0 on the global routes after repair, -9.7 routed
-     - not measured
+     - +5.0 after the tree, -8.0 on the global routes after repair, -9.7 routed, +7.0 final; signoff -7.2 at SS on 131 input paths
+     - +407.7 placed
      - 0
-     - 0 after the detailed route
-     - not measured
-     - not measured
-     - not measured
+     - 26,571 after the first pass, 0 after the tenth (31 min, eight threads); 0 after the repair stage's route
+     - 67,577 final
+     - 62.6% routed
+     - 1,964 (1,791 at the tree, 119 on the global routes, 54 on the routed database)
+   * - p14b
+     - ``mc_channel``
+     - a6d3dff (repair stage of 69a9199 on p14's routed database)
+     - GDS and a whole sign-off run on a478d14: SIGNOFF PASS, 26 checks (``p14_partition.rst``)
+     - +6.4 in the repair's view, +0.2 final (signoff +0.2 at SS, +177.2 at TT, +254.4 at FF)
+     - 0 final
+     - +7.0 final (signoff +7.0 at SS, +7.4 at TT, +4.9 at FF), with the input ports' minimum delays 25 ps lower for the repair
+     - +113.1 (signoff)
+     - 0
+     - 2,501 after the repair stage's first pass, 0 after the seventh
+     - 68,398 final
+     - 63.0% routed (own check)
+     - 2,535 (625 on the routed database)
    * - t18e
      - ``trachyte_mc``
      - ebf7574
@@ -493,7 +506,8 @@ violations.
      - 81,944 placed (taps included)
      - not measured
      - 15,551 at the tree
-Records: ``p2_clock_gating.rst`` (synthesis clock gating took the partition
+Records: ``p14_partition.rst`` (the partition of main to SIGNOFF PASS, the
+repair stage's crash and the input ports' hold), ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
 first bench runs and the RTL faults they found), ``t2_top_place.rst`` (the top's DRS path
 misses setup by 132 ps), ``p4_partition_tree_route.rst`` (the clock tree

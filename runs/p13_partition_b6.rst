@@ -113,7 +113,5 @@ Commit a6d3dff keeps the command register's column and ACT kinds in flops
 of their own, taking the ``cmd_type`` decode out of the second stage, and
 sizes the core with a growth of 1.14 (122.04 x 134.46 um). Its flow reached
 +21.6 ps placed, -4.8 ps on the global routes after repair (p13: -8.3 ps) and
--24.0 ps routed with no router violation (p13: -35.1 ps). The repair stage's
-session then stopped on a crash of OpenROAD (``Signal 11 received``) before
-any repair, so p14 has no final layout. It was not run again in this
-session.
+-24.0 ps routed with no router violation (p13: -35.1 ps). Its repair stage
+and final layout are in ``p14_partition.rst``.

@@ -66,53 +66,56 @@ bytes a cycle against 55.94 before (a probe, not a limit of the
 specification). The DRS arbiter now keeps its grant in a register, chosen a
 cycle ahead, so the 512-bit multiplexer into the relay is selected from flops.
 
-Partition run p12 (`runs/p12_partition_scan_bound.rst`) was laid out on the
-RTL before these three repairs and passed its whole signoff run on commit
-b487333 (SIGNOFF PASS, 26 checks). The partition on the current RTL, run
-p13 (`runs/p13_partition_b6.rst`), is laid out to GDS on a core of 122.85 x
-135.27 um, but misses setup by 32.0 ps in the picker's second stage (flow's
-extraction at SS) and its utilization target by 0.2 points; three trials of
-the repair stage on the routed database gained nothing that lasted once the
-changed nets were routed. Its whole signoff run ends in SIGNOFF FAIL (23
-checks pass; slack, electrical with 4 scan-enable pins at 321.3 ps, and the
-partition's mutants at 25 of 30 fail), and its scan shift passes. Commit
-a6d3dff then took the command-type decode out of the picker's second stage
-and sized the core for 62%; its run p14 reached -24.0 ps routed, but its
-repair stage stopped on a crash of OpenROAD, so main's partition RTL has no
-final layout yet. An
-early top on its views (run t18e, views from p13's tree stage) has a die of
-535.52 x 309.42 um (165,700 um2) against the goal of 170,000 um2. The top has
-not been laid out to the end on the current RTL. Run t17
-(`runs/t17_top_p12.rst`), on p12's routed views, read -251.0 ps of setup on
-the global routes at the DRS arbiter's grant, which the registered grant now
-replaces. CI (`.ci/run`) passed on a clean clone of f3eee3c in 14 minutes
-(mutants 24 of 30, an open row); the later commit changes this README only.
+The partition on the current RTL is signed off. Run p14b
+(`runs/p14_partition.rst`) lays out `mc_channel` on the partition RTL of
+a6d3dff, which takes the command-type decode out of the picker's second
+stage, on a core of 122.04 x 134.46 um. Its whole signoff run on a478d14
+ends in SIGNOFF PASS (26 checks): setup +0.2 ps at SS, hold +4.9 ps at FF,
+26 of 30 mutants caught, and the own target checks and scan shift pass. Two
+flow changes got it there: the repair stage on the routed database loads
+the global router before it repairs, since the tool crashed without that,
+and it repairs the input ports' hold with 25 ps of margin, since signoff
+measures their input delay from another reference register than the flow.
+
+P1 now decides the pop of the port head from registers beside it: the
+head's opcode and each range's channel for the head's way bits load with
+the range compare register (proof and check `head_copies`), and the port's
+skid entry loads on every arrival. In the early top t18e the pop had run
+from the port head across the north edge into P1 and back into the skid's
+load enables (-200.5 ps on the global routes). The top on p14's views (run
+t19, RTL of 1c5903f) has a die of 533.79 x 309.15 um (165,021 um2) against
+the goal of 170,000 um2, and was in its global routes at this landing. The
+top has not been laid out to the end on the current RTL, so every final top
+figure below is of t13 or t15, on older RTL and an older partition.
+CI (`.ci/run`) passed on a clean clone of f3eee3c in 14 minutes (mutants 24
+of 30, an open row); it has not yet run on the commits above.
 
 ## Targets and measured results
 
 Each run has a record in `runs/` and a row in `runs/README.rst`. Partition
-figures are of run p12 on commit e3f08cd (whose partition RTL, constraints and
-flow are those of main) and its whole signoff runs on a4cfa13 and b487333
-(SIGNOFF PASS); top figures of
+figures are of run p14b (the partition RTL of a6d3dff, which is main's, with
+the repair stage of 69a9199) and its whole signoff run on a478d14 (SIGNOFF
+PASS); top figures of
 t13 on 91f400e with the flow scripts of 3bc42f7, of t14 on 9a19c62, of t15 on
 c7f9f02's RTL with the flow scripts of 574e341 (the flow's own extraction and
 the own checks; t15 has had no whole signoff run), and of the early runs t16e
-and t16 (estimates on views of the partition before routing). No top has been
-laid out to the end on the partition of p12 or the repaired RTL.
+and t16 (estimates on views of the partition before routing) and t19 (its
+floorplan). No top has been laid out to the end on the partition of p12 or
+later, or on the repaired RTL.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| DRS throughput, workload | at least 60 bytes a cycle | 63.07 at a PHY read latency of 48 channel cycles with the four channels refreshing apart (63.81 at tracker depth 48); 57.48 before the new line cut (b6) | bench, ebf7574 |
-| Partition cells | 100,000 ceiling | 53,414 synthesized, 66,952 routed (p12: 61,256 and 76,176) | p13 |
+| DRS throughput, workload | at least 60 bytes a cycle | 63.07 at a PHY read latency of 48 channel cycles with the four channels refreshing apart (63.88 at tracker depth 48); 57.48 before the new line cut (b6) | bench, b32ed6e; signoff's bench on a478d14 |
+| Partition cells | 100,000 ceiling | 53,214 synthesized (signoff), 68,398 routed | p14b |
 | Top cells | 100,000 ceiling | 51,724 synthesized, 91,984 placed in the final layout (t13); 53,724 and 94,653 (t15); 58,325 synthesized and 75,968 placed before the tree (t17); 58,477 synthesized (t18e) | t13, t15, t17, t18e |
-| Die area (goal) | at most 170,000 um2 | 165,700 um2 (535.52 x 309.42 um) on p13's partition, floorplan of the early top t18e; 197,048 um2 on the partition of p11 and p12 (miss); 168,255 um2 in t13, goal passed in signoff | t18e (ebf7574), t16e, t13 |
+| Die area (goal) | at most 170,000 um2 | 165,021 um2 (533.79 x 309.15 um) on p14's partition, floorplan of t19 (not yet measured by signoff); 197,048 um2 on the partition of p11 and p12 (miss); 168,255 um2 in t13, goal passed in signoff | t19 (1c5903f), t16e, t13 |
 | Channels between partitions | at most 8 um | 7.67 um | t13 |
-| Partition utilization | 62% | 61.8% routed (own check, miss; p12: 62.4%) | p13 |
-| Partition setup and hold, SS to FF, both modes | 0 ps | -32.0 ps setup at func SS on 18 endpoints, hold +5.0 ps (signoff, miss); p12, before the b6 repairs: +6.1 ps and +3.9 ps | p13 (b2194d9), p12 |
-| Partition insertion delay | 595 ps | core_clk 309.8 ps, ch_clk 351.7 ps routed (own check) | p13 |
-| Skew within the partition | 80 ps | core_clk 42.0 ps, ch_clk 36.4 ps routed (own check) | p13 |
-| Partition port skew | 50 ps | clocks check passes (signoff) | p13, p12 |
-| Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | routing, DRC, LVS, grid and IR drop pass (signoff) | p13, p12 |
+| Partition utilization | 62% | 63.0% routed (own check) | p14b |
+| Partition setup and hold, SS to FF, both modes | 0 ps | setup +0.2 ps at func SS, hold +4.9 ps at FF (signoff) | p14b (a478d14) |
+| Partition insertion delay | 595 ps | core_clk 312.1 ps, ch_clk 352.7 ps routed (own check) | p14b |
+| Skew within the partition | 80 ps | core_clk 54.3 ps, ch_clk 34.5 ps routed (own check) | p14b |
+| Partition port skew | 50 ps | clocks check passes (signoff) | p14b |
+| Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | routing, DRC, LVS, grid and IR drop pass (signoff) | p14b |
 | Top placed setup, func | no worse than -50 ps before the tree | -69.5 ps with ideal clocks, on the DFI input budget (miss); -15.7 ps in the core_clk group in t14 | t13, t14 |
 | Top setup after the tree | 0 ps | -319.4 ps (t13), -306.0 ps (t14), -112.3 ps (t15), -271.0 ps (t16e, estimate on a relay since mended), -170.3 ps at SS alone (t16, estimate), -311.8 ps at SS alone (t17, a gate enable before the global-route stage's slew repair), -159.2 ps at SS alone (t18e, estimate on p13's tree views) (miss) | t13, t14, t15, t16e, t16, t17, t18e |
 | Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62), -160.5 ps (t15, c7f9f02), -146.0 ps (t16, 2b7d81a, estimate on p12's global-route views), -251.0 ps (t17, a4cfa13, on p12's routed views), -200.5 ps (t18e, ebf7574, estimate on p13's tree views; the port's skid register) (miss) | t13, t14, t15, t16, t17, t18e |
@@ -125,17 +128,20 @@ laid out to the end on the partition of p12 or the repaired RTL.
 | Top setup and hold, final layout | 0 ps | setup -555.4 ps at SS (555 endpoints), hold -27.0 ps at SS and -25.1 ps at FF (signoff, t13); setup -262.1 ps at SS (599 endpoints), -74.6 ps at TT, hold -14.0 ps at FF (signoff --only slack, t15) (miss) | t13, t15 |
 | Top slew and capacitance | 320 ps, Liberty limits | 352 slew pins at SS (worst 619.6 ps), no capacitance pin (signoff, t13); 284 slew pins at SS (worst 474.9 ps), 41 at TT, 40 at FF (signoff --only electrical, t15) (miss) | t13, t15 |
 | Flat timing across the levels, func | 0 ps, 100 ps of skew | t13: SS setup -555.4 ps, hold -27.0 ps, skew 239.6 ps; FF hold -76.8 ps. t15: SS setup -305.8 ps, hold -20.4 ps, skew 190.5 ps; FF setup +28.6 ps, hold -32.7 ps, skew 125.4 ps (miss) | p10 with t13, t15 |
-| Scan shift, all ten chains | every bit | pass on the final netlists (t13); the partition's two chains pass on p13 | t13, p13 |
+| Scan shift, all ten chains | every bit | pass on the final netlists (t13); the partition's two chains pass on p14b | t13, p14b |
 | Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the draws of 9a19c62, c7f9f02 and 4bff41e; 24 of 30 (80%) on 5af39c4; 23 of 30 (76.7%) on e748690; 24 of 30 (80%) on b487333; 22 of 30 (73.3%) on ebf7574; 24 of 30 (80%) on 1ffbdd1 (miss) | b4, t14, t15, CI |
 
 ## Closed and open
 
 Closed:
-- The partition of run p12, on the RTL before the repairs of b6: SIGNOFF
-  PASS of its whole signoff run on b487333 (26 checks; setup +6.1 ps, hold
-  +3.9 ps); own target checks, scan shift of both chains (`make
+- The partition on main's RTL, run p14b: SIGNOFF PASS of its whole signoff
+  run on a478d14 (26 checks; setup +0.2 ps, hold +4.9 ps; mutants 26 of
+  30), own target checks, scan shift of both chains (`make
   sim-scan-mc_channel`) and its hand-off views, read back. Release 1.0's
-  partition p10 passed in full.
+  partition p10 and p12 (before the repairs of b6) passed in full too.
+- The interface specification's lowest channel clock (400 MHz) and its PRE
+  rule, which names the older requests that hold a row; the design review's
+  R4-1 is closed by that limit.
 - The three repairs of `runs/b6_repairs.rst` in the RTL and bench, each with
   a sequence that failed before the repair and passes after it at tracker
   depths 16 and 48, and the interface specification's line cut, PRE rule,
@@ -155,21 +161,22 @@ Closed:
   FIFO proof, the write buffer's proof, the proof of P1's head decode and the
   protocol models.
 - Hand-off views of both levels, each read back (`make views`), on p10 and
-  t13, and of the partition on p12.
+  t13, and of the partition on p14b.
 - Scan shift of all ten chains on t13's final netlists, and of the
-  partition's two chains on p12.
+  partition's two chains on p14b.
 
 Open, each with its row in `signoff/pending` where signoff judges it:
-- Both levels on the current RTL: the partition of run p13 misses setup by
-  32.0 ps (`mc_channel:slack`), slew on 4 pins (`mc_channel:electrical`),
-  its mutants bar (`mc_channel:mutants:all`, 25 of 30) and its utilization by
-  0.2 points (`partition_utilization`); main's partition RTL (a6d3dff) has
-  no final layout, since p14's repair stage crashed, and the top has only its early run t18e on
-  p13's views from the tree stage, so every final top figure below is of t13 or t15, on older RTL and
-  an older partition, and flat timing has not been run on p12 or p13.
+- The top on the current RTL and partition: run t19 was in its global
+  routes at this landing, so every final top figure below is of t13 or t15,
+  on older RTL and an older partition, and flat timing has not been run on
+  p12 or later.
 - `trachyte_mc:goals`: the row stays until a top on the current partition
-  passes signoff's goal check. The early top t18e's floorplan gives
-  165,700 um2; p11 and p12 gave 197,048 um2.
+  passes signoff's goal check. t19's floorplan gives 165,021 um2; p11 and
+  p12 gave 197,048 um2.
+- A request at its pass limit holds the column commands of every younger
+  request of its channel, not only those to its bank (a probe gave 146
+  cycles between two row hits to another bank group). The specification
+  bounds neither wait (`doc/testbench.rst`, partition mutants).
 - The write stream with the channels' refreshes apart: 39.97 bytes a cycle
   under the new line cut against 55.94 before (probe in
   `runs/b6_repairs.rst`). Writes reach the DRAM in acceptance order, so each
