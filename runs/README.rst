@@ -506,7 +506,34 @@ violations.
      - 81,944 placed (taps included)
      - not measured
      - 15,551 at the tree
-Records: ``p14_partition.rst`` (the partition of main to SIGNOFF PASS, the
+   * - t19e
+     - ``trachyte_mc``
+     - b32ed6e
+     - placement and the tree, on views of p14's tree database (an estimate); stopped in the global routes (``t19_top_p14.rst``)
+     - -174.9 placed with ideal clocks (P1's range compare from the request pins); -559.5 after the tree's repair (SS and FF)
+     - -136,224 placed
+     - +17.4 placed; -11.7 after the tree
+     - +134.7 placed
+     - not measured (stopped)
+     - not routed
+     - 81,513 placed
+     - not measured
+     - 10,720 at the tree
+   * - t19
+     - ``trachyte_mc``
+     - 1c5903f (the RTL of b32ed6e)
+     - placement and the tree, on p14's final views; stopped after 77 minutes in the global router's overflow iterations (``t19_top_p14.rst``); die 533.79 x 309.15 um
+     - -969.5 placed with ideal clocks (column 3's write-buffer flags); -967.5 after the tree's repair (SS and FF), -1,072.8 at SS alone
+     - -1,106,387 placed
+     - +17.4 placed; -37.7 after the tree, -138.3 at SS alone
+     - +53.1 placed
+     - not measured (stopped)
+     - not routed
+     - 87,147 placed
+     - not measured
+     - 7,765 at the tree
+Records: ``t19_top_p14.rst`` (the top on p14: the tree's balancing pads and a
+placement that pulled column 3's write-buffer flags apart), ``p14_partition.rst`` (the partition of main to SIGNOFF PASS, the
 repair stage's crash and the input ports' hold), ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
 first bench runs and the RTL faults they found), ``t2_top_place.rst`` (the top's DRS path

@@ -83,12 +83,17 @@ the range compare register (proof and check `head_copies`), and the port's
 skid entry loads on every arrival. In the early top t18e the pop had run
 from the port head across the north edge into P1 and back into the skid's
 load enables (-200.5 ps on the global routes). The top on p14's views (run
-t19, RTL of 1c5903f) has a die of 533.79 x 309.15 um (165,021 um2) against
-the goal of 170,000 um2, and was in its global routes at this landing. The
-top has not been laid out to the end on the current RTL, so every final top
-figure below is of t13 or t15, on older RTL and an older partition.
-CI (`.ci/run`) passed on a clean clone of f3eee3c in 14 minutes (mutants 24
-of 30, an open row); it has not yet run on the commits above.
+t19, `runs/t19_top_p14.rst`) has a die of 533.79 x 309.15 um (165,021 um2)
+against the goal of 170,000 um2. It was stopped in the global routes: its
+tree needed two to three times the balancing pads of t18e, whose pad chains
+slowed the global router's overflow iterations to 5 to 20 minutes each, and
+its placement pulled column 3's write-buffer flags apart (-969.5 ps placed,
+against -174.9 ps for the same RTL on the partition's tree views in t19e).
+The top has not been laid out to the end on the current RTL, so every final
+top figure below is of t13 or t15, on older RTL and an older partition.
+CI (`.ci/run`) passed on a clean clone of 8e4997d in 13 minutes (top
+mutants 24 of 30, an open row); later commits change documents, records and
+`signoff/pending` only.
 
 ## Targets and measured results
 
@@ -129,7 +134,7 @@ later, or on the repaired RTL.
 | Top slew and capacitance | 320 ps, Liberty limits | 352 slew pins at SS (worst 619.6 ps), no capacitance pin (signoff, t13); 284 slew pins at SS (worst 474.9 ps), 41 at TT, 40 at FF (signoff --only electrical, t15) (miss) | t13, t15 |
 | Flat timing across the levels, func | 0 ps, 100 ps of skew | t13: SS setup -555.4 ps, hold -27.0 ps, skew 239.6 ps; FF hold -76.8 ps. t15: SS setup -305.8 ps, hold -20.4 ps, skew 190.5 ps; FF setup +28.6 ps, hold -32.7 ps, skew 125.4 ps (miss) | p10 with t13, t15 |
 | Scan shift, all ten chains | every bit | pass on the final netlists (t13); the partition's two chains pass on p14b | t13, p14b |
-| Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the draws of 9a19c62, c7f9f02 and 4bff41e; 24 of 30 (80%) on 5af39c4; 23 of 30 (76.7%) on e748690; 24 of 30 (80%) on b487333; 22 of 30 (73.3%) on ebf7574; 24 of 30 (80%) on 1ffbdd1 (miss) | b4, t14, t15, CI |
+| Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the draws of 9a19c62, c7f9f02 and 4bff41e; 24 of 30 (80%) on 5af39c4; 23 of 30 (76.7%) on e748690; 24 of 30 (80%) on b487333; 22 of 30 (73.3%) on ebf7574; 24 of 30 (80%) on 1ffbdd1 and on 8e4997d (miss) | b4, t14, t15, CI |
 
 ## Closed and open
 
@@ -166,10 +171,13 @@ Closed:
   partition's two chains on p14b.
 
 Open, each with its row in `signoff/pending` where signoff judges it:
-- The top on the current RTL and partition: run t19 was in its global
-  routes at this landing, so every final top figure below is of t13 or t15,
-  on older RTL and an older partition, and flat timing has not been run on
-  p12 or later.
+- The top on the current RTL and partition: run t19 was stopped in its
+  global routes (pads of the tree's balancing, column 3's write-buffer
+  flags pulled apart by placement; causes not found), so every final top
+  figure below is of t13 or t15, on older RTL and an older partition, and
+  flat timing has not been run on p12 or later. The P1 pop path that t18e
+  missed by 200.5 ps has not been judged on the global routes since its
+  repair.
 - `trachyte_mc:goals`: the row stays until a top on the current partition
   passes signoff's goal check. t19's floorplan gives 165,021 um2; p11 and
   p12 gave 197,048 um2.
@@ -208,7 +216,8 @@ Open, each with its row in `signoff/pending` where signoff judges it:
 - `flat_timing`: t15 at SS -305.8 ps setup, -20.4 ps hold, 190.5 ps of
   skew across the levels; at FF -32.7 ps hold. Flat timing now also fails
   when a flop's data pin has no setup or hold check.
-- `trachyte_mc:mutants:all`: 24 of 30 on the draw of 1ffbdd1 (CI);
+- `trachyte_mc:mutants:all`: 24 of 30 on the draw of 8e4997d (CI), where
+  survivor 29 holds channel 1's DFI clock gate open; 24 of 30 on the draw of 1ffbdd1 (CI);
   survivors 93 and 99 change only how long a crossing's flush takes. 24 of 30
   on the draw of b487333 (CI).
   Survivor 12 of the draw on e748690 is caught since the `backpressure`
