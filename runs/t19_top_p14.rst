@@ -108,6 +108,41 @@ through a 16-load buffer into the head's load enables:
         1    5.70  168.39 1120.97 ^ _87333_/Y (AOI21x1_ASAP7_75t_L)
                        -198.99   slack (VIOLATED)
 
+Trial A was taken on through the tree, where it needed as many pads as
+t19e (2,841 tree buffers on 806 nets and 3,243, 1,214 and 925 pads, against
+1,447 on 514 nets and 1,294, 732 and 590 pads in t18e). Its placement
+spreads the loads of each regional gate over a wider box than t18e's did,
+with the same number of loads (from the placed databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Loads
+     - t18e
+     - trial A
+   * - ``u_gate_column1.gate``
+     - 903
+     - 133.1 x 133.4 um
+     - 289.2 x 151.7 um
+   * - ``u_gate_column2.gate``
+     - 903
+     - 273.0 x 148.8 um
+     - 355.2 x 150.7 um
+   * - ``u_gate_port2.gate``
+     - 490
+     - 352.2 x 132.3 um
+     - 491.4 x 141.5 um
+   * - ``u_gate_config.gate``
+     - 91
+     - 41.1 x 48.6 um
+     - 136.6 x 142.3 um
+
+The wider boxes explain the extra tree buffers and pads. What pulls the
+logic apart is not known. Among the RTL changes since t18e, the DRS
+arbiter's select with the poison folded in (a6af09c) joins every column's
+read buffer to the relay in the middle of the die, and is the first to try.
+
 These are ideal-clock figures after placement, where t18e's port paths read
 about -200 ps on the global routes too. Not run: the global routes of any
 of these placements, detailed routing, the repair stage, signoff and the own
