@@ -138,10 +138,11 @@ with the same number of loads (from the placed databases):
      - 41.1 x 48.6 um
      - 136.6 x 142.3 um
 
-The wider boxes explain the extra tree buffers and pads. What pulls the
-logic apart is not known. Among the RTL changes since t18e, the DRS
-arbiter's select with the poison folded in (a6af09c) joins every column's
-read buffer to the relay in the middle of the die, and is the first to try.
+Wider boxes need longer trees, the likely cause of the extra buffers and
+pads, though no run has tested that. What pulls the logic apart is not
+known. Among the RTL changes since t18e, the DRS arbiter's select with the
+poison folded in (a6af09c) joins every column's read buffer to the relay in
+the middle of the die, and is the first to try.
 
 These are ideal-clock figures after placement, where t18e's port paths read
 about -200 ps on the global routes too. Not run: the global routes of any

@@ -173,7 +173,8 @@ Closed:
 Open, each with its row in `signoff/pending` where signoff judges it:
 - The top on the current RTL and partition: run t19 was stopped in its
   global routes (pads of the tree's balancing, column 3's write-buffer
-  flags pulled apart by placement; causes not found), so every final top
+  flags pulled apart by placement; its placements spread each regional
+  gate's loads over wider boxes than t18e's, cause not found), so every final top
   figure below is of t13 or t15, on older RTL and an older partition, and
   flat timing has not been run on p12 or later. The P1 pop path that t18e
   missed by 200.5 ps has not been judged on the global routes since its
