@@ -151,20 +151,6 @@ whole decode of the head (hit, range, channel and channel-local address) to
 the decode under one range set, the copies of the edge before or the copies
 now.
 
-The head's opcode and the channel that each range gives the head's way bits
-are registered beside P1 as well, ``opcode_q`` and ``channel_q`` in the
-pipe, loaded like the compare register and under the same copies. The port's
-head and skid registers stand along the north edge beside their pins, over
-some 500 um. On the global routes of run t18e the pop decision ran from
-``u_port.head_q`` through the way select and the pools' channel select in
-P1 and back into the skid's load enables (-200.5 ps at SS, about 500 ps of
-it in buffers on long wires). The pop now starts from registers beside P1
-and reaches only the head's load enables; the skid entry loads on every
-arrival, and counts only while ``skid_valid_q`` is set. The proof holds
-``opcode_q`` to the head's opcode while the head is valid and
-``channel_q``'s channels to the decode, and the pipe's check
-``head_copies`` says so in every simulation.
-
 .. list-table::
    :header-rows: 1
 
@@ -174,8 +160,8 @@ arrival, and counts only while ``skid_valid_q`` is set. The proof holds
    * - 0
      - P0
      - port registers capture the request and its write data, the
-       compare of its address against each range's base and limit, its
-       opcode and each range's channel, and the decode set
+       compare of its address against each range's base and limit, and the
+       decode set
    * - 1
      - P1
      - HDM decode (range, way, channel, channel-local address), slot and

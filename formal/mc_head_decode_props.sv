@@ -2,12 +2,9 @@
 // one clock, every other input free. The pipe's own check compare_registers
 // stays an assertion. decode_sets holds the whole decode of the port head
 // (hit, range, channel and channel-local address) to the decode under one
-// range set, the copies of the edge before or the copies now (the range
-// channels and the channel come from P1's channel register), decode_opcode
-// holds P1's opcode register to the head's opcode while the head is valid,
-// and decode_inputs says which set: every input of the decode comes from
-// the copies of the edge before, the set that the compare register saw.
-// Without
+// range set, the copies of the edge before or the copies now, and
+// decode_inputs says which: every input of the decode comes from the copies of
+// the edge before, the set that the compare register saw. Without
 // decode_inputs the induction step takes minutes. The copies' clock, the
 // head's and the pipe's clocks are one here, so a copy can change at any
 // edge; in the top the copies run on cfg_clk and the head on a gated core_clk.
@@ -58,7 +55,6 @@ module mc_head_decode_props (
   wire [15:0] p0_tag;
   wire        p0_skid_valid;
   wire [45:6] p0_skid_addr;
-  wire [1:0]  p0_skid_opcode;
   wire        p0_pop;
 
   mc_cxl_port u_port (
@@ -87,7 +83,6 @@ module mc_head_decode_props (
     .p0_tag           (p0_tag),
     .p0_skid_valid    (p0_skid_valid),
     .p0_skid_addr     (p0_skid_addr),
-    .p0_skid_opcode   (p0_skid_opcode),
     .p0_pop           (p0_pop),
     .wd_ready_next    (1'b1),
     .wd_capture       (),
@@ -119,9 +114,7 @@ module mc_head_decode_props (
     .p0_tag                 (p0_tag),
     .p0_skid_valid          (p0_skid_valid),
     .p0_skid_addr           (p0_skid_addr),
-    .p0_skid_opcode         (p0_skid_opcode),
     .pin_addr               (m2s_req_addr),
-    .pin_opcode             (m2s_req_opcode),
     .p0_pop                 (p0_pop),
     .range_base             (range_base),
     .range_limit            (range_limit),
@@ -281,7 +274,6 @@ module mc_head_decode_props (
                              u_pipe.u_decode.range_valid == seen_valid && u_pipe.u_decode.range_ways == seen_ways &&
                              u_pipe.u_decode.range_target == seen_target && u_pipe.u_decode.range_dpa == seen_dpa);
       decode_sets: assert (pipe_decode == old_decode || pipe_decode == new_decode);
-      decode_opcode: assert (!p0_valid || u_pipe.opcode_q == p0_opcode);
       cover (p0_valid && p0_pop && m2s_req_valid && u_port.req_ready_q);
     end
   end

@@ -39,7 +39,6 @@ module mc_cxl_port (
   output wire [15:0]  p0_tag,
   output wire         p0_skid_valid,   // the head loads the skid entry when it is free,
   output wire [45:6]  p0_skid_addr,    // and the pins when the skid is empty
-  output wire [1:0]   p0_skid_opcode,
   input  wire         p0_pop,
 
   // write data towards the buffers
@@ -107,10 +106,7 @@ module mc_cxl_port (
     if (head_free) begin
       head_q <= skid_valid_q ? skid_q : pin_request;
     end
-    // The skid entry takes every request that the pins deliver. It counts
-    // only while skid_valid_q is set, which the head's pop decides, so the
-    // pop reaches the head's load enables and not the skid's.
-    if (arrive) begin
+    if (arrive & (skid_valid_q | ~head_free)) begin
       skid_q <= pin_request;
     end
   end
@@ -122,7 +118,6 @@ module mc_cxl_port (
   assign p0_tag = head_q[15:0];
   assign p0_skid_valid = skid_valid_q;
   assign p0_skid_addr = skid_q[55:16];
-  assign p0_skid_opcode = skid_q[57:56];
   assign req_ready_early = req_ready_q;
 
   // write data pin register

@@ -35,12 +35,10 @@ module mc_hdm_decode (
       assign range_hit[r] = range_valid[r] & range_above[r] & range_below[r];
 
       // interleave way and channel
-      mc_way_channel u_way (
-        .way_bits (addr[9:8]),
-        .ways     (ways),
-        .target   (target),
-        .channel  (range_channel[2*r +: 2])
-      );
+      wire [1:0] way = (ways == 2'd0) ? 2'd0 :
+                       (ways == 2'd1) ? {1'b0, addr[8]} :
+                                        addr[9:8];
+      assign range_channel[2*r +: 2] = target[2*way +: 2];
 
       // line offset: only the low window bits survive the 27-bit cut
       wire [6:0]  window_offset = window[6:0] - base[6:0];
@@ -91,21 +89,5 @@ module mc_range_compare (
       assign range_below[r] = {1'b0, window} < range_limit[19*r +: 19];
     end
   endgenerate
-
-endmodule
-
-// Channel of one range for an address: the way is a plain address bit pair,
-// and the range's targets name the channel of each way
-module mc_way_channel (
-  input  wire [1:0]  way_bits,       // addr[9:8]
-  input  wire [1:0]  ways,           // 0: 1 way, 1: 2 ways, 2 and 3: 4 ways
-  input  wire [7:0]  target,         // channel of ways 0 to 3
-  output wire [1:0]  channel
-);
-
-  wire [1:0] way = (ways == 2'd0) ? 2'd0 :
-                   (ways == 2'd1) ? {1'b0, way_bits[0]} :
-                                    way_bits;
-  assign channel = target[2*way +: 2];
 
 endmodule

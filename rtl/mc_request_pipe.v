@@ -6,11 +6,8 @@
 // for a channel allocated in the previous cycle P1 takes the second entry.
 // The compare of the head's address against the ranges' bases and limits is
 // registered beside the port head, so P1's pop and enter decisions start
-// after the compare. The head's opcode and the channel that each range gives
-// it are registered there too, so the pop decision starts from registers
-// beside P1 and the port's head, spread along the pins, sees only the pop.
-// P1 decodes with copies of the ranges, and the rest of the decode takes the
-// range set that the compare register saw.
+// after the compare. P1 decodes with copies of the ranges, and the rest of
+// the decode takes the range set that the compare register saw.
 `include "trachyte_defs.vh"
 
 module mc_request_pipe (
@@ -30,9 +27,7 @@ module mc_request_pipe (
   input  wire [15:0]             p0_tag,
   input  wire                    p0_skid_valid,
   input  wire [45:6]             p0_skid_addr,
-  input  wire [1:0]              p0_skid_opcode,
   input  wire [45:6]             pin_addr,
-  input  wire [1:0]              pin_opcode,
   output wire                    p0_pop,
 
   // decoder ranges
@@ -180,53 +175,6 @@ module mc_request_pipe (
     end
   end
 
-  // head copies
-  // The opcode register loads with the port head, from the same source, so
-  // it holds the head's opcode whenever the head is valid. The channel
-  // register holds the channel that each range gives the head's way bits,
-  // loaded like the compare register and under the same copies.
-  wire [7:0] pin_channel;
-  wire [7:0] skid_channel;
-  wire [7:0] head_channel;
-
-  genvar c;
-  generate
-    for (c = 0; c < 4; c = c + 1) begin : g_way
-      mc_way_channel u_pin_way (
-        .way_bits (pin_addr[9:8]),
-        .ways     (copy_ways[2*c +: 2]),
-        .target   (copy_target[8*c +: 8]),
-        .channel  (pin_channel[2*c +: 2])
-      );
-
-      mc_way_channel u_skid_way (
-        .way_bits (p0_skid_addr[9:8]),
-        .ways     (copy_ways[2*c +: 2]),
-        .target   (copy_target[8*c +: 8]),
-        .channel  (skid_channel[2*c +: 2])
-      );
-
-      mc_way_channel u_head_way (
-        .way_bits (p0_addr[9:8]),
-        .ways     (copy_ways[2*c +: 2]),
-        .target   (copy_target[8*c +: 8]),
-        .channel  (head_channel[2*c +: 2])
-      );
-    end
-  endgenerate
-
-  reg  [1:0] opcode_q;
-  reg  [7:0] channel_q;
-
-  always @(posedge head_clk) begin
-    if (head_free) begin
-      opcode_q <= p0_skid_valid ? p0_skid_opcode : pin_opcode;
-      channel_q <= p0_skid_valid ? skid_channel : pin_channel;
-    end else begin
-      channel_q <= head_channel;
-    end
-  end
-
   // decode set
   // The rest of the decode takes its range fields from registers loaded at
   // the same edge and from the same copies as the compare register, so each
@@ -248,10 +196,10 @@ module mc_request_pipe (
     decode_dpa <= copy_dpa;
   end
 
-  wire [7:0]  decode_range_channel;
+  wire [7:0]  range_channel;
   wire [3:0]  first_hit;
   wire        hit;
-  wire [1:0]  decode_channel;
+  wire [1:0]  channel;
   wire [26:0] local_addr;
 
   mc_hdm_decode u_decode (
@@ -263,25 +211,17 @@ module mc_request_pipe (
     .range_ways    (decode_ways),
     .range_target  (decode_target),
     .range_dpa     (decode_dpa),
-    .range_channel (decode_range_channel),
+    .range_channel (range_channel),
     .first_hit     (first_hit),
     .hit           (hit),
-    .channel       (decode_channel),
+    .channel       (channel),
     .local_addr    (local_addr)
   );
 
-  // The channel comes from the channel register, which holds what the
-  // decode's own channel outputs give under the same range set.
-  wire [7:0] range_channel = channel_q;
-  wire [1:0] channel = ({2{first_hit[0]}} & range_channel[1:0])
-                     | ({2{first_hit[1]}} & range_channel[3:2])
-                     | ({2{first_hit[2]}} & range_channel[5:4])
-                     | ({2{first_hit[3]}} & range_channel[7:6]);
-
-  wire is_read = opcode_q == 2'd0;
-  wire is_write = opcode_q == 2'd1;
-  wire is_spec = opcode_q == 2'd2;
-  wire is_reserved = opcode_q == 2'd3;
+  wire is_read = p0_opcode == 2'd0;
+  wire is_write = p0_opcode == 2'd1;
+  wire is_spec = p0_opcode == 2'd2;
+  wire is_reserved = p0_opcode == 2'd3;
 
   wire error_ok = is_read ? poison_ok : (is_write ? header_ok : 1'b1);
   wire pipe_open = advance & ~token_valid;
@@ -294,6 +234,7 @@ module mc_request_pipe (
   wire [3:0]              write_free;
   wire [4*`LINE_BITS-1:0] write_head;
 
+  genvar c;
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_pool
       assign slot_free[c] = alloc_slot[c] ? slot_second_available[c] : slot_available[c];
@@ -359,7 +300,7 @@ module mc_request_pipe (
 
   always @(posedge port_clk) begin
     if (fire) begin
-      a_opcode <= opcode_q;
+      a_opcode <= p0_opcode;
       a_pipe <= to_pipe;
       a_unmapped <= unmapped;
       a_down <= down;
@@ -398,7 +339,7 @@ module mc_request_pipe (
     end else if (advance & enter) begin
       s2_kind <= KIND_REQUEST;
       s2_set <= local_addr[13:6];
-      s2_op <= opcode_q;
+      s2_op <= p0_opcode;
       s2_channel <= channel;
       s2_slot <= slot;
       s2_line <= line;
@@ -442,31 +383,14 @@ module mc_request_pipe (
 
   // The check compare_registers: after every edge of the head's clock, the
   // range compare register holds the compare of the head's address under
-  // the range copies that stood before that edge. The check head_copies:
-  // the channel register holds the channel that each range gives the
-  // head's way bits under the same copies, and while the head is valid the
-  // opcode register holds its opcode. The checks start after four edges in
-  // a row with the reset held, so that the power-up state cannot fire them.
-  // The copies of the ranges and the extra compare and way decode serve the
-  // checks alone; synthesis drops them with the assertions.
+  // the range copies that stood before that edge. The checks start after
+  // four edges in a row with the reset held, so that the power-up state
+  // cannot fire them. The copies of the bases and limits and the fourth
+  // compare serve the check alone; synthesis drops them with the assertion.
   reg [1:0]  reset_run = 2'd0;
   reg        checks_armed = 1'b0;
   reg [71:0] seen_base;
   reg [75:0] seen_limit;
-  reg [7:0]  seen_ways;
-  reg [31:0] seen_target;
-  wire [7:0] seen_channel;
-
-  generate
-    for (c = 0; c < 4; c = c + 1) begin : g_seen_way
-      mc_way_channel u_seen_way (
-        .way_bits (p0_addr[9:8]),
-        .ways     (seen_ways[2*c +: 2]),
-        .target   (seen_target[8*c +: 8]),
-        .channel  (seen_channel[2*c +: 2])
-      );
-    end
-  endgenerate
 
   wire [3:0] seen_above;
   wire [3:0] seen_below;
@@ -485,11 +409,8 @@ module mc_request_pipe (
       checks_armed <= 1'b1;
     seen_base <= copy_base;
     seen_limit <= copy_limit;
-    seen_ways <= copy_ways;
-    seen_target <= copy_target;
     if (checks_armed && !reset) begin
       compare_registers: assert (above_q == seen_above && below_q == seen_below);
-      head_copies: assert (channel_q == seen_channel && (!p0_valid || opcode_q == p0_opcode));
     end
   end
 

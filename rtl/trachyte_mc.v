@@ -380,7 +380,6 @@ module trachyte_mc (
   wire [15:0]  p0_tag;
   wire         p0_skid_valid;
   wire [45:6]  p0_skid_addr;
-  wire [1:0]   p0_skid_opcode;
   wire         p0_pop;
   wire         wd_ready_next;
   wire         wd_capture;
@@ -422,7 +421,6 @@ module trachyte_mc (
     .p0_tag           (p0_tag),
     .p0_skid_valid    (p0_skid_valid),
     .p0_skid_addr     (p0_skid_addr),
-    .p0_skid_opcode   (p0_skid_opcode),
     .p0_pop           (p0_pop),
     .wd_ready_next    (wd_ready_next),
     .wd_capture       (wd_capture),
@@ -506,9 +504,7 @@ module trachyte_mc (
     .p0_tag                 (p0_tag),
     .p0_skid_valid          (p0_skid_valid),
     .p0_skid_addr           (p0_skid_addr),
-    .p0_skid_opcode         (p0_skid_opcode),
     .pin_addr               (m2s_req_addr[45:6]),
-    .pin_opcode             (m2s_req_opcode),
     .p0_pop                 (p0_pop),
     .range_base             (range_base),
     .range_limit            (range_limit),

@@ -139,10 +139,42 @@ with the same number of loads (from the placed databases):
      - 136.6 x 142.3 um
 
 Wider boxes need longer trees, the likely cause of the extra buffers and
-pads, though no run has tested that. What pulls the logic apart is not
-known. Among the RTL changes since t18e, the DRS arbiter's select with the
-poison folded in (a6af09c) joins every column's read buffer to the relay in
-the middle of the die, and is the first to try.
+pads, though no run has tested that. Two more placements on p14b's final
+views and the same flow scripts found what spreads them. With the top RTL
+of ebf7574 (t18e's) and of a6af09c (the DRS arbiter's select with the
+poison folded in), the boxes are t18e's again. With b32ed6e, which lets P1
+decide the pop from opcode and channel registers of its own, loaded from
+the request pins and the skid, they are wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top RTL
+     - Placed, func SS
+     - Cells placed
+     - ``u_gate_column1.gate`` loads
+     - ``u_gate_config.gate`` loads
+   * - ebf7574
+     - -130.1 ps
+     - 74,391
+     - 135.3 x 133.9 um
+     - 44.2 x 49.1 um
+   * - a6af09c
+     - -108.3 ps (``u_port.head_q``)
+     - 74,444
+     - 134.7 x 133.9 um
+     - 42.1 x 46.7 um
+   * - b32ed6e (trial A)
+     - -199.0 ps (``u_port.head_q``)
+     - 81,539
+     - 289.2 x 151.7 um
+     - 136.6 x 142.3 um
+
+Synthesis gave the same area within 3 um2 either way, so the difference
+comes from placement, whose timing-driven passes added some 7,000 buffers
+more with the change. The change was taken out of main (the top RTL is that
+of a6af09c again), and its proof and check with it. How it spreads the
+columns was not found.
 
 These are ideal-clock figures after placement, where t18e's port paths read
 about -200 ps on the global routes too. Not run: the global routes of any

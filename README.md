@@ -71,27 +71,27 @@ The partition on the current RTL is signed off. Run p14b
 a6d3dff, which takes the command-type decode out of the picker's second
 stage, on a core of 122.04 x 134.46 um. Its whole signoff run on a478d14
 ends in SIGNOFF PASS (26 checks): setup +0.2 ps at SS, hold +4.9 ps at FF,
-26 of 30 mutants caught, and the own target checks and scan shift pass. Two
+26 of 30 mutants caught, and the own target checks and scan shift pass.
+That commit's top RTL still held the P1 change described below, which the
+partition's sign-off sees only through the bench, and the bench passes
+without it at tracker depths 16 and 48. Two
 flow changes got it there: the repair stage on the routed database loads
 the global router before it repairs, since the tool crashed without that,
 and it repairs the input ports' hold with 25 ps of margin, since signoff
 measures their input delay from another reference register than the flow.
 
-P1 now decides the pop of the port head from registers beside it: the
-head's opcode and each range's channel for the head's way bits load with
-the range compare register (proof and check `head_copies`), and the port's
-skid entry loads on every arrival. In the early top t18e the pop had run
-from the port head across the north edge into P1 and back into the skid's
-load enables (-200.5 ps on the global routes). The top on p14's views (run
-t19, `runs/t19_top_p14.rst`) has a die of 533.79 x 309.15 um (165,021 um2)
-against the goal of 170,000 um2. It was stopped in the global routes: its
-tree needed two to three times the balancing pads of t18e, whose pad chains
-slowed the global router's overflow iterations to 5 to 20 minutes each, and
-its placement pulled column 3's write-buffer flags apart (-969.5 ps placed,
-against -174.9 ps for the same RTL on the partition's tree views in t19e).
 The top has not been laid out to the end on the current RTL, so every final
-top figure below is of t13 or t15, on older RTL and an older partition.
-CI (`.ci/run`) passed on a clean clone of 8e4997d in 13 minutes (top
+top figure below is of t13 or t15, on older RTL and an older partition. Run
+t19 (`runs/t19_top_p14.rst`) took the top on p14's views to the tree with a
+die of 533.79 x 309.15 um (165,021 um2, goal 170,000 um2) and was stopped in
+the global routes. Its RTL let P1 decide the port head's pop from registers
+beside it (b32ed6e). With that change every placement of the same flow and
+views spread each regional gate's loads over boxes up to twice as wide as
+t18e's, so the tree needed two to three times the balancing pads and the
+global router's overflow iterations took 5 to 20 minutes each. Without it
+(the top RTL of a6af09c, now main's again) the placement on p14b's views
+reads -108.3 ps with ideal clocks at the port head, 74,444 cells and t18e's
+boxes. CI (`.ci/run`) passed on a clean clone of 8e4997d in 13 minutes (top
 mutants 24 of 30, an open row); later commits change documents, records and
 `signoff/pending` only.
 
@@ -110,7 +110,7 @@ later, or on the repaired RTL.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| DRS throughput, workload | at least 60 bytes a cycle | 63.07 at a PHY read latency of 48 channel cycles with the four channels refreshing apart (63.88 at tracker depth 48); 57.48 before the new line cut (b6) | bench, b32ed6e; signoff's bench on a478d14 |
+| DRS throughput, workload | at least 60 bytes a cycle | 63.07 at a PHY read latency of 48 channel cycles with the four channels refreshing apart (63.88 at tracker depth 48); 57.48 before the new line cut (b6) | bench on main's RTL (top of a6af09c); signoff's bench on a478d14 |
 | Partition cells | 100,000 ceiling | 53,214 synthesized (signoff), 68,398 routed | p14b |
 | Top cells | 100,000 ceiling | 51,724 synthesized, 91,984 placed in the final layout (t13); 53,724 and 94,653 (t15); 58,325 synthesized and 75,968 placed before the tree (t17); 58,477 synthesized (t18e) | t13, t15, t17, t18e |
 | Die area (goal) | at most 170,000 um2 | 165,021 um2 (533.79 x 309.15 um) on p14's partition, floorplan of t19 (not yet measured by signoff); 197,048 um2 on the partition of p11 and p12 (miss); 168,255 um2 in t13, goal passed in signoff | t19 (1c5903f), t16e, t13 |
@@ -171,14 +171,13 @@ Closed:
   partition's two chains on p14b.
 
 Open, each with its row in `signoff/pending` where signoff judges it:
-- The top on the current RTL and partition: run t19 was stopped in its
-  global routes (pads of the tree's balancing, column 3's write-buffer
-  flags pulled apart by placement; its placements spread each regional
-  gate's loads over wider boxes than t18e's, cause not found), so every final top
-  figure below is of t13 or t15, on older RTL and an older partition, and
-  flat timing has not been run on p12 or later. The P1 pop path that t18e
-  missed by 200.5 ps has not been judged on the global routes since its
-  repair.
+- The top on the current RTL and partition: no top has been laid out to
+  the end on them, so every final top figure below is of t13 or t15, on
+  older RTL and an older partition, and flat timing has not been run on p12
+  or later. Run t19 was stopped in its global routes on RTL with a P1
+  change that has since been taken out. The port head's pop, which t18e
+  missed by 200.5 ps on the global routes, leads main's placement at
+  -108.3 ps with ideal clocks.
 - `trachyte_mc:goals`: the row stays until a top on the current partition
   passes signoff's goal check. t19's floorplan gives 165,021 um2; p11 and
   p12 gave 197,048 um2.
