@@ -91,7 +91,7 @@ t18e's, so the tree needed two to three times the balancing pads and the
 global router's overflow iterations took 5 to 20 minutes each. Without it
 (the top RTL of a6af09c, now main's again) the placement on p14b's views
 reads -108.3 ps with ideal clocks at the port head, 74,444 cells and t18e's
-boxes. CI (`.ci/run`) passed on a clean clone of 8e4997d in 13 minutes (top
+boxes. CI (`.ci/run`) passed on a clean clone of 28760da in 13 minutes (top
 mutants 24 of 30, an open row); later commits change documents, records and
 `signoff/pending` only.
 
@@ -134,7 +134,7 @@ later, or on the repaired RTL.
 | Top slew and capacitance | 320 ps, Liberty limits | 352 slew pins at SS (worst 619.6 ps), no capacitance pin (signoff, t13); 284 slew pins at SS (worst 474.9 ps), 41 at TT, 40 at FF (signoff --only electrical, t15) (miss) | t13, t15 |
 | Flat timing across the levels, func | 0 ps, 100 ps of skew | t13: SS setup -555.4 ps, hold -27.0 ps, skew 239.6 ps; FF hold -76.8 ps. t15: SS setup -305.8 ps, hold -20.4 ps, skew 190.5 ps; FF setup +28.6 ps, hold -32.7 ps, skew 125.4 ps (miss) | p10 with t13, t15 |
 | Scan shift, all ten chains | every bit | pass on the final netlists (t13); the partition's two chains pass on p14b | t13, p14b |
-| Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the draws of 9a19c62, c7f9f02 and 4bff41e; 24 of 30 (80%) on 5af39c4; 23 of 30 (76.7%) on e748690; 24 of 30 (80%) on b487333; 22 of 30 (73.3%) on ebf7574; 24 of 30 (80%) on 1ffbdd1 and on 8e4997d (miss) | b4, t14, t15, CI |
+| Top mutants | 85% | 26 of 30 (86.7%) on 91f400e; 25 of 30 (83.3%) on the draws of 9a19c62, c7f9f02 and 4bff41e; 24 of 30 (80%) on 5af39c4; 23 of 30 (76.7%) on e748690; 24 of 30 (80%) on b487333; 22 of 30 (73.3%) on ebf7574; 24 of 30 (80%) on 1ffbdd1 and on 28760da (miss) | b4, t14, t15, CI |
 
 ## Closed and open
 
@@ -216,8 +216,8 @@ Open, each with its row in `signoff/pending` where signoff judges it:
 - `flat_timing`: t15 at SS -305.8 ps setup, -20.4 ps hold, 190.5 ps of
   skew across the levels; at FF -32.7 ps hold. Flat timing now also fails
   when a flop's data pin has no setup or hold check.
-- `trachyte_mc:mutants:all`: 24 of 30 on the draw of 8e4997d (CI), where
-  survivor 29 holds channel 1's DFI clock gate open; 24 of 30 on the draw of 1ffbdd1 (CI);
+- `trachyte_mc:mutants:all`: 24 of 30 on the draw of 28760da (CI), the
+  survivors of 1ffbdd1's draw (24 of 30);
   survivors 93 and 99 change only how long a crossing's flush takes. 24 of 30
   on the draw of b487333 (CI).
   Survivor 12 of the draw on e748690 is caught since the `backpressure`
