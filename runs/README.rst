@@ -532,6 +532,19 @@ violations.
      - 87,147 placed
      - not measured
      - 7,765 at the tree
+   * - t20e
+     - ``trachyte_mc``
+     - a6af09c (main's top RTL)
+     - placement, tree and global routes on p14b's final views, constraints of a6af09c (``t19_top_p14.rst``)
+     - -108.3 placed with ideal clocks (the port head); -146.6 after the tree's repair; -207.9 on the global routes and -279.3 after repair (the port head's pop through P1)
+     - -73,974 placed
+     - +16.4 placed; -140.6 after the tree; -134.7 on the global routes after repair
+     - +146.1 placed
+     - 0
+     - not routed
+     - 74,444 placed
+     - not measured
+     - 15,607 at the tree
 Records: ``t19_top_p14.rst`` (the top on p14: the tree's balancing pads and a
 placement that pulled column 3's write-buffer flags apart), ``p14_partition.rst`` (the partition of main to SIGNOFF PASS, the
 repair stage's crash and the input ports' hold), ``p2_clock_gating.rst`` (synthesis clock gating took the partition

@@ -180,3 +180,20 @@ These are ideal-clock figures after placement, where t18e's port paths read
 about -200 ps on the global routes too. Not run: the global routes of any
 of these placements, detailed routing, the repair stage, signoff and the own
 checks.
+
+Run t20e: main's top on p14b
+----------------------------
+
+The placement on a6af09c's top RTL and p14b's final views (with the
+constraints of a6af09c, whose PHY clock latency is 6 ps below main's) was
+taken on through the tree and the global routes as run t20e. Its tree is
+t18e's again: 1,447 tree buffers on 514 nets, 1,511, 726 and 566 pads,
+15,607 hold buffers, -146.6 ps setup and -140.6 ps hold after the tree's
+repair. The global routes had no overflow after 11 extra iterations (9
+minutes of routing, 27 for the stage), and read -207.9 ps before the
+stage's repair and -279.3 ps after it, hold -134.7 ps. The worst path is the
+port head's pop, as in t18e, from ``u_port.head_q[18]`` through P1 to the
+head's load enables (t18e: -200.5 ps to the skid). The DFI outputs miss by
+up to 16.6 ps (t18e: 37.9 ps). Not run: detailed routing, the repair stage,
+signoff and the own checks.
+

@@ -91,7 +91,9 @@ t18e's, so the tree needed two to three times the balancing pads and the
 global router's overflow iterations took 5 to 20 minutes each. Without it
 (the top RTL of a6af09c, now main's again) the placement on p14b's views
 reads -108.3 ps with ideal clocks at the port head, 74,444 cells and t18e's
-boxes. CI (`.ci/run`) passed on a clean clone of 28760da in 13 minutes (top
+boxes, and run t20e took it through the tree and the global routes: no
+overflow, -279.3 ps after the stage's repair at the port head's pop through
+P1, hold -134.7 ps, DFI outputs -16.6 ps. CI (`.ci/run`) passed on a clean clone of 28760da in 13 minutes (top
 mutants 24 of 30, an open row); later commits change documents, records and
 `signoff/pending` only.
 
@@ -123,7 +125,7 @@ later, or on the repaired RTL.
 | Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | routing, DRC, LVS, grid and IR drop pass (signoff) | p14b |
 | Top placed setup, func | no worse than -50 ps before the tree | -69.5 ps with ideal clocks, on the DFI input budget (miss); -15.7 ps in the core_clk group in t14 | t13, t14 |
 | Top setup after the tree | 0 ps | -319.4 ps (t13), -306.0 ps (t14), -112.3 ps (t15), -271.0 ps (t16e, estimate on a relay since mended), -170.3 ps at SS alone (t16, estimate), -311.8 ps at SS alone (t17, a gate enable before the global-route stage's slew repair), -159.2 ps at SS alone (t18e, estimate on p13's tree views) (miss) | t13, t14, t15, t16e, t16, t17, t18e |
-| Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62), -160.5 ps (t15, c7f9f02), -146.0 ps (t16, 2b7d81a, estimate on p12's global-route views), -251.0 ps (t17, a4cfa13, on p12's routed views), -200.5 ps (t18e, ebf7574, estimate on p13's tree views; the port's skid register) (miss) | t13, t14, t15, t16, t17, t18e |
+| Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62), -160.5 ps (t15, c7f9f02), -146.0 ps (t16, 2b7d81a, estimate on p12's global-route views), -251.0 ps (t17, a4cfa13, on p12's routed views), -200.5 ps (t18e, ebf7574, estimate on p13's tree views; the port's skid register), -279.3 ps (t20e, a6af09c, on p14b's final views; the port head's pop) (miss) | t13, t14, t15, t16, t17, t18e, t20e |
 | Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 792.1 ps and 651.9 ps (t13), 717.2 ps and 678.3 ps (t15) in the final layout (miss) | t13, t15 |
 | Skew within the top | 80 ps | core_clk 230.2 ps (t13), 112.0 ps (t15) (miss); cfg_clk 31.2 ps (t13), 37.4 ps (t15) | t13, t15 |
 | Trunk arrivals at the top's gates | within 30 ps | 111.2 ps (t13), 96.0 ps (t15) over 23 gate parts routed (miss); 17.0 ps after t15's tree | t13, t15 |
@@ -176,8 +178,8 @@ Open, each with its row in `signoff/pending` where signoff judges it:
   older RTL and an older partition, and flat timing has not been run on p12
   or later. Run t19 was stopped in its global routes on RTL with a P1
   change that has since been taken out. The port head's pop, which t18e
-  missed by 200.5 ps on the global routes, leads main's placement at
-  -108.3 ps with ideal clocks.
+  missed by 200.5 ps on the global routes, misses by 279.3 ps there in t20e
+  on main's top RTL and p14b (`runs/t19_top_p14.rst`).
 - `trachyte_mc:goals`: the row stays until a top on the current partition
   passes signoff's goal check. t19's floorplan gives 165,021 um2; p11 and
   p12 gave 197,048 um2.
