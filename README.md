@@ -114,7 +114,7 @@ later, or on the repaired RTL.
 |---|---|---|---|
 | DRS throughput, workload | at least 60 bytes a cycle | 63.07 at a PHY read latency of 48 channel cycles with the four channels refreshing apart (63.88 at tracker depth 48); 57.48 before the new line cut (b6) | bench on main's RTL (top of a6af09c); signoff's bench on a478d14 |
 | Partition cells | 100,000 ceiling | 53,214 synthesized (signoff), 68,398 routed | p14b |
-| Top cells | 100,000 ceiling | 51,724 synthesized, 91,984 placed in the final layout (t13); 53,724 and 94,653 (t15); 58,325 synthesized and 75,968 placed before the tree (t17); 58,477 synthesized (t18e) | t13, t15, t17, t18e |
+| Top cells | 100,000 ceiling | 51,724 synthesized, 91,984 placed in the final layout (t13); 53,724 and 94,653 (t15); 58,325 synthesized and 75,968 placed before the tree (t17); 58,477 synthesized (t18e); 74,444 placed before the tree (t20e) | t13, t15, t17, t18e, t20e |
 | Die area (goal) | at most 170,000 um2 | 165,021 um2 (533.79 x 309.15 um) on p14's partition, floorplan of t19 (not yet measured by signoff); 197,048 um2 on the partition of p11 and p12 (miss); 168,255 um2 in t13, goal passed in signoff | t19 (1c5903f), t16e, t13 |
 | Channels between partitions | at most 8 um | 7.67 um | t13 |
 | Partition utilization | 62% | 63.0% routed (own check) | p14b |
@@ -124,7 +124,7 @@ later, or on the repaired RTL.
 | Partition port skew | 50 ps | clocks check passes (signoff) | p14b |
 | Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | routing, DRC, LVS, grid and IR drop pass (signoff) | p14b |
 | Top placed setup, func | no worse than -50 ps before the tree | -69.5 ps with ideal clocks, on the DFI input budget (miss); -15.7 ps in the core_clk group in t14 | t13, t14 |
-| Top setup after the tree | 0 ps | -319.4 ps (t13), -306.0 ps (t14), -112.3 ps (t15), -271.0 ps (t16e, estimate on a relay since mended), -170.3 ps at SS alone (t16, estimate), -311.8 ps at SS alone (t17, a gate enable before the global-route stage's slew repair), -159.2 ps at SS alone (t18e, estimate on p13's tree views) (miss) | t13, t14, t15, t16e, t16, t17, t18e |
+| Top setup after the tree | 0 ps | -319.4 ps (t13), -306.0 ps (t14), -112.3 ps (t15), -271.0 ps (t16e, estimate on a relay since mended), -170.3 ps at SS alone (t16, estimate), -311.8 ps at SS alone (t17, a gate enable before the global-route stage's slew repair), -159.2 ps at SS alone (t18e, estimate on p13's tree views), -146.6 ps after the tree stage's repair at SS and FF (t20e, p14b's final views) (miss) | t13, t14, t15, t16e, t16, t17, t18e, t20e |
 | Top setup on the global routes | 0 ps | -303.0 ps (t13), -254.0 ps (t14, 9a19c62), -160.5 ps (t15, c7f9f02), -146.0 ps (t16, 2b7d81a, estimate on p12's global-route views), -251.0 ps (t17, a4cfa13, on p12's routed views), -200.5 ps (t18e, ebf7574, estimate on p13's tree views; the port's skid register), -279.3 ps (t20e, a6af09c, on p14b's final views; the port head's pop) (miss) | t13, t14, t15, t16, t17, t18e, t20e |
 | Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 792.1 ps and 651.9 ps (t13), 717.2 ps and 678.3 ps (t15) in the final layout (miss) | t13, t15 |
 | Skew within the top | 80 ps | core_clk 230.2 ps (t13), 112.0 ps (t15) (miss); cfg_clk 31.2 ps (t13), 37.4 ps (t15) | t13, t15 |
