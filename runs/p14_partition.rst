@@ -59,7 +59,7 @@ setup repair stopped in its first cell swap:
     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
     4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
 
-A session that read the same database and swapped inverters by hand, after
+An OpenROAD session that read the same database and swapped inverters from a script, after
 each of the stage's steps up to ``repair_design``, did not crash, so the
 callback comes up inside ``repair_timing`` with nets that the global router
 has not loaded. With ``global_route -start_incremental`` ahead of the
