@@ -64,7 +64,7 @@ build/$1/4_pdn.odb: build/$1/3_scan.odb $$(call flow_digest,$1,pdn,pdn,$$(FLOW_K
 	    echo "4_grid $$$$(( $$$$(date +%s) - start )) s" >> build/$1/runtimes.txt; \
 	    if [ $$$$vdd -ne 0 ] || [ $$$$vss -ne 0 ]; then tail -5 build/$1/logs/4_grid_v*.log; exit 1; fi
 
-build/$1/5_gplace.odb: build/$1/4_pdn.odb $$(call flow_digest,$1,gplace,place,$$(FLOW_KIT) flow/gplace.tcl \
+build/$1/5_gplace.odb: build/$1/4_pdn.odb $$(call flow_digest,$1,gplace,place,$$(FLOW_KIT) flow/gplace.tcl flow/place_tools.tcl \
     constraints/$1.func.sdc)
 	$$(call flow_run,$1,5_gplace,$$(FLOW_OPENROAD) flow/gplace.tcl)
 

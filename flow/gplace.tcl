@@ -1,5 +1,6 @@
 # Global placement, timing driven
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/place_tools.tcl
 read_db $out/4_pdn.odb
 restrict_cells
 read_sdc constraints/$level.func.sdc
@@ -13,13 +14,34 @@ set_max_delay 5000 -from [get_ports scan_en]
 set_max_fanout $place_max_fanout [current_design]
 
 
-source $platform/setRC.tcl
-set_routing_layers -signal $place_signal_layers -clock $place_clock_layers
-
 # One timing reweight at half overflow, instead of the default two, keeps
 # the stage inside the time CI allows
-global_placement -timing_driven -density $place_density \
-    -timing_driven_net_reweight_overflow $place_reweight_overflow
+proc place_global {} {
+    global place_density place_reweight_overflow
+    global_placement -timing_driven -density $place_density \
+        -timing_driven_net_reweight_overflow $place_reweight_overflow
+}
+
+source $platform/setRC.tcl
+set_routing_layers -signal $place_signal_layers -clock $place_clock_layers
+place_global
+
+# Register groups gathered into their boxes, in the order that the first
+# placement gave them, and held there while the rest is placed again around
+# them. The global placer's own regions could not serve: each region's free
+# area came out negative, since it counted every placement blockage of the
+# core as its own (GPL-0017), and the placement diverged (GPL-0307).
+if {[info exists place_groups] && [llength $place_groups] > 0} {
+    set gathered {}
+    foreach {name box patterns} $place_groups {
+        puts "place group $name"
+        lappend gathered {*}[place_gather $box $patterns]
+    }
+    place_global
+    foreach inst $gathered {
+        $inst setPlacementStatus PLACED
+    }
+}
 report_design_area
 
 # Partial blockages cap the density of global placement only. The legaliser

@@ -49,6 +49,17 @@ set place_density 0.70
 set place_max_fanout 24
 set place_reweight_overflow 50
 set place_setup_margin 20
+# Register groups held in boxes (um) while global placement places the rest
+# around them. The HDM decode sits at the centre of the port band beside the
+# request pins: P1's registers (the range copies among them), the port's
+# head and skid, and the registered copies of the partitions' request and
+# translation FIFO readies, which hold the pipeline. Free, global placement
+# drew P1's registers and the decode logic 200 um west to the configuration
+# registers, and the head's pop in run t20e ran from the head to the decode,
+# back to the pop and out to the head's load enables (-279.3 ps on the
+# global routes). With the group (without the readies), the placed top read
+# -95.6 ps, and the pop's worst -55.1 ps (t20e: -108.3 ps at the pop).
+set place_groups {hdm_decode {220 276 300 306} {u_pipe.* u_port.head_q* u_port.skid_q* u_port.head_valid_q* u_port.skid_valid_q* req_ready_seen* xlt_ready_seen*}}
 
 # Clock tree. Each trunk runs from its source to the regional gates listed.
 # The core_clk trunk also ends at each partition's clock pin, and early at
