@@ -63,6 +63,12 @@ foreach {clock gates} $cts_trunks {
         lappend regional_nets [[[[$block findInst $gate] findITerm GCLK] getNet] getName]
     }
 }
+# A clock listed in cts_follow is balanced to the latest subtree of the
+# clock that it follows where that is later than its own, so that its flops
+# land with the other clock's (the top's cfg_clk with core_clk). The clock
+# followed comes first in cts_trunks.
+if {![info exists cts_follow]} { set cts_follow {} }
+set subtree_targets [dict create]
 foreach {clock gates} $cts_trunks {
     set roots {}
     foreach gate $gates {
@@ -80,6 +86,13 @@ foreach {clock gates} $cts_trunks {
         }
         set target [tcl::mathfunc::max {*}$means]
         set spread [expr {$target - [tcl::mathfunc::min {*}$means]}]
+        if {[dict exists $cts_follow $clock]} {
+            set leader [dict get $cts_follow $clock]
+            if {![dict exists $subtree_targets $leader]} {
+                error "cts_follow: $clock follows $leader, which is not balanced before it"
+            }
+            set target [expr {max($target, [dict get $subtree_targets $leader])}]
+        }
         set before $pad_count
         set ::needs {}
         foreach root $roots {
@@ -91,6 +104,7 @@ foreach {clock gates} $cts_trunks {
         puts [format "cts: %s round %d, latest subtree %.1f ps, spread %.1f ps, %d pads of %.1f ps" \
             $clock $round $target $spread [expr {$pad_count - $before}] $pad_delay]
     }
+    dict set subtree_targets $clock $target
 }
 
 # Latency at each regional gate, and the spread of the leaves

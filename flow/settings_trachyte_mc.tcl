@@ -101,6 +101,12 @@ set cts_block_tap_offset 4
 # A partition's core_clk gates see the edge 42 ps after its pin (run p10),
 # so the trunk reaches the pin that much ahead of the top's gates
 set cts_block_latency {core_clk 42}
+# cfg_clk's subtrees are padded to core_clk's latest subtree, since its flops
+# are to land within 40 ps of core_clk's (design plan, clock budget). Balanced
+# on its own, cfg_clk's leaves came 60 to 100 ps before core_clk's (run t20e:
+# 553 to 576 ps against 620 to 645 ps), which cost the paths from core_clk
+# to cfg_clk setup and those the other way hold.
+set cts_follow {cfg_clk core_clk}
 set cts_buffer BUFx12f_ASAP7_75t_SL
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
