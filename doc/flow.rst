@@ -449,6 +449,24 @@ which are constant, stay plain wires to the partition pins (t10). Repair
 then fixes slew and capacitance in RVT and LVT, and setup repair with a
 20 ps margin may also use SLVT. Detailed placement and mirroring follow.
 
+At the top, P1's registers, the port's head and skid registers and the
+registered copies of the partitions' request and translation readies are
+gathered at the centre of the port band, where the design plan puts the
+HDM decode (``place_groups`` in ``flow/settings_trachyte_mc.tcl``,
+``flow/place_tools.tcl``). Global placement places the design once, moves
+those registers into their box (x 220 to 300 um, y 276 to 306 um) in the
+order in x and y that the first placement gave them, fixes them there and
+places the rest again around them by wire length, keeping the first
+placement's timing reweight and resizer changes; legalisation and repair
+may then move them. A second timing-driven placement came out far apart on
+partition views a few picoseconds apart (run t23: -367.7 ps with ideal
+clocks against t21's -95.6 ps), where the placement by wire length read
+-96.4 ps. Placed freely, the decode logic followed the range copies to the
+configuration registers, some 200 um west of the port head, and the head's
+pop crossed that distance twice. OpenROAD's placement regions are not used:
+a region counted every placement blockage of the core as its own fixed
+area, and the placement diverged.
+
 Timing is reported at the slow corner (SS, 0.63 V, 100 C) with the sign-off
 SDCs, ideal clocks and placement parasitics. The shift report holds SE of the
 scan flops at 1 and times SI paths at the shift period, with every regional
@@ -690,6 +708,14 @@ regional gate's own subtree is padded after the gate, so that the gate
 keeps its trunk arrival. Pads are LVT ``BUFx2``, whose delay is taken as
 20 ps until the first pads are measured, and measured again after each of
 the three rounds.
+
+At the top ``cfg_clk`` follows ``core_clk`` (``cts_follow`` in
+``flow/settings_trachyte_mc.tcl``): its target is the later of its own
+latest subtree and ``core_clk``'s latest subtree after ``core_clk``'s
+balance, since the clock plan lands the ``cfg_clk`` flops within 40 ps of
+the ``core_clk`` flops, and P1's decode registers on ``core_clk`` load from
+the range copies on ``cfg_clk``. The stage stops with an error if the clock
+that is followed has not been balanced first.
 
 Latency report
 ~~~~~~~~~~~~~~

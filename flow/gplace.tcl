@@ -15,11 +15,16 @@ set_max_fanout $place_max_fanout [current_design]
 
 
 # One timing reweight at half overflow, instead of the default two, keeps
-# the stage inside the time CI allows
-proc place_global {} {
+# the stage inside the time CI allows. With timing 0 the placement is driven
+# by wire length alone.
+proc place_global {{timing 1}} {
     global place_density place_reweight_overflow
-    global_placement -timing_driven -density $place_density \
-        -timing_driven_net_reweight_overflow $place_reweight_overflow
+    if {$timing} {
+        global_placement -timing_driven -density $place_density \
+            -timing_driven_net_reweight_overflow $place_reweight_overflow
+    } else {
+        global_placement -density $place_density
+    }
 }
 
 source $platform/setRC.tcl
@@ -28,7 +33,12 @@ place_global
 
 # Register groups gathered into their boxes, in the order that the first
 # placement gave them, and held there while the rest is placed again around
-# them. The global placer's own regions could not serve: each region's free
+# them, by wire length: the first placement's timing reweight and the
+# resizer's changes are kept. Timing driven again, the second placement of
+# the top came out far apart on partition views a few picoseconds apart
+# (runs t21 and t23: -95.6 and -367.7 ps with ideal clocks, the latter with
+# the remap lookup and the DRS relay's data spread over 250 um); by wire
+# length it read -96.4 ps on t23's views. The global placer's own regions could not serve: each region's free
 # area came out negative, since it counted every placement blockage of the
 # core as its own (GPL-0017), and the placement diverged (GPL-0307).
 if {[info exists place_groups] && [llength $place_groups] > 0} {
@@ -37,7 +47,7 @@ if {[info exists place_groups] && [llength $place_groups] > 0} {
         puts "place group $name"
         lappend gathered {*}[place_gather $box $patterns]
     }
-    place_global
+    place_global 0
     foreach inst $gathered {
         $inst setPlacementStatus PLACED
     }

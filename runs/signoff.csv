@@ -1,19 +1,19 @@
 name,figure,value
 mc_channel,bench_drs_bytes_per_cycle,63.07
 mc_channel,bench_write_bytes_per_cycle,55.82
-mc_channel,cell_area_um2,10288.4
+mc_channel,cell_area_um2,10278.8
 mc_channel,core_area_um2,16409.5
 mc_channel,die_area_um2,17536.2
 mc_channel,excepted_endpoints,3544
 mc_channel,exceptions,18
-mc_channel,hold_slack_ns,0.004913
+mc_channel,hold_slack_ns,0.004997
 mc_channel,max_delays_ns,1
 mc_channel,period_ns,1
-mc_channel,power_mw,15.8236
-mc_channel,setup_slack_ns,0.000245
+mc_channel,power_mw,15.8375
+mc_channel,setup_slack_ns,0.003512
 mc_channel,synth_cells,53214
 mc_channel,timed_endpoints,61077
-mc_channel,wire_length_um,462256
+mc_channel,wire_length_um,461639
 trachyte_mc,bench_drs_bytes_per_cycle,61
 trachyte_mc,bench_write_bytes_per_cycle,63.94
 trachyte_mc,cell_area_um2,12594.7
