@@ -545,7 +545,63 @@ violations.
      - 74,444 placed
      - not measured
      - 15,607 at the tree
-Records: ``t19_top_p14.rst`` (the top on p14: the tree's balancing pads and a
+   * - p14c
+     - ``mc_channel``
+     - a6d3dff (main's partition RTL; flow of 034ccf3)
+     - GDS and a whole sign-off run on the files of 034ccf3: SIGNOFF PASS, 26 checks (``p14c_partition_rebuild.rst``)
+     - +21.6 placed; +10.8 after the tree; -47.3 and -3.6 on the global routes; +5.1 in the repair's view, +3.5 final (signoff +3.5 at SS, +262.6 at TT, +317.5 at FF)
+     - 0 final
+     - +6.2 final (signoff +6.2 at SS, +6.1 at TT, +5.0 at FF)
+     - +114.5 (signoff)
+     - 0
+     - 26,592 after the first pass, 0 after the tenth (68 min, eight threads); 2,385 after the repair stage's first pass, 0 after the fifth
+     - 66,520 final (own check)
+     - 62.9% routed (own check)
+     - 2,653 (1,791 at the tree, 113 on the global routes, 749 on the routed database)
+   * - t21
+     - ``trachyte_mc``
+     - a6af09c (main's top RTL), flow of 6fc7784 (register groups)
+     - placement, tree and global routes on p14b's final views; stopped in the detailed route (``t21_top_gather.rst``)
+     - -95.6 placed with ideal clocks (DFI read inputs), core_clk -46.8; -61.4 after the tree's repair; -92.3 on the global routes, -19.4 after repair
+     - -65,447 placed
+     - -146.4 after the tree; -131.0 on the global routes
+     - not recorded
+     - 0
+     - not finished
+     - 72,868 placed
+     - not measured
+     - 15,154 at the tree
+   * - t22
+     - ``trachyte_mc``
+     - a6af09c, flow of 034ccf3 (cfg_clk follows core_clk)
+     - t21's placement; tree, global routes and detailed route; stopped in the repair stage when the machine was replaced (``t21_top_gather.rst``)
+     - -61.4 after the tree's repair; -92.4 on the global routes, -25.8 after repair (TNS -435.0)
+     - see previous
+     - -63.6 after the tree; -54.6 on the global routes
+     - not recorded
+     - 0
+     - 513 after the seventh pass of the detailed route
+     - see t21
+     - 70% (design area 113,650 um2 after the tree)
+     - 15,397 at the tree
+   * - t23
+     - ``trachyte_mc``
+     - a6af09c (main's top RTL), flow of f2fc7c1, on p14c's final views
+     - placement, tree, global routes; in the detailed route when recorded (``t23_top_p14c.rst``); die 533.79 x 309.15 um
+     - -96.4 placed with ideal clocks (DFI read inputs), core_clk -70.4; -35.2 after the tree's repair; -151.8 on the global routes, -53.8 after repair
+     - -73,037 placed; -961.6 after the tree; -2,021.4 on the global routes after repair
+     - +16.4 placed; -83.4 after the tree; -86.7 on the global routes (FF)
+     - +142.1 placed
+     - 0
+     - 46,350 after the first pass, 11,167 after the second
+     - 76,482 placed
+     - not measured
+     - 14,851 at the tree
+Records: ``p14c_partition_rebuild.rst`` (the partition rebuilt from main's
+files, SIGNOFF PASS), ``t21_top_gather.rst`` (runs t21 and t22: P1's
+registers gathered beside the port head, cfg_clk's tree following
+core_clk's), ``t23_top_p14c.rst`` (the top on p14c: the second global
+placement by wire length), ``t19_top_p14.rst`` (the top on p14: the tree's balancing pads and a
 placement that pulled column 3's write-buffer flags apart), ``p14_partition.rst`` (the partition of main to SIGNOFF PASS, the
 repair stage's crash and the input ports' hold), ``p2_clock_gating.rst`` (synthesis clock gating took the partition
 from 84,597 to 62,327 cells and closed placed timing), ``b1_bench.rst`` (the
@@ -580,15 +636,16 @@ register) and ``t17_top_p12.rst`` (the top on p12's routed views),
 ``b6_repairs.rst`` (three more repairs, the deeper-tracker trial and the
 write stream's cost), ``p13_partition_b6.rst`` (the partition on those
 repairs, and three trials of the repair stage) and ``t18e_top_early.rst``
-(an early top on p13's views: the outline under its goal). The layout pictures are ``mc_channel_place.png`` (placed, run p13) and
-``trachyte_mc_place.png`` (placed, run t17), ``mc_channel_route.png``
-(routed, run p13) and ``trachyte_mc_route.png`` (final layout, run t15), and the
+(an early top on p13's views: the outline under its goal). The layout pictures are ``mc_channel_place.png`` (placed, runs p14 and p14c,
+byte for byte the same) and
+``trachyte_mc_place.png`` (placed, run t23), ``mc_channel_route.png``
+(routed, run p14c) and ``trachyte_mc_route.png`` (final layout, run t15), and the
 pictures by unit, ``mc_channel_units.png`` and ``mc_channel_clock.png``
-(run p13 after the tree: core side red, tracker blue, bank state, picker
+(runs p14 and p14c after the tree: core side red, tracker blue, bank state, picker
 and refresh green, channel side of the crossings and DFI port orange,
 reset and configuration purple, other cells grey; clock trunks red and
 regional gates blue) and ``trachyte_mc_units.png`` and
-``trachyte_mc_clock.png`` (run t17 after the tree: port band red, buffer
+``trachyte_mc_clock.png`` (run t23 after the tree: port band red, buffer
 columns blue, remap block purple, configuration green, macros and other
 cells grey; trunks red, regional gates blue). Records of this round:
 ``p10_partition_sized.rst``, ``t11_top_tree.rst``, ``t12_top_p10.rst``,

@@ -93,6 +93,12 @@ the draw on a6d3dff that ``doc/testbench.rst`` lists, less 23, 94 and 103,
 which ``order``'s picker steps catch. Its figures are in
 ``runs/signoff.csv``.
 
+The own target checks pass (``make checks-mc_channel``): utilization
+62.9% against 62%, ``core_clk`` insertion 318.7 ps and skew 61.3 ps,
+``ch_clk`` 358.4 ps and 38.5 ps, 66,520 cells of which 944 SLVT.
+Scan shift passes on both chains of the final netlist (``make
+sim-scan-mc_channel``: 5,558 and 8,515 flops, 0 wrong bits).
+
 The partition's routed picture ``mc_channel_route.png`` is p14c's. The
 placed and clock pictures came out byte for byte the same as the committed
 ones of p14.
