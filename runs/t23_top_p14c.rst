@@ -103,7 +103,15 @@ P1's decode-set registers from the range copies (``u_pipe.decode_dpa[4]``,
 Detailed route
 --------------
 
-The detailed route (twelve threads, ``route_end_iter`` 7) ended its first
-pass with 46,350 violations after about 45 minutes, beside a CI run and the
-partition's own checks, and its second with 11,167. This record was written
-while the route went on.
+The detailed route (twelve threads, ``route_end_iter`` 7, 112 minutes,
+the first 50 of them beside a CI run and the partition's own checks) ended
+its passes with 46,350, 11,167, 9,100, 1,022, 427, 353, 331 and 328
+violations (t22: 513 after the last pass). Of the 328, 211 are metal
+spacing, 67 LEF rules and 50 shorts. 192 name ``VSS``: spacing on M5 along
+the partitions' north edges (y = 140 to 160 um), where the partitions' pin
+wires meet the top's grid. 109 name the read data of column 2's lower
+read-buffer SRAM at its pin corner (x = 373.9 to 374.0 um, y = 165 to
+168 um, M5 and M6), the same corner as in t22, and 89 and 68 the
+partitions' read-data and write-data pins. The repair stage on the routed
+database routes its changed nets with the same bound on passes and works
+on these violations again.

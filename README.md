@@ -44,7 +44,7 @@ The top has not yet been laid out to the end on main's RTL and partition.
 Run t23 (`runs/t23_top_p14c.rst`; main's RTL, flow of f2fc7c1, p14c's final
 views) is placed, treed and globally routed: die 533.79 x 309.15 um
 (165,021 um2), no overflow, setup -53.8 ps and hold -86.7 ps after the
-global-route stage's repair. Its detailed route was in its third pass when this was written (46,350 violations after the first pass, 11,167 after the second), so t23 has no repair stage, final layout or signoff run yet. The last top laid out to the end is
+global-route stage's repair. Its detailed route ended with 328 violations after eight passes (at the partitions' north edges against the grid, and at one SRAM pin corner), and its repair stage on the routed database was running when this was written, so t23 has no final layout or signoff run yet. The last top laid out to the end is
 t15 (RTL of c7f9f02, flow of 574e341, on partition p10): setup -262.1 ps at
 SS in signoff's slack check. The last with a whole signoff run is t13
 (3bc42f7, release 1.0). Neither carries the two repairs above, the current
@@ -94,7 +94,7 @@ constraints and the current partition.
 | Trunk arrivals at the top's gates | within 30 ps | 96.0 ps over 23 gate parts routed in t15 (miss) | t15 |
 | Top static IR drop | 2% a rail | 1.22% on VDD, 1.15% on VSS (signoff release run) | t13 |
 | Top port skew | 50 ps | 101.6 ps at SS, 71.2 ps at TT, 52.8 ps at FF (miss, signoff) | t13 |
-| Top routing, DRC, LVS | no violation | t23 in its detailed route (11,167 violations after the second pass, not final); 0 router violations, 0 DRC markers, no short or open in t13 (signoff) | t23, t13 |
+| Top routing, DRC, LVS | no violation | 328 violations after t23's detailed route, before its repair stage (not final); 0 router violations, 0 DRC markers, no short or open in t13 (signoff) | t23, t13 |
 | Top setup and hold, final layout, func | 0 ps | setup -262.1 ps at SS (599 endpoints), -74.6 ps at TT, hold -14.0 ps at FF (signoff --only slack, t15); setup -555.4 ps at SS, hold -27.0 ps at SS and -25.1 ps at FF (signoff, t13) (miss) | t15, t13 |
 | Top setup and hold, shift | 0 ps | not measured on a final top under the current shift constraints; +142.1 ps placed with ideal clocks (t23) | t23 |
 | Top slew and capacitance | 320 ps, Liberty limits | 284 slew pins at SS (worst 474.9 ps), 41 at TT, 40 at FF (signoff --only electrical, t15) (miss) | t15 |
@@ -132,7 +132,7 @@ Closed:
 Open, each with its row in `signoff/pending` where signoff judges it:
 - The top on main's RTL and partition p14c, and with it the sign-off of
   the two serious faults above, the die-area goal and the top's shift
-  timing: run t23 is in its detailed route, and its repair stage, final layout and whole signoff run are still to come.
+  timing: run t23 is in its repair stage on the routed database (328 router violations before it), and its final layout and whole signoff run are still to come.
 - `top_cts_setup`, `trachyte_mc:slack`: t23 misses setup by 35.2 ps after
   the tree and 53.8 ps on the global routes; t15's final top missed by
   262.1 ps at SS and t13's by 555.4 ps.
