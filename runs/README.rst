@@ -587,13 +587,13 @@ violations.
    * - t23
      - ``trachyte_mc``
      - a6af09c (main's top RTL), flow of f2fc7c1, on p14c's final views
-     - placement, tree, global routes and detailed route; in the repair stage when recorded (``t23_top_p14c.rst``); die 533.79 x 309.15 um
+     - placement, tree, global routes and detailed route; stopped in the repair stage's detailed route by the end of the session (``t23_top_p14c.rst``); die 533.79 x 309.15 um
      - -96.4 placed with ideal clocks (DFI read inputs), core_clk -70.4; -35.2 after the tree's repair; -151.8 on the global routes, -53.8 after repair
      - -73,037 placed; -961.6 after the tree; -2,021.4 on the global routes after repair
      - +16.4 placed; -83.4 after the tree; -86.7 on the global routes (FF)
      - +142.1 placed
      - 0
-     - 46,350 after the first pass, 328 after the eighth (112 min, twelve threads)
+     - 46,350 after the first pass, 328 after the eighth (112 min, twelve threads); 30,073 after the repair stage's first pass (not finished)
      - 76,482 placed
      - not measured
      - 14,851 at the tree

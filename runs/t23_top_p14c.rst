@@ -115,3 +115,21 @@ read-buffer SRAM at its pin corner (x = 373.9 to 374.0 um, y = 165 to
 partitions' read-data and write-data pins. The repair stage on the routed
 database routes its changed nets with the same bound on passes and works
 on these violations again.
+
+Repair stage on the routed database
+-----------------------------------
+
+On the routed extraction with the changed nets estimated (hybrid), the
+stage read -96.5 ps of setup (TNS -4,451.6 ps), -79.5 ps of hold and 913
+slew violations before its repair. The routed balance of the regional
+core_clk trees (pads of 21.7 ps) took setup to -82.9 ps. The repair then
+reached +5.0 ps of setup and +5.0 ps of hold in its own view, with 833 hold
+buffers and 4,420 cells added in all, and 152 slew violations left; 9,614
+nets lost their wires to be routed again. Its first detailed route ended
+its first pass with 30,057 violations and then stopped on a pin without an
+access point (DRT-1231, ``g_column[0].u_write_buffer.u_upper.u_macro/wd_in[208]``);
+the stage took that net's wires off and started the route again, which
+ended its first pass with 30,073 violations. That route was still running
+when the session ended, 92 minutes into the stage, so t23 has no final
+layout: its routed database after the stage, the final figures and the
+whole signoff run are still to come.

@@ -44,7 +44,7 @@ The top has not yet been laid out to the end on main's RTL and partition.
 Run t23 (`runs/t23_top_p14c.rst`; main's RTL, flow of f2fc7c1, p14c's final
 views) is placed, treed and globally routed: die 533.79 x 309.15 um
 (165,021 um2), no overflow, setup -53.8 ps and hold -86.7 ps after the
-global-route stage's repair. Its detailed route ended with 328 violations after eight passes (at the partitions' north edges against the grid, and at one SRAM pin corner), and its repair stage on the routed database was running when this was written, so t23 has no final layout or signoff run yet. The last top laid out to the end is
+global-route stage's repair. Its detailed route ended with 328 violations after eight passes (at the partitions' north edges against the grid, and at one SRAM pin corner), Its repair stage on the routed database repaired to +5.0 ps of setup and hold in its own view (4,420 cells added, 9,614 nets to route again), but its detailed route of the changed nets had not finished when the session ended, so t23 has no final layout or signoff run yet. The last top laid out to the end is
 t15 (RTL of c7f9f02, flow of 574e341, on partition p10): setup -262.1 ps at
 SS in signoff's slack check. The last with a whole signoff run is t13
 (3bc42f7, release 1.0). Neither carries the two repairs above, the current
@@ -132,7 +132,7 @@ Closed:
 Open, each with its row in `signoff/pending` where signoff judges it:
 - The top on main's RTL and partition p14c, and with it the sign-off of
   the two serious faults above, the die-area goal and the top's shift
-  timing: run t23 is in its repair stage on the routed database (328 router violations before it), and its final layout and whole signoff run are still to come.
+  timing: run t23 stopped in its repair stage's detailed route (328 router violations before the stage), and its final layout and whole signoff run are still to come; the stage can be run again from t23's routed database.
 - `top_cts_setup`, `trachyte_mc:slack`: t23 misses setup by 35.2 ps after
   the tree and 53.8 ps on the global routes; t15's final top missed by
   262.1 ps at SS and t13's by 555.4 ps.
