@@ -133,3 +133,16 @@ ended its first pass with 30,073 violations. That route was still running
 when the session ended, 92 minutes into the stage, so t23 has no final
 layout: its routed database after the stage, the final figures and the
 whole signoff run are still to come.
+
+How the run was made
+--------------------
+
+f2fc7c1 changes ``flow/gplace.tcl``, which is in the partition's placement
+digest too, so from that commit on the top's stages were made with ``make
+-o`` on the partition's final files (``mc_channel.lef``, the three views,
+``11_final.gds``, ``11_final.odb`` and ``11_final.spef``) and, for the
+sign-off simulations, ``11_final.v``, to keep p14c's signed-off layout.
+The partition takes neither branch of the changed code. The top's
+placement stages of f2fc7c1 were taken from the trial run of the same
+script (only its comments differ), with ``-o`` on the top's floorplan and
+global placement digests.
