@@ -903,9 +903,20 @@ signoff counts them from another reference register than the flow picks,
 and in run p14 found input paths 7.2 ps short that the flow read at +10 ps. Each net whose pins changed, or that reaches a new, resized or
 moved cell, loses its wires and is routed again: global route on those nets
 with the stage's capacity held back, then the detailed router in a session
-of its own, which is started again, up to three times, when it stops on a
-pin without an access point (DRT-1231), after that pin's net has lost its
-wires too. It writes ``10_eco.odb``. In run p10 it took the partition from
+of its own. The router stops with DRT-1231 when a part of the die that it
+routes holds a pin but none of the pin's access points; on a routed net it
+finds the pin from the wire that ends on it (read in the router's source),
+so a pin whose access points the stage's session places elsewhere than the
+first route's wire ends can stop it. Runs t23 and t24 and a run of commit
+d4f272a stopped so, each time on a pin of column 0's upper buffer SRAMs,
+and t24 three times in a row. At the top, where ``eco_reroute_masters``
+names both SRAM masters, every net on an SRAM pin therefore also loses its
+wires before the route. A stop that is left takes the wires off every net
+on the stopped pin's instance where that is a macro (off the pin's net
+otherwise), and the route starts again, up to ``eco_access_retries`` times
+(1 at the top, 3 in the partition); the start after those takes the wires
+off every signal net and routes them all on their global routes. It writes
+``10_eco.odb``. In run p10 it took the partition from
 -28.6 ps to +0.6 ps of setup at SS. A trial on run t7 added 592 slew and
 6,450 hold buffers, whose global route went into extra iterations for
 overflow, so the global route of the changed nets stops at

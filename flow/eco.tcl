@@ -34,14 +34,35 @@ if {$step eq "extract"} {
 }
 
 # Detailed route of the changed nets
-# The router can stop on a pin without an access point (DRT-1231), on a net
-# that the repair did not touch but that passes a new cell. That net then
-# loses its wires as well, and the session ends with status 2 so that the
-# route is started again.
-if {$step eq "route"} {
+# The router stops with DRT-1231 when a part of the die that it routes holds
+# a pin but none of the pin's access points (the router's source, where it
+# sets up a part's pins). On a routed net it finds the pin from the wire
+# that ends on it, so a pin whose access points the stage's session puts
+# elsewhere than the first route's wire ends can stop it (runs t23 and t24,
+# and the route of commit d4f272a: all on column 0's upper buffer SRAMs).
+# The nets on the pins of the masters in eco_reroute_masters therefore lose
+# their wires before the route (below). A stop of this kind that is left
+# takes the wires off every net on the stopped pin's instance where that is
+# a macro, or off the pin's net, and the session ends with status 2 so that
+# the route is started again, at most eco_access_retries times. The start
+# after those ("reroute") takes the wires off every signal net and routes
+# them all again on their global routes.
+if {$step in {route reroute}} {
     read_db $out/10_eco_placed.odb
     set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
     set block [ord::get_db_block]
+    if {$step eq "reroute"} {
+        set count 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr count
+            }
+        }
+        puts "eco: $count signal nets lose their wires and are routed again on their global routes"
+    }
     if {[catch {
         tee -variable route_log [list detailed_route -droute_end_iter $route_end_iter \
             -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1]
@@ -51,19 +72,24 @@ if {$step eq "route"} {
             set split [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
             if {$split > 0 && $inst ne "NULL"} {
-                set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-                if {$iterm ne "NULL"} { lappend nets [$iterm getNet] }
+                if {[[$inst getMaster] isBlock]} {
+                    foreach iterm [$inst getITerms] { lappend nets [$iterm getNet] }
+                } else {
+                    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+                    if {$iterm ne "NULL"} { lappend nets [$iterm getNet] }
+                }
             } elseif {[set bterm [$block findBTerm $pin]] ne "NULL"} {
                 lappend nets [$bterm getNet]
             }
         }
         set nets [lsort -unique [lsearch -all -inline -not -exact $nets NULL]]
-        if {[llength $nets] == 0} { error $message }
+        set nets [lmap net $nets { if {[$net isSpecial]} continue; set net }]
+        if {[llength $nets] == 0 || $step eq "reroute"} { error $message }
         foreach net $nets {
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
-        puts "eco: [llength $nets] nets without pin access lose their wires"
+        puts "eco: [llength $nets] nets on pins without access lose their wires"
         write_db $out/10_eco_placed.odb
         exit 2
     }
@@ -221,12 +247,26 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
     }
 }
+# Nets on the pins of the masters in eco_reroute_masters, routed again to
+# the access points of this stage's route (see the route step above)
+set macro_nets 0
+if {[info exists eco_reroute_masters]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $eco_reroute_masters} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} continue
+            dict set changed [$net getName] $net
+            incr macro_nets
+        }
+    }
+}
 foreach net [dict values $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "eco: $added cells added, [dict size $changed] nets to route again"
+puts "eco: $added cells added, [dict size $changed] nets to route again, $macro_nets of them only for their macro pins"
 
 # Global routes for the nets without wires, with the capacity held back as
 # in the global route stage. The router counts none of the wires already
@@ -247,8 +287,10 @@ if {$eco_incremental} {
 }
 write_db $out/10_eco_placed.odb
 
-for {set attempt 0} {[catch {run_step route}]} {incr attempt} {
-    if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 2 || $attempt >= $eco_access_retries} {
+set attempt 0
+while {[catch {run_step [expr {$attempt <= $eco_access_retries ? "route" : "reroute"}]}]} {
+    if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 2 || $attempt > $eco_access_retries} {
         error "eco: detailed route failed"
     }
+    incr attempt
 }

@@ -185,11 +185,15 @@ Open, each with its row in `signoff/pending` where signoff judges it:
   same files and thread count (p14c: 113 hold buffers against 119), so a
   rebuild of the partition is a new layout that needs its own signoff run.
   p14d repeated p14c to every reported figure.
-- The repair stage's detailed route stops on SRAM pins without an access
-  point (DRT-1231) and starts again without their nets' wires: five such
-  pins in t23 and t24, all on column 0's upper SRAMs, whose pin edge lies
-  under the top's VDD M7 strap. The columns are not placed against the M7
-  pitch, so this cause is not mended (`runs/t24_top_p14d.rst`).
+- The repair stage's detailed route stopped on SRAM pins without an access
+  point (DRT-1231): five pins in t23 and t24 and one in a run of commit
+  d4f272a, all on column 0's upper buffer SRAMs. The router raises it when
+  a part of the die that it routes holds a pin, found from a wire that ends
+  on it, but none of the pin's access points. The stage now routes every
+  net on an SRAM pin again, widens a retry to every net of the stopped
+  pin's macro, and after one retry routes every signal net again
+  (`flow/eco.tcl`, `doc/flow.rst`). This has not yet been through a top's
+  repair stage.
 - The global router's region adjustment on M3 and M4 along the buffer
   SRAMs gave those layers 11 and 9 times their capacity, and the repair
   after it stalled (first try of t24); the strips hold back M5 only.
