@@ -610,6 +610,19 @@ violations.
      - 66,520 final (own check)
      - 62.9% routed (own check)
      - 2,653 (1,791 at the tree, 113 on the global routes, 749 on the routed database)
+   * - p14e
+     - ``mc_channel``
+     - a6d3dff (main's partition RTL; flow of 7a46add)
+     - GDS and a whole sign-off run on the files of 7a46add: SIGNOFF PASS, 26 checks (``p14e_partition_rebuild.rst``); every reported figure as p14d's
+     - +10.8 after the tree; +3.5 final (signoff +3.5 at SS)
+     - 0 final
+     - +6.2 final (signoff +5.0 at FF)
+     - +114.5 (signoff)
+     - 0
+     - the ten counts of p14d (61 min, eight threads); repair stage as p14d's
+     - 66,520 final (own check)
+     - 62.9% routed (own check)
+     - 2,653, as p14d
    * - t24
      - ``trachyte_mc``
      - a6af09c (main's top RTL), flow of 7b11d4e (strap-free band above the partitions, M5 strips along the buffer SRAMs), on p14d's tree views to the tree and its final views from the global route
@@ -624,7 +637,8 @@ violations.
      - not measured
      - 15,253 at the tree
 
-Records: ``p14d_partition_rebuild.rst`` (the partition rebuilt once more,
+Records: ``p14e_partition_rebuild.rst`` (the partition rebuilt on another
+new machine, SIGNOFF PASS, p14d's figures), ``p14d_partition_rebuild.rst`` (the partition rebuilt once more,
 SIGNOFF PASS, the same figures), ``t24_top_p14d.rst`` (the top with the
 mended grid and route strips), ``p14c_partition_rebuild.rst`` (the
 partition rebuilt from main's files, SIGNOFF PASS), ``t21_top_gather.rst`` (runs t21 and t22: P1's

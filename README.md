@@ -35,12 +35,12 @@ flight during a range write takes either the old or the new decode
 constraints put the case on the scan flops' SE pins, so every scan flop has
 a shift setup and hold check.
 
-The partition on main's RTL is signed off: run p14d
-(`runs/p14d_partition_rebuild.rst`), `mc_channel` rebuilt from main's files
-on a new machine, came out as the earlier build p14c to every reported
-figure and ends its whole signoff run in SIGNOFF PASS (26 checks; setup
-+3.5 ps at SS, hold +5.0 ps at FF, shift setup +114.5 ps, 26 of 30
-mutants).
+The partition on main's RTL is signed off: run p14e
+(`runs/p14e_partition_rebuild.rst`), `mc_channel` rebuilt from main's files
+(7a46add) on a new machine, came out as the earlier builds p14d and p14c
+to every reported figure and ends its whole signoff run in SIGNOFF PASS (26
+checks; setup +3.5 ps at SS, hold +5.0 ps at FF, shift setup +114.5 ps, 26
+of 30 mutants).
 
 The top has not yet been laid out to the end on main's RTL and partition.
 Run t24 (`runs/t24_top_p14d.rst`; main's RTL on partition p14d, flow of
@@ -76,8 +76,9 @@ only.
 ## Targets and measured results
 
 Each run has a record in `runs/` and a row in `runs/README.rst`. Partition
-figures are of run p14d (main's partition RTL and flow files, commit
-b5591e5) and its whole signoff run (SIGNOFF PASS); p14c's were the same.
+figures are of run p14e (main's partition RTL and flow files, commit
+7a46add) and its whole signoff run (SIGNOFF PASS); p14d's and p14c's were
+the same.
 Top figures are of run t24 (main's RTL on p14d, flow of 7b11d4e) up to the
 stage that each row names; final top figures are of t15 (RTL of c7f9f02, flow of
 574e341, on partition p10; signoff's slack, clocks and electrical checks
@@ -87,17 +88,17 @@ constraints and the current partition.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| DRS throughput, workload | at least 60 bytes a cycle | 63.07 at a PHY read latency of 48 channel cycles with the four channels refreshing apart (63.88 at tracker depth 48) | signoff's bench in p14d's run (b5591e5) |
-| Partition cells | 100,000 ceiling | 53,214 synthesized (signoff), 66,520 routed (own check) | p14d |
+| DRS throughput, workload | at least 60 bytes a cycle | 63.07 at a PHY read latency of 48 channel cycles with the four channels refreshing apart (63.88 at tracker depth 48) | signoff's bench in p14e's run (7a46add) |
+| Partition cells | 100,000 ceiling | 53,214 synthesized (signoff), 66,520 routed (own check) | p14e |
 | Top cells | 100,000 ceiling | 76,462 placed before the tree (t24); 91,984 in t13's final layout and 94,653 in t15's | t24, t13, t15 |
 | Die area (goal) | at most 170,000 um2 | 165,021 um2 (533.79 x 309.15 um), t24's floorplan, not yet measured by signoff; 168,255 um2 in t13, goal passed in signoff | t24 (7b11d4e), t13 |
 | Channels between partitions | at most 8 um | 7.67 um | t13 |
-| Partition utilization | 62% | 62.9% routed (own check) | p14d |
-| Partition setup and hold, SS to FF, both modes | 0 ps | func setup +3.5 ps at SS, hold +5.0 ps at FF; shift setup +114.5 ps at SS (signoff) | p14d |
-| Partition insertion delay | 595 ps | core_clk 318.7 ps, ch_clk 358.4 ps routed (own check) | p14d |
-| Skew within the partition | 80 ps | core_clk 61.3 ps, ch_clk 38.5 ps routed (own check) | p14d |
-| Partition port skew | 50 ps | clocks check passes (signoff) | p14d |
-| Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | routing, DRC, LVS, grid and IR drop pass (signoff) | p14d |
+| Partition utilization | 62% | 62.9% routed (own check) | p14e |
+| Partition setup and hold, SS to FF, both modes | 0 ps | func setup +3.5 ps at SS, hold +5.0 ps at FF; shift setup +114.5 ps at SS (signoff) | p14e |
+| Partition insertion delay | 595 ps | core_clk 318.7 ps, ch_clk 358.4 ps routed (own check) | p14e |
+| Skew within the partition | 80 ps | core_clk 61.3 ps, ch_clk 38.5 ps routed (own check) | p14e |
+| Partition port skew | 50 ps | clocks check passes (signoff) | p14e |
+| Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | routing, DRC, LVS, grid and IR drop pass (signoff) | p14e |
 | Top placed setup, func | no worse than -50 ps before the tree | -105.3 ps with ideal clocks on the final views (TNS -71,933 ps), worst at the partitions' DFI read inputs, where the ideal clock stands against the partition's own tree (miss) | t24 |
 | Top setup after the tree | 0 ps | -65.4 ps after the tree stage's repair at SS and FF, on the partition's tree views (miss) | t24 |
 | Top setup on the global routes | 0 ps | -101.8 ps after the stage's repair (TNS -3,046.8 ps), at the DRS relay's data and partition 3's write data (miss) | t24 |
@@ -111,13 +112,13 @@ constraints and the current partition.
 | Top setup and hold, shift | 0 ps | not measured on a final top under the current shift constraints; +148.8 ps setup and +16.4 ps hold placed with ideal clocks (t24) | t24 |
 | Top slew and capacitance | 320 ps, Liberty limits | 284 slew pins at SS (worst 474.9 ps), 41 at TT, 40 at FF (signoff --only electrical, t15) (miss) | t15 |
 | Flat timing across the levels, func | 0 ps, 100 ps of skew | t15 with p10: SS setup -305.8 ps, hold -20.4 ps, skew 190.5 ps; FF setup +28.6 ps, hold -32.7 ps, skew 125.4 ps (miss) | t15 |
-| Scan shift, all ten chains | every bit | the partition's two chains pass on p14d; all ten passed on t13's final netlists | p14d, t13 |
+| Scan shift, all ten chains | every bit | the partition's two chains pass on p14e; all ten passed on t13's final netlists | p14e, t13 |
 | Top mutants | 85% | 24 of 30 (80%) on the draw of 28760da (CI) and of 1ffbdd1 (miss) | CI |
 
 ## Closed and open
 
 Closed:
-- The partition on main's RTL, run p14d: SIGNOFF PASS of its whole signoff
+- The partition on main's RTL, run p14e: SIGNOFF PASS of its whole signoff
   run (26 checks; setup +3.5 ps at SS, hold +5.0 ps at FF; mutants 26 of
   30), own target checks, and scan shift of both chains (`make
   sim-scan-mc_channel`). Release 1.0's partition p10 passed in full too.
