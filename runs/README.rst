@@ -636,8 +636,22 @@ violations.
      - 76,462 placed
      - not measured
      - 15,253 at the tree
+   * - t25
+     - ``trachyte_mc``
+     - a6af09c (main's top RTL), flow of 7a46add (the repair stage routes every SRAM net again), on p14e's tree views to the tree and its final views from the global route
+     - placement, tree, global routes and detailed route; repair stage's detailed route running when recorded (``t25_top_eco_reroute.rst``); die 533.79 x 309.15 um
+     - -105.3 placed with ideal clocks on the final views; -65.4 after the tree's repair; -155.6 on the global routes, -99.8 after repair
+     - -71,933 placed; -9,013.6 after the tree; -3,071.2 on the global routes after repair
+     - +16.4 placed; -88.1 after the tree; -82.7 on the global routes
+     - +148.8 placed
+     - 0
+     - 46,189 after the first pass, 15 after the eighth (88 min, twelve threads); 53,300 after the repair stage's first pass
+     - 76,462 placed
+     - not measured
+     - 15,253 at the tree, 746 on the routed database
 
-Records: ``p14e_partition_rebuild.rst`` (the partition rebuilt on another
+Records: ``t25_top_eco_reroute.rst`` (the top on p14e, the repair stage
+routing every SRAM net again), ``p14e_partition_rebuild.rst`` (the partition rebuilt on another
 new machine, SIGNOFF PASS, p14d's figures), ``p14d_partition_rebuild.rst`` (the partition rebuilt once more,
 SIGNOFF PASS, the same figures), ``t24_top_p14d.rst`` (the top with the
 mended grid and route strips), ``p14c_partition_rebuild.rst`` (the

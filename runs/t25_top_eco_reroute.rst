@@ -1,0 +1,110 @@
+Run t25: the top on p14e, with the repair stage routing every SRAM net again
+===========================================================================
+
+Run t25 is the top on main's RTL and partition p14e
+(``p14e_partition_rebuild.rst``), on the flow of 7a46add. Its floorplan,
+grid and the stages up to the detailed route are t24's
+(``t24_top_p14d.rst``); it differs in the repair stage on the routed
+database, where every net on a buffer or remap SRAM pin loses its wires
+before the stage's route, a stop on a pin without an access point
+(DRT-1231) takes the wires off every net of the stopped macro, and after
+one such retry every signal net is routed again (``flow/eco.tcl``,
+``eco_reroute_masters`` and ``eco_access_retries`` in
+``flow/settings_trachyte_mc.tcl``).
+
+Why the repair stage's route stopped
+------------------------------------
+
+In t23, in t24 (three times) and in a run of commit d4f272a, the repair
+stage's detailed route stopped with DRT-1231 on a pin of column 0's upper
+buffer SRAMs (``rd_out[51]``, ``rd_out[56]``, ``rd_out[155]``,
+``wd_in[123]``, ``wd_in[141]``, ``wd_in[208]``). The router's source raises
+it where it sets up the pins of one part of the die (a worker's box): a pin
+that the part holds must have at least one access point inside the box.
+On a net that already has wires, the router finds the pin from a wire end
+that touches it, and keeps only those of the pin's access points that lie
+in the box. The stage's route runs in a new session, which computes the
+access points again, while the first route's wires stay. A pin whose new
+access points lie elsewhere than the wire end that touches it can then be
+held by a box that holds the wire end but none of the points, and the
+route stops. The boxes are built from the global router's gcells, 0.57 um
+squares from the die's origin (read from t25's global-route database).
+Each SRAM pin is a 36 by 24 nm rectangle on M4 at the pin edge. A gcell
+line in x runs through the pins of column 0's upper SRAMs (x = 94.616 to
+94.652 um, line at 94.620 um, 4 nm inside the pin's outer edge), so a wire
+end on the outer 4 nm lies in another box than the rest of the pin. Two
+other pin edges meet a line too: column 3's lower SRAMs (477.636 to
+477.672 um, line at 477.660 um, 12 nm inside) and column 2's upper SRAMs
+(393.834 to 393.870 um, line on the pin's inner edge); no stop was seen on
+them. Lines in y cross some pins of every SRAM, but a horizontal wire ends
+at the pin's own height, on the same side of such a line as the access
+point. The M7 straps over column 0's upper pin edge
+(``t24_top_p14d.rst``) do not enter this test.
+
+Routing every SRAM net again takes the first route's wire ends off every
+SRAM pin, so the stage's route reaches those pins only through the access
+points of its own session. 7,511 nets touch an SRAM pin.
+
+How the run was made
+--------------------
+
+As t24: the partition's views were first written from its tree database,
+one corner a session (``FLOW_VIEW_SOURCE=8_cts``), and the top was made to
+the tree with ``make -o build/mc_channel/mc_channel.lef -o
+build/mc_channel/mc_channel_ss.lib -o build/mc_channel/mc_channel_tt.lib -o
+build/mc_channel/mc_channel_ff.lib -o build/trachyte_mc/digest/floorplan
+cts-trachyte_mc``. Once the partition was final, ``make
+abstract-mc_channel`` wrote its final views, and the same command with
+``flow-trachyte_mc`` ran the stages from the placed timing report on. Four
+threads, twelve for the detailed route and the repair stage.
+
+Placement, tree and global route
+--------------------------------
+
+Up to the tree every figure is t24's: placed with ideal clocks -162.2 ps on
+the tree views and -105.3 ps on the final views (TNS -71,933 ps), shift
++148.8 ps, hold +16.4 ps, 76,462 cells; 86 trunk buffers and 1,541 tree
+buffers on 565 nets, core_clk's latest subtree 661.7 ps and cfg_clk's
+675.2 ps; after the tree's repair setup -65.4 ps (TNS -9,013.6 ps), hold
+-88.1 ps, 15,253 hold buffers.
+
+The global route stage (41 minutes) had no overflow. Before its repair it
+read -155.6 ps, as t24; after it -99.8 ps (TNS -3,071.2 ps) and hold
+-82.7 ps, against t24's -101.8 ps, -3,046.8 ps and -83.1 ps, on the same
+endpoints (``u_drs_arbiter.relay_data_q[1][134]``, then partition 3's
+write data ``u_ch3/wd_data[253]`` at -51.9 ps). The stage's setup repair
+does not repeat to the last picosecond on the same inputs and thread count.
+
+Detailed route
+--------------
+
+The detailed route (twelve threads, ``route_end_iter`` 7, 88 minutes, the
+first part beside the partition's signoff run and own checks) ended its
+eight passes with 46,189, 9,749, 8,198, 420, 56, 25, 19 and 15 violations
+(t24: 46,428, 10,415, 8,017, 427, 76, 10, 5 and 5). None of the 15 lies at
+the partitions' north edges or the buffer SRAMs' pin corners. Ten are on
+M2 and M4 among signal nets at four spots of logic (x = 204.7 to 206.7 um
+and y = 272.0 to 275.3 um above column 1's write pair, five of them
+shorts; and x = 139.5 um, y = 236.9 um between columns 0 and 1, one
+end-of-line spacing with its keep-outs); one is a short on M2 at x = 366.7
+um, y = 161.1 um below column 2's read pair, and two are metal spacings on
+M3 against a grid via stack: VDD at x = 339.9 um, y = 162.8 um, the top end
+of a core M5 strap 2.4 um below column 2's lower read SRAM (t24's five lay
+at such a strap end below remap way 3), and VSS at x = 215.5 um, y = 284.0
+um.
+
+Repair stage on the routed database
+-----------------------------------
+
+On the routed extraction with the changed nets estimated (hybrid), the
+stage read -149.2 ps of setup (TNS -4,566.1 ps), -90.5 ps of hold and 917
+slew violations before its repair (t24: -142.9 ps, -91.0 ps, 892). The
+routed balance of the regional core_clk trees took setup to -132.6 ps. The
+repair reached +5.0 ps of setup and +5.0 ps of hold in its own view, with
+746 hold buffers and 4,922 cells added in all, and 122 slew violations
+left. 19,255 nets lost their wires to be routed again, 8,986 of them only
+because they touch an SRAM pin (t24: 10,164 nets). The global route of
+those nets ended its ten extra iterations with 5 gcells over capacity (M2
+and M6), at the pin corner of column 1's upper read SRAM. The stage's
+detailed route ended its first pass with 53,300 violations (t24: 30,020),
+and went on into its second pass without a stop on a pin without access.
