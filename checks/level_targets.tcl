@@ -111,6 +111,38 @@ if {$level eq "mc_channel"} {
         judge [expr {$side_by_side && $gap >= 0 && $gap <= $channel_limit}] \
             [format "channel %s to %s %.2f um (limit %.0f um)" $west_name $east_name $gap $channel_limit]
     }
+
+    # SRAM pins against the global router's gcell lines in x: the detailed
+    # router works in boxes of whole gcells, and a line through a pin let
+    # the repair stage's route stop on it (flow/macros_trachyte_mc.tcl)
+    set gcells [$block getGCellGrid]
+    if {$gcells eq "NULL"} {
+        judge 0 "the database holds the global router's gcell grid"
+    } else {
+        set lines [$gcells getGridX]
+        set srams 0
+        set crossed {}
+        foreach inst [$block getInsts] {
+            if {![string match fakeram* [[$inst getMaster] getName]]} continue
+            incr srams
+            set low {}
+            set high {}
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+                set box [$iterm getBBox]
+                if {$low eq "" || [$box xMin] < $low} { set low [$box xMin] }
+                if {$high eq "" || [$box xMax] > $high} { set high [$box xMax] }
+            }
+            foreach line $lines {
+                if {$line >= $low && $line <= $high} {
+                    lappend crossed [format "%s (%.3f um)" [$inst getName] [um $line]]
+                    break
+                }
+            }
+        }
+        judge [expr {$srams == 24 && [llength $lines] > 0 && [llength $crossed] == 0}] \
+            "gcell lines in x through SRAM pins: [llength $crossed] of $srams SRAMs[expr {[llength $crossed] ? ": [join $crossed {, }]" : ""}]"
+    }
 }
 
 # Regional gates, found by instance name

@@ -542,7 +542,16 @@ bit sideways through the gap under the SRAMs, where global routing
 overflowed (run t5). The remap block, eight 256x64 SRAMs in two rows of
 four as mirrored pairs around 12 um channels, is centred between the places
 that columns 1 and 2 would take, and both give way to it by the same amount.
-``flow/macros_trachyte_mc.tcl`` finds every SRAM by its instance name
+Each SRAM pair then moves by the smallest step, at most a gcell, that keeps
+``floorplan_gcell_clearance`` (0.1 um) between its pins, 36 nm deep on M4
+at the pin edge, and the global router's gcell lines in x, every 0.57 um
+(``floorplan_gcell``, read from run t25's global route). The detailed
+router works in boxes of whole gcells; in runs t23 to t25 a line ran 4 nm
+inside the pins of column 0's upper SRAMs, where the repair stage's route
+stopped on pins without an access point (see the repair stage below). The
+script stops if a line still runs through an SRAM's pins once placed, and
+the own check ``checks-trachyte_mc`` judges the pins against the grid that
+the routed database holds. ``flow/macros_trachyte_mc.tcl`` finds every SRAM by its instance name
 (``g_column[N].u_read_buffer.u_lower`` and so on) and places it with
 ``place_macro``. Rows are cut 2.16 um around each macro and dropped where
 less than 10 um is left, the gaps between partitions are hard blockages, and
@@ -909,7 +918,9 @@ finds the pin from the wire that ends on it (read in the router's source),
 so a pin whose access points the stage's session places elsewhere than the
 first route's wire ends can stop it. Runs t23 and t24 and a run of commit
 d4f272a stopped so, each time on a pin of column 0's upper buffer SRAMs,
-and t24 three times in a row. At the top, where ``eco_reroute_masters``
+and t24 three times in a row; a gcell line, and so a box edge, ran 4 nm
+inside those pins (the floorplan now keeps the lines off every SRAM's
+pins). At the top, where ``eco_reroute_masters``
 names both SRAM masters, every net on an SRAM pin therefore also loses its
 wires before the route. A stop that is left takes the wires off every net
 on the stopped pin's instance where that is a macro (off the pin's net
@@ -1008,7 +1019,8 @@ on a miss, or on an input that it cannot read.
      - insertion delay to ``core_clk`` flops (350 ps) and ``cfg_clk`` flops
        (420 ps), skew of each clock (80 ps), trunk spread of the top's own
        gates, flops behind a
-       regional gate, SLVT share, channels between partitions (8 um)
+       regional gate, SLVT share, channels between partitions (8 um), no
+       gcell line in x through an SRAM's pins (flow check)
    * - ``flat-timing``
      - ``checks/flat_timing.tcl`` (OpenSTA)
      - setup and hold in each mode at SS and FF, ``core_clk`` skew between

@@ -54,6 +54,40 @@ proc place_pair {left right x y width channel} {
     place_macro -macro_name $right -location [list [expr {$x + $width + $channel}] $y] -orientation R0
 }
 
+# Pin edges off the global router's gcell lines. The detailed router works
+# in boxes of whole gcells and, on a routed net, takes only the access
+# points of a pin that lie in the box holding the wire end on the pin: where
+# a gcell line in x ran through an SRAM's pins (36 nm deep on M4), a wire
+# end on the pin's outer 4 nm lay in another box than its access points,
+# and the repair stage's route stopped on a pin without access (DRT-1231,
+# column 0's upper SRAMs in runs t23 to t25). A pair at x has its pins at
+# [x + width - depth, x + width] (mirrored) and [x + width + channel,
+# x + width + channel + depth]; the pair moves by the smallest step, in
+# either direction, that leaves floorplan_gcell_clearance um between every
+# gcell line (every floorplan_gcell um from the die's origin) and both pin
+# spans.
+set pin_depth 0.036
+proc clear_of_gcells {x width channel} {
+    global floorplan_gcell floorplan_gcell_clearance pin_depth
+    set grid [ord::microns_to_dbu $floorplan_gcell]
+    set clearance [ord::microns_to_dbu $floorplan_gcell_clearance]
+    set spans [list [expr {$width - $pin_depth}] $width \
+        [expr {$width + $channel}] [expr {$width + $channel + $pin_depth}]]
+    for {set step 0} {$step < $grid} {incr step} {
+        foreach shift [list $step [expr {-$step}]] {
+            set clear 1
+            foreach {low high} $spans {
+                set low [expr {[ord::microns_to_dbu [expr {$x + $low}]] + $shift - $clearance}]
+                set high [expr {[ord::microns_to_dbu [expr {$x + $high}]] + $shift + $clearance}]
+                # a line k * grid with low <= k * grid <= high
+                if {($high / $grid) * $grid >= $low} { set clear 0 }
+            }
+            if {$clear} { return [expr {$x + [ord::dbu_to_microns $shift]}] }
+        }
+    }
+    error "macros: no position near x = $x keeps the pins of a pair clear of the gcell lines"
+}
+
 # Columns over their partitions' data pins. The wd_data and rd_data pins lie
 # east of the partition's centre, and a channel placed over their mean keeps
 # the data bits from running sideways along the column gap. Columns 1 and 2
@@ -80,7 +114,7 @@ set remap_centre [expr {([lindex $centres 1] + [lindex $centres 2]) / 2}]
 lset centres 1 [expr {min([lindex $centres 1], $remap_centre - $reach)}]
 lset centres 2 [expr {max([lindex $centres 2], $remap_centre + $reach)}]
 foreach column {0 1 2 3} centre $centres {
-    set x [expr {$centre - $column_width / 2}]
+    set x [clear_of_gcells [expr {$centre - $column_width / 2}] $buffer_width $floorplan_buffer_channel]
     place_pair [dict get $buffers $column read lower] [dict get $buffers $column read upper] \
         $x $lowest_row $buffer_width $floorplan_buffer_channel
     place_pair [dict get $buffers $column write lower] [dict get $buffers $column write upper] \
@@ -93,12 +127,29 @@ foreach {first row} [list 0 $lowest_row 4 $upper_row] {
     foreach pair {0 1} {
         set way [expr {$first + 2 * $pair}]
         set x [expr {$remap_left + $pair * (2 * $way_width + $floorplan_way_channel + $floorplan_pair_gap)}]
+        set x [clear_of_gcells $x $way_width $floorplan_way_channel]
         place_pair [dict get $ways $way] [dict get $ways [expr {$way + 1}]] $x $row $way_width $floorplan_way_channel
     }
 }
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Each SRAM's pin span as placed, against the gcell lines
+set grid [ord::microns_to_dbu $floorplan_gcell]
+set depth [ord::microns_to_dbu $pin_depth]
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    switch [$inst getOrient] {
+        R0 { set low [$box xMin]; set high [expr {[$box xMin] + $depth}] }
+        MY { set low [expr {[$box xMax] - $depth}]; set high [$box xMax] }
+        default { error "macros: [$inst getName] placed [$inst getOrient]" }
+    }
+    if {($high / $grid) * $grid >= $low} {
+        error "macros: a gcell line runs through the pins of [$inst getName] ([um $low] to [um $high] um)"
+    }
 }
 
 # Keep-outs. The gaps between partitions carry no logic, and the narrow

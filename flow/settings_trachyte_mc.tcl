@@ -30,6 +30,11 @@ set floorplan_channel_density 30
 set floorplan_way_channel 12
 set floorplan_pair_gap 6
 set floorplan_macro_halo 2.16
+# The global router's gcells: 0.57 um squares from the die's origin (read
+# from run t25's global route). SRAM pin spans keep this far from a gcell
+# line in x (flow/macros_trachyte_mc.tcl).
+set floorplan_gcell 0.57
+set floorplan_gcell_clearance 0.1
 set floorplan_tap_distance 40
 
 # Scan chains by clock

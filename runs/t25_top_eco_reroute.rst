@@ -41,6 +41,17 @@ at the pin's own height, on the same side of such a line as the access
 point. The M7 straps over column 0's upper pin edge
 (``t24_top_p14d.rst``) do not enter this test.
 
+After t25 the floorplan moves each SRAM pair by the smallest step that
+keeps 0.1 um between its pins and the gcell lines (column 0 by -0.133 um,
+1 by +0.093, 2 by -0.101 and 3 by +0.125 um; the remap pairs were clear),
+and stops if a line still runs through an SRAM's pins; a floorplan of the
+current files placed every SRAM pin 0.101 um or more from a line, and the
+same script with the step left out stopped on column 0's upper read SRAM
+(94.616 to 94.652 um). ``make checks-trachyte_mc CHECKS_STAGE=9_groute``
+on t25's database fails the new item: 6 of 24 SRAMs have a line through
+their pins (columns 0 and 2 upper, column 3 lower). t25 itself was laid
+out before that change.
+
 Routing every SRAM net again takes the first route's wire ends off every
 SRAM pin, so the stage's route reaches those pins only through the access
 points of its own session. 7,511 nets touch an SRAM pin.

@@ -190,8 +190,12 @@ Open, each with its row in `signoff/pending` where signoff judges it:
   on it, but none of the pin's access points. The stage now routes every
   net on an SRAM pin again, widens a retry to every net of the stopped
   pin's macro, and after one retry routes every signal net again
-  (`flow/eco.tcl`, `doc/flow.rst`). In t25 the stage's route passed its
-  first pass without such a stop; until it ends, this stays open.
+  (`flow/eco.tcl`, `doc/flow.rst`). A gcell line, and so an edge of the
+  router's boxes, ran 4 nm inside those pins; the floorplan now keeps every
+  SRAM's pins 0.1 um off the gcell lines (after t25; not yet on a laid-out
+  top), and `make checks-trachyte_mc` judges it (6 of 24 SRAMs crossed on
+  t25's global-route database). In t25 the stage's route passed its first
+  pass without such a stop; until it ends, this stays open.
 - The global router's region adjustment on M3 and M4 along the buffer
   SRAMs gave those layers 11 and 9 times their capacity, and the repair
   after it stalled (first try of t24); the strips hold back M5 only.
