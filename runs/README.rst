@@ -639,7 +639,7 @@ violations.
    * - t25
      - ``trachyte_mc``
      - a6af09c (main's top RTL), flow of 7a46add (the repair stage routes every SRAM net again), on p14e's tree views to the tree and its final views from the global route
-     - placement, tree, global routes and detailed route; repair stage's detailed route running when recorded (``t25_top_eco_reroute.rst``); die 533.79 x 309.15 um
+     - placement, tree, global routes and detailed route; repair stage's route stopped once on a scan flop's SE pin without access and was started again when recorded (``t25_top_eco_reroute.rst``); die 533.79 x 309.15 um
      - -105.3 placed with ideal clocks on the final views; -65.4 after the tree's repair; -155.6 on the global routes, -99.8 after repair
      - -71,933 placed; -9,013.6 after the tree; -3,071.2 on the global routes after repair
      - +16.4 placed; -88.1 after the tree; -82.7 on the global routes

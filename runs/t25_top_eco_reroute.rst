@@ -117,5 +117,12 @@ left. 19,255 nets lost their wires to be routed again, 8,986 of them only
 because they touch an SRAM pin (t24: 10,164 nets). The global route of
 those nets ended its ten extra iterations with 5 gcells over capacity (M2
 and M6), at the pin corner of column 1's upper read SRAM. The stage's
-detailed route ended its first pass with 53,300 violations (t24: 30,020),
-and went on into its second pass without a stop on a pin without access.
+detailed route ended its first pass with 53,300 violations (t24: 30,020)
+and its second with 2,203, and in its third pass it stopped on a pin
+without an access point once more: ``g_column[3].u_write_buffer.used_q[20]$_SDFF_PP0_/SE``,
+the scan enable of a standard-cell flop, not an SRAM pin. Routing the SRAM
+nets again therefore does not cover every such stop: a standard cell's
+access points also come out elsewhere in the stage's session, where the
+repair placed new cells beside it. The stage took that net's wires off and
+started its route a second time (its one retry at the top); a further stop
+sends it to route every signal net again.

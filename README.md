@@ -52,10 +52,11 @@ SRAMs' pin corners. Its repair stage reached +5.0 ps of setup and hold in
 its own view (4,922 cells added) and routes 19,255 nets again, 8,986 of
 them only because they touch an SRAM pin: the stage's route in t23, t24
 and a run of d4f272a had stopped on column 0's upper SRAM pins without an
-access point (DRT-1231), and `make signoff` with it. When this state was
-written t25's repair-stage route had passed its first pass (53,300
-violations) and was in its second, without such a stop; t25 has no final
-layout yet. The last top laid out to the end is t15 (RTL of c7f9f02, flow
+access point (DRT-1231), and `make signoff` with it. t25's repair-stage route
+passed its first two passes (53,300 and 2,203 violations) and then stopped
+on a standard-cell pin without access (a scan flop's SE); when this state
+was written the stage's one retry was in its first pass, and a further
+stop routes every signal net again. t25 has no final layout yet. The last top laid out to the end is t15 (RTL of c7f9f02, flow
 of 574e341, on partition p10): setup -262.1 ps at SS in signoff's slack
 check. The last with a whole signoff run is t13 (3bc42f7, release 1.0).
 Neither carries the current RTL, shift constraints, partition or flow, so
@@ -194,8 +195,10 @@ Open, each with its row in `signoff/pending` where signoff judges it:
   router's boxes, ran 4 nm inside those pins; the floorplan now keeps every
   SRAM's pins 0.1 um off the gcell lines (after t25; not yet on a laid-out
   top), and `make checks-trachyte_mc` judges it (6 of 24 SRAMs crossed on
-  t25's global-route database). In t25 the stage's route passed its first
-  pass without such a stop; until it ends, this stays open.
+  t25's global-route database). In t25 the stage's route stopped in its
+  third pass on a scan flop's SE pin, not an SRAM's, so standard cells
+  beside the repair's new cells are hit too; until a top's stage ends, this
+  stays open.
 - The global router's region adjustment on M3 and M4 along the buffer
   SRAMs gave those layers 11 and 9 times their capacity, and the repair
   after it stalled (first try of t24); the strips hold back M5 only.
