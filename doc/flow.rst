@@ -920,13 +920,15 @@ first route's wire ends can stop it. Runs t23 and t24 and a run of commit
 d4f272a stopped so, each time on a pin of column 0's upper buffer SRAMs,
 and t24 three times in a row; a gcell line, and so a box edge, ran 4 nm
 inside those pins (the floorplan now keeps the lines off every SRAM's
-pins). At the top, where ``eco_reroute_masters``
-names both SRAM masters, every net on an SRAM pin therefore also loses its
-wires before the route. A stop that is left takes the wires off every net
-on the stopped pin's instance where that is a macro (off the pin's net
-otherwise), and the route starts again, up to ``eco_access_retries`` times
-(1 at the top, 3 in the partition); the start after those takes the wires
-off every signal net and routes them all on their global routes. It writes
+pins). Run t25, whose stage took the wires off every net on an SRAM pin
+beforehand (``eco_reroute_masters``, which no level sets now), stopped on
+a scan flop's pin beside the repair's new cells. A stop takes the wires off
+every net on the stopped pin's instance where that is a macro (off the
+pin's net otherwise), and the route starts again, up to
+``eco_access_retries`` times (3 in the partition); the start after those
+takes the wires off every signal net and routes them all on the stage's
+global routes, as the first detailed route did. The top's
+``eco_access_retries`` is -1, so its stage starts there. It writes
 ``10_eco.odb``. In run p10 it took the partition from
 -28.6 ps to +0.6 ps of setup at SS. A trial on run t7 added 592 slew and
 6,450 hold buffers, whose global route went into extra iterations for

@@ -199,13 +199,13 @@ set route_hold_margin 5
 set eco_repair 1
 set eco_hold_margin 5
 set eco_setup_margin 5
-# Every net on a buffer or remap SRAM pin is routed again in the stage's
-# route, to the access points of that route's session (flow/eco.tcl): the
-# route of the changed nets alone stopped on SRAM pins without access in
-# runs t23 and t24, three times in t24. One more start follows a stop of
-# that kind; after it, every signal net is routed again.
-set eco_reroute_masters {fakeram7_64x256 fakeram_256x64}
-set eco_access_retries 1
+# The stage's route routes every signal net again on the stage's global
+# routes: the start after eco_access_retries stops is the one that does so
+# (flow/eco.tcl), and at -1 it is the first. The route of the changed nets stopped on pins
+# without an access point in runs t23 and t24 (three times in t24), and in
+# t25 also after every net on an SRAM pin had lost its wires, on a scan
+# flop beside the repair's new cells, in its third pass.
+set eco_access_retries -1
 set eco_congestion_iterations 10
 # The regional core_clk trees are balanced again on the routed clock nets
 # before the repair (flow/clock_rebalance.tcl)

@@ -184,21 +184,20 @@ Open, each with its row in `signoff/pending` where signoff judges it:
   same files and thread count (p14c: 113 hold buffers against 119), so a
   rebuild of the partition is a new layout that needs its own signoff run.
   p14d repeated p14c to every reported figure.
-- The repair stage's detailed route stopped on SRAM pins without an access
-  point (DRT-1231): five pins in t23 and t24 and one in a run of commit
-  d4f272a, all on column 0's upper buffer SRAMs. The router raises it when
-  a part of the die that it routes holds a pin, found from a wire that ends
-  on it, but none of the pin's access points. The stage now routes every
-  net on an SRAM pin again, widens a retry to every net of the stopped
-  pin's macro, and after one retry routes every signal net again
-  (`flow/eco.tcl`, `doc/flow.rst`). A gcell line, and so an edge of the
-  router's boxes, ran 4 nm inside those pins; the floorplan now keeps every
-  SRAM's pins 0.1 um off the gcell lines (after t25; not yet on a laid-out
-  top), and `make checks-trachyte_mc` judges it (6 of 24 SRAMs crossed on
-  t25's global-route database). In t25 the stage's route stopped in its
-  third pass on a scan flop's SE pin, not an SRAM's, so standard cells
-  beside the repair's new cells are hit too; until a top's stage ends, this
-  stays open.
+- The repair stage's detailed route stopped on pins without an access point
+  (DRT-1231): five SRAM pins in t23 and t24 and one in a run of commit
+  d4f272a, all on column 0's upper buffer SRAMs, and in t25, after every
+  net on an SRAM pin had lost its wires, a scan flop's SE pin beside the
+  repair's new cells. The router raises it when a part of the die that it
+  routes holds a pin, found from a wire that ends on it, but none of the
+  pin's access points. A gcell line, and so an edge of the router's boxes,
+  ran 4 nm inside those SRAM pins; the floorplan now keeps every SRAM's pins
+  0.1 um off the gcell lines, and `make checks-trachyte_mc` judges it (6 of
+  24 SRAMs crossed on t25's global-route database). At the top the stage
+  now routes every signal net again on its own global routes, as the first
+  detailed route does (`eco_access_retries` -1; `flow/eco.tcl`,
+  `doc/flow.rst`). Neither change has been through a top's repair stage
+  yet, so this stays open.
 - The global router's region adjustment on M3 and M4 along the buffer
   SRAMs gave those layers 11 and 9 times their capacity, and the repair
   after it stalled (first try of t24); the strips hold back M5 only.
