@@ -639,7 +639,7 @@ violations.
    * - t25
      - ``trachyte_mc``
      - a6af09c (main's top RTL), flow of 7a46add (the repair stage routes every SRAM net again), on p14e's tree views to the tree and its final views from the global route
-     - placement, tree, global routes and detailed route; repair stage's route stopped once on a scan flop's SE pin without access and was started again when recorded (``t25_top_eco_reroute.rst``); die 533.79 x 309.15 um
+     - placement, tree, global routes and detailed route; repair stage's route stopped twice on scan flops' pins without access, then routed every signal net again, which the session's end cut off (``t25_top_eco_reroute.rst``); die 533.79 x 309.15 um
      - -105.3 placed with ideal clocks on the final views; -65.4 after the tree's repair; -155.6 on the global routes, -99.8 after repair
      - -71,933 placed; -9,013.6 after the tree; -3,071.2 on the global routes after repair
      - +16.4 placed; -88.1 after the tree; -82.7 on the global routes
@@ -649,8 +649,22 @@ violations.
      - 76,462 placed
      - not measured
      - 15,253 at the tree, 746 on the routed database
+   * - t26
+     - ``trachyte_mc``
+     - a6af09c (main's top RTL), files of 21087a9 (SRAM pins clear of the gcell lines), on p14e's final views throughout
+     - placement, tree and global routes; stopped before the detailed route at the session's end (``t26_top_gcell_clear.rst``); die 533.79 x 309.15 um
+     - -96.4 placed with ideal clocks; -31.8 after the tree's repair; -146.2 on the global routes, -84.4 after repair
+     - -76,924 placed; -1,384.8 after the tree; -2,685.1 on the global routes after repair
+     - +16.4 placed; -82.6 after the tree; -91.5 on the global routes
+     - +159.0 placed
+     - 0
+     - not routed
+     - 76,424 placed
+     - not measured
+     - 15,463 at the tree
 
-Records: ``t25_top_eco_reroute.rst`` (the top on p14e, the repair stage
+Records: ``t26_top_gcell_clear.rst`` (the top with SRAM pins clear of the
+gcell lines, to the global route), ``t25_top_eco_reroute.rst`` (the top on p14e, the repair stage
 routing every SRAM net again), ``p14e_partition_rebuild.rst`` (the partition rebuilt on another
 new machine, SIGNOFF PASS, p14d's figures), ``p14d_partition_rebuild.rst`` (the partition rebuilt once more,
 SIGNOFF PASS, the same figures), ``t24_top_p14d.rst`` (the top with the

@@ -124,5 +124,16 @@ the scan enable of a standard-cell flop, not an SRAM pin. Routing the SRAM
 nets again therefore does not cover every such stop: a standard cell's
 access points also come out elsewhere in the stage's session, where the
 repair placed new cells beside it. The stage took that net's wires off and
-started its route a second time (its one retry at the top); a further stop
-sends it to route every signal net again.
+started its route a second time (its one retry at the top). That start
+ended its first two passes with 53,287 and 2,225 violations and stopped in
+its third pass too, on ``u_drs_arbiter.relay_data_q[0][494]$_DFFE_PP_/SI``,
+the scan input of another flop, about 100 minutes after the stage's route
+first began. At 14:02 the stage took the wires off all 92,309 signal nets
+and began to route them again on its global routes, as the first detailed
+route did; that route takes about 90 minutes, and the session ends before
+it can finish, so t25 has no final layout.
+
+Since then the top's stage routes every signal net again from the start
+(``eco_access_retries`` -1, commit 85a2392): three stops in t24 and two in
+t25, each after one to three passes, cost more than one route of every
+net.

@@ -43,25 +43,33 @@ checks; setup +3.5 ps at SS, hold +5.0 ps at FF, shift setup +114.5 ps, 26
 of 30 mutants).
 
 The top has not yet been laid out to the end on main's RTL and partition.
+`make signoff` from a clean checkout of d4f272a stopped in the top's
+repair stage, whose detailed route stopped on pins without an access point
+(DRT-1231). Two mends are on main since: the floorplan keeps every SRAM's
+pins off the global router's gcell lines, one of which ran 4 nm inside the
+pins of column 0's upper SRAMs where every earlier stop lay, and the top's
+repair stage routes every signal net again, as the first detailed route
+does, in place of the changed nets alone. Neither has yet been through a
+top's repair stage.
+
 Run t25 (`runs/t25_top_eco_reroute.rst`; main's RTL on partition p14e,
-flow of 7a46add) has t24's die of 533.79 x 309.15 um (165,021 um2) and is
-placed, treed and routed: no overflow on its global routes, setup -99.8 ps
-and hold -82.7 ps after that stage's repair, and 15 violations after its
-detailed route (t24: 5), none at the partitions' north edges or the buffer
-SRAMs' pin corners. Its repair stage reached +5.0 ps of setup and hold in
-its own view (4,922 cells added) and routes 19,255 nets again, 8,986 of
-them only because they touch an SRAM pin: the stage's route in t23, t24
-and a run of d4f272a had stopped on column 0's upper SRAM pins without an
-access point (DRT-1231), and `make signoff` with it. t25's repair-stage route
-passed its first two passes (53,300 and 2,203 violations) and then stopped
-on a standard-cell pin without access (a scan flop's SE); when this state
-was written the stage's one retry was in its first pass, and a further
-stop routes every signal net again. t25 has no final layout yet. The last top laid out to the end is t15 (RTL of c7f9f02, flow
-of 574e341, on partition p10): setup -262.1 ps at SS in signoff's slack
-check. The last with a whole signoff run is t13 (3bc42f7, release 1.0).
-Neither carries the current RTL, shift constraints, partition or flow, so
-on a final layout the two faults, the die-area goal and the top's shift
-timing are still open.
+flow of 7a46add) is placed, treed and routed on t24's die of 533.79 x
+309.15 um (165,021 um2): no overflow on its global routes, setup -99.8 ps
+and hold -82.7 ps after that stage's repair, 15 violations after its
+detailed route. Its repair stage reached +5.0 ps of setup and hold in its
+own view (4,922 cells added), but its route of the changed nets, every SRAM
+net among them, stopped twice in its third pass on scan flops' pins
+without access; its route of every signal net began at 14:02 and could
+not end within the session. Run t26 (`runs/t26_top_gcell_clear.rst`;
+files of 21087a9) has the mended floorplan (0 of 24 SRAMs with a gcell line
+through their pins, against 6 in t25) and reached the global route: setup
+-31.8 ps after the tree and -84.4 ps on the global routes after repair,
+no overflow. The last top laid out to the end is t15 (RTL of c7f9f02,
+flow of 574e341, on partition p10): setup -262.1 ps at SS in signoff's
+slack check. The last with a whole signoff run is t13 (3bc42f7, release
+1.0). Neither carries the current RTL, shift constraints, partition or
+flow, so on a final layout the two faults, the die-area goal and the top's
+shift timing are still open.
 
 The flow needs no ECO script or metal patch beyond its own stages.
 
@@ -76,8 +84,9 @@ Each run has a record in `runs/` and a row in `runs/README.rst`. Partition
 figures are of run p14e (main's partition RTL and flow files, commit
 7a46add) and its whole signoff run (SIGNOFF PASS); p14d's and p14c's were
 the same.
-Top figures are of run t25 (main's RTL on p14e, flow of 7a46add) up to the
-stage that each row names (to the tree they equal t24's); final top figures are of t15 (RTL of c7f9f02, flow of
+Top figures are of runs t26 (main's RTL on p14e, files of 21087a9, to the
+global route) and t25 (flow of 7a46add, to its detailed route) up to the
+stage that each row names; final top figures are of t15 (RTL of c7f9f02, flow of
 574e341, on partition p10; signoff's slack, clocks and electrical checks
 only) and t13 (3bc42f7, release 1.0, the last whole signoff run of a top).
 Both predate the read-return and decode-set repairs, the current shift
@@ -87,8 +96,8 @@ constraints and the current partition.
 |---|---|---|---|
 | DRS throughput, workload | at least 60 bytes a cycle | 63.07 at a PHY read latency of 48 channel cycles with the four channels refreshing apart (63.88 at tracker depth 48) | signoff's bench in p14e's run (7a46add) |
 | Partition cells | 100,000 ceiling | 53,214 synthesized (signoff), 66,520 routed (own check) | p14e |
-| Top cells | 100,000 ceiling | 76,462 placed before the tree (t25, as t24); 91,984 in t13's final layout and 94,653 in t15's | t25, t13, t15 |
-| Die area (goal) | at most 170,000 um2 | 165,021 um2 (533.79 x 309.15 um), t25's floorplan (t24's), not yet measured by signoff; 168,255 um2 in t13, goal passed in signoff | t25 (7a46add), t13 |
+| Top cells | 100,000 ceiling | 76,424 placed before the tree (t26; t25 76,462); 91,984 in t13's final layout and 94,653 in t15's | t26, t25, t13, t15 |
+| Die area (goal) | at most 170,000 um2 | 165,021 um2 (533.79 x 309.15 um), t26's and t25's floorplan, not yet measured by signoff; 168,255 um2 in t13, goal passed in signoff | t26 (21087a9), t25, t13 |
 | Channels between partitions | at most 8 um | 7.67 um | t13 |
 | Partition utilization | 62% | 62.9% routed (own check) | p14e |
 | Partition setup and hold, SS to FF, both modes | 0 ps | func setup +3.5 ps at SS, hold +5.0 ps at FF; shift setup +114.5 ps at SS (signoff) | p14e |
@@ -96,17 +105,17 @@ constraints and the current partition.
 | Skew within the partition | 80 ps | core_clk 61.3 ps, ch_clk 38.5 ps routed (own check) | p14e |
 | Partition port skew | 50 ps | clocks check passes (signoff) | p14e |
 | Partition routing, DRC, LVS, grid, IR drop (1%) | no violation | routing, DRC, LVS, grid and IR drop pass (signoff) | p14e |
-| Top placed setup, func | no worse than -50 ps before the tree | -105.3 ps with ideal clocks on the final views (TNS -71,933 ps), worst at the partitions' DFI read inputs, where the ideal clock stands against the partition's own tree (miss) | t25 |
-| Top setup after the tree | 0 ps | -65.4 ps after the tree stage's repair at SS and FF, on the partition's tree views (miss) | t25 |
-| Top setup on the global routes | 0 ps | -99.8 ps after the stage's repair (TNS -3,071.2 ps), at the DRS relay's data and partition 3's write data (miss) | t25 |
-| Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 661.7 ps and 675.2 ps latest subtree after t25's tree (estimate); 717.2 ps and 678.3 ps in t15's final layout (miss) | t25, t15 |
+| Top placed setup, func | no worse than -50 ps before the tree | -96.4 ps with ideal clocks (TNS -76,924 ps), worst at the partitions' DFI read inputs, where the ideal clock stands against the partition's own tree (miss); t25 -105.3 ps | t26, t25 |
+| Top setup after the tree | 0 ps | -31.8 ps after the tree stage's repair at SS and FF (TNS -1,384.8 ps); t25, placed and treed on the partition's tree views, -65.4 ps (miss) | t26, t25 |
+| Top setup on the global routes | 0 ps | -84.4 ps after the stage's repair (TNS -2,685.1 ps), at the DRS relay's data; t25 -99.8 ps (miss) | t26, t25 |
+| Top insertion delay | core_clk 350 ps, cfg_clk 420 ps | 639.4 ps and 644.9 ps latest subtree after t26's tree (estimate; t25 661.7 and 675.2 ps); 717.2 ps and 678.3 ps in t15's final layout (miss) | t26, t25, t15 |
 | Skew within the top | 80 ps | core_clk 112.0 ps, cfg_clk 37.4 ps in t15's final layout (miss) | t15 |
 | Trunk arrivals at the top's gates | within 30 ps | 96.0 ps over 23 gate parts routed in t15 (miss) | t15 |
 | Top static IR drop | 2% a rail | 1.22% on VDD, 1.15% on VSS (signoff release run) | t13 |
 | Top port skew | 50 ps | 101.6 ps at SS, 71.2 ps at TT, 52.8 ps at FF (miss, signoff) | t13 |
 | Top routing, DRC, LVS | no violation | 15 violations after t25's detailed route, before its repair stage (not final); 5 after t24's and 328 after t23's; 0 router violations, 0 DRC markers, no short or open in t13 (signoff) | t25, t24, t23, t13 |
 | Top setup and hold, final layout, func | 0 ps | setup -262.1 ps at SS (599 endpoints), -74.6 ps at TT, hold -14.0 ps at FF (signoff --only slack, t15); setup -555.4 ps at SS, hold -27.0 ps at SS and -25.1 ps at FF (signoff, t13) (miss) | t15, t13 |
-| Top setup and hold, shift | 0 ps | not measured on a final top under the current shift constraints; +148.8 ps setup and +16.4 ps hold placed with ideal clocks (t25) | t25 |
+| Top setup and hold, shift | 0 ps | not measured on a final top under the current shift constraints; +159.0 ps setup and +16.4 ps hold placed with ideal clocks (t26) | t26 |
 | Top slew and capacitance | 320 ps, Liberty limits | 284 slew pins at SS (worst 474.9 ps), 41 at TT, 40 at FF (signoff --only electrical, t15) (miss) | t15 |
 | Flat timing across the levels, func | 0 ps, 100 ps of skew | t15 with p10: SS setup -305.8 ps, hold -20.4 ps, skew 190.5 ps; FF setup +28.6 ps, hold -32.7 ps, skew 125.4 ps (miss) | t15 |
 | Scan shift, all ten chains | every bit | the partition's two chains pass on p14e; all ten passed on t13's final netlists | p14e, t13 |
@@ -142,20 +151,21 @@ Closed:
 Open, each with its row in `signoff/pending` where signoff judges it:
 - The top on main's RTL and partition p14e, and with it the sign-off of
   the two serious faults above, the die-area goal and the top's shift
-  timing: run t25 was in its repair stage's detailed route (then come its
-  final layout and whole signoff run); its detailed route ended with 15
-  violations (t24: 5, t23: 328).
-- `top_cts_setup`, `trachyte_mc:slack`: t25 misses setup by 65.4 ps after
-  the tree and 99.8 ps on the global routes (t24: 65.4 and 101.8 ps, t23:
+  timing: run t26, on the current floorplan, reached the global route;
+  then come its detailed route, repair stage, final layout and whole
+  signoff run. t25's detailed route ended with 15 violations (t24: 5, t23:
+  328), and its repair stage did not end within the session.
+- `top_cts_setup`, `trachyte_mc:slack`: t26 misses setup by 31.8 ps after
+  the tree and 84.4 ps on the global routes (t25: 65.4 and 99.8 ps, t23:
   35.2 and 53.8 ps); t15's
   final top missed by 262.1 ps at SS and t13's by 555.4 ps.
-- `trachyte_mc:goals`: the die of t25's floorplan is 165,021 um2 against
+- `trachyte_mc:goals`: the die of t26's floorplan is 165,021 um2 against
   170,000 um2, and signoff's goal check has not yet measured it.
 - `top_insertion_delay`, `top_clock_skew`, `top_trunk_spread`,
   `trachyte_mc:clocks`: the partition's `core_clk` reaches its flops about
   300 ps after its pin and the top's trunk reaches the outer partitions'
   pins at about 300 ps, so the top's 350 ps limit is out of reach with this
-  floorplan and partition (t25's latest core_clk subtree 661.7 ps after the
+  floorplan and partition (t26's latest core_clk subtree 639.4 ps after the
   tree); the routed trunk came out later than its estimate in t15 (17.0 ps
   of spread after the tree, 96.0 ps routed), and t15's skew was 112.0 ps.
 - `trachyte_mc:electrical`: t15 had 284 slew pins at SS.
