@@ -130,8 +130,11 @@ its third pass too, on ``u_drs_arbiter.relay_data_q[0][494]$_DFFE_PP_/SI``,
 the scan input of another flop, about 100 minutes after the stage's route
 first began. At 14:02 the stage took the wires off all 92,309 signal nets
 and began to route them again on its global routes, as the first detailed
-route did; that route takes about 90 minutes, and the session ends before
-it can finish, so t25 has no final layout.
+route did. That route ended its first three passes with 46,787, 8,471
+and 6,671 violations without a stop (15:05; the first detailed route's
+were 46,189, 9,749 and 8,198), and then went on. A route of every net takes
+about 90 minutes, and the session ends before it can finish, so t25 has no
+final layout.
 
 Since then the top's stage routes every signal net again from the start
 (``eco_access_retries`` -1, commit 85a2392): three stops in t24 and two in

@@ -59,8 +59,9 @@ and hold -82.7 ps after that stage's repair, 15 violations after its
 detailed route. Its repair stage reached +5.0 ps of setup and hold in its
 own view (4,922 cells added), but its route of the changed nets, every SRAM
 net among them, stopped twice in its third pass on scan flops' pins
-without access; its route of every signal net began at 14:02 and could
-not end within the session. Run t26 (`runs/t26_top_gcell_clear.rst`;
+without access; its route of every signal net began at 14:02, passed
+its first three passes without a stop (46,787, 8,471 and 6,671
+violations) and could not end within the session. Run t26 (`runs/t26_top_gcell_clear.rst`;
 files of 21087a9) has the mended floorplan (0 of 24 SRAMs with a gcell line
 through their pins, against 6 in t25) and reached the global route: setup
 -31.8 ps after the tree and -84.4 ps on the global routes after repair,
@@ -73,8 +74,8 @@ shift timing are still open.
 
 The flow needs no ECO script or metal patch beyond its own stages.
 
-CI (`.ci/run`) passed on a clean clone of 7a46add in 21 minutes, beside the
-partition's detailed route. The top's mutants stay at 24 of 30 (an open row).
+CI (`.ci/run`) passed on a clean clone of 9add285 in 39 minutes, beside the
+top's repair stage (7a46add: 21 minutes). The top's mutants stay at 24 of 30 (an open row).
 Later commits change documents, records, pictures and `signoff/pending`
 only.
 
